@@ -1,0 +1,25 @@
+// Clock mux
+module monsoon_clock_mux (
+    input  wire clk_a,
+    input  wire clk_b,
+    input  wire select_b,
+    output wire clk_out
+);
+
+    wire select_a;
+
+    // Select is static in every mode, so a plain AND-OR mux is glitch-free here
+    INVx1_ASAP7_75t_R u_select_inv (
+        .A(select_b),
+        .Y(select_a)
+    );
+
+    AO22x2_ASAP7_75t_R u_mux (
+        .A1(clk_a),
+        .A2(select_a),
+        .B1(clk_b),
+        .B2(select_b),
+        .Y(clk_out)
+    );
+
+endmodule
