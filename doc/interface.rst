@@ -62,16 +62,18 @@ Phase counter and align
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top holds a two-bit phase counter on ``clk_core`` that no reset clears.
-When ``align`` is sampled high on a ``clk_core`` rising edge ``E``, the counter
-is loaded so that it reads 0 in the cycle that starts 8 ``clk_core`` cycles
-after ``E`` (``ALIGN_LATENCY`` = 8). It then counts modulo 4.
-
-While ``rst_n`` is low, or within 16 cycles after it has risen, an align
-pulse asserts the divider reset again. The divider reset is released only
-in a cycle whose phase is 0 at the partitions, so every divided clock rises
-on a ``clk_core`` edge that begins phase 0. The host must give one align
+While the logic reset is asserted, an ``align`` pulse sampled high on a
+``clk_core`` rising edge ``E`` loads the counter so that it reads 0 in the
+cycle that starts 8 ``clk_core`` cycles after ``E`` (``ALIGN_LATENCY`` = 8),
+and asserts the divider reset again. The counter counts modulo 4 in every
+other cycle. The divider reset is released only in a cycle whose phase is 0
+at the partitions, so every divided clock rises on a ``clk_core`` edge that
+begins phase 0. An align pulse that restarts the dividers also restarts the
+logic reset, which then ends 8 cycles after the new divider release. The host must give one align
 pulse while ``rst_n`` is low before ``rst_n`` first rises, because the phase
-counter has no reset. Outside reset an align pulse does not move the
+counter has no reset. Each reset pin must stay low for at least two
+``clk_core`` cycles. The bank and AXI resets end on a phase-0 cycle, so the
+clk_bank and clk_half registers see them. Outside reset an align pulse does not move the
 dividers. It is compared with the running phase, and a mismatch sets
 ``STATUS.align_mismatch``.
 
@@ -116,7 +118,10 @@ Bank reset in mid-traffic
   had written.
 * A packet cut short on a tx link is dropped. Its remaining words are still
   read out of the egress buffer and count for credit tokens as if sent.
-* Each requester flips its tag epoch (tag bit 6) and frees all its tags. A
+* Each requester flips its tag epoch (tag bit 6) and frees all its tags. The
+  epoch of a READ is recorded when its header is written into the ingress
+  buffer. A READ written before a bank reset is still sent, with the old
+  epoch and without taking a tag, so its completion is discarded. A
   completion whose epoch differs from the requester's current epoch, or
   whose tag is not outstanding, is discarded when it arrives and is never
   delivered. Late completions therefore never reach a bank that did not ask
@@ -175,7 +180,10 @@ Bank obligations:
 * A bank takes every tx beat offered within a bounded time and never waits
   on its own rx link to do so.
 * A bank answers every READ that it has taken with exactly one COMPLETION of
-  four data words, carrying the READ's tag, source bank and address.
+  four data words, carrying the READ's tag, source bank and address, within
+  1,024 ``clk_core`` cycles unless it is reset first.
+* A bank starts every link with a header after ``rst_n`` and after
+  ``rst_bank_n``.
 * A bank executes a COMMAND by sending its write packets and marks the last
   one final (see Mailbox commands).
 
@@ -230,6 +238,7 @@ Classes:
   request can block a completion.
 
 A READ is one word (length 0) and its COMPLETION is five words (length 4).
+A READ waits at the head of its queue while its port has no free tag.
 A WRITE of length 0 is legal and carries only its header.
 
 Delivery order
@@ -286,7 +295,8 @@ own only into an empty flit or into empty token slots.
      - CREDIT
      - four token slots, slot j in bits [7j+6:7j]: [6] two tokens, [5:3]
        receiving port, [2:0] granting port; a slot whose receiving and
-       granting ports are equal is empty
+       granting ports are equal is empty, and a CREDIT flit whose slots are
+       all empty counts as EMPTY
    * - 2
      - COMMAND_A
      - [28:26] port, [25:23] link, [22:17] destination bank, [16:13] barrier
@@ -314,7 +324,8 @@ Mailbox commands
 The host writes descriptors and starts them. The engine sends each started
 descriptor to its source bank's port as COMMAND_A then COMMAND_B. Each port
 holds one command. The engine sends a port its next command only after that
-port's TAKEN flit has arrived, and it handles descriptors in order.
+port's TAKEN flit has arrived. It handles descriptors in order and never
+passes a descriptor whose port is busy.
 
 The port delivers the command on the source bank's tx link as a COMMAND
 packet: a header (type 3, length 1, destination bank = the source bank) and
@@ -419,7 +430,7 @@ Registers
      - R, W1C
      - [0] excess grant seen, [1] share overflow seen, [2] align mismatch
        seen, [3] command dropped seen, [4] start overrun, [5] crossbar
-       length mismatch
+       length mismatch (``xbar_mismatch``)
    * - 0x1008
      - ``IRQ_STATUS``
      - R, W1C
@@ -452,7 +463,8 @@ Registers
    * - 0x1040 + 4g
      - ``BARRIER_EXPECT[g]``
      - RW
-     - [9:0] arrivals that complete group g (0 to 15); 0 disables the group
+     - [9:0] arrivals that complete group g (0 to 15); 0 disables the group.
+       A write also clears ``BARRIER_COUNT[g]``
    * - 0x1080 + 4g
      - ``BARRIER_COUNT[g]``
      - R
@@ -565,7 +577,9 @@ in on ``port_id[2:0]``.
 Crossbar timing
 ~~~~~~~~~~~~~~~
 
-A port offers a packet by holding ``xbar_req_valid`` high for one cycle. The
+A port offers a packet by holding ``xbar_req_valid`` high for one cycle, and
+can offer one packet in every cycle. An offer in cycle ``o`` can be granted
+at the earliest in cycle ``o+2`` at the allocator's output. The
 top keeps up to four offered packets for each source and destination pair,
 in order, and the port never has more than four offered and not granted to
 one destination. Credit is taken when a packet is offered.
