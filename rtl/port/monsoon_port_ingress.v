@@ -1,0 +1,292 @@
+// Ingress buffer
+module monsoon_port_ingress (
+    input  wire         clk,
+    input  wire         logic_rst_n,
+    input  wire         bank_rst_n,
+    input  wire         scan_en,
+    input  wire [1:0]   phase,
+
+    input  wire [7:0]   word_valid,
+    input  wire [511:0] word_data,
+    input  wire [7:0]   word_first,
+    input  wire [7:0]   word_last,
+    input  wire [7:0]   word_completion,
+    output wire [7:0]   word_pop,
+    input  wire [7:0]   reserve_valid,
+    input  wire [23:0]  reserve_words,
+    output wire [7:0]   admit,
+
+    output wire [7:0]   head_valid,
+    output wire [7:0]   head_whole,
+    output wire [7:0]   head_read,
+    output wire [23:0]  head_dest,
+    output wire [23:0]  head_words,
+    input  wire [7:0]   head_pop,
+
+    output wire [7:0]   completion_whole,
+    output wire [23:0]  completion_dest,
+    output wire [23:0]  completion_words,
+
+    input  wire         read_valid,
+    input  wire [6:0]   read_address,
+    output wire [63:0]  read_data,
+    input  wire         read_done,
+    input  wire [2:0]   read_done_link,
+    input  wire         read_done_completion,
+    input  wire [2:0]   read_done_words
+);
+
+    localparam [2:0] TYPE_READ = 3'd1;
+
+    // Write stage
+    reg         write_valid;
+    reg [6:0]   write_address;
+    reg [63:0]  write_data;
+    reg [7:0]   admit_q;
+
+    wire [7:0]  candidate;
+    wire [7:0]  grant;
+    wire [63:0] granted_data;
+    wire        granted_first;
+    wire        granted_last;
+    wire        granted_completion;
+    wire [2:0]  granted_link;
+    wire [2:0]  granted_length;
+    wire [2:0]  header_words;
+    wire [6:0]  desc_value;
+
+    // Per-link state
+    reg [3:0]  write_pointer [0:7];
+    reg [3:0]  start_pointer [0:7];
+    reg [3:0]  pending_words [0:7];
+    reg [2:0]  pending_packets [0:7];
+    reg [3:0]  whole_words [0:7];
+    reg [2:0]  whole_packets [0:7];
+    reg [1:0]  desc_read_pointer [0:7];
+    reg [1:0]  desc_write_pointer [0:7];
+    reg [2:0]  desc_count [0:7];
+    reg [3:0]  desc_whole [0:7];
+    reg [2:0]  desc_last_words [0:7];
+    reg [7:0]  completion_busy;
+    reg [7:0]  completion_full;
+    reg [2:0]  completion_offset [0:7];
+    reg [2:0]  completion_dest_q [0:7];
+    reg [2:0]  completion_words_q [0:7];
+
+    // Pick one finished word per cycle
+    genvar link;
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_candidate
+            assign candidate[link] = word_valid[link]
+                && !(word_first[link] && word_completion[link] && completion_busy[link]);
+        end
+    endgenerate
+
+    monsoon_port_round_robin #(
+        .WIDTH(8)
+    ) u_arbiter (
+        .clk(clk),
+        .rst_n(bank_rst_n),
+        .request(candidate),
+        .advance(1'b1),
+        .grant(grant)
+    );
+
+    assign word_pop = bank_rst_n ? grant : 8'h00;
+
+    monsoon_port_onehot_mux #(
+        .WIDTH(64),
+        .COUNT(8)
+    ) u_data_mux (
+        .select(grant),
+        .data_in(word_data),
+        .data_out(granted_data)
+    );
+
+    assign granted_first = |(grant & word_first);
+    assign granted_last = |(grant & word_last);
+    assign granted_completion = |(grant & word_completion);
+    assign granted_link = {|(grant & 8'hf0), |(grant & 8'hcc), |(grant & 8'haa)};
+    assign granted_length = granted_data[5:3];
+    assign header_words = granted_length + 3'd1;
+    assign desc_value = {granted_data[2:0] == TYPE_READ, granted_data[11:9], header_words};
+
+    // Register the write
+    always @(posedge clk) begin
+        if (!bank_rst_n) begin
+            write_valid <= 1'b0;
+        end else begin
+            write_valid <= |grant;
+        end
+        write_data <= granted_data;
+        if (granted_completion) begin
+            write_address <= {granted_link, 1'b1, (granted_first ? 3'd0 : completion_offset[granted_link]) + 3'd3};
+        end else begin
+            write_address <= {granted_link, write_pointer[granted_link]};
+        end
+    end
+
+    monsoon_regfile_128x64 u_buffer (
+        .clk(clk),
+        .read_enable(read_valid),
+        .read_address(read_address),
+        .read_data(read_data),
+        .write_enable(write_valid),
+        .write_address(write_address),
+        .write_data(write_data)
+    );
+
+    // Keep per-link regions
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_link
+            wire       written = grant[link] && bank_rst_n;
+            wire       request_write = written && !granted_completion;
+            wire       completion_write = written && granted_completion;
+            wire       desc_push = request_write && granted_first;
+            wire       packet_whole = request_write && granted_last;
+            wire       freed = read_done && (read_done_link == link);
+            wire       request_freed = freed && !read_done_completion;
+            wire [2:0] whole_words_added = granted_first ? header_words : desc_last_words[link];
+            wire       partial = (desc_count[link] != 3'd0)
+                && !desc_whole[link][desc_write_pointer[link] - 2'd1];
+            wire       rollback = !bank_rst_n && partial;
+            wire [3:0] reserved_words = pending_words[link] + whole_words[link];
+            wire [2:0] reserved_packets = pending_packets[link] + whole_packets[link];
+            wire [1:0] head_index = desc_read_pointer[link];
+            wire [3:0] entry_write;
+            wire [6:0] entry_value [0:3];
+
+            // Count reserved words and packets
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    whole_words[link] <= 4'd0;
+                    whole_packets[link] <= 3'd0;
+                end else begin
+                    whole_words[link] <= whole_words[link]
+                        + (packet_whole ? {1'b0, whole_words_added} : 4'd0)
+                        - (request_freed ? {1'b0, read_done_words} : 4'd0);
+                    whole_packets[link] <= whole_packets[link]
+                        + {2'b00, packet_whole} - {2'b00, request_freed};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!bank_rst_n) begin
+                    pending_words[link] <= 4'd0;
+                    pending_packets[link] <= 3'd0;
+                end else begin
+                    pending_words[link] <= pending_words[link]
+                        + (reserve_valid[link] ? {1'b0, reserve_words[3*link +: 3]} : 4'd0)
+                        - (packet_whole ? {1'b0, whole_words_added} : 4'd0);
+                    pending_packets[link] <= pending_packets[link]
+                        + {2'b00, reserve_valid[link]} - {2'b00, packet_whole};
+                end
+            end
+
+            // Admit a five-word request
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    admit_q[link] <= 1'b1;
+                end else if (phase == 2'd1) begin
+                    admit_q[link] <= (reserved_words <= 4'd6) && (reserved_packets < 3'd4);
+                end
+            end
+
+            // Move the request write pointer
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    write_pointer[link] <= 4'd0;
+                    start_pointer[link] <= 4'd0;
+                end else if (rollback) begin
+                    write_pointer[link] <= start_pointer[link];
+                end else if (request_write) begin
+                    write_pointer[link] <= (write_pointer[link] == 4'd10) ? 4'd0 : write_pointer[link] + 4'd1;
+                    if (granted_first) begin
+                        start_pointer[link] <= write_pointer[link];
+                    end
+                end
+            end
+
+            // Push, complete and pop descriptors
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    desc_read_pointer[link] <= 2'd0;
+                    desc_write_pointer[link] <= 2'd0;
+                    desc_count[link] <= 3'd0;
+                    desc_whole[link] <= 4'd0;
+                end else begin
+                    if (head_pop[link]) begin
+                        desc_read_pointer[link] <= desc_read_pointer[link] + 2'd1;
+                    end
+                    if (rollback) begin
+                        desc_write_pointer[link] <= desc_write_pointer[link] - 2'd1;
+                    end else if (desc_push) begin
+                        desc_write_pointer[link] <= desc_write_pointer[link] + 2'd1;
+                        desc_whole[link][desc_write_pointer[link]] <= granted_last;
+                        desc_last_words[link] <= header_words;
+                    end else if (packet_whole) begin
+                        desc_whole[link][desc_write_pointer[link] - 2'd1] <= 1'b1;
+                    end
+                    desc_count[link] <= desc_count[link] + {2'b00, desc_push}
+                        - {2'b00, head_pop[link]} - {2'b00, rollback};
+                end
+            end
+
+            genvar entry;
+            for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+                wire       gated_clk;
+                reg  [6:0] value;
+
+                assign entry_write[entry] = desc_push && (desc_write_pointer[link] == entry);
+
+                monsoon_clock_gate u_gate (
+                    .clk(clk),
+                    .enable(entry_write[entry]),
+                    .scan_en(scan_en),
+                    .gated_clk(gated_clk)
+                );
+
+                always @(posedge gated_clk) begin
+                    value <= desc_value;
+                end
+
+                assign entry_value[entry] = value;
+            end
+
+            assign head_valid[link] = desc_count[link] != 3'd0;
+            assign head_whole[link] = desc_whole[link][head_index];
+            assign head_read[link] = entry_value[head_index][6];
+            assign head_dest[3*link +: 3] = entry_value[head_index][5:3];
+            assign head_words[3*link +: 3] = entry_value[head_index][2:0];
+
+            // Hold one completion until its read ends
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    completion_busy[link] <= 1'b0;
+                    completion_full[link] <= 1'b0;
+                    completion_offset[link] <= 3'd0;
+                end else if (!bank_rst_n && !completion_full[link]) begin
+                    completion_busy[link] <= 1'b0;
+                end else if (completion_write) begin
+                    completion_busy[link] <= 1'b1;
+                    completion_full[link] <= granted_last;
+                    completion_offset[link] <= granted_first ? 3'd1 : completion_offset[link] + 3'd1;
+                    if (granted_first) begin
+                        completion_dest_q[link] <= granted_data[11:9];
+                        completion_words_q[link] <= header_words;
+                    end
+                end else if (freed && read_done_completion) begin
+                    completion_busy[link] <= 1'b0;
+                    completion_full[link] <= 1'b0;
+                end
+            end
+
+            assign completion_whole[link] = completion_full[link];
+            assign completion_dest[3*link +: 3] = completion_dest_q[link];
+            assign completion_words[3*link +: 3] = completion_words_q[link];
+        end
+    endgenerate
+
+    assign admit = admit_q;
+
+endmodule

@@ -1,0 +1,725 @@
+// Route and tag unit
+module monsoon_port_route #(
+    parameter TAGS = 16
+) (
+    input  wire         clk,
+    input  wire         logic_rst_n,
+    input  wire         bank_rst_n,
+    input  wire         scan_en,
+    input  wire [2:0]   port_id,
+
+    input  wire [7:0]   head_valid,
+    input  wire [7:0]   head_whole,
+    input  wire [7:0]   head_read,
+    input  wire [23:0]  head_dest,
+    input  wire [23:0]  head_words,
+    output wire [7:0]   head_pop,
+    input  wire [7:0]   completion_whole,
+    input  wire [23:0]  completion_dest,
+    input  wire [23:0]  completion_words,
+
+    output wire         read_valid,
+    output wire [6:0]   read_address,
+    input  wire [63:0]  read_data,
+    output wire         read_done,
+    output wire [2:0]   read_done_link,
+    output wire         read_done_completion,
+    output wire [2:0]   read_done_words,
+
+    output wire         xbar_req_valid,
+    output wire [2:0]   xbar_req_dest,
+    output wire [2:0]   xbar_req_len,
+    input  wire         xbar_gnt_valid,
+    input  wire [2:0]   xbar_gnt_dest,
+    output wire         xbar_out_valid,
+    output wire         xbar_out_last,
+    output wire [63:0]  xbar_out_data,
+    input  wire         xbar_in_valid,
+    input  wire         xbar_in_last,
+    input  wire [2:0]   xbar_in_src,
+    input  wire [63:0]  xbar_in_data,
+
+    output wire         arrival_valid,
+    output wire         arrival_first,
+    output wire         arrival_last,
+    output wire [2:0]   arrival_src,
+    output wire [63:0]  arrival_data,
+
+    input  wire [31:0]  ring_tokens,
+    input  wire         self_token,
+    output wire [15:0]  excess_raised,
+
+    output wire [7:0]   completion_ready,
+    output wire [23:0]  completion_length,
+    input  wire         issue_valid,
+    input  wire [2:0]   issue_link,
+    input  wire [2:0]   issue_stage,
+    input  wire         issue_last,
+    output wire [63:0]  issue_data
+);
+
+    localparam [2:0] TYPE_COMPLETION = 3'd2;
+
+    genvar link;
+    genvar other;
+    genvar dest;
+    genvar tag;
+    integer index;
+
+    // Offer registers
+    reg        offer_valid;
+    reg [2:0]  offer_dest;
+    reg [2:0]  offer_words;
+    reg [2:0]  offer_link;
+    reg        offer_completion;
+    reg        offer_read;
+    reg [6:0]  offer_tag;
+
+    // Per-link and per-destination state
+    reg [7:0]  busy;
+    reg [7:0]  completion_offered;
+    reg [7:0]  waiting_last;
+    reg [7:0]  older [0:7];
+    reg [3:0]  offer_pointer [0:7];
+    reg [4:0]  credit [0:7];
+    reg [3:0]  tokens_seen [0:7];
+    reg [3:0]  tokens_applied [0:7];
+    reg [1:0]  excess_count [0:7];
+    reg [2:0]  queue_count [0:7];
+    reg [18:0] queue_entry [0:7][0:3];
+    reg [7:0]  eligible_request;
+    reg [7:0]  eligible_completion;
+
+    // Tag state
+    reg             epoch;
+    reg             bank_rst_last;
+    reg [TAGS-1:0]  free_mask;
+    reg             spare_valid;
+    reg [5:0]       spare_tag;
+    reg [TAGS-1:0]  outstanding;
+    reg [TAGS-1:0]  full;
+    reg [2:0]       tag_length [0:TAGS-1];
+    wire [6*TAGS-1:0] tag_next_flat;
+    wire [3*TAGS-1:0] tag_length_flat;
+    reg [7:0]       list_valid;
+    reg [5:0]       list_head [0:7];
+    reg [5:0]       list_tail [0:7];
+    reg [7:0]       head_full;
+    reg [2:0]       head_length [0:7];
+    reg [7:0]       ready_q;
+
+    // Candidate fields
+    wire [7:0] waiting;
+    wire [2:0] request_dest [0:7];
+    wire [2:0] request_words [0:7];
+    wire [2:0] reply_dest [0:7];
+    wire [7:0] oldest;
+    wire [7:0] credit_ok;
+    wire [7:0] request_recent;
+    wire [7:0] reply_recent;
+    wire       tag_ok;
+
+    assign waiting = head_valid & head_whole & ~busy;
+    assign tag_ok = offer_valid && offer_read ? |free_mask : spare_valid;
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_candidate
+            wire [7:0] blocks;
+
+            assign request_dest[link] = head_dest[3*link +: 3];
+            assign request_words[link] = head_words[3*link +: 3];
+            assign reply_dest[link] = completion_dest[3*link +: 3];
+
+            // Find the oldest head per destination
+            for (other = 0; other < 8; other = other + 1) begin : g_other
+                if (other == link) begin : g_self
+                    assign blocks[other] = 1'b0;
+                end else begin : g_pair
+                    assign blocks[other] = waiting[other]
+                        && (head_dest[3*other +: 3] == head_dest[3*link +: 3])
+                        && !older[link][other];
+                end
+            end
+
+            assign oldest[link] = waiting[link] && !(|blocks);
+            assign credit_ok[link] = credit[request_dest[link]] >= {2'b00, request_words[link]};
+            assign request_recent[link] = offer_valid && (request_dest[link] == offer_dest);
+            assign reply_recent[link] = offer_valid && (reply_dest[link] == offer_dest);
+        end
+    endgenerate
+
+    // Age the waiting heads
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            waiting_last <= 8'h00;
+        end else begin
+            waiting_last <= waiting;
+        end
+    end
+
+    wire [7:0] enters = waiting & ~waiting_last;
+    integer row;
+    integer column;
+
+    always @(posedge clk) begin
+        for (row = 0; row < 8; row = row + 1) begin
+            for (column = 0; column < 8; column = column + 1) begin
+                if (row != column) begin
+                    if (!logic_rst_n || (enters[row] && enters[column])) begin
+                        older[row][column] <= row < column;
+                    end else if (enters[row]) begin
+                        older[row][column] <= 1'b0;
+                    end else if (enters[column]) begin
+                        older[row][column] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // Skip the destination offered last cycle, because its credit and queue count are updated a cycle late.
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_eligible
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    eligible_request[link] <= 1'b0;
+                    eligible_completion[link] <= 1'b0;
+                end else begin
+                    eligible_request[link] <= oldest[link] && credit_ok[link] && !request_recent[link]
+                        && (queue_count[request_dest[link]] != 3'd4)
+                        && (!head_read[link] || tag_ok);
+                    eligible_completion[link] <= completion_whole[link] && !completion_offered[link]
+                        && !reply_recent[link] && (queue_count[reply_dest[link]] != 3'd4);
+                end
+            end
+        end
+    endgenerate
+
+    // Pick one offer per cycle
+    wire [15:0] candidates;
+    wire [15:0] grant;
+    wire [2:0]  granted_link;
+    wire        granted_completion;
+    wire [2:0]  granted_dest;
+    wire [2:0]  granted_words;
+    wire        granted_read;
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_mask
+            assign candidates[link] = eligible_request[link] && !request_recent[link]
+                && !(head_read[link] && offer_valid && offer_read);
+            assign candidates[8 + link] = eligible_completion[link] && !reply_recent[link];
+        end
+    endgenerate
+
+    monsoon_port_round_robin #(
+        .WIDTH(16)
+    ) u_offer_arbiter (
+        .clk(clk),
+        .rst_n(logic_rst_n),
+        .request(candidates),
+        .advance(1'b1),
+        .grant(grant)
+    );
+
+    wire [7:0] grant_link = grant[7:0] | grant[15:8];
+
+    assign granted_link = {|(grant_link & 8'hf0), |(grant_link & 8'hcc), |(grant_link & 8'haa)};
+    assign granted_completion = |grant[15:8];
+
+    monsoon_port_onehot_mux #(
+        .WIDTH(3),
+        .COUNT(16)
+    ) u_dest_mux (
+        .select(grant),
+        .data_in({completion_dest, head_dest}),
+        .data_out(granted_dest)
+    );
+
+    monsoon_port_onehot_mux #(
+        .WIDTH(3),
+        .COUNT(16)
+    ) u_words_mux (
+        .select(grant),
+        .data_in({completion_words, head_words}),
+        .data_out(granted_words)
+    );
+
+    assign granted_read = |(grant[7:0] & head_read);
+
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            offer_valid <= 1'b0;
+        end else begin
+            offer_valid <= |candidates;
+        end
+        offer_dest <= granted_dest;
+        offer_words <= granted_words;
+        offer_link <= granted_link;
+        offer_completion <= granted_completion;
+        offer_read <= granted_read;
+        offer_tag <= {epoch, spare_tag};
+    end
+
+    assign xbar_req_valid = offer_valid;
+    assign xbar_req_dest = offer_dest;
+    assign xbar_req_len = offer_words;
+
+    // Account for the offer a cycle later
+    wire offer_request = offer_valid && !offer_completion;
+    wire allocate = offer_valid && offer_read && !offer_completion && bank_rst_n;
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_link_state
+            assign head_pop[link] = offer_request && (offer_link == link);
+        end
+    endgenerate
+
+    wire [3:0] offer_start = offer_completion ? 4'd11 : offer_pointer[offer_link];
+    wire [18:0] offer_entry = {offer_read, offer_completion, offer_words, offer_tag, offer_link, offer_start};
+
+    // Take grants
+    wire        grant_pop = xbar_gnt_valid && (queue_count[xbar_gnt_dest] != 3'd0);
+    wire [18:0] granted_entry = queue_entry[xbar_gnt_dest][0];
+    wire        granted_entry_completion = granted_entry[17];
+    wire [2:0]  granted_entry_link = granted_entry[6:4];
+
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            busy <= 8'h00;
+            completion_offered <= 8'h00;
+            for (index = 0; index < 8; index = index + 1) begin
+                offer_pointer[index] <= 4'd0;
+            end
+        end else begin
+            if (offer_request) begin
+                busy[offer_link] <= 1'b1;
+                offer_pointer[offer_link] <= offer_pointer[offer_link] + {1'b0, offer_words}
+                    - ((offer_pointer[offer_link] + {1'b0, offer_words} >= 4'd11) ? 4'd11 : 4'd0);
+            end
+            if (offer_valid && offer_completion) begin
+                completion_offered[offer_link] <= 1'b1;
+            end
+            if (grant_pop && !granted_entry_completion) begin
+                busy[granted_entry_link] <= 1'b0;
+            end
+            if (read_done && read_done_completion) begin
+                completion_offered[read_done_link] <= 1'b0;
+            end
+        end
+    end
+
+    // Queue offers per destination
+    generate
+        for (dest = 0; dest < 8; dest = dest + 1) begin : g_queue
+            wire push = offer_valid && (offer_dest == dest);
+            wire pop = grant_pop && (xbar_gnt_dest == dest);
+            wire [2:0] count_after_pop = queue_count[dest] - {2'b00, pop};
+
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    queue_count[dest] <= 3'd0;
+                end else begin
+                    queue_count[dest] <= count_after_pop + {2'b00, push};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (pop) begin
+                    queue_entry[dest][0] <= queue_entry[dest][1];
+                    queue_entry[dest][1] <= queue_entry[dest][2];
+                    queue_entry[dest][2] <= queue_entry[dest][3];
+                end
+                if (push) begin
+                    queue_entry[dest][count_after_pop[1:0]] <= offer_entry;
+                end
+            end
+        end
+    endgenerate
+
+    // Credit counters
+    generate
+        for (dest = 0; dest < 8; dest = dest + 1) begin : g_credit
+            wire       spend = offer_request && (offer_dest == dest);
+            wire       ring_token = tokens_seen[dest] != tokens_applied[dest];
+            wire       own_token = self_token && (port_id == dest);
+            wire       token = ring_token || own_token;
+            wire [4:0] after_spend = credit[dest] - (spend ? {2'b00, offer_words} : 5'd0);
+            wire       excess = token && (after_spend > 5'd8);
+
+            always @(posedge clk) begin
+                tokens_seen[dest] <= ring_tokens[4*dest +: 4];
+            end
+
+            always @(posedge clk) begin
+                if (!logic_rst_n) begin
+                    credit[dest] <= 5'd16;
+                    tokens_applied[dest] <= 4'd0;
+                    excess_count[dest] <= 2'd0;
+                end else begin
+                    credit[dest] <= (token && !excess) ? after_spend + 5'd8 : after_spend;
+                    if (ring_token && !own_token) begin
+                        tokens_applied[dest] <= tokens_applied[dest] + 4'd1;
+                    end
+                    if (excess) begin
+                        excess_count[dest] <= excess_count[dest] + 2'd1;
+                    end
+                end
+            end
+
+            assign excess_raised[2*dest +: 2] = excess_count[dest];
+        end
+    endgenerate
+
+    // Read granted packets
+    reg        word_valid;
+    reg [6:0]  word_address;
+    reg [2:0]  word_remaining;
+    reg        word_first;
+    reg        word_read;
+    reg        word_completion;
+    reg [2:0]  word_words;
+    reg [6:0]  word_tag;
+    reg        data_valid;
+    reg        data_last;
+    reg        data_read;
+    reg [6:0]  data_tag;
+    reg        out_valid;
+    reg        out_last;
+    reg [63:0] out_data;
+
+    wire [3:0] word_offset = word_address[3:0];
+    wire [3:0] next_offset = (word_offset == 4'd10) ? 4'd0 : word_offset + 4'd1;
+    wire       word_last = word_remaining == 3'd0;
+
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            word_valid <= 1'b0;
+        end else if (grant_pop) begin
+            word_valid <= 1'b1;
+            word_address <= {granted_entry[6:4], granted_entry[3:0]};
+            word_remaining <= granted_entry[16:14] - 3'd1;
+            word_first <= 1'b1;
+            word_read <= granted_entry[18];
+            word_completion <= granted_entry[17];
+            word_words <= granted_entry[16:14];
+            word_tag <= granted_entry[13:7];
+        end else if (word_valid && !word_last) begin
+            word_address <= {word_address[6:4], next_offset};
+            word_remaining <= word_remaining - 3'd1;
+            word_first <= 1'b0;
+        end else begin
+            word_valid <= 1'b0;
+        end
+    end
+
+    assign read_valid = word_valid;
+    assign read_address = word_address;
+    assign read_done = word_valid && word_last;
+    assign read_done_link = word_address[6:4];
+    assign read_done_completion = word_completion;
+    assign read_done_words = word_words;
+
+    // Drive the crossbar
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            data_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            data_valid <= word_valid;
+            out_valid <= data_valid;
+        end
+        data_last <= word_last;
+        data_read <= word_read && word_first;
+        data_tag <= word_tag;
+        out_last <= data_valid && data_last;
+        out_data <= data_read ? {read_data[63:25], data_tag, read_data[17:0]} : read_data;
+    end
+
+    assign xbar_out_valid = out_valid;
+    assign xbar_out_last = out_last;
+    assign xbar_out_data = out_data;
+
+    // Register arrivals and frame them
+    reg        in_valid;
+    reg        in_last;
+    reg [2:0]  in_src;
+    reg [63:0] in_data;
+    reg        in_packet;
+    reg        in_completion;
+
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            in_valid <= 1'b0;
+        end else begin
+            in_valid <= xbar_in_valid;
+        end
+        in_last <= xbar_in_last;
+        in_src <= xbar_in_src;
+        in_data <= xbar_in_data;
+    end
+
+    wire in_first = in_valid && !in_packet;
+    wire in_type_completion = in_data[2:0] == TYPE_COMPLETION;
+    wire arrival_completion = in_first ? in_type_completion : in_completion;
+
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            in_packet <= 1'b0;
+            in_completion <= 1'b0;
+        end else if (in_valid) begin
+            in_packet <= !in_last;
+            if (in_first) begin
+                in_completion <= in_type_completion;
+            end
+        end
+    end
+
+    assign arrival_valid = in_valid && !arrival_completion;
+    assign arrival_first = in_first;
+    assign arrival_last = in_last;
+    assign arrival_src = in_src;
+    assign arrival_data = in_data;
+
+    // Accept completions into their tag entries
+    reg             fill_valid;
+    reg             fill_accept;
+    reg             fill_last;
+    reg [63:0]      fill_data;
+    reg [TAGS-1:0]  fill_select;
+    reg [5:0]       fill_tag;
+    reg [2:0]       fill_count;
+
+    wire [5:0]  arrival_tag = in_data[23:18];
+    wire        arrival_epoch = in_data[24];
+    wire        tag_in_range = {26'd0, arrival_tag} < TAGS;
+    wire [TAGS-1:0] arrival_select = {{(TAGS-1){1'b0}}, 1'b1} << arrival_tag;
+    wire        accept = tag_in_range && (arrival_epoch == epoch)
+                    && (|(arrival_select & outstanding & ~full));
+
+    always @(posedge clk) begin
+        if (!bank_rst_n) begin
+            fill_valid <= 1'b0;
+            fill_accept <= 1'b0;
+        end else if (in_valid && arrival_completion) begin
+            if (in_first) begin
+                fill_accept <= accept;
+                fill_valid <= accept;
+                fill_count <= 3'd0;
+                fill_tag <= arrival_tag;
+                for (index = 0; index < TAGS; index = index + 1) begin
+                    fill_select[index] <= accept && (arrival_tag == index[5:0]);
+                end
+            end else begin
+                fill_valid <= fill_accept && (fill_count != 3'd4);
+                fill_count <= fill_count + {2'b00, fill_count != 3'd4};
+            end
+        end else begin
+            fill_valid <= 1'b0;
+        end
+        fill_last <= in_last;
+        fill_data <= in_data;
+    end
+
+    wire fill_done = fill_valid && fill_last;
+    wire [TAGS-1:0] fill_enable = fill_valid ? fill_select : {TAGS{1'b0}};
+
+    // Read completions and free tags
+    reg        pick_valid;
+    reg [2:0]  pick_link;
+    reg [2:0]  pick_stage;
+    reg        pick_last;
+    reg        free_valid;
+    reg [2:0]  free_link;
+    reg [5:0]  free_tag;
+
+    wire [5:0] pick_tag = list_head[pick_link];
+    wire [5:0]      free_next;
+    wire [2:0]      free_next_length;
+    wire [TAGS-1:0] free_select = {{(TAGS-1){1'b0}}, 1'b1} << free_tag;
+    wire [TAGS-1:0] free_next_select = {{(TAGS-1){1'b0}}, 1'b1} << free_next;
+
+    monsoon_port_onehot_mux #(
+        .WIDTH(6),
+        .COUNT(TAGS)
+    ) u_next_mux (
+        .select(free_select),
+        .data_in(tag_next_flat),
+        .data_out(free_next)
+    );
+
+    monsoon_port_onehot_mux #(
+        .WIDTH(3),
+        .COUNT(TAGS)
+    ) u_length_mux (
+        .select(free_next_select),
+        .data_in(tag_length_flat),
+        .data_out(free_next_length)
+    );
+    wire       free_single = list_head[free_link] == list_tail[free_link];
+    wire       next_filling = fill_done && (fill_tag == free_next);
+
+    always @(posedge clk) begin
+        if (!bank_rst_n) begin
+            pick_valid <= 1'b0;
+            free_valid <= 1'b0;
+        end else begin
+            pick_valid <= issue_valid;
+            free_valid <= pick_valid && pick_last;
+        end
+        pick_link <= issue_link;
+        pick_stage <= issue_stage;
+        pick_last <= issue_last;
+        free_link <= pick_link;
+        free_tag <= pick_tag;
+    end
+
+    monsoon_port_tag_table #(
+        .TAGS(TAGS)
+    ) u_table (
+        .clk(clk),
+        .scan_en(scan_en),
+        .epoch(epoch),
+        .write_enable(fill_enable),
+        .write_data(fill_data),
+        .read_valid(pick_valid),
+        .read_tag(pick_tag),
+        .read_stage(pick_stage),
+        .read_data(issue_data)
+    );
+
+    // Flip the epoch once per bank reset
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            epoch <= 1'b0;
+            bank_rst_last <= 1'b0;
+        end else begin
+            bank_rst_last <= bank_rst_n;
+            if (bank_rst_last && !bank_rst_n) begin
+                epoch <= ~epoch;
+            end
+        end
+    end
+
+    // Keep one free tag ready for the next read
+    reg [TAGS-1:0] lowest_free;
+    reg [5:0]      lowest_index;
+
+    always @(*) begin
+        lowest_free = free_mask & ~(free_mask - {{(TAGS-1){1'b0}}, 1'b1});
+        lowest_index = 6'd0;
+        for (index = 0; index < TAGS; index = index + 1) begin
+            lowest_index = lowest_index | (lowest_free[index] ? index[5:0] : 6'd0);
+        end
+    end
+
+    wire refill = !spare_valid || allocate;
+
+    always @(posedge clk) begin
+        if (!bank_rst_n) begin
+            free_mask <= {TAGS{1'b1}};
+            spare_valid <= 1'b0;
+        end else begin
+            if (refill) begin
+                spare_valid <= |free_mask;
+                spare_tag <= lowest_index;
+            end
+            free_mask <= (free_mask & ~(refill ? lowest_free : {TAGS{1'b0}}))
+                | (free_valid ? ({{(TAGS-1){1'b0}}, 1'b1} << free_tag) : {TAGS{1'b0}});
+        end
+    end
+
+    // Track each tag from its read to its delivery
+    generate
+        for (tag = 0; tag < TAGS; tag = tag + 1) begin : g_tag
+            wire       allocated = allocate && (offer_tag[5:0] == tag);
+            wire       freed = free_valid && (free_tag == tag);
+            wire       filled = fill_done && (fill_tag == tag);
+            wire       linked = allocate && list_valid[offer_link] && (list_tail[offer_link] == tag)
+                           && !(free_valid && (free_link == offer_link) && free_single);
+            wire       gated_clk;
+            reg  [5:0] next_value;
+
+            always @(posedge clk) begin
+                if (!bank_rst_n) begin
+                    outstanding[tag] <= 1'b0;
+                    full[tag] <= 1'b0;
+                end else begin
+                    if (allocated) begin
+                        outstanding[tag] <= 1'b1;
+                        full[tag] <= 1'b0;
+                    end else if (freed) begin
+                        outstanding[tag] <= 1'b0;
+                        full[tag] <= 1'b0;
+                    end else if (filled) begin
+                        full[tag] <= 1'b1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (filled) begin
+                    tag_length[tag] <= fill_count;
+                end
+            end
+
+            monsoon_clock_gate u_next_gate (
+                .clk(clk),
+                .enable(linked),
+                .scan_en(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                next_value <= offer_tag[5:0];
+            end
+
+            assign tag_next_flat[6*tag +: 6] = next_value;
+            assign tag_length_flat[3*tag +: 3] = tag_length[tag];
+        end
+    endgenerate
+
+    // Keep the issue-order list of each link
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_list
+            wire appended = allocate && (offer_link == link);
+            wire popped = free_valid && (free_link == link);
+            wire emptied = popped && free_single;
+            wire head_filled = fill_done && list_valid[link] && (list_head[link] == fill_tag);
+            wire picked_last = issue_valid && issue_last && (issue_link == link);
+            wire picked_pending = (pick_valid && pick_last && (pick_link == link)) || popped;
+
+            always @(posedge clk) begin
+                if (!bank_rst_n) begin
+                    list_valid[link] <= 1'b0;
+                    head_full[link] <= 1'b0;
+                    ready_q[link] <= 1'b0;
+                end else begin
+                    if (appended) begin
+                        list_tail[link] <= offer_tag[5:0];
+                    end
+                    if (appended && (!list_valid[link] || emptied)) begin
+                        list_valid[link] <= 1'b1;
+                        list_head[link] <= offer_tag[5:0];
+                        head_full[link] <= 1'b0;
+                    end else if (emptied) begin
+                        list_valid[link] <= 1'b0;
+                        head_full[link] <= 1'b0;
+                    end else if (popped) begin
+                        list_head[link] <= free_next;
+                        head_full[link] <= (|(free_next_select & full)) || next_filling;
+                        head_length[link] <= next_filling ? fill_count : free_next_length;
+                    end else if (head_filled) begin
+                        head_full[link] <= 1'b1;
+                        head_length[link] <= fill_count;
+                    end
+                    ready_q[link] <= list_valid[link] && head_full[link] && !picked_last && !picked_pending;
+                end
+            end
+
+            assign completion_ready[link] = ready_q[link];
+            assign completion_length[3*link +: 3] = head_length[link];
+        end
+    endgenerate
+
+endmodule

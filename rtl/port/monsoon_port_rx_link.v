@@ -1,0 +1,165 @@
+// Gearbox receive link
+module monsoon_port_rx_link #(
+    parameter LINK = 0
+) (
+    input  wire        clk_core,
+    input  wire        clk_bank,
+    input  wire [1:0]  phase,
+    input  wire        bank_rst_n,
+    input  wire [2:0]  port_id,
+
+    input  wire        rx_valid,
+    input  wire [31:0] rx_data,
+    output wire        rx_ready,
+    output wire        rx_admit,
+
+    input  wire        admit,
+    output wire        reserve_valid,
+    output wire [2:0]  reserve_words,
+
+    output wire        word_valid,
+    output wire [63:0] word_data,
+    output wire        word_first,
+    output wire        word_last,
+    output wire        word_completion,
+    input  wire        word_pop
+);
+
+    localparam [2:0] LINK_ID = LINK;
+    localparam [2:0] TYPE_COMPLETION = 3'd2;
+
+    // Bank side
+    reg        beat_valid;
+    reg [31:0] beat_data;
+    reg        ready_bank;
+    reg        admit_bank;
+
+    // Core side
+    reg        ready_core;
+    reg        low_valid;
+    reg [31:0] low_data;
+    reg        low_header;
+    reg        in_packet;
+    reg        packet_completion;
+    reg [2:0]  words_left;
+    reg [63:0] entry_data [0:1];
+    reg [1:0]  entry_first;
+    reg [1:0]  entry_last;
+    reg [1:0]  entry_completion;
+    reg [1:0]  count;
+
+    wire        take_beat;
+    wire        header_beat;
+    wire [2:0]  length_field;
+    wire [2:0]  length;
+    wire        beat_completion;
+    wire [31:0] header_low;
+    wire        push;
+    wire        push_last;
+    wire [63:0] push_data;
+    wire [1:0]  count_after_pop;
+
+    // Take beats at the bank edge
+    always @(posedge clk_bank) begin
+        if (!bank_rst_n) begin
+            beat_valid <= 1'b0;
+            ready_bank <= 1'b0;
+            admit_bank <= 1'b0;
+        end else begin
+            beat_valid <= rx_valid & ready_bank;
+            ready_bank <= ready_core;
+            admit_bank <= admit;
+        end
+        beat_data <= rx_data;
+    end
+
+    assign rx_ready = ready_bank;
+    assign rx_admit = admit_bank;
+
+    // Decode the beat in the core cycle after the bank edge
+    assign take_beat = beat_valid && (phase == 2'd0);
+    assign header_beat = !low_valid && !in_packet;
+    assign length_field = beat_data[5:3];
+    assign length = length_field[2] ? 3'd4 : length_field;
+    assign beat_completion = beat_data[2:0] == TYPE_COMPLETION;
+    assign header_low = {beat_data[31:18], port_id, LINK_ID, beat_data[11:6], length, beat_data[2:0]};
+
+    assign reserve_valid = take_beat && header_beat && !beat_completion && bank_rst_n;
+    assign reserve_words = length + 3'd1;
+
+    assign push = take_beat && low_valid;
+    assign push_last = low_header ? (words_left == 3'd0) : (words_left == 3'd1);
+    assign push_data = {beat_data, low_data};
+    assign count_after_pop = count - {1'b0, word_pop};
+
+    // Assemble words
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            low_valid <= 1'b0;
+            low_header <= 1'b0;
+            in_packet <= 1'b0;
+            packet_completion <= 1'b0;
+            words_left <= 3'd0;
+        end else if (take_beat) begin
+            if (!low_valid) begin
+                low_valid <= 1'b1;
+                low_data <= header_beat ? header_low : beat_data;
+                low_header <= header_beat;
+                if (header_beat) begin
+                    in_packet <= 1'b1;
+                    packet_completion <= beat_completion;
+                    words_left <= length;
+                end
+            end else begin
+                low_valid <= 1'b0;
+                if (!low_header) begin
+                    words_left <= words_left - 3'd1;
+                end
+                if (push_last) begin
+                    in_packet <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Queue finished words
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            count <= 2'd0;
+        end else begin
+            count <= count_after_pop + {1'b0, push};
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (word_pop) begin
+            entry_data[0] <= entry_data[1];
+            entry_first[0] <= entry_first[1];
+            entry_last[0] <= entry_last[1];
+            entry_completion[0] <= entry_completion[1];
+        end
+        if (push) begin
+            entry_data[count_after_pop[0]] <= push_data;
+            entry_first[count_after_pop[0]] <= low_header;
+            entry_last[count_after_pop[0]] <= push_last;
+            entry_completion[count_after_pop[0]] <= packet_completion;
+        end
+    end
+
+    // Offer ready for the next bank cycle
+    // Two more beats can arrive before the bank sees this value, so ready needs room for both.
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            ready_core <= 1'b1;
+        end else if (phase == 2'd1) begin
+            ready_core <= count[1] == 1'b0;
+        end
+    end
+
+    assign word_valid = count != 2'd0;
+    assign word_data = entry_data[0];
+    assign word_first = entry_first[0];
+    assign word_last = entry_last[0];
+    assign word_completion = entry_completion[0];
+
+endmodule

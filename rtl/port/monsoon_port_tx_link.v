@@ -1,0 +1,205 @@
+// Gearbox transmit link
+module monsoon_port_tx_link (
+    input  wire        clk_core,
+    input  wire        clk_bank,
+    input  wire [1:0]  phase,
+    input  wire        bank_rst_n,
+    input  wire        logic_rst_n,
+
+    output wire        tx_valid,
+    output wire [31:0] tx_data,
+    input  wire        tx_ready,
+
+    input  wire        write_valid,
+    input  wire [63:0] write_data,
+    input  wire        write_first,
+    input  wire        write_last,
+    input  wire        write_command,
+    output wire [1:0]  occupancy,
+
+    input  wire        barrier_served,
+    output wire        barrier_raised,
+    output wire [3:0]  barrier_group,
+    output wire        command_done
+);
+
+    // Bank side
+    reg        valid_bank;
+    reg [31:0] data_bank;
+    reg        loaded_bank;
+    reg        moved_bank;
+
+    // Core side
+    reg [63:0] entry_data [0:1];
+    reg [1:0]  entry_first;
+    reg [1:0]  entry_last;
+    reg [1:0]  entry_command;
+    reg [1:0]  count;
+    reg        send_high;
+    reg        next_valid;
+    reg [31:0] next_data;
+    reg        next_last;
+    reg        next_command;
+    reg        next_final;
+    reg        shown_last;
+    reg        shown_command;
+    reg        shown_final;
+    reg        packet_final;
+    reg        final_in_flight;
+    reg [3:0]  final_group;
+    reg        barrier_toggle;
+    reg [3:0]  barrier_group_q;
+    reg        command_toggle;
+
+    wire       bank_load;
+    wire       bank_moved;
+    wire       step;
+    wire       refill;
+    wire       head_final;
+    wire       hold_final;
+    wire       take_low;
+    wire       take_high;
+    wire       pop;
+    wire [1:0] count_after_pop;
+    wire       finished;
+
+    // Present beats at the bank edge
+    assign bank_moved = valid_bank & tx_ready;
+    assign bank_load = bank_moved | ~valid_bank;
+
+    always @(posedge clk_bank) begin
+        if (!bank_rst_n) begin
+            valid_bank <= 1'b0;
+            loaded_bank <= 1'b0;
+            moved_bank <= 1'b0;
+        end else begin
+            if (bank_load) begin
+                valid_bank <= next_valid;
+            end
+            loaded_bank <= bank_load & next_valid;
+            moved_bank <= bank_moved;
+        end
+        if (bank_load) begin
+            data_bank <= next_data;
+        end
+    end
+
+    assign tx_valid = valid_bank;
+    assign tx_data = data_bank;
+
+    // Step after each bank edge
+    assign step = phase == 2'd0;
+    assign refill = step && (loaded_bank || !next_valid);
+    assign head_final = entry_first[0] && entry_data[0][29];
+    assign hold_final = head_final && (final_in_flight || (barrier_toggle != barrier_served));
+    assign take_low = refill && (count != 2'd0) && !send_high && !hold_final;
+    assign take_high = refill && (count != 2'd0) && send_high;
+    assign pop = take_high;
+    assign count_after_pop = count - {1'b0, pop};
+    assign finished = step && moved_bank && shown_last;
+
+    // Queue words from the egress side
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            count <= 2'd0;
+        end else begin
+            count <= count_after_pop + {1'b0, write_valid};
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (pop) begin
+            entry_data[0] <= entry_data[1];
+            entry_first[0] <= entry_first[1];
+            entry_last[0] <= entry_last[1];
+            entry_command[0] <= entry_command[1];
+        end
+        if (write_valid) begin
+            entry_data[count_after_pop[0]] <= write_data;
+            entry_first[count_after_pop[0]] <= write_first;
+            entry_last[count_after_pop[0]] <= write_last;
+            entry_command[count_after_pop[0]] <= write_command;
+        end
+    end
+
+    // Prepare the next beat
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            send_high <= 1'b0;
+            next_valid <= 1'b0;
+            next_last <= 1'b0;
+            next_command <= 1'b0;
+            next_final <= 1'b0;
+            packet_final <= 1'b0;
+        end else if (refill) begin
+            next_valid <= take_low || take_high;
+            if (take_low) begin
+                send_high <= 1'b1;
+                next_data <= entry_data[0][31:0];
+                next_last <= 1'b0;
+                next_command <= entry_command[0];
+                next_final <= head_final || (packet_final && !entry_first[0]);
+                if (entry_first[0]) begin
+                    packet_final <= head_final;
+                end
+            end else if (take_high) begin
+                send_high <= 1'b0;
+                next_data <= entry_data[0][63:32];
+                next_last <= entry_last[0];
+                next_command <= entry_command[0];
+                next_final <= packet_final;
+            end
+        end
+    end
+
+    // Track the beat on the pins
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            shown_last <= 1'b0;
+            shown_command <= 1'b0;
+            shown_final <= 1'b0;
+        end else if (step) begin
+            if (loaded_bank) begin
+                shown_last <= next_last;
+                shown_command <= next_command;
+                shown_final <= next_final;
+            end else if (moved_bank) begin
+                shown_last <= 1'b0;
+            end
+        end
+    end
+
+    // Send one final packet at a time
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            final_in_flight <= 1'b0;
+        end else if (take_low && head_final) begin
+            final_in_flight <= 1'b1;
+            final_group <= entry_data[0][28:25];
+        end else if (finished && shown_final) begin
+            final_in_flight <= 1'b0;
+        end
+    end
+
+    // Raise barrier and command events
+    always @(posedge clk_core) begin
+        if (!logic_rst_n) begin
+            barrier_toggle <= 1'b0;
+            command_toggle <= 1'b0;
+        end else if (finished && bank_rst_n) begin
+            if (shown_final) begin
+                barrier_toggle <= ~barrier_toggle;
+                barrier_group_q <= final_group;
+            end
+            if (shown_command) begin
+                command_toggle <= ~command_toggle;
+            end
+        end
+    end
+
+    assign occupancy = count;
+    assign barrier_raised = barrier_toggle;
+    assign barrier_group = barrier_group_q;
+    assign command_done = command_toggle;
+
+endmodule
