@@ -1,0 +1,161 @@
+// Clocks, resets and align
+module monsoon_noc_clocks (
+    input  wire       clk_core,
+    input  wire       clk_scan,
+    input  wire       scan_mode,
+    input  wire       align,
+    input  wire       rst_n,
+    input  wire       rst_bank_n,
+    input  wire       rst_axi_n,
+    output wire       core_clk,
+    output wire       half_clk,
+    output reg  [7:0] port_div_rst_n,
+    output reg  [7:0] port_rst_n,
+    output reg  [7:0] port_bank_rst_n,
+    output reg        top_rst_n,
+    output reg        half_rst_n,
+    output reg        axi_rst_n,
+    output wire       phase_odd,
+    output wire       align_mismatch
+);
+
+    wire       rst_sync_n;
+    wire       bank_sync_n;
+    wire       axi_sync_n;
+    wire       half_divided;
+    reg        align_seen;
+    reg  [1:0] phase;
+    reg        div_release;
+    reg        logic_release;
+    reg  [2:0] release_count;
+    reg        top_div_pipe_n;
+    reg        top_rst_pipe_n;
+    reg        axi_pipe_n;
+    reg        top_div_rst_n;
+    reg        half_divider;
+
+    // Core clock mux
+    monsoon_clock_mux u_core_mux (
+        .clk_a(clk_core),
+        .clk_b(clk_scan),
+        .select_b(scan_mode),
+        .clk_out(core_clk)
+    );
+
+    // Reset synchronizers
+    monsoon_sync u_rst_sync (
+        .clk(core_clk),
+        .data_in(rst_n),
+        .data_out(rst_sync_n)
+    );
+
+    monsoon_sync u_bank_sync (
+        .clk(core_clk),
+        .data_in(rst_bank_n),
+        .data_out(bank_sync_n)
+    );
+
+    monsoon_sync u_axi_sync (
+        .clk(core_clk),
+        .data_in(rst_axi_n),
+        .data_out(axi_sync_n)
+    );
+
+    // Sample align
+    always @(posedge core_clk) begin
+        align_seen <= align;
+    end
+
+    // Phase counter
+    // Loading 1 one cycle after the sampling edge makes the count read 0 eight cycles after it.
+    always @(posedge core_clk) begin
+        if (align_seen && !logic_release) begin
+            phase <= 2'd1;
+        end else begin
+            phase <= phase + 2'd1;
+        end
+    end
+
+    assign phase_odd = phase[0];
+
+    // Release sequence
+    // The dividers are released here in a phase-1 cycle. Two registers later, in the
+    // partitions and the top, that is a phase-3 cycle, so the first divided edge begins
+    // phase 0. The logic follows 8 cycles later and leaves reset on a phase-0 edge too.
+    always @(posedge core_clk) begin
+        if (!rst_sync_n || (align_seen && !logic_release)) begin
+            div_release <= 1'b0;
+            logic_release <= 1'b0;
+            release_count <= 3'd0;
+        end else begin
+            if (!div_release && phase == 2'd0) begin
+                div_release <= 1'b1;
+            end
+            if (div_release && !logic_release) begin
+                release_count <= release_count + 3'd1;
+            end
+            if (release_count == 3'd7) begin
+                logic_release <= 1'b1;
+            end
+        end
+    end
+
+    // Partition reset pipelines
+    always @(posedge core_clk) begin
+        port_div_rst_n <= {8{div_release}};
+        port_rst_n <= {8{logic_release}};
+        port_bank_rst_n <= {8{bank_sync_n}};
+    end
+
+    // Top reset pipelines
+    // The top takes one more register, matching the one inside each partition.
+    always @(posedge core_clk) begin
+        top_div_pipe_n <= div_release;
+        top_rst_pipe_n <= logic_release;
+        axi_pipe_n <= axi_sync_n;
+        top_div_rst_n <= top_div_pipe_n;
+        top_rst_n <= top_rst_pipe_n;
+    end
+
+    // Resets of the clk_half logic
+    // These change only on edges that begin phase 1 or 3. A register that changed on a
+    // clk_half edge would be seen a cycle early by simulation, though not by the cells.
+    always @(posedge core_clk) begin
+        if (!phase[0]) begin
+            half_rst_n <= top_rst_pipe_n;
+            axi_rst_n <= axi_pipe_n && top_rst_pipe_n;
+        end
+    end
+
+    // Align check
+    monsoon_noc_handover u_align_flag (
+        .clk(core_clk),
+        .rst_n(logic_release),
+        .phase_odd(phase[0]),
+        .event_seen(align_seen && phase != 2'd0),
+        .flag(align_mismatch)
+    );
+
+    // Half-rate divider
+    always @(posedge core_clk) begin
+        if (!top_div_rst_n) begin
+            half_divider <= 1'b0;
+        end else begin
+            half_divider <= !half_divider;
+        end
+    end
+
+    monsoon_clock_buffer u_half_buffer (
+        .clk_in(half_divider),
+        .clk_out(half_divided)
+    );
+
+    // Divider bypass in scan
+    monsoon_clock_mux u_half_mux (
+        .clk_a(half_divided),
+        .clk_b(core_clk),
+        .select_b(scan_mode),
+        .clk_out(half_clk)
+    );
+
+endmodule
