@@ -66,9 +66,9 @@ While the logic reset is asserted, an ``align`` pulse sampled high on a
 ``clk_core`` rising edge ``E`` loads the counter so that it reads 0 in the
 cycle that starts 8 ``clk_core`` cycles after ``E`` (``ALIGN_LATENCY`` = 8),
 and asserts the divider reset again. The counter counts modulo 4 in every
-other cycle. The divider reset is released only in a cycle whose phase is 0
-at the partitions, so every divided clock rises on a ``clk_core`` edge that
-begins phase 0. An align pulse that restarts the dividers also restarts the
+other cycle. The divider reset is timed so that every divided clock first
+rises on the ``clk_core`` edge that begins phase 0, in every partition and at
+the top. An align pulse that restarts the dividers also restarts the
 logic reset, which then ends 8 cycles after the new divider release. The host must give one align
 pulse while ``rst_n`` is low before ``rst_n`` first rises, because the phase
 counter has no reset. Each reset pin must stay low for at least two

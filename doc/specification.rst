@@ -599,12 +599,39 @@ keeps full read rate. Because each completion also carries its header, the
 tx links can deliver at most one completion every five core cycles per
 port, so the rule has a margin of a quarter.
 
-``TAGS`` is set from the first synthesis. Each tag costs its 256 data flops
-and their share of the read multiplexer, about 400 cells (an estimate). The
-value in 16 to 64 that brings the partition nearest 27,000 cells is taken,
-and the README's table of results gives the chosen value and the answer
-time that follows from it. The bench run of reads at full rate uses that
-answer time.
+``TAGS`` is set from the first synthesis: the value in 16 to 64 that brings
+the partition nearest 27,000 cells is taken. The counts below come from
+synthesis of the first full RTL at the slow corner, before scan and layout.
+Each tag costs about 760 cells, because every tag data flop also needs an
+inverter (the kit's scan flops have an inverted output only).
+
+.. list-table:: Partition cells by ``TAGS``, first synthesis
+   :header-rows: 1
+
+   * - ``TAGS``
+     - Cells
+     - Registers
+   * - 16
+     - 37,304
+     - 12,831
+   * - 32
+     - 49,771
+     - 18,098
+   * - 48
+     - 62,363
+     - 23,397
+   * - 64
+     - 75,376
+     - 28,645
+
+``TAGS`` is therefore 16, and the partition is about 38% over its planned
+size even there. At 16 tags the round trip (``102 + A``) is never under
+``4 x TAGS`` = 64 core cycles, so no answer time keeps full read rate. A
+port that issues only reads reaches ``64 / (102 + A)`` of full read rate,
+0.60 at the shortest answer time of one clk_bank cycle. Mixed traffic, in
+which reads are a share of a port's requests, is not limited by this. The
+bench run of reads measures the read rate at the shortest answer time
+against this figure.
 
 Mailbox and barriers
 --------------------
@@ -761,8 +788,9 @@ Bank obligations
 
 The obligations listed under Bank links in the interface document are what
 the deadlock argument below and the read rate above rest on. In addition, a
-bank that is to keep full read rate answers a READ within ``TAGS - 26``
-clk_bank cycles, and a bank restarts its rx and tx links at a packet
+bank that is to keep full read rate must answer a READ within ``TAGS - 26``
+clk_bank cycles (none is enough at the chosen 16 tags, see Reads and
+completion tags), and a bank restarts its rx and tx links at a packet
 boundary whenever ``rst_n`` or ``rst_bank_n`` is asserted.
 
 Deadlock freedom
