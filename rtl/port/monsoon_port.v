@@ -63,6 +63,7 @@ module monsoon_port #(
 
     // Gearbox
     wire [7:0]   admit;
+    wire [31:0]  request_room;
     wire [7:0]   reserve_valid;
     wire [23:0]  reserve_words;
     wire [7:0]   word_valid;
@@ -97,6 +98,7 @@ module monsoon_port #(
         .bank_tx_ready(bank_tx_ready),
         .bank_tx_data(bank_tx_data),
         .admit(admit),
+        .request_room(request_room),
         .reserve_valid(reserve_valid),
         .reserve_words(reserve_words),
         .word_valid(word_valid),
@@ -121,6 +123,8 @@ module monsoon_port #(
     wire [7:0]  head_valid;
     wire [7:0]  head_whole;
     wire [7:0]  head_read;
+    wire [7:0]  head_epoch;
+    wire        epoch;
     wire [23:0] head_dest;
     wire [23:0] head_words;
     wire [7:0]  head_pop;
@@ -141,6 +145,7 @@ module monsoon_port #(
         .bank_rst_n(bank_rst_n),
         .scan_en(scan_en),
         .phase(phase),
+        .epoch(epoch),
         .word_valid(word_valid),
         .word_data(word_data),
         .word_first(word_first),
@@ -150,9 +155,11 @@ module monsoon_port #(
         .reserve_valid(reserve_valid),
         .reserve_words(reserve_words),
         .admit(admit),
+        .request_room(request_room),
         .head_valid(head_valid),
         .head_whole(head_whole),
         .head_read(head_read),
+        .head_epoch(head_epoch),
         .head_dest(head_dest),
         .head_words(head_words),
         .head_pop(head_pop),
@@ -196,12 +203,14 @@ module monsoon_port #(
         .head_valid(head_valid),
         .head_whole(head_whole),
         .head_read(head_read),
+        .head_epoch(head_epoch),
         .head_dest(head_dest),
         .head_words(head_words),
         .head_pop(head_pop),
         .completion_whole(completion_whole),
         .completion_dest(completion_dest),
         .completion_words(completion_words),
+        .epoch(epoch),
         .read_valid(read_valid),
         .read_address(read_address),
         .read_data(read_data),

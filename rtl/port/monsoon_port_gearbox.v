@@ -16,6 +16,7 @@ module monsoon_port_gearbox (
     output wire [255:0] bank_tx_data,
 
     input  wire [7:0]   admit,
+    input  wire [31:0]  request_room,
     output wire [7:0]   reserve_valid,
     output wire [23:0]  reserve_words,
     output wire [7:0]   word_valid,
@@ -54,6 +55,7 @@ module monsoon_port_gearbox (
                 .rx_ready(bank_rx_ready[link]),
                 .rx_admit(bank_rx_admit[link]),
                 .admit(admit[link]),
+                .request_room(request_room[4*link +: 4]),
                 .reserve_valid(reserve_valid[link]),
                 .reserve_words(reserve_words[3*link +: 3]),
                 .word_valid(word_valid[link]),

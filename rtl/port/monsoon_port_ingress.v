@@ -5,6 +5,7 @@ module monsoon_port_ingress (
     input  wire         bank_rst_n,
     input  wire         scan_en,
     input  wire [1:0]   phase,
+    input  wire         epoch,
 
     input  wire [7:0]   word_valid,
     input  wire [511:0] word_data,
@@ -15,10 +16,12 @@ module monsoon_port_ingress (
     input  wire [7:0]   reserve_valid,
     input  wire [23:0]  reserve_words,
     output wire [7:0]   admit,
+    output wire [31:0]  request_room,
 
     output wire [7:0]   head_valid,
     output wire [7:0]   head_whole,
     output wire [7:0]   head_read,
+    output wire [7:0]   head_epoch,
     output wire [23:0]  head_dest,
     output wire [23:0]  head_words,
     input  wire [7:0]   head_pop,
@@ -43,6 +46,7 @@ module monsoon_port_ingress (
     reg [6:0]   write_address;
     reg [63:0]  write_data;
     reg [7:0]   admit_q;
+    reg [3:0]   room_q [0:7];
 
     wire [7:0]  candidate;
     wire [7:0]  grant;
@@ -53,7 +57,7 @@ module monsoon_port_ingress (
     wire [2:0]  granted_link;
     wire [2:0]  granted_length;
     wire [2:0]  header_words;
-    wire [6:0]  desc_value;
+    wire [7:0]  desc_value;
 
     // Per-link state
     reg [3:0]  write_pointer [0:7];
@@ -109,7 +113,7 @@ module monsoon_port_ingress (
     assign granted_link = {|(grant & 8'hf0), |(grant & 8'hcc), |(grant & 8'haa)};
     assign granted_length = granted_data[5:3];
     assign header_words = granted_length + 3'd1;
-    assign desc_value = {granted_data[2:0] == TYPE_READ, granted_data[11:9], header_words};
+    assign desc_value = {epoch, granted_data[2:0] == TYPE_READ, granted_data[11:9], header_words};
 
     // Register the write
     always @(posedge clk) begin
@@ -154,7 +158,7 @@ module monsoon_port_ingress (
             wire [2:0] reserved_packets = pending_packets[link] + whole_packets[link];
             wire [1:0] head_index = desc_read_pointer[link];
             wire [3:0] entry_write;
-            wire [6:0] entry_value [0:3];
+            wire [7:0] entry_value [0:3];
 
             // Count reserved words and packets
             always @(posedge clk) begin
@@ -191,6 +195,17 @@ module monsoon_port_ingress (
                     admit_q[link] <= (reserved_words <= 4'd6) && (reserved_packets < 3'd4);
                 end
             end
+
+            // Count the free request words for the fit check of each header
+            always @(posedge clk) begin
+                if (!bank_rst_n || (reserved_packets >= 3'd4)) begin
+                    room_q[link] <= 4'd0;
+                end else begin
+                    room_q[link] <= 4'd11 - reserved_words;
+                end
+            end
+
+            assign request_room[4*link +: 4] = room_q[link];
 
             // Move the request write pointer
             always @(posedge clk) begin
@@ -235,7 +250,7 @@ module monsoon_port_ingress (
             genvar entry;
             for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
                 wire       gated_clk;
-                reg  [6:0] value;
+                reg  [7:0] value;
 
                 assign entry_write[entry] = desc_push && (desc_write_pointer[link] == entry);
 
@@ -256,6 +271,7 @@ module monsoon_port_ingress (
             assign head_valid[link] = desc_count[link] != 3'd0;
             assign head_whole[link] = desc_whole[link][head_index];
             assign head_read[link] = entry_value[head_index][6];
+            assign head_epoch[link] = entry_value[head_index][7];
             assign head_dest[3*link +: 3] = entry_value[head_index][5:3];
             assign head_words[3*link +: 3] = entry_value[head_index][2:0];
 

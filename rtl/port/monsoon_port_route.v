@@ -11,12 +11,14 @@ module monsoon_port_route #(
     input  wire [7:0]   head_valid,
     input  wire [7:0]   head_whole,
     input  wire [7:0]   head_read,
+    input  wire [7:0]   head_epoch,
     input  wire [23:0]  head_dest,
     input  wire [23:0]  head_words,
     output wire [7:0]   head_pop,
     input  wire [7:0]   completion_whole,
     input  wire [23:0]  completion_dest,
     input  wire [23:0]  completion_words,
+    output wire         epoch,
 
     output wire         read_valid,
     output wire [6:0]   read_address,
@@ -73,29 +75,38 @@ module monsoon_port_route #(
     reg [2:0]  offer_link;
     reg        offer_completion;
     reg        offer_read;
+    reg        offer_tagged;
     reg [6:0]  offer_tag;
 
     // Per-link and per-destination state
     reg [7:0]  busy;
     reg [7:0]  completion_offered;
-    reg [7:0]  waiting_last;
     reg [7:0]  older [0:7];
     reg [3:0]  offer_pointer [0:7];
-    reg [4:0]  credit [0:7];
-    reg [3:0]  tokens_seen [0:7];
+    reg [15:0] credit_level [0:7];
     reg [3:0]  tokens_applied [0:7];
     reg [1:0]  excess_count [0:7];
     reg [2:0]  queue_count [0:7];
     reg [18:0] queue_entry [0:7][0:3];
-    reg [7:0]  eligible_request;
-    reg [7:0]  eligible_completion;
+
+    // Eligibility registers
+    reg [7:0]  request_alone;
+    reg [7:0]  request_after_reply;
+    reg [7:0]  request_after_request;
+    reg [4:0]  request_margin [0:7];
+    reg [7:0]  request_tagged;
+    reg [2:0]  request_dest_q [0:7];
+    reg [7:0]  reply_alone;
+    reg [7:0]  reply_after_offer;
 
     // Tag state
-    reg             epoch;
+    reg             epoch_q;
     reg             bank_rst_last;
     reg [TAGS-1:0]  free_mask;
-    reg             spare_valid;
-    reg [5:0]       spare_tag;
+    reg             spare0_valid;
+    reg [5:0]       spare0_tag;
+    reg             spare1_valid;
+    reg [5:0]       spare1_tag;
     reg [TAGS-1:0]  outstanding;
     reg [TAGS-1:0]  full;
     reg [2:0]       tag_length [0:TAGS-1];
@@ -108,56 +119,87 @@ module monsoon_port_route #(
     reg [2:0]       head_length [0:7];
     reg [7:0]       ready_q;
 
-    // Candidate fields
-    wire [7:0] waiting;
-    wire [2:0] request_dest [0:7];
-    wire [2:0] request_words [0:7];
-    wire [2:0] reply_dest [0:7];
-    wire [7:0] oldest;
-    wire [7:0] credit_ok;
-    wire [7:0] request_recent;
-    wire [7:0] reply_recent;
-    wire       tag_ok;
-
-    assign waiting = head_valid & head_whole & ~busy;
-    assign tag_ok = offer_valid && offer_read ? |free_mask : spare_valid;
+    // Account for the offer a cycle later
+    wire offer_request = offer_valid && !offer_completion;
+    wire allocate = offer_request && offer_tagged && bank_rst_n;
 
     generate
-        for (link = 0; link < 8; link = link + 1) begin : g_candidate
-            wire [7:0] blocks;
+        for (link = 0; link < 8; link = link + 1) begin : g_link_state
+            assign head_pop[link] = offer_request && (offer_link == link);
+        end
+    endgenerate
 
-            assign request_dest[link] = head_dest[3*link +: 3];
-            assign request_words[link] = head_words[3*link +: 3];
-            assign reply_dest[link] = completion_dest[3*link +: 3];
+    // Credit after the offer in flight
+    // Credit is kept as a thermometer code (bit k set while at least k+1 words are held),
+    // so a subtraction is a shift and every comparison against a length is one bit.
+    wire [127:0] after_spend_flat;
 
-            // Find the oldest head per destination
+    generate
+        for (dest = 0; dest < 8; dest = dest + 1) begin : g_spend
+            wire spend = offer_request && (offer_dest == dest);
+
+            assign after_spend_flat[16*dest +: 16] = spend ? (credit_level[dest] >> offer_words) : credit_level[dest];
+        end
+    endgenerate
+
+    // Queue room after the offer in flight and this cycle's grant
+    wire [7:0] queue_at_most_two;
+    wire [7:0] queue_at_most_three;
+    wire [7:0] queue_at_most_four;
+
+    generate
+        for (dest = 0; dest < 8; dest = dest + 1) begin : g_room
+            wire push = offer_valid && (offer_dest == dest);
+
+            assign queue_at_most_two[dest] = queue_count[dest] <= (push ? 3'd1 : 3'd2);
+            assign queue_at_most_three[dest] = queue_count[dest] <= (push ? 3'd2 : 3'd3);
+            assign queue_at_most_four[dest] = !push || (queue_count[dest] <= 3'd3);
+        end
+    endgenerate
+
+    // Leave out the link whose head is on offer now
+    wire [7:0] waiting;
+    wire [7:0] pending_request;
+    wire [7:0] pending_reply;
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_pending
+            assign pending_request[link] = offer_request && (offer_link == link);
+            assign pending_reply[link] = offer_valid && offer_completion && (offer_link == link);
+        end
+    endgenerate
+
+    assign waiting = head_valid & head_whole & ~busy & ~pending_request;
+
+    // Rank the waiting heads per destination
+    wire [7:0] oldest;
+    wire [7:0] second;
+    wire [7:0] blocks [0:7];
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_rank
             for (other = 0; other < 8; other = other + 1) begin : g_other
                 if (other == link) begin : g_self
-                    assign blocks[other] = 1'b0;
+                    assign blocks[link][other] = 1'b0;
                 end else begin : g_pair
-                    assign blocks[other] = waiting[other]
+                    assign blocks[link][other] = waiting[other]
                         && (head_dest[3*other +: 3] == head_dest[3*link +: 3])
                         && !older[link][other];
                 end
             end
 
-            assign oldest[link] = waiting[link] && !(|blocks);
-            assign credit_ok[link] = credit[request_dest[link]] >= {2'b00, request_words[link]};
-            assign request_recent[link] = offer_valid && (request_dest[link] == offer_dest);
-            assign reply_recent[link] = offer_valid && (reply_dest[link] == offer_dest);
+            assign oldest[link] = waiting[link] && !(|blocks[link]);
+        end
+
+        // A head whose only older rival is the oldest goes next once the oldest is offered
+        for (link = 0; link < 8; link = link + 1) begin : g_second
+            assign second[link] = waiting[link] && (|blocks[link]) && !(|(blocks[link] & ~oldest));
         end
     endgenerate
 
     // Age the waiting heads
-    always @(posedge clk) begin
-        if (!logic_rst_n) begin
-            waiting_last <= 8'h00;
-        end else begin
-            waiting_last <= waiting;
-        end
-    end
-
-    wire [7:0] enters = waiting & ~waiting_last;
+    // A head that is not waiting is kept younger than every waiting head, so a head is already
+    // the youngest in the cycle that it starts to wait and the order needs no update then.
     integer row;
     integer column;
 
@@ -165,11 +207,11 @@ module monsoon_port_route #(
         for (row = 0; row < 8; row = row + 1) begin
             for (column = 0; column < 8; column = column + 1) begin
                 if (row != column) begin
-                    if (!logic_rst_n || (enters[row] && enters[column])) begin
+                    if (!logic_rst_n) begin
                         older[row][column] <= row < column;
-                    end else if (enters[row]) begin
+                    end else if (!waiting[row] && waiting[column]) begin
                         older[row][column] <= 1'b0;
-                    end else if (enters[column]) begin
+                    end else if (waiting[row] && !waiting[column]) begin
                         older[row][column] <= 1'b1;
                     end
                 end
@@ -177,25 +219,48 @@ module monsoon_port_route #(
         end
     end
 
-    // Skip the destination offered last cycle, because its credit and queue count are updated a cycle late.
+    // Register eligibility for the next cycle's choice
+    // Each head is judged twice: as it stands, and as it would stand after the offer chosen in
+    // this cycle, which is known only next cycle. Both answers are registered and the choice
+    // picks one, so consecutive offers to one destination need no long path.
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_eligible
+            wire [2:0]  request_dest = head_dest[3*link +: 3];
+            wire [2:0]  request_words = head_words[3*link +: 3];
+            wire [2:0]  reply_dest = completion_dest[3*link +: 3];
+            wire [12:0] avail = after_spend_flat[16*request_dest +: 13];
+            wire [5:0]  margin = avail[{1'b0, request_words - 3'd1} +: 6];
+            wire        request_pop = xbar_gnt_valid && (xbar_gnt_dest == request_dest);
+            wire        reply_pop = xbar_gnt_valid && (xbar_gnt_dest == reply_dest);
+            wire        request_room = request_pop ? queue_at_most_four[request_dest] : queue_at_most_three[request_dest];
+            wire        request_room_after = request_pop ? queue_at_most_three[request_dest] : queue_at_most_two[request_dest];
+            wire        reply_room = reply_pop ? queue_at_most_four[reply_dest] : queue_at_most_three[reply_dest];
+            wire        reply_room_after = reply_pop ? queue_at_most_three[reply_dest] : queue_at_most_two[reply_dest];
+            wire        reply_waiting = completion_whole[link] && !completion_offered[link] && !pending_reply[link];
+
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
-                    eligible_request[link] <= 1'b0;
-                    eligible_completion[link] <= 1'b0;
+                    request_alone[link] <= 1'b0;
+                    request_after_reply[link] <= 1'b0;
+                    request_after_request[link] <= 1'b0;
+                    reply_alone[link] <= 1'b0;
+                    reply_after_offer[link] <= 1'b0;
                 end else begin
-                    eligible_request[link] <= oldest[link] && credit_ok[link] && !request_recent[link]
-                        && (queue_count[request_dest[link]] != 3'd4)
-                        && (!head_read[link] || tag_ok);
-                    eligible_completion[link] <= completion_whole[link] && !completion_offered[link]
-                        && !reply_recent[link] && (queue_count[reply_dest[link]] != 3'd4);
+                    request_alone[link] <= oldest[link] && margin[0] && request_room;
+                    request_after_reply[link] <= oldest[link] && margin[0] && request_room_after;
+                    request_after_request[link] <= second[link] && request_room_after;
+                    reply_alone[link] <= reply_waiting && reply_room;
+                    reply_after_offer[link] <= reply_waiting && reply_room_after;
                 end
+                request_margin[link] <= margin[5:1];
+                request_tagged[link] <= head_read[link] && (head_epoch[link] == epoch_q);
+                request_dest_q[link] <= request_dest;
             end
         end
     endgenerate
 
     // Pick one offer per cycle
+    wire        tag_ready = allocate ? spare1_valid : spare0_valid;
     wire [15:0] candidates;
     wire [15:0] grant;
     wire [2:0]  granted_link;
@@ -203,12 +268,23 @@ module monsoon_port_route #(
     wire [2:0]  granted_dest;
     wire [2:0]  granted_words;
     wire        granted_read;
+    wire        granted_tagged;
+    wire        granted_epoch;
 
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_mask
-            assign candidates[link] = eligible_request[link] && !request_recent[link]
-                && !(head_read[link] && offer_valid && offer_read);
-            assign candidates[8 + link] = eligible_completion[link] && !reply_recent[link];
+            wire [7:0] margin = {2'b00, request_margin[link], 1'b0};
+            wire       same_request = offer_valid && (offer_dest == request_dest_q[link]);
+            wire       same_reply = offer_valid && (offer_dest == completion_dest[3*link +: 3]);
+            wire       after_request = request_after_request[link] && margin[offer_words];
+            wire       request_ok = !same_request ? request_alone[link]
+                                  : offer_completion ? request_after_reply[link]
+                                  : after_request;
+
+            assign candidates[link] = request_ok && !pending_request[link]
+                && (!request_tagged[link] || tag_ready);
+            assign candidates[8 + link] = (same_reply ? reply_after_offer[link] : reply_alone[link])
+                && !pending_reply[link];
         end
     endgenerate
 
@@ -246,6 +322,11 @@ module monsoon_port_route #(
     );
 
     assign granted_read = |(grant[7:0] & head_read);
+    assign granted_tagged = |(grant[7:0] & request_tagged);
+    assign granted_epoch = |(grant[7:0] & head_epoch);
+
+    // Take the second ready tag when the offer in flight takes the first
+    wire [5:0] granted_tag = allocate ? spare1_tag : spare0_tag;
 
     always @(posedge clk) begin
         if (!logic_rst_n) begin
@@ -258,22 +339,13 @@ module monsoon_port_route #(
         offer_link <= granted_link;
         offer_completion <= granted_completion;
         offer_read <= granted_read;
-        offer_tag <= {epoch, spare_tag};
+        offer_tagged <= granted_tagged;
+        offer_tag <= {granted_epoch, granted_tagged ? granted_tag : 6'd0};
     end
 
     assign xbar_req_valid = offer_valid;
     assign xbar_req_dest = offer_dest;
     assign xbar_req_len = offer_words;
-
-    // Account for the offer a cycle later
-    wire offer_request = offer_valid && !offer_completion;
-    wire allocate = offer_valid && offer_read && !offer_completion && bank_rst_n;
-
-    generate
-        for (link = 0; link < 8; link = link + 1) begin : g_link_state
-            assign head_pop[link] = offer_request && (offer_link == link);
-        end
-    endgenerate
 
     wire [3:0] offer_start = offer_completion ? 4'd11 : offer_pointer[offer_link];
     wire [18:0] offer_entry = {offer_read, offer_completion, offer_words, offer_tag, offer_link, offer_start};
@@ -338,26 +410,23 @@ module monsoon_port_route #(
     endgenerate
 
     // Credit counters
+    // The ring stop's token counts on clk_half are compared here without a register of their
+    // own, so a token reaches the counter in the core cycle after the stop takes it.
     generate
         for (dest = 0; dest < 8; dest = dest + 1) begin : g_credit
-            wire       spend = offer_request && (offer_dest == dest);
-            wire       ring_token = tokens_seen[dest] != tokens_applied[dest];
-            wire       own_token = self_token && (port_id == dest);
-            wire       token = ring_token || own_token;
-            wire [4:0] after_spend = credit[dest] - (spend ? {2'b00, offer_words} : 5'd0);
-            wire       excess = token && (after_spend > 5'd8);
-
-            always @(posedge clk) begin
-                tokens_seen[dest] <= ring_tokens[4*dest +: 4];
-            end
+            wire [15:0] after_spend = after_spend_flat[16*dest +: 16];
+            wire        ring_token = ring_tokens[4*dest +: 4] != tokens_applied[dest];
+            wire        own_token = self_token && (port_id == dest);
+            wire        token = ring_token || own_token;
+            wire        excess = token && after_spend[8];
 
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
-                    credit[dest] <= 5'd16;
+                    credit_level[dest] <= 16'hffff;
                     tokens_applied[dest] <= 4'd0;
                     excess_count[dest] <= 2'd0;
                 end else begin
-                    credit[dest] <= (token && !excess) ? after_spend + 5'd8 : after_spend;
+                    credit_level[dest] <= (token && !excess) ? {after_spend[7:0], 8'hff} : after_spend;
                     if (ring_token && !own_token) begin
                         tokens_applied[dest] <= tokens_applied[dest] + 4'd1;
                     end
@@ -591,17 +660,19 @@ module monsoon_port_route #(
     // Flip the epoch once per bank reset
     always @(posedge clk) begin
         if (!logic_rst_n) begin
-            epoch <= 1'b0;
+            epoch_q <= 1'b0;
             bank_rst_last <= 1'b0;
         end else begin
             bank_rst_last <= bank_rst_n;
             if (bank_rst_last && !bank_rst_n) begin
-                epoch <= ~epoch;
+                epoch_q <= ~epoch_q;
             end
         end
     end
 
-    // Keep one free tag ready for the next read
+    assign epoch = epoch_q;
+
+    // Keep two free tags ready, so that reads can be offered back to back
     reg [TAGS-1:0] lowest_free;
     reg [5:0]      lowest_index;
 
@@ -613,16 +684,22 @@ module monsoon_port_route #(
         end
     end
 
-    wire refill = !spare_valid || allocate;
+    wire       kept0_valid = allocate ? spare1_valid : spare0_valid;
+    wire [5:0] kept0_tag = allocate ? spare1_tag : spare0_tag;
+    wire       kept1_valid = !allocate && spare1_valid;
+    wire       refill = (|free_mask) && !kept1_valid;
 
     always @(posedge clk) begin
         if (!bank_rst_n) begin
             free_mask <= {TAGS{1'b1}};
-            spare_valid <= 1'b0;
+            spare0_valid <= 1'b0;
+            spare1_valid <= 1'b0;
         end else begin
-            if (refill) begin
-                spare_valid <= |free_mask;
-                spare_tag <= lowest_index;
+            spare0_valid <= kept0_valid || refill;
+            spare0_tag <= kept0_valid ? kept0_tag : lowest_index;
+            spare1_valid <= kept1_valid || (kept0_valid && refill);
+            if (!kept1_valid) begin
+                spare1_tag <= lowest_index;
             end
             free_mask <= (free_mask & ~(refill ? lowest_free : {TAGS{1'b0}}))
                 | (free_valid ? ({{(TAGS-1){1'b0}}, 1'b1} << free_tag) : {TAGS{1'b0}});

@@ -14,6 +14,7 @@ module monsoon_port_rx_link #(
     output wire        rx_admit,
 
     input  wire        admit,
+    input  wire [3:0]  request_room,
     output wire        reserve_valid,
     output wire [2:0]  reserve_words,
 
@@ -46,13 +47,20 @@ module monsoon_port_rx_link #(
     reg [1:0]  entry_first;
     reg [1:0]  entry_last;
     reg [1:0]  entry_completion;
+    reg [1:0]  entry_held;
     reg [1:0]  count;
+    reg        held;
+    reg [2:0]  held_words;
 
     wire        take_beat;
     wire        header_beat;
     wire [2:0]  length_field;
     wire [2:0]  length;
     wire        beat_completion;
+    wire        request_header;
+    wire        header_fits;
+    wire        held_fits;
+    wire        head_held;
     wire [31:0] header_low;
     wire        push;
     wire        push_last;
@@ -84,8 +92,25 @@ module monsoon_port_rx_link #(
     assign beat_completion = beat_data[2:0] == TYPE_COMPLETION;
     assign header_low = {beat_data[31:18], port_id, LINK_ID, beat_data[11:6], length, beat_data[2:0]};
 
-    assign reserve_valid = take_beat && header_beat && !beat_completion && bank_rst_n;
-    assign reserve_words = length + 3'd1;
+    // Reserve ingress words for a request header
+    // A header that does not fit (sent without admit) is still framed by its clamped length, but
+    // its words stay in this link's queue and ready stays low until the reservation is made.
+    assign request_header = take_beat && header_beat && !beat_completion;
+    assign header_fits = {1'b0, length} + 4'd1 <= request_room;
+    assign held_fits = {1'b0, held_words} <= request_room;
+    assign reserve_valid = ((request_header && header_fits) || (held && held_fits)) && bank_rst_n;
+    assign reserve_words = held ? held_words : length + 3'd1;
+
+    always @(posedge clk_core) begin
+        if (!bank_rst_n) begin
+            held <= 1'b0;
+        end else if (request_header) begin
+            held <= !header_fits;
+            held_words <= length + 3'd1;
+        end else if (held && held_fits) begin
+            held <= 1'b0;
+        end
+    end
 
     assign push = take_beat && low_valid;
     assign push_last = low_header ? (words_left == 3'd0) : (words_left == 3'd1);
@@ -137,12 +162,14 @@ module monsoon_port_rx_link #(
             entry_first[0] <= entry_first[1];
             entry_last[0] <= entry_last[1];
             entry_completion[0] <= entry_completion[1];
+            entry_held[0] <= entry_held[1];
         end
         if (push) begin
             entry_data[count_after_pop[0]] <= push_data;
             entry_first[count_after_pop[0]] <= low_header;
             entry_last[count_after_pop[0]] <= push_last;
             entry_completion[count_after_pop[0]] <= packet_completion;
+            entry_held[count_after_pop[0]] <= low_header && held;
         end
     end
 
@@ -152,11 +179,12 @@ module monsoon_port_rx_link #(
         if (!bank_rst_n) begin
             ready_core <= 1'b1;
         end else if (phase == 2'd1) begin
-            ready_core <= count[1] == 1'b0;
+            ready_core <= (count[1] == 1'b0) && !held;
         end
     end
 
-    assign word_valid = count != 2'd0;
+    assign head_held = held && entry_held[0];
+    assign word_valid = (count != 2'd0) && !head_held;
     assign word_data = entry_data[0];
     assign word_first = entry_first[0];
     assign word_last = entry_last[0];
