@@ -31,6 +31,7 @@ module monsoon_noc_clocks (
     reg        top_div_pipe_n;
     reg        top_rst_pipe_n;
     reg        axi_pipe_n;
+    reg        bank_aligned_n;
     reg        top_div_rst_n;
     reg        half_divider;
 
@@ -100,11 +101,20 @@ module monsoon_noc_clocks (
         end
     end
 
+    // Align the bank reset
+    // Sampling in phase 0 makes the partitions' own copy change on an edge that begins
+    // phase 3, which is no divided-clock edge, and holds it for a whole clk_bank cycle.
+    always @(posedge core_clk) begin
+        if (phase == 2'd0) begin
+            bank_aligned_n <= bank_sync_n;
+        end
+    end
+
     // Partition reset pipelines
     always @(posedge core_clk) begin
         port_div_rst_n <= {8{div_release}};
         port_rst_n <= {8{logic_release}};
-        port_bank_rst_n <= {8{bank_sync_n}};
+        port_bank_rst_n <= {8{bank_aligned_n}};
     end
 
     // Top reset pipelines
