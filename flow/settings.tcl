@@ -1,0 +1,57 @@
+# Flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set threshold_flavors {R L SL}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
+set buffer_master BUFx4_ASAP7_75t_R
+set row_height 0.27
+
+# Run
+set thread_count 4
+set placement_seed 1
+
+# Floorplan, partition
+set port_top monsoon_port
+set port_utilization 0.54
+set placement_growth 0.047
+set port_core_margin 1.08
+set port_macro_halo 2.0
+set port_macro_gap 18.0
+set port_corner_reach 25.0
+
+# Floorplan, top
+set noc_top monsoon_noc
+set channel_width 12.0
+set notch_wall_gap 2.16
+set notch_wall_gap_least 1.08
+set core_margin 1.08
+set notch_width_share 0.30
+set notch_height_share 0.35
+set noc_macro_halo 2.0
+
+# Pins
+set pin_horizontal_layer M4
+set pin_vertical_layer M5
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+
+# Routing layers
+set port_layers {M2 M6}
+set noc_layers {M2 M7}
+set clock_layers_low M4
+
+# Placement
+set tap_distance 25
+set port_density 0.62
+set noc_density 0.60
+set routing_adjustment 0.25

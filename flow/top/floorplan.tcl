@@ -1,0 +1,179 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/libraries.tcl
+set_thread_count $thread_count
+
+# Read the synthesized netlist
+read_verilog $::env(NETLIST)
+link_design $noc_top
+read_constraints $::env(SDC)
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Derive the die from the partition's abstract
+proc snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+set port_master [[ord::get_db] findMaster $port_top]
+set port_width [expr {[$port_master getWidth] / double($dbu)}]
+set port_height [expr {[$port_master getHeight] / double($dbu)}]
+set c $core_margin
+set die_height [expr {floor((2 * $port_height + $channel_width + 2 * $c) / 1.08 + 1e-6) * 1.08}]
+set die_width [expr {2 * $die_height}]
+set notch_west [snap [expr {(1.0 - $notch_width_share) / 2.0 * $die_width}] 0.432]
+set notch_east [expr {$die_width - $notch_west}]
+set notch_top [snap [expr {$notch_height_share * $die_height}] 1.08]
+set wall_gap [expr {$notch_west - $c - $channel_width - 2 * $port_width}]
+if {$wall_gap < $notch_wall_gap_least} {
+    flow_fail [format "partitions leave %.3f um to the notch wall, less than %.3f um" $wall_gap $notch_wall_gap_least]
+}
+puts [format "top: die %.3f x %.3f um, notch %.3f to %.3f um wide and %.3f um high, %.3f um to the notch walls" \
+    $die_width $die_height $notch_west $notch_east $notch_top $wall_gap]
+
+# Outline the die with the notch in the south edge
+set die [list 0 0 $notch_west 0 $notch_west $notch_top $notch_east $notch_top \
+    $notch_east 0 $die_width 0 $die_width $die_height 0 $die_height]
+set core [list $c $c [expr {$notch_west - $c}] $c [expr {$notch_west - $c}] [expr {$notch_top + $c}] \
+    [expr {$notch_east + $c}] [expr {$notch_top + $c}] [expr {$notch_east + $c}] $c \
+    [expr {$die_width - $c}] $c [expr {$die_width - $c}] [expr {$die_height - $c}] $c [expr {$die_height - $c}]]
+initialize_floorplan -site $site_name -die_area $die -core_area $core
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $noc_layers -] -clock $clock_layers_low-[lindex $noc_layers 1]
+
+# Place the partitions in two rows beside the centre column
+# Each corner moves onto the grid that puts the partition's M5 and M4 pin tracks on the top's,
+# mirrored or not: 0.432 um across (sites and M5 tracks) and 0.048 um up (M4 tracks), offset
+# by 0.216 um across (half an M5 pitch on the site grid) and half an M4 pitch up where the
+# partition is mirrored. The rounding keeps every channel at or under its width.
+proc on_grid {value pitch offset round} {
+    set steps [expr {($value - $offset) / $pitch}]
+    set steps [expr {$round eq "ceil" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    expr {$steps * $pitch + $offset}
+}
+set pair_x [expr {$c + $port_width + $channel_width}]
+set nominal_x [list $c $pair_x [expr {$die_width - $pair_x - $port_width}] [expr {$die_width - $c - $port_width}]]
+set port_places {}
+foreach index {0 1 2 3 4 5 6 7} orient {R0 R0 MY MY MX MX R180 R180} {
+    set mirror_x [expr {$orient in {MY R180}}]
+    set mirror_y [expr {$orient in {MX R180}}]
+    set column [expr {$index % 4}]
+    set round [expr {$column % 2 == 0 ? "ceil" : "floor"}]
+    set x [on_grid [lindex $nominal_x $column] 0.432 [expr {$mirror_x ? 0.216 : 0.0}] $round]
+    set y [expr {$index < 4 ? $die_height - $c - $port_height : $c}]
+    set y [on_grid $y 0.048 [expr {$mirror_y ? 0.024 : 0.0}] [expr {$index < 4 ? "floor" : "ceil"}]]
+    lappend port_places $index [list $x $y $orient]
+}
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $port_top && [regexp {(\d+)$} [$inst getName] -> index]} {
+        lassign [dict get $port_places $index] x y orient
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        lappend partitions $inst
+    }
+}
+if {[llength $partitions] != 8} {
+    flow_fail "expected eight partitions, found [llength $partitions]"
+}
+
+# Stand the mailbox memories on the notch ceiling, largest first, pin edges toward the column centre
+set memories {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $port_top} {
+        lappend memories [list [expr {[$master getWidth] * [$master getHeight]}] [$inst getName] $inst]
+    }
+}
+set memories [lmap entry [lsort -integer -decreasing -index 0 [lsort -index 1 $memories]] {lindex $entry 2}]
+set centre [expr {$die_width / 2.0}]
+set ceiling [expr {$notch_top + $c + $noc_macro_halo}]
+set memory_gap 16.0
+set west_stack_y $ceiling
+set east_stack_y $ceiling
+foreach inst $memories {
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    if {$west_stack_y <= $east_stack_y} {
+        set x [snap [expr {$centre - $memory_gap / 2.0 - $width}] 0.054]
+        set y [snap $west_stack_y $row_height]
+        set orient MY
+        set west_stack_y [expr {$y + $height + 2 * $noc_macro_halo}]
+    } else {
+        set x [snap [expr {$centre + $memory_gap / 2.0}] 0.054]
+        set y [snap $east_stack_y $row_height]
+        set orient R0
+        set east_stack_y [expr {$y + $height + 2 * $noc_macro_halo}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# Cut rows around the macros and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $noc_macro_halo -halo_width_y $noc_macro_halo
+
+# Put each bank link pin on the die edge straight across from its partition pin
+set die_top [expr {round($die_height * $dbu)}]
+foreach bterm [$block getBTerms] {
+    if {![string match bank* [$bterm getName]]} {
+        continue
+    }
+    set target ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $port_top} {
+            set target $iterm
+        }
+    }
+    if {$target eq ""} {
+        flow_fail "[$bterm getName] reaches no partition pin"
+        continue
+    }
+    set box [$target getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMin] > $die_top / 2 ? $die_height : 0.0}]
+    place_pin -pin_name [$bterm getName] -layer $pin_vertical_layer -location [list $x $y] \
+        -pin_size {0.024 0.192} -force_to_die_boundary
+}
+
+# Spread the host, reset and scan pins along the notch walls and the clocks on its ceiling
+proc spread_pins {names layer x0 y0 x1 y1} {
+    set count [llength $names]
+    set index 0
+    foreach name $names {
+        set share [expr {($index + 0.5) / $count}]
+        set x [expr {$x0 + $share * ($x1 - $x0)}]
+        set y [expr {$y0 + $share * ($y1 - $y0)}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.048 0.048}
+        incr index
+    }
+}
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
+}
+set wall_low [expr {$c + 2.0}]
+set wall_high [expr {$notch_top - 2.0}]
+spread_pins [port_names {axi_aw* axi_w* axi_b* align rst_*}] $pin_horizontal_layer \
+    $notch_west $wall_low $notch_west $wall_high
+spread_pins [port_names {axi_ar* axi_r* irq scan_*}] $pin_horizontal_layer \
+    $notch_east $wall_low $notch_east $wall_high
+spread_pins [port_names {clk_core clk_scan}] $pin_vertical_layer \
+    [expr {$centre - 4.0}] $notch_top [expr {$centre + 4.0}] $notch_top
+
+# Swap in scan flops
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Build the power grid
+source $::env(FLOW_DIR)/top/pdn.tcl
+
+# Check macros and supplies
+check_macros
+check_supplies
+finish_checks floorplan
+
+# Save the stage
+set out $::env(OUT_DIR)
+write_db $out/$noc_top.odb
+write_def $out/$noc_top.def
+write_verilog $out/$noc_top.v

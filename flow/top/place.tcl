@@ -1,0 +1,77 @@
+# Top placement
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/libraries.tcl
+set_thread_count $thread_count
+set out $::env(OUT_DIR)
+
+# Load the floorplan
+read_db $::env(IN_DIR)/$noc_top.odb
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+
+# Price clock wires as M5, where the tree will run
+# The platform's clock value has about three times the resistance of M5.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $noc_layers -] -clock $clock_layers_low-[lindex $noc_layers 1]
+set_global_routing_layer_adjustment [join $noc_layers -] $routing_adjustment
+
+# Keep port-to-partition wires unbuffered
+# A bank link pin stands straight across from its partition pin, and a buffer would pull the
+# wire sideways into the narrow strip along the die edge.
+set straight 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set only_partitions 1
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne $port_top} {
+            set only_partitions 0
+        }
+    }
+    if {$only_partitions} {
+        $net setDoNotTouch 1
+        incr straight
+    }
+}
+puts "place: $straight port wires kept straight to their partitions"
+
+# Place once for wire length, to order the scan chains
+global_placement -density $noc_density -random_seed $placement_seed
+set ::env(SCAN_CHAINS) {32 33}
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# Place again for timing and routability
+global_placement -timing_driven -routability_driven -density $noc_density \
+    -random_seed $placement_seed -incremental
+
+# Repair slew, load and fanout, which buffers scan_en too
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+improve_placement
+check_placement
+
+# Check what CI holds the flow to
+check_endpoints
+check_macros
+check_supplies
+finish_checks place
+
+# Estimate congestion with a global route
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+    -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+report_utilization
+report_placement $out
+
+# Save the stage
+write_db $out/$noc_top.odb
+write_def $out/$noc_top.def
+write_verilog $out/$noc_top.v

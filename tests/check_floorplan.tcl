@@ -1,0 +1,396 @@
+# Floorplan and scan check
+
+source $::env(FLOW_DIR)/settings.tcl
+set level $::env(CHECK_LEVEL)
+read_lef $tech_lef
+foreach flavor $threshold_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+set checks 0
+
+proc check {condition message} {
+    global failures checks
+    incr checks
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "  ok    $message"
+    } else {
+        puts "  FAIL  $message"
+        incr failures
+    }
+}
+proc um {value} {
+    expr {$value / $::dbu}
+}
+
+# Flow settings
+puts "settings"
+if {$level eq "port"} {
+    check {$port_utilization == 0.54} "partition utilization target is 54% ($port_utilization)"
+    check {[lindex $port_layers 1] eq "M6"} "partition routes up to M6 ([join $port_layers -])"
+} else {
+    check {[lindex $noc_layers 1] eq "M7"} "top routes up to M7 ([join $noc_layers -])"
+    check {$channel_width <= 12.0} "channels are at most 12 um ($channel_width)"
+}
+check {$thread_count == 4} "flow runs on 4 threads"
+
+# Sort instances into macros and standard cells
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[string match CORE* [$master getType]]} {
+        lappend cells $inst
+    }
+}
+
+# Highest layer used by pins and the supply grid
+puts "layers"
+set top_layer [expr {$level eq "port" ? "M6" : "M7"}]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set highest 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL"} {
+                set highest [expr {max($highest, [$layer getRoutingLevel])}]
+            }
+        }
+    }
+    foreach wire [list [$net getWire]] {
+        if {$wire ne "NULL"} {
+            foreach shape [$wire getShapes] {
+                set highest [expr {max($highest, [[$shape getTechLayer] getRoutingLevel])}]
+            }
+        }
+    }
+}
+check {$highest <= $top_level} "pins and wires stay at or below $top_layer (highest M$highest)"
+
+# Utilization of the free core, taps and placement buffers included
+puts "utilization"
+set cell_area 0.0
+set macro_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+foreach inst $macros {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$level eq "port"} {
+    set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    check {abs($utilization - 100.0 * $port_utilization) <= 3.0} \
+        [format "partition utilization %.1f%% is within 3 points of %.0f%%" $utilization [expr {100.0 * $port_utilization}]]
+}
+
+# Keep-outs around macros
+puts "keep-outs"
+set halo [expr {$level eq "port" ? $port_macro_halo : $noc_macro_halo}]
+set intruders 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set reach [expr {round($halo * $dbu) - 1}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+            incr intruders
+        }
+    }
+}
+check {$intruders == 0} "no standard cell within $halo um of a macro ($intruders found)"
+
+# Return the side of a box on which a macro's signal pins lie
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set distances [list \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set best west
+    foreach {side distance} $distances {
+        if {$distance < [dict get $distances $best]} {
+            set best $side
+        }
+    }
+    return $best
+}
+
+# Return the die edge that a port pin lies on, and its place along that edge
+proc port_edge {bterm} {
+    global die
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMax] >= [$die yMax]} { return [list north $x $y] }
+    if {[$box yMin] <= [$die yMin]} { return [list south $x $y] }
+    if {[$box xMax] >= [$die xMax]} { return [list east $x $y] }
+    if {[$box xMin] <= [$die xMin]} { return [list west $x $y] }
+    return [list inside $x $y]
+}
+
+# Count pins of a pattern that fail a rule
+proc pins_outside {pattern rule} {
+    global block
+    set total 0
+    set bad 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [llength [$bterm getBPins]] == 0} {
+            continue
+        }
+        lassign [port_edge $bterm] edge x y
+        incr total
+        if {![apply [list {edge x y} $rule] $edge [um $x] [um $y]]} {
+            incr bad
+            if {$bad <= 3} {
+                puts "        [$bterm getName] on $edge at [format {%.2f %.2f} [um $x] [um $y]]"
+            }
+        }
+    }
+    list $total $bad
+}
+
+if {$level eq "port"} {
+    set width [um [$die xMax]]
+    set reach $port_corner_reach
+
+    puts "pins"
+    foreach {pattern rule text} [list \
+        bank_* {expr {$edge eq "north"}} "on the north edge" \
+        xbar_* [list expr "\$edge eq \"east\" && \$y <= $reach"] "on the east edge within $reach um of the south-east corner" \
+        ring_* [list expr "\$edge eq \"south\" && \$x < $width - $reach"] "on the south edge, west of the east end" \
+        clk_* [list expr "\$edge eq \"south\" && \$x >= $width - $reach"] "on the south edge at the east end" \
+        sync_* [list expr "\$edge eq \"south\" && \$x >= $width - $reach"] "on the south edge at the east end" \
+        scan_* [list expr "\$edge eq \"south\" && \$x >= $width - $reach"] "on the south edge at the east end" \
+        port_id* [list expr "\$edge eq \"south\" && \$x >= $width - $reach"] "on the south edge at the east end"] {
+        lassign [pins_outside $pattern $rule] total bad
+        check {$total > 0 && $bad == 0} "$pattern: $total pins $text ($bad misplaced)"
+    }
+
+    puts "macros"
+    check {[llength $macros] == 2} "two buffer macros ([llength $macros])"
+    if {[llength $macros] == 2} {
+        set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+        lassign $ordered west east
+        check {[pin_side $west] eq "east" && [pin_side $east] eq "west"} \
+            "buffers face each other ([$west getName] pins [pin_side $west], [$east getName] pins [pin_side $east])"
+        set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        check {$gap >= 2 * $halo} [format "logic gap between the buffers is %.2f um" $gap]
+    }
+} else {
+    set width [um [$die xMax]]
+    set height [um [$die yMax]]
+    puts "outline"
+    check {abs($width - 2 * $height) < 0.5} [format "die is 2:1 (%.3f x %.3f um)" $width $height]
+    set outline [$block getDieAreaPolygon]
+    set vertices [$outline getPoints]
+    set points {}
+    for {set index 0} {$index < [$vertices size]} {incr index} {
+        set point [$vertices get $index]
+        lappend points [list [um [$point getX]] [um [$point getY]]]
+    }
+    set notch_x {}
+    set notch_y 0
+    foreach point $points {
+        lassign $point x y
+        if {$x > 0.01 && $x < $width - 0.01 && $y < $height - 0.01} {
+            lappend notch_x $x
+            set notch_y [expr {max($notch_y, $y)}]
+        }
+    }
+    set notch_x [lsort -real -unique $notch_x]
+    set notch_width [expr {[llength $notch_x] == 2 ? [lindex $notch_x 1] - [lindex $notch_x 0] : 0}]
+    check {abs($notch_width - 0.3 * $width) <= 1.0 && abs($notch_y - 0.35 * $height) <= 1.0} \
+        [format "notch is %.2f x %.2f um, for 30%% and 35%%" $notch_width $notch_y]
+    set centre [expr {$width / 2.0}]
+
+    puts "partitions"
+    set expected {0 R0 1 R0 2 MY 3 MY 4 MX 5 MX 6 R180 7 R180}
+    set partitions [dict create]
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $port_top && [regexp {(\d+)$} [$inst getName] -> index]} {
+            dict set partitions $index $inst
+        }
+    }
+    check {[dict size $partitions] == 8} "eight partitions ([dict size $partitions])"
+    dict for {index inst} $partitions {
+        set box [$inst getBBox]
+        set north [expr {[um [$box yMax]] > $height / 2.0}]
+        set west [expr {[um [$box xMax]] < $centre}]
+        set row_ok [expr {$index < 4 ? $north : !$north}]
+        set side_ok [expr {($index % 4) < 2 ? $west : !$west}]
+        check {[$inst getOrient] eq [dict get $expected $index] && $row_ok && $side_ok} \
+            "[$inst getName] is [$inst getOrient] in the [expr {$north ? "north" : "south"}] row"
+    }
+    if {[dict size $partitions] == 8} {
+        foreach {a b} {0 1 2 3 4 5 6 7} {
+            set gap [um [expr {abs([[[dict get $partitions $b] getBBox] xMin] - [[[dict get $partitions $a] getBBox] xMax])}]]
+            if {$a >= 2 && $a != 4 && $a != 5} {
+                set gap [um [expr {[[[dict get $partitions $b] getBBox] xMin] - [[[dict get $partitions $a] getBBox] xMax]}]]
+            }
+            check {$gap <= 12.0 + 1e-6} [format "channel between ports %d and %d is %.3f um" $a $b $gap]
+        }
+        foreach {a b} {0 4 1 5 2 6 3 7} {
+            set gap [um [expr {[[[dict get $partitions $a] getBBox] yMin] - [[[dict get $partitions $b] getBBox] yMax]}]]
+            check {$gap <= 12.0 + 1e-6} [format "channel between ports %d and %d is %.3f um" $a $b $gap]
+        }
+    }
+
+    puts "memories"
+    set memories [lmap inst $macros {expr {[[$inst getMaster] getName] ne $port_top ? $inst : [continue]}}]
+    check {[llength $memories] == 3} "three mailbox memories ([llength $memories])"
+    foreach inst $memories {
+        set box [$inst getBBox]
+        set side [pin_side $inst]
+        set facing [expr {([um [$box xMax]] <= $centre && $side eq "east") || ([um [$box xMin]] >= $centre && $side eq "west")}]
+        check {$facing} "[$inst getName] pins face the column centre ($side)"
+        check {[um [$box yMin]] >= $notch_y && [um [$box yMin]] <= $notch_y + 0.5 * ($height - $notch_y)} \
+            "[$inst getName] stands in the lower half of the column, above the notch"
+    }
+
+    puts "pins"
+    if {[dict size $partitions] == 8} {
+        dict for {index inst} $partitions {
+            set box [$inst getBBox]
+            set edge [expr {$index < 4 ? "north" : "south"}]
+            set rule [list expr "\$edge eq \"$edge\" && \$x >= [um [$box xMin]] && \$x <= [um [$box xMax]]"]
+            lassign [pins_outside bank${index}_* $rule] total bad
+            check {$total > 0 && $bad == 0} "bank${index}_*: $total pins on the $edge edge beside the partition ($bad misplaced)"
+        }
+    }
+    set notch_west [lindex $notch_x 0]
+    set notch_east [lindex $notch_x end]
+    set wall_rule [list expr "\$edge eq \"inside\" && (abs(\$x - $notch_west) < 0.1 || abs(\$x - $notch_east) < 0.1) && \$y <= $notch_y"]
+    foreach pattern {axi_* irq align rst_* scan_*} {
+        lassign [pins_outside $pattern $wall_rule] total bad
+        check {$total > 0 && $bad == 0} "$pattern: $total pins on the notch walls ($bad misplaced)"
+    }
+    set ceiling_rule [list expr "\$edge eq \"inside\" && abs(\$y - $notch_y) < 0.1 && abs(\$x - $centre) < 10"]
+    foreach pattern {clk_core clk_scan} {
+        lassign [pins_outside $pattern $ceiling_rule] total bad
+        check {$total > 0 && $bad == 0} "$pattern on the notch ceiling near the centre"
+    }
+}
+
+# Trace each scan chain from its input port to its output port
+puts "scan"
+set chain_ports [expr {$level eq "port" ? {0 1 2 3} : {32 33}}]
+set scan_flops 0
+foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+# Return the scan inputs and ports that a net reaches through buffers and inverters
+proc reached {net} {
+    set pins {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend pins $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    list $pins $ports
+}
+
+set lengths {}
+set visited [dict create]
+foreach port $chain_ports {
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set length 0
+    set last ""
+    set ended 0
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        lassign [reached $net] pins ports
+        if {[llength $pins] == 0} {
+            set ended [expr {[lsearch -exact $ports "scan_out\[$port\]"] >= 0}]
+            break
+        }
+        if {[llength $pins] > 1} {
+            puts "        chain $port forks after [llength $pins] flops"
+            break
+        }
+        set last [lindex $pins 0]
+        if {[dict exists $visited [$last getName]]} {
+            break
+        }
+        dict set visited [$last getName] 1
+        incr length
+        set net [[$last findITerm QN] getNet]
+    }
+    check {$ended} "chain $port runs from scan_in\[$port\] to scan_out\[$port\] through $length flops"
+    if {$last ne ""} {
+        check {![string match *first_stage* [$last getName]]} "chain $port does not end on a synchronizer's first stage"
+    }
+    lappend lengths $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+check {$longest - $shortest <= 1} "chains are balanced ($shortest to $longest flops)"
+check {[dict size $visited] == $scan_flops} "every scan flop is on a chain ([dict size $visited] of $scan_flops)"
+
+# Scan enable reaches its flops through a buffer tree
+set enable_net [[$block findBTerm scan_en] getNet]
+set direct [llength [$enable_net getITerms]]
+check {$direct <= 64} "scan_en drives $direct pins directly, through a buffer tree"
+
+puts "check_floorplan: $level, [expr {$checks - $failures}] passed, $failures failed"
+exit [expr {$failures > 0}]
