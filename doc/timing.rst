@@ -89,23 +89,26 @@ such arc, and the top would then see its partitions' divided clocks with no
 latency at all.
 
 The divider output must leave the partition between 490 ps before and
-370 ps after the mean ``clk_core`` arrival at the partition's registers:
+470 ps after the mean ``clk_core`` arrival at the partition's registers:
 
-* latest: 1000 - 30 (uncertainty) - 600 (output delay) = 370 ps;
+* latest: 1000 - 30 (uncertainty) - 500 (output delay) = 470 ps;
 * earliest: -500 (minimum output delay) + 10 (hold uncertainty) = -490 ps.
 
 The divider path (clock-to-output, clock buffer, bypass mux and the port's
-buffer) takes about 265 ps at the slow corner, so the bound holds even
-where the divider register is clocked with the other registers. The
-insertion delay targets below ask for more, and they are measured
+buffer) takes about 330 ps at the slow corner by the synthesis estimate, so
+the bound holds even where the divider register is clocked with the other
+registers, and synthesis does not spend area on a path whose cells it must
+keep. The insertion delay targets below ask for more, and they are measured
 separately.
 
 When the partition stands alone, its divided clocks start at their ``_i``
-ports with no latency from the loop. After clock tree synthesis the
-constraints therefore give ``clk_half`` and ``clk_bank`` a source latency
-equal to the measured arrival of the divider output at its ``_o`` port. The
-short net at the top that closes the loop is not counted, and the flat
-timing across the hierarchy covers it.
+ports with no latency from the loop, because the timer finds no path from
+``clk_core`` to those ports inside the partition. Sign-off measures clock
+latency itself and refuses a source latency that would replace it, so the
+partition's constraints add none. The partition's layout flow models the
+loop for its own repair, and the flat timing across the hierarchy, which
+reads both netlists, sees the divider, the ``_o`` pin, the short net at the
+top and the divided tree in one path.
 
 Insertion delay
 ---------------
@@ -221,7 +224,7 @@ The synchronized resets reach the partitions from the top's reset pipelines
 on ``sync_div_rst_n``, ``sync_rst_n`` and ``sync_bank_rst_n``, and are
 registered once more inside. They take the crossbar's split: 650 ps at the
 top and 350 ps in the partition. ``port_id`` is tied at the top and never
-switches, so its input delay is 0.
+switches, so its input delay is only the 100 ps of the tie cell's wire.
 
 ``align`` is synchronous to ``clk_core`` and is sampled by one register at
 the clock pin. Its input delay is 500 ps, half the core cycle for the host's
@@ -317,7 +320,7 @@ the level's registers. Every minimum is 0, except on ``clk_half_o`` and
    * - partition
      - ``port_id``
      - ``clk_core``
-     - 0
+     - 100
      -
    * - partition
      - ``scan_en``, ``scan_in``, ``scan_out``
@@ -328,7 +331,7 @@ the level's registers. Every minimum is 0, except on ``clk_half_o`` and
      - ``clk_half_o``, ``clk_bank_o``
      - ``clk_core``
      -
-     - 600
+     - 500
    * - partition
      - ``ring_in``, ``ring_out``
      - ``clk_half``

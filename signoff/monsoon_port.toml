@@ -1,0 +1,85 @@
+include = "signoff/monsoon_port.limits.toml"
+design = "designs/monsoon_port.json"
+
+[files]
+synth = "build/monsoon_port/synth/monsoon_port.v"
+def = "build/monsoon_port/final/monsoon_port.def"
+gds = "build/monsoon_port/final/monsoon_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/monsoon_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/monsoon_port.shift.sdc"]
+
+# Port budgets, derived in the timing document
+[[timing.port]]
+name = "xbar_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "sync_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "port_id*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "clk_*_o"
+modes = ["func"]
+output_ns = [0.5, 0.5]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 1.3]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = "bank_*"
+modes = ["func"]
+input_ns = [0.0, 1.7]
+output_ns = [0.0, 1.7]
+
+[[timing.port]]
+name = "clk_*_o"
+modes = ["shift"]
+output_ns = [0.5, 9.41]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after global placement"
+
+# Power sources: the supply points of the partition's grid, to be given by the power grid scripts
