@@ -1,0 +1,286 @@
+// Bank processor model and workloads
+package monsoon_bank_pkg;
+
+  import monsoon_model_pkg::*;
+
+  typedef enum int {
+    WORKLOAD_IDLE,
+    WORKLOAD_SPREAD,
+    WORKLOAD_STREAM,
+    WORKLOAD_READS,
+    WORKLOAD_SHORT
+  } workload_kind;
+
+  // Traffic settings shared by all banks
+  class monsoon_workload;
+    workload_kind kind;
+    int read_percent;
+    int reserved_percent;
+    int min_length;
+    int max_length;
+    int stream_destination[PORTS];
+    bit stream_rotate;
+    bit reader[PORTS];
+    int answer_cycles;
+    bit eager;
+
+    function new();
+      kind = WORKLOAD_IDLE;
+      min_length = 0;
+      max_length = 4;
+      answer_cycles = 2;
+      foreach (stream_destination[p]) stream_destination[p] = -1;
+    endfunction
+  endclass
+
+  // Read waiting for its answer
+  class monsoon_answer;
+    int requester;
+    logic [31:0] address;
+    int tag;
+    longint ready_cycle;
+  endclass
+
+  class monsoon_bank;
+    int index;
+    int port;
+    int link;
+    monsoon_model model;
+    monsoon_workload workload;
+
+    // Link drive
+    bit rx_valid;
+    logic [31:0] rx_data;
+    bit tx_ready;
+
+    // Sending side
+    monsoon_packet sending;
+    bit active;
+    int beat_index;
+    monsoon_packet requests[$];
+    monsoon_answer answers[$];
+    bit generate_enable;
+    int generated;
+    int sequence_number;
+    bit frozen;
+
+    // Receiving side
+    logic [31:0] beats[$];
+    longint presented_cycle;
+    bit presenting;
+    bit stall;
+    bit held;
+
+    // Counts for figures
+    longint rx_beats_window;
+    longint tx_beats_window;
+    bit counting;
+    int packets_received;
+
+    function new(int index, monsoon_model model, monsoon_workload workload);
+      this.index = index;
+      this.port = index / LINKS;
+      this.link = index % LINKS;
+      this.model = model;
+      this.workload = workload;
+      tx_ready = 1;
+    endfunction
+
+    // Build a request with junk in the fields that the network owns
+    function monsoon_packet make_request(int kind, int destination, int length, int group = 0, bit final_flag = 0,
+                                         logic [31:0] address = 32'h0, int length_field = -1);
+      monsoon_packet packet;
+      int field;
+      packet = model.new_packet(kind, index, destination);
+      field = length_field < 0 ? length : length_field;
+      if (kind == TYPE_READ) begin
+        address = {8'(index), 24'(sequence_number)};
+        sequence_number++;
+      end
+      packet.words.push_back(make_header(kind, field, destination, index ^ 6'h2A, random_below(128), group, final_flag, address));
+      for (int i = 0; i < length; i++) packet.words.push_back({random_word(), 8'(index), 24'(packet.identity)});
+      return packet;
+    endfunction
+
+    // Pick the next generated request
+    function monsoon_packet next_generated();
+      int destination;
+      int length;
+      int kind;
+      int rotation;
+      rotation = generated;
+      generated++;
+      kind = TYPE_WRITE;
+      length = workload.min_length + random_below(workload.max_length - workload.min_length + 1);
+      case (workload.kind)
+        WORKLOAD_SPREAD: begin
+          destination = ((port + link + rotation) % PORTS) * LINKS + (link + rotation / PORTS) % LINKS;
+          length = rotation % 5;
+          if (workload.read_percent > 0 && rotation % 7 == 3) kind = TYPE_READ;
+          else if (workload.reserved_percent > 0 && rotation % 11 == 5) kind = 4 + (rotation / 11) % 4;
+        end
+        WORKLOAD_STREAM: begin
+          if (workload.stream_destination[port] < 0) return null;
+          destination = workload.stream_destination[port] * LINKS + (workload.stream_rotate ? (link + rotation) % LINKS : link);
+        end
+        WORKLOAD_READS: begin
+          if (!workload.reader[port]) return null;
+          destination = (4 + (port + rotation) % 4) * LINKS + (link + rotation / 4) % LINKS;
+          kind = TYPE_READ;
+        end
+        WORKLOAD_SHORT: begin
+          destination = ((port + link + rotation) % PORTS) * LINKS + (link + rotation / PORTS) % LINKS;
+          length = 0;
+        end
+        default: return null;
+      endcase
+      if (kind == TYPE_READ) length = 0;
+      if (workload.kind == WORKLOAD_SPREAD && length == 4 && rotation % 3 == 0)
+        return make_request(kind, destination, 4, 0, 0, random_word(), 5 + (rotation / 3) % 3);
+      return make_request(kind, destination, length, 0, 0, random_word());
+    endfunction
+
+    // Sample the link before a clk_bank edge, then act after it
+    function void step(bit rx_ready_seen, bit tx_valid_seen, logic [31:0] tx_data_seen, bit rx_admit_now, bit rx_ready_now,
+                      longint cycle);
+      bit rx_moved;
+      bit tx_moved;
+      rx_moved = rx_valid && rx_ready_seen;
+      tx_moved = tx_valid_seen && tx_ready;
+
+      // Take a tx beat
+      if (tx_valid_seen && !presenting && beats.size() == 0) begin
+        presenting = 1;
+        presented_cycle = cycle;
+      end
+      if (tx_moved) begin
+        if (counting) tx_beats_window++;
+        beats.push_back(tx_data_seen);
+        if (beats.size() >= 2 && beats.size() == 2 * (1 + header_length({beats[1], beats[0]}))) receive_packet(cycle);
+      end
+
+      // Move an rx beat
+      if (rx_moved) begin
+        if (counting) rx_beats_window++;
+        if (beat_index == 0) sending.first_beat_cycle = cycle;
+        if (beat_index == 0 && sending.kind == TYPE_COMPLETION && model.measure_completions)
+          model.completion_started[sending.words[0][63:32]] = cycle;
+        beat_index++;
+        if (beat_index == sending.beat_count()) begin
+          sending.last_beat_cycle = cycle;
+          if (!sending.expect_dropped) model.note_sent(sending);
+          active = 0;
+          beat_index = 0;
+        end
+      end
+
+      // Choose the next beat
+      // Start a request only when its first beat moves in this cycle, so it never waits past a fall of admit.
+      // An eager workload starts on admit alone and may hold a header presented while ready is low.
+      if (!active && !frozen) start_next(rx_admit_now && (rx_ready_now || workload.eager), cycle);
+      rx_valid = active && !frozen;
+      rx_data = rx_valid ? sending.beat(beat_index) : 32'h0;
+
+      // Set tx ready
+      tx_ready = !stall && !held;
+    endfunction
+
+    function void start_next(bit rx_admit_now, longint cycle);
+      if (answers.size() > 0 && answers[0].ready_cycle <= cycle) begin
+        monsoon_answer answer;
+        answer = answers.pop_front();
+        sending = model.new_packet(TYPE_COMPLETION, index, answer.requester);
+        sending.words.push_back(make_header(TYPE_COMPLETION, 4, answer.requester, index ^ 6'h15, answer.tag, 0, 0, answer.address));
+        for (int i = 0; i < 4; i++) sending.words.push_back(completion_word(index, answer.requester, answer.address, i));
+        active = 1;
+        return;
+      end
+      if (!rx_admit_now) return;
+      if (requests.size() > 0) begin
+        sending = requests.pop_front();
+        active = 1;
+        return;
+      end
+      if (generate_enable) begin
+        sending = next_generated();
+        active = sending != null;
+      end
+    endfunction
+
+    function void receive_packet(longint cycle);
+      logic [63:0] words[$];
+      monsoon_packet packet;
+      for (int i = 0; i < beats.size(); i += 2) words.push_back({beats[i + 1], beats[i]});
+      beats.delete();
+      presenting = 0;
+      packets_received++;
+      packet = model.check_delivery(index, words, cycle);
+      if (packet != null) packet.presented_cycle = presented_cycle;
+      if (packet != null && packet.probe) model.note_latency(packet, presented_cycle);
+      if (header_type(words[0]) == TYPE_COMPLETION && model.measure_completions && model.completion_started.exists(words[0][63:32]))
+        model.note_cycles(presented_cycle - model.completion_started[words[0][63:32]], 10);
+
+      // Answer a read
+      if (header_type(words[0]) == TYPE_READ) begin
+        monsoon_answer answer;
+        answer = new();
+        answer.requester = header_source(words[0]);
+        answer.address = words[0][63:32];
+        answer.tag = header_tag(words[0]);
+        answer.ready_cycle = cycle + workload.answer_cycles - 1;
+        answers.push_back(answer);
+      end
+
+      // Execute a command
+      if (header_type(words[0]) == TYPE_COMMAND && words.size() == 2) execute_command(words[1]);
+
+      if (header_type(words[0]) != TYPE_COMPLETION && header_final(words[0])) model.note_final_taken(header_group(words[0]));
+    endfunction
+
+    // Send a command's words as final-marked writes
+    function void execute_command(logic [63:0] word);
+      int remaining;
+      int destination;
+      int group;
+      int piece;
+      logic [23:0] address;
+      address = word[23:0];
+      remaining = int'(word[31:24]);
+      destination = int'(word[37:32]);
+      group = int'(word[41:38]);
+      do begin
+        piece = remaining > 4 ? 4 : remaining;
+        remaining -= piece;
+        requests.push_back(make_request(TYPE_WRITE, destination, piece, group, remaining == 0, {8'h0, address}));
+        address += 24'(piece);
+      end while (remaining > 0);
+    endfunction
+
+    // Drop partial work at a reset
+    function void abort_sending();
+      if (active && beat_index == 0 && sending.kind != TYPE_COMPLETION) requests.push_front(sending);
+      if (active && (beat_index > 0 || sending.kind != TYPE_COMPLETION)) active = 0;
+      beat_index = 0;
+      rx_valid = 0;
+      frozen = 1;
+    endfunction
+
+    function void drop_partial_receive();
+      beats.delete();
+      presenting = 0;
+    endfunction
+
+    function void forget_all();
+      active = 0;
+      beat_index = 0;
+      requests.delete();
+      answers.delete();
+      rx_valid = 0;
+    endfunction
+
+    function bit idle();
+      return !active && requests.size() == 0 && answers.size() == 0 && beats.size() == 0;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,992 @@
+// Monsoon-NoC testbench
+module monsoon_tb;
+
+  import monsoon_model_pkg::*;
+  import monsoon_bank_pkg::*;
+
+  // Clocks and pins
+  real period_ns;
+  logic clk_core;
+  logic clk_scan;
+  logic align;
+  logic rst_n;
+  logic rst_bank_n;
+  logic rst_axi_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [33:0] scan_in;
+  wire [33:0] scan_out;
+
+  logic [7:0] rx_valid [PORTS];
+  logic [255:0] rx_data [PORTS];
+  wire [7:0] rx_ready [PORTS];
+  wire [7:0] rx_admit [PORTS];
+  wire [7:0] tx_valid [PORTS];
+  wire [255:0] tx_data [PORTS];
+  logic [7:0] tx_ready [PORTS];
+
+  wire [15:0] axi_awaddr;
+  wire [2:0] axi_awprot;
+  wire axi_awvalid;
+  wire axi_awready;
+  wire [31:0] axi_wdata;
+  wire [3:0] axi_wstrb;
+  wire axi_wvalid;
+  wire axi_wready;
+  wire [1:0] axi_bresp;
+  wire axi_bvalid;
+  wire axi_bready;
+  wire [15:0] axi_araddr;
+  wire [2:0] axi_arprot;
+  wire axi_arvalid;
+  wire axi_arready;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rvalid;
+  wire axi_rready;
+  wire irq;
+
+  monsoon_noc dut (
+      .clk_core(clk_core),
+      .clk_scan(clk_scan),
+      .align(align),
+      .rst_n(rst_n),
+      .rst_bank_n(rst_bank_n),
+      .rst_axi_n(rst_axi_n),
+      .scan_mode(scan_mode),
+      .scan_en(scan_en),
+      .scan_in(scan_in),
+      .scan_out(scan_out),
+      .bank0_rx_valid(rx_valid[0]),
+      .bank0_rx_data(rx_data[0]),
+      .bank0_rx_ready(rx_ready[0]),
+      .bank0_rx_admit(rx_admit[0]),
+      .bank0_tx_valid(tx_valid[0]),
+      .bank0_tx_data(tx_data[0]),
+      .bank0_tx_ready(tx_ready[0]),
+      .bank1_rx_valid(rx_valid[1]),
+      .bank1_rx_data(rx_data[1]),
+      .bank1_rx_ready(rx_ready[1]),
+      .bank1_rx_admit(rx_admit[1]),
+      .bank1_tx_valid(tx_valid[1]),
+      .bank1_tx_data(tx_data[1]),
+      .bank1_tx_ready(tx_ready[1]),
+      .bank2_rx_valid(rx_valid[2]),
+      .bank2_rx_data(rx_data[2]),
+      .bank2_rx_ready(rx_ready[2]),
+      .bank2_rx_admit(rx_admit[2]),
+      .bank2_tx_valid(tx_valid[2]),
+      .bank2_tx_data(tx_data[2]),
+      .bank2_tx_ready(tx_ready[2]),
+      .bank3_rx_valid(rx_valid[3]),
+      .bank3_rx_data(rx_data[3]),
+      .bank3_rx_ready(rx_ready[3]),
+      .bank3_rx_admit(rx_admit[3]),
+      .bank3_tx_valid(tx_valid[3]),
+      .bank3_tx_data(tx_data[3]),
+      .bank3_tx_ready(tx_ready[3]),
+      .bank4_rx_valid(rx_valid[4]),
+      .bank4_rx_data(rx_data[4]),
+      .bank4_rx_ready(rx_ready[4]),
+      .bank4_rx_admit(rx_admit[4]),
+      .bank4_tx_valid(tx_valid[4]),
+      .bank4_tx_data(tx_data[4]),
+      .bank4_tx_ready(tx_ready[4]),
+      .bank5_rx_valid(rx_valid[5]),
+      .bank5_rx_data(rx_data[5]),
+      .bank5_rx_ready(rx_ready[5]),
+      .bank5_rx_admit(rx_admit[5]),
+      .bank5_tx_valid(tx_valid[5]),
+      .bank5_tx_data(tx_data[5]),
+      .bank5_tx_ready(tx_ready[5]),
+      .bank6_rx_valid(rx_valid[6]),
+      .bank6_rx_data(rx_data[6]),
+      .bank6_rx_ready(rx_ready[6]),
+      .bank6_rx_admit(rx_admit[6]),
+      .bank6_tx_valid(tx_valid[6]),
+      .bank6_tx_data(tx_data[6]),
+      .bank6_tx_ready(tx_ready[6]),
+      .bank7_rx_valid(rx_valid[7]),
+      .bank7_rx_data(rx_data[7]),
+      .bank7_rx_ready(rx_ready[7]),
+      .bank7_rx_admit(rx_admit[7]),
+      .bank7_tx_valid(tx_valid[7]),
+      .bank7_tx_data(tx_data[7]),
+      .bank7_tx_ready(tx_ready[7]),
+      .axi_awaddr(axi_awaddr),
+      .axi_awprot(axi_awprot),
+      .axi_awvalid(axi_awvalid),
+      .axi_awready(axi_awready),
+      .axi_wdata(axi_wdata),
+      .axi_wstrb(axi_wstrb),
+      .axi_wvalid(axi_wvalid),
+      .axi_wready(axi_wready),
+      .axi_bresp(axi_bresp),
+      .axi_bvalid(axi_bvalid),
+      .axi_bready(axi_bready),
+      .axi_araddr(axi_araddr),
+      .axi_arprot(axi_arprot),
+      .axi_arvalid(axi_arvalid),
+      .axi_arready(axi_arready),
+      .axi_rdata(axi_rdata),
+      .axi_rresp(axi_rresp),
+      .axi_rvalid(axi_rvalid),
+      .axi_rready(axi_rready),
+      .irq(irq)
+  );
+
+  // Host driver
+  logic half_edge_next;
+  logic half_edge_done;
+
+  monsoon_axi_host host (
+      .clk_core(clk_core),
+      .half_edge_next(half_edge_next),
+      .half_edge_done(half_edge_done),
+      .awaddr(axi_awaddr),
+      .awprot(axi_awprot),
+      .awvalid(axi_awvalid),
+      .awready(axi_awready),
+      .wdata(axi_wdata),
+      .wstrb(axi_wstrb),
+      .wvalid(axi_wvalid),
+      .wready(axi_wready),
+      .bresp(axi_bresp),
+      .bvalid(axi_bvalid),
+      .bready(axi_bready),
+      .araddr(axi_araddr),
+      .arprot(axi_arprot),
+      .arvalid(axi_arvalid),
+      .arready(axi_arready),
+      .rdata(axi_rdata),
+      .rresp(axi_rresp),
+      .rvalid(axi_rvalid),
+      .rready(axi_rready)
+  );
+
+  monsoon_model model;
+  monsoon_workload workload;
+  monsoon_bank banks[BANKS];
+  string test_name;
+
+  // Phase of the divided clocks as the host set it
+  longint edges;
+  longint origin;
+  bit aligned;
+  longint bank_cycle;
+  event bank_tick;
+
+  logic [7:0] seen_rx_ready [PORTS];
+  logic [7:0] seen_tx_valid [PORTS];
+  logic [255:0] seen_tx_data [PORTS];
+
+  // Quiet pins while a reset holds the logic
+  bit quiet_links;
+  bit quiet_tx;
+  bit quiet_axi;
+  longint quiet_from;
+  bit check_irq;
+  longint irq_check_from;
+
+  initial begin
+    clk_core = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_scan = 0;
+    forever #5 clk_scan = ~clk_scan;
+  end
+
+  always @(posedge clk_core) edges = edges + 1;
+
+  function automatic bit phase_edge(longint edge_number, int divisor);
+    return aligned && edge_number >= origin && (edge_number - origin) % divisor == 0;
+  endfunction
+
+  assign half_edge_next = phase_edge(edges + 1, 2);
+  assign half_edge_done = phase_edge(edges, 2);
+
+  always @(negedge clk_core) begin
+    if (phase_edge(edges + 1, 4)) sample_links();
+    if (phase_edge(edges, 4)) begin
+      bank_cycle = (edges - origin) / 4;
+      model.now = bank_cycle;
+      step_banks();
+      ->bank_tick;
+    end
+    if (check_irq && half_edge_done && edges >= irq_check_from && irq === 1'b1 && !model.irq_predicted())
+      model.fail($sformatf("irq is high at cycle %0d before the covered data was taken", edges));
+  end
+
+  function automatic void sample_links();
+    for (int p = 0; p < PORTS; p++) begin
+      seen_rx_ready[p] = rx_ready[p];
+      seen_tx_valid[p] = tx_valid[p];
+      seen_tx_data[p] = tx_data[p];
+      if ((quiet_links && edges >= quiet_from) && (rx_ready[p] !== 8'h00 || rx_admit[p] !== 8'h00 || (quiet_tx && tx_valid[p] !== 8'h00)))
+        model.fail($sformatf("port %0d link pins ready %b admit %b valid %b while its logic is in reset", p, rx_ready[p],
+                             rx_admit[p], tx_valid[p]));
+    end
+    if ((quiet_axi && edges >= quiet_from) && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      model.fail($sformatf("AXI ready and valid pins %b while the slave is in reset",
+                           {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
+  endfunction
+
+  function automatic void step_banks();
+    for (int b = 0; b < BANKS; b++) begin
+      banks[b].step(seen_rx_ready[b / LINKS][b % LINKS] === 1'b1, seen_tx_valid[b / LINKS][b % LINKS] === 1'b1,
+                    seen_tx_data[b / LINKS][32 * (b % LINKS) +: 32], rx_admit[b / LINKS][b % LINKS] === 1'b1,
+                    rx_ready[b / LINKS][b % LINKS] === 1'b1, bank_cycle);
+    end
+    drive_links();
+  endfunction
+
+  function automatic void drive_links();
+    for (int b = 0; b < BANKS; b++) begin
+      rx_valid[b / LINKS][b % LINKS] = banks[b].rx_valid;
+      rx_data[b / LINKS][32 * (b % LINKS) +: 32] = banks[b].rx_data;
+      tx_ready[b / LINKS][b % LINKS] = banks[b].tx_ready;
+    end
+  endfunction
+
+  // Waits
+  task automatic wait_bank_cycles(int count);
+    repeat (count) @(bank_tick);
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  function automatic bit banks_idle();
+    foreach (banks[b]) if (!banks[b].idle()) return 0;
+    return 1;
+  endfunction
+
+  // Stop generating and wait until everything owed has arrived
+  task automatic drain(int limit);
+    int quiet;
+    int waited;
+    int stuck;
+    int last_delivered;
+    foreach (banks[b]) banks[b].generate_enable = 0;
+    quiet = 0;
+    waited = 0;
+    last_delivered = model.delivered;
+    stuck = 0;
+    while (quiet < 16 && waited < limit && stuck < 400) begin
+      wait_bank_cycles(1);
+      waited++;
+      if (banks_idle() && model.outstanding() == 0) quiet++;
+      else quiet = 0;
+      stuck = model.delivered == last_delivered ? stuck + 1 : 0;
+      last_delivered = model.delivered;
+    end
+    if (quiet < 16) model.fail($sformatf("network not drained after %0d clk_bank cycles, %0d deliveries owed", waited,
+                                         model.outstanding()));
+    $display("drained after %0d clk_bank cycles, %0d packets delivered", waited, model.delivered);
+    model.check_drained();
+  endtask
+
+  // Start counting link beats for figures
+  task automatic measure(int warm_up, int window, output real lowest, input int first_port = 0, input int last_port = PORTS - 1,
+                         input bit rx_side = 1, input bit tx_side = 1);
+    real figure;
+    wait_bank_cycles(warm_up);
+    foreach (banks[b]) begin
+      banks[b].rx_beats_window = 0;
+      banks[b].tx_beats_window = 0;
+      banks[b].counting = 1;
+    end
+    wait_bank_cycles(window);
+    foreach (banks[b]) banks[b].counting = 0;
+    lowest = 2.0;
+    for (int p = first_port; p <= last_port; p++) begin
+      longint rx_beats;
+      longint tx_beats;
+      rx_beats = 0;
+      tx_beats = 0;
+      for (int k = 0; k < LINKS; k++) begin
+        rx_beats += banks[p * LINKS + k].rx_beats_window;
+        tx_beats += banks[p * LINKS + k].tx_beats_window;
+      end
+      $display("port %0d: rx %.4f, tx %.4f words per core cycle", p, real'(rx_beats) / (8.0 * window),
+               real'(tx_beats) / (8.0 * window));
+      if (rx_side && real'(rx_beats) / (8.0 * window) < lowest) lowest = real'(rx_beats) / (8.0 * window);
+      if (tx_side && real'(tx_beats) / (8.0 * window) < lowest) lowest = real'(tx_beats) / (8.0 * window);
+    end
+  endtask
+
+  // Give the align pulse so that phase 0 falls on a chosen edge offset
+  task automatic pulse_align(int offset);
+    longint sampled;
+    sampled = edges + 1;
+    while (aligned && ((sampled + 8 - origin) % 4 + 4) % 4 != offset) begin
+      @(negedge clk_core);
+      sampled = edges + 1;
+    end
+    align = 1;
+    @(negedge clk_core);
+    align = 0;
+    if (!aligned) begin
+      origin = sampled + 8;
+      aligned = 1;
+    end
+  endtask
+
+  // Reset and align from power-up
+  task automatic start_up();
+    align = 0;
+    rst_n = 0;
+    rst_bank_n = 0;
+    rst_axi_n = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    foreach (rx_valid[p]) begin
+      rx_valid[p] = '0;
+      rx_data[p] = '0;
+      tx_ready[p] = '0;
+    end
+    wait_core_cycles(6);
+    pulse_align(0);
+    wait_core_cycles(40);
+    rst_n = 1;
+    rst_bank_n = 1;
+    rst_axi_n = 1;
+    $display("reset released at cycle %0d, phase 0 at edge %0d", edges, origin);
+    for (int waited = 0; waited < 200; waited++) begin
+      wait_bank_cycles(1);
+      if (any_admit()) begin
+        $display("links admit from clk_bank cycle %0d", bank_cycle);
+        return;
+      end
+    end
+    model.fail("no rx link admits a request within 200 clk_bank cycles of reset");
+  endtask
+
+  function automatic bit any_admit();
+    foreach (rx_admit[p]) if (rx_admit[p] !== 8'h00) return 1;
+    return 0;
+  endfunction
+
+  // Assert the bank reset right after a clk_bank edge, so that no beat moves half-way through the abort
+  task automatic bank_reset(int hold);
+    @(bank_tick);
+    rst_bank_n = 0;
+    quiet_from = edges + 16;
+    quiet_links = 1;
+    quiet_tx = 1;
+    model.reset_in_flight(0);
+    foreach (banks[b]) begin
+      if (banks[b].active && banks[b].beat_index > 0)
+        $display("bank reset cuts the packet of bank %0d after %0d of %0d beats", b, banks[b].beat_index,
+                 banks[b].sending.beat_count());
+      banks[b].abort_sending();
+    end
+    drive_links();
+    $display("bank reset asserted at cycle %0d", edges);
+    wait_core_cycles(hold);
+    quiet_links = 0;
+    quiet_tx = 0;
+    rst_bank_n = 1;
+    foreach (banks[b]) begin
+      banks[b].drop_partial_receive();
+      banks[b].frozen = 0;
+    end
+    model.reset_released();
+    $display("bank reset released at cycle %0d", edges);
+  endtask
+
+  // The dividers stop under this reset and the link pins hold whatever they had, so the banks stop taking tx beats
+  // at once and the pins are not checked
+  task automatic whole_reset(int hold);
+    @(bank_tick);
+    rst_n = 0;
+    model.reset_in_flight(1);
+    foreach (banks[b]) begin
+      banks[b].abort_sending();
+      banks[b].forget_all();
+      banks[b].held = 1;
+      banks[b].tx_ready = 0;
+    end
+    drive_links();
+    $display("whole reset asserted at cycle %0d", edges);
+    wait_core_cycles(hold);
+    rst_n = 1;
+    $display("whole reset released at cycle %0d", edges);
+
+    // Wait for the link pins to show their reset values, which they can only do once the dividers run again
+    for (int waited = 0; waited < 200 && !links_in_reset(); waited++) wait_bank_cycles(1);
+    if (!links_in_reset()) model.fail("the link pins never show their reset values after the whole reset");
+    $display("links at their reset values from clk_bank cycle %0d", bank_cycle);
+    foreach (banks[b]) begin
+      banks[b].forget_all();
+      banks[b].held = 0;
+      banks[b].drop_partial_receive();
+      banks[b].frozen = 0;
+    end
+    model.reset_released();
+  endtask
+
+  function automatic bit links_in_reset();
+    foreach (rx_ready[p]) if (rx_ready[p] !== 8'h00 || rx_admit[p] !== 8'h00 || tx_valid[p] !== 8'h00) return 0;
+    return 1;
+  endfunction
+
+  // Report the verdict and stop
+  task automatic finish_run();
+    int errors;
+    errors = model.errors + host.errors;
+    $display("%0d packets delivered, %0d completions, %0d lost to resets, %0d errors", model.delivered,
+             model.completions_delivered, model.lost, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first error: %s", model.errors > 0 ? model.first_error : host.first_error);
+      $display("BENCH FAIL %s", model.errors > 0 ? model.first_error : host.first_error);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = 1000000;
+    #(limit_ns * 1.0);
+    $display("ERROR: watchdog after %0d ns in test %s", limit_ns, test_name);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  task automatic check_clean_status();
+    host.expect_read(REG_STATUS, 32'h0, 32'h3F, "STATUS");
+    host.expect_read(REG_ERROR_COUNT, 32'h0, 32'hFFFFFFFF, "ERROR_COUNT");
+  endtask
+
+  task automatic enable_all(bit enable);
+    foreach (banks[b]) banks[b].generate_enable = enable;
+  endtask
+
+  // Sustained traffic over all ports
+  task automatic test_workload();
+    real lowest;
+    int window;
+    if (!$value$plusargs("window=%d", window)) window = 500;
+    workload.kind = WORKLOAD_SPREAD;
+    workload.read_percent = 12;
+    workload.reserved_percent = 4;
+    workload.answer_cycles = 2;
+    enable_all(1);
+    $display("workload: spread traffic, %0d clk_bank cycles measured", window);
+    measure(150, window, lowest);
+    $display("FIGURE port_words_per_cycle %.4f", lowest);
+    drain(4000);
+    check_clean_status();
+  endtask
+
+  // Single messages on an idle network
+  task automatic test_latency();
+    int pairs[3][2] = '{'{0, 33}, '{0, 5}, '{14, 57}};
+    workload.answer_cycles = 1;
+    model.measure_completions = 1;
+    foreach (pairs[i]) begin
+      for (int length = -1; length <= 4; length++) begin
+        monsoon_packet packet;
+        int source;
+        source = pairs[i][0];
+        if (length < 0) packet = banks[source].make_request(TYPE_READ, pairs[i][1], 0);
+        else packet = banks[source].make_request(TYPE_WRITE, pairs[i][1], length, 0, 0, 32'h1000 + length);
+        packet.probe = 1;
+        banks[source].requests.push_back(packet);
+        drain(400);
+        $display("latency: bank %0d to bank %0d, %s, worst so far %0d clk_bank cycles", source, pairs[i][1],
+                 length < 0 ? "read" : $sformatf("%0d data words", length), model.latency_worst);
+      end
+    end
+    if (model.latency_samples != 21) model.fail($sformatf("%0d latency samples, expected 21", model.latency_samples));
+    $display("FIGURE bank_latency_cycles %0d", model.latency_worst);
+  endtask
+
+  // Credit loop from a burst of 24 one-word packets, three from each link
+  task automatic measure_credit_loop(int source_port, int destination_port, output real loop);
+    monsoon_packet burst[LINKS][3];
+    longint first_seen;
+    longint waiting_seen;
+    loop = 0.0;
+    // Average two rounds, in core cycles
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        for (int j = 0; j < 3; j++) begin
+          burst[k][j] = banks[source_port * LINKS + k].make_request(TYPE_WRITE, destination_port * LINKS + (k + j) % LINKS, 0, 0, 0,
+                                                                    32'h4000 + 32'(j));
+          banks[source_port * LINKS + k].requests.push_back(burst[k][j]);
+        end
+      end
+      drain(1000);
+      first_seen = burst[0][0].presented_cycle;
+      waiting_seen = burst[0][2].presented_cycle;
+      for (int k = 0; k < LINKS; k++) begin
+        if (burst[k][0].presented_cycle < first_seen) first_seen = burst[k][0].presented_cycle;
+        if (burst[k][2].presented_cycle < waiting_seen) waiting_seen = burst[k][2].presented_cycle;
+      end
+      $display("streams: third packets presented %0d clk_bank cycles after the first", waiting_seen - first_seen);
+      loop += 2.0 * real'(waiting_seen - first_seen);
+    end
+  endtask
+
+  // One stream of one-word packets between two ports, all eight links
+  task automatic run_stream(int source_port, int destination_port, output real rate, output real loop);
+    real lowest;
+    measure_credit_loop(source_port, destination_port, loop);
+    foreach (workload.stream_destination[p]) workload.stream_destination[p] = -1;
+    workload.stream_destination[source_port] = destination_port;
+    workload.stream_rotate = 1;
+    workload.eager = 1;
+    workload.kind = WORKLOAD_STREAM;
+    workload.min_length = 0;
+    workload.max_length = 0;
+    for (int k = 0; k < LINKS; k++) banks[source_port * LINKS + k].generate_enable = 1;
+    measure(50, 250, lowest, destination_port, destination_port, 0, 1);
+    rate = lowest;
+    drain(3000);
+  endtask
+
+  task automatic check_stream(int hops, real rate, real loop);
+    real ceiling;
+    ceiling = loop > 16.0 ? 16.0 / loop : 1.0;
+    $display("streams: %0d hops, credit loop %.1f core cycles, ceiling %.3f, measured %.3f words per core cycle", hops, loop,
+             ceiling, rate);
+    if (rate < 0.9 * ceiling || rate > 1.1 * ceiling + 0.01)
+      model.fail($sformatf("the %0d-hop stream moves %.3f words per cycle, its measured credit loop gives %.3f", hops, rate, ceiling));
+  endtask
+
+  task automatic test_streams();
+    real near_rate;
+    real far_rate;
+    real near_loop;
+    real far_loop;
+    $display("streams: port 0 to port 4, tokens return over %0d ring hop", ring_hops(4, 0));
+    run_stream(0, 4, near_rate, near_loop);
+    $display("streams: port 0 to port 1, tokens return over %0d ring hops", ring_hops(1, 0));
+    run_stream(0, 1, far_rate, far_loop);
+    $display("FIGURE stream_1hop_words_per_cycle %.4f", near_rate);
+    $display("FIGURE stream_8hop_words_per_cycle %.4f", far_rate);
+    $display("FIGURE credit_loop_1hop_cycles %.1f", near_loop);
+    $display("FIGURE credit_loop_8hop_cycles %.1f", far_loop);
+    check_stream(ring_hops(4, 0), near_rate, near_loop);
+    check_stream(ring_hops(1, 0), far_rate, far_loop);
+    $display("streams: %.2f core cycles of credit loop per ring hop", (far_loop - near_loop) / 7.0);
+    if (far_loop - near_loop < 7.0 * 2.0 - 8.0 || far_loop - near_loop > 7.0 * 2.0 + 8.0)
+      model.fail($sformatf("seven more ring hops add %.1f core cycles to the credit loop, not 14", far_loop - near_loop));
+    check_clean_status();
+  endtask
+
+  // Reads from ports 0 to 3 answered by ports 4 to 7
+  task automatic test_reads();
+    real lowest;
+    int answer;
+    if (!$value$plusargs("answer_cycles=%d", answer)) answer = 6;
+    workload.kind = WORKLOAD_READS;
+    workload.eager = 1;
+    workload.answer_cycles = answer;
+    for (int p = 0; p < 4; p++) workload.reader[p] = 1;
+    enable_all(1);
+    $display("reads: banks answer %0d clk_bank cycles after taking a read", answer);
+    measure(150, 400, lowest, 0, 3, 0, 1);
+    $display("FIGURE read_words_per_cycle %.4f", lowest);
+    if (lowest < 0.95) model.fail($sformatf("completions reach the readers at %.3f words per cycle, below 0.95", lowest));
+    drain(3000);
+    check_clean_status();
+  endtask
+
+  // Header-only packets back to back
+  task automatic test_short();
+    real lowest;
+    workload.kind = WORKLOAD_SHORT;
+    enable_all(1);
+    $display("short: one-word packets from every bank");
+    measure(100, 400, lowest);
+    $display("FIGURE short_words_per_cycle %.4f", lowest);
+    if (lowest < 0.98) model.fail($sformatf("one-word packets move at %.3f words per cycle, below 0.98", lowest));
+    drain(3000);
+    check_clean_status();
+  endtask
+
+  // Crossing read batches with one tx link stalled
+  task automatic test_crossing();
+    int first_bank;
+    int second_bank;
+    int completions_before;
+    int completions_during;
+    first_bank = 0;
+    second_bank = 8;
+    workload.answer_cycles = 30;
+    for (int i = 0; i < 24; i++) begin
+      banks[first_bank].requests.push_back(banks[first_bank].make_request(TYPE_READ, second_bank, 0));
+      banks[second_bank].requests.push_back(banks[second_bank].make_request(TYPE_READ, first_bank, 0));
+    end
+    for (int i = 0; i < 200 && banks[second_bank].packets_received < 6; i++) wait_bank_cycles(1);
+    banks[second_bank].stall = 1;
+    completions_before = banks[first_bank].packets_received;
+    $display("crossing: bank %0d tx stalled at clk_bank cycle %0d", second_bank, bank_cycle);
+    wait_bank_cycles(300);
+    completions_during = banks[first_bank].packets_received - completions_before;
+    $display("crossing: bank %0d took %0d packets while bank %0d was stalled", first_bank, completions_during, second_bank);
+    if (completions_during == 0) model.fail("no completion reached the unstalled bank while the other was stalled");
+    banks[second_bank].stall = 0;
+    drain(4000);
+    check_clean_status();
+  endtask
+
+  // Short packets against one long packet for the same credit
+  task automatic test_starvation();
+    int worst;
+    int bound;
+    bound = 64;
+    foreach (workload.stream_destination[p]) workload.stream_destination[p] = -1;
+    workload.stream_destination[0] = 1;
+    workload.kind = WORKLOAD_STREAM;
+    workload.min_length = 3;
+    workload.max_length = 3;
+    for (int k = 1; k < LINKS; k++) banks[k].generate_enable = 1;
+    wait_bank_cycles(80);
+    worst = 0;
+    for (int round = 0; round < 3; round++) begin
+      monsoon_packet packet;
+      int received;
+      int waited;
+      received = banks[LINKS].packets_received;
+      packet = banks[0].make_request(TYPE_WRITE, LINKS, 4, 0, 0, 32'h2000 + round);
+      banks[0].requests.push_back(packet);
+      waited = 0;
+      while (banks[LINKS].packets_received == received && waited < 1000) begin
+        wait_bank_cycles(1);
+        waited++;
+      end
+      if (banks[LINKS].packets_received == received) begin
+        model.fail("the long packet was never delivered while short packets streamed");
+        break;
+      end
+      waited = int'(banks[LINKS].presented_cycle - packet.last_beat_cycle);
+      $display("starvation: long packet %0d presented %0d clk_bank cycles after its last beat was taken", round, waited);
+      if (waited > worst) worst = waited;
+      wait_bank_cycles(20);
+    end
+    $display("FIGURE long_packet_wait_cycles %0d", worst);
+    if (worst > bound) model.fail($sformatf("the long packet waited %0d clk_bank cycles, over %0d", worst, bound));
+    drain(3000);
+    check_clean_status();
+  endtask
+
+  // Both credit errors from the pins
+  task automatic test_credit();
+    monsoon_packet packet;
+    int source;
+    int stalled;
+    int open_bank;
+    int received;
+    source = 0;
+    stalled = 2 * LINKS;
+    open_bank = 2 * LINKS + 1;
+
+    // Excess grant at a full counter
+    $display("credit: token for port 3 from port 5 at a full counter");
+    host.write(REG_TOKEN_INJECT, {23'h0, 1'b0, 1'b0, 3'd5, 1'b0, 3'd3});
+    wait_bank_cycles(40);
+    host.expect_read(REG_STATUS, 32'h1, 32'h3F, "STATUS");
+    host.expect_read(REG_ERROR_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.expect_read(REG_ERROR_LAST, 32'h0000_0503, 32'h0000_0737, "ERROR_LAST");
+    host.write(REG_TOKEN_INJECT, {23'h0, 1'b0, 1'b0, 3'd4, 1'b0, 3'd4});
+    wait_bank_cycles(40);
+    host.expect_read(REG_ERROR_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.write(REG_STATUS, 32'h1);
+    host.expect_read(REG_STATUS, 32'h0, 32'h3F, "STATUS");
+
+    // Fill the share of port 0 at port 2
+    $display("credit: fill the share of port 0 at port 2 behind a stalled bank");
+    banks[stalled].stall = 1;
+    for (int i = 0; i < 3; i++) banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, stalled, 4, 0, 0, 32'h300 + i));
+    banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, stalled, 0, 0, 0, 32'h303));
+    wait_bank_cycles(120);
+    packet = banks[source].make_request(TYPE_WRITE, open_bank, 3, 0, 0, 32'h310);
+    packet.expect_dropped = 1;
+    banks[source].requests.push_back(packet);
+    received = banks[open_bank].packets_received;
+    wait_bank_cycles(100);
+    if (banks[open_bank].packets_received != received) model.fail("a packet went without credit to a full share");
+
+    // Duplicate a token, so the next packets overflow the share
+    $display("credit: duplicated token for port 0 from port 2");
+    host.write(REG_TOKEN_INJECT, {23'h0, 1'b0, 1'b0, 3'd2, 1'b0, 3'd0});
+    packet = banks[source].make_request(TYPE_WRITE, open_bank, 3, 0, 0, 32'h311);
+    packet.expect_dropped = 1;
+    banks[source].requests.push_back(packet);
+    wait_bank_cycles(100);
+    host.expect_read(REG_STATUS, 32'h2, 32'h3F, "STATUS");
+    host.expect_read(REG_ERROR_COUNT, 32'h0002_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.expect_read(REG_ERROR_LAST, 32'h0000_0012, 32'h0000_0737, "ERROR_LAST");
+    banks[stalled].stall = 0;
+    drain(2000);
+
+    // Check that the credit is whole again
+    $display("credit: port 0 sends a full share to port 2 again");
+    for (int i = 0; i < 8; i++) banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, open_bank, 1, 0, 0, 32'h320 + i));
+    drain(2000);
+    host.expect_read(REG_ERROR_COUNT, 32'h0002_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.write(REG_STATUS, 32'h3);
+    check_status_only(32'h0);
+  endtask
+
+  task automatic check_status_only(logic [31:0] expected);
+    host.expect_read(REG_STATUS, expected, 32'h3F, "STATUS");
+  endtask
+
+  // Bank reset in mid-traffic
+  task automatic test_reset_bank();
+    workload.kind = WORKLOAD_SPREAD;
+    workload.read_percent = 20;
+    workload.answer_cycles = 4;
+    enable_all(1);
+    wait_bank_cycles(200);
+    bank_reset(100);
+    wait_bank_cycles(200);
+    drain(4000);
+    $display("reset: %0d packets in flight at the bank reset were lost", model.lost);
+    check_clean_status();
+  endtask
+
+  // Slave reset, then whole reset, in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] data;
+    workload.kind = WORKLOAD_SPREAD;
+    workload.read_percent = 12;
+    workload.answer_cycles = 2;
+    enable_all(1);
+    host.write(REG_IRQ_ENABLE, 32'h0000_00A5);
+    host.write(REG_BARRIER_EXPECT + 16'd12, 32'd5);
+    wait_bank_cycles(100);
+
+    // Cut a write after its address
+    $display("reset: AXI reset with a write address outstanding");
+    @(host.tick);
+    host.awaddr = REG_IRQ_ENABLE;
+    host.awvalid = 1;
+    for (int i = 0; i < 20 && !(host.awvalid && host.seen_awready); i++) @(host.tick);
+    @(negedge clk_core);
+    rst_axi_n = 0;
+    host.release_all();
+    quiet_from = edges + 16;
+    quiet_axi = 1;
+    fork
+      begin
+        host.read(REG_IRQ_ENABLE, data);
+      end
+      begin
+        wait_core_cycles(80);
+        quiet_axi = 0;
+        rst_axi_n = 1;
+      end
+    join
+    $display("reset: first read after the AXI reset gives %h", data);
+    if (data !== 32'h0000_00A5) model.fail($sformatf("IRQ_ENABLE reads %h after the AXI reset, expected 000000a5", data));
+    host.expect_read(REG_BARRIER_EXPECT + 16'd12, 32'd5, 32'h3FF, "BARRIER_EXPECT[3]");
+    wait_bank_cycles(100);
+
+    // Whole reset
+    $display("reset: whole reset");
+    whole_reset(120);
+    host.read(REG_IRQ_ENABLE, data);
+    if (data !== 32'h0) model.fail($sformatf("IRQ_ENABLE reads %h after the whole reset, expected 0", data));
+    host.expect_read(REG_BARRIER_EXPECT + 16'd12, 32'd0, 32'h3FF, "BARRIER_EXPECT[3]");
+    wait_bank_cycles(150);
+    drain(4000);
+    check_clean_status();
+  endtask
+
+  // Align pulses while traffic runs
+  task automatic test_align();
+    workload.kind = WORKLOAD_SPREAD;
+    workload.read_percent = 12;
+    workload.answer_cycles = 2;
+    enable_all(1);
+    wait_bank_cycles(100);
+    $display("align: pulse in phase");
+    pulse_align(0);
+    wait_bank_cycles(20);
+    host.expect_read(REG_STATUS, 32'h0, 32'h3F, "STATUS");
+    for (int offset = 1; offset < 4; offset++) begin
+      $display("align: pulse %0d cycles out of phase", offset);
+      pulse_align(offset);
+      wait_bank_cycles(20);
+      host.expect_read(REG_STATUS, 32'h4, 32'h3F, "STATUS");
+      host.write(REG_STATUS, 32'h4);
+      host.expect_read(REG_STATUS, 32'h0, 32'h3F, "STATUS");
+      wait_bank_cycles(40);
+    end
+    drain(4000);
+    check_clean_status();
+  endtask
+
+  // Mailbox commands and barriers
+  logic [63:0] descriptors[512];
+
+  task automatic write_descriptor(monsoon_command command);
+    logic [63:0] value;
+    value = '0;
+    value[5:0] = command.source[5:0];
+    value[11:6] = command.destination[5:0];
+    value[15:12] = command.group[3:0];
+    value[23:16] = command.length[7:0];
+    value[47:24] = command.address;
+    descriptors[command.index] = value;
+    host.write(16'(8 * command.index), value[31:0]);
+    host.write(16'(8 * command.index + 4), value[63:32]);
+  endtask
+
+  task automatic run_commands(int first, int count, int groups, int group_base);
+    monsoon_command list[$];
+    int per_group[GROUPS];
+    logic [31:0] data;
+    int waited;
+    for (int i = 0; i < count; i++) begin
+      monsoon_command command;
+      command = new();
+      command.index = first + i;
+      command.source = random_below(BANKS);
+      command.destination = (command.source + 1 + random_below(BANKS - 1)) % BANKS;
+      command.group = group_base + i % groups;
+      command.length = i % 7 == 3 ? 0 : 1 + random_below(12);
+      command.address = 24'(random_word());
+      per_group[command.group]++;
+      list.push_back(command);
+      write_descriptor(command);
+    end
+    for (int g = group_base; g < group_base + groups; g++) begin
+      host.write(REG_BARRIER_EXPECT + 16'(4 * g), 32'(per_group[g]));
+      model.barrier_expect[g] = per_group[g];
+    end
+    foreach (list[i]) model.expect_command(list[i]);
+    host.write(REG_START, {7'h0, 9'(count), 7'h0, 9'(first)});
+    $display("mailbox: started %0d descriptors from %0d", count, first);
+  endtask
+
+  task automatic test_mailbox();
+    logic [31:0] data;
+    int waited;
+    workload.kind = WORKLOAD_SPREAD;
+    workload.read_percent = 10;
+    workload.answer_cycles = 2;
+    for (int b = 0; b < BANKS; b += 2) banks[b].generate_enable = 1;
+    host.write(REG_IRQ_ENABLE, 32'h0000_002F);
+    model.irq_enable = 16'h002F;
+    check_irq = 1;
+
+    // First range, with a start that overruns it
+    run_commands(0, 24, 4, 0);
+    host.write(REG_START, {7'h0, 9'd5, 7'h0, 9'd100});
+    host.read(REG_START, data);
+    $display("mailbox: START reads %h while the range runs", data);
+    if (data[0] !== 1'b1) model.fail($sformatf("START reads %h while a range runs, busy expected", data));
+    waited = 0;
+    while (model.commands_delivered < 24 && waited < 3000) begin
+      wait_bank_cycles(16);
+      waited += 16;
+      host.read(REG_LOG_HEAD, data);
+      if (int'(data[31:8]) > model.log_entries)
+        model.fail($sformatf("LOG_HEAD shows %0d entries, only %0d barriers have had their data taken", data[31:8], model.log_entries));
+    end
+    enable_all(0);
+    drain(3000);
+    wait_bank_cycles(100);
+    $display("mailbox: %0d commands delivered, %0d barriers complete", model.commands_delivered, model.log_entries);
+    host.expect_read(REG_IRQ_STATUS, 32'h0000_000F, 32'h0000_FFFF, "IRQ_STATUS");
+    if (irq !== 1'b1) model.fail("irq is low with enabled barrier groups complete");
+    host.expect_read(REG_LOG_HEAD, 32'h0000_0404, 32'hFFFF_FFFF, "LOG_HEAD");
+    check_log(0, 4);
+    for (int g = 0; g < 4; g++) host.expect_read(REG_BARRIER_COUNT + 16'(4 * g), 32'h0, 32'h3FF, "BARRIER_COUNT");
+    host.expect_read(REG_COMMANDS, 32'd24, 32'hFFFF_FFFF, "COMMANDS");
+    host.expect_read(REG_START, 32'h0, 32'h01FF_0001, "START");
+    host.expect_read(REG_STATUS, 32'h10, 32'h3F, "STATUS");
+    host.write(REG_STATUS, 32'h10);
+
+    // Clear the interrupt
+    check_irq = 0;
+    host.write(REG_IRQ_STATUS, 32'h0000_000F);
+    model.irq_status = '0;
+    wait_bank_cycles(4);
+    irq_check_from = edges;
+    check_irq = 1;
+    host.expect_read(REG_IRQ_STATUS, 32'h0, 32'h0000_FFFF, "IRQ_STATUS");
+    if (irq !== 1'b0) model.fail("irq stays high after IRQ_STATUS was cleared");
+
+    // Second range on group 5
+    run_commands(200, 4, 1, 5);
+    waited = 0;
+    while (model.commands_delivered < 28 && waited < 3000) begin
+      wait_bank_cycles(16);
+      waited += 16;
+    end
+    drain(3000);
+    wait_bank_cycles(100);
+    host.expect_read(REG_IRQ_STATUS, 32'h0000_0020, 32'h0000_FFFF, "IRQ_STATUS");
+    host.expect_read(REG_LOG_HEAD, 32'h0000_0505, 32'hFFFF_FFFF, "LOG_HEAD");
+    check_log(4, 5);
+    host.expect_read(REG_COMMANDS, 32'd28, 32'hFFFF_FFFF, "COMMANDS");
+    for (int i = 0; i < 28; i += 9) begin
+      int index;
+      index = i < 24 ? i : 176 + i;
+      host.expect_read(16'(8 * index), descriptors[index][31:0], 32'hFFFF_FFFF, $sformatf("DESC_LO[%0d]", index));
+      host.expect_read(16'(8 * index + 4), descriptors[index][63:32], 32'hFFFF_FFFF, $sformatf("DESC_HI[%0d]", index));
+    end
+    check_clean_status();
+  endtask
+
+  // Compare log entries with the barriers that completed
+  task automatic check_log(int first, int last);
+    logic [31:0] data;
+    bit seen[GROUPS];
+    for (int e = first; e < last; e++) begin
+      int group;
+      host.read(REG_LOG + 16'(4 * e), data);
+      group = int'(data[3:0]);
+      $display("log entry %0d: group %0d, %0d arrivals, number %0d", e, group, data[13:4], data[31:14]);
+      if (data[31:14] != 18'(e)) model.fail($sformatf("log entry %0d numbered %0d", e, data[31:14]));
+      if (model.barrier_expect[group] == 0 || int'(data[13:4]) != model.barrier_expect[group] || seen[group])
+        model.fail($sformatf("log entry %0d %h names no completed barrier", e, data));
+      seen[group] = 1;
+    end
+  endtask
+
+  // Test selection
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_seed(seed);
+    model = new();
+    workload = new();
+    foreach (banks[b]) banks[b] = new(b, model, workload);
+    $display("test %s, seed %0d, clk_core period %.3f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "streams": test_streams();
+      "reads": test_reads();
+      "short": test_short();
+      "crossing": test_crossing();
+      "starvation": test_starvation();
+      "credit": test_credit();
+      "reset_bank": test_reset_bank();
+      "reset_core": test_reset_core();
+      "align": test_align();
+      "mailbox": test_mailbox();
+      default: model.fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
