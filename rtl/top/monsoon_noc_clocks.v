@@ -28,6 +28,9 @@ module monsoon_noc_clocks (
     reg        div_release;
     reg        logic_release;
     reg  [2:0] release_count;
+    reg  [7:0] logic_history;
+    wire       align_in_reset;
+    reg        restart_pending;
     reg        top_div_pipe_n;
     reg        top_rst_pipe_n;
     reg        axi_pipe_n;
@@ -67,10 +70,27 @@ module monsoon_noc_clocks (
         align_seen <= align;
     end
 
+    // Record the logic reset
+    always @(posedge core_clk) begin
+        logic_history <= {logic_history[6:0], logic_release};
+    end
+
+    // Hold a restart until the logic has been in reset for 8 cycles
+    // The clk_bank and clk_half registers must take their reset before their clocks stop.
+    assign align_in_reset = align_seen && !logic_release;
+
+    always @(posedge core_clk) begin
+        if (align_in_reset) begin
+            restart_pending <= 1'b1;
+        end else if (!logic_release && logic_history == 8'd0) begin
+            restart_pending <= 1'b0;
+        end
+    end
+
     // Phase counter
     // Loading 1 one cycle after the sampling edge makes the count read 0 eight cycles after it.
     always @(posedge core_clk) begin
-        if (align_seen && !logic_release) begin
+        if (align_in_reset) begin
             phase <= 2'd1;
         end else begin
             phase <= phase + 2'd1;
@@ -83,19 +103,23 @@ module monsoon_noc_clocks (
     // The dividers are released here in a phase-1 cycle. Two registers later, in the
     // partitions and the top, that is a phase-3 cycle, so the first divided edge begins
     // phase 0. The logic follows 8 cycles later and leaves reset on a phase-0 edge too.
+    // On assertion the dividers stop only after the logic has been held for 8 cycles, so
+    // every link output has been cleared by a clk_bank edge before its clock stops.
     always @(posedge core_clk) begin
-        if (!rst_sync_n || (align_seen && !logic_release)) begin
-            div_release <= 1'b0;
+        if (!rst_sync_n || restart_pending) begin
             logic_release <= 1'b0;
             release_count <= 3'd0;
+            if (logic_history == 8'd0) begin
+                div_release <= 1'b0;
+            end
         end else begin
             if (!div_release && phase == 2'd0) begin
                 div_release <= 1'b1;
             end
-            if (div_release && !logic_release) begin
+            if (div_release && !logic_release && release_count != 3'd7) begin
                 release_count <= release_count + 3'd1;
             end
-            if (release_count == 3'd7) begin
+            if (div_release && release_count == 3'd7 && phase == 2'd0) begin
                 logic_release <= 1'b1;
             end
         end
