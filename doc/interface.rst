@@ -80,7 +80,13 @@ dividers. It is compared with the running phase, and a mismatch sets
 Reset sequence
 ~~~~~~~~~~~~~~
 
-After ``rst_n`` rises, the divider reset ends first, on a phase-0 boundary.
+When ``rst_n`` falls, the logic reset is asserted first, and the dividers
+stop only after it has been held for 8 ``clk_core`` cycles, so every link
+and AXI output is cleared by a clock edge of its own domain before that
+clock stops. An align pulse during the logic reset waits for the same 8
+cycles before it restarts the dividers, although it loads the phase counter
+at once. After ``rst_n`` rises, the divider reset ends first, on a phase-0
+boundary.
 The logic reset ends 8 ``clk_core`` cycles later (phase 0 again), so every
 register on every clock sees clock edges while in reset. From the cycle
 after the logic reset ends, the bank links and the AXI4-Lite slave accept
