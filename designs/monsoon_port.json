@@ -60,8 +60,6 @@
       "rtl/top/monsoon_noc_queue.v",
       "rtl/top/monsoon_noc_ring.v",
       "rtl/top/monsoon_noc_xbar.v",
-      "macros/fakeram_256x64.v",
-      "macros/fakeram7_256x32.v",
       "model/monsoon_model_pkg.sv",
       "tb/monsoon_bank_pkg.sv",
       "tb/monsoon_axi_host.sv",
@@ -91,6 +89,14 @@
     {
       "name": "fakeregfile_128x64",
       "model": "macros/fakeregfile_128x64.v"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "macros/fakeram_256x64.v"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "macros/fakeram7_256x32.v"
     }
   ],
   "platform": "asap7",
