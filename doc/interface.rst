@@ -134,6 +134,8 @@ Bank reset in mid-traffic
   for them, and no tag is lost. A tag value is reused only after a second
   bank reset, so two bank resets must be at least 8,192 ``clk_core`` cycles
   apart.
+* A completion partly received from the crossbar when the bank reset
+  asserts is discarded with the rest of its words.
 * A mailbox command held in a port, or cut short on its tx link, is dropped
   and reported to the engine as taken with the dropped flag set.
 
@@ -183,8 +185,11 @@ Bank obligations:
 
 * A bank starts a request packet (any type but COMPLETION) only in a cycle in
   which ``rx_admit`` is high. It may start a COMPLETION at any time.
-* A bank takes every tx beat offered within a bounded time and never waits
-  on its own rx link to do so.
+* A bank takes every tx beat offered within a bounded time. It may wait for
+  room on its own rx link to send a COMPLETION first, but never for room to
+  send a request.
+* A bank forgets the READs it has taken when ``rst_bank_n`` asserts, because
+  the bank reset resets the banks as well as the bank path.
 * A bank answers every READ that it has taken with exactly one COMPLETION of
   four data words, carrying the READ's tag, source bank and address, within
   1,024 ``clk_core`` cycles unless it is reset first.
@@ -277,7 +282,9 @@ token, and the source's counter rises by eight.
 
 Heads waiting for credit to one destination are served in age order: a head
 that has waited longer is sent before a younger one, even when the younger
-one is shorter. Completions, and traffic between banks of one port, use the
+one is shorter. Heads that start waiting in the same cycle are ordered by
+link, lower first. A READ waiting for a free tag holds back younger heads to
+the same destination in the same way. Completions, and traffic between banks of one port, use the
 same crossbar path; a port's credit to itself is returned inside the port.
 
 Ring
