@@ -39,7 +39,8 @@ module monsoon_port_ingress (
     input  wire [2:0]   read_done_words
 );
 
-    localparam [2:0] TYPE_READ = 3'd1;
+    localparam [2:0]  TYPE_READ = 3'd1;
+    localparam [23:0] LINK_IDS = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
     // Write stage
     reg         write_valid;
@@ -51,13 +52,8 @@ module monsoon_port_ingress (
     wire [7:0]  candidate;
     wire [7:0]  grant;
     wire [63:0] granted_data;
-    wire        granted_first;
-    wire        granted_last;
-    wire        granted_completion;
-    wire [2:0]  granted_link;
-    wire [2:0]  granted_length;
-    wire [2:0]  header_words;
-    wire [7:0]  desc_value;
+    wire [6:0]  granted_address;
+    wire [55:0] link_address;
 
     // Per-link state
     reg [3:0]  write_pointer [0:7];
@@ -66,8 +62,6 @@ module monsoon_port_ingress (
     reg [2:0]  pending_packets [0:7];
     reg [3:0]  whole_words [0:7];
     reg [2:0]  whole_packets [0:7];
-    reg [1:0]  desc_read_pointer [0:7];
-    reg [1:0]  desc_write_pointer [0:7];
     reg [2:0]  desc_count [0:7];
     reg [3:0]  desc_whole [0:7];
     reg [2:0]  desc_last_words [0:7];
@@ -107,13 +101,14 @@ module monsoon_port_ingress (
         .data_out(granted_data)
     );
 
-    assign granted_first = |(grant & word_first);
-    assign granted_last = |(grant & word_last);
-    assign granted_completion = |(grant & word_completion);
-    assign granted_link = {|(grant & 8'hf0), |(grant & 8'hcc), |(grant & 8'haa)};
-    assign granted_length = granted_data[5:3];
-    assign header_words = granted_length + 3'd1;
-    assign desc_value = {epoch, granted_data[2:0] == TYPE_READ, granted_data[11:9], header_words};
+    monsoon_port_onehot_mux #(
+        .WIDTH(7),
+        .COUNT(8)
+    ) u_address_mux (
+        .select(grant),
+        .data_in(link_address),
+        .data_out(granted_address)
+    );
 
     // Register the write
     always @(posedge clk) begin
@@ -123,11 +118,7 @@ module monsoon_port_ingress (
             write_valid <= |grant;
         end
         write_data <= granted_data;
-        if (granted_completion) begin
-            write_address <= {granted_link, 1'b1, (granted_first ? 3'd0 : completion_offset[granted_link]) + 3'd3};
-        end else begin
-            write_address <= {granted_link, write_pointer[granted_link]};
-        end
+        write_address <= granted_address;
     end
 
     monsoon_regfile_128x64 u_buffer (
@@ -141,24 +132,41 @@ module monsoon_port_ingress (
     );
 
     // Keep per-link regions
+    // Each link's descriptor and address come from its own head word, so the grant only
+    // enables them and the wide select stays off the descriptor registers.
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_link
-            wire       written = grant[link] && bank_rst_n;
-            wire       request_write = written && !granted_completion;
-            wire       completion_write = written && granted_completion;
-            wire       desc_push = request_write && granted_first;
-            wire       packet_whole = request_write && granted_last;
-            wire       freed = read_done && (read_done_link == link);
-            wire       request_freed = freed && !read_done_completion;
-            wire [2:0] whole_words_added = granted_first ? header_words : desc_last_words[link];
-            wire       partial = (desc_count[link] != 3'd0)
-                && !desc_whole[link][desc_write_pointer[link] - 2'd1];
-            wire       rollback = !bank_rst_n && partial;
-            wire [3:0] reserved_words = pending_words[link] + whole_words[link];
-            wire [2:0] reserved_packets = pending_packets[link] + whole_packets[link];
-            wire [1:0] head_index = desc_read_pointer[link];
-            wire [3:0] entry_write;
-            wire [7:0] entry_value [0:3];
+            wire [63:0] own_data = word_data[64*link +: 64];
+            wire        own_first = word_first[link];
+            wire        own_last = word_last[link];
+            wire        own_completion = word_completion[link];
+            wire [2:0]  header_words = own_data[5:3] + 3'd1;
+            wire [7:0]  desc_value = {epoch, own_data[2:0] == TYPE_READ, own_data[11:9], header_words};
+            wire        written = grant[link] && bank_rst_n;
+            wire        request_write = written && !own_completion;
+            wire        completion_write = written && own_completion;
+            wire        desc_push = request_write && own_first;
+            wire        packet_whole = request_write && own_last;
+            wire        freed = read_done && (read_done_link == link);
+            wire        request_freed = freed && !read_done_completion;
+            wire [2:0]  whole_words_added = own_first ? header_words : desc_last_words[link];
+            wire [2:0]  last_index = desc_count[link] - 3'd1;
+            wire        partial = (desc_count[link] != 3'd0) && !desc_whole[link][last_index[1:0]];
+            wire        rollback = !bank_rst_n && partial;
+            wire [3:0]  reserved_words = pending_words[link] + whole_words[link];
+            wire [2:0]  reserved_packets = pending_packets[link] + whole_packets[link];
+            wire        pop = head_pop[link];
+            wire [2:0]  count_after_pop = desc_count[link] - {2'b00, pop};
+            wire [2:0]  whole_index = count_after_pop - 3'd1;
+            wire [3:0]  entry_write;
+            wire [3:0]  entry_enable;
+            wire [7:0]  entry_value [0:4];
+            wire [3:0]  whole_kept = pop ? {1'b0, desc_whole[link][3:1]} : desc_whole[link];
+
+            // Address of this link's word
+            assign link_address[7*link +: 7] = own_completion
+                ? {LINK_IDS[3*link +: 3], 1'b1, (own_first ? 3'd0 : completion_offset[link]) + 3'd3}
+                : {LINK_IDS[3*link +: 3], write_pointer[link]};
 
             // Count reserved words and packets
             always @(posedge clk) begin
@@ -216,34 +224,27 @@ module monsoon_port_ingress (
                     write_pointer[link] <= start_pointer[link];
                 end else if (request_write) begin
                     write_pointer[link] <= (write_pointer[link] == 4'd10) ? 4'd0 : write_pointer[link] + 4'd1;
-                    if (granted_first) begin
+                    if (own_first) begin
                         start_pointer[link] <= write_pointer[link];
                     end
                 end
             end
 
             // Push, complete and pop descriptors
+            // The queue shifts on a pop, so the head is always entry 0 and needs no read pointer.
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
-                    desc_read_pointer[link] <= 2'd0;
-                    desc_write_pointer[link] <= 2'd0;
                     desc_count[link] <= 3'd0;
                     desc_whole[link] <= 4'd0;
                 end else begin
-                    if (head_pop[link]) begin
-                        desc_read_pointer[link] <= desc_read_pointer[link] + 2'd1;
-                    end
-                    if (rollback) begin
-                        desc_write_pointer[link] <= desc_write_pointer[link] - 2'd1;
-                    end else if (desc_push) begin
-                        desc_write_pointer[link] <= desc_write_pointer[link] + 2'd1;
-                        desc_whole[link][desc_write_pointer[link]] <= granted_last;
+                    desc_whole[link] <= whole_kept;
+                    if (desc_push) begin
+                        desc_whole[link][count_after_pop[1:0]] <= own_last;
                         desc_last_words[link] <= header_words;
                     end else if (packet_whole) begin
-                        desc_whole[link][desc_write_pointer[link] - 2'd1] <= 1'b1;
+                        desc_whole[link][whole_index[1:0]] <= 1'b1;
                     end
-                    desc_count[link] <= desc_count[link] + {2'b00, desc_push}
-                        - {2'b00, head_pop[link]} - {2'b00, rollback};
+                    desc_count[link] <= count_after_pop + {2'b00, desc_push} - {2'b00, rollback};
                 end
             end
 
@@ -252,28 +253,31 @@ module monsoon_port_ingress (
                 wire       gated_clk;
                 reg  [7:0] value;
 
-                assign entry_write[entry] = desc_push && (desc_write_pointer[link] == entry);
+                assign entry_write[entry] = desc_push && (count_after_pop == entry);
+                assign entry_enable[entry] = entry_write[entry] || pop;
 
                 monsoon_clock_gate u_gate (
                     .clk(clk),
-                    .enable(entry_write[entry]),
+                    .enable(entry_enable[entry]),
                     .scan_en(scan_en),
                     .gated_clk(gated_clk)
                 );
 
                 always @(posedge gated_clk) begin
-                    value <= desc_value;
+                    value <= entry_write[entry] ? desc_value : entry_value[entry + 1];
                 end
 
                 assign entry_value[entry] = value;
             end
 
+            assign entry_value[4] = 8'd0;
+
             assign head_valid[link] = desc_count[link] != 3'd0;
-            assign head_whole[link] = desc_whole[link][head_index];
-            assign head_read[link] = entry_value[head_index][6];
-            assign head_epoch[link] = entry_value[head_index][7];
-            assign head_dest[3*link +: 3] = entry_value[head_index][5:3];
-            assign head_words[3*link +: 3] = entry_value[head_index][2:0];
+            assign head_whole[link] = desc_whole[link][0];
+            assign head_read[link] = entry_value[0][6];
+            assign head_epoch[link] = entry_value[0][7];
+            assign head_dest[3*link +: 3] = entry_value[0][5:3];
+            assign head_words[3*link +: 3] = entry_value[0][2:0];
 
             // Hold one completion until its read ends
             always @(posedge clk) begin
@@ -285,10 +289,10 @@ module monsoon_port_ingress (
                     completion_busy[link] <= 1'b0;
                 end else if (completion_write) begin
                     completion_busy[link] <= 1'b1;
-                    completion_full[link] <= granted_last;
-                    completion_offset[link] <= granted_first ? 3'd1 : completion_offset[link] + 3'd1;
-                    if (granted_first) begin
-                        completion_dest_q[link] <= granted_data[11:9];
+                    completion_full[link] <= own_last;
+                    completion_offset[link] <= own_first ? 3'd1 : completion_offset[link] + 3'd1;
+                    if (own_first) begin
+                        completion_dest_q[link] <= own_data[11:9];
                         completion_words_q[link] <= header_words;
                     end
                 end else if (freed && read_done_completion) begin

@@ -119,6 +119,21 @@ module monsoon_port_route #(
     reg [2:0]       head_length [0:7];
     reg [7:0]       ready_q;
 
+    // Register the grant at the partition input
+    // The grant arrives late in the cycle from the top, so it is taken into a register here and the
+    // first word's read address is driven straight from the queue entry to keep the n+3 timing.
+    reg       grant_valid;
+    reg [2:0] grant_dest;
+
+    always @(posedge clk) begin
+        if (!logic_rst_n) begin
+            grant_valid <= 1'b0;
+        end else begin
+            grant_valid <= xbar_gnt_valid;
+        end
+        grant_dest <= xbar_gnt_dest;
+    end
+
     // Account for the offer a cycle later
     wire offer_request = offer_valid && !offer_completion;
     wire allocate = offer_request && offer_tagged && bank_rst_n;
@@ -230,8 +245,8 @@ module monsoon_port_route #(
             wire [2:0]  reply_dest = completion_dest[3*link +: 3];
             wire [12:0] avail = after_spend_flat[16*request_dest +: 13];
             wire [5:0]  margin = avail[{1'b0, request_words - 3'd1} +: 6];
-            wire        request_pop = xbar_gnt_valid && (xbar_gnt_dest == request_dest);
-            wire        reply_pop = xbar_gnt_valid && (xbar_gnt_dest == reply_dest);
+            wire        request_pop = grant_valid && (grant_dest == request_dest);
+            wire        reply_pop = grant_valid && (grant_dest == reply_dest);
             wire        request_room = request_pop ? queue_at_most_four[request_dest] : queue_at_most_three[request_dest];
             wire        request_room_after = request_pop ? queue_at_most_three[request_dest] : queue_at_most_two[request_dest];
             wire        reply_room = reply_pop ? queue_at_most_four[reply_dest] : queue_at_most_three[reply_dest];
@@ -351,8 +366,8 @@ module monsoon_port_route #(
     wire [18:0] offer_entry = {offer_read, offer_completion, offer_words, offer_tag, offer_link, offer_start};
 
     // Take grants
-    wire        grant_pop = xbar_gnt_valid && (queue_count[xbar_gnt_dest] != 3'd0);
-    wire [18:0] granted_entry = queue_entry[xbar_gnt_dest][0];
+    wire        grant_pop = grant_valid;
+    wire [18:0] granted_entry = queue_entry[grant_dest][0];
     wire        granted_entry_completion = granted_entry[17];
     wire [2:0]  granted_entry_link = granted_entry[6:4];
 
@@ -385,7 +400,7 @@ module monsoon_port_route #(
     generate
         for (dest = 0; dest < 8; dest = dest + 1) begin : g_queue
             wire push = offer_valid && (offer_dest == dest);
-            wire pop = grant_pop && (xbar_gnt_dest == dest);
+            wire pop = grant_pop && (grant_dest == dest);
             wire [2:0] count_after_pop = queue_count[dest] - {2'b00, pop};
 
             always @(posedge clk) begin
@@ -441,14 +456,12 @@ module monsoon_port_route #(
     endgenerate
 
     // Read granted packets
+    // The first word is read in the cycle of the registered grant, the rest from these registers.
     reg        word_valid;
     reg [6:0]  word_address;
     reg [2:0]  word_remaining;
-    reg        word_first;
-    reg        word_read;
     reg        word_completion;
     reg [2:0]  word_words;
-    reg [6:0]  word_tag;
     reg        data_valid;
     reg        data_last;
     reg        data_read;
@@ -457,37 +470,37 @@ module monsoon_port_route #(
     reg        out_last;
     reg [63:0] out_data;
 
-    wire [3:0] word_offset = word_address[3:0];
-    wire [3:0] next_offset = (word_offset == 4'd10) ? 4'd0 : word_offset + 4'd1;
+    wire [6:0] start_address = granted_entry[6:0];
+    wire [2:0] start_words = granted_entry[16:14];
+    wire       start_last = start_words == 3'd1;
+    wire [6:0] current_address = grant_pop ? start_address : word_address;
+    wire [3:0] current_offset = current_address[3:0];
+    wire [3:0] next_offset = (current_offset == 4'd10) ? 4'd0 : current_offset + 4'd1;
     wire       word_last = word_remaining == 3'd0;
+    wire       current_last = grant_pop ? start_last : word_last;
 
     always @(posedge clk) begin
         if (!logic_rst_n) begin
             word_valid <= 1'b0;
         end else if (grant_pop) begin
-            word_valid <= 1'b1;
-            word_address <= {granted_entry[6:4], granted_entry[3:0]};
-            word_remaining <= granted_entry[16:14] - 3'd1;
-            word_first <= 1'b1;
-            word_read <= granted_entry[18];
+            word_valid <= !start_last;
+            word_remaining <= start_words - 3'd2;
             word_completion <= granted_entry[17];
-            word_words <= granted_entry[16:14];
-            word_tag <= granted_entry[13:7];
+            word_words <= start_words;
         end else if (word_valid && !word_last) begin
-            word_address <= {word_address[6:4], next_offset};
             word_remaining <= word_remaining - 3'd1;
-            word_first <= 1'b0;
         end else begin
             word_valid <= 1'b0;
         end
+        word_address <= {current_address[6:4], next_offset};
     end
 
-    assign read_valid = word_valid;
-    assign read_address = word_address;
-    assign read_done = word_valid && word_last;
-    assign read_done_link = word_address[6:4];
-    assign read_done_completion = word_completion;
-    assign read_done_words = word_words;
+    assign read_valid = grant_pop || word_valid;
+    assign read_address = current_address;
+    assign read_done = read_valid && current_last;
+    assign read_done_link = current_address[6:4];
+    assign read_done_completion = grant_pop ? granted_entry[17] : word_completion;
+    assign read_done_words = grant_pop ? start_words : word_words;
 
     // Drive the crossbar
     always @(posedge clk) begin
@@ -495,12 +508,12 @@ module monsoon_port_route #(
             data_valid <= 1'b0;
             out_valid <= 1'b0;
         end else begin
-            data_valid <= word_valid;
+            data_valid <= read_valid;
             out_valid <= data_valid;
         end
-        data_last <= word_last;
-        data_read <= word_read && word_first;
-        data_tag <= word_tag;
+        data_last <= current_last;
+        data_read <= grant_pop && granted_entry[18];
+        data_tag <= granted_entry[13:7];
         out_last <= data_valid && data_last;
         out_data <= data_read ? {read_data[63:25], data_tag, read_data[17:0]} : read_data;
     end

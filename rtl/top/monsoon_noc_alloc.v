@@ -16,6 +16,7 @@ module monsoon_noc_alloc (
     // Matrices are indexed [8*source + destination] unless named by destination
     wire [63:0]  head_valid;
     wire [191:0] head_length;
+    wire [63:0]  head_single;
     wire [63:0]  request;
     wire [63:0]  pick;
     wire [63:0]  choice;
@@ -28,6 +29,10 @@ module monsoon_noc_alloc (
     reg  [23:0]  gnt_len;
     reg  [23:0]  source_left;
     reg  [23:0]  dest_left;
+    reg  [7:0]   gnt_single;
+    reg  [7:0]   start_single;
+    reg  [7:0]   source_ending;
+    reg  [7:0]   dest_ending;
 
     function [2:0] encode;
         input [7:0] onehot;
@@ -54,10 +59,12 @@ module monsoon_noc_alloc (
                     .push(req_valid[s] && req_dest[3*s +: 3] == d),
                     .push_length(req_len[3*s +: 3]),
                     .pop(granted[8*s + d]),
+                    .granting(grant[8*s + d]),
                     .head_valid(head_valid[8*s + d]),
                     .head_length(head_length[3*(8*s + d) +: 3])
                 );
 
+                assign head_single[8*s + d] = head_length[3*(8*s + d) +: 3] == 3'd1;
                 assign request[8*s + d] = head_valid[8*s + d] && dest_free[d];
                 assign choice[8*s + d] = pick[8*s + d] && source_free[s];
                 assign choice_by_dest[8*d + s] = choice[8*s + d];
@@ -67,11 +74,12 @@ module monsoon_noc_alloc (
     endgenerate
 
     // Free for a grant in the next cycle
-    // A path granted in this cycle is free next cycle only for a one-word packet.
+    // A path granted in this cycle is free next cycle only for a one-word packet. The length
+    // tests are registered flags, so that only a select stands before the arbiters.
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_free
-            assign source_free[s] = gnt_valid[s] ? (gnt_len[3*s +: 3] == 3'd1) : (source_left[3*s +: 3] <= 3'd1);
-            assign dest_free[s] = start_valid[s] ? (start_len[3*s +: 3] == 3'd1) : (dest_left[3*s +: 3] <= 3'd1);
+            assign source_free[s] = gnt_valid[s] ? gnt_single[s] : source_ending[s];
+            assign dest_free[s] = start_valid[s] ? start_single[s] : dest_ending[s];
         end
     endgenerate
 
@@ -107,12 +115,15 @@ module monsoon_noc_alloc (
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_source_grant
             reg [2:0] length;
+            reg       single;
             integer k;
 
             always @* begin
                 length = 3'd0;
+                single = 1'b0;
                 for (k = 0; k < 8; k = k + 1) begin
                     length = length | ({3{grant[8*s + k]}} & head_length[3*(8*s + k) +: 3]);
+                    single = single | (grant[8*s + k] & head_single[8*s + k]);
                 end
             end
 
@@ -120,16 +131,22 @@ module monsoon_noc_alloc (
                 if (!rst_n) begin
                     gnt_valid[s] <= 1'b0;
                     source_left[3*s +: 3] <= 3'd0;
+                    source_ending[s] <= 1'b1;
                 end else begin
                     gnt_valid[s] <= |grant[8*s +: 8];
                     if (gnt_valid[s]) begin
                         source_left[3*s +: 3] <= gnt_len[3*s +: 3] - 3'd1;
-                    end else if (source_left[3*s +: 3] != 3'd0) begin
-                        source_left[3*s +: 3] <= source_left[3*s +: 3] - 3'd1;
+                        source_ending[s] <= gnt_len[3*s +: 3] <= 3'd2;
+                    end else begin
+                        if (source_left[3*s +: 3] != 3'd0) begin
+                            source_left[3*s +: 3] <= source_left[3*s +: 3] - 3'd1;
+                        end
+                        source_ending[s] <= source_left[3*s +: 3] <= 3'd2;
                     end
                 end
                 gnt_dest[3*s +: 3] <= encode(grant[8*s +: 8]);
                 gnt_len[3*s +: 3] <= length;
+                gnt_single[s] <= single;
             end
         end
     endgenerate
@@ -138,12 +155,15 @@ module monsoon_noc_alloc (
     generate
         for (d = 0; d < 8; d = d + 1) begin : g_dest_grant
             reg [2:0] length;
+            reg       single;
             integer k;
 
             always @* begin
                 length = 3'd0;
+                single = 1'b0;
                 for (k = 0; k < 8; k = k + 1) begin
                     length = length | ({3{grant_by_dest[8*d + k]}} & head_length[3*(8*k + d) +: 3]);
+                    single = single | (grant_by_dest[8*d + k] & head_single[8*k + d]);
                 end
             end
 
@@ -151,16 +171,22 @@ module monsoon_noc_alloc (
                 if (!rst_n) begin
                     start_valid[d] <= 1'b0;
                     dest_left[3*d +: 3] <= 3'd0;
+                    dest_ending[d] <= 1'b1;
                 end else begin
                     start_valid[d] <= |grant_by_dest[8*d +: 8];
                     if (start_valid[d]) begin
                         dest_left[3*d +: 3] <= start_len[3*d +: 3] - 3'd1;
-                    end else if (dest_left[3*d +: 3] != 3'd0) begin
-                        dest_left[3*d +: 3] <= dest_left[3*d +: 3] - 3'd1;
+                        dest_ending[d] <= start_len[3*d +: 3] <= 3'd2;
+                    end else begin
+                        if (dest_left[3*d +: 3] != 3'd0) begin
+                            dest_left[3*d +: 3] <= dest_left[3*d +: 3] - 3'd1;
+                        end
+                        dest_ending[d] <= dest_left[3*d +: 3] <= 3'd2;
                     end
                 end
                 start_src[3*d +: 3] <= encode(grant_by_dest[8*d +: 8]);
                 start_len[3*d +: 3] <= length;
+                start_single[d] <= single;
             end
         end
     endgenerate

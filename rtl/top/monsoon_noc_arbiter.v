@@ -19,12 +19,11 @@ module monsoon_noc_arbiter (
     assign use_masked = |masked;
 
     // Lowest request of each set
+    // Each bit is its own OR of the bits below it, so synthesis builds shallow trees, not a chain.
     always @* begin
-        masked_below[0] = 1'b0;
-        plain_below[0] = 1'b0;
-        for (i = 1; i < 8; i = i + 1) begin
-            masked_below[i] = masked_below[i-1] | masked[i-1];
-            plain_below[i] = plain_below[i-1] | request[i-1];
+        for (i = 0; i < 8; i = i + 1) begin
+            masked_below[i] = |(masked & ~(8'hff << i));
+            plain_below[i] = |(request & ~(8'hff << i));
         end
     end
 

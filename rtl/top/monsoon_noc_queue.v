@@ -6,6 +6,7 @@ module monsoon_noc_queue (
     input  wire       push,
     input  wire [2:0] push_length,
     input  wire       pop,
+    input  wire       granting,
     output wire       head_valid,
     output wire [2:0] head_length
 );
@@ -14,8 +15,10 @@ module monsoon_noc_queue (
     wire [3:0]  kept_filled;
     wire [11:0] kept_lengths;
     wire [3:0]  write_slot;
+    wire [3:0]  next_filled;
     reg  [3:0]  filled;
     reg  [11:0] lengths;
+    reg         head_ready;
     integer     i;
 
     // Clock only on a change
@@ -33,11 +36,23 @@ module monsoon_noc_queue (
     // Write into the first free entry
     assign write_slot = push ? (~kept_filled & {kept_filled[2:0], 1'b1}) : 4'b0000;
 
+    assign next_filled = kept_filled | write_slot;
+
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             filled <= 4'b0000;
         end else begin
-            filled <= kept_filled | write_slot;
+            filled <= next_filled;
+        end
+    end
+
+    // Register the head as it will stand after the grant of this cycle is popped
+    // The pop follows a grant by one cycle, so this keeps the pop off the front of the allocator.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_ready <= 1'b0;
+        end else begin
+            head_ready <= granting ? next_filled[1] : next_filled[0];
         end
     end
 
@@ -48,7 +63,7 @@ module monsoon_noc_queue (
     end
 
     // Head after this cycle's pop
-    assign head_valid = kept_filled[0];
+    assign head_valid = head_ready;
     assign head_length = kept_lengths[2:0];
 
 endmodule
