@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=latency",
       "+test=streams",
-      "+test=reads +answer_cycles=6",
+      "+test=reads +answer_cycles=1",
       "+test=short",
       "+test=crossing",
       "+test=starvation",

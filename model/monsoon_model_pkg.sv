@@ -142,6 +142,7 @@ package monsoon_model_pkg;
     longint first_beat_cycle;
     longint last_beat_cycle;
     longint presented_cycle;
+    longint asked_cycle;
     bit may_lose;
     bit expect_dropped;
     bit probe;
@@ -176,6 +177,18 @@ package monsoon_model_pkg;
     int group;
     int length;
     logic [23:0] address;
+    monsoon_command rewritten;
+
+    // Data word of the COMMAND packet
+    function logic [63:0] word();
+      logic [63:0] value;
+      value = '0;
+      value[23:0] = address;
+      value[31:24] = length[7:0];
+      value[37:32] = destination[5:0];
+      value[41:38] = group[3:0];
+      return value;
+    endfunction
   endclass
 
   // Scoreboard and predictions
@@ -203,11 +216,15 @@ package monsoon_model_pkg;
     int log_arrivals[$];
     int log_entries;
     int commands_delivered;
+    int rewritten_new;
+    int rewritten_old;
 
     // Latency of probe messages, clk_bank cycles less serialization
     int latency_worst;
     int latency_samples;
     bit measure_completions;
+    longint answer_total;
+    int answer_count;
     longint completion_started[logic [31:0]];
 
     function new();
@@ -371,13 +388,17 @@ package monsoon_model_pkg;
         fail($sformatf("bank %0d: command header %h malformed", bank, words[0]));
         return;
       end
-      expected = '0;
-      expected[23:0] = command.address;
-      expected[31:24] = command.length[7:0];
-      expected[37:32] = command.destination[5:0];
-      expected[41:38] = command.group[3:0];
+      expected = command.word();
+
+      // A descriptor rewritten while the range ran may arrive old or new, never mixed
+      if (command.rewritten != null && words[1] === command.rewritten.word()) begin
+        rewritten_new++;
+        return;
+      end
+      if (command.rewritten != null && words[1] === expected) rewritten_old++;
       if (words[1] !== expected)
-        fail($sformatf("bank %0d: command word %h, descriptor %0d gives %h", bank, words[1], command.index, expected));
+        fail($sformatf("bank %0d: command word %h, descriptor %0d gives %h%s", bank, words[1], command.index, expected,
+                       command.rewritten != null ? $sformatf(" or %h", command.rewritten.word()) : ""));
     endfunction
 
     // Count a barrier arrival once its final packet has been taken

@@ -33,11 +33,19 @@ package monsoon_bank_pkg;
     endfunction
   endclass
 
+  // Values a bank drives on its link pins
+  typedef struct packed {
+    logic rx_valid;
+    logic [31:0] rx_data;
+    logic tx_ready;
+  } monsoon_link_drive;
+
   // Read waiting for its answer
   class monsoon_answer;
     int requester;
     logic [31:0] address;
     int tag;
+    longint asked_cycle;
     longint ready_cycle;
   endclass
 
@@ -76,6 +84,8 @@ package monsoon_bank_pkg;
     longint tx_beats_window;
     bit counting;
     int packets_received;
+    int completions_received;
+    int reads_received;
 
     function new(int index, monsoon_model model, monsoon_workload workload);
       this.index = index;
@@ -140,13 +150,16 @@ package monsoon_bank_pkg;
       return make_request(kind, destination, length, 0, 0, random_word());
     endfunction
 
-    // Sample the link before a clk_bank edge, then act after it
-    function void step(bit rx_ready_seen, bit tx_valid_seen, logic [31:0] tx_data_seen, bit rx_admit_now, bit rx_ready_now,
-                      longint cycle);
+    // Act on the link pins as sampled before a clk_bank edge, and return what to drive after it
+    // The moved beats come from the sampled pins, not from what this object last drove.
+    function monsoon_link_drive step(bit rx_valid_seen, logic [31:0] rx_data_seen, bit rx_ready_seen, bit tx_valid_seen,
+                                     logic [31:0] tx_data_seen, bit tx_ready_seen, bit rx_admit_now, bit rx_ready_now,
+                                     longint cycle);
+      monsoon_link_drive drive;
       bit rx_moved;
       bit tx_moved;
-      rx_moved = rx_valid && rx_ready_seen;
-      tx_moved = tx_valid_seen && tx_ready;
+      rx_moved = rx_valid_seen && rx_ready_seen;
+      tx_moved = tx_valid_seen && tx_ready_seen;
 
       // Take a tx beat
       if (tx_valid_seen && !presenting && beats.size() == 0) begin
@@ -159,12 +172,23 @@ package monsoon_bank_pkg;
         if (beats.size() >= 2 && beats.size() == 2 * (1 + header_length({beats[1], beats[0]}))) receive_packet(cycle);
       end
 
+      // Check that the beat on the pins is the one this bank is sending
+      if (rx_moved && !(active && rx_data_seen === sending.beat(beat_index))) begin
+        model.fail($sformatf("bank %0d: beat %h moved on the pins while the bank was at beat %0d of %s", index, rx_data_seen,
+                             beat_index, active ? $sformatf("%h", sending.words[0]) : "no packet"));
+        rx_moved = 0;
+      end
+
       // Move an rx beat
       if (rx_moved) begin
         if (counting) rx_beats_window++;
         if (beat_index == 0) sending.first_beat_cycle = cycle;
         if (beat_index == 0 && sending.kind == TYPE_COMPLETION && model.measure_completions)
           model.completion_started[sending.words[0][63:32]] = cycle;
+        if (beat_index == 0 && sending.kind == TYPE_COMPLETION && counting) begin
+          model.answer_total += cycle - sending.asked_cycle;
+          model.answer_count++;
+        end
         beat_index++;
         if (beat_index == sending.beat_count()) begin
           sending.last_beat_cycle = cycle;
@@ -183,6 +207,11 @@ package monsoon_bank_pkg;
 
       // Set tx ready
       tx_ready = !stall && !held;
+
+      drive.rx_valid = rx_valid;
+      drive.rx_data = rx_data;
+      drive.tx_ready = tx_ready;
+      return drive;
     endfunction
 
     function void start_next(bit rx_admit_now, longint cycle);
@@ -190,6 +219,7 @@ package monsoon_bank_pkg;
         monsoon_answer answer;
         answer = answers.pop_front();
         sending = model.new_packet(TYPE_COMPLETION, index, answer.requester);
+        sending.asked_cycle = answer.asked_cycle;
         sending.words.push_back(make_header(TYPE_COMPLETION, 4, answer.requester, index ^ 6'h15, answer.tag, 0, 0, answer.address));
         for (int i = 0; i < 4; i++) sending.words.push_back(completion_word(index, answer.requester, answer.address, i));
         active = 1;
@@ -214,6 +244,8 @@ package monsoon_bank_pkg;
       beats.delete();
       presenting = 0;
       packets_received++;
+      if (header_type(words[0]) == TYPE_COMPLETION) completions_received++;
+      if (header_type(words[0]) == TYPE_READ) reads_received++;
       packet = model.check_delivery(index, words, cycle);
       if (packet != null) packet.presented_cycle = presented_cycle;
       if (packet != null && packet.probe) model.note_latency(packet, presented_cycle);
@@ -227,6 +259,7 @@ package monsoon_bank_pkg;
         answer.requester = header_source(words[0]);
         answer.address = words[0][63:32];
         answer.tag = header_tag(words[0]);
+        answer.asked_cycle = cycle;
         answer.ready_cycle = cycle + workload.answer_cycles - 1;
         answers.push_back(answer);
       end
@@ -256,11 +289,12 @@ package monsoon_bank_pkg;
       end while (remaining > 0);
     endfunction
 
-    // Drop partial work at a reset
+    // Drop partial work at a reset, and forget the reads taken
     function void abort_sending();
       if (active && beat_index == 0 && sending.kind != TYPE_COMPLETION) requests.push_front(sending);
-      if (active && (beat_index > 0 || sending.kind != TYPE_COMPLETION)) active = 0;
+      active = 0;
       beat_index = 0;
+      answers.delete();
       rx_valid = 0;
       frozen = 1;
     endfunction

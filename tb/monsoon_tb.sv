@@ -176,9 +176,12 @@ module monsoon_tb;
   longint bank_cycle;
   event bank_tick;
 
+  logic [7:0] seen_rx_valid [PORTS];
+  logic [255:0] seen_rx_data [PORTS];
   logic [7:0] seen_rx_ready [PORTS];
   logic [7:0] seen_tx_valid [PORTS];
   logic [255:0] seen_tx_data [PORTS];
+  logic [7:0] seen_tx_ready [PORTS];
 
   // Quiet pins while a reset holds the logic
   bit quiet_links;
@@ -208,12 +211,25 @@ module monsoon_tb;
   assign half_edge_next = phase_edge(edges + 1, 2);
   assign half_edge_done = phase_edge(edges, 2);
 
+  // Sample the links on the falling edge before a clk_bank edge, step the banks on the one after it
+  // The banks drive the pins with nonblocking assignments, half a core cycle away from any clock edge. The step
+  // returns its drive values, because Verilator may reorder a separate copy out of the class objects ahead of the
+  // step that sets them.
   always @(negedge clk_core) begin
     if (phase_edge(edges + 1, 4)) sample_links();
     if (phase_edge(edges, 4)) begin
       bank_cycle = (edges - origin) / 4;
       model.now = bank_cycle;
-      step_banks();
+      for (int b = 0; b < BANKS; b++) begin
+        monsoon_link_drive drive;
+        drive = banks[b].step(seen_rx_valid[b / LINKS][b % LINKS] === 1'b1, seen_rx_data[b / LINKS][32 * (b % LINKS) +: 32],
+                              seen_rx_ready[b / LINKS][b % LINKS] === 1'b1, seen_tx_valid[b / LINKS][b % LINKS] === 1'b1,
+                              seen_tx_data[b / LINKS][32 * (b % LINKS) +: 32], seen_tx_ready[b / LINKS][b % LINKS] === 1'b1,
+                              rx_admit[b / LINKS][b % LINKS] === 1'b1, rx_ready[b / LINKS][b % LINKS] === 1'b1, bank_cycle);
+        rx_valid[b / LINKS][b % LINKS] <= drive.rx_valid;
+        rx_data[b / LINKS][32 * (b % LINKS) +: 32] <= drive.rx_data;
+        tx_ready[b / LINKS][b % LINKS] <= drive.tx_ready;
+      end
       ->bank_tick;
     end
     if (check_irq && half_edge_done && edges >= irq_check_from && irq === 1'b1 && !model.irq_predicted())
@@ -222,9 +238,12 @@ module monsoon_tb;
 
   function automatic void sample_links();
     for (int p = 0; p < PORTS; p++) begin
+      seen_rx_valid[p] = rx_valid[p];
+      seen_rx_data[p] = rx_data[p];
       seen_rx_ready[p] = rx_ready[p];
       seen_tx_valid[p] = tx_valid[p];
       seen_tx_data[p] = tx_data[p];
+      seen_tx_ready[p] = tx_ready[p];
       if ((quiet_links && edges >= quiet_from) && (rx_ready[p] !== 8'h00 || rx_admit[p] !== 8'h00 || (quiet_tx && tx_valid[p] !== 8'h00)))
         model.fail($sformatf("port %0d link pins ready %b admit %b valid %b while its logic is in reset", p, rx_ready[p],
                              rx_admit[p], tx_valid[p]));
@@ -232,23 +251,6 @@ module monsoon_tb;
     if ((quiet_axi && edges >= quiet_from) && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
       model.fail($sformatf("AXI ready and valid pins %b while the slave is in reset",
                            {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
-  endfunction
-
-  function automatic void step_banks();
-    for (int b = 0; b < BANKS; b++) begin
-      banks[b].step(seen_rx_ready[b / LINKS][b % LINKS] === 1'b1, seen_tx_valid[b / LINKS][b % LINKS] === 1'b1,
-                    seen_tx_data[b / LINKS][32 * (b % LINKS) +: 32], rx_admit[b / LINKS][b % LINKS] === 1'b1,
-                    rx_ready[b / LINKS][b % LINKS] === 1'b1, bank_cycle);
-    end
-    drive_links();
-  endfunction
-
-  function automatic void drive_links();
-    for (int b = 0; b < BANKS; b++) begin
-      rx_valid[b / LINKS][b % LINKS] = banks[b].rx_valid;
-      rx_data[b / LINKS][32 * (b % LINKS) +: 32] = banks[b].rx_data;
-      tx_ready[b / LINKS][b % LINKS] = banks[b].tx_ready;
-    end
   endfunction
 
   // Waits
@@ -346,9 +348,9 @@ module monsoon_tb;
     scan_en = 0;
     scan_in = '0;
     foreach (rx_valid[p]) begin
-      rx_valid[p] = '0;
-      rx_data[p] = '0;
-      tx_ready[p] = '0;
+      rx_valid[p] <= '0;
+      rx_data[p] <= '0;
+      tx_ready[p] <= '0;
     end
     wait_core_cycles(6);
     pulse_align(0);
@@ -372,9 +374,10 @@ module monsoon_tb;
     return 0;
   endfunction
 
-  // Assert the bank reset right after a clk_bank edge, so that no beat moves half-way through the abort
+  // Assert the bank reset one core cycle after a bank step, so that no beat moves half-way through the abort
   task automatic bank_reset(int hold);
     @(bank_tick);
+    @(negedge clk_core);
     rst_bank_n = 0;
     quiet_from = edges + 16;
     quiet_links = 1;
@@ -386,7 +389,7 @@ module monsoon_tb;
                  banks[b].sending.beat_count());
       banks[b].abort_sending();
     end
-    drive_links();
+    foreach (rx_valid[p]) rx_valid[p] <= '0;
     $display("bank reset asserted at cycle %0d", edges);
     wait_core_cycles(hold);
     quiet_links = 0;
@@ -404,6 +407,7 @@ module monsoon_tb;
   // at once and the pins are not checked
   task automatic whole_reset(int hold);
     @(bank_tick);
+    @(negedge clk_core);
     rst_n = 0;
     model.reset_in_flight(1);
     foreach (banks[b]) begin
@@ -412,7 +416,10 @@ module monsoon_tb;
       banks[b].held = 1;
       banks[b].tx_ready = 0;
     end
-    drive_links();
+    foreach (rx_valid[p]) begin
+      rx_valid[p] <= '0;
+      tx_ready[p] <= '0;
+    end
     $display("whole reset asserted at cycle %0d", edges);
     wait_core_cycles(hold);
     rst_n = 1;
@@ -585,19 +592,35 @@ module monsoon_tb;
   endtask
 
   // Reads from ports 0 to 3 answered by ports 4 to 7
+  // With 16 tags a tag is held for 102 + A core cycles, so reads alone reach 64 / (102 + A) of full read rate. An
+  // answering bank that is still sending an earlier completion answers later than asked, so A is taken as the mean
+  // answer time measured on the answering links. The measured rate counts data words, four in every five that the
+  // tx links carry, and may fall 10% short of the figure because the window cuts the batches of 16 reads.
   task automatic test_reads();
     real lowest;
+    real rate;
+    real answer_time;
+    real expected;
     int answer;
-    if (!$value$plusargs("answer_cycles=%d", answer)) answer = 6;
+    if (!$value$plusargs("answer_cycles=%d", answer)) answer = 1;
     workload.kind = WORKLOAD_READS;
     workload.eager = 1;
     workload.answer_cycles = answer;
     for (int p = 0; p < 4; p++) workload.reader[p] = 1;
     enable_all(1);
-    $display("reads: banks answer %0d clk_bank cycles after taking a read", answer);
+    $display("reads: banks answer %0d clk_bank cycles after taking a read, %0d core cycles", answer, 4 * answer);
+    $display("reads: at that answer time 16 tags give %.4f of full read rate", 64.0 / (102.0 + 4.0 * answer));
     measure(150, 400, lowest, 0, 3, 0, 1);
-    $display("FIGURE read_words_per_cycle %.4f", lowest);
-    if (lowest < 0.95) model.fail($sformatf("completions reach the readers at %.3f words per cycle, below 0.95", lowest));
+    rate = lowest * 4.0 / 5.0;
+    answer_time = 4.0 * real'(model.answer_total) / real'(model.answer_count > 0 ? model.answer_count : 1);
+    expected = 64.0 / (102.0 + answer_time);
+    $display("reads: %0d answers took %.1f core cycles on average", model.answer_count, answer_time);
+    $display("FIGURE read_answer_core_cycles %.1f", answer_time);
+    $display("FIGURE read_words_per_cycle %.4f", rate);
+    $display("FIGURE read_rate_expected %.4f", expected);
+    if (rate < 0.9 * expected)
+      model.fail($sformatf("reads reach %.3f of full read rate, below 0.9 of the %.3f that 16 tags give at A = %.1f", rate,
+                           expected, answer_time));
     drain(3000);
     check_clean_status();
   endtask
@@ -738,6 +761,32 @@ module monsoon_tb;
     host.expect_read(REG_ERROR_COUNT, 32'h0002_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
     host.write(REG_STATUS, 32'h3);
     check_status_only(32'h0);
+
+    // Fill the share again and inject a two-token slot
+    // The slot must raise the empty counter by 16 words, so four packets of four words go and overflow the full share.
+    $display("credit: two-token slot for port 0 from port 2 at an empty counter");
+    banks[stalled].stall = 1;
+    for (int i = 0; i < 3; i++) banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, stalled, 4, 0, 0, 32'h330 + i));
+    banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, stalled, 0, 0, 0, 32'h333));
+    wait_bank_cycles(120);
+    host.write(REG_TOKEN_INJECT, {23'h0, 1'b1, 1'b0, 3'd2, 1'b0, 3'd0});
+    for (int i = 0; i < 4; i++) begin
+      packet = banks[source].make_request(TYPE_WRITE, open_bank, 3, 0, 0, 32'h340 + i);
+      packet.expect_dropped = 1;
+      banks[source].requests.push_back(packet);
+    end
+    received = banks[open_bank].packets_received;
+    wait_bank_cycles(150);
+    if (banks[open_bank].packets_received != received) model.fail("a packet reached a full share after the two-token slot");
+    host.expect_read(REG_STATUS, 32'h2, 32'h3F, "STATUS");
+    host.expect_read(REG_ERROR_COUNT, 32'h0006_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
+    banks[stalled].stall = 0;
+    drain(2000);
+    for (int i = 0; i < 8; i++) banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, open_bank, 1, 0, 0, 32'h350 + i));
+    drain(2000);
+    host.expect_read(REG_ERROR_COUNT, 32'h0006_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.write(REG_STATUS, 32'h2);
+    check_status_only(32'h0);
   endtask
 
   task automatic check_status_only(logic [31:0] expected);
@@ -745,16 +794,106 @@ module monsoon_tb;
   endtask
 
   // Bank reset in mid-traffic
+  // Two sequences from the models run around it. A READ held whole in ingress for lack of credit across the reset
+  // must be sent afterwards without its completion reaching the reset bank. A completion arriving on the crossbar
+  // at the second reset must be dropped, and a READ issued at once after that reset must get its own data.
   task automatic test_reset_bank();
+    monsoon_packet held_read;
+    monsoon_command command;
+    int cut_delay;
+    monsoon_command next_command;
+    int requester;
+    int stalled;
+    int answerer;
+    int commanded;
+    longint reset_cycle;
+    if (!$value$plusargs("cut_delay=%d", cut_delay)) cut_delay = 10;
+    requester = 0;
+    stalled = LINKS;
+    answerer = LINKS + 1;
+    commanded = 2 * LINKS;
+
+    // Take all of the credit of port 0 at port 1 behind a stalled bank
+    $display("reset: fill the share of port 0 at port 1, then hold a READ for bank %0d", answerer);
+    banks[stalled].stall = 1;
+    for (int i = 0; i < 3; i++) banks[requester].requests.push_back(banks[requester].make_request(TYPE_WRITE, stalled, 4, 0, 0, 32'h500 + i));
+    banks[requester].requests.push_back(banks[requester].make_request(TYPE_WRITE, stalled, 0, 0, 0, 32'h503));
+    wait_bank_cycles(120);
+    held_read = banks[requester].make_request(TYPE_READ, answerer, 0);
+    banks[requester].requests.push_back(held_read);
+
+    // Hold a command on the tx link of a stalled bank
+    banks[commanded].stall = 1;
+    command = new();
+    command.index = 40;
+    command.source = commanded;
+    command.destination = 3 * LINKS + 2;
+    command.group = 0;
+    command.length = 3;
+    command.address = 24'h00_0600;
+    write_descriptor(command);
+    host.write(REG_START, {7'h0, 9'd1, 7'h0, 9'd40});
+
+    // Random traffic around the bank reset
     workload.kind = WORKLOAD_SPREAD;
     workload.read_percent = 20;
     workload.answer_cycles = 4;
-    enable_all(1);
+    for (int b = 0; b < BANKS; b++) banks[b].generate_enable = b != requester && b != stalled && b != answerer && b != commanded;
     wait_bank_cycles(200);
+    if (held_read.last_beat_cycle == 0) model.fail("the READ to be held never left its bank");
+    if (banks[commanded].beats.size() == 0 && !banks[commanded].presenting) model.fail("the command never reached its stalled bank");
+    reset_cycle = bank_cycle;
     bank_reset(100);
+    banks[stalled].stall = 0;
+    banks[commanded].stall = 0;
     wait_bank_cycles(200);
     drain(4000);
     $display("reset: %0d packets in flight at the bank reset were lost", model.lost);
+    $display("reset: the held READ reached bank %0d at clk_bank cycle %0d, the reset was at %0d", answerer,
+             held_read.presented_cycle, reset_cycle);
+    if (held_read.presented_cycle <= reset_cycle) model.fail("the READ held in ingress was not sent after the bank reset");
+    if (banks[requester].completions_received != 0)
+      model.fail($sformatf("bank %0d took %0d completions for a READ from before its reset", requester,
+                           banks[requester].completions_received));
+
+    // The command was dropped, and the port takes the next one
+    host.expect_read(REG_STATUS, 32'h8, 32'h3F, "STATUS");
+    host.expect_read(REG_COMMANDS, 32'h0001_0000, 32'hFFFF_0000, "COMMANDS");
+    host.write(REG_STATUS, 32'h8);
+    next_command = new();
+    next_command.index = 41;
+    next_command.source = commanded + 1;
+    next_command.destination = 5 * LINKS + 6;
+    next_command.group = 0;
+    next_command.length = 5;
+    next_command.address = 24'h00_0700;
+    write_descriptor(next_command);
+    model.expect_command(next_command);
+    host.write(REG_START, {7'h0, 9'd1, 7'h0, 9'd41});
+    wait_bank_cycles(100);
+    drain(2000);
+    check_clean_status();
+
+    // Keep bank resets 8,192 core cycles apart
+    while (bank_cycle < reset_cycle + 2100) wait_bank_cycles(16);
+
+    // Cut a completion on the crossbar, then read again at once
+    $display("reset: READ from bank %0d to bank %0d, bank reset while its completion arrives", requester, stalled);
+    workload.answer_cycles = 1;
+    banks[requester].requests.push_back(banks[requester].make_request(TYPE_READ, stalled, 0));
+    for (int i = 0; i < 200 && !(banks[stalled].active && banks[stalled].sending.kind == TYPE_COMPLETION); i++) wait_bank_cycles(1);
+    if (!(banks[stalled].active && banks[stalled].sending.kind == TYPE_COMPLETION)) model.fail("bank 8 never answered the READ");
+
+    // Wait 10 clk_bank cycles from the completion's first beat, so that the bank reset reaches port 0 one core cycle
+    // after the completion's first word. The ports take the bank reset only once per clk_bank cycle, so two core
+    // cycles cannot be hit exactly, and four words are still to come.
+    wait_bank_cycles(cut_delay);
+    bank_reset(8);
+    banks[requester].requests.push_back(banks[requester].make_request(TYPE_READ, stalled, 0));
+    drain(2000);
+    if (banks[requester].completions_received != 1)
+      model.fail($sformatf("bank %0d took %0d completions after the second reset, expected 1", requester,
+                           banks[requester].completions_received));
     check_clean_status();
   endtask
 
@@ -832,6 +971,7 @@ module monsoon_tb;
 
   // Mailbox commands and barriers
   logic [63:0] descriptors[512];
+  monsoon_command started[512];
 
   task automatic write_descriptor(monsoon_command command);
     logic [63:0] value;
@@ -861,6 +1001,7 @@ module monsoon_tb;
       command.length = i % 7 == 3 ? 0 : 1 + random_below(12);
       command.address = 24'(random_word());
       per_group[command.group]++;
+      started[command.index] = command;
       list.push_back(command);
       write_descriptor(command);
     end
@@ -890,6 +1031,15 @@ module monsoon_tb;
     host.read(REG_START, data);
     $display("mailbox: START reads %h while the range runs", data);
     if (data[0] !== 1'b1) model.fail($sformatf("START reads %h while a range runs, busy expected", data));
+
+    // Rewrite the descriptor that the engine reads next
+    for (int round = 0; round < 8; round++) begin
+      int index;
+      host.read(REG_START, data);
+      if (data[24:16] == 0) break;
+      index = 24 - int'(data[24:16]);
+      if (started[index].rewritten == null) rewrite_descriptor(index);
+    end
     waited = 0;
     while (model.commands_delivered < 24 && waited < 3000) begin
       wait_bank_cycles(16);
@@ -941,7 +1091,129 @@ module monsoon_tb;
       host.expect_read(16'(8 * index), descriptors[index][31:0], 32'hFFFF_FFFF, $sformatf("DESC_LO[%0d]", index));
       host.expect_read(16'(8 * index + 4), descriptors[index][63:32], 32'hFFFF_FFFF, $sformatf("DESC_HI[%0d]", index));
     end
+    $display("mailbox: rewritten descriptors sent %0d old and %0d new", model.rewritten_old, model.rewritten_new);
+    if (model.rewritten_old + model.rewritten_new == 0) model.fail("no descriptor was rewritten while its range ran");
+
+    // Clear a count by writing BARRIER_EXPECT
+    $display("mailbox: two arrivals for group 9, then BARRIER_EXPECT[9] written again");
+    host.write(REG_BARRIER_EXPECT + 16'd36, 32'd5);
+    model.barrier_expect[9] = 5;
+    banks[3].requests.push_back(banks[3].make_request(TYPE_WRITE, 20, 1, 9, 1, 32'h800));
+    banks[44].requests.push_back(banks[44].make_request(TYPE_WRITE, 21, 0, 9, 1, 32'h801));
+    drain(1000);
+    wait_bank_cycles(40);
+    host.expect_read(REG_BARRIER_COUNT + 16'd36, 32'd2, 32'h3FF, "BARRIER_COUNT[9]");
+    host.write(REG_BARRIER_EXPECT + 16'd36, 32'd5);
+    model.barrier_arrivals[9] = 0;
+    host.expect_read(REG_BARRIER_COUNT + 16'd36, 32'd0, 32'h3FF, "BARRIER_COUNT[9]");
+    banks[5].requests.push_back(banks[5].make_request(TYPE_WRITE, 60, 2, 9, 1, 32'h802));
+    drain(1000);
+    wait_bank_cycles(40);
+    host.expect_read(REG_BARRIER_COUNT + 16'd36, 32'd1, 32'h3FF, "BARRIER_COUNT[9]");
+    check_clear_meets_arrival();
     check_clean_status();
+  endtask
+
+  // Arrival and IRQ_STATUS clear of one group in the same cycle
+  // The engine is out of sight, so the latencies of an arrival and of a clear are first measured at the irq pin, and
+  // the clear is then swept across the arrival one clk_half cycle at a time. A clear before the arrival shows as a dip
+  // of irq, one after it leaves irq low, and the one in the same cycle must leave irq high throughout.
+  task automatic check_clear_meets_arrival();
+    int rise;
+    int fall;
+    int centre;
+    int outcome[5];
+    logic [31:0] data;
+    bit dipped;
+    bit high_at_end;
+    check_irq = 0;
+    host.write(REG_IRQ_ENABLE, 32'h0000_0400);
+    host.write(REG_BARRIER_EXPECT + 16'd40, 32'd1);
+    host.write(REG_IRQ_STATUS, 32'hFFFF);
+    model.barrier_expect[10] = 1;
+    clear_trial(1, -1, rise, dipped, high_at_end);
+    clear_trial(0, 0, fall, dipped, high_at_end);
+    centre = rise - fall;
+    $display("irq: arrival seen after %0d clk_half cycles, a clear after %0d, so they meet for a clear started at %0d", rise,
+             fall, centre);
+    if (rise < 0 || fall < 0 || centre < 2) begin
+      model.fail("irq did not show the arrival or the clear of group 10");
+      return;
+    end
+    for (int i = 0; i < 5; i++) begin
+      int seen;
+      host.read(REG_IRQ_STATUS, data);
+      if (data[10] !== 1'b1) clear_trial(1, -1, seen, dipped, high_at_end);
+      clear_trial(1, centre - 2 + i, seen, dipped, high_at_end);
+      outcome[i] = !high_at_end ? 2 : dipped ? 0 : 1;
+      $display("irq: clear started at %0d: %s", centre - 2 + i, outcome[i] == 0 ? "dip, then set again" :
+               outcome[i] == 1 ? "stays set" : "cleared");
+    end
+    if (outcome[0] != 0 || outcome[4] != 2) model.fail("the clear sweep did not cross the arrival of group 10");
+    else if (outcome[2] != 1) model.fail("a clear in the cycle of an arrival of the same group left IRQ_STATUS clear");
+    host.write(REG_IRQ_STATUS, 32'hFFFF);
+    host.write(REG_IRQ_ENABLE, 32'h0);
+    model.barrier_expect[10] = 0;
+    model.irq_status = '0;
+  endtask
+
+  // Release one final packet of group 10 and, from start cycles on, clear the group
+  // Returns the clk_half cycle at which irq last changed, whether it dipped, and its value at the end.
+  task automatic clear_trial(bit arrive, int start, output int changed, output bit dipped, output bit high_at_end);
+    bit start_level;
+    int source;
+    int destination;
+    source = 1;
+    destination = 2;
+    if (arrive) begin
+      banks[destination].stall = 1;
+      banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, destination, 0, 10, 1, 32'h900));
+      for (int i = 0; i < 100 && !banks[destination].presenting; i++) wait_bank_cycles(1);
+      wait_bank_cycles(4);
+    end
+    @(bank_tick);
+    start_level = irq;
+    changed = -1;
+    dipped = 0;
+    fork
+      begin
+        wait_bank_cycles(4);
+        banks[destination].stall = 0;
+      end
+      begin
+        if (start >= 0) begin
+          repeat (start) @(host.tick);
+          host.write(REG_IRQ_STATUS, 32'h0000_0400);
+        end
+      end
+      begin
+        bit last;
+        last = start_level;
+        for (int i = 0; i < 120; i++) begin
+          @(host.tick);
+          if (irq !== last) changed = i;
+          if (irq !== 1'b1) dipped = 1;
+          last = irq;
+        end
+      end
+    join
+    high_at_end = irq === 1'b1;
+    drain(400);
+  endtask
+
+  // Give a started descriptor new contents for the same source bank and group
+  task automatic rewrite_descriptor(int index);
+    monsoon_command fresh;
+    fresh = new();
+    fresh.index = index;
+    fresh.source = started[index].source;
+    fresh.group = started[index].group;
+    fresh.destination = (fresh.source + 1 + random_below(BANKS - 1)) % BANKS;
+    fresh.length = 1 + random_below(12);
+    fresh.address = 24'(random_word());
+    started[index].rewritten = fresh;
+    write_descriptor(fresh);
+    $display("mailbox: descriptor %0d rewritten while the range runs", index);
   endtask
 
   // Compare log entries with the barriers that completed
