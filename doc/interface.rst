@@ -477,7 +477,9 @@ Registers
      - ``BARRIER_EXPECT[g]``
      - RW
      - [9:0] arrivals that complete group g (0 to 15); 0 disables the group.
-       A write also clears ``BARRIER_COUNT[g]``
+       A write also clears ``BARRIER_COUNT[g]``; an arrival in the same
+       cycle that does not complete the group counts as the first of the new
+       count
    * - 0x1080 + 4g
      - ``BARRIER_COUNT[g]``
      - R

@@ -312,7 +312,13 @@ module monsoon_noc_mailbox (
                     if (register_now && expect_space && group_index == g) begin
                         barrier_expect[10*g +: 10] <= access_write_data[9:0];
                     end
-                    if (report_barrier && arrival_group == g) begin
+
+                    // Restart the count on a new expectation
+                    // An arrival in the same cycle that does not complete the group becomes the
+                    // first of the new count.
+                    if (register_now && expect_space && group_index == g) begin
+                        barrier_count[10*g +: 10] <= {9'd0, report_barrier && arrival_group == g && !group_done};
+                    end else if (report_barrier && arrival_group == g) begin
                         barrier_count[10*g +: 10] <= group_done ? 10'd0 : arrival_count;
                     end
                 end
