@@ -134,10 +134,10 @@ module monsoon_port #(
     wire        read_valid;
     wire [6:0]  read_address;
     wire [63:0] read_data;
-    wire        read_done;
-    wire [2:0]  read_done_link;
-    wire        read_done_completion;
-    wire [2:0]  read_done_words;
+    wire        ingress_free;
+    wire [2:0]  ingress_free_link;
+    wire        ingress_free_completion;
+    wire [2:0]  ingress_free_words;
 
     monsoon_port_ingress u_ingress (
         .clk(clk_core),
@@ -169,10 +169,10 @@ module monsoon_port #(
         .read_valid(read_valid),
         .read_address(read_address),
         .read_data(read_data),
-        .read_done(read_done),
-        .read_done_link(read_done_link),
-        .read_done_completion(read_done_completion),
-        .read_done_words(read_done_words)
+        .ingress_free(ingress_free),
+        .ingress_free_link(ingress_free_link),
+        .ingress_free_completion(ingress_free_completion),
+        .ingress_free_words(ingress_free_words)
     );
 
     // Route and tag unit
@@ -214,10 +214,10 @@ module monsoon_port #(
         .read_valid(read_valid),
         .read_address(read_address),
         .read_data(read_data),
-        .read_done(read_done),
-        .read_done_link(read_done_link),
-        .read_done_completion(read_done_completion),
-        .read_done_words(read_done_words),
+        .ingress_free(ingress_free),
+        .ingress_free_link(ingress_free_link),
+        .ingress_free_completion(ingress_free_completion),
+        .ingress_free_words(ingress_free_words),
         .xbar_req_valid(xbar_req_valid),
         .xbar_req_dest(xbar_req_dest),
         .xbar_req_len(xbar_req_len),

@@ -33,10 +33,10 @@ module monsoon_port_ingress (
     input  wire         read_valid,
     input  wire [6:0]   read_address,
     output wire [63:0]  read_data,
-    input  wire         read_done,
-    input  wire [2:0]   read_done_link,
-    input  wire         read_done_completion,
-    input  wire [2:0]   read_done_words
+    input  wire         ingress_free,
+    input  wire [2:0]   ingress_free_link,
+    input  wire         ingress_free_completion,
+    input  wire [2:0]   ingress_free_words
 );
 
     localparam [2:0]  TYPE_READ = 3'd1;
@@ -136,28 +136,30 @@ module monsoon_port_ingress (
     // enables them and the wide select stays off the descriptor registers.
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_link
-            wire [63:0] own_data = word_data[64*link +: 64];
+            wire [2:0]  own_type = word_data[64*link +: 3];
+            wire [2:0]  own_length = word_data[64*link + 3 +: 3];
+            wire [2:0]  own_port = word_data[64*link + 9 +: 3];
             wire        own_first = word_first[link];
             wire        own_last = word_last[link];
             wire        own_completion = word_completion[link];
-            wire [2:0]  header_words = own_data[5:3] + 3'd1;
-            wire [7:0]  desc_value = {epoch, own_data[2:0] == TYPE_READ, own_data[11:9], header_words};
+            wire [2:0]  header_words = own_length + 3'd1;
+            wire [7:0]  desc_value = {epoch, own_type == TYPE_READ, own_port, header_words};
             wire        written = grant[link] && bank_rst_n;
             wire        request_write = written && !own_completion;
             wire        completion_write = written && own_completion;
             wire        desc_push = request_write && own_first;
             wire        packet_whole = request_write && own_last;
-            wire        freed = read_done && (read_done_link == link);
-            wire        request_freed = freed && !read_done_completion;
+            wire        freed = ingress_free && (ingress_free_link == link);
+            wire        request_freed = freed && !ingress_free_completion;
             wire [2:0]  whole_words_added = own_first ? header_words : desc_last_words[link];
-            wire [2:0]  last_index = desc_count[link] - 3'd1;
-            wire        partial = (desc_count[link] != 3'd0) && !desc_whole[link][last_index[1:0]];
+            wire [1:0]  last_index = desc_count[link][1:0] - 2'd1;
+            wire        partial = (desc_count[link] != 3'd0) && !desc_whole[link][last_index];
             wire        rollback = !bank_rst_n && partial;
             wire [3:0]  reserved_words = pending_words[link] + whole_words[link];
             wire [2:0]  reserved_packets = pending_packets[link] + whole_packets[link];
             wire        pop = head_pop[link];
             wire [2:0]  count_after_pop = desc_count[link] - {2'b00, pop};
-            wire [2:0]  whole_index = count_after_pop - 3'd1;
+            wire [1:0]  whole_index = count_after_pop[1:0] - 2'd1;
             wire [3:0]  entry_write;
             wire [3:0]  entry_enable;
             wire [7:0]  entry_value [0:4];
@@ -176,7 +178,7 @@ module monsoon_port_ingress (
                 end else begin
                     whole_words[link] <= whole_words[link]
                         + (packet_whole ? {1'b0, whole_words_added} : 4'd0)
-                        - (request_freed ? {1'b0, read_done_words} : 4'd0);
+                        - (request_freed ? {1'b0, ingress_free_words} : 4'd0);
                     whole_packets[link] <= whole_packets[link]
                         + {2'b00, packet_whole} - {2'b00, request_freed};
                 end
@@ -196,10 +198,12 @@ module monsoon_port_ingress (
             end
 
             // Admit a five-word request
+            // Register admit at the end of phase 2, the last edge before the bank edge that no divided
+            // clock shares, to give the bank the latest count.
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
                     admit_q[link] <= 1'b1;
-                end else if (phase == 2'd1) begin
+                end else if (phase == 2'd2) begin
                     admit_q[link] <= (reserved_words <= 4'd6) && (reserved_packets < 3'd4);
                 end
             end
@@ -242,7 +246,7 @@ module monsoon_port_ingress (
                         desc_whole[link][count_after_pop[1:0]] <= own_last;
                         desc_last_words[link] <= header_words;
                     end else if (packet_whole) begin
-                        desc_whole[link][whole_index[1:0]] <= 1'b1;
+                        desc_whole[link][whole_index] <= 1'b1;
                     end
                     desc_count[link] <= count_after_pop + {2'b00, desc_push} - {2'b00, rollback};
                 end
@@ -292,10 +296,10 @@ module monsoon_port_ingress (
                     completion_full[link] <= own_last;
                     completion_offset[link] <= own_first ? 3'd1 : completion_offset[link] + 3'd1;
                     if (own_first) begin
-                        completion_dest_q[link] <= own_data[11:9];
+                        completion_dest_q[link] <= own_port;
                         completion_words_q[link] <= header_words;
                     end
-                end else if (freed && read_done_completion) begin
+                end else if (freed && ingress_free_completion) begin
                     completion_busy[link] <= 1'b0;
                     completion_full[link] <= 1'b0;
                 end

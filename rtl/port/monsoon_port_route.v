@@ -23,10 +23,10 @@ module monsoon_port_route #(
     output wire         read_valid,
     output wire [6:0]   read_address,
     input  wire [63:0]  read_data,
-    output wire         read_done,
-    output wire [2:0]   read_done_link,
-    output wire         read_done_completion,
-    output wire [2:0]   read_done_words,
+    output wire         ingress_free,
+    output wire [2:0]   ingress_free_link,
+    output wire         ingress_free_completion,
+    output wire [2:0]   ingress_free_words,
 
     output wire         xbar_req_valid,
     output wire [2:0]   xbar_req_dest,
@@ -390,8 +390,8 @@ module monsoon_port_route #(
             if (grant_pop && !granted_entry_completion) begin
                 busy[granted_entry_link] <= 1'b0;
             end
-            if (read_done && read_done_completion) begin
-                completion_offered[read_done_link] <= 1'b0;
+            if (ingress_free && ingress_free_completion) begin
+                completion_offered[ingress_free_link] <= 1'b0;
             end
         end
     end
@@ -461,7 +461,6 @@ module monsoon_port_route #(
     reg [6:0]  word_address;
     reg [2:0]  word_remaining;
     reg        word_completion;
-    reg [2:0]  word_words;
     reg        data_valid;
     reg        data_last;
     reg        data_read;
@@ -486,7 +485,6 @@ module monsoon_port_route #(
             word_valid <= !start_last;
             word_remaining <= start_words - 3'd2;
             word_completion <= granted_entry[17];
-            word_words <= start_words;
         end else if (word_valid && !word_last) begin
             word_remaining <= word_remaining - 3'd1;
         end else begin
@@ -497,10 +495,15 @@ module monsoon_port_route #(
 
     assign read_valid = grant_pop || word_valid;
     assign read_address = current_address;
-    assign read_done = read_valid && current_last;
-    assign read_done_link = current_address[6:4];
-    assign read_done_completion = grant_pop ? granted_entry[17] : word_completion;
-    assign read_done_words = grant_pop ? start_words : word_words;
+
+    // Release ingress words
+    // A request's words are released at its grant, a few cycles before they are all read. That is
+    // safe because a word written into the freed space lands at least four cycles later and
+    // behind the read of the word it replaces. A completion's slot is released after its last word.
+    assign ingress_free = grant_pop ? (!granted_entry[17] || start_last) : (word_valid && word_last && word_completion);
+    assign ingress_free_link = current_address[6:4];
+    assign ingress_free_completion = grant_pop ? granted_entry[17] : word_completion;
+    assign ingress_free_words = start_words;
 
     // Drive the crossbar
     always @(posedge clk) begin
