@@ -188,7 +188,8 @@ module monsoon_port #(
     wire [23:0] completion_length;
     wire        issue_valid;
     wire [2:0]  issue_link;
-    wire [2:0]  issue_stage;
+    wire [7:0]  issue_grant;
+    wire [4:0]  issue_stage;
     wire        issue_last;
     wire [63:0] issue_data;
 
@@ -242,6 +243,7 @@ module monsoon_port #(
         .completion_length(completion_length),
         .issue_valid(issue_valid),
         .issue_link(issue_link),
+        .issue_grant(issue_grant),
         .issue_stage(issue_stage),
         .issue_last(issue_last),
         .issue_data(issue_data)
@@ -281,6 +283,7 @@ module monsoon_port #(
         .completion_length(completion_length),
         .issue_valid(issue_valid),
         .issue_link(issue_link),
+        .issue_grant(issue_grant),
         .issue_stage(issue_stage),
         .issue_last(issue_last),
         .issue_data(issue_data),

@@ -27,7 +27,8 @@ module monsoon_port_egress (
     input  wire [23:0]  completion_length,
     output wire         issue_valid,
     output wire [2:0]   issue_link,
-    output wire [2:0]   issue_stage,
+    output wire [7:0]   issue_grant,
+    output wire [4:0]   issue_stage,
     output wire         issue_last,
     input  wire [63:0]  issue_data,
 
@@ -59,11 +60,6 @@ module monsoon_port_egress (
     reg [1:0]   overflow_count [0:7];
     reg         packet_accept;
     reg [2:0]   packet_link;
-    reg         place_valid;
-    reg         place_last;
-    reg [2:0]   place_share;
-    reg [2:0]   place_link;
-    reg [63:0]  place_data;
 
     wire [2:0] length_field = arrival_data[5:3];
     wire [4:0] arrival_words = length_field[2] ? 5'd5 : {2'b00, length_field} + 5'd1;
@@ -74,19 +70,18 @@ module monsoon_port_egress (
     always @(posedge clk) begin
         if (!logic_rst_n) begin
             packet_accept <= 1'b0;
-            place_valid <= 1'b0;
-        end else begin
-            if (header) begin
-                packet_accept <= fits;
-                packet_link <= arrival_data[8:6];
-            end
-            place_valid <= arrival_valid && arrival_accept;
+        end else if (header) begin
+            packet_accept <= fits;
+            packet_link <= arrival_data[8:6];
         end
-        place_last <= arrival_last;
-        place_share <= arrival_src;
-        place_link <= arrival_first ? arrival_data[8:6] : packet_link;
-        place_data <= arrival_data;
     end
+
+    // Place each word in the cycle that it arrives
+    wire        place_valid = arrival_valid && arrival_accept && logic_rst_n;
+    wire        place_last = arrival_last;
+    wire [2:0]  place_share = arrival_src;
+    wire [2:0]  place_link = arrival_first ? arrival_data[8:6] : packet_link;
+    wire [63:0] place_data = arrival_data;
 
     // Place words and link them per tx link
     reg [127:0] free_mask;
@@ -165,20 +160,6 @@ module monsoon_port_egress (
     reg [2:0]   data_stage;
     reg         data_first;
     reg         data_last;
-    reg         held_valid;
-    reg [2:0]   held_link;
-    reg [1:0]   held_source;
-    reg [2:0]   held_stage;
-    reg         held_first;
-    reg         held_last;
-    reg [63:0]  held_data;
-    reg         merge_valid;
-    reg [2:0]   merge_link;
-    reg [1:0]   merge_source;
-    reg [2:0]   merge_stage;
-    reg         merge_first;
-    reg         merge_last;
-    reg [63:0]  merge_data;
     wire [63:0] buffer_data;
 
     monsoon_regfile_128x64 u_buffer (
@@ -214,7 +195,7 @@ module monsoon_port_egress (
             wire       finishing = granted && (
                            ((mode[link] == MODE_EGRESS || mode[link] == MODE_DISCARD) && queue_head_last[link])
                            || (mode[link] != MODE_EGRESS && mode[link] != MODE_DISCARD && stage[link] == 3'd0));
-            wire       landing = merge_valid && (merge_link == link);
+            wire       landing = data_valid && (data_link == link);
             reg  [1:0] choice;
             reg        choose;
 
@@ -317,8 +298,26 @@ module monsoon_port_egress (
 
     assign issue_valid = granted_any && (granted_mode == MODE_COMPLETION) && bank_rst_n;
     assign issue_link = granted_link;
-    assign issue_stage = granted_stage;
     assign issue_last = granted_last;
+
+    // Select the table read straight from the grant
+    // The table registers these selects in the grant cycle, so a completion word reaches the tx
+    // link as soon as a buffer word does.
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_issue
+            assign issue_grant[link] = grant[link] && (mode[link] == MODE_COMPLETION) && bank_rst_n;
+        end
+
+        for (entry = 0; entry < 5; entry = entry + 1) begin : g_issue_stage
+            wire [7:0] at_stage;
+
+            for (link = 0; link < 8; link = link + 1) begin : g_link
+                assign at_stage[link] = stage[link] == entry;
+            end
+
+            assign issue_stage[entry] = |(grant & at_stage);
+        end
+    endgenerate
 
     // Track egress packet boundaries
     always @(posedge clk) begin
@@ -444,34 +443,18 @@ module monsoon_port_egress (
         end
     endgenerate
 
-    // Carry the words to the merge stage
+    // Carry the words to the tx links
     always @(posedge clk) begin
         if (!bank_rst_n) begin
             data_valid <= 1'b0;
-            held_valid <= 1'b0;
-            merge_valid <= 1'b0;
         end else begin
             data_valid <= read_valid && !read_discard;
-            held_valid <= data_valid;
-            merge_valid <= held_valid;
         end
         data_link <= read_link;
         data_source <= read_source;
         data_stage <= read_stage;
         data_first <= read_first;
         data_last <= read_last;
-        held_link <= data_link;
-        held_source <= data_source;
-        held_stage <= data_stage;
-        held_first <= data_first;
-        held_last <= data_last;
-        held_data <= buffer_data;
-        merge_link <= held_link;
-        merge_source <= held_source;
-        merge_stage <= held_stage;
-        merge_first <= held_first;
-        merge_last <= held_last;
-        merge_data <= held_data;
     end
 
     // Build the command packet
@@ -481,22 +464,22 @@ module monsoon_port_egress (
     reg [63:0] outgoing;
 
     always @(*) begin
-        case (merge_source)
+        case (data_source)
             SOURCE_COMPLETION: outgoing = issue_data;
-            SOURCE_COMMAND: outgoing = (merge_stage == 3'd1) ? command_header : command_word;
-            default: outgoing = merge_data;
+            SOURCE_COMMAND: outgoing = (data_stage == 3'd1) ? command_header : command_word;
+            default: outgoing = buffer_data;
         endcase
     end
 
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_write
-            assign tx_write_valid[link] = merge_valid && (merge_link == link);
+            assign tx_write_valid[link] = data_valid && (data_link == link);
         end
     endgenerate
 
     assign tx_write_data = outgoing;
-    assign tx_write_first = merge_first;
-    assign tx_write_last = merge_last;
-    assign tx_write_command = merge_source == SOURCE_COMMAND;
+    assign tx_write_first = data_first;
+    assign tx_write_last = data_last;
+    assign tx_write_command = data_source == SOURCE_COMMAND;
 
 endmodule

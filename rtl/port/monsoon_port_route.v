@@ -55,7 +55,8 @@ module monsoon_port_route #(
     output wire [23:0]  completion_length,
     input  wire         issue_valid,
     input  wire [2:0]   issue_link,
-    input  wire [2:0]   issue_stage,
+    input  wire [7:0]   issue_grant,
+    input  wire [4:0]   issue_stage,
     input  wire         issue_last,
     output wire [63:0]  issue_data
 );
@@ -567,13 +568,12 @@ module monsoon_port_route #(
     assign arrival_data = in_data;
 
     // Accept completions into their tag entries
-    reg             fill_valid;
-    reg             fill_accept;
-    reg             fill_last;
-    reg [63:0]      fill_data;
-    reg [TAGS-1:0]  fill_select;
-    reg [5:0]       fill_tag;
-    reg [2:0]       fill_count;
+    // Words are written from the input register, and the packet's accept and entry are kept for
+    // the words after the header.
+    reg             packet_accept;
+    reg [TAGS-1:0]  packet_select;
+    reg [5:0]       packet_tag;
+    reg [2:0]       packet_count;
 
     wire [5:0]  arrival_tag = in_data[23:18];
     wire        arrival_epoch = in_data[24];
@@ -582,43 +582,34 @@ module monsoon_port_route #(
     wire        accept = tag_in_range && (arrival_epoch == epoch)
                     && (|(arrival_select & outstanding & ~full));
 
+    wire            in_fill = in_valid && arrival_completion && bank_rst_n;
+    wire            more_words = packet_accept && (packet_count != 3'd4);
+    wire            fill_valid = in_fill && (in_first ? accept : more_words);
+    wire [5:0]      fill_tag = in_first ? arrival_tag : packet_tag;
+    wire [2:0]      fill_count = in_first ? 3'd0 : packet_count + {2'b00, packet_count != 3'd4};
+    wire [TAGS-1:0] fill_select = in_first ? (arrival_select & {TAGS{accept}}) : packet_select;
+
     always @(posedge clk) begin
         if (!bank_rst_n) begin
-            fill_valid <= 1'b0;
-            fill_accept <= 1'b0;
-        end else if (in_valid && arrival_completion) begin
-            if (in_first) begin
-                fill_accept <= accept;
-                fill_valid <= accept;
-                fill_count <= 3'd0;
-                fill_tag <= arrival_tag;
-                for (index = 0; index < TAGS; index = index + 1) begin
-                    fill_select[index] <= accept && (arrival_tag == index[5:0]);
-                end
-            end else begin
-                fill_valid <= fill_accept && (fill_count != 3'd4);
-                fill_count <= fill_count + {2'b00, fill_count != 3'd4};
-            end
-        end else begin
-            fill_valid <= 1'b0;
+            packet_accept <= 1'b0;
+        end else if (in_valid && arrival_completion && in_first) begin
+            packet_accept <= accept;
         end
-        fill_last <= in_last;
-        fill_data <= in_data;
+        if (in_valid && arrival_completion) begin
+            packet_select <= fill_select;
+            packet_tag <= fill_tag;
+            packet_count <= fill_count;
+        end
     end
 
-    wire fill_done = fill_valid && fill_last;
+    wire fill_done = fill_valid && in_last;
     wire [TAGS-1:0] fill_enable = fill_valid ? fill_select : {TAGS{1'b0}};
 
     // Read completions and free tags
-    reg        pick_valid;
-    reg [2:0]  pick_link;
-    reg [2:0]  pick_stage;
-    reg        pick_last;
     reg        free_valid;
     reg [2:0]  free_link;
     reg [5:0]  free_tag;
 
-    wire [5:0] pick_tag = list_head[pick_link];
     wire [5:0]      free_next;
     wire [2:0]      free_next_length;
     wire [TAGS-1:0] free_select = {{(TAGS-1){1'b0}}, 1'b1} << free_tag;
@@ -644,20 +635,33 @@ module monsoon_port_route #(
     wire       free_single = list_head[free_link] == list_tail[free_link];
     wire       next_filling = fill_done && (fill_tag == free_next);
 
+    // Free the tag as its last word is read
+    // The entry is not written again before the tag's next READ has been answered, so the tag can
+    // go back to the free set while its last word is still being read.
     always @(posedge clk) begin
         if (!bank_rst_n) begin
-            pick_valid <= 1'b0;
             free_valid <= 1'b0;
         end else begin
-            pick_valid <= issue_valid;
-            free_valid <= pick_valid && pick_last;
+            free_valid <= issue_valid && issue_last;
         end
-        pick_link <= issue_link;
-        pick_stage <= issue_stage;
-        pick_last <= issue_last;
-        free_link <= pick_link;
-        free_tag <= pick_tag;
+        free_link <= issue_link;
+        free_tag <= list_head[issue_link];
     end
+
+    // Select the head entry of the granted link
+    wire [TAGS-1:0] table_select;
+
+    generate
+        for (tag = 0; tag < TAGS; tag = tag + 1) begin : g_select
+            wire [7:0] at_head;
+
+            for (link = 0; link < 8; link = link + 1) begin : g_link
+                assign at_head[link] = list_head[link] == tag;
+            end
+
+            assign table_select[tag] = |(issue_grant & at_head);
+        end
+    endgenerate
 
     monsoon_port_tag_table #(
         .TAGS(TAGS)
@@ -666,10 +670,9 @@ module monsoon_port_route #(
         .scan_en(scan_en),
         .epoch(epoch),
         .write_enable(fill_enable),
-        .write_data(fill_data),
-        .read_valid(pick_valid),
-        .read_tag(pick_tag),
-        .read_stage(pick_stage),
+        .write_data(in_data),
+        .read_select(table_select),
+        .read_stage(issue_stage),
         .read_data(issue_data)
     );
 
@@ -780,7 +783,6 @@ module monsoon_port_route #(
             wire emptied = popped && free_single;
             wire head_filled = fill_done && list_valid[link] && (list_head[link] == fill_tag);
             wire picked_last = issue_valid && issue_last && (issue_link == link);
-            wire picked_pending = (pick_valid && pick_last && (pick_link == link)) || popped;
 
             always @(posedge clk) begin
                 if (!bank_rst_n) begin
@@ -806,7 +808,7 @@ module monsoon_port_route #(
                         head_full[link] <= 1'b1;
                         head_length[link] <= fill_count;
                     end
-                    ready_q[link] <= list_valid[link] && head_full[link] && !picked_last && !picked_pending;
+                    ready_q[link] <= list_valid[link] && (head_full[link] || head_filled) && !picked_last && !popped;
                 end
             end
 

@@ -9,9 +9,8 @@ module monsoon_port_tag_table #(
     input  wire [TAGS-1:0] write_enable,
     input  wire [63:0]     write_data,
 
-    input  wire            read_valid,
-    input  wire [5:0]      read_tag,
-    input  wire [2:0]      read_stage,
+    input  wire [TAGS-1:0] read_select,
+    input  wire [4:0]      read_stage,
     output wire [63:0]     read_data
 );
 
@@ -57,18 +56,13 @@ module monsoon_port_tag_table #(
         end
     endgenerate
 
-    // Decode the read
+    // Register the read selects
     reg [TAGS-1:0] tag_select;
     reg [4:0]      stage_select;
 
-    integer entry;
     always @(posedge clk) begin
-        for (entry = 0; entry < TAGS; entry = entry + 1) begin
-            tag_select[entry] <= read_valid && (read_tag == entry[5:0]);
-        end
-        for (entry = 0; entry < 5; entry = entry + 1) begin
-            stage_select[entry] <= read_stage == entry[2:0];
-        end
+        tag_select <= read_select;
+        stage_select <= read_stage;
     end
 
     // Select within groups of sixteen tags
@@ -105,7 +99,6 @@ module monsoon_port_tag_table #(
 
     // Combine the groups
     reg [63:0] combined;
-    reg [63:0] result;
     integer index_group;
 
     always @(*) begin
@@ -115,10 +108,6 @@ module monsoon_port_tag_table #(
         end
     end
 
-    always @(posedge clk) begin
-        result <= combined;
-    end
-
-    assign read_data = result;
+    assign read_data = combined;
 
 endmodule
