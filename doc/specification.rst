@@ -260,7 +260,11 @@ on the requester's rx link to the first beat of its completion on the
 requester's tx link (see Reads and completion tags).
 
 The testbench prints the worst figure over the lengths as
-``FIGURE bank_latency_cycles``.
+``FIGURE bank_latency_cycles``. On the RTL at commit 443024f the latency run
+gives 7 clk_bank cycles, three more than this derivation. The built chain
+has more stages between the rx link and the offer, and a tx link loads its
+beat register only in the cycle after a clk_bank edge (see Reads and
+completion tags).
 
 Credits and ring distance
 -------------------------
@@ -559,7 +563,12 @@ recognised after it (see Resets). A tag is freed when the last data word
 of its completion leaves the table for the tx link.
 
 The round trip of one read, with the answering bank taking ``A`` core
-cycles from the READ's last beat to the completion's first beat, is:
+cycles from the READ's last beat to the completion's first beat, is given
+below. The stage times are those of the RTL at commit 443024f, read from a
+probe of one READ in the latency run of the bench (``A`` = 4). A tx link
+loads its beat register only in the cycle after a clk_bank edge, so a word
+is presented 4 cycles after it reaches the tx queue, and a completion is
+delivered only once it is whole in the tag table.
 
 .. list-table:: Read round trip, core cycles from the READ's last rx beat
    :header-rows: 1
@@ -568,26 +577,26 @@ cycles from the READ's last beat to the completion's first beat, is:
      - Stage
    * - 4
      - READ offered, tag taken
-   * - 16
+   * - 20
      - READ's first beat presented to the answering bank
-   * - 24
+   * - 28
      - READ's second beat taken by the bank
-   * - 24 + A
+   * - 28 + A
      - completion's first beat taken on the answering bank's rx link
-   * - 60 + A
-     - completion's tenth beat taken
    * - 64 + A
+     - completion's tenth beat taken
+   * - 68 + A
      - completion offered (no credit needed)
-   * - 71 + A
+   * - 75 + A
      - completion in the requester's input register
-   * - 76 + A
+   * - 88 + A
      - header's first beat presented to the requesting bank
-   * - 105 + A
+   * - 106 + A
      - last data word leaves the table, tag free from the next cycle
 
-A tag is thus held for ``102 + A`` core cycles. Full read rate is counted
+A tag is thus held for ``103 + A`` core cycles. Full read rate is counted
 as one four-word read every four core cycles per port, so the tags last
-while ``102 + A < 4 x TAGS``. The answer time ``A`` is a
+while ``103 + A < 4 x TAGS``. The answer time ``A`` is a
 whole number of clk_bank cycles ``a`` (``A = 4a``, and ``a`` is at least
 1), so full read rate holds while
 
@@ -625,9 +634,9 @@ inverter (the kit's scan flops have an inverted output only).
      - 28,645
 
 ``TAGS`` is therefore 16, and the partition is about 38% over its planned
-size even there. At 16 tags the round trip (``102 + A``) is never under
+size even there. At 16 tags the round trip (``103 + A``) is never under
 ``4 x TAGS`` = 64 core cycles, so no answer time keeps full read rate. A
-port that issues only reads reaches ``64 / (102 + A)`` of full read rate,
+port that issues only reads reaches ``64 / (103 + A)`` of full read rate,
 0.60 at the shortest answer time of one clk_bank cycle. Mixed traffic, in
 which reads are a share of a port's requests, is not limited by this. The
 bench run of reads measures the read rate at the shortest answer time

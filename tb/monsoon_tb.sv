@@ -592,7 +592,7 @@ module monsoon_tb;
   endtask
 
   // Reads from ports 0 to 3 answered by ports 4 to 7
-  // With 16 tags a tag is held for 102 + A core cycles, so reads alone reach 64 / (102 + A) of full read rate. An
+  // With 16 tags a tag is held for 103 + A core cycles, so reads alone reach 64 / (103 + A) of full read rate. An
   // answering bank that is still sending an earlier completion answers later than asked, so A is taken as the mean
   // answer time measured on the answering links. The measured rate counts data words, four in every five that the
   // tx links carry, and may fall 10% short of the figure because the window cuts the batches of 16 reads.
@@ -609,11 +609,11 @@ module monsoon_tb;
     for (int p = 0; p < 4; p++) workload.reader[p] = 1;
     enable_all(1);
     $display("reads: banks answer %0d clk_bank cycles after taking a read, %0d core cycles", answer, 4 * answer);
-    $display("reads: at that answer time 16 tags give %.4f of full read rate", 64.0 / (102.0 + 4.0 * answer));
+    $display("reads: at that answer time 16 tags give %.4f of full read rate", 64.0 / (103.0 + 4.0 * answer));
     measure(150, 400, lowest, 0, 3, 0, 1);
     rate = lowest * 4.0 / 5.0;
     answer_time = 4.0 * real'(model.answer_total) / real'(model.answer_count > 0 ? model.answer_count : 1);
-    expected = 64.0 / (102.0 + answer_time);
+    expected = 64.0 / (103.0 + answer_time);
     $display("reads: %0d answers took %.1f core cycles on average", model.answer_count, answer_time);
     $display("FIGURE read_answer_core_cycles %.1f", answer_time);
     $display("FIGURE read_words_per_cycle %.4f", rate);
