@@ -5,6 +5,7 @@
 #   PNR_CMD              layout tool, run as $(PNR_CMD) SCRIPT
 #   SIM_CMD              four-state simulator, exported, run as $$SIM_CMD -f LIST --top TOP [options]
 #   EQUIV_CMD            equivalence script, run as $(EQUIV_CMD) -top T -clocks LIST -files LIST -netlist V -stages DIR -out DIR
+#   PNR_HOOKS            folder of layout-tool options sourced by the stages (repair, tree)
 #   PORT_RTL_FILES       RTL of the partition
 #   NOC_RTL_FILES        RTL of the top; monsoon_port stays a black box in it
 #   PORT_SYNTH_NETLIST   build/monsoon_port/synth/monsoon_port.v
@@ -22,6 +23,7 @@ PNR_CMD ?= laypnr -no_init -no_splash -exit -threads 4
 SIM_CMD ?= poppy sim
 export SIM_CMD
 EQUIV_CMD ?= tclsh tools/equiv.tcl
+PNR_HOOKS ?= tools/hooks
 
 PORT_RTL_FILES ?= $(sort $(wildcard rtl/cells/*.v)) $(sort $(wildcard rtl/port/*.v))
 NOC_RTL_FILES ?= $(sort $(wildcard rtl/cells/*.v)) $(sort $(wildcard rtl/port/*.v)) $(sort $(wildcard rtl/top/*.v))
