@@ -17,15 +17,44 @@ PORT_EQUIV_NETLIST := $(PORT_DIR)/place/monsoon_port.v
 
 include tools/tools.mk
 
+# Stage hooks of the layout tool, named by the make include
+PNR_HOOKS ?=
+
 PORT_MACROS := fakeregfile_128x64
 NOC_MACROS := fakeram_256x64 fakeram7_256x32
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+VIEW_CORNERS := slow typical fast
+
+# Memory abstracts with their supply bars clear of the signal pins
+MACRO_LEF_DIR := $(BUILD_DIR)/macros
+$(MACRO_LEF_DIR)/%.lef: $(PLATFORM_LEF)/%.lef flow/common/macro_lef.py
+	@mkdir -p $(@D)
+	python3 flow/common/macro_lef.py $< $@
+
+# Streams of the kit's cells
+# The memories have no stream in the kit and stay as their abstracts.
+PYTHON_EXE ?= python3
+CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+    $(foreach flavor,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LAYER_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+ABSTRACT_ONLY := fakeregfile_* fakeram*
+
+# Write a stream from a DEF
+# $(1) DEF, $(2) stream, $(3) macro LEFs, $(4) streams to take cells from
+define stream
+	@echo "stream $(2)"
+	@env GDS_LEFS="$(CELL_LEFS) $(3)" GDS_FILES="$(4)" GDS_ALLOW_EMPTY="$(ABSTRACT_ONLY)" \
+	    $(PYTHON_EXE) flow/common/gds.py $(1) $(2) $(LAYER_TECH) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@tail -1 $(2).log
+endef
 
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
+    cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
     bench early early-port early-noc test signoff model own-checks clean FORCE
 
-all: place pictures
+all: gds pictures
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when a hash changes, so a stage reruns when the content of an
@@ -44,15 +73,26 @@ define run_stage
 	@if [ -z "$(PNR_CMD)" ]; then echo "no layout tool: tools/tools.mk sets no PNR_CMD"; exit 1; fi
 	@env FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(2)/$(3) $(4) $(PNR_CMD) flow/$(1) > $(2)/$(3)/stage.log 2>&1 \
 	    || { tail -40 $(2)/$(3)/stage.log; echo "stage $(3) of $(notdir $(2)) failed, see $(2)/$(3)/stage.log"; exit 1; }
-	@grep -E '^(floorplan|utilization|threshold|scan|worst|tns|constraints|macros|every|supplies|top|place|FLOW CHECK)' \
+	@grep -E '^(floorplan|utilization|threshold|scan|worst|tns|constraints|macros|every|supplies|top|place|clock|slack|route|final|views|hook|FLOW CHECK)' \
 	    $(2)/$(3)/stage.log || true
 endef
 
+# Run a further step of a stage in its own session, on the stage's database
+# $(1) script, $(2) stage directory, $(3) log name, then variables for the script
+define run_step
+	@echo "step $(3) of $(2): $(1)"
+	@env FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(2) $(4) $(PNR_CMD) flow/$(1) > $(2)/$(3).log 2>&1 \
+	    || { tail -40 $(2)/$(3).log; echo "step $(3) of $(2) failed, see $(2)/$(3).log"; exit 1; }
+	@grep -E '^(clock|slack|tns|utilization|route|final)' $(2)/$(3).log || true
+endef
+
 COMMON_SCRIPTS := flow/settings.tcl flow/common/libraries.tcl flow/common/checks.tcl
-PORT_VARIABLES := MACROS="$(PORT_MACROS)" SDC=constraints/monsoon_port.func.sdc
+PORT_VARIABLES := MACROS="$(PORT_MACROS)" SDC=constraints/monsoon_port.func.sdc HOOKS_DIR=$(PNR_HOOKS) \
+    MACRO_LEF_DIR=$(MACRO_LEF_DIR)
 
 # Partition floorplan
 PORT_FLOORPLAN_INPUTS := $(PORT_SYNTH_NETLIST) constraints/monsoon_port.func.sdc $(COMMON_SCRIPTS) \
+    $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS))) \
     flow/common/reports.tcl flow/common/scan_swap.tcl flow/port/floorplan.tcl flow/port/pdn.tcl
 
 $(PORT_DIR)/floorplan/inputs.sha256: $(PORT_FLOORPLAN_INPUTS) FORCE
@@ -72,16 +112,92 @@ PORT_PLACED := $(addprefix $(PORT_DIR)/place/monsoon_port,.odb .def .v .lef _slo
 $(PORT_PLACED) &: $(PORT_DIR)/place/inputs.sha256
 	$(call run_stage,port/place.tcl,$(PORT_DIR),place,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/floorplan)
 
-# Top floorplan, on the partition's abstract
-NOC_BLOCK_VIEWS := $(PORT_DIR)/place/monsoon_port.lef $(PORT_DIR)/place/monsoon_port_slow.lib
+# Partition clock tree
+CLOCK_SCRIPTS := flow/common/corners.tcl flow/common/clocks.tcl flow/common/hooks.tcl \
+    $(wildcard $(PNR_HOOKS)/*.tcl)
+PORT_CTS_INPUTS := $(PORT_DIR)/place/monsoon_port.def constraints/monsoon_port.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/port/cts.tcl flow/port/die_repair.tcl
+
+$(PORT_DIR)/cts/inputs.sha256: $(PORT_CTS_INPUTS) FORCE
+	$(call stamp,$(PORT_CTS_INPUTS))
+
+# Hold in the die is repaired one corner a session, because the loop's latency is one value.
+$(addprefix $(PORT_DIR)/cts/monsoon_port,.odb .def .v) &: $(PORT_DIR)/cts/inputs.sha256
+	$(call run_stage,port/cts.tcl,$(PORT_DIR),cts,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/place)
+	$(call run_step,port/die_repair.tcl,$(PORT_DIR)/cts,die_slow,$(PORT_VARIABLES) CORNERS=slow)
+	$(call run_step,port/die_repair.tcl,$(PORT_DIR)/cts,die_fast,$(PORT_VARIABLES) CORNERS=fast)
+
+# Partition routing
+PORT_ROUTE_INPUTS := $(PORT_DIR)/cts/monsoon_port.def constraints/monsoon_port.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/port/route.tcl \
+    flow/port/die_repair.tcl flow/port/detail.tcl
+
+$(PORT_DIR)/route/inputs.sha256: $(PORT_ROUTE_INPUTS) FORCE
+	$(call stamp,$(PORT_ROUTE_INPUTS))
+
+# Global routing and repair, hold in the die one corner a session, then detailed routing
+$(addprefix $(PORT_DIR)/route/monsoon_port,.odb .def .v) &: $(PORT_DIR)/route/inputs.sha256
+	$(call run_stage,port/route.tcl,$(PORT_DIR),route,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/cts)
+	$(call run_step,port/die_repair.tcl,$(PORT_DIR)/route,die_slow,$(PORT_VARIABLES) CORNERS=slow)
+	$(call run_step,port/die_repair.tcl,$(PORT_DIR)/route,die_fast,$(PORT_VARIABLES) CORNERS=fast)
+	$(call run_step,port/detail.tcl,$(PORT_DIR)/route,detail,$(PORT_VARIABLES))
+
+# Partition final: parasitics, timing, netlist and stream
+PORT_FINAL_INPUTS := $(PORT_DIR)/route/monsoon_port.def constraints/monsoon_port.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/port/final.tcl \
+    flow/port/die_check.tcl
+
+$(PORT_DIR)/final/inputs.sha256: $(PORT_FINAL_INPUTS) FORCE
+	$(call stamp,$(PORT_FINAL_INPUTS))
+
+PORT_FINAL := $(addprefix $(PORT_DIR)/final/monsoon_port,.odb .def .v .spef)
+$(PORT_FINAL) &: $(PORT_DIR)/final/inputs.sha256
+	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/route)
+	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_slow,$(PORT_VARIABLES) CORNERS=slow)
+	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_fast,$(PORT_VARIABLES) CORNERS=fast)
+
+$(PORT_DIR)/final/monsoon_port.gds: $(PORT_DIR)/final/monsoon_port.def flow/common/gds.py
+	$(call stream,$<,$@,$(PORT_LEFS),$(CELL_GDS))
+
+# Partition hand-off views, each corner's timing view in a session of its own
+PORT_VIEWS_DIR := $(PORT_DIR)/views
+PORT_VIEWS := $(PORT_VIEWS_DIR)/monsoon_port.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS_DIR)/monsoon_port_$(corner).lib)
+PORT_VIEW_INPUTS := $(PORT_DIR)/final/monsoon_port.def $(PORT_DIR)/final/monsoon_port.spef \
+    constraints/monsoon_port.func.sdc $(COMMON_SCRIPTS) flow/common/corners.tcl flow/port/views.tcl
+
+$(PORT_VIEWS_DIR)/inputs.sha256: $(PORT_VIEW_INPUTS) FORCE
+	$(call stamp,$(PORT_VIEW_INPUTS))
+
+$(PORT_VIEWS) &: $(PORT_VIEWS_DIR)/inputs.sha256
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views of monsoon_port: $$corner"; \
+	    env FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(PORT_VIEWS_DIR) IN_DIR=$(PORT_DIR)/final CORNERS=$$corner \
+	        $(PORT_VARIABLES) $(PNR_CMD) flow/port/views.tcl > $(PORT_VIEWS_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(PORT_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+
+# Copy the rest of the hand-off beside the views
+PORT_HANDOFF := $(PORT_VIEWS) $(addprefix $(PORT_VIEWS_DIR)/monsoon_port,.gds .v .spef) \
+    $(PORT_VIEWS_DIR)/monsoon_port.func.sdc $(PORT_VIEWS_DIR)/monsoon_port.shift.sdc
+$(PORT_VIEWS_DIR)/monsoon_port.%: $(PORT_DIR)/final/monsoon_port.%
+	cp $< $@
+$(PORT_VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Top floorplan, on the routed partition's views
+NOC_BLOCK_VIEWS := $(PORT_DIR)/views/monsoon_port.lef $(PORT_DIR)/views/monsoon_port_slow.lib
 NOC_FLOORPLAN_INPUTS := $(NOC_SYNTH_NETLIST) $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
+    $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) \
     $(COMMON_SCRIPTS) flow/common/scan_swap.tcl flow/top/floorplan.tcl flow/top/pdn.tcl
 
 $(NOC_DIR)/floorplan/inputs.sha256: $(NOC_FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(NOC_FLOORPLAN_INPUTS))
 
 NOC_BLOCK_VARIABLES = MACROS="$(NOC_MACROS)" BLOCK_LEFS=$(word 1,$(NOC_BLOCK_VIEWS)) \
-    BLOCK_LIBS=$(word 2,$(NOC_BLOCK_VIEWS)) SDC=constraints/monsoon_noc.func.sdc
+    BLOCK_LIBS=$(word 2,$(NOC_BLOCK_VIEWS)) SDC=constraints/monsoon_noc.func.sdc HOOKS_DIR=$(PNR_HOOKS) \
+    MACRO_LEF_DIR=$(MACRO_LEF_DIR)
 
 $(NOC_DIR)/floorplan/monsoon_noc.odb $(NOC_DIR)/floorplan/monsoon_noc.def &: $(NOC_DIR)/floorplan/inputs.sha256
 	$(call run_stage,top/floorplan.tcl,$(NOC_DIR),floorplan,$(NOC_BLOCK_VARIABLES) NETLIST=$(NOC_SYNTH_NETLIST))
@@ -97,16 +213,65 @@ $(NOC_DIR)/place/monsoon_noc.odb $(NOC_DIR)/place/monsoon_noc.def $(NOC_DIR)/pla
     $(NOC_DIR)/place/inputs.sha256
 	$(call run_stage,top/place.tcl,$(NOC_DIR),place,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/floorplan)
 
+# Top clock tree
+NOC_CTS_INPUTS := $(NOC_DIR)/place/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/top/cts.tcl
+
+$(NOC_DIR)/cts/inputs.sha256: $(NOC_CTS_INPUTS) FORCE
+	$(call stamp,$(NOC_CTS_INPUTS))
+
+$(addprefix $(NOC_DIR)/cts/monsoon_noc,.odb .def .v) &: $(NOC_DIR)/cts/inputs.sha256
+	$(call run_stage,top/cts.tcl,$(NOC_DIR),cts,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/place)
+
+# Top routing
+NOC_ROUTE_INPUTS := $(NOC_DIR)/cts/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/top/route.tcl
+
+$(NOC_DIR)/route/inputs.sha256: $(NOC_ROUTE_INPUTS) FORCE
+	$(call stamp,$(NOC_ROUTE_INPUTS))
+
+$(addprefix $(NOC_DIR)/route/monsoon_noc,.odb .def .v) &: $(NOC_DIR)/route/inputs.sha256
+	$(call run_stage,top/route.tcl,$(NOC_DIR),route,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/cts)
+
+# Top final, with the partition's stream merged into the top's
+NOC_FINAL_INPUTS := $(NOC_DIR)/route/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/top/final.tcl
+
+$(NOC_DIR)/final/inputs.sha256: $(NOC_FINAL_INPUTS) FORCE
+	$(call stamp,$(NOC_FINAL_INPUTS))
+
+NOC_FINAL := $(addprefix $(NOC_DIR)/final/monsoon_noc,.odb .def .v .spef)
+$(NOC_FINAL) &: $(NOC_DIR)/final/inputs.sha256
+	$(call run_stage,top/final.tcl,$(NOC_DIR),final,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/route)
+
+$(NOC_DIR)/final/monsoon_noc.gds: $(NOC_DIR)/final/monsoon_noc.def $(PORT_VIEWS_DIR)/monsoon_port.gds flow/common/gds.py
+	$(call stream,$<,$@,$(NOC_LEFS),$(CELL_GDS) $(PORT_VIEWS_DIR)/monsoon_port.gds)
+
+NOC_HANDOFF := $(NOC_DIR)/final/monsoon_noc.gds $(NOC_DIR)/views/monsoon_noc.func.sdc \
+    $(NOC_DIR)/views/monsoon_noc.shift.sdc
+$(NOC_DIR)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 floorplan-port: $(PORT_DIR)/floorplan/monsoon_port.def
 place-port: $(PORT_DIR)/place/monsoon_port.def
 floorplan-noc: $(NOC_DIR)/floorplan/monsoon_noc.def
 place-noc: $(NOC_DIR)/place/monsoon_noc.def
 floorplan: floorplan-port floorplan-noc
 place: place-port place-noc
+cts-port: $(PORT_DIR)/cts/monsoon_port.def
+route-port: $(PORT_DIR)/route/monsoon_port.def
+final-port: $(PORT_FINAL) $(PORT_DIR)/final/monsoon_port.gds $(PORT_DIR)/final/monsoon_port.png
+views-port: $(PORT_HANDOFF)
+cts-noc: $(NOC_DIR)/cts/monsoon_noc.def
+route-noc: $(NOC_DIR)/route/monsoon_noc.def
+final-noc: $(NOC_FINAL) $(NOC_DIR)/final/monsoon_noc.gds $(NOC_DIR)/final/monsoon_noc.png
+views-noc: $(NOC_HANDOFF)
+gds: final-port views-port final-noc views-noc
 
 # Layout pictures
-PORT_LEFS := $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(PORT_MACROS)))
-NOC_LEFS := $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(NOC_MACROS))) $(PORT_DIR)/place/monsoon_port.lef
+PORT_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS)))
+NOC_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) $(PORT_DIR)/views/monsoon_port.lef
 
 %.png: %.def flow/picture.tcl
 	@echo "picture $@"
@@ -114,9 +279,10 @@ NOC_LEFS := $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(NOC_MACROS))) $(PORT
 	    PICTURE_LEFS="$(if $(findstring monsoon_noc,$@),$(NOC_LEFS),$(PORT_LEFS))" \
 	    openroad -exit -no_init flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(PORT_DIR)/place/monsoon_port.png: PICTURE_RESOLUTION := 0.2
-$(NOC_DIR)/place/monsoon_noc.png: PICTURE_RESOLUTION := 0.5
-pictures: $(PORT_DIR)/place/monsoon_port.png $(NOC_DIR)/place/monsoon_noc.png
+$(PORT_DIR)/place/monsoon_port.png $(PORT_DIR)/final/monsoon_port.png: PICTURE_RESOLUTION := 0.2
+$(NOC_DIR)/place/monsoon_noc.png $(NOC_DIR)/final/monsoon_noc.png: PICTURE_RESOLUTION := 0.5
+pictures: $(PORT_DIR)/place/monsoon_port.png $(NOC_DIR)/place/monsoon_noc.png \
+    $(PORT_DIR)/final/monsoon_port.png $(NOC_DIR)/final/monsoon_noc.png
 
 # Floorplan and scan check
 define check_floorplan
@@ -163,19 +329,21 @@ early: early-port early-noc
 test: bench place-port equiv-port early check-floorplan-port check-floorplan-bad
 
 # Full sign-off
-# Every part runs, and the target fails while any part fails or is missing.
+# Every level is rebuilt to its stream, the partition first, and every part runs. The target
+# fails while any part fails or is missing. One sign-off run at a time, because a whole run
+# takes most of the machine's memory.
 signoff:
 	@failed=""; \
-	for part in bench place pictures early check-floorplan own-checks; do \
+	for part in bench gds pictures early check-floorplan own-checks; do \
 	    echo "signoff: $$part"; \
 	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	for level in monsoon_port monsoon_noc; do \
 	    if [ ! -f $(BUILD_DIR)/$$level/final/$$level.gds ]; then \
-	        echo "signoff: $$level has no routed GDS yet, so signoff/$$level.toml cannot run whole"; \
+	        echo "signoff: $$level has no routed GDS, so signoff/$$level.toml cannot run whole"; \
 	        failed="$$failed $$level-gds"; \
 	    else \
-	        signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	        signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level || failed="$$failed $$level"; \
 	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
@@ -190,6 +358,6 @@ model:
 	bash model/run_models.sh
 
 clean:
-	rm -rf $(PORT_DIR)/floorplan $(PORT_DIR)/place $(PORT_DIR)/check $(NOC_DIR)/floorplan $(NOC_DIR)/place
+	rm -rf $(foreach stage,floorplan place cts route final views check,$(PORT_DIR)/$(stage) $(NOC_DIR)/$(stage))
 
 FORCE:

@@ -237,6 +237,10 @@ notch walls, and the clocks on the notch ceiling:
      - notch ceiling, within 4 um of the centre
      - M5
 
+Every pin on the notch is one wire wide, on a track of its layer, and 0.2 um
+inside the wall, because the notch lies outside the die and the router
+cannot reach a pin from there.
+
 Memories
 ~~~~~~~~
 
@@ -340,6 +344,245 @@ those wires unbuffered brought the overflow down to a few tracks:
      - 6
      - 0.0%
 
+Clock tree
+----------
+
+Partition
+~~~~~~~~~
+
+The partition has three clock trees. ``clk_core`` enters on its own pin and
+clocks about 12,400 sinks, the ones behind the clock gates included.
+``clk_half`` and ``clk_bank`` leave the dividers on ``clk_half_o`` and
+``clk_bank_o`` and come back on ``clk_half_i`` and ``clk_bank_i``, which
+root their trees of 282 and 560 registers. Buffers are BUFx4, BUFx8 and
+BUFx12f, with a BUFx12f at each root, and clock wires are priced as M5.
+The tree builder's skew is bounded at 40 ps.
+
+The two dividers (``half_divider`` and ``bank_divider``) are clocked straight
+from the ``clk_core`` pin, not from a leaf of the tree. Their outputs start
+the divided clocks, and the insertion targets put the divided leaves only
+119 ps after the ``clk_core`` leaves, which leaves no room for a full tree
+in front of the divider. The flow moves each divider, its clock inverter and
+its bypass mux next to the clock pins, sizes them up (SDFHx4, INVx4, AO22x2)
+and keeps them and their two nets out of repair. Logic that reads a divider
+gets an inverter of its own, so hold buffers on that logic cannot delay the
+divided clock. The other register of the clock block (``phase_count``) stays
+on the tree. One BUFx4 next to the pin clocks both dividers, so sign-off
+still finds a tree in front of them.
+
+The divided trees are then delayed at their roots, one BUFx4 at a time, until
+their leaves trail the ``clk_core`` leaves by about 119 ps, as they will in
+the die. The offset is counted as the divider path at the slow corner
+(``clk_core`` pin to ``clk_*_o``), 10 ps for the top's wire back to the
+``_i`` pin, and the mean divided leaf arrival, less the mean ``clk_core``
+leaf arrival.
+
+The register files' clock pins (``rclk``, ``wclk``) are taken off the net
+before the tree is built. Left on, the tree builder would give them a macro
+tree of their own that reaches them well before the registers. Afterwards
+each pin gets a copy of the nearest leaf buffer, driven from the same net,
+so it is clocked with the registers and the leaf's own slew is unchanged.
+
+Two views of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Standing alone, the partition sees its divided clocks start at the ``_i``
+pins with no latency, while in the die they start at the dividers'
+``clk_core`` edge. The two views differ by the loop, about 170 to 210 ps at
+the slow corner and 90 to 100 ps at the fast corner. Sign-off of the
+partition uses the first view and the flat timing uses the second, so the
+flow repairs for both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How the flow models it
+     - Repairs
+   * - alone
+     - the committed constraints
+     - setup and hold at SS and FF, in every stage
+   * - in the die
+     - a source latency on ``clk_half`` and ``clk_bank`` equal to the
+       divider path plus the top's wire
+     - setup at SS with both corners loaded, hold at SS and at FF each in a
+       session of its own, after the tree and after global routing
+
+The source latency has one value for all corners, which is why hold in the
+die is repaired one corner a session. The flow's latency is never written to
+the constraints that sign-off reads.
+
+In the die, a path from ``clk_core`` into a divided clock needs about 120 ps
+of hold delay at the slow corner, and a path from a divided clock into
+``clk_core`` loses that much setup. Standing alone it is the other way
+round, by the loop less 119 ps. Most hold buffers in the partition are on
+these paths.
+
+Top
+~~~
+
+The top builds one ``clk_core`` tree from the clock mux to its own registers,
+the memories and the eight partition clock pins. The tree builder reads each
+partition's inner insertion delay from its timing view, so near and far
+partitions get trunks that bring their registers to the same arrival. The
+memories' clock pins are taken off before the tree and each gets a copy of
+the nearest leaf buffer afterwards, as in the partition. The stage reports
+the arrival at every partition clock pin (``partition_clocks.rpt``).
+
+Routing
+-------
+
+The partition routes on M2 to M6 and the top on M2 to M7, with clock nets
+on M4 and above. The router's capacities are reduced by 25% on every layer.
+After the tree, the stage routes globally, repairs on the global routes,
+places the repairs, and routes globally again. Detailed routing starts only
+when that last global route ends without overflow. Otherwise the stage stops
+and leaves ``congestion.rpt`` and ``global_route.odb`` for a look at the map.
+``ALLOWED_OVERFLOW`` lets a run go on past a few edges that the map shows the
+router can clear. Before detailed routing, every input that still reaches
+logic directly gets a buffer at its pin (53 in the partition), because
+sign-off wants a buffer at every port that switches. The rows are then
+filled with decap and filler cells of every threshold flavor, so the router
+sees their pins.
+
+ASAP7 has no antenna rules, so ``check_antennas`` is run and reported but
+finds nothing to repair.
+
+The register files and memories are read from run-time copies of the kit's
+abstracts in ``build/macros/``. The kit's M4 supply bars end 24 nm from the
+signal pins on the pin edge, closer than M4's end-of-line and corner
+spacing, so every pin access broke a rule (623 router violations, all along
+the two pin edges). The copies pull the bars back to the M4 obstruction,
+0.1 um from the edge. The memories have no stream, so only their abstracts
+change.
+
+Final and hand-off
+------------------
+
+The final stage writes the database, DEF and netlist before extraction,
+counts the router's violations once more, extracts with the kit's rules, and
+reads the SPEF at each corner. The partition's timing in the die is then
+reported at SS and at FF, each in a session of its own. The stream is
+written by KLayout from the DEF, with every cell taken from the kit's
+streams. The memories have no stream and stay as their abstracts. The top's
+stream takes the partition's cell from the partition's own stream.
+
+Each timing view of the partition is written in a session with one corner
+loaded, from the functional constraints with their ``set_driving_cell``
+lines removed, because a driving cell on a clock port would be counted into
+every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/monsoon_port/views/``
+     - Content
+   * - ``monsoon_port.lef``
+     - abstract, from the slow session
+   * - ``monsoon_port_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF
+   * - ``monsoon_port.gds``, ``.v``, ``.spef``
+     - stream, netlist without fill and taps, parasitics
+   * - ``monsoon_port.func.sdc``, ``.shift.sdc``
+     - constraints by mode
+
+The top's floorplan and every later top stage read the partition's abstract
+and timing views from this folder, so the top is always built on the routed
+partition. The top's stream and constraints by mode are in
+``build/monsoon_noc/final/`` and ``build/monsoon_noc/views/``.
+
+Results after routing
+---------------------
+
+These figures are from the flow's own timing, with parasitics extracted
+from the routed layout, at SS for setup and at SS and FF for hold. Memory
+paths rest on typical-only views and are estimates. The top is timed with
+the routed partition's views, so its figures leave out paths inside the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and view
+     - Worst setup
+     - Total negative setup
+     - Worst hold, SS and FF
+     - Router violations
+     - Cell area
+   * - ``monsoon_port`` alone
+     - -199.0 ps
+     - see below
+     - 21.3 ps and 5.2 ps
+     - 0
+     - 8,914 um2, 61.7% of the free core
+   * - ``monsoon_port`` in the die
+     - -47.2 ps
+     - see below
+     - 11.4 ps and -0.3 ps
+     - 0
+     -
+   * - ``monsoon_noc``
+     - -142.1 ps
+     - -811 ps
+     - -275.0 ps and -163.8 ps
+     - 199
+     - 3,042 um2 of logic
+
+Every failing setup path of the partition, in both views, starts at
+``scan_en``. Its 500 ps input delay leaves about 330 ps for the buffer tree
+to the scan enables of the ``clk_core`` registers, and 100 ps less for the
+registers on the divided clocks, which are captured earlier when the
+partition stands alone. The two dividers, clocked from the pin, are captured
+about 300 ps before the mean. Without ``scan_en``, 36 paths miss by up to
+54 ps standing alone, all from ``port_id`` into ring stop registers on
+``clk_half``. In the die four miss by up to 13 ps: three from the gearbox's
+``clk_bank`` registers into the ingress buffer's word counts, because
+``clk_bank`` trails ``clk_core`` by 11 ps more than the target, and one from
+``ring_in[2]``.
+
+At the top, too, every failing setup path starts at ``scan_en``, here on
+its way into the partitions. The crossbar, grant and ring paths meet. The
+hold misses are at the partitions' ``bank_rx_*`` pins, where the top's bank
+input delays refer to ``clk_bank_p<p>`` but the top has no register on that
+clock to take a mean arrival from, and on one scan input of the top's
+divider reset register. The bank wires are kept free of buffers, so the flow
+cannot pad them. Of the 199 router violations, 197 are spacing faults
+between the notch-wall pins and the wall, and 2 are M6 spacing between the
+top's supply straps and the edge of partitions 0 and 1.
+
+Both levels started detailed routing with a small overflow left by the last
+global route. In the partition it is one track at one edge above the egress
+register file. At the top it is 7 to 21 edges beside the pin edges of the
+completion-log memory in the column, where the placer packs logic against
+the memory. The router cleared both, and the top ran with
+``ALLOWED_OVERFLOW=24``. A soft placement blockage beside that memory's pin
+edge is the fix for the top's next run.
+
+The partition needed about 13,900 hold buffers, a quarter of its cells. Most
+are on paths between ``clk_core`` and the divided clocks, which need about
+120 ps in one view or the other, and on scan paths that cross between those
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure, SS
+     - Partition
+     - Top
+   * - ``clk_core`` register arrival
+     - 287.4 to 321.0 ps from the pin, 34 ps apart
+     - 608 ps mean at the top's own registers
+   * - Divided clock leaves behind ``clk_core`` leaves, in the die
+     - 104.4 ps (``clk_half``), 130.0 ps (``clk_bank``)
+     - 168 ps (top ``clk_half``)
+   * - Arrival at the partition clock pins
+     -
+     - 223 to 237 ps, near and far partitions within 14 ps
+
+Adding the partition's own tree, ``clk_core`` reaches the partition
+registers 513 to 591 ps after the top's clock pin, against the 595 ps
+target, and the top's registers at about 608 ps.
+
 Running the flow
 ----------------
 
@@ -351,7 +594,7 @@ Running the flow
    * - ``make place-port``
      - synthesis, floorplan and placement of the partition
    * - ``make place``
-     - the same for both levels, the top on the partition's abstract
+     - the same for both levels, the top on the routed partition's views
    * - ``make pictures``
      - a PNG of each placed level, beside its DEF
    * - ``make check-floorplan``
@@ -359,6 +602,16 @@ Running the flow
    * - ``make check-floorplan-bad``
      - the same check on a partition with one register file turned to face
        away from the logic, which must fail
+   * - ``make route-port``, ``final-port``
+     - clock tree, routing and the final stage of the partition, with its
+       stream and picture
+   * - ``make views-port``
+     - the partition's hand-off views
+   * - ``make gds``
+     - both levels to their streams, the partition first
+   * - ``make signoff``
+     - every level to its stream, then sign-off of each level and the
+       project's own checks
 
 Each stage writes its database, DEF, netlist, log and reports to
 ``build/<design>/<stage>/``. A stage is rerun when the content of one of its

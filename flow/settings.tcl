@@ -55,3 +55,20 @@ set tap_distance 25
 set port_density 0.62
 set noc_density 0.60
 set routing_adjustment 0.25
+
+# Clock tree
+set tree_root_buffer BUFx12f_ASAP7_75t_R
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tree_skew_limit 40
+set delay_buffer BUFx4_ASAP7_75t_R
+set divided_clock_offset 119
+set divider_loop_wire 10
+
+# Timing repair
+set setup_margin 10
+set hold_margin 5
+
+# Routing and fill
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set detail_route_iterations 64

@@ -8,8 +8,9 @@ read_lef $tech_lef
 foreach flavor $threshold_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
+set macro_lef_dir [expr {[info exists ::env(MACRO_LEF_DIR)] ? $::env(MACRO_LEF_DIR) : "$platform_dir/lef"}]
 foreach macro $::env(MACROS) {
-    read_lef $platform_dir/lef/$macro.lef
+    read_lef $macro_lef_dir/$macro.lef
 }
 foreach lef $block_lefs {
     read_lef $lef

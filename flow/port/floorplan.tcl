@@ -98,10 +98,12 @@ set gap_centre [expr {$core_x + 0.45 * $core_width}]
 set west_x [expr {$gap_centre - $port_macro_gap / 2.0 - $macro_width}]
 set east_x [expr {$gap_centre + $port_macro_gap / 2.0}]
 set macro_y [expr {$core_y + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
+# The placer moves each buffer by under a track so that its M4 pins lie on the router's tracks.
 foreach inst $buffers x [list $west_x $east_x] orient {MY R0} {
     set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
-    place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orient -exact
-    puts "macro [$inst getName] at $x $macro_y $orient"
+    place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orient
+    set location [$inst getLocation]
+    puts "macro [$inst getName] at [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] $orient"
 }
 
 # Cut rows around the macros and insert taps

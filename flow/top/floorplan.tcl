@@ -107,7 +107,7 @@ foreach inst $memories {
         set orient R0
         set east_stack_y [expr {$y + $height + 2 * $noc_macro_halo}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
 # Cut rows around the macros and insert taps
@@ -138,14 +138,37 @@ foreach bterm [$block getBTerms] {
 }
 
 # Spread the host, reset and scan pins along the notch walls and the clocks on its ceiling
-proc spread_pins {names layer x0 y0 x1 y1} {
+# Each pin sits on a track of its layer, one wire wide, and 0.2 um inside the wall. The notch
+# is outside the die, and pins on the wall left the router's wire ends touching it.
+proc track_position {layer_name vertical value} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[$block getTech] findLayer $layer_name]]
+    set positions [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set target [expr {round($value * $dbu)}]
+    set best [lindex $positions 0]
+    foreach position $positions {
+        if {abs($position - $target) < abs($best - $target)} {
+            set best $position
+        }
+    }
+    return [expr {$best / double($dbu)}]
+}
+proc spread_pins {names layer x0 y0 x1 y1 inward_x inward_y} {
     set count [llength $names]
     set index 0
     foreach name $names {
         set share [expr {($index + 0.5) / $count}]
-        set x [expr {$x0 + $share * ($x1 - $x0)}]
-        set y [expr {$y0 + $share * ($y1 - $y0)}]
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.048 0.048}
+        set x [expr {$x0 + $share * ($x1 - $x0) + 0.2 * $inward_x}]
+        set y [expr {$y0 + $share * ($y1 - $y0) + 0.2 * $inward_y}]
+        if {$inward_x != 0} {
+            set y [track_position $layer 0 $y]
+            set size {0.096 0.024}
+        } else {
+            set x [track_position $layer 1 $x]
+            set size {0.024 0.096}
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
         incr index
     }
 }
@@ -155,11 +178,11 @@ proc port_names {patterns} {
 set wall_low [expr {$c + 2.0}]
 set wall_high [expr {$notch_top - 2.0}]
 spread_pins [port_names {axi_aw* axi_w* axi_b* align rst_*}] $pin_horizontal_layer \
-    $notch_west $wall_low $notch_west $wall_high
+    $notch_west $wall_low $notch_west $wall_high -1 0
 spread_pins [port_names {axi_ar* axi_r* irq scan_*}] $pin_horizontal_layer \
-    $notch_east $wall_low $notch_east $wall_high
+    $notch_east $wall_low $notch_east $wall_high 1 0
 spread_pins [port_names {clk_core clk_scan}] $pin_vertical_layer \
-    [expr {$centre - 4.0}] $notch_top [expr {$centre + 4.0}] $notch_top
+    [expr {$centre - 4.0}] $notch_top [expr {$centre + 4.0}] $notch_top 0 1
 
 # Swap in scan flops
 source $::env(FLOW_DIR)/common/scan_swap.tcl

@@ -1,0 +1,107 @@
+# Routing steps
+
+# Route globally and count the congested gcell edges
+proc route_globally {out name} {
+    global_route -allow_congestion -verbose -congestion_iterations 50 \
+        -congestion_report_file $out/$name.rpt
+    set overflow 0
+    if {[file exists $out/$name.rpt]} {
+        set file [open $out/$name.rpt]
+        set overflow [regexp -all {violation type} [read $file]]
+        close $file
+    }
+    puts "route: $overflow congested gcell edges after the $name global route"
+    return $overflow
+}
+
+# Stop the stage when the last global route overflows
+# Detailed routing on an overflowed global route takes hours and ends dirty, so the stage
+# ends here with the congestion report for a look at the map. ALLOWED_OVERFLOW lets a run
+# go on past a few edges that the map shows the router can clear.
+proc stop_on_overflow {out overflow} {
+    set allowed [expr {[info exists ::env(ALLOWED_OVERFLOW)] ? $::env(ALLOWED_OVERFLOW) : 0}]
+    if {$overflow > $allowed} {
+        write_db $out/global_route.odb
+        puts "route: stopped before detailed routing"
+        exit 1
+    }
+}
+
+# List the decap and filler cells of every threshold flavor
+proc physical_cells {} {
+    global fill_cells threshold_flavors
+    set cells {}
+    foreach flavor $threshold_flavors {
+        foreach cell $fill_cells {
+            lappend cells [regsub {_R$} $cell _$flavor]
+        }
+    }
+    return $cells
+}
+
+# Buffer the inputs that still reach logic directly
+# Sign-off wants a buffer at every port that switches, and repairs buffered most inputs but not
+# all. Clock inputs have their trees.
+proc buffer_bare_inputs {} {
+    global buffer_master
+    set block [ord::get_db_block]
+    set bare {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]] || $net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare $net
+                break
+            }
+        }
+    }
+    foreach net $bare {
+        insert_buffer -net [$net getName] -buffer_cell $buffer_master -buffer_name input_buffer \
+            -net_name input_net
+    }
+    detailed_placement
+    global_connect
+    puts "route: [llength $bare] inputs buffered at their ports"
+}
+
+# Fill the rows with decap and filler cells before detailed routing
+# The router then sees their pins, so no spacing fault appears next to them later.
+proc fill_rows {} {
+    filler_placement [physical_cells]
+    global_connect
+    check_placement
+}
+
+# Route in detail and report the violations
+proc route_in_detail {out bottom top} {
+    global detail_route_iterations
+    set_thread_count $::thread_count
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom \
+        -top_routing_layer $top -droute_end_iter $detail_route_iterations -verbose 1
+    set antennas [check_antennas -report_file $out/antenna.rpt]
+    puts "route: $antennas antenna violations"
+    set violations 0
+    if {[file exists $out/route_drc.rpt]} {
+        set file [open $out/route_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    puts "route: $violations routing violations"
+}
+
+# Count the router's violations on the finished layout
+proc check_routing {out} {
+    detailed_route -check_only -output_drc $out/final_drc.rpt -verbose 0
+    set violations 0
+    if {[file exists $out/final_drc.rpt]} {
+        set file [open $out/final_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    puts "final: $violations routing violations"
+    set antennas [check_antennas -report_file $out/final_antenna.rpt]
+    puts "final: $antennas antenna violations"
+}

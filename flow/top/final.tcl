@@ -1,0 +1,40 @@
+# Top final
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/routing.tcl
+set_thread_count $thread_count
+set out $::env(OUT_DIR)
+
+# Load the routed layout
+read_db $::env(IN_DIR)/$noc_top.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+
+# Save the layout before extraction, which drops the router's patches
+write_db $out/$noc_top.odb
+write_def $out/$noc_top.def
+write_verilog -remove_cells [concat $tap_master [physical_cells]] $out/$noc_top.v
+
+# Check the routing once more
+check_routing $out
+
+# Extract and read the parasitics at each corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$noc_top.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/$noc_top.spef
+}
+
+# Report the routed top
+report_corner_slack final
+report_clock_figures $out final
+report_register_spread final
+report_partition_clocks $out final
+report_checks -path_delay min -group_path_count 20 -format end > $out/hold_endpoints.rpt
+report_utilization
+report_placement $out

@@ -1,0 +1,48 @@
+# Top routing
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/hooks.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/routing.tcl
+set_thread_count $thread_count
+set out $::env(OUT_DIR)
+
+# Load the clock tree
+read_db $::env(IN_DIR)/$noc_top.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $noc_layers -] -clock $clock_layers_low-[lindex $noc_layers 1]
+set_global_routing_layer_adjustment [join $noc_layers -] $routing_adjustment
+source_hook repair
+
+# Route globally for the wire parasitics
+route_globally $out congestion_first
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+
+# Repair on the global routes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+
+# Route globally again and stop on overflow
+stop_on_overflow $out [route_globally $out congestion]
+estimate_parasitics -global_routing
+report_corner_slack "repaired global route"
+
+# Fill the rows and route in detail
+fill_rows
+route_in_detail $out [lindex $noc_layers 0] [lindex $noc_layers 1]
+
+# Save the stage
+write_db $out/$noc_top.odb
+write_def $out/$noc_top.def
+write_verilog $out/$noc_top.v
