@@ -39,9 +39,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Functional mode
-# Scan mode selects clk_core in the clock mux and the divided clocks in every bypass mux. The scan
-# enable stays free, so that shift paths are timed and repaired at the core clock.
+# Scan mode selects clk_core in the clock mux and the divided clocks in every bypass mux.
 set_case_analysis 0 [get_ports scan_mode]
+
+# Scan enable
+# Sign-off's functional mode sets scan_enable to 0, the enable's value in that mode. The layout
+# flow leaves the enable free, because repair skips a net held by case analysis and would not
+# buffer its fanout to the partitions.
+if {[info exists ::scan_enable]} {
+    set_case_analysis $::scan_enable [get_ports scan_en]
+}
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -69,6 +76,9 @@ set_output_delay {*}$half_outside -max 1100 [get_ports {axi_* irq} -filter "dire
 set_output_delay {*}$half_outside -min 0 [get_ports {axi_* irq} -filter "direction == output"]
 
 # Bank links
+# Every register on a partition's clk_bank is inside its block, where no mean arrival is measured,
+# so the budgets count from the clock's latency at the partition's clk_bank_o pin. A reference
+# pin at clk_bank_i would lose the common path's credit and gains only the top's clock buffer.
 for {set port 0} {$port < 8} {incr port} {
     set bank_outside [at_mean_arrival clk_bank_p$port]
     set inputs [get_ports "bank${port}_rx_valid* bank${port}_rx_data* bank${port}_tx_ready*"]

@@ -20,9 +20,16 @@ set_clock_uncertainty -setup 120 [get_clocks clk_bank]
 set_clock_uncertainty -hold 10 [get_clocks clk_bank]
 
 # Functional mode
-# Scan mode selects the divided clocks in the bypass muxes. The scan enable stays free, so that
-# shift paths are timed and repaired at the core clock.
+# Scan mode selects the divided clocks in the bypass muxes.
 set_case_analysis 0 [get_ports scan_mode]
+
+# Scan enable
+# Sign-off's functional mode sets scan_enable to 0, the enable's value in that mode. The layout
+# flow leaves the enable free, because repair skips a net held by case analysis and would not
+# buffer its fanout to every register.
+if {[info exists ::scan_enable]} {
+    set_case_analysis $::scan_enable [get_ports scan_en]
+}
 
 # Port drive and load
 # Clock ports go undriven while the timing views are written, because write_timing_model would add
@@ -75,8 +82,9 @@ set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Port number
-# It is tied at the top and never switches, so it takes only the tie cell's wire outside.
-set_input_delay {*}$core_outside -max 100 [get_ports port_id*]
+# It is tied at the top, so no edge ever reaches it. A tie gives a budget of 0, and 1 ps is the
+# least that still keeps its paths timed.
+set_input_delay {*}$core_outside -max 1 [get_ports port_id*]
 set_input_delay {*}$core_outside -min 0 [get_ports port_id*]
 
 # Divider outputs

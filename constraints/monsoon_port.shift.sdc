@@ -62,6 +62,9 @@ set_output_delay {*}$scan_outside -max 5000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # Bypass outputs
-# They carry the scan clock and are timed as data, as in functional mode.
-set_output_delay {*}$scan_outside -max 9410 [get_ports {clk_half_o clk_bank_o}]
+# They carry the scan clock itself, so a falling edge leaves half a period after the rising one
+# and is captured by the next rising edge. Each edge gets its own maximum, so that both leave
+# within 470 ps of the clock's edge, as in functional mode.
+set_output_delay {*}$scan_outside -rise -max 9410 [get_ports {clk_half_o clk_bank_o}]
+set_output_delay {*}$scan_outside -fall -max 4410 [get_ports {clk_half_o clk_bank_o}]
 set_output_delay {*}$scan_outside -min 500 [get_ports {clk_half_o clk_bank_o}]

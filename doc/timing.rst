@@ -101,6 +101,13 @@ registers, and synthesis does not spend area on a path whose cells it must
 keep. The insertion delay targets below ask for more, and they are measured
 separately.
 
+The two divider registers are clocked from the ``clk_core`` pin through one
+buffer, ahead of the tree, so that the divided clocks trail ``clk_core`` by
+the offset alone. They are therefore far from the mean ``clk_core``
+arrival, and the sign-off configuration lists them as registers clocked
+apart (``u_clocks.half_divider*`` and ``u_clocks.bank_divider*``), so that
+the port skew check leaves them out.
+
 When the partition stands alone, its divided clocks start at their ``_i``
 ports with no latency from the loop, because the timer finds no path from
 ``clk_core`` to those ports inside the partition. Sign-off measures clock
@@ -202,6 +209,20 @@ edge, next to the die edge, so the top adds only the wire from the die pin
 to the partition pin. The partition's budget is 1700 ps, which leaves 100 ps
 for that wire and 4000 - 120 - 1700 = 2180 ps inside the partition.
 
+In the partition the budgets count from the mean ``clk_bank`` arrival at its
+registers. At the top every register on ``clk_bank_p<p>`` is inside the
+partition's block, and sign-off measures no mean arrival inside a block, so
+the budgets there count from the clock's latency at the ``clk_bank_o`` pin.
+That point is earlier than the partition's registers by the top's clock
+buffer and the partition's own divided tree (about 160 ps at the slow
+corner). The timing view counts that tree into the hold time of every bank
+input, which is 64 ps at the slow corner.
+The top's hold check at the bank inputs is therefore pessimistic by the
+tree, and you must not read its misses there as real until the partition
+absorbs the tree or flat timing clears them. A reference pin at
+``clk_bank_i`` would count from the partition's clock pin, but it loses the
+credit for the clock path that launch and capture share, so it is worse.
+
 AXI4-Lite and interrupt
 -----------------------
 
@@ -223,8 +244,9 @@ listed as crossings in the sign-off configuration.
 The synchronized resets reach the partitions from the top's reset pipelines
 on ``sync_div_rst_n``, ``sync_rst_n`` and ``sync_bank_rst_n``, and are
 registered once more inside. They take the crossbar's split: 650 ps at the
-top and 350 ps in the partition. ``port_id`` is tied at the top and never
-switches, so its input delay is only the 100 ps of the tie cell's wire.
+top and 350 ps in the partition. ``port_id`` is tied at the top, so no edge
+ever reaches it and its input delay would be 0. Sign-off needs a budget
+above 0, so it is 1 ps.
 
 ``align`` is synchronous to ``clk_core`` and is sampled by one register at
 the clock pin. Its input delay is 500 ps, half the core cycle for the host's
@@ -235,9 +257,14 @@ Scan
 
 In functional mode ``scan_mode`` is held at 0 by case analysis, which
 selects ``clk_core`` in the top's clock mux and the divided clocks in every
-bypass mux. ``scan_en`` stays free, so the shift paths are timed at the
-core clock in functional mode and the layout flow repairs their hold. The
-scan pins then have these budgets against ``clk_core``:
+bypass mux. Sign-off's functional mode also holds ``scan_en`` at 0, by
+setting ``scan_enable`` to 0 before it reads the constraints. The layout
+flow leaves ``scan_en`` free, because repair does not buffer a net held by
+case analysis, and the enable fans out to every register. The flow
+therefore also times the shift paths at the core clock and repairs their
+hold. The scan flops keep their scan-input checks with the enable at 0, so
+sign-off times the shift paths in functional mode too. The scan pins have
+these budgets against ``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +280,9 @@ scan pins then have these budgets against ``clk_core``:
      - output 500
 
 The difference of 300 ps is the top's wire from the notch wall to the
-farthest partition. ``scan_en`` fans out to every register of a partition,
-and its tree has 1000 - 30 - 500 = 470 ps.
+farthest partition. In the layout flow ``scan_en`` has a tree of
+1000 - 30 - 500 = 470 ps to every register of a partition. ``scan_in``
+keeps its budget in functional mode, because the scan-input checks stay.
 
 In mode ``shift`` case analysis holds ``scan_mode`` and ``scan_en`` at 1.
 The top's clock mux sends ``clk_scan`` to every partition's ``clk_core``
@@ -282,6 +310,17 @@ Functional pins are not used in shift, but they keep a budget so that no
 path goes untimed. The top's share of 1000 ps covers its wire to the
 farthest partition with room to spare.
 
+In shift the partition's ``clk_half_o`` and ``clk_bank_o`` carry
+``clk_scan`` itself through the bypass muxes, so they switch on both of its
+edges. A falling edge leaves 5000 ps after the rising one and is captured
+by the next rising edge. Each edge must leave within 470 ps of its clock
+edge, as in functional mode, which gives separate maxima:
+
+* rising: 10000 - 120 - 470 = 9410 ps;
+* falling: 5000 - 120 - 470 = 4410 ps.
+
+The minimum is 500 ps for both edges.
+
 Drive and load
 --------------
 
@@ -296,8 +335,9 @@ Budgets at a glance
 -------------------
 
 Input and output delays are maxima in ps against the mean clock arrival at
-the level's registers. Every minimum is 0, except on ``clk_half_o`` and
-``clk_bank_o``, where it is 500.
+the level's registers, except at the top's bank links (see Bank links).
+Every minimum is 0, except on ``clk_half_o`` and ``clk_bank_o``, where it
+is 500.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +360,7 @@ the level's registers. Every minimum is 0, except on ``clk_half_o`` and
    * - partition
      - ``port_id``
      - ``clk_core``
-     - 100
+     - 1
      -
    * - partition
      - ``scan_en``, ``scan_in``, ``scan_out``

@@ -13,6 +13,7 @@ gds = "build/monsoon_noc/final/monsoon_noc.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/monsoon_noc.func.sdc"]
+vars = { scan_enable = "0" }
 
 [[mode]]
 name = "shift"
@@ -60,19 +61,19 @@ lib = { slow = "$port_views/monsoon_port_slow.lib", typical = "$port_views/monso
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/macros/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lef = "build/macros/fakeram_256x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lef = "build/macros/fakeram7_256x32.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
 model = ["macros/fakeram7_256x32.v"]
 

@@ -9,6 +9,7 @@ gds = "build/monsoon_port/final/monsoon_port.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/monsoon_port.func.sdc"]
+vars = { scan_enable = "0" }
 
 [[mode]]
 name = "shift"
@@ -26,10 +27,11 @@ name = "sync_*"
 modes = ["func"]
 input_ns = [0.0, 0.65]
 
+# Tied at the top, so no edge arrives; 1 ps is the least budget that keeps the paths timed
 [[timing.port]]
 name = "port_id*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [0.0, 0.001]
 
 [[timing.port]]
 name = "scan_*"
@@ -54,10 +56,11 @@ modes = ["func"]
 input_ns = [0.0, 1.7]
 output_ns = [0.0, 1.7]
 
+# The scan clock leaves as data, and its falling edge is captured half a period later
 [[timing.port]]
 name = "clk_*_o"
 modes = ["shift"]
-output_ns = [0.5, 9.41]
+output_ns = [0.5, 4.41]
 
 [[timing.port]]
 name = "*"
@@ -72,9 +75,13 @@ load_ff = 10
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/macros/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.v"]
+
+[[timing.offset]]
+name = ["u_clocks.half_divider*", "u_clocks.bank_divider*"]
+reason = "the dividers are clocked from the clk_core pin, ahead of the tree, so that the divided clocks trail clk_core by the offset alone"
 
 [[inserted]]
 hold = { scan_en = 0 }
