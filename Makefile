@@ -52,7 +52,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench early early-port early-noc test signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -281,8 +281,15 @@ NOC_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) $(POR
 
 $(PORT_DIR)/place/monsoon_port.png $(PORT_DIR)/final/monsoon_port.png: PICTURE_RESOLUTION := 0.2
 $(NOC_DIR)/place/monsoon_noc.png $(NOC_DIR)/final/monsoon_noc.png: PICTURE_RESOLUTION := 0.5
+
+# Small picture of the routed top, about 600 pixels wide
+$(NOC_DIR)/final/monsoon_noc_small.png: $(NOC_DIR)/final/monsoon_noc.def flow/picture.tcl
+	@echo "picture $@"
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.05 PICTURE_LEFS="$(NOC_LEFS)" \
+	    openroad -exit -no_init flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 pictures: $(PORT_DIR)/place/monsoon_port.png $(NOC_DIR)/place/monsoon_noc.png \
-    $(PORT_DIR)/final/monsoon_port.png $(NOC_DIR)/final/monsoon_noc.png
+    $(PORT_DIR)/final/monsoon_port.png $(NOC_DIR)/final/monsoon_noc.png $(NOC_DIR)/final/monsoon_noc_small.png
 
 # Floorplan and scan check
 define check_floorplan
@@ -315,18 +322,26 @@ check-floorplan-bad: $(PORT_DIR)/place/monsoon_port.def
 
 # Sign-off runs
 bench:
-	signoff run signoff/monsoon_noc.toml --only lock,design,bench
+	signoff run signoff/monsoon_noc.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+
+# Bench, coverage and mutants
+function:
+	signoff run signoff/monsoon_noc.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 early-port: $(PORT_DIR)/place/monsoon_port.def
-	signoff run signoff/monsoon_port.toml --early $<
+	signoff run signoff/monsoon_port.toml --early $< --out $(BUILD_DIR)/signoff/monsoon_port.early
 
 early-noc: $(NOC_SYNTH_NETLIST)
-	signoff run signoff/monsoon_noc.toml --early $<
+	signoff run signoff/monsoon_noc.toml --early $< --out $(BUILD_DIR)/signoff/monsoon_noc.early
 
 early: early-port early-noc
 
 # CI sequence
-test: bench place-port equiv-port early check-floorplan-port check-floorplan-bad
+# The function checks and the partition's flow share no files, so they run side by side.
+test:
+	$(MAKE) --no-print-directory -j 2 function test-layout
+
+test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad
 
 # Full sign-off
 # Every level is rebuilt to its stream, the partition first, and every part runs. The target

@@ -33,17 +33,19 @@ from the scan netlist to the placed one that the first placement showed.
    * - Item
      - Value
    * - Flops, all swapped for scan flops
-     - 13,240
+     - 12,840
    * - Cell area with scan flops
-     - 7,467.5 um2
+     - 7,314.7 um2
    * - Two register files (8.36 x 33.6 um)
      - 561.8 um2
-   * - Core area wanted, (7,467.5 x 1.047) / 0.54 + 561.8
-     - 15,040 um2
+   * - Core area wanted, (7,314.7 x 1.047) / 0.54 + 561.8
+     - 14,744 um2
    * - Core margin on every side
      - 1.08 um
    * - Die, width x height
-     - 102.816 x 151.200 um
+     - 101.520 x 150.120 um
+   * - Core area, after rounding
+     - 14,701 um2
    * - Utilization at placement
      - 53.7%
 
@@ -55,13 +57,26 @@ is ``0.7 H``. So
 
 .. math::
 
-   W_p = 0.7 H_p + (0.4 c - 0.3 \cdot 12 - m) / 2 = 0.7 H_p - 2.664
+   W_p = 0.7 H_p + (0.4 c - 0.3 \cdot 12 - m) / 2 = 0.7 H_p - 3.204
 
-with ``m`` = 2.16 um. The floorplan step solves this together with the core
+with ``m`` = 3.24 um. The floorplan step solves this together with the core
 area, rounds the height up to 1.08 um (four rows) and the width down to
 0.432 um (eight sites and nine M5 tracks). The plan's estimate of 90 x 132 um
-grows to 102.8 x 151.2 um, because the netlist holds 13,240 flops where the
-plan counted about 12,300 and more logic besides.
+grows to 101.5 x 150.1 um, because the netlist holds 12,840 flops where the
+plan counted about 12,300 and more logic besides. Rounding the width down
+leaves the core 43 um2 short of the target, which raises the utilization by
+0.2 points.
+
+The gap ``m`` is set by the wires from the notch pins. Every pin on a notch
+wall reaches the column through the strip between the wall and the partition
+beside it, because the partition blocks M2 to M6. About 100 wires use each
+strip. The vertical layers M3, M5 and M7 give about 45 tracks per micron
+after the router's 25% reduction, so the strip must be at least 2.2 um wide
+plus the supply straps. With ``m`` = 2.16 um the strip came out 2.04 um wide
+and its upper end overflowed, on 62 gcell edges with 128 pins on the east
+wall and still on 41 with the pins split 99 and 96 between the walls. With
+3.24 um it comes out 3.77 um wide before the partitions move onto the
+tracks, and the floorplan step fails when it is under 2.7 um.
 
 Pins
 ~~~~
@@ -152,15 +167,15 @@ which keeps the row channel at or under 12 um.
    * - Item
      - Value
    * - Die, W x H
-     - 632.880 x 316.440 um
+     - 628.560 x 314.280 um
    * - Notch, width x height
-     - 189.648 x 111.240 um (0.30 W x 0.35 H)
+     - 188.784 x 110.160 um (0.30 W x 0.35 H)
    * - Centre column above the notch
-     - 189.648 x 205.200 um
+     - 188.784 x 204.120 um
    * - Gap from a partition to the notch wall
-     - 2.904 um
+     - 3.888 um (west) and 4.104 um (east)
    * - Row channel and pair channels
-     - 11.88 um and 12.0 um at most
+     - 11.832 um and 11.664 um
 
 Partitions
 ~~~~~~~~~~
@@ -196,11 +211,20 @@ Partitions
      - south row, east end
      - R180
 
-Each partition's corner is moved onto a grid that puts its M4 and M5 pin
-tracks on the top's tracks: 0.432 um across, offset by 0.216 um where the
-partition is mirrored left to right, and 0.048 um up, offset by 0.024 um where
-it is mirrored top to bottom. The rounding always goes toward the neighbour,
-so no channel grows past 12 um.
+Each partition's corner is moved onto a grid that puts its pins on the top's
+tracks. A pin on a track of the partition lands on a track of the top when
+the corner lies a whole number of pitches from the track origin, or, along an
+axis in which the partition is mirrored, twice the origin less the
+partition's size from it. The M4 and M5 tracks have a pitch of 0.048 um and
+an origin of 0.012 um, and the corner also stays on the 0.054 um site grid
+across. So the corner moves on a grid of 0.432 um across, offset by 0.216 um
+where the partition is mirrored left to right. The partition's width is a
+multiple of 0.432 um, so this offset never changes. Its height is a multiple
+of 1.08 um, which is 22.5 M4 pitches, so the offset up depends on the number
+of rows. It is 0 for a height of 150.120 um and was 0.024 um for 151.200 um.
+The floorplan step computes both offsets from the partition's abstract and
+the top's tracks. The rounding always goes toward the neighbour, so no
+channel grows past 12 um.
 
 The crossbar pins of ports 1, 2, 5 and 6 face the column. Those of ports 0, 3,
 4 and 7 reach it through the pair channel and the middle channel. Measured
@@ -227,10 +251,12 @@ notch walls, and the clocks on the notch ceiling:
    * - ``bank<p>_*``
      - north edge for ports 0 to 3, south edge for 4 to 7, above or below the partition
      - M5
-   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``align``, ``rst_*``
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``align``, ``rst_*``, scan pins
+       of ports 0, 1, 4 and 5
      - west notch wall
      - M4
-   * - ``axi_ar*``, ``axi_r*``, ``irq``, ``scan_*``
+   * - ``axi_ar*``, ``axi_r*``, ``irq``, ``scan_en``, ``scan_mode``, scan
+       pins of ports 2, 3, 6 and 7 and of the top's own chains
      - east notch wall
      - M4
    * - ``clk_core``, ``clk_scan``
@@ -239,7 +265,13 @@ notch walls, and the clocks on the notch ceiling:
 
 Every pin on the notch is one wire wide, on a track of its layer, and 0.2 um
 inside the wall, because the notch lies outside the die and the router
-cannot reach a pin from there.
+cannot reach a pin from there. The router treats the notch as wide metal, so
+a pin's end must stay 0.072 um from the wall, and with the layer's least
+pin length of 0.084 um its centre must be at least 0.12 um inside. The scan pins of port ``p`` are
+``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``, and those of the top are
+``scan_in[33:32]`` and ``scan_out[33:32]``. Each partition's scan pins stand
+on the wall on its own side, which puts 99 pins on the west wall and 96 on
+the east. With every scan pin on the east wall, that wall had 128.
 
 Memories
 ~~~~~~~~
@@ -250,6 +282,12 @@ each other. The completion log (fakeram7_256x32) stands on top of the western
 one, facing the same way. The mailbox engine, the top ring stop and the
 AXI4-Lite slave are then placed between and around them by connectivity.
 
+A soft placement blockage covers a strip 4 um wide beyond the completion
+log's keep-out on its pin side. Without it the placer packed logic against
+those pins and global routing overflowed beside them. The blockage keeps
+global placement out of the strip (35 cells in it instead of 359), while
+detailed placement can still use it, because taps stand there.
+
 Power grid
 ~~~~~~~~~~
 
@@ -258,6 +296,11 @@ channels, and adds vertical M7 straps of 0.544 um at a 10.8 um pitch across
 the whole die. Over a partition the M7 straps are joined to its M6 supply pins
 by vias. Each memory gets the same close M5 straps as the register files. The
 M6 to M7 vias use a cut pitch of 0.078 um. The top routes on M2 to M7.
+
+The partitions' grid has a halo of 0.2 um, so the straps of the column and
+channels stop 0.2 um short of a partition. Without it an M6 strap ran
+0.052 um below the south edge of ports 0 and 1, closer than the 0.072 um
+that wide M6 needs from the partition's obstruction.
 
 Scan
 ----
@@ -307,22 +350,18 @@ the partition's placement, so its figures are estimates.
      - Total negative slack
      - Global route overflow
    * - ``monsoon_port``
-     - 53.7%
-     - -2.6 ps
-     - -10.4 ps
+     - 53.8%
+     - 43.5 ps
+     - 0
      - 0
    * - ``monsoon_noc``
-     - 4.0% of the free core
-     - -382.9 ps
-     - -2,494 ps
-     - 10 tracks
+     - 4.1% of the free core
+     - 48.8 ps
+     - 0
+     - 3 tracks
 
-Every failing path at the top at placement is a scan path in functional mode:
-``scan_in`` to a far partition, ``scan_out`` from one, and ``scan_en`` into
-the partitions' divided clocks. The crossbar paths meet with 172 ps to spare
-from a partition to the top register, 462 ps from the top register to a
-partition and 107 ps on the grants. In the partition, 5.1% of the cells are
-SLVT, and at the top 7.7%.
+Both levels meet setup at placement. In the partition, 3.5% of the cells are
+SLVT, and at the top 8.3%.
 
 The first top placement overflowed by 39,144 tracks, with 2% of the die over
 capacity. The bank link pins had been spread evenly above each partition, so
@@ -362,13 +401,19 @@ The two dividers (``half_divider`` and ``bank_divider``) are clocked straight
 from the ``clk_core`` pin, not from a leaf of the tree. Their outputs start
 the divided clocks, and the insertion targets put the divided leaves only
 119 ps after the ``clk_core`` leaves, which leaves no room for a full tree
-in front of the divider. The flow moves each divider, its clock inverter and
-its bypass mux next to the clock pins, sizes them up (SDFHx4, INVx4, AO22x2)
-and keeps them and their two nets out of repair. Logic that reads a divider
-gets an inverter of its own, so hold buffers on that logic cannot delay the
-divided clock. The other register of the clock block (``phase_count``) stays
-on the tree. One BUFx4 next to the pin clocks both dividers, so sign-off
-still finds a tree in front of them.
+in front of the divider. The flow gives each divider a new cell of its own
+that drives the bypass mux, an INVx4 where the cells that synthesis and
+placement left between them invert and a BUFx4 where they do not. The old
+cells keep only the divider's logic loads, so hold buffers on that logic
+cannot delay the divided clock. Their number changes with the netlist (one
+inverter for ``clk_half`` and a buffer and an inverter for ``clk_bank`` at
+present). Sizing the cell in front of the mux up in place, as the flow did
+before, turned the ``clk_bank`` buffer into an inverter. The flow then moves
+each divider, its new cell and its bypass mux next to the clock pins, sizes
+them up (SDFHx4, AO22x2) and keeps them and their two nets out of repair. The
+other register of the clock block (``phase_count``) stays on the tree. One
+BUFx4 next to the pin clocks both dividers, so sign-off still finds a tree in
+front of them.
 
 The divided trees are then delayed at their roots, one BUFx4 at a time, until
 their leaves trail the ``clk_core`` leaves by about 119 ps, as they will in
@@ -440,7 +485,7 @@ when that last global route ends without overflow. Otherwise the stage stops
 and leaves ``congestion.rpt`` and ``global_route.odb`` for a look at the map.
 ``ALLOWED_OVERFLOW`` lets a run go on past a few edges that the map shows the
 router can clear. Before detailed routing, every input that still reaches
-logic directly gets a buffer at its pin (53 in the partition), because
+logic directly gets a buffer at its pin (49 in the partition), because
 sign-off wants a buffer at every port that switches. The rows are then
 filled with decap and filler cells of every threshold flavor, so the router
 sees their pins.
@@ -498,7 +543,9 @@ These figures are from the flow's own timing, with parasitics extracted
 from the routed layout, at SS for setup and at SS and FF for hold. Memory
 paths rest on typical-only views and are estimates. The top is timed with
 the routed partition's views, so its figures leave out paths inside the
-partitions.
+partitions. The flow leaves ``scan_en`` free, so the final stage reports
+setup a second time with ``scan_en`` held at 0, as sign-off's functional
+mode has it.
 
 .. list-table::
    :header-rows: 1
@@ -510,58 +557,55 @@ partitions.
      - Router violations
      - Cell area
    * - ``monsoon_port`` alone
-     - -199.0 ps
-     - see below
-     - 21.3 ps and 5.2 ps
+     - -225.8 ps
+     - -161,550 ps
+     - 27.6 ps and 6.2 ps
      - 0
-     - 8,914 um2, 61.7% of the free core
+     - 8,995 um2, 63.6% of the free core
+   * - ``monsoon_port`` alone, ``scan_en`` at 0
+     - -40.3 ps
+     - -54.5 ps
+     -
+     -
+     -
    * - ``monsoon_port`` in the die
-     - -47.2 ps
-     - see below
-     - 11.4 ps and -0.3 ps
-     - 0
+     - -53.0 ps
+     - -14,504 ps
+     - -1.3 ps and -5.2 ps
+     -
      -
    * - ``monsoon_noc``
-     - -142.1 ps
-     - -811 ps
-     - -275.0 ps and -163.8 ps
-     - 199
-     - 3,042 um2 of logic
+     - 10.7 ps
+     - 0
+     - -288.2 ps and -182.6 ps
+     - 0
+     - 3,036 um2 of logic
 
-Every failing setup path of the partition, in both views, starts at
-``scan_en``. Its 500 ps input delay leaves about 330 ps for the buffer tree
-to the scan enables of the ``clk_core`` registers, and 100 ps less for the
-registers on the divided clocks, which are captured earlier when the
-partition stands alone. The two dividers, clocked from the pin, are captured
-about 300 ps before the mean. Without ``scan_en``, 36 paths miss by up to
-54 ps standing alone, all from ``port_id`` into ring stop registers on
-``clk_half``. In the die four miss by up to 13 ps: three from the gearbox's
-``clk_bank`` registers into the ingress buffer's word counts, because
-``clk_bank`` trails ``clk_core`` by 11 ps more than the target, and one from
-``ring_in[2]``.
+With ``scan_en`` free, every failing setup path of the partition ends at a
+scan enable. Its 500 ps input delay leaves too little for the buffer tree to
+the registers on the divided clocks, which are captured earlier when the
+partition stands alone. With ``scan_en`` at 0, seven paths miss. The worst
+ends at the scan input of a gearbox register on ``clk_bank``
+(``u_gearbox.g_link[1].u_tx.loaded_bank``), and the other six, by 0.8 to
+5.3 ps, at ring stop registers on ``clk_half``.
 
-At the top, too, every failing setup path starts at ``scan_en``, here on
-its way into the partitions. The crossbar, grant and ring paths meet. The
-hold misses are at the partitions' ``bank_rx_*`` pins, where the top's bank
-input delays refer to ``clk_bank_p<p>`` but the top has no register on that
-clock to take a mean arrival from, and on one scan input of the top's
-divider reset register. The bank wires are kept free of buffers, so the flow
-cannot pad them. Of the 199 router violations, 197 are spacing faults
-between the notch-wall pins and the wall, and 2 are M6 spacing between the
-top's supply straps and the edge of partitions 0 and 1.
+At the top every setup path meets, with ``scan_en`` free or held. The hold
+misses are at the partitions' ``bank_rx_data`` pins, 20 of them reported for
+each partition, and at one scan input of the top's divider reset register.
+The top's bank input delays refer to ``clk_bank_p<p>``, and the bank wires
+are kept free of buffers, so the flow cannot pad them.
 
-Both levels started detailed routing with a small overflow left by the last
-global route. In the partition it is one track at one edge above the egress
-register file. At the top it is 7 to 21 edges beside the pin edges of the
-completion-log memory in the column, where the placer packs logic against
-the memory. The router cleared both, and the top ran with
-``ALLOWED_OVERFLOW=24``. A soft placement blockage beside that memory's pin
-edge is the fix for the top's next run.
+The partition's last global route ends without overflow. The top's leaves one
+horizontal gcell edge one track over, where the strip beside the east notch
+wall meets the row channel, and the router cleared it, so the top ran with
+``ALLOWED_OVERFLOW=2``. A report left by an earlier run had been counted as
+the partition's overflow, so the global route now removes its report before it
+starts. At placement the top has 3 congested edges, where it had 70 before the
+wall gap was widened and the scan pins were split.
 
-The partition needed about 13,900 hold buffers, a quarter of its cells. Most
-are on paths between ``clk_core`` and the divided clocks, which need about
-120 ps in one view or the other, and on scan paths that cross between those
-clocks.
+The partition needed about 14,500 hold buffers. Most are on paths between
+``clk_core`` and the divided clocks, which need about 120 ps in one view or
+the other, and on scan paths that cross between those clocks.
 
 .. list-table::
    :header-rows: 1
@@ -570,18 +614,20 @@ clocks.
      - Partition
      - Top
    * - ``clk_core`` register arrival
-     - 287.4 to 321.0 ps from the pin, 34 ps apart
-     - 608 ps mean at the top's own registers
+     - 286.9 to 324.4 ps from the pin, 37 ps apart
+     - 561 ps mean at the top's own registers
    * - Divided clock leaves behind ``clk_core`` leaves, in the die
-     - 104.4 ps (``clk_half``), 130.0 ps (``clk_bank``)
-     - 168 ps (top ``clk_half``)
+     - 132.2 ps (``clk_half``), 147.2 ps (``clk_bank``)
+     - -14 ps (top ``clk_half``)
    * - Arrival at the partition clock pins
      -
-     - 223 to 237 ps, near and far partitions within 14 ps
+     - 231 to 254 ps, near and far partitions within 23 ps
 
 Adding the partition's own tree, ``clk_core`` reaches the partition
-registers 513 to 591 ps after the top's clock pin, against the 595 ps
-target, and the top's registers at about 608 ps.
+registers 518 to 578 ps after the top's clock pin, against the 595 ps
+target, and the top's registers at about 561 ps. The divided clocks trail
+``clk_core`` by 13 and 28 ps more than the 119 ps target. The flow can only
+add delay at the ``_i`` pins, so it cannot bring them closer.
 
 Running the flow
 ----------------
@@ -596,7 +642,9 @@ Running the flow
    * - ``make place``
      - the same for both levels, the top on the routed partition's views
    * - ``make pictures``
-     - a PNG of each placed level, beside its DEF
+     - a PNG of each placed and routed level, beside its DEF, and a small
+       one of the routed top (``monsoon_noc_small.png``, about 600 pixels
+       wide)
    * - ``make check-floorplan``
      - ``tests/check_floorplan.tcl`` on both placed levels
    * - ``make check-floorplan-bad``

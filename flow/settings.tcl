@@ -26,8 +26,8 @@ set port_corner_reach 25.0
 # Floorplan, top
 set noc_top monsoon_noc
 set channel_width 12.0
-set notch_wall_gap 2.16
-set notch_wall_gap_least 1.08
+set notch_wall_gap 3.24
+set notch_wall_gap_least 2.7
 set core_margin 1.08
 set notch_width_share 0.30
 set notch_height_share 0.35

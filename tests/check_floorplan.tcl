@@ -300,12 +300,15 @@ if {$level eq "port"} {
     }
     set notch_west [lindex $notch_x 0]
     set notch_east [lindex $notch_x end]
-    set wall_rule [list expr "\$edge eq \"inside\" && (abs(\$x - $notch_west) < 0.1 || abs(\$x - $notch_east) < 0.1) && \$y <= $notch_y"]
+
+    # Accept pin centres up to 0.25 um from a wall
+    # A notch pin stands 0.2 um inside its wall so that its shape keeps the spacing rule to the wall.
+    set wall_rule [list expr "\$edge eq \"inside\" && (abs(\$x - $notch_west) < 0.25 || abs(\$x - $notch_east) < 0.25) && \$y <= $notch_y"]
     foreach pattern {axi_* irq align rst_* scan_*} {
         lassign [pins_outside $pattern $wall_rule] total bad
         check {$total > 0 && $bad == 0} "$pattern: $total pins on the notch walls ($bad misplaced)"
     }
-    set ceiling_rule [list expr "\$edge eq \"inside\" && abs(\$y - $notch_y) < 0.1 && abs(\$x - $centre) < 10"]
+    set ceiling_rule [list expr "\$edge eq \"inside\" && abs(\$y - $notch_y) < 0.25 && abs(\$x - $centre) < 10"]
     foreach pattern {clk_core clk_scan} {
         lassign [pins_outside $pattern $ceiling_rule] total bad
         check {$total > 0 && $bad == 0} "$pattern on the notch ceiling near the centre"

@@ -2,6 +2,8 @@
 
 # Route globally and count the congested gcell edges
 proc route_globally {out name} {
+    # Remove the last run's report, because the router writes none when nothing overflows
+    file delete -force $out/$name.rpt
     global_route -allow_congestion -verbose -congestion_iterations 50 \
         -congestion_report_file $out/$name.rpt
     set overflow 0

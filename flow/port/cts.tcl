@@ -23,42 +23,67 @@ source_hook repair
 # Size the divider paths up and keep them
 # The divider path sets how much of the offset between clk_core and the divided clocks is
 # left for the divided trees, so its cells are made strong and kept out of repair.
+# Synthesis and placement repair leave buffers and inverters between a divider and its mux,
+# and their number changes from netlist to netlist. Each divider therefore gets one new cell
+# of its own to the mux, an INVx4 where that chain inverts and a BUFx4 where it does not,
+# and the old chain keeps only the divider's logic loads.
 set divider_cells {}
 set divider_nets {}
 foreach mux {u_clocks.u_half_mux.u_mux u_clocks.u_bank_mux.u_mux} {
     replace_cell $mux AO22x2_ASAP7_75t_R
-    lappend divider_cells $mux
-    lappend divider_nets [[[$block findInst $mux] findITerm Y] getNet]
-    set clock_net [[[$block findInst $mux] findITerm A1] getNet]
-    set driver [[$clock_net getFirstOutput] getInst]
-    replace_cell [$driver getName] INVx4_ASAP7_75t_R
-    lappend divider_cells [$driver getName]
-    lappend divider_nets $clock_net
-    set divider [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-    replace_cell [$divider getName] SDFHx4_ASAP7_75t_R
-    lappend divider_cells [$divider getName]
+    set mux_input [[$block findInst $mux] findITerm A1]
 
-    # Give the divider's logic loads an inverter of their own
-    # The clock inverter then drives the mux alone, and hold repair on the logic loads
-    # cannot delay the divided clock.
-    set others {}
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $mux} {
-            lappend others $iterm
+    # Walk back to the divider register, counting inversions
+    set net [$mux_input getNet]
+    set inverted 0
+    set chain {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            flow_fail "$mux: no register drives [$net getName]"
+            break
         }
-    }
-    if {[llength $others] > 0} {
-        set copy [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] [$driver getName]_logic]
-        set copy_net [odb::dbNet_create $block [$clock_net getName]_logic]
-        [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        [$copy findITerm Y] connect $copy_net
-        foreach iterm $others {
-            $iterm disconnect
-            $iterm connect $copy_net
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            break
         }
-        $copy setLocation {*}[$driver getLocation]
-        $copy setPlacementStatus PLACED
+        set master_name [[$inst getMaster] getName]
+        if {[string match INV* $master_name]} {
+            incr inverted
+        } elseif {![string match BUF* $master_name]} {
+            flow_fail "$mux: $master_name [$inst getName] stands between the divider and the mux"
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
     }
+    set divider $inst
+    replace_cell [$divider getName] SDFHx4_ASAP7_75t_R
+
+    # Drive the mux from the divider through one cell of the same polarity
+    set master [expr {$inverted % 2 ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+    set clock_cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$divider getName]_clock]
+    set clock_net [odb::dbNet_create $block [$divider getName]_clock]
+    [$clock_cell findITerm A] connect $net
+    [$clock_cell findITerm Y] connect $clock_net
+    $mux_input disconnect
+    $mux_input connect $clock_net
+    $clock_cell setLocation {*}[$divider getLocation]
+    $clock_cell setPlacementStatus PLACED
+    puts "clock: [$divider getName] drives $mux through $master, [llength $chain] cells and $inverted inversions before"
+
+    # Remove the cells of the old chain that now drive nothing
+    foreach inst [lreverse $chain] {
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+            break
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+
+    lappend divider_cells $mux [$clock_cell getName] [$divider getName]
+    lappend divider_nets [[[$block findInst $mux] findITerm Y] getNet] $clock_net
 }
 puts "clock: [llength $divider_cells] divider path cells sized"
 

@@ -40,3 +40,8 @@ foreach {clock output} {clk_half clk_half_o clk_bank clk_bank_o} {
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_endpoints.rpt
 report_utilization
 report_placement $out
+
+# Report setup with the scan enable held at 0, as sign-off's functional mode has it
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "final, scan_en at 0"
+report_checks -path_delay max -group_path_count 20 -format end > $out/functional_endpoints.rpt

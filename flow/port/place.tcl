@@ -43,6 +43,8 @@ check_supplies
 finish_checks place
 
 # Estimate congestion with a global route
+# The router writes no report when nothing overflows, so the last run's report goes first.
+file delete -force $out/congestion.rpt
 global_route -allow_congestion -verbose -congestion_iterations 30 \
     -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing

@@ -38,3 +38,8 @@ report_partition_clocks $out final
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_endpoints.rpt
 report_utilization
 report_placement $out
+
+# Report setup with the scan enable held at 0, as sign-off's functional mode has it
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "final, scan_en at 0"
+report_checks -path_delay max -group_path_count 20 -format end > $out/functional_endpoints.rpt

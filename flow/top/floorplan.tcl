@@ -45,15 +45,34 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $noc_layers -] -clock $clock_layers_low-[lindex $noc_layers 1]
 
 # Place the partitions in two rows beside the centre column
-# Each corner moves onto the grid that puts the partition's M5 and M4 pin tracks on the top's,
-# mirrored or not: 0.432 um across (sites and M5 tracks) and 0.048 um up (M4 tracks), offset
-# by 0.216 um across (half an M5 pitch on the site grid) and half an M4 pitch up where the
-# partition is mirrored. The rounding keeps every channel at or under its width.
-proc on_grid {value pitch offset round} {
-    set steps [expr {($value - $offset) / $pitch}]
-    set steps [expr {$round eq "ceil" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-    expr {$steps * $pitch + $offset}
+# Each corner moves onto the grid that puts the partition's M5 pins on the top's M5 tracks and
+# its M4 pins on the top's M4 tracks, and keeps x on the site grid. A pin on a track at p from
+# the corner lands on a track when the corner is a whole number of pitches from the origin, or
+# 2 origin - size from it where that axis is mirrored, which changes with the partition's size.
+# The rounding keeps every channel at or under its width.
+proc track_origin_pitch {layer_name vertical} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[$block getTech] findLayer $layer_name]]
+    set positions [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    list [lindex $positions 0] [expr {[lindex $positions 1] - [lindex $positions 0]}]
 }
+proc corner_on_tracks {value size mirrored layer_name vertical step round} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [track_origin_pitch $layer_name $vertical] origin pitch
+    set target [expr {$mirrored ? (2 * $origin - $size) % $pitch : 0}]
+    set period $pitch
+    while {$period % $step != 0} {
+        incr period $pitch
+    }
+    set residue 0
+    while {($residue - $target) % $pitch != 0} {
+        incr residue $step
+    }
+    set steps [expr {(round($value * $dbu) - $residue) / double($period)}]
+    set steps [expr {$round eq "ceil" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    expr {(int($steps) * $period + $residue) / double($dbu)}
+}
+set site_step [expr {round(0.054 * $dbu)}]
 set pair_x [expr {$c + $port_width + $channel_width}]
 set nominal_x [list $c $pair_x [expr {$die_width - $pair_x - $port_width}] [expr {$die_width - $c - $port_width}]]
 set port_places {}
@@ -62,9 +81,11 @@ foreach index {0 1 2 3 4 5 6 7} orient {R0 R0 MY MY MX MX R180 R180} {
     set mirror_y [expr {$orient in {MX R180}}]
     set column [expr {$index % 4}]
     set round [expr {$column % 2 == 0 ? "ceil" : "floor"}]
-    set x [on_grid [lindex $nominal_x $column] 0.432 [expr {$mirror_x ? 0.216 : 0.0}] $round]
+    set x [corner_on_tracks [lindex $nominal_x $column] [$port_master getWidth] $mirror_x \
+        $pin_vertical_layer 1 $site_step $round]
     set y [expr {$index < 4 ? $die_height - $c - $port_height : $c}]
-    set y [on_grid $y 0.048 [expr {$mirror_y ? 0.024 : 0.0}] [expr {$index < 4 ? "floor" : "ceil"}]]
+    set y [corner_on_tracks $y [$port_master getHeight] $mirror_y $pin_horizontal_layer 0 1 \
+        [expr {$index < 4 ? "floor" : "ceil"}]]
     lappend port_places $index [list $x $y $orient]
 }
 set partitions {}
@@ -108,6 +129,28 @@ foreach inst $memories {
         set east_stack_y [expr {$y + $height + 2 * $noc_macro_halo}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# Keep global placement out of a strip in front of a stacked memory's pin edge
+# The placer packed logic against the completion log's pins, and global routing overflowed
+# there. The blockage is soft because taps stand in the strip, and detailed placement may
+# still use it.
+foreach inst $memories {
+    set box [$inst getBBox]
+    if {[$box yMin] < round($ceiling * $dbu) + $dbu} {
+        continue
+    }
+    set low_y [expr {[$box yMin] / double($dbu)}]
+    set high_y [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set near_x [expr {[$box xMax] / double($dbu) + $noc_macro_halo}]
+        set region [list $near_x $low_y [expr {$near_x + 4.0}] $high_y]
+    } else {
+        set near_x [expr {[$box xMin] / double($dbu) - $noc_macro_halo}]
+        set region [list [expr {$near_x - 4.0}] $low_y $near_x $high_y]
+    }
+    create_blockage -region $region -soft
+    puts "top: soft blockage beside the pins of [$inst getName], [format {%.3f %.3f %.3f %.3f} {*}$region]"
 }
 
 # Cut rows around the macros and insert taps
@@ -177,10 +220,25 @@ proc port_names {patterns} {
 }
 set wall_low [expr {$c + 2.0}]
 set wall_high [expr {$notch_top - 2.0}]
-spread_pins [port_names {axi_aw* axi_w* axi_b* align rst_*}] $pin_horizontal_layer \
-    $notch_west $wall_low $notch_west $wall_high -1 0
-spread_pins [port_names {axi_ar* axi_r* irq scan_*}] $pin_horizontal_layer \
-    $notch_east $wall_low $notch_east $wall_high 1 0
+
+# Put each partition's scan pins on the wall on its own side
+# Every wire from a wall leaves through the strip between the wall and the partition next to
+# it, and with all scan pins on the east wall that strip overflowed at its upper end.
+set west_scan {}
+set east_scan {}
+foreach name [port_names {scan_in* scan_out*}] {
+    regexp {\[(\d+)\]} $name -> bit
+    if {$bit < 32 && ($bit / 4) % 4 < 2} {
+        lappend west_scan $name
+    } else {
+        lappend east_scan $name
+    }
+}
+set west_pins [lsort -dictionary [concat [port_names {axi_aw* axi_w* axi_b* align rst_*}] $west_scan]]
+set east_pins [lsort -dictionary [concat [port_names {axi_ar* axi_r* irq scan_en scan_mode}] $east_scan]]
+puts "top: [llength $west_pins] pins on the west notch wall, [llength $east_pins] on the east"
+spread_pins $west_pins $pin_horizontal_layer $notch_west $wall_low $notch_west $wall_high -1 0
+spread_pins $east_pins $pin_horizontal_layer $notch_east $wall_low $notch_east $wall_high 1 0
 spread_pins [port_names {clk_core clk_scan}] $pin_vertical_layer \
     [expr {$centre - 4.0}] $notch_top [expr {$centre + 4.0}] $notch_top 0 1
 

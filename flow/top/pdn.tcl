@@ -25,7 +25,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Tie the partitions' M6 supply pins to the M7 straps
-define_pdn_grid -name partitions -macro -cells $port_top -grid_over_boundary
+# The halo keeps the column's and channels' straps 0.2 um clear of a partition. Without it an
+# M6 strap ran 0.052 um below the edge of ports 0 and 1, inside the wide-metal spacing to the
+# partition's M6 obstruction.
+define_pdn_grid -name partitions -macro -cells $port_top -grid_over_boundary -halo 0.2
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Cross the memories' M4 supply bars with closer M5 straps
