@@ -52,7 +52,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% check-targets scan-shift scan-shift-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -365,9 +365,47 @@ signoff:
 	echo "signoff: every part passed"
 
 # Project scripts outside sign-off
-own-checks:
+own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift
 	bash tests/run_phase.sh
 	bash tests/run_reset_x.sh
+
+# Flat timing across the eight partitions and the top
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+flat-timing-%:
+	env FLOW_DIR=$(CURDIR)/flow FLAT_CORNER=$* \
+	    FLAT_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v FLAT_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v \
+	    FLAT_TOP_SPEF=$(NOC_DIR)/final/monsoon_noc.spef FLAT_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
+	    $(PNR_CMD) tests/flat_timing.tcl
+
+# Insertion delay and skew, flat and in the partition
+clock-figures-%:
+	env FLOW_DIR=$(CURDIR)/flow CLOCK_LEVEL=flat CLOCK_CORNER=$* \
+	    CLOCK_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v CLOCK_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v \
+	    CLOCK_TOP_SPEF=$(NOC_DIR)/final/monsoon_noc.spef CLOCK_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
+	    $(PNR_CMD) tests/clock_figures.tcl
+	env FLOW_DIR=$(CURDIR)/flow CLOCK_LEVEL=port CLOCK_CORNER=$* \
+	    CLOCK_PORT_DEF=$(PORT_DIR)/final/monsoon_port.def CLOCK_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
+	    $(PNR_CMD) tests/clock_figures.tcl
+
+# Utilization, channels, SLVT share and layers of the routed levels
+check-targets:
+	env FLOW_DIR=$(CURDIR)/flow TARGETS_LEVEL=port TARGETS_DEF=$(PORT_DIR)/final/monsoon_port.def \
+	    TARGETS_LEFS="$(MACRO_LEF_DIR)/fakeregfile_128x64.lef" $(PNR_CMD) tests/check_targets.tcl
+	env FLOW_DIR=$(CURDIR)/flow TARGETS_LEVEL=top TARGETS_DEF=$(NOC_DIR)/final/monsoon_noc.def \
+	    TARGETS_LEFS="$(MACRO_LEF_DIR)/fakeram_256x64.lef $(MACRO_LEF_DIR)/fakeram7_256x32.lef $(PORT_DIR)/views/monsoon_port.lef" \
+	    $(PNR_CMD) tests/check_targets.tcl
+
+# Shift through every scan chain
+scan-shift:
+	env SCAN_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v SCAN_PORT_CHAINS=$(PORT_DIR)/place/scan_chains.txt \
+	    bash tests/scan_shift.sh port
+	env SCAN_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v SCAN_PORT_CHAINS=$(PORT_DIR)/place/scan_chains.txt \
+	    SCAN_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v SCAN_TOP_CHAINS=$(NOC_DIR)/place/scan_chains.txt \
+	    bash tests/scan_shift.sh noc
+
+scan-shift-bad:
+	! env SCAN_CUT=1 SCAN_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v SCAN_PORT_CHAINS=$(PORT_DIR)/place/scan_chains.txt \
+	    bash tests/scan_shift.sh port
 
 model:
 	bash model/run_models.sh

@@ -79,6 +79,15 @@ lef = "build/macros/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.v"]
 
+# The top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
 [[timing.offset]]
 name = ["u_clocks.half_divider*", "u_clocks.bank_divider*"]
 reason = "the dividers are clocked from the clk_core pin, ahead of the tree, so that the divided clocks trail clk_core by the offset alone"

@@ -101,17 +101,31 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
+}
+
+# Read the signal layers from the routed nets of the DEF
+# The database's wire stream has no shape list in Tcl, so the DEF's routing statements are read.
+set handle [open $::env(TARGETS_DEF)]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+        continue
+    }
+    if {[regexp {^END NETS} $line]} {
+        break
+    }
+    if {!$in_nets} {
+        continue
+    }
+    if {[regexp {\+ ROUTED } $line]} {
         incr routed
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {[$layer getRoutingLevel] > 0} {
-                dict set highest signal [expr {max([dict get $highest signal], [$layer getRoutingLevel])}]
-            }
-        }
+    }
+    foreach {match layer_level} [regexp -all -inline {(?:ROUTED|NEW) M(\d+)} $line] {
+        dict set highest signal [expr {max([dict get $highest signal], $layer_level)}]
     }
 }
+close $handle
 # A placed layout has no signal wires, so its signal layers are not checked and the check fails
 judge {$routed > 0} "$routed nets carry signal routing"
 dict for {kind top} $highest {
@@ -172,13 +186,12 @@ if {$level eq "top"} {
 
     # Find the notch walls in the die outline
     set outline [$block getDieAreaPolygon]
-    set vertices [$outline getPoints]
     set die [$block getDieArea]
     set notch_x {}
-    for {set index 0} {$index < [$vertices size]} {incr index} {
-        set point [$vertices get $index]
-        if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] && [$point getY] < [$die yMax]} {
-            lappend notch_x [expr {[$point getX] / $dbu}]
+    foreach point [$outline getPoints] {
+        lassign $point x y
+        if {$x > [$die xMin] && $x < [$die xMax] && $y < [$die yMax]} {
+            lappend notch_x [expr {$x / $dbu}]
         }
     }
     set notch_x [lsort -real -unique $notch_x]

@@ -89,10 +89,10 @@ if {$with_parasitics} {
 }
 
 # Return the leaf pin where a partition's divided clock starts
-# The divider's clock buffer is preferred. Where placement has removed it, the bypass mux that
-# drives the partition's _o pin is the last cell of the divider.
+# The bypass mux drives the partition's _o pin, where the top creates the clock. The divider's
+# clock buffer may be left off the clock path by the tree stage, so it is taken only without a mux.
 proc divider_pin {port kind} {
-    foreach name [list u_clocks.u_${kind}_buffer.u_buffer/Y u_clocks.u_${kind}_mux.u_mux/Y] {
+    foreach name [list u_clocks.u_${kind}_mux.u_mux/Y u_clocks.u_${kind}_buffer.u_buffer/Y] {
         set pin [get_pins -quiet u_port$port/$name]
         if {[llength $pin] == 1} {
             return $pin

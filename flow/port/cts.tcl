@@ -62,7 +62,7 @@ foreach mux {u_clocks.u_half_mux.u_mux u_clocks.u_bank_mux.u_mux} {
 
     # Drive the mux from the divider through one cell of the same polarity
     set master [expr {$inverted % 2 ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
-    set clock_cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$divider getName]_clock]
+    set clock_cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$divider getName]_clock_driver]
     set clock_net [odb::dbNet_create $block [$divider getName]_clock]
     [$clock_cell findITerm A] connect $net
     [$clock_cell findITerm Y] connect $clock_net
