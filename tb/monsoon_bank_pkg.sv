@@ -22,6 +22,8 @@ package monsoon_bank_pkg;
     bit stream_rotate;
     bit reader[PORTS];
     int answer_cycles;
+    int answer_base;
+    int tx_stall_percent;
     bit eager;
 
     function new();
@@ -29,6 +31,7 @@ package monsoon_bank_pkg;
       min_length = 0;
       max_length = 4;
       answer_cycles = 2;
+      answer_base = 4;
       foreach (stream_destination[p]) stream_destination[p] = -1;
     endfunction
   endclass
@@ -78,6 +81,7 @@ package monsoon_bank_pkg;
     bit presenting;
     bit stall;
     bit held;
+    int pause_beat;
 
     // Counts for figures
     longint rx_beats_window;
@@ -86,6 +90,7 @@ package monsoon_bank_pkg;
     int packets_received;
     int completions_received;
     int reads_received;
+    int from_port[PORTS];
 
     function new(int index, monsoon_model model, monsoon_workload workload);
       this.index = index;
@@ -94,6 +99,7 @@ package monsoon_bank_pkg;
       this.model = model;
       this.workload = workload;
       tx_ready = 1;
+      pause_beat = -1;
     endfunction
 
     // Build a request with junk in the fields that the network owns
@@ -126,6 +132,7 @@ package monsoon_bank_pkg;
         WORKLOAD_SPREAD: begin
           destination = ((port + link + rotation) % PORTS) * LINKS + (link + rotation / PORTS) % LINKS;
           length = rotation % 5;
+          if (length < workload.min_length) length = workload.min_length;
           if (workload.read_percent > 0 && rotation % 7 == 3) kind = TYPE_READ;
           else if (workload.reserved_percent > 0 && rotation % 11 == 5) kind = 4 + (rotation / 11) % 4;
         end
@@ -135,7 +142,7 @@ package monsoon_bank_pkg;
         end
         WORKLOAD_READS: begin
           if (!workload.reader[port]) return null;
-          destination = (4 + (port + rotation) % 4) * LINKS + (link + rotation / 4) % LINKS;
+          destination = (workload.answer_base + (port + rotation) % 4) * LINKS + (link + rotation / 4) % LINKS;
           kind = TYPE_READ;
         end
         WORKLOAD_SHORT: begin
@@ -202,11 +209,11 @@ package monsoon_bank_pkg;
       // Start a request only when its first beat moves in this cycle, so it never waits past a fall of admit.
       // An eager workload starts on admit alone and may hold a header presented while ready is low.
       if (!active && !frozen) start_next(rx_admit_now && (rx_ready_now || workload.eager), cycle);
-      rx_valid = active && !frozen;
+      rx_valid = active && !frozen && !(beat_index == pause_beat && sending.kind != TYPE_COMPLETION);
       rx_data = rx_valid ? sending.beat(beat_index) : 32'h0;
 
       // Set tx ready
-      tx_ready = !stall && !held;
+      tx_ready = !stall && !held && !(workload.tx_stall_percent > 0 && random_below(100) < workload.tx_stall_percent);
 
       drive.rx_valid = rx_valid;
       drive.rx_data = rx_data;
@@ -244,6 +251,7 @@ package monsoon_bank_pkg;
       beats.delete();
       presenting = 0;
       packets_received++;
+      from_port[header_source(words[0]) / LINKS]++;
       if (header_type(words[0]) == TYPE_COMPLETION) completions_received++;
       if (header_type(words[0]) == TYPE_READ) reads_received++;
       packet = model.check_delivery(index, words, cycle);

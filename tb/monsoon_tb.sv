@@ -622,6 +622,15 @@ module monsoon_tb;
       model.fail($sformatf("reads reach %.3f of full read rate, below 0.9 of the %.3f that 16 tags give at A = %.1f", rate,
                            expected, answer_time));
     drain(3000);
+
+    // Turn the reads around, so that every port both requests and answers
+    $display("reads: ports 4 to 7 read from ports 0 to 3");
+    for (int p = 0; p < PORTS; p++) workload.reader[p] = p >= 4;
+    workload.answer_base = 0;
+    workload.answer_cycles = 1 + answer;
+    enable_all(1);
+    wait_bank_cycles(250);
+    drain(3000);
     check_clean_status();
   endtask
 
@@ -635,7 +644,43 @@ module monsoon_tb;
     $display("FIGURE short_words_per_cycle %.4f", lowest);
     if (lowest < 0.98) model.fail($sformatf("one-word packets move at %.3f words per cycle, below 0.98", lowest));
     drain(3000);
+    for (int destination = 0; destination < PORTS; destination++) check_fairness(destination);
     check_clean_status();
+  endtask
+
+  // Seven source ports stream into one destination port, and each must get a fair part of it
+  // The allocator serves the sources in turn, so each gets about one seventh of the packets. A source that the
+  // arbiter skips falls far below that.
+  task automatic check_fairness(int destination);
+    int earlier[PORTS];
+    int taken[PORTS];
+    int total;
+    foreach (earlier[p]) begin
+      earlier[p] = 0;
+      for (int k = 0; k < LINKS; k++) earlier[p] += banks[destination * LINKS + k].from_port[p];
+    end
+    foreach (workload.stream_destination[p]) workload.stream_destination[p] = p == destination ? -1 : destination;
+    workload.stream_rotate = 1;
+    workload.eager = 1;
+    workload.kind = WORKLOAD_STREAM;
+    workload.min_length = 0;
+    workload.max_length = 0;
+    enable_all(1);
+    wait_bank_cycles(150);
+    enable_all(0);
+    drain(2000);
+    total = 0;
+    foreach (taken[p]) begin
+      taken[p] = -earlier[p];
+      for (int k = 0; k < LINKS; k++) taken[p] += banks[destination * LINKS + k].from_port[p];
+      total += taken[p];
+    end
+    $display("fairness: port %0d took %p packets from the ports", destination, taken);
+    foreach (taken[p]) begin
+      if (p != destination && taken[p] * 14 < total)
+        model.fail($sformatf("port %0d took %0d of %0d packets from port %0d while seven ports competed", destination,
+                             taken[p], total, p));
+    end
   endtask
 
   // Crossing read batches with one tx link stalled
@@ -667,41 +712,55 @@ module monsoon_tb;
   // Short packets against one long packet for the same credit
   task automatic test_starvation();
     int worst;
+    int other;
     int bound;
     bound = 64;
+    starve_long_packet(0, 1, 0, worst);
+    $display("FIGURE long_packet_wait_cycles %0d", worst);
+    if (worst > bound) model.fail($sformatf("the long packet waited %0d clk_bank cycles, over %0d", worst, bound));
+    starve_long_packet(7, 3, 5, other);
+    if (other > bound) model.fail($sformatf("the long packet from port 7 waited %0d clk_bank cycles, over %0d", other, bound));
+    check_clean_status();
+  endtask
+
+  // Stream three-word packets from every other link while one link sends long packets to the same port
+  task automatic starve_long_packet(int source_port, int destination_port, int long_link, output int worst);
+    int long_bank;
+    int target;
+    long_bank = source_port * LINKS + long_link;
+    target = destination_port * LINKS + long_link;
+    $display("starvation: bank %0d sends long packets to bank %0d against short ones", long_bank, target);
     foreach (workload.stream_destination[p]) workload.stream_destination[p] = -1;
-    workload.stream_destination[0] = 1;
+    workload.stream_destination[source_port] = destination_port;
+    workload.stream_rotate = 0;
     workload.kind = WORKLOAD_STREAM;
     workload.min_length = 3;
     workload.max_length = 3;
-    for (int k = 1; k < LINKS; k++) banks[k].generate_enable = 1;
+    for (int k = 0; k < LINKS; k++) banks[source_port * LINKS + k].generate_enable = k != long_link;
     wait_bank_cycles(80);
     worst = 0;
     for (int round = 0; round < 3; round++) begin
       monsoon_packet packet;
       int received;
       int waited;
-      received = banks[LINKS].packets_received;
-      packet = banks[0].make_request(TYPE_WRITE, LINKS, 4, 0, 0, 32'h2000 + round);
-      banks[0].requests.push_back(packet);
+      received = banks[target].packets_received;
+      packet = banks[long_bank].make_request(TYPE_WRITE, target, 4, 0, 0, 32'h2000 + round);
+      banks[long_bank].requests.push_back(packet);
       waited = 0;
-      while (banks[LINKS].packets_received == received && waited < 1000) begin
+      while (banks[target].packets_received == received && waited < 1000) begin
         wait_bank_cycles(1);
         waited++;
       end
-      if (banks[LINKS].packets_received == received) begin
+      if (banks[target].packets_received == received) begin
         model.fail("the long packet was never delivered while short packets streamed");
         break;
       end
-      waited = int'(banks[LINKS].presented_cycle - packet.last_beat_cycle);
+      waited = int'(banks[target].presented_cycle - packet.last_beat_cycle);
       $display("starvation: long packet %0d presented %0d clk_bank cycles after its last beat was taken", round, waited);
       if (waited > worst) worst = waited;
       wait_bank_cycles(20);
     end
-    $display("FIGURE long_packet_wait_cycles %0d", worst);
-    if (worst > bound) model.fail($sformatf("the long packet waited %0d clk_bank cycles, over %0d", worst, bound));
     drain(3000);
-    check_clean_status();
   endtask
 
   // Both credit errors from the pins
@@ -787,6 +846,53 @@ module monsoon_tb;
     host.expect_read(REG_ERROR_COUNT, 32'h0006_0001, 32'hFFFF_FFFF, "ERROR_COUNT");
     host.write(REG_STATUS, 32'h2);
     check_status_only(32'h0);
+
+    // Overflow more shares, on other ports and links
+    overflow_share(1, 2, 8);
+    overflow_share(0, 4, 10);
+    overflow_share(6, 5, 12);
+    overflow_share(3, 7, 14);
+  endtask
+
+  // Fill the share of one source at one destination, then let a duplicated token send two packets into it
+  // Both packets must be dropped and counted, and the share must take a whole 16 words again afterwards.
+  task automatic overflow_share(int source_port, int destination_port, int overflows_after);
+    monsoon_packet packet;
+    int source;
+    int stalled;
+    int open_bank;
+    int received;
+    source = source_port * LINKS + (destination_port + 3) % LINKS;
+    stalled = destination_port * LINKS + source_port;
+    open_bank = destination_port * LINKS + (source_port + 1) % LINKS;
+    $display("credit: fill the share of port %0d at port %0d behind bank %0d, then duplicate a token", source_port,
+             destination_port, stalled);
+    banks[stalled].stall = 1;
+    for (int i = 0; i < 3; i++) banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, stalled, 4, 0, 0, 32'h360 + i));
+    banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, stalled, 0, 0, 0, 32'h363));
+    wait_bank_cycles(100);
+    for (int i = 0; i < 2; i++) begin
+      packet = banks[source].make_request(TYPE_WRITE, open_bank, 3, 0, 0, 32'h370 + i);
+      packet.expect_dropped = 1;
+      banks[source].requests.push_back(packet);
+    end
+    received = banks[open_bank].packets_received;
+    wait_bank_cycles(40);
+    host.write(REG_TOKEN_INJECT, {23'h0, 1'b0, 1'b0, 3'(destination_port), 1'b0, 3'(source_port)});
+    wait_bank_cycles(80);
+    if (banks[open_bank].packets_received != received)
+      model.fail($sformatf("a packet from port %0d reached the full share at port %0d", source_port, destination_port));
+    host.expect_read(REG_STATUS, 32'h2, 32'h3F, "STATUS");
+    host.expect_read(REG_ERROR_COUNT, {16'(overflows_after), 16'h0001}, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.expect_read(REG_ERROR_LAST, {21'h0, 3'(source_port), 2'b0, 2'b01, 1'b0, 3'(destination_port)}, 32'h0000_0737,
+                     "ERROR_LAST");
+    banks[stalled].stall = 0;
+    drain(2000);
+    for (int i = 0; i < 8; i++) banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, open_bank, 1, 0, 0, 32'h380 + i));
+    drain(2000);
+    host.expect_read(REG_ERROR_COUNT, {16'(overflows_after), 16'h0001}, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.write(REG_STATUS, 32'h2);
+    check_status_only(32'h0);
   endtask
 
   task automatic check_status_only(logic [31:0] expected);
@@ -842,8 +948,14 @@ module monsoon_tb;
     wait_bank_cycles(200);
     if (held_read.last_beat_cycle == 0) model.fail("the READ to be held never left its bank");
     if (banks[commanded].beats.size() == 0 && !banks[commanded].presenting) model.fail("the command never reached its stalled bank");
+
+    // Hold every request in mid-packet, so that the reset cuts a partial packet on most rx links
+    foreach (banks[b]) banks[b].pause_beat = 3;
+    wait_bank_cycles(60);
+    $display("reset: %0d banks hold a request in mid-packet", count_paused());
     reset_cycle = bank_cycle;
     bank_reset(100);
+    foreach (banks[b]) banks[b].pause_beat = -1;
     banks[stalled].stall = 0;
     banks[commanded].stall = 0;
     wait_bank_cycles(200);
@@ -897,12 +1009,20 @@ module monsoon_tb;
     check_clean_status();
   endtask
 
+  function automatic int count_paused();
+    int count;
+    count = 0;
+    foreach (banks[b]) if (banks[b].active && banks[b].beat_index == 3 && banks[b].sending.kind != TYPE_COMPLETION) count++;
+    return count;
+  endfunction
+
   // Slave reset, then whole reset, in mid-traffic
   task automatic test_reset_core();
     logic [31:0] data;
     workload.kind = WORKLOAD_SPREAD;
     workload.read_percent = 12;
     workload.answer_cycles = 2;
+    workload.tx_stall_percent = 20;
     enable_all(1);
     host.write(REG_IRQ_ENABLE, 32'h0000_00A5);
     host.write(REG_BARRIER_EXPECT + 16'd12, 32'd5);
@@ -950,6 +1070,7 @@ module monsoon_tb;
     workload.kind = WORKLOAD_SPREAD;
     workload.read_percent = 12;
     workload.answer_cycles = 2;
+    workload.tx_stall_percent = 20;
     enable_all(1);
     wait_bank_cycles(100);
     $display("align: pulse in phase");
@@ -1020,6 +1141,7 @@ module monsoon_tb;
     workload.kind = WORKLOAD_SPREAD;
     workload.read_percent = 10;
     workload.answer_cycles = 2;
+    workload.tx_stall_percent = 20;
     for (int b = 0; b < BANKS; b += 2) banks[b].generate_enable = 1;
     host.write(REG_IRQ_ENABLE, 32'h0000_002F);
     model.irq_enable = 16'h002F;
@@ -1062,6 +1184,8 @@ module monsoon_tb;
     host.expect_read(REG_STATUS, 32'h10, 32'h3F, "STATUS");
     host.write(REG_STATUS, 32'h10);
 
+    workload.tx_stall_percent = 0;
+
     // Clear the interrupt
     check_irq = 0;
     host.write(REG_IRQ_STATUS, 32'h0000_000F);
@@ -1073,7 +1197,7 @@ module monsoon_tb;
     if (irq !== 1'b0) model.fail("irq stays high after IRQ_STATUS was cleared");
 
     // Second range on group 5
-    run_commands(200, 4, 1, 5);
+    run_commands(300, 4, 1, 5);
     waited = 0;
     while (model.commands_delivered < 28 && waited < 3000) begin
       wait_bank_cycles(16);
@@ -1087,7 +1211,7 @@ module monsoon_tb;
     host.expect_read(REG_COMMANDS, 32'd28, 32'hFFFF_FFFF, "COMMANDS");
     for (int i = 0; i < 28; i += 9) begin
       int index;
-      index = i < 24 ? i : 176 + i;
+      index = i < 24 ? i : 276 + i;
       host.expect_read(16'(8 * index), descriptors[index][31:0], 32'hFFFF_FFFF, $sformatf("DESC_LO[%0d]", index));
       host.expect_read(16'(8 * index + 4), descriptors[index][63:32], 32'hFFFF_FFFF, $sformatf("DESC_HI[%0d]", index));
     end
@@ -1111,7 +1235,27 @@ module monsoon_tb;
     wait_bank_cycles(40);
     host.expect_read(REG_BARRIER_COUNT + 16'd36, 32'd1, 32'h3FF, "BARRIER_COUNT[9]");
     check_clear_meets_arrival();
+    check_finals_everywhere();
     check_clean_status();
+  endtask
+
+  // Two final packets back to back into every bank
+  // The second waits on its tx link until the first one's arrival has gone out, and both must be counted.
+  task automatic check_finals_everywhere();
+    host.write(REG_BARRIER_EXPECT + 16'd44, 32'd1000);
+    model.barrier_expect[11] = 1000;
+    for (int b = 0; b < BANKS; b++) begin
+      int source;
+      source = (b + 9) % BANKS;
+      for (int i = 0; i < 2; i++)
+        banks[source].requests.push_back(banks[source].make_request(TYPE_WRITE, b, i, 11, 1, 32'hA00 + 32'(2 * b + i)));
+    end
+    drain(2000);
+    wait_bank_cycles(40);
+    host.expect_read(REG_BARRIER_COUNT + 16'd44, 32'd128, 32'h3FF, "BARRIER_COUNT[11]");
+    host.write(REG_BARRIER_EXPECT + 16'd44, 32'd0);
+    model.barrier_expect[11] = 0;
+    model.barrier_arrivals[11] = 0;
   endtask
 
   // Arrival and IRQ_STATUS clear of one group in the same cycle
