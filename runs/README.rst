@@ -1,0 +1,121 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in
+the first column. Timing is at SS for setup (WNS, TNS) and at SS and FF for
+hold, from the flow's own timing unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - R01 ``r01-synthesis-tags.rst``
+     - partition
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 37,304 cells at TAGS 16
+   * - R02 ``r02-top-placement.rst``
+     - partition
+     - placement
+     - -2.6
+     - -10.4
+     - ideal clocks
+     - 0
+     -
+     - 53.7%
+   * - R02
+     - top
+     - placement
+     - -382.9 (scan paths)
+     - -2,494
+     - ideal clocks
+     - 39,144, then 10
+     -
+     - 4.0% of the free core
+   * - R03 ``r03-bench-first.rst``
+     - both
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - 8 of 12 runs pass
+   * - R04 ``r04-throughput.rst``
+     - both
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - 0.8445 words per cycle
+   * - R05 ``r05-read-round-trip.rst``
+     - partition
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass
+   * - R06 ``r06-first-route.rst``
+     - partition
+     - final
+     - -73.8
+     - -12,000
+     - +18.8 / +5.2
+     - 1 track
+     - 0
+     - 62%
+   * - R06
+     - top
+     - final, GDS
+     - -142.1
+     - -811
+     - -275.0 / -163.8
+     - 7 edges
+     - 199
+     - 3,042 um2 of logic
+   * - R07 ``r07-signoff-port-first.rst``
+     - partition
+     - sign-off
+     - -161.8
+     - -78,260
+     - +19.2 / +4.2
+     -
+     - 0 (deck)
+     - 64.2%
+   * - R08 ``r08-rebuild.rst``
+     - partition
+     - final, views
+     - -40.3 (scan_en at 0)
+     - -54.5
+     - +27.6 / +6.2
+     - 0
+     - 0
+     - 63.6%
+   * - R08
+     - top
+     - final, merged GDS
+     - +10.7
+     - 0
+     - -288.2 / -182.6
+     - 1 edge
+     - 0
+     - 3,036 um2 of logic
+
+The pictures ``monsoon_noc_final.png`` and ``monsoon_port_final.png`` are
+the routed levels of R08.
