@@ -192,33 +192,37 @@ Seen to fail
      - not yet seen: the first build of the partition's simulation had not
        finished, so the scan shift check has neither passed nor failed yet
 
-Results so far
---------------
+Results on the routed layouts
+-----------------------------
 
-These runs are on the placed databases and the partition's clock tree stage,
-so they are development figures and no verdict.
+These runs are on the routed layouts of run R08 (partition netlist from its
+rebuild after the divider driver was renamed), with the parasitics that the
+final stage extracted. The kit has one set of extraction rules, so both
+corners read the same parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Database
      - Result
-   * - flat timing, slow, ideal clocks, no parasitics
-     - placed netlists of both levels
-     - worst setup 72.2 ps, worst hold -60.8 ps (``clk_core`` into every
-       divided clock, before hold repair), 61 clock pairs with paths
-   * - clock figures, partition, slow and fast
-     - partition after clock tree synthesis, parasitics estimated
-     - ``clk_core`` skew 52.5 and 32.3 ps, ``clk_half`` 3.0 and 4.7 ps,
-       ``clk_bank`` 5.5 and 5.7 ps
+   * - flat timing, SS
+     - FAIL: worst setup +13.9 ps (crossbar allocator), worst hold -288.2 ps
+       at the scan input of the top's divider reset register, clk_bank of
+       each partition to itself -21.6 to -25.1 ps at the bank inputs, and
+       634 drivers of the top without parasitics; divider skew 45.2 ps
+   * - flat timing, FF
+     - FAIL: worst setup +303.2 ps, worst hold -182.6 ps at the same scan
+       input, clk_bank to itself -19.2 to -22.2 ps, the same 634 drivers;
+       divider skew 28.9 ps
    * - targets, partition
-     - placed DEF
-     - utilization 55.2%, SLVT 5.0%, no signal routing yet
-   * - targets, partition
-     - DEF after clock tree synthesis
-     - utilization 67.4%, FAIL, SLVT 5.6%
+     - FAIL on utilization 65.3% (54% within 3 points); SLVT 4.5%, routing
+       within M6
    * - targets, top
-     - placed DEF
-     - channels 11.664 and 11.880 um, notch gaps 3.024 and 3.240 um,
-       SLVT 7.7%, no signal routing yet
+     - pass: channels 11.664 um (pairs) and 11.832 um (rows), 3.888 and
+       4.104 um to the notch walls, SLVT 3.9%, routing within M7
+
+The flat runs time 61 clock pairs, every pair among ``clk_core``, the top's
+``clk_half`` and each partition's ``clk_half`` and ``clk_bank`` that has a
+path. Every cross-ratio pair meets setup and hold at both corners; the
+failures are within ``clk_core`` (a scan input) and within each partition's
+``clk_bank`` (the bank inputs).

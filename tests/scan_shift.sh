@@ -86,7 +86,8 @@ for flavor in L SL; do
     sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$file"
   done > "$build/cells_$flavor.v"
 done
-cat $netlists | grep -o -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' | sort -u \
+# Stub the physical cells, of which a netlist may hold none
+{ cat $netlists | grep -o -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' || true; } | sort -u \
   | awk '{ print "module " $1 "; endmodule" }' > "$build/physical.v"
 
 echo "scan_shift: building"
