@@ -90,3 +90,14 @@ modes = ["func"]
 reason = "reset pins may assert at any time and enter two-register synchronizers on clk_core"
 
 # Power sources: the bump points on the M7 straps, to be given by the power grid scripts
+
+# AXI4-Lite pins that the register map leaves without function
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every response is OKAY, as the interface's AXI4-Lite section states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "protection and strobes are ignored and registers are word aligned, as the interface's AXI4-Lite section states"
