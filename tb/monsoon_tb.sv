@@ -189,6 +189,10 @@ module monsoon_tb;
   bit quiet_axi;
   longint quiet_from;
   bit check_irq;
+
+  // Judge the links only once the reset has acted
+  // Until the divided clocks first run, the link pins hold whatever their registers powered up with.
+  bit links_live;
   longint irq_check_from;
 
   initial begin
@@ -223,9 +227,11 @@ module monsoon_tb;
       for (int b = 0; b < BANKS; b++) begin
         monsoon_link_drive drive;
         drive = banks[b].step(seen_rx_valid[b / LINKS][b % LINKS] === 1'b1, seen_rx_data[b / LINKS][32 * (b % LINKS) +: 32],
-                              seen_rx_ready[b / LINKS][b % LINKS] === 1'b1, seen_tx_valid[b / LINKS][b % LINKS] === 1'b1,
+                              links_live && seen_rx_ready[b / LINKS][b % LINKS] === 1'b1,
+                              links_live && seen_tx_valid[b / LINKS][b % LINKS] === 1'b1,
                               seen_tx_data[b / LINKS][32 * (b % LINKS) +: 32], seen_tx_ready[b / LINKS][b % LINKS] === 1'b1,
-                              rx_admit[b / LINKS][b % LINKS] === 1'b1, rx_ready[b / LINKS][b % LINKS] === 1'b1, bank_cycle);
+                              links_live && rx_admit[b / LINKS][b % LINKS] === 1'b1,
+                              links_live && rx_ready[b / LINKS][b % LINKS] === 1'b1, bank_cycle);
         rx_valid[b / LINKS][b % LINKS] <= drive.rx_valid;
         rx_data[b / LINKS][32 * (b % LINKS) +: 32] <= drive.rx_data;
         tx_ready[b / LINKS][b % LINKS] <= drive.tx_ready;
@@ -362,6 +368,7 @@ module monsoon_tb;
     for (int waited = 0; waited < 200; waited++) begin
       wait_bank_cycles(1);
       if (any_admit()) begin
+        links_live = 1;
         $display("links admit from clk_bank cycle %0d", bank_cycle);
         return;
       end
