@@ -83,9 +83,11 @@ Reset sequence
 When ``rst_n`` falls, the logic reset is asserted first, and the dividers
 stop only after it has been held for 8 ``clk_core`` cycles, so every link
 and AXI output is cleared by a clock edge of its own domain before that
-clock stops. An align pulse during the logic reset waits for the same 8
-cycles before it restarts the dividers, although it loads the phase counter
-at once. After ``rst_n`` rises, the divider reset ends first, on a phase-0
+clock stops. An align pulse during the logic reset loads the phase counter
+at once and starts the dividers on the new phase for 8 cycles, still within
+the logic reset, before they stop and restart, so every clk_bank and
+clk_half register takes its reset even when the dividers were stopped at
+power-up. After ``rst_n`` rises, the divider reset ends first, on a phase-0
 boundary.
 The logic reset ends 8 ``clk_core`` cycles later (phase 0 again), so every
 register on every clock sees clock edges while in reset. From the cycle

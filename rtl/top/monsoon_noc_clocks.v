@@ -71,8 +71,10 @@ module monsoon_noc_clocks (
     end
 
     // Record the logic reset
+    // An align pulse in reset is recorded like a release, so the dividers that it starts run
+    // for 8 cycles before they stop again.
     always @(posedge core_clk) begin
-        logic_history <= {logic_history[6:0], logic_release};
+        logic_history <= {logic_history[6:0], logic_release || align_in_reset};
     end
 
     // Hold a restart until the logic has been in reset for 8 cycles
@@ -105,11 +107,15 @@ module monsoon_noc_clocks (
     // phase 0. The logic follows 8 cycles later and leaves reset on a phase-0 edge too.
     // On assertion the dividers stop only after the logic has been held for 8 cycles, so
     // every link output has been cleared by a clk_bank edge before its clock stops.
+    // At power-up the dividers may start stopped, so an align pulse in reset starts them in a
+    // phase-1 cycle, and the link outputs are cleared before rst_n first rises.
     always @(posedge core_clk) begin
         if (!rst_sync_n || restart_pending) begin
             logic_release <= 1'b0;
             release_count <= 3'd0;
-            if (logic_history == 8'd0) begin
+            if (align_in_reset) begin
+                div_release <= 1'b1;
+            end else if (logic_history == 8'd0) begin
                 div_release <= 1'b0;
             end
         end else begin
