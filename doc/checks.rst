@@ -220,6 +220,17 @@ corners read the same parasitics.
    * - targets, top
      - pass: channels 11.664 um (pairs) and 11.832 um (rows), 3.888 and
        4.104 um to the notch walls, SLVT 3.9%, routing within M7
+   * - scan shift, partition
+     - FAIL: a 64-bit pattern comes out after about 1,600 shifts in chains
+       0, 1 and 3 against 3,210 flops, and chain 2 never carries it. The
+       zero-delay cell models let a flop take its neighbour's new value
+       where the clock tree puts buffers between them; that cause is
+       suspected, not confirmed, and sign-off finds no shift-mode hold miss
+   * - clock figures, flat, SS
+     - FAIL: clk_core leaves 470.9 to 629.5 ps (mean 504.2 against 595),
+       137 ps of skew within each partition and 158.6 ps across the
+       hierarchy; 2,973 leaves had no readable arrival and no clk_bank
+       leaves were found, so the script's own coverage is incomplete
 
 The flat runs time 61 clock pairs, every pair among ``clk_core``, the top's
 ``clk_half`` and each partition's ``clk_half`` and ``clk_bank`` that has a
