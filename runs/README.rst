@@ -118,10 +118,11 @@ hold, from the flow's own timing unless the record says otherwise.
      - 3,036 um2 of logic
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
-layouts of R08: the partition ends in SIGNOFF FAIL with 23 checks passed
-and slack, electrical, gatesim and mutants failed, with 0.343% of static IR
-drop and 29.8 mW on the workload. ``signoff.csv`` holds the partition's
-recorded figures, written by that run.
+layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
+each. The partition failed slack, electrical, gatesim and mutants, with
+0.343% of static IR drop and 29.8 mW on the workload; the top failed
+gatesim, structure, slack, electrical, levels and goals, with 0.457% of IR
+drop. ``signoff.csv`` holds the figures that those runs recorded.
 
 The pictures ``monsoon_noc_final.png`` and ``monsoon_port_final.png`` are
 the routed levels of R08.

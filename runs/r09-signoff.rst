@@ -47,7 +47,14 @@ constrained and exceptions. Four failed:
 Top
 ---
 
-The top's run found the same gate-level failure and, in addition:
+Verdict SIGNOFF FAIL, 23 checks passed, among them DRC (258 rules on 404 of
+the die's 2,016 windows), LVS, equivalence, rtl, crossings, clocks, routing,
+grid, IR drop (0.457%, 3.20 mV, limit 2.25%), bench, coverage and mutants.
+Failed: gatesim, structure, slack, electrical, levels (the partition's own
+run had judged an earlier stream of its GDS) and goals
+(``bench_port_words_per_cycle`` 0.8445 against 0.99). Setup slack was
++25.6 ps, hold -292.0 ps, and the workload drew 19.8 mW in the top's own
+cells. The same gate-level failure as the partition's, and in addition:
 
 .. code-block:: text
 

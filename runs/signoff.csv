@@ -1,4 +1,28 @@
 name,figure,value
+monsoon_noc,bench_bank_latency_cycles,7
+monsoon_noc,bench_credit_loop_1hop_cycles,28
+monsoon_noc,bench_credit_loop_8hop_cycles,44
+monsoon_noc,bench_long_packet_wait_cycles,38
+monsoon_noc,bench_port_words_per_cycle,0.8445
+monsoon_noc,bench_read_answer_core_cycles,4
+monsoon_noc,bench_read_rate_expected,0.5981
+monsoon_noc,bench_read_words_per_cycle,0.5543
+monsoon_noc,bench_short_words_per_cycle,1
+monsoon_noc,bench_stream_1hop_words_per_cycle,0.617
+monsoon_noc,bench_stream_8hop_words_per_cycle,0.4
+monsoon_noc,cell_area_um2,2705.89
+monsoon_noc,core_area_um2,195512
+monsoon_noc,die_area_um2,197544
+monsoon_noc,excepted_endpoints,12
+monsoon_noc,exceptions,8
+monsoon_noc,hold_slack_ns,-0.291953
+monsoon_noc,max_delays_ns,0.8
+monsoon_noc,period_ns,1
+monsoon_noc,power_mw,19.7877
+monsoon_noc,setup_slack_ns,0.025628
+monsoon_noc,synth_cells,14022
+monsoon_noc,timed_endpoints,23266
+monsoon_noc,wire_length_um,372039
 monsoon_port,bench_bank_latency_cycles,7
 monsoon_port,bench_credit_loop_1hop_cycles,28
 monsoon_port,bench_credit_loop_8hop_cycles,44
