@@ -61,3 +61,8 @@ min = 0.99
 [[goal]]
 figure = "bench_bank_latency_cycles"
 max = 9
+
+# outline at 54% partition utilization with 12 um channels, from the RTL at its freeze
+[[goal]]
+figure = "die_area_um2"
+max = 197600
