@@ -29,6 +29,13 @@ set_case_analysis 0 [get_ports scan_mode]
 # buffer its fanout to every register.
 if {[info exists ::scan_enable]} {
     set_case_analysis $::scan_enable [get_ports scan_en]
+} else {
+    # Give the free enable four core cycles
+    # It changes only between shift and capture, at clk_scan's 10 ns period, and is held at 0 in
+    # functional operation, so a one-cycle check would only buy buffers for a path that never
+    # switches at speed. The hold check stays on its own edge.
+    set_multicycle_path -setup -start 4 -from [get_ports scan_en]
+    set_multicycle_path -hold -start 3 -from [get_ports scan_en]
 }
 
 # Port drive and load
