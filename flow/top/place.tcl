@@ -19,27 +19,40 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $noc_layers -] -clock $clock_layers_low-[lindex $noc_layers 1]
 set_global_routing_layer_adjustment [join $noc_layers -] $routing_adjustment
 
-# Keep port-to-partition wires unbuffered
+# Keep short port-to-partition wires unbuffered
 # A bank link pin stands straight across from its partition pin, and a buffer would pull the
-# wire sideways into the narrow strip along the die edge.
+# wire sideways into the narrow strip along the die edge. Longer wires, such as the scan
+# outputs to the notch, stay free for repair.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set straight 0
+set long 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
         continue
     }
     set only_partitions 1
+    set box [$bterm getBBox]
+    set xs [list [$box xCenter]]
+    set ys [list [$box yCenter]]
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] getName] ne $port_top} {
             set only_partitions 0
         }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
     }
-    if {$only_partitions} {
+    set span [expr {(max(0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+        + max(0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$only_partitions && $span <= $straight_wire_span} {
         $net setDoNotTouch 1
         incr straight
+    } elseif {$only_partitions} {
+        incr long
     }
 }
-puts "place: $straight port wires kept straight to their partitions"
+puts "place: $straight port wires kept straight to their partitions, $long longer ones left to repair"
 
 # Place once for wire length, to order the scan chains
 global_placement -density $noc_density -random_seed $placement_seed
