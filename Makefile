@@ -113,10 +113,10 @@ $(PORT_PLACED) &: $(PORT_DIR)/place/inputs.sha256
 	$(call run_stage,port/place.tcl,$(PORT_DIR),place,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/floorplan)
 
 # Partition clock tree
-CLOCK_SCRIPTS := flow/common/corners.tcl flow/common/clocks.tcl flow/common/hooks.tcl \
+CLOCK_SCRIPTS := flow/common/corners.tcl flow/common/clocks.tcl flow/common/hooks.tcl flow/common/hold_report.tcl \
     $(wildcard $(PNR_HOOKS)/*.tcl)
 PORT_CTS_INPUTS := $(PORT_DIR)/place/monsoon_port.def constraints/monsoon_port.func.sdc \
-    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/port/cts.tcl flow/port/die_repair.tcl
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/scan_stitch.tcl flow/port/cts.tcl flow/port/die_repair.tcl
 
 $(PORT_DIR)/cts/inputs.sha256: $(PORT_CTS_INPUTS) FORCE
 	$(call stamp,$(PORT_CTS_INPUTS))
@@ -215,7 +215,7 @@ $(NOC_DIR)/place/monsoon_noc.odb $(NOC_DIR)/place/monsoon_noc.def $(NOC_DIR)/pla
 
 # Top clock tree
 NOC_CTS_INPUTS := $(NOC_DIR)/place/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
-    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/top/cts.tcl
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/scan_stitch.tcl flow/top/cts.tcl
 
 $(NOC_DIR)/cts/inputs.sha256: $(NOC_CTS_INPUTS) FORCE
 	$(call stamp,$(NOC_CTS_INPUTS))

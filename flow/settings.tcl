@@ -8,6 +8,7 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set buffer_master BUFx4_ASAP7_75t_R
+set lockup_latch DLLx1_ASAP7_75t_R
 set row_height 0.27
 
 # Run
@@ -34,6 +35,7 @@ set notch_height_share 0.35
 set noc_macro_halo 2.0
 
 # Pins
+set straight_wire_span 40
 set pin_horizontal_layer M4
 set pin_vertical_layer M5
 
@@ -61,12 +63,18 @@ set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set tree_skew_limit 40
 set delay_buffer BUFx4_ASAP7_75t_R
+set clock_port_buffer BUFx8_ASAP7_75t_R
 set divided_clock_offset 119
 set divider_loop_wire 10
 
 # Timing repair
 set setup_margin 10
 set hold_margin 5
+
+# Free the kit's delay cells for hold repair
+# The platform bars them with its other small cells, but one of them gives the hold delay of
+# several buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing and fill
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R

@@ -146,9 +146,9 @@ proc report_clock_figures {out stage} {
 }
 
 # Read the worst slack of every path group at a corner
-proc corner_worst_slack {corner delay} {
+proc corner_worst_slack {corner delay args} {
     with_output_to_variable output {
-        report_checks -corner $corner -path_delay $delay -format slack_only
+        report_checks -corner $corner -path_delay $delay -format slack_only {*}$args
     }
     set worst 1e30
     foreach line [split $output \n] {
@@ -192,6 +192,14 @@ proc model_divider_loop {} {
         puts [format "clock: %s leaves the loop %.1f to %.1f ps after clk_core at the %s corner" \
             $clock $early $late $corner]
     }
+}
+
+# Leave the ports' hold to the partition's own view while the loop is modelled
+# The loop's early and late latency would count apart at a port's reference register and at
+# the register behind the port, although one divider clocks both in the die. Only sessions of
+# their own use this, since the exception stays.
+proc skip_port_hold {} {
+    set_false_path -hold -from [all_inputs -no_clocks]
 }
 
 proc clear_divider_loop {} {
@@ -243,10 +251,11 @@ proc report_partition_views {stage} {
     report_corner_slack "$stage, alone"
     model_divider_loop
     set corner [lindex $corners 0]
-    puts [format "slack %s, in the die %s: setup %.1f ps, hold %.1f ps" $stage $corner \
-        [corner_worst_slack $corner max] [corner_worst_slack $corner min]]
+    puts [format "slack %s, in the die %s: setup %.1f ps, hold %.1f ps between registers" $stage $corner \
+        [corner_worst_slack $corner max] [corner_worst_slack $corner min -from [all_registers -clock_pins]]]
     clear_divider_loop
 }
+
 
 # Report the clock arrival at each partition's clock pin, and the top's own offset
 proc report_partition_clocks {out stage} {

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/hooks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/hold_report.tcl
 set_thread_count $thread_count
 set out $::env(OUT_DIR)
 
@@ -16,6 +17,7 @@ read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 set_routing_layers -signal [join $port_layers -] -clock $clock_layers_low-[lindex $port_layers 1]
 set_global_routing_layer_adjustment [join $port_layers -] $routing_adjustment
 source_hook repair
@@ -82,8 +84,34 @@ foreach mux {u_clocks.u_half_mux.u_mux u_clocks.u_bank_mux.u_mux} {
         odb::dbNet_destroy $output
     }
 
-    lappend divider_cells $mux [$clock_cell getName] [$divider getName]
-    lappend divider_nets [[[$block findInst $mux] findITerm Y] getNet] $clock_net
+    # Take the divider's other loads off the clock path
+    # The divider's own logic and its scan neighbour stay behind a small buffer, so the output
+    # wire and those gates do not slow the divided clock.
+    set other_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_cell} {
+            lappend other_loads [sta::db_to_sta_pin $iterm]
+        }
+    }
+    if {[llength $other_loads] > 0} {
+        insert_buffer -net [$net getName] -load_pins $other_loads -buffer_cell $delay_buffer \
+            -buffer_name [$divider getName]_logic_driver -net_name [$divider getName]_logic
+    }
+
+    # Buffer the mux output to its port
+    set mux_output [[[$block findInst $mux] findITerm Y] getNet]
+    set port [lindex [$mux_output getBTerms] 0]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] [$port getName]_buffer]
+    set port_net [odb::dbNet_create $block [$port getName]_buffered]
+    $port disconnect
+    [$port_buffer findITerm A] connect $mux_output
+    [$port_buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    $port_buffer setLocation {*}[$divider getLocation]
+    $port_buffer setPlacementStatus PLACED
+
+    lappend divider_cells $mux [$clock_cell getName] [$divider getName] [$port_buffer getName]
+    lappend divider_nets $mux_output $clock_net $port_net
 }
 puts "clock: [llength $divider_cells] divider path cells sized"
 
@@ -110,6 +138,11 @@ set tree_options {}
 source_hook tree
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$tree_options
 attach_macro_clocks $detached
+
+# Stitch the chains again by clock leaf
+set ::env(SCAN_CHAINS) {0 1 2 3}
+set ::env(SCAN_ORDER) leaf
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
 # Clock the dividers from the root of the clk_core tree
 # Their outputs start the divided clocks, which must trail clk_core by the insertion targets'
@@ -166,6 +199,7 @@ estimate_parasitics -placement
 # Repair as standing alone and as in the die
 report_partition_views tree
 repair_partition_views
+save_hold_buffers $out/hold_alone.txt
 detailed_placement
 global_connect
 check_placement

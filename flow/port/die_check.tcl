@@ -16,6 +16,7 @@ read_spef $out/$port_top.spef
 
 # Report with the loop's latency of this corner
 model_divider_loop
+skip_port_hold
 report_corner_slack "final, in the die"
 report_checks -path_delay min -group_path_count 10 -format end > $out/hold_die_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $out/setup_die_$corner.rpt

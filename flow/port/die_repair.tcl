@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/hooks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/hold_report.tcl
 set_thread_count $thread_count
 set out $::env(OUT_DIR)
 set corner [lindex $corners 0]
@@ -16,23 +17,26 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 source_hook repair
 estimate_parasitics -placement
 
 # Repair with the loop's latency of this corner
 model_divider_loop
+skip_port_hold
 report_corner_slack "die repair, before"
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin
+save_hold_buffers $out/hold_die_$corner.txt
 detailed_placement
 global_connect
 check_placement
 estimate_parasitics -placement
 report_corner_slack "die repair, after"
 clear_divider_loop
-report_corner_slack "die repair, alone"
+report_corner_slack "die repair, alone without port hold"
 
 # Save the stage again
 write_db $out/$port_top.odb

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/hold_report.tcl
 source $::env(FLOW_DIR)/common/routing.tcl
 set_thread_count $thread_count
 set out $::env(OUT_DIR)
@@ -40,6 +41,15 @@ foreach {clock output} {clk_half clk_half_o clk_bank clk_bank_o} {
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_endpoints.rpt
 report_utilization
 report_placement $out
+
+# Count the hold buffers by class and by the repair that added them
+set session_files {}
+foreach stage {cts route} {
+    foreach session {hold_alone hold_die_slow hold_die_fast} {
+        lappend session_files [file dirname $::env(IN_DIR)]/$stage/$session.txt
+    }
+}
+report_hold_classes $out $session_files 1
 
 # Report setup with the scan enable held at 0, as sign-off's functional mode has it
 set_case_analysis 0 [get_ports scan_en]

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/hooks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/hold_report.tcl
 set_thread_count $thread_count
 set out $::env(OUT_DIR)
 
@@ -16,6 +17,7 @@ read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 set_routing_layers -signal [join $noc_layers -] -clock $clock_layers_low-[lindex $noc_layers 1]
 set_global_routing_layer_adjustment [join $noc_layers -] $routing_adjustment
 source_hook repair
@@ -29,6 +31,11 @@ source_hook tree
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$tree_options
 attach_macro_clocks $detached
 
+# Stitch the chains again by clock leaf
+set ::env(SCAN_CHAINS) {32 33}
+set ::env(SCAN_ORDER) leaf
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
 # Time the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -40,6 +47,7 @@ report_partition_clocks $out tree
 report_corner_slack tree
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+save_hold_buffers $out/hold_top.txt
 detailed_placement
 global_connect
 check_placement

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/hold_report.tcl
 source $::env(FLOW_DIR)/common/routing.tcl
 set_thread_count $thread_count
 set out $::env(OUT_DIR)
@@ -38,6 +39,15 @@ report_partition_clocks $out final
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_endpoints.rpt
 report_utilization
 report_placement $out
+
+# Count the hold buffers by class and by the repair that added them
+set session_files {}
+foreach stage {cts route} {
+    foreach session {hold_top} {
+        lappend session_files [file dirname $::env(IN_DIR)]/$stage/$session.txt
+    }
+}
+report_hold_classes $out $session_files
 
 # Report setup with the scan enable held at 0, as sign-off's functional mode has it
 set_case_analysis 0 [get_ports scan_en]

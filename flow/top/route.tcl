@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/hooks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/hold_report.tcl
 source $::env(FLOW_DIR)/common/routing.tcl
 set_thread_count $thread_count
 set out $::env(OUT_DIR)
@@ -16,6 +17,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 set_routing_layers -signal [join $noc_layers -] -clock $clock_layers_low-[lindex $noc_layers 1]
 set_global_routing_layer_adjustment [join $noc_layers -] $routing_adjustment
 source_hook repair
@@ -29,6 +31,7 @@ report_corner_slack "global route"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+save_hold_buffers $out/hold_top.txt
 detailed_placement
 global_connect
 check_placement
