@@ -91,6 +91,12 @@ reason = "reset pins may assert at any time and enter two-register synchronizers
 
 # Power sources: the bump points on the M7 straps, to be given by the power grid scripts
 
+# Activity for power: the shuffle's measured window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "shuffle_from_ns"
+to_ns = "shuffle_to_ns"
+
 # AXI4-Lite pins that the register map leaves without function
 [[allow]]
 what = "constant_output"

@@ -8,8 +8,23 @@ package monsoon_bank_pkg;
     WORKLOAD_SPREAD,
     WORKLOAD_STREAM,
     WORKLOAD_READS,
-    WORKLOAD_SHORT
+    WORKLOAD_SHORT,
+    WORKLOAD_SHUFFLE
   } workload_kind;
+
+  localparam int SHUFFLE_STEPS = 64;
+
+  // Destination of a bank at one step of the shuffle
+  // Each step is a permutation that sends the eight banks of a port to eight different ports. The 64 steps include one
+  // in which each bank addresses itself, because 63 steps cannot do this: each step sends one packet of every port back
+  // into its own port, 504 in 63 steps, while a port holds only 448 pairs of different banks.
+  function automatic int shuffle_destination(int bank, int step);
+    int port_offset;
+    int link_offset;
+    port_offset = step % PORTS;
+    link_offset = (step / PORTS) % LINKS;
+    return ((bank / LINKS) ^ (bank % LINKS) ^ port_offset) * LINKS + ((bank % LINKS) ^ link_offset);
+  endfunction
 
   // Traffic settings shared by all banks
   class monsoon_workload;
@@ -25,6 +40,7 @@ package monsoon_bank_pkg;
     int answer_base;
     int tx_stall_percent;
     bit eager;
+    int started[BANKS];
 
     function new();
       kind = WORKLOAD_IDLE;
@@ -33,6 +49,12 @@ package monsoon_bank_pkg;
       answer_cycles = 2;
       answer_base = 4;
       foreach (stream_destination[p]) stream_destination[p] = -1;
+    endfunction
+
+    // Packets started by the bank that has started fewest
+    function int slowest();
+      slowest = started[0];
+      foreach (started[b]) if (started[b] < slowest) slowest = started[b];
     endfunction
   endclass
 
@@ -72,6 +94,7 @@ package monsoon_bank_pkg;
     monsoon_answer answers[$];
     bit generate_enable;
     int generated;
+    longint step_waits;
     int sequence_number;
     bit frozen;
 
@@ -126,6 +149,7 @@ package monsoon_bank_pkg;
       int rotation;
       rotation = generated;
       generated++;
+      workload.started[index] = generated;
       kind = TYPE_WRITE;
       length = workload.min_length + random_below(workload.max_length - workload.min_length + 1);
       case (workload.kind)
@@ -148,6 +172,10 @@ package monsoon_bank_pkg;
         WORKLOAD_SHORT: begin
           destination = ((port + link + rotation) % PORTS) * LINKS + (link + rotation / PORTS) % LINKS;
           length = 0;
+        end
+        WORKLOAD_SHUFFLE: begin
+          destination = shuffle_destination(index, rotation % SHUFFLE_STEPS);
+          length = 4;
         end
         default: return null;
       endcase
@@ -236,6 +264,14 @@ package monsoon_bank_pkg;
       if (requests.size() > 0) begin
         sending = requests.pop_front();
         active = 1;
+        return;
+      end
+      // Hold the shuffle in step
+      // A bank starts its next step only once every bank has started the one before, so the banks stay within one step
+      // of each other and no destination link is offered more than its rate. The count is kept in the workload object
+      // and not in the bench module, because Verilator may read a value that the module writes into a class out of order.
+      if (generate_enable && workload.kind == WORKLOAD_SHUFFLE && generated > workload.slowest()) begin
+        if (counting) step_waits++;
         return;
       end
       if (generate_enable) begin

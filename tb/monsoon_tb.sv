@@ -484,19 +484,73 @@ module monsoon_tb;
     foreach (banks[b]) banks[b].generate_enable = enable;
   endtask
 
-  // Sustained traffic over all ports
+  // Check the shuffle rule before it is used
+  function automatic void check_shuffle();
+    for (int step = 0; step < SHUFFLE_STEPS; step++) begin
+      bit taken[BANKS];
+      for (int p = 0; p < PORTS; p++) begin
+        bit reached[PORTS];
+        for (int k = 0; k < LINKS; k++) begin
+          int destination;
+          destination = shuffle_destination(p * LINKS + k, step);
+          if (taken[destination]) model.fail($sformatf("shuffle step %0d sends twice to bank %0d", step, destination));
+          if (reached[destination / LINKS]) model.fail($sformatf("shuffle step %0d sends port %0d twice to port %0d", step, p,
+                                                                  destination / LINKS));
+          taken[destination] = 1;
+          reached[destination / LINKS] = 1;
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bit reached[BANKS];
+      for (int step = 0; step < SHUFFLE_STEPS; step++) begin
+        if (reached[shuffle_destination(b, step)])
+          model.fail($sformatf("shuffle sends bank %0d to bank %0d twice", b, shuffle_destination(b, step)));
+        reached[shuffle_destination(b, step)] = 1;
+      end
+    end
+    $display("workload: shuffle rule checked over %0d steps", SHUFFLE_STEPS);
+  endfunction
+
+  // Sustained traffic over all ports, the shuffle and then random destinations
+  // The shuffle's window is printed in ns, because the power check takes its activity from that window alone.
   task automatic test_workload();
     real lowest;
     int window;
-    if (!$value$plusargs("window=%d", window)) window = 500;
+    int slowest;
+    int fastest;
+    longint waits;
+    if (!$value$plusargs("window=%d", window)) window = 1000;
+    check_shuffle();
+    workload.kind = WORKLOAD_SHUFFLE;
+    enable_all(1);
+    $display("workload: shuffle of five-word writes, %0d clk_bank cycles measured", window);
+    wait_bank_cycles(150);
+    $display("FIGURE shuffle_from_ns %0d", $time);
+    measure(0, window, lowest);
+    $display("FIGURE shuffle_to_ns %0d", $time);
+    $display("FIGURE port_words_per_cycle %.4f", lowest);
+    slowest = banks[0].generated;
+    fastest = banks[0].generated;
+    foreach (banks[b]) begin
+      if (banks[b].generated < slowest) slowest = banks[b].generated;
+      if (banks[b].generated > fastest) fastest = banks[b].generated;
+    end
+    waits = 0;
+    foreach (banks[b]) waits += banks[b].step_waits;
+    $display("workload: banks between shuffle steps %0d and %0d at the end of the window", slowest, fastest);
+    $display("workload: banks held for the slowest in %.4f of link cycles", real'(waits) / (BANKS * window));
+    drain(4000);
+    check_clean_status();
+
     workload.kind = WORKLOAD_SPREAD;
     workload.read_percent = 12;
     workload.reserved_percent = 4;
     workload.answer_cycles = 2;
     enable_all(1);
-    $display("workload: spread traffic, %0d clk_bank cycles measured", window);
-    measure(150, window, lowest);
-    $display("FIGURE port_words_per_cycle %.4f", lowest);
+    $display("workload: random destinations, %0d clk_bank cycles measured", window / 2);
+    measure(150, window / 2, lowest);
+    $display("FIGURE random_words_per_cycle %.4f", lowest);
     drain(4000);
     check_clean_status();
   endtask
