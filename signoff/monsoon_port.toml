@@ -99,3 +99,9 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
 
 # Power sources: the supply points of the partition's grid, to be given by the power grid scripts
+
+# Activity for power: the shuffle's measured window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "shuffle_from_ns"
+to_ns = "shuffle_to_ns"
