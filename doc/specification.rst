@@ -459,9 +459,13 @@ over several destination ports, at least three for one-word packets and at
 least five for five-word packets at the longest distance. At full rate every
 tx link is busy all the time, so a workload can reach full rate only if it
 keeps every destination bank equally loaded (for example, each source bank
-sending to the destination banks in a rotating order). The testbench prints
-the lowest port and direction rate over a steady window of such a workload
-as ``FIGURE port_words_per_cycle``, with a goal of at least 0.99.
+sending to the destination banks in a rotating order). The testbench's
+workload run sends such traffic as a shuffle, in which every step is a
+permutation of the banks that spreads every port over all eight ports. It
+prints the lowest port and direction rate over a steady window of the
+shuffle as ``FIGURE port_words_per_cycle``, with a goal of at least 0.99.
+The same run then measures random destinations, on which no finite buffer
+keeps a link at that rate, as ``FIGURE random_words_per_cycle``.
 
 Credit errors
 ~~~~~~~~~~~~~

@@ -116,13 +116,23 @@ hold, from the flow's own timing unless the record says otherwise.
      - 1 edge
      - 0
      - 3,036 um2 of logic
+   * - R10 ``r10-shuffle-throughput.rst``
+     - both
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - 0.7956 words per cycle on the shuffle
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
 each. The partition failed slack, electrical, gatesim and mutants, with
 0.343% of static IR drop and 29.8 mW on the workload; the top failed
 gatesim, structure, slack, electrical, levels and goals, with 0.457% of IR
-drop. ``signoff.csv`` holds the figures that those runs recorded.
+drop. ``signoff.csv`` holds the figures that those runs recorded, with
+the bench figures of both levels renewed by R10.
 
 The pictures ``monsoon_noc_final.png`` and ``monsoon_port_final.png`` are
 the routed levels of R08.

@@ -3,11 +3,14 @@ monsoon_noc,bench_bank_latency_cycles,7
 monsoon_noc,bench_credit_loop_1hop_cycles,28
 monsoon_noc,bench_credit_loop_8hop_cycles,44
 monsoon_noc,bench_long_packet_wait_cycles,38
-monsoon_noc,bench_port_words_per_cycle,0.8445
+monsoon_noc,bench_port_words_per_cycle,0.7956
+monsoon_noc,bench_random_words_per_cycle,0.8353
 monsoon_noc,bench_read_answer_core_cycles,4
 monsoon_noc,bench_read_rate_expected,0.5981
 monsoon_noc,bench_read_words_per_cycle,0.5543
 monsoon_noc,bench_short_words_per_cycle,1
+monsoon_noc,bench_shuffle_from_ns,663
+monsoon_noc,bench_shuffle_to_ns,4663
 monsoon_noc,bench_stream_1hop_words_per_cycle,0.617
 monsoon_noc,bench_stream_8hop_words_per_cycle,0.4
 monsoon_noc,cell_area_um2,2705.89
@@ -27,11 +30,14 @@ monsoon_port,bench_bank_latency_cycles,7
 monsoon_port,bench_credit_loop_1hop_cycles,28
 monsoon_port,bench_credit_loop_8hop_cycles,44
 monsoon_port,bench_long_packet_wait_cycles,38
-monsoon_port,bench_port_words_per_cycle,0.8445
+monsoon_port,bench_port_words_per_cycle,0.7956
+monsoon_port,bench_random_words_per_cycle,0.8353
 monsoon_port,bench_read_answer_core_cycles,4
 monsoon_port,bench_read_rate_expected,0.5981
 monsoon_port,bench_read_words_per_cycle,0.5543
 monsoon_port,bench_short_words_per_cycle,1
+monsoon_port,bench_shuffle_from_ns,663
+monsoon_port,bench_shuffle_to_ns,4663
 monsoon_port,bench_stream_1hop_words_per_cycle,0.617
 monsoon_port,bench_stream_8hop_words_per_cycle,0.4
 monsoon_port,cell_area_um2,8924.43
