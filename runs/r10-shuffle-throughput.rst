@@ -255,6 +255,8 @@ Not checked
   and a crude SDC written for it.
 * The power check has not run with the new window, because this working copy
   has no layout. ``signoff validate`` accepts both configurations.
-* Coverage and mutants were not run after the bench change. The workload
-  run's traffic changed, so the catch rates may move.
+* Coverage passed after the bench change (3 of 3 items, with ``--only
+  lock,design,bench,coverage,goals``), and the goals check of that run
+  listed ``bench_port_words_per_cycle`` as open. Mutants were not run. The
+  workload run's traffic changed, so the catch rates may move.
 * The figure on a shuffle without the self step was not measured.
