@@ -1,140 +1,396 @@
-Integration notes
-=================
+Integration
+===========
 
 Monsoon-NoC is delivered as one hard block, ``monsoon_noc``, that fills a
 2:1 rectangle with a notch at the centre of its south edge. The notch is
 left for the host-interface controller. The block contains its eight port
-partitions, so you place one block and connect its pins. This document
-lists what you receive and what the die must provide. The pins and the
-protocol are in the interface document, and the sizes, clocking and
-derivations in the specification.
+partitions (``u_port0`` to ``u_port7``), the crossbar, the mailbox engine
+and three memories, so you place one block and connect its pins. Ports 0
+to 3 stand in the north row and ports 4 to 7 in the south row, each with
+its bank links on the die edge. The outline and the partition sizes are
+given in the Floorplan document's Top section.
 
-Hand-off
---------
+This guide covers what the die must provide to the block and what you
+receive from the build. The pins and their protocols are specified in the
+Monsoon-NoC interface document, and the budgets are derived in the Timing
+document.
+
+Clocks and insertion delay
+--------------------------
+
+The block takes one functional clock, ``clk_core`` at 1.0 GHz from the
+base-die PLL, and makes its half-rate and quarter-rate clocks itself. The
+insertion delay targets count from the top's ``clk_core`` pin to the clock
+pins of the registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - port abstract
-     - LEF of ``monsoon_port``, with its pins, blockages on M1 to M6 and
-       supply pins on M6
-   * - port timing model
-     - Liberty of ``monsoon_port`` at the slow corner (SS, 0.63 V, 100 C)
-       and the fast corner, with the ring and bank-link pins related to the
-       partition's own divided clocks
-   * - top GDS
-     - ``monsoon_noc`` with the eight partitions and all macros merged,
-       routed on M1 to M7
-   * - top abstract and netlist
-     - LEF, Verilog netlist and extracted parasitics (SPEF) of
-       ``monsoon_noc``
-   * - constraints
-     - one SDC per mode (``func`` and ``shift``) for the top and for the
-       partition
-   * - flat timing report
-     - setup at the slow corner and hold at both corners across all eight
-       partition instances, with the divider-output skew
+   * - Clock
+     - Source
+     - Period (ps)
+     - Insertion delay target (ps)
+     - Logic
+   * - ``clk_core``
+     - pin ``clk_core``, through the top's scan clock mux
+     - 1000
+     - 595
+     - crossbar, allocator, buffers, route units, gearbox core side
+   * - ``clk_half``
+     - /2 divider at the top
+     - 2000
+     - 714
+     - top ring stop, mailbox engine, AXI4-Lite slave
+   * - ``clk_half_p<p>``
+     - /2 divider in partition p
+     - 2000
+     - 714
+     - ring stop of partition p
+   * - ``clk_bank_p<p>``
+     - /4 divider in partition p
+     - 4000
+     - 714
+     - gearbox bank side and bank links of partition p
+   * - ``clk_scan``
+     - pin ``clk_scan``
+     - 10000
+     -
+     - every register, in mode ``shift`` only
 
-The Makefile builds every view from a clean checkout. None of them is in
-the repository. The README's table says which targets have been met, and
-the design is not signed off until the sign-off command reports
-SIGNOFF PASS at every level.
+The divided-clock leaves are meant to trail the ``clk_core`` leaves by
+119 ps. The banks and the host fabric must clock their side of the bank
+links and the AXI4-Lite port from ``clk_core`` with the same phase and the
+same insertion delay, because the budgets below count from the block's
+own clock arrival.
 
-Placement of the partitions
----------------------------
+Divider loop
+~~~~~~~~~~~~
 
-The partition is hardened once and instantiated eight times as ``u_port0``
-to ``u_port7``, with its number tied on ``port_id[2:0]``. The north row
-holds ports 0 and 1 in orientation R0 and ports 2 and 3 in MY. The south
-row holds ports 4 and 5 in MX and ports 6 and 7 in R180. Every partition
-then has its bank links on the die edge, its crossbar corner towards the
-centre column and its ring pins on the middle channel. The channels
-between partitions are 12 um at most. These placements are inside the top
-GDS and need no action, but the bank-link pins of each port lie only along
-that partition's outer edge, and the TSV drivers must sit next to them.
+Each partition has a /2 and a /4 divider, clocked from the partition's
+``clk_core`` pin through one buffer ahead of its clock tree. The dividers
+drive ``clk_half_o`` and ``clk_bank_o`` through their bypass muxes. Inside
+the block, the top joins each ``_o`` pin to the same partition's
+``clk_half_i`` or ``clk_bank_i`` pin with a short net at the partition's
+clock corner, and the ``_i`` pins root the partition's divided-clock trees.
+The top's constraints create ``clk_half_p<p>`` and ``clk_bank_p<p>`` on the
+``_o`` pins, so that each partition's ring and bank-link pins are timed
+against its own divided clocks. The loop is complete inside the block and
+needs no connection from you.
 
-Clocks
-------
+The divided tree must fit into the 119 ps together with the divider path.
+In R08 the divided leaves trailed the ``clk_core`` leaves by 132 ps
+(``clk_half``) and 147 ps (``clk_bank``), measured on the partition's
+layout with the loop modeled by the layout flow.
+
+Scan clock
+~~~~~~~~~~
+
+``clk_scan`` is a 100 MHz test clock. While ``scan_mode`` is 1, the top's
+clock mux sends it to every partition's ``clk_core`` pin and the bypass
+muxes return it on ``clk_half_o`` and ``clk_bank_o``, so every register
+shifts on ``clk_scan``. The clock muxes are plain AND-OR gates. Change
+``scan_mode`` only while the block is held in reset, and run the align and
+reset sequence again after a shift before functional use.
+
+Align and reset sequence
+------------------------
+
+The phase of every divided clock is set by the host with ``align``. The
+two-bit phase counter that holds it has no reset, so you must give one
+align pulse while ``rst_n`` is low before ``rst_n`` first rises.
+
+Bring the block up as follows:
+
+#. Run ``clk_core`` and hold ``rst_n``, ``rst_bank_n`` and ``rst_axi_n``
+   low, with ``scan_mode`` and ``scan_en`` at 0.
+#. Drive ``align`` high for one ``clk_core`` cycle, synchronous to
+   ``clk_core``. For a pulse sampled on edge ``E``, every divided clock
+   rises on the edges ``E + 8 + 4k`` (``clk_bank``) and ``E + 8 + 2k``
+   (``clk_half``). The pulse also runs the dividers for 8 cycles inside the
+   logic reset, so the bank-link and AXI4-Lite outputs take their reset
+   values. They are unknown until then.
+#. Release ``rst_n``, ``rst_bank_n`` and ``rst_axi_n``. The dividers leave
+   reset first, on a phase-0 boundary, and the logic reset ends 8
+   ``clk_core`` cycles later. From the cycle after that, the bank links and
+   the AXI4-Lite slave accept transfers.
+#. Clock the banks and the host fabric so that their rising edges fall on
+   the ``clk_core`` edges that the align pulse has defined.
+
+Outside reset, a further align pulse only checks the phase. A pulse
+sampled on an edge ``E + 4k`` matches, and any other records a mismatch in
+``STATUS.align_mismatch``. The dividers do not move.
+
+The three reset pins are active low, may be asserted at any time and pass
+two-register synchronizers on ``clk_core`` at the top. Their minimum pulse
+width and the minimum spacing of two bank resets are given in the interface
+document's Clocks and resets section.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Requirement
-   * - ``clk_core``
-     - 1.0 GHz from the base-die PLL, entering at the centre of the notch
-       ceiling. The block's insertion delay target is 595 ps to clk_core
-       leaves and 714 ps to divided-clock leaves.
-   * - ``clk_scan``
-     - 100 MHz from the test pin, used only while ``scan_mode`` is 1
-   * - ``align``
-     - one clk_core cycle high, synchronous to ``clk_core``, on a notch
-       wall
+     - What it resets
+     - What keeps running
+   * - ``rst_n``
+     - the whole design, the dividers included. Credit counters return to
+       16 words, and buffers and tag tables are emptied.
+     - memory contents (descriptors and log), which are kept but not
+       valid. Write the descriptors again.
+   * - ``rst_bank_n``
+     - both sides of every gearbox, partial packets, every requester's
+       outstanding tags and issue-order lists, and the port command
+       registers. The banks must reset their own link logic with it.
+     - whole packets in the buffers, the crossbar, the ring, the credit
+       counters, the mailbox engine and the AXI4-Lite slave
+   * - ``rst_axi_n``
+     - the AXI4-Lite slave alone. An outstanding transaction is dropped
+       without a response, so reset the host's master with it.
+     - every register behind the slave, the mailbox engine included
 
-The block makes its own 500 MHz and 250 MHz clocks from clk_core. Their
-phase is set by ``align``. For a pulse sampled on clk_core edge ``E``, the
-divided clocks rise on the edges ``E + 8 + 4k`` (250 MHz) and ``E + 8 + 2k``
-(500 MHz). The counter that holds the phase has no reset, so the host must
-give one align pulse while ``rst_n`` is low before the first release of
-``rst_n``. Outside reset a pulse only checks the phase and records a
-mismatch in ``STATUS``.
+Assert the banks' own link reset whenever ``rst_n`` or ``rst_bank_n`` is
+low. After either, a bank starts each link again with a packet header.
 
-Each bank link is timed against its partition's 250 MHz clock with 1.6 ns
-of input and output delay, and the AXI4-Lite pins against the 500 MHz clock
-with 1.0 ns of input delay and 1.1 ns of output delay. The banks and the
-host fabric must clock these interfaces from clk_core at the same phase,
-with rising edges on the clk_core edges that the align pulse defines.
+Pin sides and layers
+--------------------
 
-Resets
-------
+Pins stand on a track of their layer, one wire wide. Horizontal pins are on
+M4 and vertical pins on M5. The host and test pins are spread along the
+notch walls and the clocks stand on the notch ceiling.
 
-``rst_n``, ``rst_bank_n`` and ``rst_axi_n`` are active low, may be asserted
-at any time and are synchronized inside the block. Each must be held low
-for at least two clk_core cycles to be seen.
+.. list-table::
+   :header-rows: 1
 
-* Assert the banks' own link reset whenever ``rst_n`` or ``rst_bank_n`` is
-  low. After either, a bank starts each link again with a packet header.
-* Space two assertions of ``rst_bank_n`` at least 8,192 clk_core cycles
-  apart.
-* Reset the host's AXI4-Lite master with ``rst_axi_n``, because an
-  outstanding transaction is dropped without a response.
+   * - Pins
+     - Place
+     - Layer
+   * - ``bank<p>_*``
+     - north edge for ports 0 to 3, south edge for ports 4 to 7, each pin
+       straight across from the matching pin of its partition
+     - M5
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``align``, ``rst_*``, scan pins
+       of ports 0, 1, 4 and 5
+     - west notch wall
+     - M4
+   * - ``axi_ar*``, ``axi_r*``, ``irq``, ``scan_en``, ``scan_mode``, scan
+       pins of ports 2, 3, 6 and 7 and of the top's chains
+     - east notch wall
+     - M4
+   * - ``clk_core``, ``clk_scan``
+     - notch ceiling, within 4 um of its centre
+     - M5
 
-The specification describes what each reset does alone in mid-traffic.
+The scan pins of port ``p`` are ``scan_in[4p+3:4p]`` and
+``scan_out[4p+3:4p]``, and the top's chains use ``scan_in[33:32]`` and
+``scan_out[33:32]``. The west wall carries 99 pins and the east wall 96.
 
-Banks
------
+The notch lies outside the block, so every notch pin stands 0.2 um inside
+its wall. Reach each one with a wire that enters the wall on the pin's
+layer. The wires from a bank-link pin to its partition are short M5 stubs
+kept free of buffers, so the banks' TSV drivers and receivers must stand at
+the die edge next to the pins of their port.
 
-The banks must meet the obligations listed under Bank links in the
-interface document. The most important is that a bank takes tx beats
-without waiting on its own rx link, because the deadlock freedom of the
-network rests on it. For full read rate a bank also answers a READ within
-the time that the specification gives for the chosen number of tags
-(6 clk_bank cycles at 32 tags).
+The partitions route on M2 to M6 and the top on M2 to M7. M1 carries only
+cell pins and rails. The layers above M7 are free for the die over the
+whole block.
 
-Power
------
+Power hookup
+------------
 
-The block's supply is VDD and VSS on vertical M7 straps across the whole
-die. Feed them at every bump. Inside, the M7
-straps connect to each partition's M6 supply pins and to the top's own M5
-and M6 grid.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are
+vertical M7 straps 0.544 um wide at a 10.8 um pitch across the whole die.
+Feed them from the bumps at every bump position that falls on a strap.
 
-The static IR drop limit of 3% per rail is counted from the M7 straps at
-the bumps to the cells, and is shared as 2.25% in the top's grid and 0.75%
-inside a partition. The analysis counts the 19 memories at their stated
-power, 38.5 mW in all, as listed in the specification's Power section.
-The memory views are typical-only, so the results are estimates.
+Inside the block the M7 straps are joined by vias to each partition's M6
+supply pins and to the top's own M5 and M6 grid in the centre column and
+the channels. Within a partition the grid has rails on M1 and M2, vertical
+M5 straps at a 5.4 um pitch and horizontal M6 straps at a 5.4 um pitch.
+The memories and register files take their supply on M4 through close M5
+straps laid over them.
 
-Scan
-----
+The static IR drop limit is 3% of the supply on each rail, counted from the
+M7 straps to the cells. The drops of the two levels add, so the limit is
+shared between them:
 
-The block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]``.
-Chains 4p to 4p+3 lie in partition p and chains 32 and 33 in the top. Each
-chain runs between top-level pins and none crosses a partition boundary.
-In mode ``shift`` you drive ``scan_mode`` and ``scan_en`` high and clock
-``clk_scan`` at 100 MHz. The block then sends clk_scan to every register and
-bypasses its dividers. A partition chain is about 3,100 flops long at 32
-tags (an estimate, before the first synthesis), so one load takes about
-31 us. The memories are not on the chains.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - At 0.7 V
+     - Result in R09 (estimate)
+   * - top, from the M7 straps to the partitions' supply pins and the top's
+       cells
+     - 2.25%
+     - about 16 mV
+     - 0.457% (3.20 mV)
+   * - partition, from its M6 supply pins to its cells
+     - 0.75%
+     - about 5 mV
+     - 0.343% (2.40 mV)
+
+The results are estimates. They take the 19 memories at their stated
+power (38.5 mW in all, as listed in the specification's Power section),
+and the memory views are typical-only. The analysis also fed each rail
+along the whole length of the level's supply pins, because no bump
+positions were given to it. Run it again with the die's bump map before
+you rely on the top's figure.
+
+Bank-link and AXI4-Lite budgets
+-------------------------------
+
+The budgets are input and output delays on the block's pins. Each counts
+from the mean arrival of the pin's clock at the registers of the level that
+is timed. The minimum delays are 0. The block's inputs therefore accept
+data that changes at the reference edge itself, and its outputs change no
+earlier than that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Counted from
+   * - ``bank<p>_*``
+     - ``clk_bank_p<p>``
+     - 1600
+     - 1600
+     - the clock's latency at the ``u_port<p>/clk_bank_o`` pin
+   * - ``axi_*``
+     - ``clk_half``
+     - 1000
+     - 1100
+     - the mean ``clk_half`` arrival at the top's registers
+   * - ``irq``
+     - ``clk_half``
+     -
+     - 1100
+     - the mean ``clk_half`` arrival at the top's registers
+
+A bank link leaves 1600 ps of each ``clk_bank`` cycle to the bank and the
+TSV, in both directions. Inside the partition the same links have a budget
+of 1700 ps against the mean ``clk_bank`` arrival at the partition's
+registers, and the extra 100 ps pays for the stub from the die pin to the
+partition pin. The top has no register on ``clk_bank_p<p>``, so its
+reference is the clock's latency at the partition's ``clk_bank_o`` pin.
+That point lies ahead of the partition's registers by the top's clock
+buffer and the partition's divided tree, about 160 ps at the slow corner.
+The partition's timing view counts that tree into the hold time of every
+bank input, so the top's hold check at the bank inputs is pessimistic by
+the same amount. Do not read its misses there as real until flat timing
+clears them.
+
+The AXI4-Lite slave is far from the host fabric, so the fabric gets
+1000 ps to launch a request to the pins and 1100 ps from the pins to its
+own registers. ``irq`` is read by the same host and takes the output
+budget of the AXI4-Lite pins.
+
+The other pins have these budgets, derived in the Timing document:
+``align`` 500 ps of input delay against ``clk_core``, and ``scan_en``,
+``scan_in`` and ``scan_out`` 200 ps. The reset pins have no clock
+relation. A maximum delay of 800 ps bounds the wire from each reset pin to
+its synchronizer.
+
+Timing views and hand-off
+-------------------------
+
+``make gds`` builds every view below from a clean checkout. None of them is
+kept in the repository. The partition's views are written to
+``build/monsoon_port/views/`` and the top's to ``build/monsoon_noc/final/``
+and ``build/monsoon_noc/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Make target
+     - Use
+   * - partition abstract
+     - ``monsoon_port.lef``
+     - ``views-port``
+     - the top's floorplan and routing. It has the pins, blockages on M1 to
+       M6 and the supply pins on M6. It is written in the slow session.
+   * - partition timing views
+     - ``monsoon_port_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``views-port``
+     - the top's timing at SS, TT and FF. Each corner is written in a
+       session of its own, with the final parasitics and the functional
+       constraints less their driving-cell lines, so no port has a driving
+       cell, the clock ports included.
+   * - partition netlist
+     - ``monsoon_port.v``
+     - ``final-port``, copied by ``views-port``
+     - flat timing, gate-level simulation and LVS. Fill and tap cells are
+       left out.
+   * - partition parasitics
+     - ``monsoon_port.spef``
+     - ``final-port``, copied by ``views-port``
+     - flat timing at both corners. The kit has one set of extraction
+       rules, so one SPEF serves every corner.
+   * - partition stream
+     - ``monsoon_port.gds``
+     - ``final-port``, copied by ``views-port``
+     - merged into the top's stream
+   * - partition constraints
+     - ``monsoon_port.func.sdc``, ``.shift.sdc``
+     - ``views-port``
+     - the partition's timing in modes ``func`` and ``shift``
+   * - top stream
+     - ``monsoon_noc.gds``
+     - ``final-noc``, also run by ``views-noc``
+     - the block's layout with the partition's stream merged eight times
+   * - top netlist
+     - ``monsoon_noc.v``
+     - ``final-noc``
+     - flat timing, gate-level simulation and LVS of the die
+   * - top parasitics
+     - ``monsoon_noc.spef``
+     - ``final-noc``
+     - flat timing. One SPEF serves every corner, as in the partition.
+   * - top constraints
+     - ``monsoon_noc.func.sdc``, ``.shift.sdc``
+     - ``views-noc``
+     - the block's timing in modes ``func`` and ``shift``
+   * - flat timing report
+     - printed, no file
+     - ``flat-timing-slow``, ``flat-timing-fast``
+     - setup and hold across all eight partition instances and the top at
+       one corner, with the divider-output skew
+
+The memories (``fakeregfile_128x64``, ``fakeram_256x64`` and
+``fakeram7_256x32``) have no stream in the kit. They stay in both streams
+as empty cells of their abstracts, so the die's stream must take their
+layouts from the memory supplier. No make target writes an abstract or a
+timing view of the whole block.
+
+The flat timing targets have no prerequisites. Run ``make gds`` first,
+because they read the final netlists and parasitics of both levels. They
+report to the terminal and end in PASS or FAIL for their corner.
+
+Every timing figure of the top rests on the partition's timing view and not
+on its layout, so it is an estimate until flat timing confirms it. A figure
+on a path through a memory rests on a typical-only view and is an estimate
+at every level.
+
+What is not signed off
+----------------------
+
+The block is not signed off. The sign-off runs of R09 ended in SIGNOFF
+FAIL at both levels. ``signoff/pending`` is the one place of record for the
+open items and their figures. In short, these are open:
+
+* setup on one scan-input path in the partition, hold at the partitions'
+  bank inputs and at one scan input of the top, and hold in flat timing
+* insertion delay and skew against their targets, and the unbuffered
+  ``clk_half_o`` and ``clk_bank_o`` outputs
+* slew on the partitions' ``scan_out`` wires to the notch
+* gate-level simulation on a layout with the top's reset-controller
+  change, the partition's mutant score, the scan shift simulation and the
+  port throughput goal
+* partition utilization after routing, and the stream that the partition's
+  own sign-off run judged, which is older than the one merged into the top
+
+The routed layouts of R08 predate the reset-controller change of the RTL,
+so the hand-off views built from them do not contain it.
