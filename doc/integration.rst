@@ -59,9 +59,11 @@ pins of the registers.
 
 The divided-clock leaves are meant to trail the ``clk_core`` leaves by
 119 ps. The banks and the host fabric must clock their side of the bank
-links and the AXI4-Lite port from ``clk_core`` with the same phase and the
-same insertion delay, because the budgets below count from the block's
-own clock arrival.
+links and the AXI4-Lite port from ``clk_core`` at the same phase. The
+budgets count from the block's own clock arrival, so they hold only if the
+clock reaches the banks' and the fabric's registers at the same time as the
+block's divided clocks reach its own, 714 ps after the ``clk_core`` pin by
+target.
 
 Divider loop
 ~~~~~~~~~~~~
