@@ -63,7 +63,19 @@ set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set tree_skew_limit 40
 set delay_buffer BUFx4_ASAP7_75t_R
-set clock_port_buffer BUFx8_ASAP7_75t_R
+
+# Divider path cells, in super-low Vt
+# The loop from clk_core through a divider and the top back into the divided tree is what the
+# partition standing alone cannot see, so every picosecond taken off it is hold delay saved on
+# the crossings between clk_core and the divided clocks.
+array set divider_cells_by_role {
+    register SDFHx4_ASAP7_75t_SL
+    inverter INVx4_ASAP7_75t_SL
+    buffer BUFx4_ASAP7_75t_SL
+    mux AO22x2_ASAP7_75t_SL
+    port BUFx8_ASAP7_75t_SL
+    clock BUFx4_ASAP7_75t_SL
+}
 set divided_clock_offset 119
 set divider_loop_wire 10
 

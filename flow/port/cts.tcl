@@ -32,7 +32,7 @@ source_hook repair
 set divider_cells {}
 set divider_nets {}
 foreach mux {u_clocks.u_half_mux.u_mux u_clocks.u_bank_mux.u_mux} {
-    replace_cell $mux AO22x2_ASAP7_75t_R
+    replace_cell $mux $divider_cells_by_role(mux)
     set mux_input [[$block findInst $mux] findITerm A1]
 
     # Walk back to the divider register, counting inversions
@@ -60,10 +60,10 @@ foreach mux {u_clocks.u_half_mux.u_mux u_clocks.u_bank_mux.u_mux} {
         set net [[$inst findITerm A] getNet]
     }
     set divider $inst
-    replace_cell [$divider getName] SDFHx4_ASAP7_75t_R
+    replace_cell [$divider getName] $divider_cells_by_role(register)
 
     # Drive the mux from the divider through one cell of the same polarity
-    set master [expr {$inverted % 2 ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+    set master [expr {$inverted % 2 ? $divider_cells_by_role(inverter) : $divider_cells_by_role(buffer)}]
     set clock_cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$divider getName]_clock_driver]
     set clock_net [odb::dbNet_create $block [$divider getName]_clock]
     [$clock_cell findITerm A] connect $net
@@ -101,7 +101,7 @@ foreach mux {u_clocks.u_half_mux.u_mux u_clocks.u_bank_mux.u_mux} {
     # Buffer the mux output to its port
     set mux_output [[[$block findInst $mux] findITerm Y] getNet]
     set port [lindex [$mux_output getBTerms] 0]
-    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] [$port getName]_buffer]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $divider_cells_by_role(port)] [$port getName]_buffer]
     set port_net [odb::dbNet_create $block [$port getName]_buffered]
     $port disconnect
     [$port_buffer findITerm A] connect $mux_output
@@ -149,7 +149,7 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # offset only, so the dividers take the earliest edge in the partition.
 # One buffer at the pin drives both, so they still have a tree of their own.
 set root_net [[$block findBTerm clk_core] getNet]
-set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] divider_clock_buffer]
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $divider_cells_by_role(clock)] divider_clock_buffer]
 set divider_net [odb::dbNet_create $block divider_clock]
 $divider_net setSigType CLOCK
 [$divider_buffer findITerm A] connect $root_net
