@@ -2,8 +2,13 @@
 
 # Route globally and count the congested gcell edges
 proc route_globally {out name} {
-    # Remove the last run's report, because the router writes none when nothing overflows
+    # Remove the last run's report and markers, because the router writes none when nothing
+    # overflows and would otherwise report an earlier route's markers again
     file delete -force $out/$name.rpt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
     global_route -allow_congestion -verbose -congestion_iterations 50 \
         -congestion_report_file $out/$name.rpt
     set overflow 0
