@@ -142,8 +142,18 @@ $(addprefix $(PORT_DIR)/route/monsoon_port,.odb .def .v) &: $(PORT_DIR)/route/in
 	$(call run_step,port/die_repair.tcl,$(PORT_DIR)/route,die_fast,$(PORT_VARIABLES) CORNERS=fast)
 	$(call run_step,port/detail.tcl,$(PORT_DIR)/route,detail,$(PORT_VARIABLES))
 
+# Partition timing ECO on the routed layout
+PORT_ECO_INPUTS := $(PORT_DIR)/route/monsoon_port.def constraints/monsoon_port.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/port/eco.tcl
+
+$(PORT_DIR)/eco/inputs.sha256: $(PORT_ECO_INPUTS) FORCE
+	$(call stamp,$(PORT_ECO_INPUTS))
+
+$(addprefix $(PORT_DIR)/eco/monsoon_port,.odb .def .v) &: $(PORT_DIR)/eco/inputs.sha256
+	$(call run_stage,port/eco.tcl,$(PORT_DIR),eco,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/route)
+
 # Partition final: parasitics, timing, netlist and stream
-PORT_FINAL_INPUTS := $(PORT_DIR)/route/monsoon_port.def constraints/monsoon_port.func.sdc \
+PORT_FINAL_INPUTS := $(PORT_DIR)/eco/monsoon_port.def constraints/monsoon_port.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/port/final.tcl \
     flow/port/die_check.tcl
 
@@ -152,7 +162,7 @@ $(PORT_DIR)/final/inputs.sha256: $(PORT_FINAL_INPUTS) FORCE
 
 PORT_FINAL := $(addprefix $(PORT_DIR)/final/monsoon_port,.odb .def .v .spef)
 $(PORT_FINAL) &: $(PORT_DIR)/final/inputs.sha256
-	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/route)
+	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/eco)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_slow,$(PORT_VARIABLES) CORNERS=slow)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_fast,$(PORT_VARIABLES) CORNERS=fast)
 
@@ -411,6 +421,6 @@ model:
 	bash model/run_models.sh
 
 clean:
-	rm -rf $(foreach stage,floorplan place cts route final views check,$(PORT_DIR)/$(stage) $(NOC_DIR)/$(stage))
+	rm -rf $(foreach stage,floorplan place cts route eco final views check,$(PORT_DIR)/$(stage) $(NOC_DIR)/$(stage))
 
 FORCE:

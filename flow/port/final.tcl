@@ -49,6 +49,7 @@ foreach stage {cts route} {
         lappend session_files [file dirname $::env(IN_DIR)]/$stage/$session.txt
     }
 }
+lappend session_files [file dirname $::env(IN_DIR)]/eco/hold_eco.txt
 report_hold_classes $out $session_files 1
 
 # Report setup with the scan enable held at 0, as sign-off's functional mode has it
