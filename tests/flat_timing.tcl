@@ -77,14 +77,42 @@ if {$with_parasitics} {
     foreach port $partitions {
         read_spef -path u_port$port $port_spef
     }
-    with_output_to_variable annotation {report_parasitic_annotation}
-    puts $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)\nFound (\d+) partially} $annotation -> unannotated listed partial]} {
+        puts $annotation
         puts "flat_timing: FAIL, the parasitic annotation report could not be read"
         exit 1
     }
-    if {$unannotated > 0} {
-        lappend failures "$unannotated drivers without parasitics"
+
+    # Count the unannotated drivers that have a load
+    # An output left open, such as the unused carry of a half adder, has no wire to annotate.
+    set pins [regexp -all -inline {\S+} $listed]
+    if {[llength $pins] != $unannotated} {
+        puts "flat_timing: FAIL, $unannotated unannotated drivers reported but [llength $pins] listed"
+        exit 1
+    }
+    set loaded {}
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            puts "flat_timing: FAIL, unannotated driver $name is not found"
+            exit 1
+        }
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] > 0} {
+            lappend loaded $name
+        }
+    }
+    puts [format "parasitics: %d drivers unannotated, %d of them with loads, %d partially" \
+        $unannotated [llength $loaded] $partial]
+    foreach name [lrange $loaded 0 19] {
+        puts "  without parasitics: $name"
+    }
+    if {[llength $loaded] > 0} {
+        lappend failures "[llength $loaded] drivers with loads but without parasitics"
+    }
+    if {$partial > 0} {
+        lappend failures "$partial drivers partially annotated"
     }
 }
 
