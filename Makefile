@@ -395,17 +395,24 @@ check-targets:
 	    TARGETS_LEFS="$(MACRO_LEF_DIR)/fakeram_256x64.lef $(MACRO_LEF_DIR)/fakeram7_256x32.lef $(PORT_DIR)/views/monsoon_port.lef" \
 	    $(PNR_CMD) tests/check_targets.tcl
 
-# Shift through every scan chain
-scan-shift:
-	env SCAN_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v SCAN_PORT_CHAINS=$(PORT_DIR)/place/scan_chains.txt \
-	    bash tests/scan_shift.sh port
-	env SCAN_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v SCAN_PORT_CHAINS=$(PORT_DIR)/place/scan_chains.txt \
-	    SCAN_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v SCAN_TOP_CHAINS=$(NOC_DIR)/place/scan_chains.txt \
-	    bash tests/scan_shift.sh noc
+# Shift through every scan chain with the routed delays
+# Every level and corner runs, and the target fails afterwards if any failed.
+SCAN_VARIABLES = PNR_CMD="$(PNR_CMD)" \
+    SCAN_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v SCAN_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
+    SCAN_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v SCAN_TOP_SPEF=$(NOC_DIR)/final/monsoon_noc.spef
 
+scan-shift:
+	@failed=""; \
+	for run in port:fast port:slow noc:fast noc:slow; do \
+	    env $(SCAN_VARIABLES) SCAN_CORNER=$${run#*:} bash tests/scan_shift.sh $${run%:*} || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-shift: FAILED:$$failed"; exit 1; fi
+
+# Cut one chain in a copy of the partition netlist
 scan-shift-bad:
-	! env SCAN_CUT=1 SCAN_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v SCAN_PORT_CHAINS=$(PORT_DIR)/place/scan_chains.txt \
-	    bash tests/scan_shift.sh port
+	@mkdir -p $(BUILD_DIR)/checks/scan
+	! env $(SCAN_VARIABLES) SCAN_CUT=1 bash tests/scan_shift.sh port | tee $(BUILD_DIR)/checks/scan/cut.log
+	grep -q '^scan_shift: chain 0 FAIL' $(BUILD_DIR)/checks/scan/cut.log
 
 model:
 	bash model/run_models.sh
