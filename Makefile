@@ -52,7 +52,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% check-targets scan-shift scan-shift-bad signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets scan-shift scan-shift-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -378,14 +378,27 @@ flat-timing-%:
 	    $(PNR_CMD) tests/flat_timing.tcl
 
 # Insertion delay and skew, flat and in the partition
+# Both levels run, and the target fails afterwards if either failed.
+CLOCK_FLAT_VARIABLES = FLOW_DIR=$(CURDIR)/flow CLOCK_LEVEL=flat \
+    CLOCK_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v CLOCK_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v \
+    CLOCK_TOP_SPEF=$(NOC_DIR)/final/monsoon_noc.spef CLOCK_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef
+CLOCK_PORT_VARIABLES = FLOW_DIR=$(CURDIR)/flow CLOCK_LEVEL=port \
+    CLOCK_PORT_DEF=$(PORT_DIR)/final/monsoon_port.def CLOCK_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef
+
 clock-figures-%:
-	env FLOW_DIR=$(CURDIR)/flow CLOCK_LEVEL=flat CLOCK_CORNER=$* \
-	    CLOCK_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v CLOCK_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v \
-	    CLOCK_TOP_SPEF=$(NOC_DIR)/final/monsoon_noc.spef CLOCK_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
-	    $(PNR_CMD) tests/clock_figures.tcl
-	env FLOW_DIR=$(CURDIR)/flow CLOCK_LEVEL=port CLOCK_CORNER=$* \
-	    CLOCK_PORT_DEF=$(PORT_DIR)/final/monsoon_port.def CLOCK_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
-	    $(PNR_CMD) tests/clock_figures.tcl
+	@failed=""; \
+	env $(CLOCK_FLAT_VARIABLES) CLOCK_CORNER=$* $(PNR_CMD) tests/clock_figures.tcl || failed="$$failed flat"; \
+	env $(CLOCK_PORT_VARIABLES) CLOCK_CORNER=$* $(PNR_CMD) tests/clock_figures.tcl || failed="$$failed port"; \
+	if [ -n "$$failed" ]; then echo "clock-figures-$*: FAILED:$$failed"; exit 1; fi
+
+# Leave one flop's clock pin open in a copy of the partition netlist
+clock-figures-bad:
+	@mkdir -p $(BUILD_DIR)/checks/clock
+	awk '!done && /^ *SDFH/ && !/u_clocks\./ { open = 1 } open && !done && /\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK()"); done = 1 } { print }' \
+	    $(PORT_DIR)/final/monsoon_port.v > $(BUILD_DIR)/checks/clock/open_clock.v
+	! env $(CLOCK_FLAT_VARIABLES) CLOCK_PORT_NETLIST=$(BUILD_DIR)/checks/clock/open_clock.v CLOCK_CORNER=slow \
+	    $(PNR_CMD) tests/clock_figures.tcl | tee $(BUILD_DIR)/checks/clock/open_clock.log
+	grep -q 'leaves have no clock arrival' $(BUILD_DIR)/checks/clock/open_clock.log
 
 # Utilization, channels, SLVT share and layers of the routed levels
 check-targets:

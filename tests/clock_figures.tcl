@@ -61,7 +61,6 @@ if {$level eq "port"} {
         set_wire_rc -clock -layer M5
         estimate_parasitics -placement
     }
-    set families {clk_core core clk_half half clk_bank bank}
     set partitions {}
 } elseif {$level eq "flat"} {
     if {!$with_parasitics} {
@@ -78,10 +77,12 @@ if {$level eq "port"} {
     }
 
     # Create the partition clocks on the divider pins, as the flat timing does
+    # The bypass mux comes first, because the tree stage can leave the divider's clock buffer off
+    # the clock path, and a clock created there reaches no leaf.
     rename get_pins get_pins_leaf
     proc get_pins {args} {
         if {[regexp {^u_port(\d)/clk_(half|bank)_o$} [lindex $args end] -> port kind]} {
-            foreach name [list u_clocks.u_${kind}_buffer.u_buffer/Y u_clocks.u_${kind}_mux.u_mux/Y] {
+            foreach name [list u_clocks.u_${kind}_mux.u_mux/Y u_clocks.u_${kind}_buffer.u_buffer/Y] {
                 set pin [get_pins_leaf -quiet u_port$port/$name]
                 if {[llength $pin] == 1} {
                     return $pin
@@ -97,79 +98,173 @@ if {$level eq "port"} {
         puts "clock_figures: FAIL, the constraints could not be read: $message"
         exit 1
     }
-    set families {clk_core core clk_half half}
-    foreach port $partitions {
-        lappend families clk_half_p$port half clk_bank_p$port bank
-    }
 } else {
     puts "clock_figures: FAIL, CLOCK_LEVEL is port or flat, not $level"
     exit 1
 }
 
-# Collect the latency of every leaf
-# A leaf's latency is taken midway between its early and late arrival, which takes the 5%
-# derates out. The divider registers sit near the root of the clk_core tree on purpose and are
-# left out.
-set leaves [dict create]
-set unread 0
-foreach {clock family} $families {
-    set edge_time [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
-    set count 0
-    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        if {[regexp {u_clocks\.(half_divider|bank_divider|phase_count)} $name]} {
-            continue
-        }
-        with_output_to_variable text [list report_arrival $pin]
-        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-            incr unread
-            continue
-        }
-        set latency [expr {($early + $late) / 2.0 - $edge_time}]
-        if {$level eq "port"} {
-            set owner partition
-        } elseif {![regexp {^(u_port\d)/} $name -> owner]} {
-            set owner top
-        }
-        dict lappend leaves [list $family $owner] $latency
-        incr count
+# Name the limits
+set core_target 595.0
+set divided_target 714.0
+set partition_skew_limit 80.0
+set hierarchy_skew_limit 100.0
+if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
+    if {![string is double -strict $::env(CLOCK_SKEW_LIMIT)]} {
+        puts "clock_figures: FAIL, CLOCK_SKEW_LIMIT is not a number of picoseconds"
+        exit 1
     }
-    puts "  $clock: $count leaves"
-}
-if {$unread > 0} {
-    lappend failures "$unread leaves without a readable clock arrival"
-}
-if {[dict size $leaves] == 0} {
-    puts "clock_figures: FAIL, no leaves found"
-    exit 1
+    set partition_skew_limit $::env(CLOCK_SKEW_LIMIT)
+    set hierarchy_skew_limit $::env(CLOCK_SKEW_LIMIT)
+    puts "clock_figures: skew limits set to $::env(CLOCK_SKEW_LIMIT) ps by CLOCK_SKEW_LIMIT"
 }
 
-# Report each group of leaves
+# Return the family of a clock
+proc family {clock} {
+    if {$clock eq "clk_core"} {
+        return core
+    }
+    if {[regexp {^clk_(half|bank)(_p\d)?$} $clock -> kind]} {
+        return $kind
+    }
+    return ""
+}
+
+# Return the rising-edge arrivals of every clock at a pin, as a dictionary of early and late
+# A leaf behind an inverting clock cell sees the rising clock edge as a fall, so the fall is
+# taken where the pin has no rise for that edge.
+proc rising_arrivals {pin} {
+    with_output_to_variable text [list report_arrival $pin]
+    set arrivals [dict create]
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^\[(WARNING|INFO)} $line]} {
+            puts "  $line"
+            continue
+        }
+        if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] \
+                  -> clock edge rise_early rise_late fall_early fall_late]} {
+            return -code error "unparsed arrival line at [get_full_name $pin]: $line"
+        }
+        if {$edge ne "^"} {
+            continue
+        }
+        if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
+            dict set arrivals $clock [list $rise_early $rise_late]
+        } elseif {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
+            dict set arrivals $clock [list $fall_early $fall_late]
+        }
+    }
+    return $arrivals
+}
+
+# Return the latency of a clock edge from its early and late arrival
+# The midpoint takes the 5% derates out.
+proc latency {clock early late} {
+    set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+    expr {($early + $late) / 2.0 - $edge}
+}
+
+# Collect every clock leaf
+# all_registers lists the clock pins of flops, latches and macros alike.
+set clocks {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[family $name] eq ""} {
+        puts "clock_figures: FAIL, clock $name belongs to no family"
+        exit 1
+    }
+    lappend clocks $name
+}
+set leaves [dict create]
+set excluded {}
+set unread {}
+set several 0
+set macros 0
+set latches 0
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    if {[regexp {(^|/)u_clocks\.(half|bank)_divider} $name]} {
+        lappend excluded $pin
+        continue
+    }
+    if {[string match fake* $cell]} {
+        incr macros
+    } elseif {[regexp {^D[HL]L} $cell]} {
+        incr latches
+    }
+    if {[catch {rising_arrivals $pin} arrivals]} {
+        puts "clock_figures: FAIL, $arrivals"
+        exit 1
+    }
+    if {[dict size $arrivals] == 0} {
+        lappend unread $name
+        continue
+    }
+    if {[dict size $arrivals] > 1} {
+        incr several
+    }
+    if {$level eq "port" || ![regexp {^(u_port\d)/} $name -> owner]} {
+        set owner [expr {$level eq "port" ? "partition" : "top"}]
+    }
+    dict for {clock arrival} $arrivals {
+        dict lappend leaves [list $clock $owner] [latency $clock {*}$arrival]
+    }
+}
+set leaf_count [expr {[llength [all_registers -clock_pins]] - [llength $excluded]}]
+puts "leaves: $leaf_count clock pins, $macros of them on memories and $latches on latches, $several reached by more than one clock"
+puts "left out as clocked apart on purpose:"
+foreach pin $excluded {
+    set arrivals [rising_arrivals $pin]
+    set figures {}
+    dict for {clock arrival} $arrivals {
+        lappend figures [format "%s %.1f ps" $clock [latency $clock {*}$arrival]]
+    }
+    puts "  [get_full_name $pin]  [join $figures {, }]"
+}
+if {[llength $unread] > 0} {
+    lappend failures "[llength $unread] leaves have no clock arrival, such as [lrange $unread 0 4]"
+}
+foreach clock $clocks {
+    if {![llength [dict keys $leaves [list $clock *]]]} {
+        lappend failures "clock $clock reaches no leaf"
+    }
+}
+
+# Return the earliest, latest and mean of a list
 proc spread {values} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-puts "leaf latency in ps, from the clock pin of the level"
-puts [format "  %-6s %-9s %7s %8s %8s %8s %6s" family owner leaves earliest latest mean skew]
-foreach key [lsort [dict keys $leaves]] {
-    lassign $key family owner
-    set values [dict get $leaves $key]
-    lassign [spread $values] earliest latest mean
-    set skew [expr {$latest - $earliest}]
-    set mark ""
-    if {$owner ne "top" && $skew > 80.0} {
-        set mark "  FAIL"
-        lappend failures [format "%s skew in %s is %.1f ps, over 80 ps" $family $owner $skew]
+
+# Report each clock in each partition
+set origin [expr {$level eq "port" ? "the partition's clock pins" : "the top's clk_core pin"}]
+puts "leaf latency in ps from $origin, and skew within each partition"
+puts [format "  %-12s %-9s %7s %8s %8s %8s %6s" clock owner leaves earliest latest mean skew]
+foreach clock $clocks {
+    foreach key [lsort [dict keys $leaves [list $clock *]]] {
+        set owner [lindex $key 1]
+        set values [dict get $leaves $key]
+        lassign [spread $values] earliest latest mean
+        set skew [expr {$latest - $earliest}]
+        set mark ""
+        if {$owner ne "top" && $skew > $partition_skew_limit} {
+            set mark "  FAIL"
+            lappend failures [format "%s skew in %s is %.1f ps, over %.0f ps" $clock $owner $skew $partition_skew_limit]
+        }
+        puts [format "  %-12s %-9s %7d %8.1f %8.1f %8.1f %6.1f%s" $clock $owner [llength $values] \
+            $earliest $latest $mean $skew $mark]
     }
-    puts [format "  %-6s %-9s %7d %8.1f %8.1f %8.1f %6.1f%s" $family $owner [llength $values] $earliest $latest $mean $skew $mark]
 }
 
-# Compare insertion delay with the targets and skew across the hierarchy
-puts "insertion delay in ps"
-foreach {family target} {core 595.0 half 714.0 bank 714.0} {
+# Report each family over the whole level
+puts "insertion delay and skew over the whole level in ps"
+foreach {family target} [list core $core_target half $divided_target bank $divided_target] {
     set values {}
     dict for {key group} $leaves {
-        if {[lindex $key 0] eq $family} {
+        if {[family [lindex $key 0]] eq $family} {
             lappend values {*}$group
         }
     }
@@ -178,21 +273,58 @@ foreach {family target} {core 595.0 half 714.0 bank 714.0} {
         continue
     }
     lassign [spread $values] earliest latest mean
-    puts [format "  %-6s mean %7.1f, target %5.0f, difference %+7.1f, range %.1f to %.1f" \
-        $family $mean $target [expr {$mean - $target}] $earliest $latest]
-    if {$level eq "flat"} {
-        if {$mean > $target} {
-            lappend failures [format "%s insertion delay %.1f ps is over its target of %.0f ps" $family $mean $target]
-        }
-        set skew [expr {$latest - $earliest}]
-        puts [format "  %-6s skew across the hierarchy %.1f ps, limit 100 ps" $family $skew]
-        if {$skew > 100.0} {
-            lappend failures [format "%s skew across the hierarchy is %.1f ps, over 100 ps" $family $skew]
-        }
+    set skew [expr {$latest - $earliest}]
+    set marks ""
+    if {$level eq "flat" && $mean > $target} {
+        set marks "  FAIL"
+        lappend failures [format "%s insertion delay %.1f ps is over its target of %.0f ps" $family $mean $target]
     }
+    if {$level eq "flat" && $skew > $hierarchy_skew_limit} {
+        set marks "  FAIL"
+        lappend failures [format "%s skew across the hierarchy is %.1f ps, over %.0f ps" $family $skew $hierarchy_skew_limit]
+    }
+    puts [format "  %-4s %6d leaves, mean %6.1f (target %.0f, %+.1f), earliest %6.1f, latest %6.1f, skew %6.1f%s" \
+        $family [llength $values] $mean $target [expr {$mean - $target}] $earliest $latest $skew $marks]
 }
-if {$level eq "port"} {
-    puts "  the partition alone starts at its own pins, so the targets and the skew across the hierarchy are judged flat"
+
+# Compare the divider outputs of the instances
+# Each divided clock leaves its divider through the bypass mux, where the flat run creates it.
+if {$level eq "flat"} {
+    puts "divider outputs, rising edge latency in ps"
+    set divider_latencies {}
+    foreach clock $clocks {
+        if {$clock eq "clk_core"} {
+            continue
+        }
+        set prefix [expr {[regexp {_p(\d)$} $clock -> port] ? "u_port$port/" : ""}]
+        set name ${prefix}u_clocks.u_[family $clock]_mux.u_mux/Y
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            lappend failures "divider output $name not found"
+            continue
+        }
+        set arrivals [rising_arrivals $pin]
+        if {![dict exists $arrivals $clock]} {
+            lappend failures "no arrival of $clock at $name"
+            continue
+        }
+        set value [latency $clock {*}[dict get $arrivals $clock]]
+        lappend divider_latencies $value
+        puts [format "  %-12s %8.1f  %s" $clock $value $name]
+    }
+    if {[llength $divider_latencies] > 1} {
+        lassign [spread $divider_latencies] earliest latest
+        set skew [expr {$latest - $earliest}]
+        set mark ""
+        if {$skew > $hierarchy_skew_limit} {
+            set mark "  FAIL"
+            lappend failures [format "divider skew is %.1f ps, over %.0f ps" $skew $hierarchy_skew_limit]
+        }
+        puts [format "  skew between the %d divider outputs %.1f ps, limit %.0f ps%s" \
+            [llength $divider_latencies] $skew $hierarchy_skew_limit $mark]
+    }
+} else {
+    puts "the partition alone starts at its own pins, so insertion delay, skew across the hierarchy and divider skew are judged flat"
 }
 
 # Give the verdict
