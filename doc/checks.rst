@@ -88,31 +88,64 @@ With ``CLOCK_LEVEL=port`` it reads the partition's DEF and SPEF
 (``CLOCK_PORT_DEF``, ``CLOCK_PORT_SPEF``) with the partition's own
 constraints. With ``CLOCK_LEVEL=flat`` it loads the hierarchy as the flat
 timing does (``CLOCK_TOP_NETLIST``, ``CLOCK_PORT_NETLIST``,
-``CLOCK_TOP_SPEF``, ``CLOCK_PORT_SPEF``). ``CLOCK_CORNER`` is ``slow`` or
-``fast``, and ``CLOCK_DEVELOPMENT=1`` lets a partition run estimate its
-parasitics from placement.
+``CLOCK_TOP_SPEF``, ``CLOCK_PORT_SPEF``) and creates each partition's
+divided clocks on its bypass mux output, as the flat timing does.
+``CLOCK_CORNER`` is ``slow`` or ``fast``, and ``CLOCK_DEVELOPMENT=1`` lets a
+partition run estimate its parasitics from placement.
 
-A leaf is the clock pin of a rising-edge register. The divider registers are
-left out, because they sit near the root of the ``clk_core`` tree on purpose,
-and memory clock pins are not counted. A leaf's latency is the mean of its
-early and late arrival, which takes the 5% derates out. Latencies count from
-the clock pin of the level, so a partition alone starts at its own
-``clk_core`` and ``_i`` pins.
+A leaf is the clock pin of any register, latch or memory, which is what
+``all_registers -clock_pins`` lists. The script reads the arrival of every
+leaf from the timer and files the leaf under each clock whose rising edge
+reaches it. A leaf behind an inverting clock cell sees that edge as a fall,
+and the fall is then taken. The leaf's latency is the mean of its early and
+late arrival, which takes the 5% derates out. Latencies count from the clock
+pins of the level, so a partition alone starts at its own ``clk_core`` and
+``_i`` pins and a flat run at the top's ``clk_core``.
+
+Only the divider registers are left out (``u_clocks.half_divider*`` and
+``u_clocks.bank_divider*`` in the top and in every partition), because they
+are clocked near the root of the ``clk_core`` tree on purpose. The report
+lists them with their latency. Every other leaf counts, and a leaf that no
+clock reaches, a clock that reaches no leaf or an arrival line that the
+script cannot parse makes the run fail.
+
+The report has one row for each clock in each partition (and in the top)
+with its leaf count, earliest, latest and mean latency and its skew, then
+one row for each family (``clk_core``, the half-rate clocks and the
+quarter-rate clocks) over the whole level, then the rising-edge latency at
+each of the seventeen divider outputs (the bypass mux outputs) in a flat
+run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Pass rule
-   * - skew within a partition, for each clock
-     - at most 80 ps
-   * - skew across the hierarchy, for each of ``clk_core``, the half-rate
-       and the quarter-rate clocks over all instances (flat only)
+   * - skew within a partition, each clock, max minus min latency over that
+       partition's leaves
+     - at most 80 ps, at both levels
+   * - skew across the hierarchy, each family over every instance and the
+       top (flat only)
+     - at most 100 ps
+   * - skew between the divider outputs of all instances (flat only)
      - at most 100 ps
    * - mean insertion delay of ``clk_core`` leaves (flat only)
      - at most 595 ps, printed with its difference
-   * - mean insertion delay of divided-clock leaves (flat only)
+   * - mean insertion delay of divided-clock leaves, each family (flat only)
      - at most 714 ps, printed with its difference
+
+A partition run prints its insertion delays from its own pins for
+reference, but judges only the skew within the partition, because the
+targets count from the top's ``clk_core`` pin.
+
+``make clock-figures-slow`` and ``make clock-figures-fast`` run the flat
+level and the partition at one corner. Both runs always go, and the target
+fails afterwards if either failed. ``make clock-figures-bad`` leaves the
+clock pin of the first partition flop outside ``u_clocks`` open in a copy
+of the partition netlist, and passes only when the flat run fails with
+leaves that have no clock arrival. You can also set ``CLOCK_SKEW_LIMIT`` to
+a number of picoseconds, which replaces both skew limits, to see the skew
+rules fail.
 
 Targets
 -------
@@ -148,21 +181,80 @@ than the floorplan's figure, which takes out the macros alone.
 Scan shift
 ----------
 
-``tests/scan_shift.sh port`` simulates the partition's netlist
-(``SCAN_PORT_NETLIST``) and ``tests/scan_shift.sh noc`` the whole top with
-the partition's netlist under every instance (``SCAN_TOP_NETLIST`` as well),
-in mode ``shift``: ``scan_mode`` and ``scan_en`` at 1 and every register on
-``clk_scan``. The testbench ``tests/scan_shift_tb.sv`` runs in Verilator with
-the kit's cell models. The expected chain lengths come from the placement
-reports ``scan_chains.txt`` (``SCAN_PORT_CHAINS``, ``SCAN_TOP_CHAINS``), and
-the script first checks that they add up to the scan flops in the netlist:
-four chains in a partition, two of the top's own and 34 at the top level.
+``tests/scan_shift.sh port`` shifts through the chains of the partition
+alone, and ``tests/scan_shift.sh noc`` through the 34 chains of the whole
+top, with the partition's netlist under every instance. Both run in mode
+``shift``, with ``scan_mode`` and ``scan_en`` at 1 and every register on
+``clk_scan``.
 
-The testbench flushes every chain with zeros, shifts a random 64-bit pattern
-into each, and checks that each output carries the pattern exactly the
-chain's length of cycles later, inverted once for each flop, because the
-scan flop has only an inverting output. A chain that is cut, short or long
-fails, and the bench names the length at which the pattern did appear.
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``SCAN_PORT_NETLIST``, ``SCAN_PORT_SPEF``
+     - final netlist and parasitics of the partition
+   * - ``SCAN_TOP_NETLIST``, ``SCAN_TOP_SPEF``
+     - the same for the top, for ``noc``
+   * - ``SCAN_CORNER``
+     - ``fast`` (the default) or ``slow``
+   * - ``SCAN_CUT``
+     - 1 cuts chain 0 of the partition in a copy of its netlist
+   * - ``SIM_CMD``, ``PNR_CMD``
+     - the simulator and the layout tool, from ``tools/tools.mk``
+
+The script runs three steps, and their files stay in
+``build/checks/scan/<level>_<corner>``:
+
+#. ``tests/scan_chains.py`` reads the chain order from the netlists
+   themselves. It starts at each ``scan_in`` bit and follows the net to the
+   next scan input (``SI``), through buffers, inverters and latches, and at
+   the top into a partition's ``scan_in`` pin and on from the matching
+   ``scan_out`` pin, until it reaches a ``scan_out`` bit of the level. A
+   latch on the way is a lockup latch and adds no cycle. The tracer counts
+   the flops and the inversions of each chain (every scan flop has only an
+   inverting output) and writes the order to ``chains.txt``. It fails if a
+   net leads to two scan inputs or to none, if a flop is passed twice, if a
+   scan flop or a partition's scan pin is on no chain, if a register has no
+   scan input, or if a scan flop is clocked on the falling edge, which the
+   bench does not model. The placement's ``scan_chains.txt`` is not read.
+#. ``tests/write_sdf.tcl`` runs in the layout tool. It links the level as
+   the flat timing does, reads the SPEF, and writes an SDF of every cell
+   and wire delay and every timing check at the corner. It reads no
+   constraints, so no arc is disabled. Drivers without parasitics are
+   counted and still get their cell delays.
+#. The simulator runs ``tests/scan_shift_tb.sv`` on the netlists with the
+   kit's cell models, and the bench annotates the SDF with
+   ``$sdf_annotate``. The bench flushes every chain with zeros, shifts a
+   random 64-bit pattern into each, and checks that each output carries the
+   pattern exactly the traced length of cycles later, inverted if the chain
+   inverts an odd number of times. A chain that is cut, short or long
+   fails, and the bench names the length at which the pattern did appear.
+   It also fails if the scan outputs change at the clock edge itself,
+   because that means that the delays were not annotated.
+
+The simulation needs the routed delays. With zero-delay cell models the
+order in which a simulator runs the flops decides whether a flop takes its
+neighbour's old value or its new one, so a chain can seem shorter than it
+is. With the delays, a
+chain comes out short only where data really reach a capture flop before
+its clock does, which is a hold miss in shift. A timing-check violation of
+the cell models turns its flop to X in the annotated simulation, so a
+smaller hold miss shows as an X that runs down the chain. The bench takes
+the SDF's maximum delay for every arc, data and clock alike, so a hold miss
+that exists only between early data and a late clock shows in shift-mode
+timing and not here. The script
+derives the models of the three threshold flavors from the kit's regular
+ones, and releases the D-pin checks of the scan flops from that, because
+``scan_en`` selects ``SI`` in shift and a miss at D cannot corrupt the
+flop.
+
+``make scan-shift`` runs both levels at both corners. Every run goes, and
+the target fails afterwards if any failed. ``make scan-shift-bad`` ties the
+scan input of the middle flop of chain 0 to 0 in a copy of the partition
+netlist and passes only when the bench reports chain 0 as failed. The
+tracer reads the whole netlist in that run, so the simulation alone must
+find the cut.
 
 Seen to fail
 ------------
@@ -187,18 +279,26 @@ Seen to fail
      - the placed top with ``u_port1`` moved 2 um east in a copy of its DEF
      - FAIL, pair channel of ports 0 and 1 at 13.664 um
    * - scan shift
-     - ``SCAN_CUT=1``, which ties the scan input of one flop halfway down the
-       partition netlist to 0 in a copy
-     - not yet seen: the first build of the partition's simulation had not
-       finished, so the scan shift check has neither passed nor failed yet
+     - ``SCAN_CUT=1``, which ties the scan input of the middle flop of
+       chain 0 to 0 in a copy of the partition netlist
+     - FAIL, chain 0 never carries the pattern (R10)
+   * - chain tracer
+     - the same cut copy given to ``tests/scan_chains.py``
+     - FAIL, the chain of ``scan_in[0]`` ends after
+       ``u_egress.g_next[53].value[6]$_DFF_P_`` (R10)
+   * - clock figures
+     - a copy of the partition netlist with the clock pin of
+       ``u_egress.command_issued`` left open, flat at SS
+     - FAIL, 8 leaves have no clock arrival (R10)
 
 Results on the routed layouts
 -----------------------------
 
 These runs are on the routed layouts of run R08 (partition netlist from its
 rebuild after the divider driver was renamed), with the parasitics that the
-final stage extracted. The kit has one set of extraction rules, so both
-corners read the same parasitics.
+final stage extracted. The scan shift and clock figure rows come from run
+R10, whose rebuild of the same sources gives the same flow figures. The kit
+has one set of extraction rules, so both corners read the same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -221,16 +321,26 @@ corners read the same parasitics.
      - pass: channels 11.664 um (pairs) and 11.832 um (rows), 3.888 and
        4.104 um to the notch walls, SLVT 3.9%, routing within M7
    * - scan shift, partition
-     - FAIL: a 64-bit pattern comes out after about 1,600 shifts in chains
-       0, 1 and 3 against 3,210 flops, and chain 2 never carries it. The
-       zero-delay cell models let a flop take its neighbour's new value
-       where the clock tree puts buffers between them; that cause is
-       suspected, not confirmed, and sign-off finds no shift-mode hold miss
+     - pass at SS and FF, four chains of 3,210 flops each
+   * - scan shift, top, SS
+     - FAIL, chain 32 shifts through 1,498 of its 1,499 flops, because of a
+       shift-mode hold miss from ``u_clocks.half_divider`` to
+       ``u_clocks.top_div_rst_n``
+   * - scan shift, top, FF
+     - FAIL, every partition chain turns to X near its start, where the
+       ``u_ring`` registers of each partition miss hold in shift by about
+       21 ps, and chain 32 fails as at SS
    * - clock figures, flat, SS
-     - FAIL: clk_core leaves 470.9 to 629.5 ps (mean 504.2 against 595),
-       137 ps of skew within each partition and 158.6 ps across the
-       hierarchy; 2,973 leaves had no readable arrival and no clk_bank
-       leaves were found, so the script's own coverage is incomplete
+     - FAIL on the divider outputs, 102.4 ps apart. ``clk_core`` leaves at
+       473.1 to 521.2 ps (mean 496.9 against 595), 34.2 ps of skew within
+       each partition and 48.2 ps across the hierarchy. Half-rate leaves at
+       a mean of 620.3 ps and quarter-rate leaves at 614.0 ps (against 714),
+       47.1 and 20.6 ps across the hierarchy
+   * - clock figures, flat, FF
+     - pass, divider outputs 54.0 ps apart, ``clk_core`` skew 15.4 ps within
+       a partition and 26.6 ps across the hierarchy
+   * - clock figures, partition
+     - pass at SS and FF, ``clk_core`` skew 34.2 and 15.4 ps
 
 The flat runs time 61 clock pairs, every pair among ``clk_core``, the top's
 ``clk_half`` and each partition's ``clk_half`` and ``clk_bank`` that has a
