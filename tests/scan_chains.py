@@ -5,12 +5,13 @@ import argparse
 import re
 import sys
 
+# Netlist tokens and cell classes
 TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|\d*'[bBhHdDoO][0-9a-fA-FxXzZ_]+|[A-Za-z_][A-Za-z0-9_$]*|\d+|\S", re.S)
 SCAN_FLOP = re.compile(r"^SDF([HL])x\w*_ASAP7_75t_(R|L|SL)$")
 LATCH = re.compile(r"^D[HL]Lx\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_(R|L|SL)$")
-REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_(R|L|SL)$")
+REGISTER = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_(R|L|SL)$")
 
 
 class TraceError(Exception):
@@ -258,11 +259,12 @@ def trace(level, chains_below, prefix=""):
     falling = [name for name in flops if SCAN_FLOP.match(module.instances[name][0]).group(1) == "L"]
     if falling:
         raise TraceError(f"{len(falling)} falling-edge scan flops in {module.name}, which the bench does not time")
-    scan_inputs = [bit for bit in module.bits("scan_in")]
     results = {}
     used = {}
     entered = set()
-    for start in scan_inputs:
+
+    # Walk each chain from its scan input
+    for start in module.bits("scan_in"):
         net = module.root(start)
         elements = []
         latches = []
@@ -304,6 +306,8 @@ def trace(level, chains_below, prefix=""):
             net = level.net_of(instance, below["out"])
         results[start] = {"out": target, "flops": flop_count, "inversions": inversions,
                           "latches": latches, "elements": elements}
+
+    # Check that every flop and partition pin is on a chain
     missing = sorted(flops - set(used))
     if missing:
         raise TraceError(f"{module.name}: {len(missing)} scan flops are in no chain, such as {missing[0]}")
@@ -342,6 +346,7 @@ def main():
     parser.add_argument("--cut", help="copy of the partition netlist with chain 0 cut at its middle flop")
     options = parser.parse_args()
 
+    # Read the netlists and trace both levels
     try:
         modules = read_modules([options.port] + ([options.top] if options.top else []))
         if "monsoon_port" not in modules:
@@ -362,6 +367,7 @@ def main():
         print(f"scan_chains: FAIL, {error}")
         return 1
 
+    # Count the registers without scan
     registers = 0
     unscanned = 0
     for module in ([modules["monsoon_port"]] + ([modules["monsoon_noc"]] if options.top else [])):
@@ -372,6 +378,7 @@ def main():
                 if not SCAN_FLOP.match(master):
                     unscanned += copies
 
+    # Cut a copy for the bad run
     if options.cut:
         try:
             cut(options.port, options.cut, chains)
@@ -379,6 +386,7 @@ def main():
             print(f"scan_chains: FAIL, {error}")
             return 1
 
+    # Write the order and the bench's lengths
     plusargs = [f"+chains={len(chains)}"]
     total = 0
     with open(options.order, "w") as order:
