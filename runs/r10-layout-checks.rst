@@ -9,8 +9,7 @@ both levels. The partition's flow figures equal those of R08 (setup
 -40.3 ps with ``scan_en`` at 0, hold +27.6 ps SS and +6.2 ps FF), and the
 top's final stage gives setup +11.7 ps, hold -152.0 ps SS and -97.3 ps FF.
 The scan shift and clock figure scripts were rewritten on these layouts.
-The main line's newer partition was checked as well, and its top was not,
-because it had no final stage by the end of these runs.
+The main line's newer layouts of both levels were checked as well.
 
 Scan shift
 ----------
@@ -114,7 +113,7 @@ changed here, so these misses stay open for the layout.
 
 The simulation takes one delay for each arc, the SDF's maximum, for data
 and clock alike. It therefore misses a hold failure that exists only
-between early data and a late clock: at SS it fails chain 32 alone, while
+between early data and a late clock. At SS it fails chain 32 alone, while
 the timing above has partition SI pins down to -16.4 ps.
 
 At the fast corner the cell models also flag hold misses at the D pins of
@@ -189,12 +188,13 @@ A copy of the partition netlist with one flop's clock pin left open made
 the flat run fail with 8 leaves without a clock arrival, one in each
 instance.
 
-Main line's partition
----------------------
+Main line's layouts
+-------------------
 
-Both scripts were also run on the partition layout that the main line's
-build folder held at 12:20, from its checkout at commit 4b405ad, whose
-placement puts three lockup latches into chain 0.
+Both scripts were also run, reading only, on the layouts that the main
+line's build folder held at 12:25, from its checkout at commit 4b405ad.
+Its placement puts three lockup latches into chain 0 of the partition and
+two into the top's chain 32.
 
 .. list-table::
    :header-rows: 1
@@ -202,17 +202,27 @@ placement puts three lockup latches into chain 0.
    * - Check
      - Result
    * - chain trace
-     - 4 chains of 3,210 flops, chain 0 with ``scan_lockup_0_0`` to
-       ``scan_lockup_0_2``
-   * - scan shift, FF and SS
+     - 34 chains, 105,718 scan flops, 26 lockup latches
+   * - scan shift, partition, FF and SS
      - pass
-   * - clock figures, SS
-     - pass, 12,843 leaves (3 latches), clk_core skew 32.0 ps
-   * - clock figures, FF
-     - pass, clk_core skew 18.0 ps
+   * - scan shift, top, FF and SS
+     - FAIL, chain 33 shifts through 1,498 of its 1,499 flops, and every
+       other chain passes
+   * - clock figures, partition, SS and FF
+     - pass, 12,843 leaves (3 latches), clk_core skew 32.0 and 18.0 ps
+   * - clock figures, flat, SS
+     - FAIL, divider outputs 215.4 ps apart (partitions at 295.7 to
+       310.8 ps, the top's at 511.1 ps), clk_core skew 32.0 ps within a
+       partition and 53.8 ps across the hierarchy, 105,746 leaves
+   * - clock figures, flat, FF
+     - FAIL, divider outputs 103.6 ps apart, every other figure passes
 
-The main line's top had no final stage by then, so neither script ran on
-it.
+Shift-mode timing of that top, run as above, has one SI pin below zero,
+``u_xbar.g_dest[1].late_src[2]$_DFF_P_/SI`` at -60.8 ps FF and -105.7 ps SS.
+It follows ``u_clocks.half_divider`` in chain 33. The top's divider
+register launches into its chain neighbour too early in both layouts,
+because it is clocked ahead of the tree, so whichever flop the stitching
+puts after it misses hold in shift.
 
 Not checked
 -----------
