@@ -55,6 +55,7 @@
       "rtl/top/monsoon_noc_arbiter.v",
       "rtl/top/monsoon_noc_axi.v",
       "rtl/top/monsoon_noc_clocks.v",
+    "rtl/top/monsoon_noc_grant.v",
       "rtl/top/monsoon_noc_handover.v",
       "rtl/top/monsoon_noc_mailbox.v",
       "rtl/top/monsoon_noc_queue.v",
