@@ -9,6 +9,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set buffer_master BUFx4_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_R
+set clock_registers {*half_divider* *bank_divider*}
 set row_height 0.27
 
 # Run
@@ -82,6 +83,7 @@ set divider_loop_wire 10
 # Timing repair
 set setup_margin 10
 set hold_margin 5
+set bank_input_hold_margin 20
 
 # Free the kit's delay cells for hold repair
 # The platform bars them with its other small cells, but one of them gives the hold delay of

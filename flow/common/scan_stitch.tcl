@@ -15,39 +15,29 @@ proc pin_net {iterm name} {
     return $net
 }
 
-# Drop a net and its tie cell once nothing reads it
-proc drop_if_unread {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return
-    }
-    set driver_insts {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-        lappend driver_insts [$iterm getInst]
-    }
-    foreach inst $driver_insts {
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    odb::dbNet_destroy $net
-}
-
-# Drop buffers and inverters that drive nothing, back along their inputs
-proc drop_unread_buffers {net} {
+# Drop a net that nothing reads, with the buffers and the tie cell that only fed it
+proc drop_unread {net} {
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver [$net getFirstOutput]
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 return
             }
         }
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            odb::dbNet_destroy $net
             return
         }
         set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match TIE* $master_name]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            return
+        }
+        if {![regexp {^(BUF|INV|HB)} $master_name]} {
+            return
+        }
         set input [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
@@ -82,11 +72,13 @@ if {$scan_order eq "leaf"} {
         }
     }
     foreach inst $lockups {
-        set input [[$inst findITerm D] getNet]
-        odb::dbInst_destroy $inst
-        if {$input ne "NULL"} {
-            lappend loose [$input getName]
+        foreach pin {D CLK} {
+            set input [[$inst findITerm $pin] getNet]
+            if {$input ne "NULL"} {
+                lappend loose [$input getName]
+            }
         }
+        odb::dbInst_destroy $inst
     }
     foreach port $::env(SCAN_CHAINS) {
         set out_port [$block findBTerm "scan_out\[$port\]"]
@@ -102,12 +94,8 @@ if {$scan_order eq "leaf"} {
         if {$net eq "NULL"} {
             continue
         }
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-            continue
-        }
         set before [llength [$block getInsts]]
-        drop_unread_buffers $net
+        drop_unread $net
         incr dropped [expr {$before - [llength [$block getInsts]]}]
     }
     puts "scan stitch: chains undone, $dropped buffers dropped that only fed them"
@@ -239,6 +227,7 @@ foreach port $chain_ports chain $chains {
     }
     set previous_clock ""
     set lockups 0
+    set taps 0
     foreach inst $chain {
         set clock [dict get $flop_clock [$inst getName]]
 
@@ -263,11 +252,30 @@ foreach port $chain_ports chain $chains {
         set previous [pin_net [$inst findITerm QN] "[$inst getName]_scan_q"]
         set previous_clock $clock
         set launch $inst
+
+        # Tap a divider's output through a buffer of its own
+        # The divider's output is part of a clock, which repair leaves alone, so the scan step
+        # needs a net that hold repair may pad.
+        set drives_clock 0
+        foreach pattern $clock_registers {
+            if {[string match $pattern [$inst getName]]} {
+                set drives_clock 1
+            }
+        }
+        if {$drives_clock} {
+            set tap [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_tap_${port}_$taps]
+            [$tap findITerm A] connect $previous
+            set previous [odb::dbNet_create $block scan_tap_${port}_${taps}_out]
+            [$tap findITerm Y] connect $previous
+            $tap setLocation {*}[$inst getLocation]
+            $tap setPlacementStatus PLACED
+            incr taps
+        }
     }
     set old_net [$out_port getNet]
     if {$old_net ne "NULL"} {
         $out_port disconnect
-        drop_if_unread $old_net
+        drop_unread $old_net
     }
     $out_port connect $previous
     set first [lindex $chain 0]

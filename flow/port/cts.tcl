@@ -1,14 +1,7 @@
 # Partition clock tree
 
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/common/checks.tcl
-source $::env(FLOW_DIR)/common/reports.tcl
-source $::env(FLOW_DIR)/common/hooks.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
-source $::env(FLOW_DIR)/common/clocks.tcl
-source $::env(FLOW_DIR)/common/hold_report.tcl
-set_thread_count $thread_count
-set out $::env(OUT_DIR)
+source $::env(FLOW_DIR)/common/stage.tcl
 
 # Load the placement
 read_db $::env(IN_DIR)/$port_top.odb
@@ -16,11 +9,7 @@ set block [ord::get_db_block]
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
-set_routing_layers -signal [join $port_layers -] -clock $clock_layers_low-[lindex $port_layers 1]
-set_global_routing_layer_adjustment [join $port_layers -] $routing_adjustment
-source_hook repair
+prepare_repair $port_layers
 
 # Size the divider paths up and keep them
 # The divider path sets how much of the offset between clk_core and the divided clocks is
@@ -99,19 +88,21 @@ foreach mux {u_clocks.u_half_mux.u_mux u_clocks.u_bank_mux.u_mux} {
     }
 
     # Buffer the mux output to its port
-    set mux_output [[[$block findInst $mux] findITerm Y] getNet]
-    set port [lindex [$mux_output getBTerms] 0]
+    # The port keeps its net, and so its name, for the netlist and the parasitics alike.
+    set mux_output [[$block findInst $mux] findITerm Y]
+    set port_net [$mux_output getNet]
+    set port [lindex [$port_net getBTerms] 0]
     set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $divider_cells_by_role(port)] [$port getName]_buffer]
-    set port_net [odb::dbNet_create $block [$port getName]_buffered]
-    $port disconnect
-    [$port_buffer findITerm A] connect $mux_output
+    set mux_net [odb::dbNet_create $block [$port getName]_mux]
+    $mux_output disconnect
+    $mux_output connect $mux_net
+    [$port_buffer findITerm A] connect $mux_net
     [$port_buffer findITerm Y] connect $port_net
-    $port connect $port_net
     $port_buffer setLocation {*}[$divider getLocation]
     $port_buffer setPlacementStatus PLACED
 
     lappend divider_cells $mux [$clock_cell getName] [$divider getName] [$port_buffer getName]
-    lappend divider_nets $mux_output $clock_net $port_net
+    lappend divider_nets $mux_net $clock_net $port_net
 }
 puts "clock: [llength $divider_cells] divider path cells sized"
 

@@ -1,15 +1,7 @@
 # Partition timing ECO on the routed layout
 
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/common/checks.tcl
-source $::env(FLOW_DIR)/common/reports.tcl
-source $::env(FLOW_DIR)/common/hooks.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
-source $::env(FLOW_DIR)/common/clocks.tcl
-source $::env(FLOW_DIR)/common/hold_report.tcl
-source $::env(FLOW_DIR)/common/routing.tcl
-set_thread_count $thread_count
-set out $::env(OUT_DIR)
+source $::env(FLOW_DIR)/common/stage.tcl
 
 # Load the routed layout
 read_db $::env(IN_DIR)/$port_top.odb
@@ -17,11 +9,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
-set_routing_layers -signal [join $port_layers -] -clock $clock_layers_low-[lindex $port_layers 1]
-set_global_routing_layer_adjustment [join $port_layers -] $routing_adjustment
-source_hook repair
+prepare_repair $port_layers
 
 # Time the routed wires at each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -42,6 +30,18 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Pad the bank inputs for the die
+# In the die a bank register's clock comes through the top's tree, a divider and the loop,
+# about 650 ps at SS against 230 ps here, and a port's budget counts from a reference that
+# takes the early derate of that path where the register takes the late one. Flat timing read
+# these inputs up to 17 ps worse at FF than the partition alone, so they are repaired with more
+# margin in a pass that leaves every other path out.
+set bank_inputs [get_ports {bank_rx_valid* bank_rx_data* bank_tx_ready*}]
+set other_inputs [lmap port [all_inputs -no_clocks] {expr {[lsearch -exact $bank_inputs $port] < 0 ? $port : [continue]}}]
+set_false_path -hold -from [all_registers -clock_pins]
+set_false_path -hold -from $other_inputs
+repair_timing -hold -hold_margin [expr {$hold_margin + $bank_input_hold_margin}]
 save_hold_buffers $out/hold_eco.txt
 
 # Move only the new and resized cells
