@@ -113,7 +113,7 @@ $(PORT_PLACED) &: $(PORT_DIR)/place/inputs.sha256
 	$(call run_stage,port/place.tcl,$(PORT_DIR),place,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/floorplan)
 
 # Partition clock tree
-CLOCK_SCRIPTS := flow/common/corners.tcl flow/common/clocks.tcl flow/common/hooks.tcl flow/common/hold_report.tcl \
+CLOCK_SCRIPTS := flow/common/stage.tcl flow/common/routing.tcl flow/common/corners.tcl flow/common/clocks.tcl flow/common/hooks.tcl flow/common/hold_report.tcl \
     $(wildcard $(PNR_HOOKS)/*.tcl)
 PORT_CTS_INPUTS := $(PORT_DIR)/place/monsoon_port.def constraints/monsoon_port.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/scan_stitch.tcl flow/port/cts.tcl flow/port/die_repair.tcl

@@ -46,3 +46,33 @@ proc report_placement {out} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.rpt
     report_design_area
 }
+
+# Place for timing and routability, repair, check and estimate congestion
+# The router writes no report when nothing overflows, so the last run's report goes first.
+proc place_and_check {out density} {
+    global placement_seed
+    global_placement -timing_driven -routability_driven -density $density \
+        -random_seed $placement_seed -incremental
+
+    # Repair slew, load and fanout, which buffers scan_en too
+    estimate_parasitics -placement
+    repair_design
+    global_connect
+    detailed_placement
+    improve_placement
+    check_placement
+
+    # Check what CI holds the flow to
+    check_endpoints
+    check_macros
+    check_supplies
+    finish_checks place
+
+    # Estimate congestion with a global route
+    file delete -force $out/congestion.rpt
+    global_route -allow_congestion -verbose -congestion_iterations 30 \
+        -congestion_report_file $out/congestion.rpt
+    estimate_parasitics -global_routing
+    report_utilization
+    report_placement $out
+}

@@ -112,3 +112,18 @@ proc check_routing {out} {
     set antennas [check_antennas -report_file $out/final_antenna.rpt]
     puts "final: $antennas antenna violations"
 }
+
+# Save a routed layout, check it and read its parasitics at each corner
+# The database is saved before extraction, which drops the router's patches.
+proc save_and_extract {out design} {
+    global tap_master platform_dir corners
+    write_db $out/$design.odb
+    write_def $out/$design.def
+    write_verilog -remove_cells [concat $tap_master [physical_cells]] $out/$design.v
+    check_routing $out
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/$design.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/$design.spef
+    }
+}

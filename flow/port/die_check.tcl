@@ -1,11 +1,7 @@
 # Partition timing in the die
 
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/common/checks.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
-source $::env(FLOW_DIR)/common/clocks.tcl
-set_thread_count $thread_count
-set out $::env(OUT_DIR)
+source $::env(FLOW_DIR)/common/stage.tcl
 set corner [lindex $corners 0]
 
 # Load the final layout and its parasitics with one corner

@@ -1,14 +1,7 @@
 # Partition repair in the die
 
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/common/checks.tcl
-source $::env(FLOW_DIR)/common/reports.tcl
-source $::env(FLOW_DIR)/common/hooks.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
-source $::env(FLOW_DIR)/common/clocks.tcl
-source $::env(FLOW_DIR)/common/hold_report.tcl
-set_thread_count $thread_count
-set out $::env(OUT_DIR)
+source $::env(FLOW_DIR)/common/stage.tcl
 set corner [lindex $corners 0]
 
 # Load the stage with one corner
@@ -16,9 +9,7 @@ read_db $out/$port_top.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
-source_hook repair
+prepare_repair $port_layers
 estimate_parasitics -placement
 
 # Repair with the loop's latency of this corner

@@ -24,32 +24,8 @@ global_placement -density $port_density -random_seed $placement_seed
 set ::env(SCAN_CHAINS) {0 1 2 3}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
-# Place again for timing and routability
-global_placement -timing_driven -routability_driven -density $port_density \
-    -random_seed $placement_seed -incremental
-
-# Repair slew, load and fanout, which buffers scan_en too
-estimate_parasitics -placement
-repair_design
-global_connect
-detailed_placement
-improve_placement
-check_placement
-
-# Check what CI holds the flow to
-check_endpoints
-check_macros
-check_supplies
-finish_checks place
-
-# Estimate congestion with a global route
-# The router writes no report when nothing overflows, so the last run's report goes first.
-file delete -force $out/congestion.rpt
-global_route -allow_congestion -verbose -congestion_iterations 30 \
-    -congestion_report_file $out/congestion.rpt
-estimate_parasitics -global_routing
-report_utilization
-report_placement $out
+# Place again for timing and routability, repair and check
+place_and_check $out $port_density
 
 # Save the stage and the partition's abstract
 write_db $out/$port_top.odb

@@ -1,14 +1,7 @@
 # Top final
 
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/common/checks.tcl
-source $::env(FLOW_DIR)/common/reports.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
-source $::env(FLOW_DIR)/common/clocks.tcl
-source $::env(FLOW_DIR)/common/hold_report.tcl
-source $::env(FLOW_DIR)/common/routing.tcl
-set_thread_count $thread_count
-set out $::env(OUT_DIR)
+source $::env(FLOW_DIR)/common/stage.tcl
 
 # Load the routed layout
 read_db $::env(IN_DIR)/$noc_top.odb
@@ -16,20 +9,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 
-# Save the layout before extraction, which drops the router's patches
-write_db $out/$noc_top.odb
-write_def $out/$noc_top.def
-write_verilog -remove_cells [concat $tap_master [physical_cells]] $out/$noc_top.v
-
-# Check the routing once more
-check_routing $out
-
-# Extract and read the parasitics at each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$noc_top.spef
-foreach corner $corners {
-    read_spef -corner $corner $out/$noc_top.spef
-}
+# Save the layout, check the routing and read the parasitics
+save_and_extract $out $noc_top
 
 # Report the routed top
 report_corner_slack final

@@ -59,32 +59,8 @@ global_placement -density $noc_density -random_seed $placement_seed
 set ::env(SCAN_CHAINS) {32 33}
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
-# Place again for timing and routability
-global_placement -timing_driven -routability_driven -density $noc_density \
-    -random_seed $placement_seed -incremental
-
-# Repair slew, load and fanout, which buffers scan_en too
-estimate_parasitics -placement
-repair_design
-global_connect
-detailed_placement
-improve_placement
-check_placement
-
-# Check what CI holds the flow to
-check_endpoints
-check_macros
-check_supplies
-finish_checks place
-
-# Estimate congestion with a global route
-# The router writes no report when nothing overflows, so the last run's report goes first.
-file delete -force $out/congestion.rpt
-global_route -allow_congestion -verbose -congestion_iterations 30 \
-    -congestion_report_file $out/congestion.rpt
-estimate_parasitics -global_routing
-report_utilization
-report_placement $out
+# Place again for timing and routability, repair and check
+place_and_check $out $noc_density
 
 # Save the stage
 write_db $out/$noc_top.odb
