@@ -107,3 +107,9 @@ reason = "every response is OKAY, as the interface's AXI4-Lite section states"
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "protection and strobes are ignored and registers are word aligned, as the interface's AXI4-Lite section states"
+
+# Lockup latches where a scan chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a scan step for half a period where a chain passes from one clock to another, open while the launching clock is low"

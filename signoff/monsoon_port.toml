@@ -105,3 +105,9 @@ reason = "scan flops are swapped in and stitched after global placement"
 workload = "test=workload"
 from_ns = "shuffle_from_ns"
 to_ns = "shuffle_to_ns"
+
+# Lockup latches where a scan chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a scan step for half a period where a chain passes from one clock to another, open while the launching clock is low"
