@@ -281,15 +281,15 @@ Seen to fail
    * - scan shift
      - ``SCAN_CUT=1``, which ties the scan input of the middle flop of
        chain 0 to 0 in a copy of the partition netlist
-     - FAIL, chain 0 never carries the pattern (R10)
+     - FAIL, chain 0 never carries the pattern (R12)
    * - chain tracer
      - the same cut copy given to ``tests/scan_chains.py``
      - FAIL, the chain of ``scan_in[0]`` ends after
-       ``u_egress.g_next[53].value[6]$_DFF_P_`` (R10)
+       ``u_egress.g_next[53].value[6]$_DFF_P_`` (R12)
    * - clock figures
      - a copy of the partition netlist with the clock pin of
        ``u_egress.command_issued`` left open, flat at SS
-     - FAIL, 8 leaves have no clock arrival (R10)
+     - FAIL, 8 leaves have no clock arrival (R12)
 
 Results on the routed layouts
 -----------------------------
@@ -297,7 +297,7 @@ Results on the routed layouts
 These runs are on the routed layouts of run R08 (partition netlist from its
 rebuild after the divider driver was renamed), with the parasitics that the
 final stage extracted. The scan shift and clock figure rows come from run
-R10, whose rebuild of the same sources gives the same flow figures. The kit
+R12, whose rebuild of the same sources gives the same flow figures. The kit
 has one set of extraction rules, so both corners read the same parasitics.
 
 .. list-table::

@@ -1,4 +1,4 @@
-R10: scan shift and clock figures on the routed layouts
+R12: scan shift and clock figures on the routed layouts
 =======================================================
 
 Both levels were rebuilt from commit ad9a040 with ``make final-port``, then
