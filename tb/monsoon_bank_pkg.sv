@@ -81,6 +81,8 @@ package monsoon_bank_pkg;
     bit presenting;
     bit stall;
     bit held;
+    bit hold_last;
+    bit last_held;
     int pause_beat;
 
     // Counts for figures
@@ -213,7 +215,9 @@ package monsoon_bank_pkg;
       rx_data = rx_valid ? sending.beat(beat_index) : 32'h0;
 
       // Set tx ready
-      tx_ready = !stall && !held && !(workload.tx_stall_percent > 0 && random_below(100) < workload.tx_stall_percent);
+      // A bank told to hold the last beat takes every beat of a packet but that one.
+      last_held = hold_last && beats.size() >= 1 && beats.size() + 1 == 2 * (1 + header_length({32'h0, beats[0]}));
+      tx_ready = !stall && !held && !last_held && !(workload.tx_stall_percent > 0 && random_below(100) < workload.tx_stall_percent);
 
       drive.rx_valid = rx_valid;
       drive.rx_data = rx_data;

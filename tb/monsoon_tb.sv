@@ -346,6 +346,7 @@ module monsoon_tb;
 
   // Reset and align from power-up
   task automatic start_up();
+    longint opened;
     align = 0;
     rst_n = 0;
     rst_bank_n = 0;
@@ -365,21 +366,56 @@ module monsoon_tb;
     rst_bank_n = 1;
     rst_axi_n = 1;
     $display("reset released at cycle %0d, phase 0 at edge %0d", edges, origin);
-    for (int waited = 0; waited < 200; waited++) begin
-      wait_bank_cycles(1);
-      if (any_admit()) begin
-        links_live = 1;
-        $display("links admit from clk_bank cycle %0d", bank_cycle);
-        return;
-      end
-    end
-    model.fail("no rx link admits a request within 200 clk_bank cycles of reset");
+    check_links_open("start-up reset", opened);
+    links_live = 1;
+    $display("links admit from clk_bank cycle %0d", opened);
   endtask
 
-  function automatic bit any_admit();
-    foreach (rx_admit[p]) if (rx_admit[p] !== 8'h00) return 1;
-    return 0;
-  endfunction
+  // Watch every link leave reset
+  // A link's ingress space is empty after the whole reset and after a bank reset on an idle network, so in the
+  // first clk_bank cycle that shows rx_ready again rx_admit must be high too, and a request can start there.
+  task automatic check_links_open(string reset_name, output longint opened);
+    bit open[BANKS];
+    int count;
+    count = 0;
+    opened = -1;
+    for (int waited = 0; waited < 200 && count < BANKS; waited++) begin
+      @(bank_tick);
+      for (int b = 0; b < BANKS; b++) begin
+        if (!open[b] && rx_ready[b / LINKS][b % LINKS] === 1'b1) begin
+          open[b] = 1;
+          count++;
+          if (opened < 0) opened = bank_cycle;
+          if (rx_admit[b / LINKS][b % LINKS] !== 1'b1)
+            model.fail($sformatf("bank %0d: rx_ready high and rx_admit low in its first clk_bank cycle after the %s", b,
+                                 reset_name));
+        end
+      end
+    end
+    if (count < BANKS) model.fail($sformatf("%0d of %0d links show rx_ready within 200 clk_bank cycles of the %s", count, BANKS,
+                                           reset_name));
+    $display("%s: every link takes beats from clk_bank cycle %0d", reset_name, opened);
+  endtask
+
+  // Queue one header-only WRITE on each link index, to start in the first cycle that a link admits
+  task automatic queue_first_requests(ref monsoon_packet first[LINKS], input int destination_offset);
+    for (int k = 0; k < LINKS; k++) begin
+      int source;
+      source = k * LINKS + k;
+      first[k] = banks[source].make_request(TYPE_WRITE, (source + destination_offset) % BANKS, 0, 0, 0, 32'hF00 + 32'(k));
+      banks[source].requests.push_front(first[k]);
+    end
+  endtask
+
+  // A request offered in the first open cycle moves on the next clk_bank edge
+  task automatic check_first_requests(monsoon_packet first[LINKS], longint opened, string reset_name);
+    for (int k = 0; k < LINKS; k++) begin
+      if (first[k].first_beat_cycle != opened + 1)
+        model.fail($sformatf("bank %0d: a request offered in the first open cycle after the %s moved at clk_bank cycle %0d, not %0d",
+                             k * LINKS + k, reset_name, first[k].first_beat_cycle, opened + 1));
+    end
+    $display("%s: requests offered in the first open cycle moved at clk_bank cycle %0d", reset_name, first[0].first_beat_cycle);
+  endtask
 
   // Assert the bank reset one core cycle after a bank step, so that no beat moves half-way through the abort
   task automatic bank_reset(int hold);
@@ -410,12 +446,16 @@ module monsoon_tb;
     $display("bank reset released at cycle %0d", edges);
   endtask
 
-  // The dividers stop under this reset and the link pins hold whatever they had, so the banks stop taking tx beats
-  // at once and the pins are not checked
+  // The dividers stop under this reset, after the logic reset has cleared every link and AXI output, so the pins
+  // must stay quiet until the pin rises again. The banks stop taking tx beats at once.
   task automatic whole_reset(int hold);
     @(bank_tick);
     @(negedge clk_core);
     rst_n = 0;
+    quiet_from = edges + 16;
+    quiet_links = 1;
+    quiet_tx = 1;
+    quiet_axi = 1;
     model.reset_in_flight(1);
     foreach (banks[b]) begin
       banks[b].abort_sending();
@@ -429,6 +469,9 @@ module monsoon_tb;
     end
     $display("whole reset asserted at cycle %0d", edges);
     wait_core_cycles(hold);
+    quiet_links = 0;
+    quiet_tx = 0;
+    quiet_axi = 0;
     rst_n = 1;
     $display("whole reset released at cycle %0d", edges);
 
@@ -713,7 +756,36 @@ module monsoon_tb;
     if (completions_during == 0) model.fail("no completion reached the unstalled bank while the other was stalled");
     banks[second_bank].stall = 0;
     drain(4000);
+    crowd_destination();
     check_clean_status();
+  endtask
+
+  // Completions and one-word writes from port 0 into a crowded port 4
+  // Six ports stream five-word packets into port 4, so port 0 waits long for each grant to it and keeps its offers
+  // queued at the top. Its completions and its writes then compete for the last of the four places that a port may
+  // hold for one destination.
+  task automatic crowd_destination();
+    $display("crossing: port 0 sends completions and one-word writes into port 4 while six ports stream into it");
+    foreach (workload.stream_destination[p]) workload.stream_destination[p] = p == 0 || p == 4 ? -1 : 4;
+    workload.stream_rotate = 1;
+    workload.eager = 1;
+    workload.kind = WORKLOAD_STREAM;
+    workload.min_length = 4;
+    workload.max_length = 4;
+    workload.answer_cycles = 1;
+    for (int i = 0; i < 12; i++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        int answerer;
+        answerer = (k + i) % 6 == 5 ? 7 : (k + i) % 6;
+        banks[4 * LINKS + k].requests.push_back(banks[4 * LINKS + k].make_request(TYPE_READ, answerer, 0));
+      end
+      for (int k = 5; k <= 6; k++)
+        banks[k].requests.push_back(banks[k].make_request(TYPE_WRITE, 4 * LINKS + (i + k) % LINKS, 0, 0, 0, 32'hD00 + i));
+    end
+    for (int b = 0; b < BANKS; b++) banks[b].generate_enable = b / LINKS != 0 && b / LINKS != 4;
+    wait_bank_cycles(250);
+    enable_all(0);
+    drain(4000);
   endtask
 
   // Short packets against one long packet for the same credit
@@ -906,12 +978,54 @@ module monsoon_tb;
     host.expect_read(REG_STATUS, expected, 32'h3F, "STATUS");
   endtask
 
+  // Bank reset on an idle network
+  // The slave and the engine keep running, so a read during the reset is answered and a barrier count survives it.
+  // Every ingress queue is empty, so every link admits in its first open cycle.
+  task automatic reset_bank_alone();
+    monsoon_packet first[LINKS];
+    logic [31:0] data;
+    longint opened;
+    longint read_done;
+    longint released;
+    $display("reset: bank reset alone on an idle network");
+    host.write(REG_IRQ_ENABLE, 32'h0000_0081);
+    host.write(REG_BARRIER_EXPECT + 16'd28, 32'd3);
+    model.barrier_expect[7] = 3;
+    banks[1].requests.push_back(banks[1].make_request(TYPE_WRITE, 40, 1, 7, 1, 32'h4A0));
+    drain(400);
+    read_done = 0;
+    fork
+      bank_reset(60);
+      begin
+        wait_core_cycles(24);
+        host.read(REG_IRQ_ENABLE, data);
+        read_done = edges;
+      end
+    join
+    released = edges;
+    queue_first_requests(first, 21);
+    check_links_open("bank reset alone", opened);
+    $display("reset: read during the bank reset gave %h at cycle %0d, the reset pin rose at %0d", data, read_done, released);
+    if (read_done == 0 || read_done >= released) model.fail("the AXI read did not finish while the bank reset was held");
+    if (data !== 32'h0000_0081) model.fail($sformatf("IRQ_ENABLE reads %h during the bank reset, expected 00000081", data));
+    drain(1000);
+    check_first_requests(first, opened, "bank reset");
+    host.expect_read(REG_BARRIER_COUNT + 16'd28, 32'd1, 32'h3FF, "BARRIER_COUNT[7]");
+    host.expect_read(REG_IRQ_ENABLE, 32'h0000_0081, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    host.write(REG_BARRIER_EXPECT + 16'd28, 32'd0);
+    host.write(REG_IRQ_ENABLE, 32'h0);
+    model.barrier_expect[7] = 0;
+    model.barrier_arrivals[7] = 0;
+    check_clean_status();
+  endtask
+
   // Bank reset in mid-traffic
   // Two sequences from the models run around it. A READ held whole in ingress for lack of credit across the reset
   // must be sent afterwards without its completion reaching the reset bank. A completion arriving on the crossbar
   // at the second reset must be dropped, and a READ issued at once after that reset must get its own data.
   task automatic test_reset_bank();
     monsoon_packet held_read;
+    monsoon_packet held_write;
     monsoon_command command;
     int cut_delay;
     monsoon_command next_command;
@@ -935,6 +1049,10 @@ module monsoon_tb;
     held_read = banks[requester].make_request(TYPE_READ, answerer, 0);
     banks[requester].requests.push_back(held_read);
 
+    // Hold a lone WRITE in the ingress queue of link 2 as well
+    held_write = banks[2].make_request(TYPE_WRITE, LINKS + 2, 2, 0, 0, 32'h510);
+    banks[2].requests.push_back(held_write);
+
     // Hold a command on the tx link of a stalled bank
     banks[commanded].stall = 1;
     command = new();
@@ -951,12 +1069,15 @@ module monsoon_tb;
     workload.kind = WORKLOAD_SPREAD;
     workload.read_percent = 20;
     workload.answer_cycles = 4;
-    for (int b = 0; b < BANKS; b++) banks[b].generate_enable = b != requester && b != stalled && b != answerer && b != commanded;
+    for (int b = 0; b < BANKS; b++)
+      banks[b].generate_enable = b != requester && b != 2 && b != 4 && b != stalled && b != answerer && b != commanded;
     wait_bank_cycles(200);
     if (held_read.last_beat_cycle == 0) model.fail("the READ to be held never left its bank");
+    if (held_write.last_beat_cycle == 0) model.fail("the WRITE to be held never left bank 2");
     if (banks[commanded].beats.size() == 0 && !banks[commanded].presenting) model.fail("the command never reached its stalled bank");
 
     // Hold every request in mid-packet, so that the reset cuts a partial packet on most rx links
+    banks[4].requests.push_back(banks[4].make_request(TYPE_WRITE, 5 * LINKS + 4, 3, 0, 0, 32'h520));
     foreach (banks[b]) banks[b].pause_beat = 3;
     wait_bank_cycles(60);
     $display("reset: %0d banks hold a request in mid-packet", count_paused());
@@ -971,6 +1092,9 @@ module monsoon_tb;
     $display("reset: the held READ reached bank %0d at clk_bank cycle %0d, the reset was at %0d", answerer,
              held_read.presented_cycle, reset_cycle);
     if (held_read.presented_cycle <= reset_cycle) model.fail("the READ held in ingress was not sent after the bank reset");
+    $display("reset: the WRITE held on link 2 reached bank %0d at clk_bank cycle %0d", LINKS + 2, held_write.presented_cycle);
+    if (held_write.presented_cycle <= reset_cycle)
+      model.fail("the whole WRITE held in the ingress queue of link 2 was not delivered after the bank reset");
     if (banks[requester].completions_received != 0)
       model.fail($sformatf("bank %0d took %0d completions for a READ from before its reset", requester,
                            banks[requester].completions_received));
@@ -992,6 +1116,7 @@ module monsoon_tb;
     wait_bank_cycles(100);
     drain(2000);
     check_clean_status();
+    check_admit_after_cut(stalled);
 
     // Keep bank resets 8,192 core cycles apart
     while (bank_cycle < reset_cycle + 2100) wait_bank_cycles(16);
@@ -1016,6 +1141,24 @@ module monsoon_tb;
     check_clean_status();
   endtask
 
+  // Link 4 of port 0 had its packet cut by the bank reset. Three header-only requests held for credit then take 3 of its
+  // 11 request words, so a five-word request still fits and rx_admit must stay high.
+  // Bank 0 offers 24 words to the stalled bank, because the words that left the share before may still add one token.
+  task automatic check_admit_after_cut(int stalled);
+    $display("reset: three one-word requests held on link 4 of port 0 after its packet was cut");
+    banks[stalled].stall = 1;
+    for (int i = 0; i < 4; i++) banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, stalled, 4, 0, 0, 32'h530 + i));
+    banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, stalled, 0, 0, 0, 32'h534));
+    banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, stalled, 2, 0, 0, 32'h535));
+    wait_bank_cycles(120);
+    for (int i = 0; i < 3; i++) banks[4].requests.push_back(banks[4].make_request(TYPE_WRITE, LINKS + 4, 0, 0, 0, 32'h540 + i));
+    wait_bank_cycles(60);
+    if (banks[4].requests.size() != 0) model.fail("bank 4 could not send three one-word requests after the bank reset");
+    if (rx_admit[0][4] !== 1'b1) model.fail("link 4 of port 0 holds three one-word requests and no longer admits a five-word one");
+    banks[stalled].stall = 0;
+    drain(2000);
+  endtask
+
   function automatic int count_paused();
     int count;
     count = 0;
@@ -1023,9 +1166,11 @@ module monsoon_tb;
     return count;
   endfunction
 
-  // Slave reset, then whole reset, in mid-traffic
+  // Slave and whole resets, each alone and in mid-traffic, and a bank reset alone
   task automatic test_reset_core();
     logic [31:0] data;
+    longint opened;
+    reset_axi_alone();
     workload.kind = WORKLOAD_SPREAD;
     workload.read_percent = 12;
     workload.answer_cycles = 2;
@@ -1064,11 +1209,120 @@ module monsoon_tb;
     // Whole reset
     $display("reset: whole reset");
     whole_reset(120);
-    host.read(REG_IRQ_ENABLE, data);
+    fork
+      check_links_open("whole reset in mid-traffic", opened);
+      host.read(REG_IRQ_ENABLE, data);
+    join
     if (data !== 32'h0) model.fail($sformatf("IRQ_ENABLE reads %h after the whole reset, expected 0", data));
     host.expect_read(REG_BARRIER_EXPECT + 16'd12, 32'd0, 32'h3FF, "BARRIER_EXPECT[3]");
     wait_bank_cycles(150);
     drain(4000);
+    check_clean_status();
+
+    // The whole reset emptied every tag table, so this bank reset needs no spacing from the earlier ones
+    reset_bank_alone();
+    reset_whole_alone();
+  endtask
+
+  // AXI reset on an idle slave while the engine runs two commands
+  // The engine, its registers and irq keep running under the slave's reset, so the barrier completes and irq rises
+  // before the reset ends. A write offered in the first clk_half cycle after the pin rises must then take effect.
+  task automatic reset_axi_alone();
+    monsoon_command command;
+    logic [31:0] data;
+    int waited;
+    $display("reset: AXI reset alone while two commands run");
+    host.write(REG_IRQ_ENABLE, 32'h0000_0040);
+    host.write(REG_BARRIER_EXPECT + 16'd24, 32'd2);
+    model.barrier_expect[6] = 2;
+    for (int i = 0; i < 2; i++) begin
+      command = new();
+      command.index = 60 + i;
+      command.source = 9 + 41 * i;
+      command.destination = 30 - 7 * i;
+      command.group = 6;
+      command.length = 3 + i;
+      command.address = 24'h00_0A00 + 24'(16 * i);
+      write_descriptor(command);
+      model.expect_command(command);
+    end
+    host.write(REG_START, {7'h0, 9'd2, 7'h0, 9'd60});
+    @(negedge clk_core);
+    rst_axi_n = 0;
+    quiet_from = edges + 16;
+    quiet_axi = 1;
+    waited = 0;
+    while (irq !== 1'b1 && waited < 1000) begin
+      wait_bank_cycles(1);
+      waited++;
+    end
+    if (irq !== 1'b1) model.fail("irq did not rise for a completed barrier while the AXI reset was held");
+    $display("reset: irq rose %0d clk_bank cycles into the AXI reset", waited);
+    wait_core_cycles(40);
+    quiet_axi = 0;
+    rst_axi_n = 1;
+    $display("reset: AXI reset released at cycle %0d", edges);
+
+    // Offer a write in the first clk_half cycle after the pin rose
+    host.write(REG_IRQ_STATUS, 32'h0000_0040);
+    wait_core_cycles(8);
+    if (irq !== 1'b0) model.fail("irq stays high after a write in the first cycle after the AXI reset cleared IRQ_STATUS");
+    host.expect_read(REG_IRQ_ENABLE, 32'h0000_0040, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    host.expect_read(REG_COMMANDS, 32'd2, 32'hFFFF_FFFF, "COMMANDS");
+    host.expect_read(REG_LOG_HEAD, 32'h0000_0101, 32'hFFFF_FFFF, "LOG_HEAD");
+    host.expect_read(REG_BARRIER_EXPECT + 16'd24, 32'd2, 32'h3FF, "BARRIER_EXPECT[6]");
+    host.expect_read(REG_IRQ_STATUS, 32'h0, 32'hFFFF, "IRQ_STATUS");
+    drain(2000);
+    host.write(REG_IRQ_ENABLE, 32'h0);
+    host.write(REG_BARRIER_EXPECT + 16'd24, 32'd0);
+    model.barrier_expect[6] = 0;
+  endtask
+
+  // Whole reset on an idle network, with one share used up
+  // The reset returns every credit counter to 16 words, so a full share's worth goes to the emptied port again.
+  // Every register reads its reset value, a request offered in the first open cycle moves at once, and a read
+  // offered in the first clk_half cycle after the pin rises is answered.
+  task automatic reset_whole_alone();
+    monsoon_packet first[LINKS];
+    logic [31:0] data;
+    longint opened;
+    int stalled;
+    int open_bank;
+    stalled = 2 * LINKS;
+    open_bank = 2 * LINKS + 3;
+    $display("reset: whole reset alone, with the share of port 0 at port 2 full");
+    enable_all(0);
+    workload.tx_stall_percent = 0;
+    banks[stalled].stall = 1;
+    for (int i = 0; i < 3; i++) banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, stalled, 4, 0, 0, 32'hC00 + i));
+    banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, stalled, 0, 0, 0, 32'hC03));
+    host.write(REG_IRQ_ENABLE, 32'h0000_005A);
+    host.write(REG_BARRIER_EXPECT + 16'd8, 32'd7);
+    wait_bank_cycles(120);
+    whole_reset(40);
+    banks[stalled].stall = 0;
+    queue_first_requests(first, 19);
+    fork
+      check_links_open("whole reset alone", opened);
+      host.read(REG_IRQ_ENABLE, data);
+    join
+    if (data !== 32'h0) model.fail($sformatf("IRQ_ENABLE reads %h after the whole reset, expected 0", data));
+    host.expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
+    host.expect_read(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
+    host.expect_read(REG_START, 32'h0, 32'hFFFF_FFFF, "START");
+    host.expect_read(REG_LOG_HEAD, 32'h0, 32'hFFFF_FFFF, "LOG_HEAD");
+    host.expect_read(REG_COMMANDS, 32'h0, 32'hFFFF_FFFF, "COMMANDS");
+    host.expect_read(REG_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.expect_read(REG_BARRIER_EXPECT + 16'd8, 32'h0, 32'h3FF, "BARRIER_EXPECT[2]");
+    host.expect_read(REG_BARRIER_COUNT + 16'd8, 32'h0, 32'h3FF, "BARRIER_COUNT[2]");
+    drain(1000);
+    check_first_requests(first, opened, "whole reset");
+
+    // Send a whole share from port 0 to port 2 again
+    $display("reset: port 0 sends 16 words to port 2 after the whole reset");
+    for (int i = 0; i < 3; i++) banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, open_bank, 4, 0, 0, 32'hC10 + i));
+    banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, open_bank, 0, 0, 0, 32'hC13));
+    drain(1000);
     check_clean_status();
   endtask
 
@@ -1243,7 +1497,44 @@ module monsoon_tb;
     host.expect_read(REG_BARRIER_COUNT + 16'd36, 32'd1, 32'h3FF, "BARRIER_COUNT[9]");
     check_clear_meets_arrival();
     check_finals_everywhere();
+    check_final_held();
     check_clean_status();
+  endtask
+
+  // Hold the last beat of a final packet on every link of port 3
+  // The arrival counts only once the destination bank has taken that beat, so BARRIER_COUNT stays 0 while it is held.
+  task automatic check_final_held();
+    int held;
+    int waited;
+    $display("mailbox: final packets into every link of port 3, each bank holding the last beat");
+    host.write(REG_BARRIER_EXPECT + 16'd48, 32'd1000);
+    model.barrier_expect[12] = 1000;
+    for (int k = 0; k < LINKS; k++) begin
+      int destination;
+      destination = 3 * LINKS + k;
+      banks[destination].hold_last = 1;
+      banks[(destination + 11) % BANKS].requests.push_back(banks[(destination + 11) % BANKS].make_request(TYPE_WRITE, destination,
+                                                                                                       2, 12, 1, 32'hB00 + k));
+    end
+    held = 0;
+    waited = 0;
+    while (held < LINKS && waited < 300) begin
+      wait_bank_cycles(1);
+      waited++;
+      held = 0;
+      for (int k = 0; k < LINKS; k++) if (banks[3 * LINKS + k].last_held && tx_valid[3][k] === 1'b1) held++;
+    end
+    if (held < LINKS) model.fail($sformatf("only %0d of %0d banks of port 3 were offered the last beat of their final packet",
+                                           held, LINKS));
+    wait_bank_cycles(40);
+    host.expect_read(REG_BARRIER_COUNT + 16'd48, 32'd0, 32'h3FF, "BARRIER_COUNT[12] with the last beats held");
+    for (int k = 0; k < LINKS; k++) banks[3 * LINKS + k].hold_last = 0;
+    drain(400);
+    wait_bank_cycles(40);
+    host.expect_read(REG_BARRIER_COUNT + 16'd48, 32'd8, 32'h3FF, "BARRIER_COUNT[12] after the last beats");
+    host.write(REG_BARRIER_EXPECT + 16'd48, 32'd0);
+    model.barrier_expect[12] = 0;
+    model.barrier_arrivals[12] = 0;
   endtask
 
   // Two final packets back to back into every bank
