@@ -409,12 +409,17 @@ module monsoon_tb;
 
   // A request offered in the first open cycle moves on the next clk_bank edge
   task automatic check_first_requests(monsoon_packet first[LINKS], longint opened, string reset_name);
+    int late;
+    late = 0;
     for (int k = 0; k < LINKS; k++) begin
-      if (first[k].first_beat_cycle != opened + 1)
+      if (first[k].first_beat_cycle != opened + 1) begin
+        late++;
         model.fail($sformatf("bank %0d: a request offered in the first open cycle after the %s moved at clk_bank cycle %0d, not %0d",
                              k * LINKS + k, reset_name, first[k].first_beat_cycle, opened + 1));
+      end
     end
-    $display("%s: requests offered in the first open cycle moved at clk_bank cycle %0d", reset_name, first[0].first_beat_cycle);
+    $display("%s: %0d of %0d requests offered in the first open cycle moved at clk_bank cycle %0d", reset_name, LINKS - late,
+             LINKS, opened + 1);
   endtask
 
   // Assert the bank reset one core cycle after a bank step, so that no beat moves half-way through the abort
