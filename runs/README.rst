@@ -124,5 +124,10 @@ each. The partition failed slack, electrical, gatesim and mutants, with
 gatesim, structure, slack, electrical, levels and goals, with 0.457% of IR
 drop. ``signoff.csv`` holds the figures that those runs recorded.
 
+R10 (``r10-bench-tests.rst``) added bench checks for the partition's
+surviving mutants and for each reset pin alone, in mid-traffic and in the
+first cycle after it. The partition's draw went from 24 to 28 of 30
+caught, and every new check passes on the RTL.
+
 The pictures ``monsoon_noc_final.png`` and ``monsoon_port_final.png`` are
 the routed levels of R08.
