@@ -21,6 +21,8 @@ What was run
      - 28 of 30 (93%), 20 of 20 in control logic; the run ended in FAIL
        only because the pending row for this check no longer had a miss,
        and that row was removed
+   * - the same again, without the row
+     - mutants PASS, 28 of 30 and 20 of 20, in 7 min 10 s
    * - ``make function`` after the changes
      - PARTIAL, as expected of ``--only``: design, bench, coverage and
        mutants pass; 24 min 27 s on 4 cores while other jobs shared the
