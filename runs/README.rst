@@ -134,7 +134,7 @@ gatesim, structure, slack, electrical, levels and goals, with 0.457% of IR
 drop. ``signoff.csv`` holds the figures that those runs recorded, with
 the bench figures of both levels renewed by R10.
 
-R10 (``r10-bench-tests.rst``) added bench checks for the partition's
+R13 (``r13-bench-tests.rst``) added bench checks for the partition's
 surviving mutants and for each reset pin alone, in mid-traffic and in the
 first cycle after it. The partition's draw went from 24 to 28 of 30
 caught, and every new check passes on the RTL.

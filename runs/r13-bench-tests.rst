@@ -1,4 +1,4 @@
-R10: bench runs for the partition's surviving mutants and the resets
+R13: bench runs for the partition's surviving mutants and the resets
 ===================================================================
 
 The partition's mutant check of R09 caught 24 of the 30 mutants in its main
