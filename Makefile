@@ -257,9 +257,11 @@ $(NOC_FINAL) &: $(NOC_DIR)/final/inputs.sha256
 $(NOC_DIR)/final/monsoon_noc.gds: $(NOC_DIR)/final/monsoon_noc.def $(PORT_VIEWS_DIR)/monsoon_port.gds flow/common/gds.py
 	$(call stream,$<,$@,$(NOC_LEFS),$(CELL_GDS) $(PORT_VIEWS_DIR)/monsoon_port.gds)
 
-NOC_HANDOFF := $(NOC_DIR)/final/monsoon_noc.gds $(NOC_DIR)/views/monsoon_noc.func.sdc \
-    $(NOC_DIR)/views/monsoon_noc.shift.sdc
+NOC_HANDOFF := $(addprefix $(NOC_DIR)/views/monsoon_noc,.gds .v .spef .func.sdc .shift.sdc)
 $(NOC_DIR)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(NOC_DIR)/views/monsoon_noc.%: $(NOC_DIR)/final/monsoon_noc.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -381,11 +383,13 @@ own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-f
 
 # Flat timing across the eight partitions and the top
 # The kit has one set of extraction rules, so both corners read the same parasitics.
+# The report is kept in build/flat/ as a hand-off view.
 flat-timing-%:
+	@mkdir -p $(BUILD_DIR)/flat
 	env FLOW_DIR=$(CURDIR)/flow FLAT_CORNER=$* \
 	    FLAT_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v FLAT_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v \
 	    FLAT_TOP_SPEF=$(NOC_DIR)/final/monsoon_noc.spef FLAT_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
-	    $(PNR_CMD) tests/flat_timing.tcl
+	    $(PNR_CMD) tests/flat_timing.tcl | tee $(BUILD_DIR)/flat/flat_timing_$*.rpt
 
 # Insertion delay and skew, flat and in the partition
 # Both levels run, and the target fails afterwards if either failed.
