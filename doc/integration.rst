@@ -341,22 +341,22 @@ and ``build/monsoon_noc/views/``.
      - the partition's timing in modes ``func`` and ``shift``
    * - top stream
      - ``monsoon_noc.gds``
-     - ``final-noc``, also run by ``views-noc``
+     - ``final-noc``, copied by ``views-noc``
      - the block's layout with the partition's stream merged eight times
    * - top netlist
      - ``monsoon_noc.v``
-     - ``final-noc``
+     - ``final-noc``, copied by ``views-noc``
      - flat timing, gate-level simulation and LVS of the die
    * - top parasitics
      - ``monsoon_noc.spef``
-     - ``final-noc``
+     - ``final-noc``, copied by ``views-noc``
      - flat timing. One SPEF serves every corner, as in the partition.
    * - top constraints
      - ``monsoon_noc.func.sdc``, ``.shift.sdc``
      - ``views-noc``
      - the block's timing in modes ``func`` and ``shift``
    * - flat timing report
-     - printed, no file
+     - ``build/flat/flat_timing_slow.rpt``, ``_fast.rpt``
      - ``flat-timing-slow``, ``flat-timing-fast``
      - setup and hold across all eight partition instances and the top at
        one corner, with the divider-output skew
@@ -369,7 +369,8 @@ timing view of the whole block.
 
 The flat timing targets have no prerequisites. Run ``make gds`` first,
 because they read the final netlists and parasitics of both levels. They
-report to the terminal and end in PASS or FAIL for their corner.
+print their report, keep it in ``build/flat/``, and end in PASS or FAIL for
+their corner.
 
 Every timing figure of the top rests on the partition's timing view and not
 on its layout, so it is an estimate until flat timing confirms it. A figure
