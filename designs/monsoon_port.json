@@ -67,7 +67,15 @@
       "tb/monsoon_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload_shuffle.txt",
+      "tests/cases/workload_random.txt",
+      "tests/cases/latency_pairs.txt",
+      "tests/cases/credit_overflows.txt",
+      "tests/cases/reset_bank_held_read.txt",
+      "tests/cases/reset_bank_cut_completion.txt",
+      "tests/cases/align_offsets.txt"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

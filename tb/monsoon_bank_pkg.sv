@@ -12,8 +12,6 @@ package monsoon_bank_pkg;
     WORKLOAD_SHUFFLE
   } workload_kind;
 
-  localparam int SHUFFLE_STEPS = 64;
-
   // Destination of a bank at one step of the shuffle
   // Each step is a permutation that sends the eight banks of a port to eight different ports. The 64 steps include one
   // in which each bank addresses itself, because 63 steps cannot do this: each step sends one packet of every port back
@@ -25,6 +23,101 @@ package monsoon_bank_pkg;
     link_offset = (step / PORTS) % LINKS;
     return ((bank / LINKS) ^ (bank % LINKS) ^ port_offset) * LINKS + ((bank % LINKS) ^ link_offset);
   endfunction
+
+  // Rows of one file in tests/cases
+  // A file that cannot be opened, or a row that does not parse or that no test reads, ends the run at once, because
+  // the run would otherwise go on with values that nobody wrote.
+  class monsoon_case;
+    string path;
+    string rows[$];
+    bit taken[$];
+
+    // Read the rows, skipping comments and blank lines
+    function new(string name);
+      int file;
+      string line;
+      string fields[$];
+      if (!$value$plusargs("cases=%s", path)) path = "tests/cases";
+      path = {path, "/", name};
+      file = $fopen(path, "r");
+      if (file == 0) stop("cannot be opened");
+      while ($fgets(line, file) > 0) begin
+        split(line, fields);
+        if (fields.size() == 0 || fields[0].getc(0) == "#") continue;
+        rows.push_back(line);
+        taken.push_back(0);
+      end
+      $fclose(file);
+      if (rows.size() == 0) stop("holds no rows");
+      $display("case: %s, %0d rows", path, rows.size());
+    endfunction
+
+    function void stop(string problem);
+      $display("BENCH FAIL %s %s", path, problem);
+      $fatal(1, "%s %s", path, problem);
+    endfunction
+
+    // Cut a line into words at spaces and tabs
+    // The words are split by hand, because $sscanf in Verilator returns a negative count for a line that ends before
+    // its format does.
+    function void split(string line, output string fields[$]);
+      int start;
+      fields.delete();
+      start = 0;
+      for (int i = 0; i <= line.len(); i++) begin
+        if (i == line.len() || line.getc(i) inside {" ", "\t", "\n", "\r"}) begin
+          if (i > start) fields.push_back(line.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    // Convert the words after the first skipped ones, each of which must be a whole decimal number
+    function void convert(int index, int skip, int count, output int numbers[8]);
+      string fields[$];
+      split(rows[index], fields);
+      if (fields.size() != skip + count)
+        stop($sformatf("data row %0d has %0d numbers, %0d expected", index + 1, fields.size() - skip, count));
+      for (int i = 0; i < count; i++) begin
+        string word;
+        word = fields[skip + i];
+        for (int j = 0; j < word.len(); j++)
+          if (!(word.getc(j) inside {["0":"9"]}) && !(j == 0 && word.getc(j) == "-" && word.len() > 1))
+            stop($sformatf("data row %0d has '%s' where a number belongs", index + 1, word));
+        numbers[i] = word.atoi();
+      end
+      taken[index] = 1;
+    endfunction
+
+    // Numbers of a row given by its position
+    function void numbers(int index, int count, output int fields[8]);
+      if (index >= rows.size()) stop($sformatf("has no data row %0d", index + 1));
+      convert(index, 0, count, fields);
+    endfunction
+
+    // Numbers of a row given by its first word
+    function void named(string key, int count, output int fields[8]);
+      foreach (rows[i]) begin
+        string words[$];
+        split(rows[i], words);
+        if (words[0] != key) continue;
+        convert(i, 1, count, fields);
+        return;
+      end
+      stop($sformatf("has no row for %s", key));
+    endfunction
+
+    function int value(string key);
+      int fields[8];
+      named(key, 1, fields);
+      return fields[0];
+    endfunction
+
+    // Fail on a row that no test read
+    function void check_all_read();
+      foreach (taken[i]) if (!taken[i]) stop($sformatf("data row %0d is read by no test", i + 1));
+    endfunction
+  endclass
 
   // Traffic settings shared by all banks
   class monsoon_workload;
@@ -41,6 +134,8 @@ package monsoon_bank_pkg;
     int tx_stall_percent;
     bit eager;
     int started[BANKS];
+    int shuffle_steps;
+    int shuffle_words;
 
     function new();
       kind = WORKLOAD_IDLE;
@@ -49,6 +144,18 @@ package monsoon_bank_pkg;
       answer_cycles = 2;
       answer_base = 4;
       foreach (stream_destination[p]) stream_destination[p] = -1;
+    endfunction
+
+    // Take the random-destination settings of one run
+    // The read and reserved columns only switch those kinds on. Their share is fixed by the rotation in next_generated.
+    function void use_random(monsoon_case settings, string run);
+      int fields[8];
+      settings.named(run, 4, fields);
+      kind = WORKLOAD_SPREAD;
+      read_percent = fields[0];
+      reserved_percent = fields[1];
+      answer_cycles = fields[2];
+      tx_stall_percent = fields[3];
     endfunction
 
     // Packets started by the bank that has started fewest
@@ -176,8 +283,8 @@ package monsoon_bank_pkg;
           length = 0;
         end
         WORKLOAD_SHUFFLE: begin
-          destination = shuffle_destination(index, rotation % SHUFFLE_STEPS);
-          length = 4;
+          destination = shuffle_destination(index, rotation % workload.shuffle_steps);
+          length = workload.shuffle_words;
         end
         default: return null;
       endcase

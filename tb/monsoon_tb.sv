@@ -534,7 +534,7 @@ module monsoon_tb;
 
   // Check the shuffle rule before it is used
   function automatic void check_shuffle();
-    for (int step = 0; step < SHUFFLE_STEPS; step++) begin
+    for (int step = 0; step < workload.shuffle_steps; step++) begin
       bit taken[BANKS];
       for (int p = 0; p < PORTS; p++) begin
         bit reached[PORTS];
@@ -551,13 +551,13 @@ module monsoon_tb;
     end
     for (int b = 0; b < BANKS; b++) begin
       bit reached[BANKS];
-      for (int step = 0; step < SHUFFLE_STEPS; step++) begin
+      for (int step = 0; step < workload.shuffle_steps; step++) begin
         if (reached[shuffle_destination(b, step)])
           model.fail($sformatf("shuffle sends bank %0d to bank %0d twice", b, shuffle_destination(b, step)));
         reached[shuffle_destination(b, step)] = 1;
       end
     end
-    $display("workload: shuffle rule checked over %0d steps", SHUFFLE_STEPS);
+    $display("workload: shuffle rule checked over %0d steps", workload.shuffle_steps);
   endfunction
 
   // Sustained traffic over all ports, the shuffle and then random destinations
@@ -568,11 +568,18 @@ module monsoon_tb;
     int slowest;
     int fastest;
     longint waits;
+    monsoon_case shuffle;
+    monsoon_case random;
     if (!$value$plusargs("window=%d", window)) window = 1000;
+    shuffle = new("workload_shuffle.txt");
+    random = new("workload_random.txt");
+    workload.shuffle_steps = shuffle.value("steps");
+    workload.shuffle_words = shuffle.value("data_words");
+    shuffle.check_all_read();
     check_shuffle();
     workload.kind = WORKLOAD_SHUFFLE;
     enable_all(1);
-    $display("workload: shuffle of five-word writes, %0d clk_bank cycles measured", window);
+    $display("workload: shuffle of %0d-word writes, %0d clk_bank cycles measured", workload.shuffle_words + 1, window);
     wait_bank_cycles(150);
     $display("FIGURE shuffle_from_ns %0d", $time);
     measure(0, window, lowest);
@@ -591,10 +598,7 @@ module monsoon_tb;
     drain(4000);
     check_clean_status();
 
-    workload.kind = WORKLOAD_SPREAD;
-    workload.read_percent = 12;
-    workload.reserved_percent = 4;
-    workload.answer_cycles = 2;
+    workload.use_random(random, "workload");
     enable_all(1);
     $display("workload: random destinations, %0d clk_bank cycles measured", window / 2);
     measure(150, window / 2, lowest);
@@ -604,25 +608,30 @@ module monsoon_tb;
   endtask
 
   // Single messages on an idle network
+  // Each pair sends a READ, whose completion is a sample too, and WRITEs of 0 to 4 data words.
   task automatic test_latency();
-    int pairs[3][2] = '{'{0, 33}, '{0, 5}, '{14, 57}};
+    monsoon_case pairs;
+    pairs = new("latency_pairs.txt");
     workload.answer_cycles = 1;
     model.measure_completions = 1;
-    foreach (pairs[i]) begin
+    foreach (pairs.rows[i]) begin
+      int pair[8];
+      pairs.numbers(i, 2, pair);
       for (int length = -1; length <= 4; length++) begin
         monsoon_packet packet;
         int source;
-        source = pairs[i][0];
-        if (length < 0) packet = banks[source].make_request(TYPE_READ, pairs[i][1], 0);
-        else packet = banks[source].make_request(TYPE_WRITE, pairs[i][1], length, 0, 0, 32'h1000 + length);
+        source = pair[0];
+        if (length < 0) packet = banks[source].make_request(TYPE_READ, pair[1], 0);
+        else packet = banks[source].make_request(TYPE_WRITE, pair[1], length, 0, 0, 32'h1000 + length);
         packet.probe = 1;
         banks[source].requests.push_back(packet);
         drain(400);
-        $display("latency: bank %0d to bank %0d, %s, worst so far %0d clk_bank cycles", source, pairs[i][1],
+        $display("latency: bank %0d to bank %0d, %s, worst so far %0d clk_bank cycles", source, pair[1],
                  length < 0 ? "read" : $sformatf("%0d data words", length), model.latency_worst);
       end
     end
-    if (model.latency_samples != 21) model.fail($sformatf("%0d latency samples, expected 21", model.latency_samples));
+    if (model.latency_samples != 7 * pairs.rows.size())
+      model.fail($sformatf("%0d latency samples, expected %0d", model.latency_samples, 7 * pairs.rows.size()));
     $display("FIGURE bank_latency_cycles %0d", model.latency_worst);
   endtask
 
@@ -903,11 +912,13 @@ module monsoon_tb;
 
   // Both credit errors from the pins
   task automatic test_credit();
+    monsoon_case overflows;
     monsoon_packet packet;
     int source;
     int stalled;
     int open_bank;
     int received;
+    overflows = new("credit_overflows.txt");
     source = 0;
     stalled = 2 * LINKS;
     open_bank = 2 * LINKS + 1;
@@ -986,10 +997,11 @@ module monsoon_tb;
     check_status_only(32'h0);
 
     // Overflow more shares, on other ports and links
-    overflow_share(1, 2, 8);
-    overflow_share(0, 4, 10);
-    overflow_share(6, 5, 12);
-    overflow_share(3, 7, 14);
+    foreach (overflows.rows[i]) begin
+      int share[8];
+      overflows.numbers(i, 3, share);
+      overflow_share(share[0], share[1], share[2]);
+    end
   endtask
 
   // Fill the share of one source at one destination, then let a duplicated token send two packets into it
@@ -1083,20 +1095,37 @@ module monsoon_tb;
   // must be sent afterwards without its completion reaching the reset bank. A completion arriving on the crossbar
   // at the second reset must be dropped, and a READ issued at once after that reset must get its own data.
   task automatic test_reset_bank();
+    monsoon_case held;
+    monsoon_case cut;
+    monsoon_case random;
     monsoon_packet held_read;
     monsoon_packet held_write;
     monsoon_command command;
     int cut_delay;
+    int cut_requester;
+    int cut_answerer;
+    int held_hold;
+    int cut_hold;
     monsoon_command next_command;
     int requester;
     int stalled;
     int answerer;
     int commanded;
     longint reset_cycle;
-    if (!$value$plusargs("cut_delay=%d", cut_delay)) cut_delay = 10;
-    requester = 0;
-    stalled = LINKS;
-    answerer = LINKS + 1;
+    held = new("reset_bank_held_read.txt");
+    cut = new("reset_bank_cut_completion.txt");
+    random = new("workload_random.txt");
+    requester = held.value("requester");
+    stalled = held.value("credit_holder");
+    answerer = held.value("answerer");
+    cut_requester = cut.value("requester");
+    cut_answerer = cut.value("answerer");
+    cut_delay = cut.value("cut_delay_cycles");
+    void'($value$plusargs("cut_delay=%d", cut_delay));
+    held_hold = held.value("reset_hold_cycles");
+    cut_hold = cut.value("reset_hold_cycles");
+    held.check_all_read();
+    cut.check_all_read();
     commanded = 2 * LINKS;
 
     // Take all of the credit of port 0 at port 1 behind a stalled bank
@@ -1125,9 +1154,7 @@ module monsoon_tb;
     host.write(REG_START, {7'h0, 9'd1, 7'h0, 9'd40});
 
     // Random traffic around the bank reset
-    workload.kind = WORKLOAD_SPREAD;
-    workload.read_percent = 20;
-    workload.answer_cycles = 4;
+    workload.use_random(random, "reset_bank");
     for (int b = 0; b < BANKS; b++)
       banks[b].generate_enable = b != requester && b != 2 && b != 4 && b != stalled && b != answerer && b != commanded;
     wait_bank_cycles(200);
@@ -1141,7 +1168,7 @@ module monsoon_tb;
     wait_bank_cycles(60);
     $display("reset: %0d banks hold a request in mid-packet", count_paused());
     reset_cycle = bank_cycle;
-    bank_reset(100);
+    bank_reset(held_hold);
     foreach (banks[b]) banks[b].pause_beat = -1;
     banks[stalled].stall = 0;
     banks[commanded].stall = 0;
@@ -1181,22 +1208,24 @@ module monsoon_tb;
     while (bank_cycle < reset_cycle + 2100) wait_bank_cycles(16);
 
     // Cut a completion on the crossbar, then read again at once
-    $display("reset: READ from bank %0d to bank %0d, bank reset while its completion arrives", requester, stalled);
+    $display("reset: READ from bank %0d to bank %0d, bank reset while its completion arrives", cut_requester, cut_answerer);
     workload.answer_cycles = 1;
-    banks[requester].requests.push_back(banks[requester].make_request(TYPE_READ, stalled, 0));
-    for (int i = 0; i < 200 && !(banks[stalled].active && banks[stalled].sending.kind == TYPE_COMPLETION); i++) wait_bank_cycles(1);
-    if (!(banks[stalled].active && banks[stalled].sending.kind == TYPE_COMPLETION)) model.fail("bank 8 never answered the READ");
+    banks[cut_requester].requests.push_back(banks[cut_requester].make_request(TYPE_READ, cut_answerer, 0));
+    for (int i = 0; i < 200 && !(banks[cut_answerer].active && banks[cut_answerer].sending.kind == TYPE_COMPLETION); i++)
+      wait_bank_cycles(1);
+    if (!(banks[cut_answerer].active && banks[cut_answerer].sending.kind == TYPE_COMPLETION))
+      model.fail($sformatf("bank %0d never answered the READ", cut_answerer));
 
     // Wait 10 clk_bank cycles from the completion's first beat, so that the bank reset reaches port 0 one core cycle
     // after the completion's first word. The ports take the bank reset only once per clk_bank cycle, so two core
     // cycles cannot be hit exactly, and four words are still to come.
     wait_bank_cycles(cut_delay);
-    bank_reset(8);
-    banks[requester].requests.push_back(banks[requester].make_request(TYPE_READ, stalled, 0));
+    bank_reset(cut_hold);
+    banks[cut_requester].requests.push_back(banks[cut_requester].make_request(TYPE_READ, cut_answerer, 0));
     drain(2000);
-    if (banks[requester].completions_received != 1)
-      model.fail($sformatf("bank %0d took %0d completions after the second reset, expected 1", requester,
-                           banks[requester].completions_received));
+    if (banks[cut_requester].completions_received != 1)
+      model.fail($sformatf("bank %0d took %0d completions after the second reset, expected 1", cut_requester,
+                           banks[cut_requester].completions_received));
     check_clean_status();
   endtask
 
@@ -1229,11 +1258,10 @@ module monsoon_tb;
   task automatic test_reset_core();
     logic [31:0] data;
     longint opened;
+    monsoon_case random;
+    random = new("workload_random.txt");
     reset_axi_alone();
-    workload.kind = WORKLOAD_SPREAD;
-    workload.read_percent = 12;
-    workload.answer_cycles = 2;
-    workload.tx_stall_percent = 20;
+    workload.use_random(random, "reset_core");
     enable_all(1);
     host.write(REG_IRQ_ENABLE, 32'h0000_00A5);
     host.write(REG_BARRIER_EXPECT + 16'd12, 32'd5);
@@ -1387,17 +1415,22 @@ module monsoon_tb;
 
   // Align pulses while traffic runs
   task automatic test_align();
-    workload.kind = WORKLOAD_SPREAD;
-    workload.read_percent = 12;
-    workload.answer_cycles = 2;
-    workload.tx_stall_percent = 20;
+    monsoon_case random;
+    monsoon_case offsets;
+    random = new("workload_random.txt");
+    offsets = new("align_offsets.txt");
+    workload.use_random(random, "align");
     enable_all(1);
     wait_bank_cycles(100);
     $display("align: pulse in phase");
     pulse_align(0);
     wait_bank_cycles(20);
     host.expect_read(REG_STATUS, 32'h0, 32'h3F, "STATUS");
-    for (int offset = 1; offset < 4; offset++) begin
+    foreach (offsets.rows[i]) begin
+      int fields[8];
+      int offset;
+      offsets.numbers(i, 1, fields);
+      offset = fields[0];
       $display("align: pulse %0d cycles out of phase", offset);
       pulse_align(offset);
       wait_bank_cycles(20);
@@ -1458,10 +1491,9 @@ module monsoon_tb;
   task automatic test_mailbox();
     logic [31:0] data;
     int waited;
-    workload.kind = WORKLOAD_SPREAD;
-    workload.read_percent = 10;
-    workload.answer_cycles = 2;
-    workload.tx_stall_percent = 20;
+    monsoon_case random;
+    random = new("workload_random.txt");
+    workload.use_random(random, "mailbox");
     for (int b = 0; b < BANKS; b += 2) banks[b].generate_enable = 1;
     host.write(REG_IRQ_ENABLE, 32'h0000_002F);
     model.irq_enable = 16'h002F;
