@@ -132,15 +132,50 @@ module phase_tb;
     rst_n = 1;
   endtask
 
+  // Read the align shifts, one number to a line
+  // A missing file or a line that is not a number fails the run, so that it never passes with fewer shifts.
+  task automatic read_shifts(output int shifts[$]);
+    string path;
+    string line;
+    string first;
+    int file;
+    int shift;
+    if (!$value$plusargs("cases=%s", path)) path = "tests/cases";
+    path = {path, "/phase_shifts.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("PHASE FAIL, %s cannot be opened", path);
+      $fatal(1, "%s cannot be opened", path);
+    end
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s", first) != 1 || first.getc(0) == "#") continue;
+      if ($sscanf(line, "%d", shift) != 1 || shift < 0 || shift > 3) begin
+        $display("PHASE FAIL, %s has a line that is not a shift from 0 to 3: %s", path, line);
+        $fatal(1, "bad line in %s", path);
+      end
+      shifts.push_back(shift);
+    end
+    $fclose(file);
+    if (shifts.size() == 0) begin
+      $display("PHASE FAIL, %s holds no shifts", path);
+      $fatal(1, "no shifts in %s", path);
+    end
+    $display("phase: %0d shifts from %s", shifts.size(), path);
+  endtask
+
   initial begin
+    int shifts[$];
     align = 0;
     rst_n = 0;
     errors = 0;
+    read_shifts(shifts);
     repeat (3) @(negedge clk_core);
     $display("phase: power-up reset");
     reset_with_align(0);
     check_window("power-up", 200);
-    for (int shift = 0; shift < 4; shift++) begin
+    foreach (shifts[i]) begin
+      int shift;
+      shift = shifts[i];
       $display("phase: align shifted by %0d cycles", shift);
       reset_with_align(shift);
       check_window($sformatf("align at phase %0d", shift), 200);
