@@ -256,6 +256,58 @@ netlist and passes only when the bench reports chain 0 as failed. The
 tracer reads the whole netlist in that run, so the simulation alone must
 find the cut.
 
+Test inputs
+-----------
+
+The bench and the phase test read their fixed inputs from small text files
+in ``tests/cases``, one file for each case. A line that starts with ``#`` is
+a comment. The bench's files are listed under ``data`` in the bench entries
+of ``design.json`` and ``designs/monsoon_port.json``, so sign-off copies
+them with the sources. You must add a new file there as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - Contents
+   * - ``workload_shuffle.txt``
+     - ``workload``
+     - steps of the shuffle and data words in each write
+   * - ``workload_random.txt``
+     - ``workload``, ``reset_bank``, ``reset_core``, ``align``, ``mailbox``
+     - random-destination traffic of each run
+   * - ``latency_pairs.txt``
+     - ``latency``
+     - source and destination banks
+   * - ``credit_overflows.txt``
+     - ``credit``
+     - shares overflowed by a duplicated token, with the overflow count
+       expected after each
+   * - ``reset_bank_held_read.txt``, ``reset_bank_cut_completion.txt``
+     - ``reset_bank``
+     - the two sequences found by the protocol models
+   * - ``align_offsets.txt``
+     - ``align``
+     - offsets of the out-of-phase align pulses
+   * - ``phase_shifts.txt``
+     - ``tests/run_phase.sh``
+     - align shifts after the power-up reset
+
+The shuffle's permutation stays in ``shuffle_destination`` in the bench
+package, because the formula reads more clearly there than as 64 tables of
+destinations. The bank numbers, register writes and expected register values
+of the other runs also stay in the bench, where each sits next to the step
+and the check that it belongs to.
+
+A file that cannot be opened or holds no rows, a row without the expected
+count of numbers, a missing named row and, in the shuffle and ``reset_bank``
+files, a row that the run does not read end the run with
+``BENCH FAIL`` (``PHASE FAIL`` in the phase test). The plusarg
+``+cases=DIR`` reads the files from another folder. Nothing under ``tests``
+or ``tb`` was taken from another project or a standard, so
+``tests/fixtures`` does not exist yet.
+
 Seen to fail
 ------------
 
@@ -290,6 +342,18 @@ Seen to fail
      - a copy of the partition netlist with the clock pin of
        ``u_egress.command_issued`` left open, flat at SS
      - FAIL, 8 leaves have no clock arrival (R12)
+   * - bench inputs
+     - ``+cases=`` pointing at an empty folder, latency run
+     - ``BENCH FAIL`` and ``$fatal``, ``latency_pairs.txt`` cannot be opened
+   * - bench inputs
+     - a copy of ``latency_pairs.txt`` whose last row reads ``14 fifty-seven``
+     - ``BENCH FAIL``, data row 3 has ``fifty-seven`` where a number belongs
+   * - bench inputs
+     - a copy of ``workload_shuffle.txt`` with an added row ``window 500``
+     - ``BENCH FAIL``, data row 3 is read by no test
+   * - phase test
+     - ``+cases=`` pointing at an empty folder
+     - ``PHASE FAIL``, ``phase_shifts.txt`` cannot be opened
 
 Results on the routed layouts
 -----------------------------

@@ -183,8 +183,15 @@ Findings
 --------
 
 Each finding below was first seen as a counterexample against the Interface
-specification as written. The models now hold the proposed rule, and the
-bench should run each sequence.
+specification as written. The models now hold the proposed rule. The
+``reset_bank`` run of the bench replays both sequences, and you find the
+banks, delays and reset lengths that it uses in
+``tests/cases/reset_bank_held_read.txt`` and
+``tests/cases/reset_bank_cut_completion.txt``. In the bench the first READ goes
+to bank 1.1 while bank 1.0 is stalled to hold the credit. The second reset
+follows the completion's first beat by 10 clk_bank cycles, so that it
+reaches port 0 one core cycle after the completion's first word, because the
+ports take the bank reset only once per clk_bank cycle.
 
 READ held in the ingress buffer across a bank reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
