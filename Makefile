@@ -288,6 +288,7 @@ NOC_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) $(POR
 %.png: %.def flow/picture.tcl
 	@echo "picture $@"
 	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	    PICTURE_ROUTED=$(if $(findstring /final/,$@),1,0) \
 	    PICTURE_LEFS="$(if $(findstring monsoon_noc,$@),$(NOC_LEFS),$(PORT_LEFS))" \
 	    openroad -exit -no_init flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
@@ -297,7 +298,7 @@ $(NOC_DIR)/place/monsoon_noc.png $(NOC_DIR)/final/monsoon_noc.png: PICTURE_RESOL
 # Small picture of the routed top, about 600 pixels wide
 $(NOC_DIR)/final/monsoon_noc_small.png: $(NOC_DIR)/final/monsoon_noc.def flow/picture.tcl
 	@echo "picture $@"
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.05 PICTURE_LEFS="$(NOC_LEFS)" \
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.05 PICTURE_LEFS="$(NOC_LEFS)" PICTURE_ROUTED=1 \
 	    openroad -exit -no_init flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 pictures: $(PORT_DIR)/place/monsoon_port.png $(NOC_DIR)/place/monsoon_noc.png \

@@ -10,18 +10,21 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw macros and the cell density, without the supply grid and signal routing
+# Draw the routing of a routed layout, or the cell density of a placed one
+# A routed picture shows the blocks, the memories and the signal wires, without the supply grid.
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED) eq "1"}]
 set options {}
-foreach {control value} {
-    "Layers/*" false
-    "Nets/Power" false
-    "Nets/Ground" false
-    "Nets/Signal" false
-    "Instances/*" true
-    "Misc/Instances/Names" true
-    "Heat Maps/Placement Density" true
-    "Misc/Instances/Pins" false
-} {
+foreach {control value} [list \
+    "Layers/*" $routed \
+    "Nets/Power" false \
+    "Nets/Ground" false \
+    "Nets/Clock" $routed \
+    "Nets/Signal" $routed \
+    "Instances/*" true \
+    "Misc/Instances/Names" true \
+    "Heat Maps/Placement Density" [expr {!$routed}] \
+    "Misc/Instances/Pins" false \
+] {
     lappend options -display_option [list $control $value]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
