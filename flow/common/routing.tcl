@@ -46,32 +46,45 @@ proc physical_cells {} {
     return $cells
 }
 
-# Buffer the inputs that still reach logic directly
-# Sign-off wants a buffer at every port that switches, and repairs buffered most inputs but not
-# all. Clock inputs have their trees.
-proc buffer_bare_inputs {} {
+# Buffer the ports that still reach logic directly
+# Sign-off wants a buffer at every port that switches, and repairs buffered most ports but not
+# all. Clock inputs have their trees, and wires kept straight to a block stay as they are. The
+# partition's outputs all leave a buffer or a register already, so it buffers its inputs alone.
+proc buffer_bare_ports {{with_outputs 1}} {
     global buffer_master
     set block [ord::get_db_block]
-    set bare {}
+    set bare_inputs {}
+    set bare_outputs {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]] || $net eq "NULL"} {
+        if {$net eq "NULL" || [string match clk_* [$bterm getName]] || [$net isDoNotTouch]} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend bare $net
-                break
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend bare_inputs $net
+                    break
+                }
+            }
+        } elseif {$with_outputs && [$bterm getIoType] eq "OUTPUT"} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                lappend bare_outputs $net
             }
         }
     }
-    foreach net $bare {
+    foreach net $bare_inputs {
         insert_buffer -net [$net getName] -buffer_cell $buffer_master -buffer_name input_buffer \
             -net_name input_net
     }
+    foreach net $bare_outputs {
+        insert_buffer -net [$net getName] -buffer_cell $buffer_master -buffer_name output_buffer \
+            -net_name output_net
+    }
     detailed_placement
     global_connect
-    puts "route: [llength $bare] inputs buffered at their ports"
+    puts "route: [llength $bare_inputs] inputs and [llength $bare_outputs] outputs buffered at their ports"
 }
 
 # Fill the rows with decap and filler cells before detailed routing

@@ -11,7 +11,7 @@ source $platform_dir/setRC.tcl
 prepare_repair $port_layers
 
 # Buffer the bare inputs
-buffer_bare_inputs
+buffer_bare_ports 0
 
 # Route globally once more and stop on overflow
 stop_on_overflow $out [route_globally $out congestion]
