@@ -52,7 +52,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets scan-shift scan-shift-bad signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad scan-shift scan-shift-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -357,6 +357,8 @@ test:
 test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad
 
 # Full sign-off
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, for a release.
+SIGNOFF_FLAGS ?=
 # Every level is rebuilt to its stream, the partition first, and every part runs. The target
 # fails while any part fails or is missing. One sign-off run at a time, because a whole run
 # takes most of the machine's memory.
@@ -371,14 +373,15 @@ signoff:
 	        echo "signoff: $$level has no routed GDS, so signoff/$$level.toml cannot run whole"; \
 	        failed="$$failed $$level-gds"; \
 	    else \
-	        signoff run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level || failed="$$failed $$level"; \
+	        signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$$level || failed="$$failed $$level"; \
 	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
 # Project scripts outside sign-off
-own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift
+own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
+    check-block-ports
 	bash tests/run_phase.sh
 	bash tests/run_reset_x.sh
 
@@ -441,6 +444,23 @@ scan-shift-bad:
 	@mkdir -p $(BUILD_DIR)/checks/scan
 	! env $(SCAN_VARIABLES) SCAN_CUT=1 bash tests/scan_shift.sh port | tee $(BUILD_DIR)/checks/scan/cut.log
 	grep -q '^scan_shift: chain 0 FAIL' $(BUILD_DIR)/checks/scan/cut.log
+
+# Buffers behind the top's wires kept straight to the partitions
+# Sign-off reads a partition at the top as its abstract and sees no buffer behind these ports,
+# so this check reads both layouts and stands in for that item.
+check-block-ports:
+	python3 tests/check_block_ports.py $(NOC_DIR)/final/monsoon_noc.def $(PORT_DIR)/final/monsoon_port.def
+
+# Put a gate behind bank_rx_valid[1] in a copy of the partition
+check-block-ports-bad:
+	@mkdir -p $(BUILD_DIR)/checks/ports
+	@cell=$$(grep -m1 -E '^ +- bank_rx_valid\[1\] \( PIN ' $(PORT_DIR)/final/monsoon_port.def | sed -E 's/.*\) \( ([^ ]+) A \).*/\1/'); \
+	    sed -E "s/^( +- $$cell )[A-Za-z0-9_]+ /\1AND2x2_ASAP7_75t_R /" $(PORT_DIR)/final/monsoon_port.def \
+	        > $(BUILD_DIR)/checks/ports/gate_behind_pin.def; \
+	    echo "check-block-ports-bad: $$cell made an AND2 behind bank_rx_valid[1]"
+	! python3 tests/check_block_ports.py $(NOC_DIR)/final/monsoon_noc.def $(BUILD_DIR)/checks/ports/gate_behind_pin.def \
+	    | tee $(BUILD_DIR)/checks/ports/gate_behind_pin.log
+	grep -q 'bank_rx_valid\[1\] meets AND2x2' $(BUILD_DIR)/checks/ports/gate_behind_pin.log
 
 model:
 	bash model/run_models.sh

@@ -21,7 +21,7 @@ links the partition under each of the eight instances with the hierarchy
 kept, and reads the top's SPEF and the partition's SPEF once for each
 instance (``read_spef -path u_port<p>``). It then reads the top's
 constraints for mode ``func`` at one corner a session: ``slow`` reads the SS
-Liberty with the max-RC SPEF, ``fast`` the FF Liberty with the min-RC SPEF.
+Liberty and ``fast`` the FF Liberty, with the same SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,13 @@ the late and of the early arrivals. It prints the worst setup path of the
 bank link of port 0 and the setup and hold paths of the ring hop from port 3
 to port 7, so that you can compare them with the top's sign-off paths.
 
-It passes when no slack is negative, every driver has parasitics and the
-divider skew is at most 100 ps.
+It passes when no slack is negative, every driver that has a load has
+parasitics, no driver is partly annotated and the divider skew is at most
+100 ps. A driver with no load, such as the unused carry output of a half
+adder, has no wire to annotate; the script counts those apart and lists the
+first twenty drivers with a load that lack parasitics.
+
+The report is kept in ``build/flat/`` as a hand-off view.
 
 Clock figures
 -------------
@@ -177,6 +182,21 @@ in ``TARGETS_LEFS``).
 
 Note that this utilization takes the halos out as well, so it reads higher
 than the floorplan's figure, which takes out the macros alone.
+
+Ports behind the top's straight wires
+-------------------------------------
+
+Sign-off wants a buffer at every port that switches. At the top it reads
+each partition as its abstract and timing view, so a top port that is wired
+straight to a partition pin (the bank links) meets the block and not the
+buffer behind that pin. ``tests/check_block_ports.py`` stands in for that
+item. It reads the top's and the partition's DEF, finds the top ports whose
+nets reach only partition pins, and checks each partition pin that they
+reach: an input must reach buffers alone (buffers, delay cells or
+inverters), and an output must be driven by one. ``make check-block-ports``
+runs it on the final layouts. ``make check-block-ports-bad`` puts an AND2
+behind ``bank_rx_valid[1]`` in a copy of the partition's DEF and passes only
+when the check fails on it.
 
 Scan shift
 ----------

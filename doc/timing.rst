@@ -106,7 +106,16 @@ buffer, ahead of the tree, so that the divided clocks trail ``clk_core`` by
 the offset alone. They are therefore far from the mean ``clk_core``
 arrival, and the sign-off configuration lists them as registers clocked
 apart (``u_clocks.half_divider*`` and ``u_clocks.bank_divider*``), so that
-the port skew check leaves them out.
+the port skew check leaves them out. The divider path (the register, its
+clock driver and clock buffer, the bypass mux and the buffer at the ``_o``
+pin) is built in super-low Vt cells, which takes the loop from 255 to
+275 ps down to 157 to 165 ps at SS.
+
+The top's own divider is clocked the same way, through a buffer from the
+net that reaches the nearest partition's ``clk_core`` pin, so that the
+seventeen divider outputs leave together (66 ps apart at SS in flat
+timing). The top's divided tree is then delayed by delay buffers to
+119 ps behind its ``clk_core`` registers.
 
 When the partition stands alone, its divided clocks start at their ``_i``
 ports with no latency from the loop, because the timer finds no path from
@@ -116,6 +125,24 @@ partition's constraints add none. The partition's layout flow models the
 loop for its own repair, and the flat timing across the hierarchy, which
 reads both netlists, sees the divider, the ``_o`` pin, the short net at the
 top and the divided tree in one path.
+
+The two views disagree by the loop. With the divided leaves 119 ps behind
+the ``clk_core`` leaves in the die, the partition alone sees them the loop
+less 119 ps early, about 45 ps at SS. Each view therefore needs hold delay
+in its own direction: the die on paths from ``clk_core`` into a divided
+clock, the partition alone on paths the other way. The flow repairs hold
+in the die one corner a session with the loop as a source latency, and
+leaves the ports' hold to the partition's own view, because the loop's
+early and late values would otherwise count apart at a port's reference
+register and at the register behind the port.
+
+In the die a bank input's budget has the same problem on a longer path. Its
+reference register and the register behind the port are both clocked
+through the top's tree, a divider and the loop, about 650 ps at SS against
+230 ps in the partition alone, and the timer takes the early derate for the
+one and the late derate for the other. The partition's ECO stage therefore
+repairs the bank inputs with 20 ps more hold margin than the rest, which
+the flat timing confirms at both corners.
 
 Insertion delay
 ---------------
@@ -262,7 +289,12 @@ setting ``scan_enable`` to 0 before it reads the constraints. The layout
 flow leaves ``scan_en`` free, because repair does not buffer a net held by
 case analysis, and the enable fans out to every register. The flow
 therefore also times the shift paths at the core clock and repairs their
-hold. The scan flops keep their scan-input checks with the enable at 0, so
+hold. In the flow alone the free enable gets four core cycles (a multicycle
+path from ``scan_en``), because it changes only between shift and capture
+at the scan clock's period and is held at 0 in functional operation. As a
+one-cycle input it cost about 2,900 buffers of setup repair on its tree.
+The multicycle path is not in sign-off's constraints, which hold the enable
+constant in each mode, and the testbench holds it at 0 in every run. The scan flops keep their scan-input checks with the enable at 0, so
 sign-off times the shift paths in functional mode too. The scan pins have
 these budgets against ``clk_core``:
 
