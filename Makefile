@@ -357,17 +357,21 @@ test:
 test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad
 
 # Full sign-off
+# Every level is rebuilt to its stream, the partition first, and every part runs. The target
+# fails while any part fails or is missing. The project's own checks run beside the sign-off
+# runs, which go one at a time because a whole run takes much of the machine's memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, for a release.
 SIGNOFF_FLAGS ?=
-# Every level is rebuilt to its stream, the partition first, and every part runs. The target
-# fails while any part fails or is missing. One sign-off run at a time, because a whole run
-# takes most of the machine's memory.
 signoff:
 	@failed=""; \
-	for part in bench gds pictures early check-floorplan own-checks; do \
+	for part in bench gds pictures early check-floorplan; do \
 	    echo "signoff: $$part"; \
 	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
+	mkdir -p $(BUILD_DIR)/signoff; \
+	echo "signoff: own-checks, beside the sign-off runs, in $(BUILD_DIR)/signoff/own-checks.log"; \
+	{ $(MAKE) --no-print-directory own-checks > $(BUILD_DIR)/signoff/own-checks.log 2>&1; \
+	    echo $$? > $(BUILD_DIR)/signoff/own-checks.status; } & \
 	for level in monsoon_port monsoon_noc; do \
 	    if [ ! -f $(BUILD_DIR)/$$level/final/$$level.gds ]; then \
 	        echo "signoff: $$level has no routed GDS, so signoff/$$level.toml cannot run whole"; \
@@ -376,6 +380,9 @@ signoff:
 	        signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$$level || failed="$$failed $$level"; \
 	    fi; \
 	done; \
+	wait; \
+	grep -E '(PASS|FAIL)' $(BUILD_DIR)/signoff/own-checks.log | grep -v '^\s*$$' | tail -40 || true; \
+	if [ "$$(cat $(BUILD_DIR)/signoff/own-checks.status 2>/dev/null)" != 0 ]; then failed="$$failed own-checks"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
