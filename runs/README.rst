@@ -125,6 +125,69 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - 0.7956 words per cycle on the shuffle
+   * - R11 ``r11-hold-classes.rst``
+     - partition
+     - final
+     - +47.5
+     - 0
+     - +28.7 / +7.2
+     - 0
+     - 0
+     - 59.0%, 3,823 hold cells (was about 13,900)
+   * - R11
+     - partition
+     - final, divider path in SLVT
+     - +70.0
+     - 0
+     - +9.0 / -6.3
+     - 0
+     - 0
+     - 58.5%, 3,256 hold cells
+   * - R12 ``r12-layout-checks.rst``
+     - both
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     - scan shift and clock figure scripts rewritten
+   * - R13 ``r13-bench-tests.rst``
+     - both
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - partition mutants 28 of 30
+   * - R14 ``r14-closure.rst``
+     - partition
+     - final after ECO
+     - +48.0
+     - 0
+     - +46.3 / +13.3
+     - 0
+     - 0
+     - 58.9%, 3,972 hold cells; SIGNOFF PASS
+   * - R14
+     - top
+     - final
+     - +59.4
+     - 0
+     - -183.2 / -118.7 (bank inputs, partition view)
+     - 0
+     - 0
+     - 446 hold cells
+   * - R14
+     - flat
+     - flat timing
+     - +39.7
+     - 0
+     - +30.7 / +1.7
+     -
+     -
+     - divider skew 66.4 ps at SS
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
