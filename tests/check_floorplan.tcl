@@ -324,7 +324,7 @@ foreach inst $cells {
         incr scan_flops
     }
 }
-# Return the scan inputs and ports that a net reaches through buffers and inverters
+# Return the scan inputs and ports that a net reaches through buffers, inverters and lockup latches
 proc reached {net} {
     set pins {}
     set ports {}
@@ -342,7 +342,8 @@ proc reached {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend pins $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master]
+                || ([string match DLL* $master] && [[$iterm getMTerm] getName] eq "D")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
