@@ -392,6 +392,10 @@ stays open and why. In short:
   on random destinations (0.8353), which the architecture bounds.
 * partition utilization after routing (58.9% against 54% within 3 points).
 
+The top samples the synchronized ``rst_bank_n`` only in phase-0 cycles, so
+hold that pin low for at least four ``clk_core`` cycles. A shorter pulse can
+be missed, although the interface document allows two cycles.
+
 Bank-link inputs in the die are timed by flat timing, which counts their
 budget from the bank registers' own mean clock arrival. Use the flat timing
 report, not the top's sign-off slack, for these pins.
