@@ -52,7 +52,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad scan-shift scan-shift-bad signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad phase reset-x scan-shift scan-shift-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -370,7 +370,7 @@ signoff:
 	done; \
 	mkdir -p $(BUILD_DIR)/signoff; \
 	echo "signoff: own-checks, beside the sign-off runs, in $(BUILD_DIR)/signoff/own-checks.log"; \
-	{ $(MAKE) --no-print-directory own-checks > $(BUILD_DIR)/signoff/own-checks.log 2>&1; \
+	{ $(MAKE) -k --no-print-directory own-checks > $(BUILD_DIR)/signoff/own-checks.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/own-checks.status; } & \
 	for level in monsoon_port monsoon_noc; do \
 	    if [ ! -f $(BUILD_DIR)/$$level/final/$$level.gds ]; then \
@@ -388,8 +388,13 @@ signoff:
 
 # Project scripts outside sign-off
 own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
-    check-block-ports
+    check-block-ports phase reset-x
+
+# Divider phase and four-state reset simulations
+phase:
 	bash tests/run_phase.sh
+
+reset-x:
 	bash tests/run_reset_x.sh
 
 # Flat timing across the eight partitions and the top
