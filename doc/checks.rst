@@ -378,11 +378,9 @@ Seen to fail
 Results on the routed layouts
 -----------------------------
 
-These runs are on the routed layouts of run R08 (partition netlist from its
-rebuild after the divider driver was renamed), with the parasitics that the
-final stage extracted. The scan shift and clock figure rows come from run
-R12, whose rebuild of the same sources gives the same flow figures. The kit
-has one set of extraction rules, so both corners read the same parasitics.
+These are the results of release run R15 on its routed layouts, with the
+parasitics that the final stages extracted. The kit has one set of
+extraction rules, so both corners read the same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -390,44 +388,25 @@ has one set of extraction rules, so both corners read the same parasitics.
    * - Check
      - Result
    * - flat timing, SS
-     - FAIL: worst setup +13.9 ps (crossbar allocator), worst hold -288.2 ps
-       at the scan input of the top's divider reset register, clk_bank of
-       each partition to itself -21.6 to -25.1 ps at the bank inputs, and
-       634 drivers of the top without parasitics; divider skew 45.2 ps
+     - pass: worst setup +39.7 ps, worst hold +30.7 ps, divider skew
+       66.4 ps, 592 drivers unannotated and none of them with a load
    * - flat timing, FF
-     - FAIL: worst setup +303.2 ps, worst hold -182.6 ps at the same scan
-       input, clk_bank to itself -19.2 to -22.2 ps, the same 634 drivers;
-       divider skew 28.9 ps
+     - pass: worst setup +326.5 ps, worst hold +1.7 ps, divider skew 30.8 ps
+   * - clock figures, flat and partition, SS and FF
+     - pass: clk_core skew 26.4 ps within a partition and 55.3 ps across the
+       hierarchy at SS, 62.7 ps between the seventeen divider outputs; mean
+       insertion 509.7 ps on clk_core and 643.4 and 631.1 ps on the half and
+       quarter rate, under the 595 and 714 ps targets
    * - targets, partition
-     - FAIL on utilization 65.3% (54% within 3 points); SLVT 4.5%, routing
-       within M6
+     - FAIL on utilization 58.9% (54% within 3 points); SLVT share and
+       routing within M6 pass
    * - targets, top
-     - pass: channels 11.664 um (pairs) and 11.832 um (rows), 3.888 and
-       4.104 um to the notch walls, SLVT 3.9%, routing within M7
-   * - scan shift, partition
-     - pass at SS and FF, four chains of 3,210 flops each
-   * - scan shift, top, SS
-     - FAIL, chain 32 shifts through 1,498 of its 1,499 flops, because of a
-       shift-mode hold miss from ``u_clocks.half_divider`` to
-       ``u_clocks.top_div_rst_n``
-   * - scan shift, top, FF
-     - FAIL, every partition chain turns to X near its start, where the
-       ``u_ring`` registers of each partition miss hold in shift by about
-       21 ps, and chain 32 fails as at SS
-   * - clock figures, flat, SS
-     - FAIL on the divider outputs, 102.4 ps apart. ``clk_core`` leaves at
-       473.1 to 521.2 ps (mean 496.9 against 595), 34.2 ps of skew within
-       each partition and 48.2 ps across the hierarchy. Half-rate leaves at
-       a mean of 620.3 ps and quarter-rate leaves at 614.0 ps (against 714),
-       47.1 and 20.6 ps across the hierarchy
-   * - clock figures, flat, FF
-     - pass, divider outputs 54.0 ps apart, ``clk_core`` skew 15.4 ps within
-       a partition and 26.6 ps across the hierarchy
-   * - clock figures, partition
-     - pass at SS and FF, ``clk_core`` skew 34.2 and 15.4 ps
-
-The flat runs time 61 clock pairs, every pair among ``clk_core``, the top's
-``clk_half`` and each partition's ``clk_half`` and ``clk_bank`` that has a
-path. Every cross-ratio pair meets setup and hold at both corners; the
-failures are within ``clk_core`` (a scan input) and within each partition's
-``clk_bank`` (the bank inputs).
+     - pass: channels, SLVT share and routing within M7
+   * - scan shift, both levels, SS and FF
+     - pass: four partition chains of 3,210 flops, 34 top chains
+   * - block ports
+     - pass: a buffer behind each of the 552 partition pins that the top's
+       bank-link ports reach
+   * - floorplan, both levels
+     - pass with the check of commit 38a2e95; the run's own check stopped
+       at the first lockup latch of chain 0

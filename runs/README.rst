@@ -188,19 +188,32 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - divider skew 66.4 ps at SS
+   * - R15 ``r15-release.rst``
+     - both
+     - sign-off from a clean checkout
+     - +52.2 (partition, sign-off)
+     - 0
+     - +12.6 (partition, sign-off)
+     - 0
+     - 0
+     - partition SIGNOFF PASS; TOP_ROW
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
 each. The partition failed slack, electrical, gatesim and mutants, with
 0.343% of static IR drop and 29.8 mW on the workload; the top failed
 gatesim, structure, slack, electrical, levels and goals, with 0.457% of IR
-drop. ``signoff.csv`` holds the figures that those runs recorded, with
-the bench figures of both levels renewed by R10.
+drop.
 
 R13 (``r13-bench-tests.rst``) added bench checks for the partition's
 surviving mutants and for each reset pin alone, in mid-traffic and in the
 first cycle after it. The partition's draw went from 24 to 28 of 30
 caught, and every new check passes on the RTL.
 
-The pictures ``monsoon_noc_final.png`` and ``monsoon_port_final.png`` are
-the routed levels of R08.
+R14 (``r14-closure.rst``) took both levels through the clock, scan and
+port fixes to a passing flat timing and a passing partition sign-off, and
+R15 (``r15-release.rst``) is the release run from a clean checkout, whose
+figures ``signoff.csv`` now holds.
+
+The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
+``monsoon_port_final.png`` are the routed levels of R15.
