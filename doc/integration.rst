@@ -219,12 +219,12 @@ shared between them:
    * - Level
      - Share of the 3%
      - At 0.7 V
-     - Result in R09 (estimate)
+     - Result in R15 (estimate)
    * - top, from the M7 straps to the partitions' supply pins and the top's
        cells
      - 2.25%
      - about 16 mV
-     - 0.457% (3.20 mV)
+     - 0.379% (2.65 mV)
    * - partition, from its M6 supply pins to its cells
      - 0.75%
      - about 5 mV

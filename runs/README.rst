@@ -196,7 +196,7 @@ hold, from the flow's own timing unless the record says otherwise.
      - +12.6 (partition, sign-off)
      - 0
      - 0
-     - partition SIGNOFF PASS; TOP_ROW
+     - partition SIGNOFF PASS; top SIGNOFF OPEN, 26 passed
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed

@@ -2,7 +2,7 @@ R15: release run from a clean checkout
 ======================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once in a fresh clone of commit
-3324df1, with an empty build folder. It rebuilt both levels from synthesis
+3324df1, with an empty build folder, in 117 minutes. It rebuilt both levels from synthesis
 to GDS with the hand-off views and pictures, ran the bench, the early
 sign-off of both levels and the floorplan checks, then the whole sign-off
 run of the partition and of the top with the project's own checks beside
@@ -14,7 +14,7 @@ Sign-off
 .. code-block:: text
 
    SIGNOFF PASS monsoon_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-   TOP_VERDICT
+   SIGNOFF OPEN monsoon_noc (not signed off): 26 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table:: Figures of the partition's run
    :header-rows: 1
@@ -36,7 +36,30 @@ Sign-off
    * - lines, branches, mutants
      - 99.4%, 98.7%, 28 of 30 (93%)
 
-TOP_FIGURES
+The top's open items are the three rows of ``signoff/pending``: hold at
+the 2,176 bank-link inputs (-183.2 ps at SS, -118.7 ps at FF, -70.1 ps in
+mode shift) and the buffers at the 4,416 bank-link ports, both judged
+through the partition's views, and the shuffle throughput goal (0.7956).
+DRC took 51 minutes of the top's run and passed, and the levels check
+passed on the partition's run of the same stream.
+
+.. list-table:: Figures of the top's run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +109.7 ps
+   * - static IR drop
+     - 0.379% (2.65 mV), limit 2.25%
+   * - power on the shuffle's window, partitions included
+     - 252.8 mW
+   * - die area
+     - 197,544 um2, goal at most 197,600 um2
+   * - clock slew, port skew
+     - 26.4 ps, 114.1 ps (the bank-link ports' registers sit in the partitions)
+   * - lines, branches, mutants
+     - 99.1%, 98.4%, 26 of 30 (87%)
 
 Own checks
 ----------
@@ -81,3 +104,6 @@ flops, and the top's floorplan check did not run after it. Commit 38a2e95
 lets the check trace through the latches. Run by hand on the same
 placements, it passes at both levels: 27 items in the partition with four
 whole chains of 3,210 flops, and 53 items at the top.
+
+The target ended in ``signoff: FAILED: check-floorplan own-checks``, for
+the two reasons above and the utilization target.
