@@ -215,7 +215,8 @@ module monsoon_port_route #(
 
     // Age the waiting heads
     // A head that is not waiting is kept younger than every waiting head, so a head is already
-    // the youngest in the cycle that it starts to wait and the order needs no update then.
+    // the youngest in the cycle that it starts to wait. Two heads that wait for nothing return
+    // to link order, so heads that start waiting in the same cycle go lower link first.
     integer row;
     integer column;
 
@@ -229,6 +230,8 @@ module monsoon_port_route #(
                         older[row][column] <= 1'b0;
                     end else if (waiting[row] && !waiting[column]) begin
                         older[row][column] <= 1'b1;
+                    end else if (!waiting[row] && !waiting[column]) begin
+                        older[row][column] <= row < column;
                     end
                 end
             end

@@ -131,20 +131,26 @@ module monsoon_noc_clocks (
         end
     end
 
-    // Align the bank reset
-    // Sampling in phase 0 makes the partitions' own copy change on an edge that begins
-    // phase 3, which is no divided-clock edge, and holds it for a whole clk_bank cycle.
+    // Collect the bank reset over a clk_bank cycle
+    // A pulse of two cycles can fall between two phase-0 samples, so every low cycle is kept
+    // until the next phase-1 cycle, where the partition copies take it.
     always @(posedge core_clk) begin
-        if (phase == 2'd0) begin
+        if (phase == 2'd1) begin
             bank_aligned_n <= bank_sync_n;
+        end else begin
+            bank_aligned_n <= bank_aligned_n && bank_sync_n;
         end
     end
 
     // Partition reset pipelines
+    // Taking the bank reset in phase 1 makes the partitions' own copy change on an edge that
+    // begins phase 3, which is no divided-clock edge, and holds it for a whole clk_bank cycle.
     always @(posedge core_clk) begin
         port_div_rst_n <= {8{div_release}};
         port_rst_n <= {8{logic_release}};
-        port_bank_rst_n <= {8{bank_aligned_n}};
+        if (phase == 2'd1) begin
+            port_bank_rst_n <= {8{bank_aligned_n}};
+        end
     end
 
     // Top reset pipelines
