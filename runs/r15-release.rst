@@ -70,11 +70,13 @@ Own checks
    * - Check
      - Result
    * - flat timing, SS and FF
-     - pass: worst setup +39.7 and +326.5 ps, worst hold +30.7 and +1.7 ps,
-       divider skew 66.4 and 30.8 ps, 0 loaded drivers without parasitics
+     - pass: worst setup +39.6 and +302.7 ps, worst hold +37.0 and +1.9 ps,
+       divider skew 68.8 and 32.4 ps, 0 loaded drivers without parasitics
    * - clock figures, flat and partition, SS and FF
-     - pass: clk_core skew 26.4 ps within a partition and 55.3 ps across the
-       hierarchy at SS, 62.7 ps between the seventeen divider outputs
+     - pass: skew within a partition as in the table below; clk_core skew
+       54.5 ps across the hierarchy at SS, 64.9 ps between the seventeen
+       divider outputs; mean insertion 509.6 ps on clk_core, 643.0 and
+       631.0 ps on the half and quarter rate at SS
    * - scan shift, both levels, SS and FF
      - pass: 4 chains of 3,210 flops in the partition, 34 chains at the top
    * - block ports
@@ -88,6 +90,37 @@ Own checks
      - pass: the seventeen divider outputs first rise together in phase 0
        after power-up and after align at each of the four phases, 0
        mismatches; no control output unknown after reset
+
+The clock script files every leaf under its partition and clock, so it
+gives the skew within a partition for each of the three functional clocks,
+both flat across the top and the eight partitions and for the partition
+alone from its own pins. Flat, the half and quarter rate clocks of
+partition ``p`` are ``clk_half_p<p>`` and ``clk_bank_p<p>``, and the table
+gives the worst of the eight partitions.
+
+.. list-table:: Skew within a partition in ps, limit 80 ps
+   :header-rows: 1
+
+   * - Clock
+     - Flat, SS
+     - Alone, SS
+     - Flat, FF
+     - Alone, FF
+   * - ``clk_core``
+     - 26.4
+     - 26.4
+     - 15.6
+     - 15.6
+   * - ``clk_half``
+     - 3.8
+     - 3.8
+     - 4.5 (port 7, 4.4 in the others)
+     - 4.4
+   * - ``clk_bank``
+     - 4.6
+     - 4.6
+     - 4.1
+     - 4.1
 
 Not as planned
 --------------
@@ -107,3 +140,85 @@ whole chains of 3,210 flops, and 53 items at the top.
 
 The target ended in ``signoff: FAILED: check-floorplan own-checks``, for
 the two reasons above and the utilization target.
+
+Corrected figures
+-----------------
+
+The first version of this record and of the README gave the project's own
+flat timing and clock figures of run R14, not those of this run. R14
+measured them on the layouts of commit 9c36c5c, before the top's route
+stage buffered the top's own ports and padded the AXI4-Lite inputs for
+shift (commit ffb3056). The release layouts carry both changes, and the
+reports of this run were not read when the record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Was (R14 layouts)
+     - Is (R15)
+   * - flat worst setup, SS and FF
+     - +39.7, +326.5 ps
+     - +39.6, +302.7 ps
+   * - flat worst hold, SS and FF
+     - +30.7, +1.7 ps
+     - +37.0, +1.9 ps
+   * - flat divider skew, SS and FF
+     - 66.4, 30.8 ps
+     - 68.8, 32.4 ps
+   * - skew between the seventeen divider outputs, clock script, SS
+     - 62.7 ps
+     - 64.9 ps
+   * - clk_core skew across the hierarchy, SS
+     - 55.3 ps
+     - 54.5 ps
+   * - mean insertion at SS, clk_core, half, quarter rate
+     - 509.7, 643.4, 631.1 ps
+     - 509.6, 643.0, 631.0 ps
+
+The evidence is in the logs of the two runs. The commands that
+``flat-timing-slow``, ``flat-timing-fast``, ``clock-figures-slow`` and
+``clock-figures-fast`` run are the same in commits 3324df1 and 63b7a66,
+and R14's logs show the same scripts reading the final netlists and
+parasitics of its own build, so only the layouts differ:
+
+* R14's flat timing at SS found its worst hold at an AXI4-Lite register,
+  where the padding of commit ffb3056 later added hold margin. This run
+  finds it in a partition's gearbox:
+
+  .. code-block:: text
+
+     R14:  hold worst 30.7 ps at u_axi.access_write_data[26]$_DFFE_PP_/D
+     R15:  hold worst 37.0 ps at u_port7/u_gearbox.g_link[0].u_rx.beat_data[0]$_DFF_P_/D
+
+* The top's route stage of this run reports 37 inputs and 1 output
+  buffered at their ports and the AXI4-Lite inputs repaired with 104.4 ps
+  more hold margin, where R14's top logged no such lines. The top's final
+  setup slack in the flow's timing went from +128.2 ps to +59.4 ps at SS.
+* The partition's final netlist, parasitics and DEF of this run match by
+  checksum those of R14's last rebuild, and its stage log matches that of
+  the 9c36c5c build but for the wording of one line.
+* Run by hand on R14's top (the 9c36c5c layout, which its build folder
+  still holds) with this run's partition, the flat timing at SS and FF and
+  the clock script at SS print R14's reports again, line for line: hold
+  +30.7 and +1.7 ps, divider skew 66.4 and 30.8 ps, clk_core skew 55.3 ps
+  across the hierarchy and 62.7 ps between the divider outputs.
+* Run by hand on this run's layouts, the clock script prints the figures
+  of the run's own-check log, line for line, at both corners and for both
+  levels.
+
+The runs by hand used the commands that ``make -n`` prints for these
+targets with ``BUILD_DIR`` set to the build folder that was read, and
+wrote their output elsewhere, so that make rebuilt nothing.
+
+Reproducing the release
+-----------------------
+
+The ``make signoff`` of this run ended FAILED on the two faults of the
+project's own scripts described above, not on the design. Commit 63b7a66
+carries both fixes (38a2e95 and 865f241) and builds its layouts from files
+identical to those of 3324df1, since the commits in between change
+documents, records, the floorplan check and the sign-off target alone. A
+clean ``make signoff`` of 63b7a66 in a fresh clone with an empty build
+folder gives the sign-off verdicts and figures above and the own-check
+figures of this record. Use that commit to reproduce release 1.0.
