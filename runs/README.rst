@@ -181,7 +181,7 @@ hold, from the flow's own timing unless the record says otherwise.
      - 446 hold cells
    * - R14
      - flat
-     - flat timing
+     - flat timing, layouts of 9c36c5c
      - +39.7
      - 0
      - +30.7 / +1.7
@@ -197,6 +197,15 @@ hold, from the flow's own timing unless the record says otherwise.
      - 0
      - 0
      - partition SIGNOFF PASS; top SIGNOFF OPEN, 26 passed
+   * - R15
+     - flat
+     - flat timing, release layouts
+     - +39.6
+     - 0
+     - +37.0 / +1.9
+     -
+     -
+     - divider skew 68.8 ps at SS
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -211,9 +220,13 @@ first cycle after it. The partition's draw went from 24 to 28 of 30
 caught, and every new check passes on the RTL.
 
 R14 (``r14-closure.rst``) took both levels through the clock, scan and
-port fixes to a passing flat timing and a passing partition sign-off, and
-R15 (``r15-release.rst``) is the release run from a clean checkout, whose
-figures ``signoff.csv`` now holds.
+port fixes to a passing flat timing and a passing partition sign-off. Its
+flat timing and clock figures were measured on the layouts of commit
+9c36c5c, before the top's route stage buffered its own ports and padded
+the AXI4-Lite inputs. R15 (``r15-release.rst``) is the release run from a
+clean checkout, whose figures ``signoff.csv`` now holds. Its flat row is
+from the run's own reports on the release layouts, which the README and
+R15 first gave with R14's figures.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R15.
