@@ -388,15 +388,17 @@ extraction rules, so both corners read the same parasitics.
    * - Check
      - Result
    * - flat timing, SS
-     - pass: worst setup +39.7 ps, worst hold +30.7 ps, divider skew
-       66.4 ps, 592 drivers unannotated and none of them with a load
+     - pass: worst setup +39.6 ps, worst hold +37.0 ps, divider skew
+       68.8 ps, 592 drivers unannotated and none of them with a load
    * - flat timing, FF
-     - pass: worst setup +326.5 ps, worst hold +1.7 ps, divider skew 30.8 ps
+     - pass: worst setup +302.7 ps, worst hold +1.9 ps, divider skew 32.4 ps
    * - clock figures, flat and partition, SS and FF
-     - pass: clk_core skew 26.4 ps within a partition and 55.3 ps across the
-       hierarchy at SS, 62.7 ps between the seventeen divider outputs; mean
-       insertion 509.7 ps on clk_core and 643.4 and 631.1 ps on the half and
-       quarter rate, under the 595 and 714 ps targets
+     - pass: skew within a partition at most 26.4 ps on ``clk_core``,
+       3.8 ps on ``clk_half`` and 4.6 ps on ``clk_bank`` at SS, flat and
+       alone; 54.5 ps on ``clk_core`` across the hierarchy at SS, 64.9 ps
+       between the seventeen divider outputs; mean insertion 509.6 ps on
+       ``clk_core`` and 643.0 and 631.0 ps on the half and quarter rate,
+       under the 595 and 714 ps targets
    * - targets, partition
      - FAIL on utilization 58.9% (54% within 3 points); SLVT share and
        routing within M6 pass

@@ -80,9 +80,9 @@ against its own divided clocks. The loop is complete inside the block and
 needs no connection from you.
 
 The divided tree must fit into the 119 ps together with the divider path.
-In R14 the divided leaves trailed the ``clk_core`` leaves by 134 ps
-(``clk_half``) and 121 ps (``clk_bank``) at SS, measured flat across the
-top and the eight partitions by the project's clock script.
+In release run R15 the divided leaves trailed the ``clk_core`` leaves by
+133 ps (``clk_half``) and 121 ps (``clk_bank``) at SS, measured flat across
+the top and the eight partitions by the project's clock script.
 
 Scan clock
 ~~~~~~~~~~

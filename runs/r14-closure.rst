@@ -6,7 +6,10 @@ but the top, the flat timing and sign-off still failed. This run took both
 levels through three rebuilds, each from the committed sources, with the
 flat timing, the project's clock, scan and target checks and the sign-off
 runs on the last one (commit 9c36c5c for the layouts, with the top's port
-and shift changes of the next section rebuilt after it).
+and shift changes of the next section rebuilt after it). The flat timing
+and clock figures below were measured on the 9c36c5c layouts, before those
+port and shift changes, and were not measured again on the rebuild. R15
+gives them for the release layouts.
 
 Divider skew
 ------------
