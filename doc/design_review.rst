@@ -6,7 +6,9 @@ had taken no part in it. They worked concrete cases through it and reported
 only faults they could show. DR-1 to DR-13 come from the first review and
 DR-14 to DR-18 from the second, which looked at the fixes of the first. The
 fixes are in the specification and the interface document. Where a later
-finding replaced an earlier fix, the table says so.
+finding replaced an earlier fix, the table says so. The last column names
+the check that the review asked for. The checks that were made, and
+their results, follow in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +18,7 @@ finding replaced an earlier fix, the table says so.
      - Severity
      - Failing case
      - Fix
-     - Covered by
+     - Check asked for
    * - DR-1
      - high
      - Banks 0.0 and 1.0 each issue a long batch of reads to the other. Each
@@ -191,5 +193,171 @@ finding replaced an earlier fix, the table says so.
        transfers.
      - Workload run, ``FIGURE port_words_per_cycle``.
 
-None of the covering runs has been made yet. Their results go into
-``runs/`` as they are made.
+Coverage at release 1.0
+-----------------------
+
+The bench runs named below are the twelve runs of the testbench. Release
+run R15 ran all twelve on the RTL and on the synthesized and routed
+netlists, in the sign-off runs of both levels, and every one passed. The
+protocol models were run when they were written, with the results in the
+Protocol models document, and run neither in CI nor in sign-off. A finding
+is partly covered where a named part of its case is not exercised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - Id
+     - Covered by
+     - Result
+     - Status
+   * - DR-1
+     - Message model, whose checks include deadlock freedom. Bench run
+       ``crossing``: banks 0 and 8 (ports 0 and 1) send each other 24
+       READs, bank 8's tx link stalls, and completions must still reach
+       bank 0 during the stall.
+     - model: no error in 2,674,257 states; ``crossing`` passes (R15)
+     - covered
+   * - DR-2
+     - Bench run ``workload`` (``FIGURE port_words_per_cycle``). Bench run
+       ``streams``: one-word streams at 1 and 8 ring hops, each judged
+       against 16 words over its own measured credit loop, and the loop's
+       growth of about 2 core cycles a hop.
+     - 0.7956 against 0.99, open (``signoff/pending``); streams pass at
+       0.617 and 0.400 with loops of 28 and 44 cycles (R15)
+     - partly: no check compares the streams with the specification's
+       ceilings (0.67 and 0.42, loops of 24 and 38 cycles)
+   * - DR-3
+     - Route model, whose checks include age order, and which found this
+       case when age order was replaced by a fixed priority. Bench run
+       ``starvation``: one link sends five-word packets against four-word
+       writes from the other seven links of its port to one destination
+       port, at two pairs of ports.
+     - model: no error in 2,870,104 states; worst wait 38 clk_bank cycles
+       against 64 (``FIGURE long_packet_wait_cycles``, R15)
+     - partly: one-word packets, the shortest, are not run against the
+       long one
+   * - DR-4
+     - Four-state reset simulation (``tests/run_reset_x.sh``). Divider
+       phase simulation (``tests/run_phase.sh``). Bench run ``reset_core``,
+       whose link and AXI4-Lite outputs must go quiet during the whole
+       reset, which they can do only while the dividers run.
+     - no control output unknown in 400 cycles after reset; phase test 0
+       mismatches; ``reset_core`` passes (R15). R13 saw ``reset_core`` fail
+       with the dividers stopped one cycle after ``rst_n`` falls.
+     - covered
+   * - DR-5
+     - Bench run ``reset_bank``: the bank reset cuts packets on most rx
+       links in mid-traffic, drops a held command and is followed at once
+       by a READ. The message model covers the epoch rule but takes a
+       packet partly received as never sent.
+     - passes (R15); R13 saw it fail on mutants 17 and 23
+     - covered
+   * - DR-6
+     - Divider phase simulation with align at each of the four phases.
+       Bench run ``align``: pulses in phase and 1, 2 and 3 cycles out of
+       phase in mid-traffic, each recorded in ``STATUS`` and cleared.
+     - 0 mismatches at each phase; ``align`` passes (R15)
+     - covered
+   * - DR-7
+     - Bench run ``short``: one-word packets from every bank.
+     - 1.0000 words per core cycle against at least 0.98 (R15)
+     - covered
+   * - DR-8
+     - Bench run ``reads`` with ``+answer_cycles=1``.
+     - 0.5543 of full read rate against 0.5981 at the measured answer
+       time of 4 core cycles, which passes at 0.9 of it (R05, R15)
+     - covered
+   * - DR-9
+     - Bench run ``credit``: an excess token at a full counter, a
+       duplicated token that overflows a share, a two-token slot, and
+       duplicated tokens on the shares of ``tests/cases``.
+     - every packet over a share is dropped and counted, and the shares
+       take 16 words again; passes (R15)
+     - covered
+   * - DR-10
+     - First synthesis (R01) and placement (R02). The project's targets
+       check on the partition.
+     - 37,304 cells; 53.9% placed, 58.9% routed against 54% within 3
+       points, which fails and is open (R15)
+     - covered
+   * - DR-11
+     - Sign-off IR check at both levels.
+     - partition 0.343% against 0.75%, top 0.379% against 2.25%, both
+       estimates without a bump map (R15)
+     - covered
+   * - DR-12
+     - Bench run ``latency``: reads and writes of 0 to 4 data words on an
+       idle network.
+     - 7 clk_bank cycles against at most 9 (``FIGURE
+       bank_latency_cycles``, R15)
+     - covered
+   * - DR-13
+     - Top sign-off timing in mode ``func``. Flat timing, which prints the
+       bank-link path of port 0 against ``clk_bank_p0`` (4,000 ps) and the
+       ring hop from port 3 to port 7 against ``clk_half_p7`` (2,000 ps).
+     - top setup +109.7 ps; top hold at the bank-link inputs open as a
+       fault of the check; flat timing meets at SS and FF (R15)
+     - partly: the path-by-path comparison of the two has not been made
+   * - DR-14
+     - Bench run ``mailbox``: every bank of port 3 holds the last beat of a
+       final packet, and the barrier count must stay 0 until the beats
+       move; two final packets back to back into every bank.
+     - passes (R15); R13 saw it fail on mutant 96
+     - covered
+   * - DR-15
+     - Bench run ``mailbox``: 24 descriptors with random source banks, so
+       ports take commands in turn. Bench run ``reset_bank``: a command
+       held on a stalled bank, and the port takes the next one.
+     - passes (R15)
+     - partly: no run starts several descriptors for one source bank on
+       purpose
+   * - DR-16
+     - Bench run ``reset_bank``: two bank resets in mid-traffic, at least
+       8,400 core cycles apart, with a completion cut on the crossbar and a READ
+       at once after the second. Message model with up to two bank
+       resets.
+     - old-epoch completions discarded and the new READ gets its own
+       data; passes (R15); model: no error
+     - partly: no reads at full rate follow the resets
+   * - DR-17
+     - Divider phase simulation with align at each of the four phases.
+     - 0 mismatches at each phase (R15)
+     - partly: the simulations release ``rst_n`` at fixed offsets from
+       phase 0, so release at every phase is not exercised
+   * - DR-18
+     - Bench run ``workload`` (``FIGURE port_words_per_cycle``).
+     - 0.7956 against 0.99, open after three attempts (R04, R10,
+       ``signoff/pending``)
+     - covered, goal not met
+
+Defects found after release 1.0
+-------------------------------
+
+Two defects were found after release 1.0 by reading the RTL against the
+interface document. No check of release 1.0 exercised either case: the
+bench holds ``rst_bank_n`` low for 8 or more core cycles, and the route
+model lets one head arrive a cycle, so that a tie cannot occur there. Both
+are listed and fixed in release 1.1, by a functional ECO on the release 1.0
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Covered by
+     - Result in release 1.1
+   * - D-1
+     - The top samples the synchronized ``rst_bank_n`` only in phase-0
+       cycles, so a pulse of two or three ``clk_core`` cycles can be lost,
+       where the interface allows two.
+     - new bank-reset pulse checks in bench run ``reset_bank``
+     - *to be entered after the release 1.1 run*
+   * - D-2
+     - Heads to one destination that start waiting in the same cycle keep
+       the order that their links last had, where the interface orders
+       them by link, lower first.
+     - a new same-cycle head check in bench run ``starvation``
+     - *to be entered after the release 1.1 run*
