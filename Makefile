@@ -31,6 +31,10 @@ $(MACRO_LEF_DIR)/%.lef: $(PLATFORM_LEF)/%.lef flow/common/macro_lef.py
 	@mkdir -p $(@D)
 	python3 flow/common/macro_lef.py $< $@
 
+# Abstracts that each level reads
+PORT_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS)))
+NOC_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) $(PORT_DIR)/views/monsoon_port.lef
+
 # Streams of the kit's cells
 # The memories have no stream in the kit and stay as their abstracts.
 PYTHON_EXE ?= python3
@@ -52,7 +56,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad phase reset-x scan-shift scan-shift-bad signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad phase reset-x base scan-shift scan-shift-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -73,7 +77,7 @@ define run_stage
 	@if [ -z "$(PNR_CMD)" ]; then echo "no layout tool: tools/tools.mk sets no PNR_CMD"; exit 1; fi
 	@env FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(2)/$(3) $(4) $(PNR_CMD) flow/$(1) > $(2)/$(3)/stage.log 2>&1 \
 	    || { tail -40 $(2)/$(3)/stage.log; echo "stage $(3) of $(notdir $(2)) failed, see $(2)/$(3)/stage.log"; exit 1; }
-	@grep -E '^(floorplan|utilization|threshold|scan|worst|tns|constraints|macros|every|supplies|top|place|clock|slack|route|final|views|hook|FLOW CHECK)' \
+	@grep -E '^(floorplan|utilization|threshold|scan|worst|tns|constraints|macros|every|supplies|top|place|clock|slack|route|final|views|hook|patch|FLOW CHECK)' \
 	    $(2)/$(3)/stage.log || true
 endef
 
@@ -89,6 +93,48 @@ endef
 COMMON_SCRIPTS := flow/settings.tcl flow/common/libraries.tcl flow/common/checks.tcl
 PORT_VARIABLES := MACROS="$(PORT_MACROS)" SDC=constraints/monsoon_port.func.sdc HOOKS_DIR=$(PNR_HOOKS) \
     MACRO_LEF_DIR=$(MACRO_LEF_DIR)
+
+# Release 1.0 layouts, the start of the functional patch
+# They are rebuilt from the release commit's own files and flow in a folder of their own, so
+# the patch starts from the layouts that release 1.0 signed off.
+BASE_COMMIT := 63b7a6626840c0d2c58371ff83915d6e11daaf39
+BASE_DIR := $(BUILD_DIR)/base
+BASE_BUILD := $(abspath $(BASE_DIR))/build
+BASE_PORT := $(BASE_BUILD)/monsoon_port/final/monsoon_port
+BASE_NOC := $(BASE_BUILD)/monsoon_noc/final/monsoon_noc
+BASE_LAYOUTS := $(addprefix $(BASE_PORT),.odb .def .spef) $(addprefix $(BASE_NOC),.odb .def .spef)
+
+$(BASE_DIR)/source/commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	    rm -rf $(BASE_DIR)/source; mkdir -p $(BASE_DIR)/source; \
+	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source; \
+	    echo $(BASE_COMMIT) > $@; echo "base: sources of release 1.0 from $(BASE_COMMIT)"; fi
+
+$(BASE_LAYOUTS) &: $(BASE_DIR)/source/commit FORCE
+	@echo "base: release 1.0 layouts in $(BASE_BUILD)"
+	@mkdir -p $(BASE_BUILD)
+	@$(MAKE) --no-print-directory -C $(BASE_DIR)/source BUILD_DIR=$(BASE_BUILD) $(BASE_LAYOUTS) \
+	    > $(BASE_DIR)/build.log 2>&1 || { tail -40 $(BASE_DIR)/build.log; echo "base: failed, see $(BASE_DIR)/build.log"; exit 1; }
+
+base: $(BASE_LAYOUTS)
+
+# Dump a netlist or layout for the patch
+# $(1) level, $(2) NETLIST= or LAYOUT= with its file, $(3) dump, then variables
+define patch_dump
+	@mkdir -p $(dir $(3))
+	@env FLOW_DIR=$(CURDIR)/flow DESIGN=$(1) $(2) DUMP_OUT=$(3) $(4) $(PNR_CMD) flow/common/patch_dump.tcl \
+	    > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	@tail -1 $(3).log
+endef
+
+# Copy the changed registers' fan-in cones from the synthesized netlist
+# $(1) level, $(2) patch folder, $(3) register list
+define patch_cones
+	python3 flow/common/patch_cones.py --netlist $(2)/netlist.tsv --layout $(2)/layout.tsv --registers $(3) \
+	    --out $(2)/edits.tcl --frozen $(2)/frozen.toml
+	@if ! cmp -s $(2)/frozen.toml signoff/$(1).frozen.toml; then \
+	    echo "patch: the removed cells differ from signoff/$(1).frozen.toml, which sign-off reads"; fi
+endef
 
 # Partition floorplan
 PORT_FLOORPLAN_INPUTS := $(PORT_SYNTH_NETLIST) constraints/monsoon_port.func.sdc $(COMMON_SCRIPTS) \
@@ -152,8 +198,32 @@ $(PORT_DIR)/eco/inputs.sha256: $(PORT_ECO_INPUTS) FORCE
 $(addprefix $(PORT_DIR)/eco/monsoon_port,.odb .def .v) &: $(PORT_DIR)/eco/inputs.sha256
 	$(call run_stage,port/eco.tcl,$(PORT_DIR),eco,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/route)
 
+# Partition functional patch on the release 1.0 layout
+PORT_PATCH_DIR := $(PORT_DIR)/patch
+$(PORT_PATCH_DIR)/netlist.tsv: $(PORT_SYNTH_NETLIST) $(PORT_LEFS) flow/common/patch_dump.tcl
+	$(call patch_dump,monsoon_port,NETLIST=$<,$@,$(PORT_VARIABLES))
+
+$(PORT_PATCH_DIR)/layout.tsv: $(BASE_PORT).odb flow/common/patch_dump.tcl
+	$(call patch_dump,monsoon_port,LAYOUT=$<,$@,)
+
+$(PORT_PATCH_DIR)/edits.tcl $(PORT_PATCH_DIR)/frozen.toml &: $(PORT_PATCH_DIR)/netlist.tsv $(PORT_PATCH_DIR)/layout.tsv \
+    flow/port/patch_registers.txt flow/common/patch_cones.py
+	$(call patch_cones,monsoon_port,$(PORT_PATCH_DIR),flow/port/patch_registers.txt)
+
+PORT_PATCH_INPUTS := $(PORT_PATCH_DIR)/edits.tcl $(BASE_PORT).def $(BASE_PORT).spef constraints/monsoon_port.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/common/patch.tcl
+
+$(PORT_PATCH_DIR)/inputs.sha256: $(PORT_PATCH_INPUTS) FORCE
+	$(call stamp,$(PORT_PATCH_INPUTS))
+
+$(addprefix $(PORT_PATCH_DIR)/monsoon_port,.odb .def .v) &: $(PORT_PATCH_DIR)/inputs.sha256
+	$(call run_stage,common/patch.tcl,$(PORT_DIR),patch,$(PORT_VARIABLES) DESIGN=monsoon_port \
+	    BASE_LAYOUT=$(BASE_PORT).odb BASE_SPEF=$(BASE_PORT).spef PATCH_EDITS=$(PORT_PATCH_DIR)/edits.tcl)
+
 # Partition final: parasitics, timing, netlist and stream
-PORT_FINAL_INPUTS := $(PORT_DIR)/eco/monsoon_port.def constraints/monsoon_port.func.sdc \
+# The final layout is the patched release 1.0 layout. The stages above the patch still build a
+# whole new layout on request.
+PORT_FINAL_INPUTS := $(PORT_PATCH_DIR)/monsoon_port.def constraints/monsoon_port.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/port/final.tcl \
     flow/port/die_check.tcl
 
@@ -162,7 +232,8 @@ $(PORT_DIR)/final/inputs.sha256: $(PORT_FINAL_INPUTS) FORCE
 
 PORT_FINAL := $(addprefix $(PORT_DIR)/final/monsoon_port,.odb .def .v .spef)
 $(PORT_FINAL) &: $(PORT_DIR)/final/inputs.sha256
-	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/eco)
+	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_PATCH_DIR) \
+	    SESSION_DIR=$(BASE_BUILD)/monsoon_port)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_slow,$(PORT_VARIABLES) CORNERS=slow)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_fast,$(PORT_VARIABLES) CORNERS=fast)
 
@@ -243,8 +314,31 @@ $(NOC_DIR)/route/inputs.sha256: $(NOC_ROUTE_INPUTS) FORCE
 $(addprefix $(NOC_DIR)/route/monsoon_noc,.odb .def .v) &: $(NOC_DIR)/route/inputs.sha256
 	$(call run_stage,top/route.tcl,$(NOC_DIR),route,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/cts)
 
+# Top functional patch on the release 1.0 layout, with the patched partition's views
+NOC_PATCH_DIR := $(NOC_DIR)/patch
+$(NOC_PATCH_DIR)/netlist.tsv: $(NOC_SYNTH_NETLIST) $(NOC_LEFS) flow/common/patch_dump.tcl
+	$(call patch_dump,monsoon_noc,NETLIST=$<,$@,$(NOC_BLOCK_VARIABLES))
+
+$(NOC_PATCH_DIR)/layout.tsv: $(BASE_NOC).odb flow/common/patch_dump.tcl
+	$(call patch_dump,monsoon_noc,LAYOUT=$<,$@,)
+
+$(NOC_PATCH_DIR)/edits.tcl $(NOC_PATCH_DIR)/frozen.toml &: $(NOC_PATCH_DIR)/netlist.tsv $(NOC_PATCH_DIR)/layout.tsv \
+    flow/top/patch_registers.txt flow/common/patch_cones.py
+	$(call patch_cones,monsoon_noc,$(NOC_PATCH_DIR),flow/top/patch_registers.txt)
+
+NOC_PATCH_INPUTS := $(NOC_PATCH_DIR)/edits.tcl $(BASE_NOC).def $(BASE_NOC).spef $(NOC_BLOCK_VIEWS) \
+    constraints/monsoon_noc.func.sdc $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl \
+    flow/common/patch.tcl
+
+$(NOC_PATCH_DIR)/inputs.sha256: $(NOC_PATCH_INPUTS) FORCE
+	$(call stamp,$(NOC_PATCH_INPUTS))
+
+$(addprefix $(NOC_PATCH_DIR)/monsoon_noc,.odb .def .v) &: $(NOC_PATCH_DIR)/inputs.sha256
+	$(call run_stage,common/patch.tcl,$(NOC_DIR),patch,$(NOC_BLOCK_VARIABLES) DESIGN=monsoon_noc \
+	    BASE_LAYOUT=$(BASE_NOC).odb BASE_SPEF=$(BASE_NOC).spef PATCH_EDITS=$(NOC_PATCH_DIR)/edits.tcl)
+
 # Top final, with the partition's stream merged into the top's
-NOC_FINAL_INPUTS := $(NOC_DIR)/route/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
+NOC_FINAL_INPUTS := $(NOC_PATCH_DIR)/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/top/final.tcl
 
 $(NOC_DIR)/final/inputs.sha256: $(NOC_FINAL_INPUTS) FORCE
@@ -252,7 +346,8 @@ $(NOC_DIR)/final/inputs.sha256: $(NOC_FINAL_INPUTS) FORCE
 
 NOC_FINAL := $(addprefix $(NOC_DIR)/final/monsoon_noc,.odb .def .v .spef)
 $(NOC_FINAL) &: $(NOC_DIR)/final/inputs.sha256
-	$(call run_stage,top/final.tcl,$(NOC_DIR),final,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/route)
+	$(call run_stage,top/final.tcl,$(NOC_DIR),final,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_PATCH_DIR) \
+	    SESSION_DIR=$(BASE_BUILD)/monsoon_noc)
 
 $(NOC_DIR)/final/monsoon_noc.gds: $(NOC_DIR)/final/monsoon_noc.def $(PORT_VIEWS_DIR)/monsoon_port.gds flow/common/gds.py
 	$(call stream,$<,$@,$(NOC_LEFS),$(CELL_GDS) $(PORT_VIEWS_DIR)/monsoon_port.gds)
@@ -282,8 +377,6 @@ views-noc: $(NOC_HANDOFF)
 gds: final-port views-port final-noc views-noc
 
 # Layout pictures
-PORT_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS)))
-NOC_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) $(PORT_DIR)/views/monsoon_port.lef
 
 %.png: %.def flow/picture.tcl
 	@echo "picture $@"

@@ -1,4 +1,4 @@
-include = "signoff/monsoon_noc.limits.toml"
+include = ["signoff/monsoon_noc.limits.toml", "signoff/monsoon_noc.frozen.toml"]
 design = "design.json"
 
 # The partition's views; -D port_views=FOLDER points the top at another set
@@ -9,6 +9,13 @@ port_views = "build/monsoon_port/views"
 synth = "build/monsoon_noc/synth/monsoon_noc.v"
 def = "build/monsoon_noc/final/monsoon_noc.def"
 gds = "build/monsoon_noc/final/monsoon_noc.gds"
+
+# Functional patch of release 1.1 on the release 1.0 layout, which make rebuilds in build/base
+# The removed cells, each with its reason, are listed in the included frozen file.
+[frozen]
+start = "build/base/build/monsoon_noc/final/monsoon_noc.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch removes the gates that fed only the changed registers' old next-state logic"
 
 [[mode]]
 name = "func"

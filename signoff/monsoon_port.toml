@@ -1,10 +1,17 @@
-include = "signoff/monsoon_port.limits.toml"
+include = ["signoff/monsoon_port.limits.toml", "signoff/monsoon_port.frozen.toml"]
 design = "designs/monsoon_port.json"
 
 [files]
 synth = "build/monsoon_port/synth/monsoon_port.v"
 def = "build/monsoon_port/final/monsoon_port.def"
 gds = "build/monsoon_port/final/monsoon_port.gds"
+
+# Functional patch of release 1.1 on the release 1.0 layout, which make rebuilds in build/base
+# The removed cells, each with its reason, are listed in the included frozen file.
+[frozen]
+start = "build/base/build/monsoon_port/final/monsoon_port.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch removes the gates that fed only the changed registers' old next-state logic"
 
 [[mode]]
 name = "func"

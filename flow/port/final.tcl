@@ -24,13 +24,15 @@ report_utilization
 report_placement $out
 
 # Count the hold buffers by class and by the repair that added them
+# A patched layout keeps the repair sessions of the layout that it started from.
+set session_dir [expr {[info exists ::env(SESSION_DIR)] ? $::env(SESSION_DIR) : [file dirname $::env(IN_DIR)]}]
 set session_files {}
 foreach stage {cts route} {
     foreach session {hold_alone hold_die_slow hold_die_fast} {
-        lappend session_files [file dirname $::env(IN_DIR)]/$stage/$session.txt
+        lappend session_files $session_dir/$stage/$session.txt
     }
 }
-lappend session_files [file dirname $::env(IN_DIR)]/eco/hold_eco.txt
+lappend session_files $session_dir/eco/hold_eco.txt
 report_hold_classes $out $session_files 1
 
 # Report setup with the scan enable held at 0, as sign-off's functional mode has it
