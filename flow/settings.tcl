@@ -85,6 +85,11 @@ set setup_margin 10
 set hold_margin 5
 set bank_input_hold_margin 20
 
+# Functional patch
+# The changed registers' inputs are repaired with margin, so the patch leaves each level's
+# worst setup where release 1.0 had it.
+set patch_setup_margin 60
+
 # Free the kit's delay cells for hold repair
 # The platform bars them with its other small cells, but one of them gives the hold delay of
 # several buffers.

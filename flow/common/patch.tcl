@@ -24,10 +24,7 @@ source $::env(PATCH_EDITS)
 puts "patch: [llength $patch_cells] cells to add, [llength $patch_removed] to remove,\
     [llength $patch_registers] register inputs to move"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 
 remove_fillers
 global_route -start_incremental
@@ -103,23 +100,8 @@ dict for {name net} $touched {
 global_connect
 puts "patch: [llength $patch_cells] cells added, [llength $patch_removed] removed, $dropped nets dropped"
 
-# Place only the new cells
-proc place_new_cells {} {
-    global before
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-}
-place_new_cells
+# Place the new cells with every released cell locked
+place_changed_cells $before
 
 # Repair the new paths with the released cells held
 # Held cells are neither resized nor removed, so repair can only size the new cells and add
@@ -132,44 +114,43 @@ foreach inst [$block getInsts] {
     }
 }
 report_corner_slack "patch, placed"
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp
+
+# Leave every endpoint but the changed registers out of the repair
+# The released paths met timing at sign-off and stay as they are, so the repair adds nothing
+# on them even where the flow's own view reads them closer than sign-off does.
+set patched_pins {}
+foreach entry $patch_registers {
+    lassign $entry name pin
+    lappend patched_pins $name/$pin
+}
+set patched_pins [get_pins $patched_pins]
+set patched_names [dict create]
+foreach pin $patched_pins {
+    dict set patched_names [get_full_name $pin] 1
+}
+set other_pins {}
+foreach pin [all_registers -data_pins] {
+    if {![dict exists $patched_names [get_full_name $pin]]} {
+        lappend other_pins $pin
+    }
+}
+set_false_path -to [concat $other_pins [all_outputs]]
+report_checks -path_delay min_max -to $patched_pins -format end -group_path_count [llength $patched_pins] \
+    > $out/patched_endpoints_placed.rpt
+repair_timing -setup -setup_margin $patch_setup_margin -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+report_checks -path_delay min_max -to $patched_pins -format end -group_path_count [llength $patched_pins] \
+    > $out/patched_endpoints_repaired.rpt
 foreach inst $held {
     $inst setDoNotTouch 0
 }
-place_new_cells
-global_connect
+place_changed_cells $before
 
-# Count the new and resized cells, and note their nets
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq [[$inst getMaster] getName]} {
-            continue
-        }
-        incr resized
-    } else {
-        incr added
-    }
-    foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-    }
-}
-puts "patch: $added cells added and $resized resized after repair"
-
-# Drop the wires of every touched net and route them again
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "patch: [dict size $touched] nets to route again"
-global_route -end_incremental
-fill_rows
-route_in_detail $out [lindex $layers 0] [lindex $layers 1]
+# Count the new and resized cells, and route their nets and the touched nets again
+set changed [changed_cells $before]
+set resized [llength [lmap inst $changed {expr {[dict exists $before [$inst getName]] ? $inst : [continue]}}]]
+puts "patch: [expr {[llength $changed] - $resized}] cells added and $resized resized after repair"
+route_again $out [cell_nets $changed $touched] $layers
 
 # Save the stage
 write_db $out/$design.odb

@@ -49,6 +49,20 @@ class Design:
         return kind != "CORE" or bool(SEQUENTIAL.match(master))
 
 
+def walk_back(starts, step):
+    pending = list(starts)
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net not in seen:
+            seen.add(net)
+            pending.extend(step(net))
+
+
+def input_nets(design, cell):
+    return [net for direction, net in design.pins[cell].values() if direction == "INPUT"]
+
+
 def register_name(name):
     return name.split("$", 1)[0].replace("\\", "")
 
@@ -109,17 +123,7 @@ def main():
     cone = []
     cone_set = set()
     boundary_nets = {}
-    pending = []
-    for register in changed:
-        for pin, (direction, net) in netlist.pins[register].items():
-            if direction == "INPUT" and pin not in CLOCK_PINS:
-                pending.append(net)
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
+    def cone_step(net):
         if net not in netlist.driver:
             raise SystemExit(f"patch_cones: net {net} of the netlist has no driver")
         cell, pin = netlist.driver[net]
@@ -133,18 +137,20 @@ def main():
             if len(layout.loads[port_net]) == len(buffers) == 1:
                 port_net = layout.pins[buffers[0][0]]["Y"][1]
             boundary_nets[net] = port_net
-        elif netlist.is_boundary(cell):
+            return []
+        if netlist.is_boundary(cell):
             target = layout_cell(cell)
             if pin not in layout.pins[target]:
                 raise SystemExit(f"patch_cones: {target} in the layout has no pin {pin}")
             boundary_nets[net] = layout.pins[target][pin][1]
-        else:
-            if cell not in cone_set:
-                cone_set.add(cell)
-                cone.append(cell)
-            for input_pin, (direction, input_net) in netlist.pins[cell].items():
-                if direction == "INPUT":
-                    pending.append(input_net)
+            return []
+        if cell not in cone_set:
+            cone_set.add(cell)
+            cone.append(cell)
+        return input_nets(netlist, cell)
+
+    walk_back([net for register in changed for pin, (direction, net) in netlist.pins[register].items()
+               if direction == "INPUT" and pin not in CLOCK_PINS], cone_step)
     print(f"patch_cones: {len(cone)} new cells, {len(boundary_nets)} nets at the cone's edge")
 
     # Buffer each net at the cone's edge beside its driver
@@ -193,22 +199,15 @@ def main():
             start_pattern[old_net] = pattern_of[register]
             register_edits.append((target, pin, mapped(net)))
     candidates = []
-    candidate_set = set()
-    pending = list(starts)
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        cell, pin = layout.driver.get(net, ("", ""))
-        if cell == "" or layout.is_boundary(cell) or cell in candidate_set:
-            continue
-        candidate_set.add(cell)
+
+    def candidate_step(net):
+        cell = layout.driver.get(net, ("", ""))[0]
+        if cell == "" or layout.is_boundary(cell):
+            return []
         candidates.append(cell)
-        for input_pin, (direction, input_net) in layout.pins[cell].items():
-            if direction == "INPUT":
-                pending.append(input_net)
+        return input_nets(layout, cell)
+
+    walk_back(starts, candidate_step)
     dead = set()
     changed_any = True
     while changed_any:
@@ -221,28 +220,23 @@ def main():
                 continue
             if all(load in sinks or load[0] in dead for net in outputs for load in layout.loads[net]):
                 dead.add(cell)
-                for pin, (direction, net) in layout.pins[cell].items():
-                    if direction == "INPUT":
-                        sinks.add((cell, pin))
+                sinks.update((cell, pin) for pin, (direction, net) in layout.pins[cell].items()
+                             if direction == "INPUT")
                 changed_any = True
     removed = sorted(dead)
     print(f"patch_cones: {len(removed)} layout cells fed only the old cones")
 
     # Note which changed registers each removed cell fed
     fed = collections.defaultdict(collections.Counter)
-    for net in starts:
-        pending = [net]
-        seen = set()
-        while pending:
-            current = pending.pop()
-            cell = layout.driver.get(current, ("", ""))[0]
-            if cell not in dead or cell in seen:
-                continue
-            seen.add(cell)
-            fed[cell][start_pattern[net]] += 1
-            for direction, input_net in layout.pins[cell].values():
-                if direction == "INPUT":
-                    pending.append(input_net)
+    for start in starts:
+        def fed_step(net):
+            cell = layout.driver.get(net, ("", ""))[0]
+            if cell not in dead:
+                return []
+            fed[cell][start_pattern[start]] += 1
+            return input_nets(layout, cell)
+
+        walk_back([start], fed_step)
 
     # Start each new cell at the mean of the cells around it
     location = {}
@@ -263,9 +257,11 @@ def main():
         for cell in cells:
             neighbours[cell].extend(("fixed", point) for point in fixed[:16])
             neighbours[cell].extend(("cell", other) for other in cells if other != cell)
+    # Hold the cell that drives a changed register beside it, so the long wires of a cone are
+    # its shared inputs, which repair can buffer, and not the register's own input
     for target, pin, net in register_edits:
         for cell in net_cells.get(net, []):
-            neighbours[cell].append(("fixed", layout.cells[target][2:4]))
+            neighbours[cell].extend([("fixed", layout.cells[target][2:4])] * 8 * len(neighbours[cell]))
     fixed_points = [point for cell in cone for kind, point in neighbours[cell] if kind == "fixed"]
     if not fixed_points:
         raise SystemExit("patch_cones: the new cells touch no placed cell")

@@ -140,3 +140,74 @@ proc save_and_extract {out design} {
         read_spef -corner $corner $out/$design.spef
     }
 }
+
+# Note every cell and its master, for the cells that a repair or patch then changes
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# List the cells that are new or resized since cell_masters
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Place the new and resized cells with every other cell locked
+proc place_changed_cells {before} {
+    set changed [changed_cells $before]
+    set changed_names [dict create]
+    foreach inst $changed {
+        dict set changed_names [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement
+    return $changed
+}
+
+# Add the nets of the given cells to a dict of nets by name
+proc cell_nets {cells {nets {}}} {
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Drop the wires of the given nets, route them again and fill the rows
+proc route_again {out nets layers} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "route: [dict size $nets] nets to route again"
+    global_route -end_incremental
+    fill_rows
+    route_in_detail $out [lindex $layers 0] [lindex $layers 1]
+}

@@ -20,10 +20,7 @@ foreach corner $corners {
 report_corner_slack "eco, before"
 
 # Note every cell and its master before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 
 # Repair on the routed wires
 remove_fillers
@@ -45,47 +42,11 @@ repair_timing -hold -hold_margin [expr {$hold_margin + $bank_input_hold_margin}]
 save_hold_buffers $out/hold_eco.txt
 
 # Move only the new and resized cells
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement
+set changed [place_changed_cells $before]
 puts "eco: [llength $changed] cells new or resized"
 
-# Drop the wires of every net that a changed cell touches
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $nets] nets to route again"
-
 # Route the changed nets and fill again
-global_route -end_incremental
-fill_rows
-route_in_detail $out [lindex $port_layers 0] [lindex $port_layers 1]
+route_again $out [cell_nets $changed] $port_layers
 
 # Save the stage
 write_db $out/$port_top.odb
