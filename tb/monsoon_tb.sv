@@ -1227,6 +1227,162 @@ module monsoon_tb;
       model.fail($sformatf("bank %0d took %0d completions after the second reset, expected 1", cut_requester,
                            banks[cut_requester].completions_received));
     check_clean_status();
+    reset_bank_pulses(random);
+  endtask
+
+  // Bank reset pulses of the shortest width, one started in each clk_core phase of the clk_bank cycle
+  // Bank resets are otherwise kept 8,192 core cycles apart, so that no completion from before the previous reset is
+  // still in flight when the epoch flips back. Here every pulse but the last finds the network drained with no READ
+  // outstanding, so a drain is enough between them. The last pulse cuts random traffic and ends the run's bank resets.
+  task automatic reset_bank_pulses(monsoon_case random);
+    int epochs[BANKS];
+    read_epochs(0, epochs);
+    for (int phase = 0; phase < 4; phase++) begin
+      bit traffic;
+      traffic = phase == 3;
+      if (traffic) begin
+        workload.use_random(random, "reset_bank");
+        enable_all(1);
+        wait_bank_cycles(100);
+      end
+      pulse_bank_reset(phase, traffic);
+      if (traffic) begin
+        wait_bank_cycles(60);
+        enable_all(0);
+      end
+      drain(2000);
+      compare_epochs(phase, epochs);
+    end
+    check_clean_status();
+  endtask
+
+  // Pull rst_bank_n low for two core cycles from the middle of one phase, and watch every port take the reset
+  // The banks forget their partial packets at once, but drop what they have received and start again only once
+  // their port shows the reset at its pins, because the reset reaches the ports a few core cycles after the pin.
+  task automatic pulse_bank_reset(int phase, bit traffic);
+    bit quiet[PORTS];
+    bit open[PORTS];
+    logic [7:0] always_ready[PORTS];
+    logic [7:0] always_admit[PORTS];
+    int quiet_ports;
+    int open_ports;
+    int cut;
+    int window;
+    int shown;
+    string missed;
+    window = 16;
+    @(bank_tick);
+    repeat (phase) @(negedge clk_core);
+    rst_bank_n = 0;
+    model.reset_in_flight(0);
+    cut = 0;
+    foreach (banks[b]) begin
+      if (banks[b].active && banks[b].beat_index > 0) cut++;
+      banks[b].abort_sending();
+    end
+    foreach (rx_valid[p]) rx_valid[p] <= '0;
+    if (traffic) $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d in mid-traffic, %0d rx packets cut",
+                          (edges - origin) % 4, edges, cut);
+    else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d on an idle network", (edges - origin) % 4, edges);
+    wait_core_cycles(2);
+    rst_bank_n = 1;
+
+    // Look for one clk_bank cycle with every link of a port quiet, then for rx_ready on every link again
+    foreach (quiet[p]) begin
+      always_ready[p] = 8'hFF;
+      always_admit[p] = 8'hFF;
+    end
+    quiet_ports = 0;
+    open_ports = 0;
+    for (int waited = 0; waited < window && open_ports < PORTS; waited++) begin
+      @(bank_tick);
+      for (int p = 0; p < PORTS; p++) begin
+        if (quiet[p] && !open[p] && rx_ready[p] === 8'hFF) begin
+          open[p] = 1;
+          open_ports++;
+        end
+        if (!quiet[p]) begin
+          always_ready[p] &= rx_ready[p];
+          always_admit[p] &= rx_admit[p];
+        end
+        if (!quiet[p] && rx_ready[p] === 8'h00 && rx_admit[p] === 8'h00 && tx_valid[p] === 8'h00) begin
+          quiet[p] = 1;
+          quiet_ports++;
+          for (int k = 0; k < LINKS; k++) begin
+            banks[p * LINKS + k].drop_partial_receive();
+            banks[p * LINKS + k].frozen = 0;
+          end
+        end
+      end
+    end
+    $display("reset: %0d of %0d ports showed the pulse from phase %0d at their link pins, %0d opened again", quiet_ports,
+             PORTS, phase, open_ports);
+    missed = "";
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (quiet[p]) continue;
+      missed = $sformatf(" %0d%s", p, missed);
+      shown = p;
+    end
+    if (quiet_ports < PORTS)
+      model.fail({$sformatf("bank reset pulse from phase %0d missed at ports%s: expected rx_ready, rx_admit and tx_valid ", phase,
+                            missed),
+                  $sformatf("all 0 in one clk_bank cycle within %0d, saw rx_ready %b and rx_admit %b high throughout at port %0d",
+                            window, always_ready[shown], always_admit[shown], shown)});
+    for (int p = 0; p < PORTS; p++) begin
+      if (quiet[p] && !open[p])
+        model.fail($sformatf("port %0d: rx_ready %b, not high on every link within %0d clk_bank cycles of the pulse from phase %0d",
+                             p, rx_ready[p], window, phase));
+    end
+    foreach (banks[b]) begin
+      if (!quiet[b / LINKS]) banks[b].drop_partial_receive();
+      banks[b].frozen = 0;
+    end
+    model.reset_released();
+  endtask
+
+  // Send a READ from every bank to a bank of another port, and note the epoch bit of its tag at the answerer
+  // The completions show that both directions of every link carry traffic.
+  task automatic read_epochs(int round, output int epochs[BANKS]);
+    monsoon_packet reads[BANKS];
+    foreach (reads[b]) begin
+      reads[b] = banks[b].make_request(TYPE_READ, (b + LINKS * (1 + round % (PORTS - 1)) + round) % BANKS, 0);
+      banks[b].requests.push_back(reads[b]);
+    end
+    drain(2000);
+    foreach (reads[b]) begin
+      epochs[b] = -1;
+      if (reads[b].read_record != null && reads[b].read_record.answered_seen) epochs[b] = (reads[b].read_record.tag >> 6) & 1;
+      else model.fail($sformatf("bank %0d: READ %h of epoch round %0d was never delivered", b, reads[b].words[0], round));
+    end
+  endtask
+
+  // Each pulse must flip the tag epoch of every requester
+  task automatic compare_epochs(int phase, ref int epochs[BANKS]);
+    int earlier[BANKS];
+    int kept;
+    int first;
+    string ports;
+    earlier = epochs;
+    read_epochs(phase + 1, epochs);
+    kept = 0;
+    first = -1;
+    ports = "";
+    for (int p = 0; p < PORTS; p++) begin
+      int same;
+      same = 0;
+      for (int k = 0; k < LINKS; k++) begin
+        if (epochs[p * LINKS + k] != earlier[p * LINKS + k]) continue;
+        same++;
+        if (first < 0) first = p * LINKS + k;
+      end
+      if (same == 0) continue;
+      kept++;
+      ports = $sformatf("%s %0d", ports, p);
+    end
+    $display("reset: tag epoch flipped at %0d of %0d ports after the pulse from phase %0d", PORTS - kept, PORTS, phase);
+    if (kept > 0)
+      model.fail({$sformatf("READs after the bank reset pulse from phase %0d keep their tag epoch at ports%s: ", phase, ports),
+                  $sformatf("bank %0d expected epoch %0d and saw %0d", first, 1 - earlier[first], epochs[first])});
   endtask
 
   // Link 4 of port 0 had its packet cut by the bank reset. Three header-only requests held for credit then take 3 of its
