@@ -867,7 +867,113 @@ module monsoon_tb;
     if (worst > bound) model.fail($sformatf("the long packet waited %0d clk_bank cycles, over %0d", worst, bound));
     starve_long_packet(7, 3, 5, other);
     if (other > bound) model.fail($sformatf("the long packet from port 7 waited %0d clk_bank cycles, over %0d", other, bound));
+    order_heads(2, 5, '{1, 4, 6}, 3);
+    order_heads(4, 6, '{0, 3, 7}, 5);
     check_clean_status();
+  endtask
+
+  // Heads of three links waiting for credit to one port, first started one after another and then together
+  // The first round starts the highest link first, so the port has last seen the higher links as older. In the
+  // second round the heads start in the same cycle and must go lowest link first. Each pair of ports is used only
+  // here, and each round sends 32 words, so the credit counter is whole at the start of every round.
+  task automatic order_heads(int source_port, int destination_port, int links[3], int stuffer_link);
+    $display("starvation: heads of links %0d, %0d and %0d of port %0d wait for credit to port %0d", links[0], links[1],
+             links[2], source_port, destination_port);
+    wait_for_credit(source_port, destination_port, links, stuffer_link, 0);
+    wait_for_credit(source_port, destination_port, links, stuffer_link, 1);
+  endtask
+
+  // One round of heads held for credit
+  // The share at the destination is filled behind a stalled bank, whose 16 words return two tokens once it runs. The
+  // heads are five words long and go to stalled banks, so the first token lets exactly one head go and the second
+  // lets the other two go one after the other. Packets of one source take turns on the crossbar, so the heads reach
+  // their tx links at least five core cycles apart, in the order in which the port sent them.
+  task automatic wait_for_credit(int source_port, int destination_port, int links[3], int stuffer_link, bit together);
+    monsoon_packet heads[3];
+    int expected[3];
+    int seen[3];
+    int stuffer;
+    int holder;
+    int order[3];
+    int presented;
+    bit tied;
+    bit wrong;
+    string start;
+    stuffer = source_port * LINKS + stuffer_link;
+    holder = destination_port * LINKS + stuffer_link;
+
+    // Fill the share
+    banks[holder].stall = 1;
+    foreach (links[i]) banks[destination_port * LINKS + links[i]].stall = 1;
+    for (int i = 0; i < 3; i++)
+      banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 4, 0, 0, 32'h5A0 + 32'(i)));
+    banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5A3));
+    wait_bank_cycles(40);
+    if (!banks[stuffer].idle()) model.fail($sformatf("bank %0d could not send the 16 words that fill its share", stuffer));
+
+    // Start the heads, highest link first or all in one cycle
+    for (int i = 2; i >= 0; i--) begin
+      int source;
+      source = source_port * LINKS + links[i];
+      heads[i] = banks[source].make_request(TYPE_WRITE, destination_port * LINKS + links[i], 4, 0, 0, 32'h5B0 + 32'(i));
+      banks[source].requests.push_back(heads[i]);
+      if (!together) wait_bank_cycles(4);
+    end
+    wait_bank_cycles(30);
+    foreach (heads[i]) begin
+      if (heads[i].last_beat_cycle == 0) model.fail($sformatf("the head of link %0d never left its bank", links[i]));
+      if (banks[destination_port * LINKS + links[i]].presenting)
+        model.fail($sformatf("the head of link %0d went without credit to port %0d", links[i], destination_port));
+    end
+    if (together && (heads[0].first_beat_cycle != heads[1].first_beat_cycle || heads[0].first_beat_cycle != heads[2].first_beat_cycle))
+      model.fail($sformatf("the heads meant to start together started at clk_bank cycles %0d, %0d and %0d",
+                           heads[0].first_beat_cycle, heads[1].first_beat_cycle, heads[2].first_beat_cycle));
+
+    // Return two tokens, then let the rest go
+    banks[holder].stall = 0;
+    presented = 0;
+    for (int waited = 0; waited < 300 && presented < 3; waited++) begin
+      wait_bank_cycles(1);
+      presented = 0;
+      foreach (links[i]) if (banks[destination_port * LINKS + links[i]].presenting) presented++;
+    end
+    if (presented < 3)
+      model.fail($sformatf("only %0d of 3 heads reached port %0d on the holder's two tokens", presented, destination_port));
+    foreach (links[i]) banks[destination_port * LINKS + links[i]].stall = 0;
+    banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5A4));
+    drain(1000);
+
+    // Compare the order of presentation with age, or with link for heads of one age
+    foreach (expected[i]) expected[i] = together ? links[i] : links[2 - i];
+    foreach (order[i]) order[i] = i;
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2 - i; j++)
+        if (heads[order[j]].presented_cycle > heads[order[j + 1]].presented_cycle) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+    tied = 0;
+    wrong = 0;
+    foreach (order[i]) begin
+      seen[i] = links[order[i]];
+      if (seen[i] != expected[i]) wrong = 1;
+      if (i > 0 && heads[order[i]].presented_cycle == heads[order[i - 1]].presented_cycle) tied = 1;
+    end
+    if (together) start = "in one cycle";
+    else start = "one after another";
+    $display("starvation: heads started %s went in the order of links %0d, %0d, %0d, presented at clk_bank cycles %0d, %0d, %0d",
+             start, seen[0], seen[1], seen[2], heads[order[0]].presented_cycle, heads[order[1]].presented_cycle,
+             heads[order[2]].presented_cycle);
+    if (tied)
+      model.fail($sformatf("port %0d to port %0d: two heads started %s were presented in the same clk_bank cycle, order not seen",
+                           source_port, destination_port, start));
+    else if (wrong)
+      model.fail({$sformatf("port %0d to port %0d: heads of links %0d, %0d, %0d started %s went in the order of links ",
+                            source_port, destination_port, links[0], links[1], links[2], start),
+                  $sformatf("%0d, %0d, %0d, expected %0d, %0d, %0d", seen[0], seen[1], seen[2], expected[0], expected[1],
+                            expected[2])});
   endtask
 
   // Stream three-word packets from every other link while one link sends long packets to the same port
