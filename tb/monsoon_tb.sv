@@ -869,55 +869,43 @@ module monsoon_tb;
     if (other > bound) model.fail($sformatf("the long packet from port 7 waited %0d clk_bank cycles, over %0d", other, bound));
     order_heads(2, 5, '{1, 4, 6}, 3);
     order_heads(4, 6, '{0, 3, 7}, 5);
+    heads_meet(3, 6, 5, 0, 3);
+    heads_meet(3, 6, 6, 0, 6);
+    heads_meet(3, 6, 5, 3, 3);
+    heads_meet(4, 7, 5, 3, 4);
     check_clean_status();
   endtask
 
-  // Heads of three links waiting for credit to one port, first started one after another and then together
-  // The first round starts the highest link first, so the port has last seen the higher links as older. In the
-  // second round the heads start in the same cycle and must go lowest link first. Each pair of ports is used only
-  // here, and each round sends 32 words, so the credit counter is whole at the start of every round.
-  task automatic order_heads(int source_port, int destination_port, int links[3], int stuffer_link);
-    $display("starvation: heads of links %0d, %0d and %0d of port %0d wait for credit to port %0d", links[0], links[1],
-             links[2], source_port, destination_port);
-    wait_for_credit(source_port, destination_port, links, stuffer_link, 0);
-    wait_for_credit(source_port, destination_port, links, stuffer_link, 1);
-  endtask
-
-  // One round of heads held for credit
+  // Heads of three links that wait for credit to one port, started highest link first, must go in age order
   // The share at the destination is filled behind a stalled bank, whose 16 words return two tokens once it runs. The
   // heads are five words long and go to stalled banks, so the first token lets exactly one head go and the second
   // lets the other two go one after the other. Packets of one source take turns on the crossbar, so the heads reach
-  // their tx links at least five core cycles apart, in the order in which the port sent them.
-  task automatic wait_for_credit(int source_port, int destination_port, int links[3], int stuffer_link, bit together);
+  // their tx links at least five core cycles apart, in the order in which the port sent them. Each pair of ports is
+  // used only here, and the round sends 32 words, so the credit counter is whole at the start.
+  task automatic order_heads(int source_port, int destination_port, int links[3], int stuffer_link);
     monsoon_packet heads[3];
-    int expected[3];
-    int seen[3];
+    int order[3];
     int stuffer;
     int holder;
-    int order[3];
     int presented;
-    bit tied;
     bit wrong;
-    string start;
     stuffer = source_port * LINKS + stuffer_link;
     holder = destination_port * LINKS + stuffer_link;
+    $display("starvation: heads of links %0d, %0d and %0d of port %0d wait for credit to port %0d, highest link first",
+             links[2], links[1], links[0], source_port, destination_port);
 
     // Fill the share
     banks[holder].stall = 1;
     foreach (links[i]) banks[destination_port * LINKS + links[i]].stall = 1;
-    for (int i = 0; i < 3; i++)
-      banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 4, 0, 0, 32'h5A0 + 32'(i)));
-    banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5A3));
-    wait_bank_cycles(40);
-    if (!banks[stuffer].idle()) model.fail($sformatf("bank %0d could not send the 16 words that fill its share", stuffer));
+    fill_share(stuffer, holder);
 
-    // Start the heads, highest link first or all in one cycle
+    // Start the heads four clk_bank cycles apart
     for (int i = 2; i >= 0; i--) begin
       int source;
       source = source_port * LINKS + links[i];
       heads[i] = banks[source].make_request(TYPE_WRITE, destination_port * LINKS + links[i], 4, 0, 0, 32'h5B0 + 32'(i));
       banks[source].requests.push_back(heads[i]);
-      if (!together) wait_bank_cycles(4);
+      wait_bank_cycles(4);
     end
     wait_bank_cycles(30);
     foreach (heads[i]) begin
@@ -925,9 +913,6 @@ module monsoon_tb;
       if (banks[destination_port * LINKS + links[i]].presenting)
         model.fail($sformatf("the head of link %0d went without credit to port %0d", links[i], destination_port));
     end
-    if (together && (heads[0].first_beat_cycle != heads[1].first_beat_cycle || heads[0].first_beat_cycle != heads[2].first_beat_cycle))
-      model.fail($sformatf("the heads meant to start together started at clk_bank cycles %0d, %0d and %0d",
-                           heads[0].first_beat_cycle, heads[1].first_beat_cycle, heads[2].first_beat_cycle));
 
     // Return two tokens, then let the rest go
     banks[holder].stall = 0;
@@ -943,8 +928,7 @@ module monsoon_tb;
     banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5A4));
     drain(1000);
 
-    // Compare the order of presentation with age, or with link for heads of one age
-    foreach (expected[i]) expected[i] = together ? links[i] : links[2 - i];
+    // Sort the heads by the cycle in which they were presented
     foreach (order[i]) order[i] = i;
     for (int i = 0; i < 2; i++)
       for (int j = 0; j < 2 - i; j++)
@@ -954,26 +938,91 @@ module monsoon_tb;
           order[j] = order[j + 1];
           order[j + 1] = swap;
         end
-    tied = 0;
     wrong = 0;
-    foreach (order[i]) begin
-      seen[i] = links[order[i]];
-      if (seen[i] != expected[i]) wrong = 1;
-      if (i > 0 && heads[order[i]].presented_cycle == heads[order[i - 1]].presented_cycle) tied = 1;
-    end
-    if (together) start = "in one cycle";
-    else start = "one after another";
-    $display("starvation: heads started %s went in the order of links %0d, %0d, %0d, presented at clk_bank cycles %0d, %0d, %0d",
-             start, seen[0], seen[1], seen[2], heads[order[0]].presented_cycle, heads[order[1]].presented_cycle,
-             heads[order[2]].presented_cycle);
-    if (tied)
-      model.fail($sformatf("port %0d to port %0d: two heads started %s were presented in the same clk_bank cycle, order not seen",
-                           source_port, destination_port, start));
-    else if (wrong)
-      model.fail({$sformatf("port %0d to port %0d: heads of links %0d, %0d, %0d started %s went in the order of links ",
-                            source_port, destination_port, links[0], links[1], links[2], start),
-                  $sformatf("%0d, %0d, %0d, expected %0d, %0d, %0d", seen[0], seen[1], seen[2], expected[0], expected[1],
-                            expected[2])});
+    foreach (order[i]) if (order[i] != 2 - i || (i > 0 && heads[order[i]].presented_cycle == heads[order[i - 1]].presented_cycle)) wrong = 1;
+    $display("starvation: heads went in the order of links %0d, %0d, %0d, presented at clk_bank cycles %0d, %0d, %0d",
+             links[order[0]], links[order[1]], links[order[2]], heads[order[0]].presented_cycle,
+             heads[order[1]].presented_cycle, heads[order[2]].presented_cycle);
+    if (wrong)
+      model.fail($sformatf("port %0d to port %0d: heads started highest link first went in the order of links %0d, %0d, %0d, expected %0d, %0d, %0d",
+                           source_port, destination_port, links[order[0]], links[order[1]], links[order[2]], links[2], links[1],
+                           links[0]));
+  endtask
+
+  // Fill a share with 16 words behind its stalled bank
+  task automatic fill_share(int stuffer, int holder);
+    for (int i = 0; i < 3; i++)
+      banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 4, 0, 0, 32'h5A0 + 32'(i)));
+    banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5A3));
+    wait_bank_cycles(40);
+    if (!banks[stuffer].idle()) model.fail($sformatf("bank %0d could not send the 16 words that fill its share", stuffer));
+  endtask
+
+  // Two heads of port 2 waiting for credit to port 5, the higher one started by a grant and the lower one by its last word
+  // The ingress buffer takes one word a core cycle, so heads whose last beats move on one clk_bank edge never start
+  // waiting in the same cycle. The higher link therefore first waits on port 6 credit, which makes it the older link,
+  // and its head for port 5 starts waiting in the cycle after the port 6 packet is granted. With the lower head started
+  // 5 clk_bank cycles after the port 6 holder runs and three words of links 0 to 2 written ahead of its last one, both
+  // heads start in one core cycle. Without those words the lower head starts 3 cycles earlier, and one clk_bank cycle
+  // later it starts 1 cycle after the other. These settings follow from the port's pipeline timing, so a change of that
+  // timing can move the meeting, and the two bracketing cases check the timing on either side of it.
+  task automatic heads_meet(int lower, int higher, int delay, int ahead, int expected);
+    monsoon_packet to_six;
+    monsoon_packet older_head;
+    monsoon_packet lower_head;
+    int five_holder;
+    int six_holder;
+    int first;
+    five_holder = 5 * LINKS + 2;
+    six_holder = 6 * LINKS + 5;
+    $display("starvation: link %0d of port 2 starts a head %0d clk_bank cycles after port 6 credit returns, %0d words ahead of it",
+             lower, delay, ahead);
+
+    // Take all credit of port 2 at ports 5 and 6
+    banks[five_holder].stall = 1;
+    banks[six_holder].stall = 1;
+    fork
+      fill_share(2 * LINKS + 2, five_holder);
+      fill_share(2 * LINKS + 5, six_holder);
+    join
+
+    // Hold the higher link on port 6 credit, with its head for port 5 behind
+    to_six = banks[2 * LINKS + higher].make_request(TYPE_WRITE, 6 * LINKS + higher, 4, 0, 0, 32'h5C0);
+    older_head = banks[2 * LINKS + higher].make_request(TYPE_WRITE, 5 * LINKS + higher, 4, 0, 0, 32'h5C1);
+    banks[2 * LINKS + higher].requests.push_back(to_six);
+    banks[2 * LINKS + higher].requests.push_back(older_head);
+    wait_bank_cycles(40);
+
+    // Return port 6 credit, then start the lower head and the words ahead of it
+    @(bank_tick);
+    banks[six_holder].stall = 0;
+    wait_bank_cycles(delay);
+    lower_head = banks[2 * LINKS + lower].make_request(TYPE_WRITE, 5 * LINKS + lower, 4, 0, 0, 32'h5C2);
+    banks[2 * LINKS + lower].requests.push_back(lower_head);
+    for (int k = 0; k < ahead; k++) banks[2 * LINKS + k].requests.push_back(banks[2 * LINKS + k].make_request(TYPE_WRITE, k, 4, 0, 0, 32'h5D0));
+    wait_bank_cycles(60);
+    if (to_six.presented_cycle == 0 && !banks[6 * LINKS + higher].presenting)
+      model.fail($sformatf("the packet of link %0d to port 6 was not sent on the returned credit", higher));
+
+    // Return port 5 credit, whose first token lets one of the two heads go
+    banks[five_holder].stall = 0;
+    drain(1000);
+    first = older_head.presented_cycle < lower_head.presented_cycle ? higher : lower;
+    $display("starvation: link %0d went first, presented at clk_bank cycle %0d, link %0d at %0d", first,
+             first == higher ? older_head.presented_cycle : lower_head.presented_cycle, first == higher ? lower : higher,
+             first == higher ? lower_head.presented_cycle : older_head.presented_cycle);
+    if (older_head.presented_cycle == lower_head.presented_cycle)
+      model.fail($sformatf("port 2 to port 5: the heads of links %0d and %0d were presented in one clk_bank cycle", lower, higher));
+    else if (first != expected)
+      model.fail($sformatf("port 2 to port 5: head of link %0d went first, expected link %0d (lower link %0d started %0d clk_bank cycles after port 6 credit, %0d words ahead)",
+                           first, expected, lower, delay, ahead));
+
+    // Bring both shares back to a multiple of eight words
+    banks[2 * LINKS + 2].requests.push_back(banks[2 * LINKS + 2].make_request(TYPE_WRITE, five_holder, 4, 0, 0, 32'h5E0));
+    banks[2 * LINKS + 2].requests.push_back(banks[2 * LINKS + 2].make_request(TYPE_WRITE, five_holder, 0, 0, 0, 32'h5E1));
+    for (int i = 0; i < 3; i++)
+      banks[2 * LINKS + 5].requests.push_back(banks[2 * LINKS + 5].make_request(TYPE_WRITE, six_holder, 0, 0, 0, 32'h5E2 + 32'(i)));
+    drain(1000);
   endtask
 
   // Stream three-word packets from every other link while one link sends long packets to the same port
