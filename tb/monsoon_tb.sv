@@ -867,7 +867,162 @@ module monsoon_tb;
     if (worst > bound) model.fail($sformatf("the long packet waited %0d clk_bank cycles, over %0d", worst, bound));
     starve_long_packet(7, 3, 5, other);
     if (other > bound) model.fail($sformatf("the long packet from port 7 waited %0d clk_bank cycles, over %0d", other, bound));
+    order_heads(2, 5, '{1, 4, 6}, 3);
+    order_heads(4, 6, '{0, 3, 7}, 5);
+    heads_meet(3, 6, 5, 0, 3);
+    heads_meet(3, 6, 6, 0, 6);
+    heads_meet(3, 6, 5, 3, 3);
+    heads_meet(4, 7, 5, 3, 4);
     check_clean_status();
+  endtask
+
+  // Heads of three links that wait for credit to one port, started highest link first, must go in age order
+  // The share at the destination is filled behind a stalled bank, whose 16 words return two tokens once it runs. The
+  // heads are five words long and go to stalled banks, so the first token lets exactly one head go and the second
+  // lets the other two go one after the other. Packets of one source take turns on the crossbar, so the heads reach
+  // their tx links at least five core cycles apart, in the order in which the port sent them. Each pair of ports is
+  // used only here, and the round sends 32 words, so the credit counter is whole at the start.
+  task automatic order_heads(int source_port, int destination_port, int links[3], int stuffer_link);
+    monsoon_packet heads[3];
+    int order[3];
+    int stuffer;
+    int holder;
+    int presented;
+    bit wrong;
+    stuffer = source_port * LINKS + stuffer_link;
+    holder = destination_port * LINKS + stuffer_link;
+    $display("starvation: heads of links %0d, %0d and %0d of port %0d wait for credit to port %0d, highest link first",
+             links[2], links[1], links[0], source_port, destination_port);
+
+    // Fill the share
+    banks[holder].stall = 1;
+    foreach (links[i]) banks[destination_port * LINKS + links[i]].stall = 1;
+    fill_share(stuffer, holder);
+
+    // Start the heads four clk_bank cycles apart
+    for (int i = 2; i >= 0; i--) begin
+      int source;
+      source = source_port * LINKS + links[i];
+      heads[i] = banks[source].make_request(TYPE_WRITE, destination_port * LINKS + links[i], 4, 0, 0, 32'h5B0 + 32'(i));
+      banks[source].requests.push_back(heads[i]);
+      wait_bank_cycles(4);
+    end
+    wait_bank_cycles(30);
+    foreach (heads[i]) begin
+      if (heads[i].last_beat_cycle == 0) model.fail($sformatf("the head of link %0d never left its bank", links[i]));
+      if (banks[destination_port * LINKS + links[i]].presenting)
+        model.fail($sformatf("the head of link %0d went without credit to port %0d", links[i], destination_port));
+    end
+
+    // Return two tokens, then let the rest go
+    banks[holder].stall = 0;
+    presented = 0;
+    for (int waited = 0; waited < 300 && presented < 3; waited++) begin
+      wait_bank_cycles(1);
+      presented = 0;
+      foreach (links[i]) if (banks[destination_port * LINKS + links[i]].presenting) presented++;
+    end
+    if (presented < 3)
+      model.fail($sformatf("only %0d of 3 heads reached port %0d on the holder's two tokens", presented, destination_port));
+    foreach (links[i]) banks[destination_port * LINKS + links[i]].stall = 0;
+    banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5A4));
+    drain(1000);
+
+    // Sort the heads by the cycle in which they were presented
+    foreach (order[i]) order[i] = i;
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2 - i; j++)
+        if (heads[order[j]].presented_cycle > heads[order[j + 1]].presented_cycle) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+    wrong = 0;
+    foreach (order[i]) if (order[i] != 2 - i || (i > 0 && heads[order[i]].presented_cycle == heads[order[i - 1]].presented_cycle)) wrong = 1;
+    $display("starvation: heads went in the order of links %0d, %0d, %0d, presented at clk_bank cycles %0d, %0d, %0d",
+             links[order[0]], links[order[1]], links[order[2]], heads[order[0]].presented_cycle,
+             heads[order[1]].presented_cycle, heads[order[2]].presented_cycle);
+    if (wrong)
+      model.fail($sformatf("port %0d to port %0d: heads started highest link first went in the order of links %0d, %0d, %0d, expected %0d, %0d, %0d",
+                           source_port, destination_port, links[order[0]], links[order[1]], links[order[2]], links[2], links[1],
+                           links[0]));
+  endtask
+
+  // Fill a share with 16 words behind its stalled bank
+  task automatic fill_share(int stuffer, int holder);
+    for (int i = 0; i < 3; i++)
+      banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 4, 0, 0, 32'h5A0 + 32'(i)));
+    banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5A3));
+    wait_bank_cycles(40);
+    if (!banks[stuffer].idle()) model.fail($sformatf("bank %0d could not send the 16 words that fill its share", stuffer));
+  endtask
+
+  // Two heads of port 2 waiting for credit to port 5, the higher one started by a grant and the lower one by its last word
+  // The ingress buffer takes one word a core cycle, so heads whose last beats move on one clk_bank edge never start
+  // waiting in the same cycle. The higher link therefore first waits on port 6 credit, which makes it the older link,
+  // and its head for port 5 starts waiting in the cycle after the port 6 packet is granted. With the lower head started
+  // 5 clk_bank cycles after the port 6 holder runs and three words of links 0 to 2 written ahead of its last one, both
+  // heads start in one core cycle. Without those words the lower head starts 3 cycles earlier, and one clk_bank cycle
+  // later it starts 1 cycle after the other. These settings follow from the port's pipeline timing, so a change of that
+  // timing can move the meeting, and the two bracketing cases check the timing on either side of it.
+  task automatic heads_meet(int lower, int higher, int delay, int ahead, int expected);
+    monsoon_packet to_six;
+    monsoon_packet older_head;
+    monsoon_packet lower_head;
+    int five_holder;
+    int six_holder;
+    int first;
+    five_holder = 5 * LINKS + 2;
+    six_holder = 6 * LINKS + 5;
+    $display("starvation: link %0d of port 2 starts a head %0d clk_bank cycles after port 6 credit returns, %0d words ahead of it",
+             lower, delay, ahead);
+
+    // Take all credit of port 2 at ports 5 and 6
+    banks[five_holder].stall = 1;
+    banks[six_holder].stall = 1;
+    fork
+      fill_share(2 * LINKS + 2, five_holder);
+      fill_share(2 * LINKS + 5, six_holder);
+    join
+
+    // Hold the higher link on port 6 credit, with its head for port 5 behind
+    to_six = banks[2 * LINKS + higher].make_request(TYPE_WRITE, 6 * LINKS + higher, 4, 0, 0, 32'h5C0);
+    older_head = banks[2 * LINKS + higher].make_request(TYPE_WRITE, 5 * LINKS + higher, 4, 0, 0, 32'h5C1);
+    banks[2 * LINKS + higher].requests.push_back(to_six);
+    banks[2 * LINKS + higher].requests.push_back(older_head);
+    wait_bank_cycles(40);
+
+    // Return port 6 credit, then start the lower head and the words ahead of it
+    @(bank_tick);
+    banks[six_holder].stall = 0;
+    wait_bank_cycles(delay);
+    lower_head = banks[2 * LINKS + lower].make_request(TYPE_WRITE, 5 * LINKS + lower, 4, 0, 0, 32'h5C2);
+    banks[2 * LINKS + lower].requests.push_back(lower_head);
+    for (int k = 0; k < ahead; k++) banks[2 * LINKS + k].requests.push_back(banks[2 * LINKS + k].make_request(TYPE_WRITE, k, 4, 0, 0, 32'h5D0));
+    wait_bank_cycles(60);
+    if (to_six.presented_cycle == 0 && !banks[6 * LINKS + higher].presenting)
+      model.fail($sformatf("the packet of link %0d to port 6 was not sent on the returned credit", higher));
+
+    // Return port 5 credit, whose first token lets one of the two heads go
+    banks[five_holder].stall = 0;
+    drain(1000);
+    first = older_head.presented_cycle < lower_head.presented_cycle ? higher : lower;
+    $display("starvation: link %0d went first, presented at clk_bank cycle %0d, link %0d at %0d", first,
+             first == higher ? older_head.presented_cycle : lower_head.presented_cycle, first == higher ? lower : higher,
+             first == higher ? lower_head.presented_cycle : older_head.presented_cycle);
+    if (older_head.presented_cycle == lower_head.presented_cycle)
+      model.fail($sformatf("port 2 to port 5: the heads of links %0d and %0d were presented in one clk_bank cycle", lower, higher));
+    else if (first != expected)
+      model.fail($sformatf("port 2 to port 5: head of link %0d went first, expected link %0d (lower link %0d started %0d clk_bank cycles after port 6 credit, %0d words ahead)",
+                           first, expected, lower, delay, ahead));
+
+    // Bring both shares back to a multiple of eight words
+    banks[2 * LINKS + 2].requests.push_back(banks[2 * LINKS + 2].make_request(TYPE_WRITE, five_holder, 4, 0, 0, 32'h5E0));
+    banks[2 * LINKS + 2].requests.push_back(banks[2 * LINKS + 2].make_request(TYPE_WRITE, five_holder, 0, 0, 0, 32'h5E1));
+    for (int i = 0; i < 3; i++)
+      banks[2 * LINKS + 5].requests.push_back(banks[2 * LINKS + 5].make_request(TYPE_WRITE, six_holder, 0, 0, 0, 32'h5E2 + 32'(i)));
+    drain(1000);
   endtask
 
   // Stream three-word packets from every other link while one link sends long packets to the same port
@@ -1227,6 +1382,162 @@ module monsoon_tb;
       model.fail($sformatf("bank %0d took %0d completions after the second reset, expected 1", cut_requester,
                            banks[cut_requester].completions_received));
     check_clean_status();
+    reset_bank_pulses(random);
+  endtask
+
+  // Bank reset pulses of the shortest width, one started in each clk_core phase of the clk_bank cycle
+  // Bank resets are otherwise kept 8,192 core cycles apart, so that no completion from before the previous reset is
+  // still in flight when the epoch flips back. Here every pulse but the last finds the network drained with no READ
+  // outstanding, so a drain is enough between them. The last pulse cuts random traffic and ends the run's bank resets.
+  task automatic reset_bank_pulses(monsoon_case random);
+    int epochs[BANKS];
+    read_epochs(0, epochs);
+    for (int phase = 0; phase < 4; phase++) begin
+      bit traffic;
+      traffic = phase == 3;
+      if (traffic) begin
+        workload.use_random(random, "reset_bank");
+        enable_all(1);
+        wait_bank_cycles(100);
+      end
+      pulse_bank_reset(phase, traffic);
+      if (traffic) begin
+        wait_bank_cycles(60);
+        enable_all(0);
+      end
+      drain(2000);
+      compare_epochs(phase, epochs);
+    end
+    check_clean_status();
+  endtask
+
+  // Pull rst_bank_n low for two core cycles from the middle of one phase, and watch every port take the reset
+  // The banks forget their partial packets at once, but drop what they have received and start again only once
+  // their port shows the reset at its pins, because the reset reaches the ports a few core cycles after the pin.
+  task automatic pulse_bank_reset(int phase, bit traffic);
+    bit quiet[PORTS];
+    bit open[PORTS];
+    logic [7:0] always_ready[PORTS];
+    logic [7:0] always_admit[PORTS];
+    int quiet_ports;
+    int open_ports;
+    int cut;
+    int window;
+    int shown;
+    string missed;
+    window = 16;
+    @(bank_tick);
+    repeat (phase) @(negedge clk_core);
+    rst_bank_n = 0;
+    model.reset_in_flight(0);
+    cut = 0;
+    foreach (banks[b]) begin
+      if (banks[b].active && banks[b].beat_index > 0) cut++;
+      banks[b].abort_sending();
+    end
+    foreach (rx_valid[p]) rx_valid[p] <= '0;
+    if (traffic) $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d in mid-traffic, %0d rx packets cut",
+                          (edges - origin) % 4, edges, cut);
+    else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d on an idle network", (edges - origin) % 4, edges);
+    wait_core_cycles(2);
+    rst_bank_n = 1;
+
+    // Look for one clk_bank cycle with every link of a port quiet, then for rx_ready on every link again
+    foreach (quiet[p]) begin
+      always_ready[p] = 8'hFF;
+      always_admit[p] = 8'hFF;
+    end
+    quiet_ports = 0;
+    open_ports = 0;
+    for (int waited = 0; waited < window && open_ports < PORTS; waited++) begin
+      @(bank_tick);
+      for (int p = 0; p < PORTS; p++) begin
+        if (quiet[p] && !open[p] && rx_ready[p] === 8'hFF) begin
+          open[p] = 1;
+          open_ports++;
+        end
+        if (!quiet[p]) begin
+          always_ready[p] &= rx_ready[p];
+          always_admit[p] &= rx_admit[p];
+        end
+        if (!quiet[p] && rx_ready[p] === 8'h00 && rx_admit[p] === 8'h00 && tx_valid[p] === 8'h00) begin
+          quiet[p] = 1;
+          quiet_ports++;
+          for (int k = 0; k < LINKS; k++) begin
+            banks[p * LINKS + k].drop_partial_receive();
+            banks[p * LINKS + k].frozen = 0;
+          end
+        end
+      end
+    end
+    $display("reset: %0d of %0d ports showed the pulse from phase %0d at their link pins, %0d opened again", quiet_ports,
+             PORTS, phase, open_ports);
+    missed = "";
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (quiet[p]) continue;
+      missed = $sformatf(" %0d%s", p, missed);
+      shown = p;
+    end
+    if (quiet_ports < PORTS)
+      model.fail({$sformatf("bank reset pulse from phase %0d missed at ports%s: expected rx_ready, rx_admit and tx_valid ", phase,
+                            missed),
+                  $sformatf("all 0 in one clk_bank cycle within %0d, saw rx_ready %b and rx_admit %b high throughout at port %0d",
+                            window, always_ready[shown], always_admit[shown], shown)});
+    for (int p = 0; p < PORTS; p++) begin
+      if (quiet[p] && !open[p])
+        model.fail($sformatf("port %0d: rx_ready %b, not high on every link within %0d clk_bank cycles of the pulse from phase %0d",
+                             p, rx_ready[p], window, phase));
+    end
+    foreach (banks[b]) begin
+      if (!quiet[b / LINKS]) banks[b].drop_partial_receive();
+      banks[b].frozen = 0;
+    end
+    model.reset_released();
+  endtask
+
+  // Send a READ from every bank to a bank of another port, and note the epoch bit of its tag at the answerer
+  // The completions show that both directions of every link carry traffic.
+  task automatic read_epochs(int round, output int epochs[BANKS]);
+    monsoon_packet reads[BANKS];
+    foreach (reads[b]) begin
+      reads[b] = banks[b].make_request(TYPE_READ, (b + LINKS * (1 + round % (PORTS - 1)) + round) % BANKS, 0);
+      banks[b].requests.push_back(reads[b]);
+    end
+    drain(2000);
+    foreach (reads[b]) begin
+      epochs[b] = -1;
+      if (reads[b].read_record != null && reads[b].read_record.answered_seen) epochs[b] = (reads[b].read_record.tag >> 6) & 1;
+      else model.fail($sformatf("bank %0d: READ %h of epoch round %0d was never delivered", b, reads[b].words[0], round));
+    end
+  endtask
+
+  // Each pulse must flip the tag epoch of every requester
+  task automatic compare_epochs(int phase, ref int epochs[BANKS]);
+    int earlier[BANKS];
+    int kept;
+    int first;
+    string ports;
+    earlier = epochs;
+    read_epochs(phase + 1, epochs);
+    kept = 0;
+    first = -1;
+    ports = "";
+    for (int p = 0; p < PORTS; p++) begin
+      int same;
+      same = 0;
+      for (int k = 0; k < LINKS; k++) begin
+        if (epochs[p * LINKS + k] != earlier[p * LINKS + k]) continue;
+        same++;
+        if (first < 0) first = p * LINKS + k;
+      end
+      if (same == 0) continue;
+      kept++;
+      ports = $sformatf("%s %0d", ports, p);
+    end
+    $display("reset: tag epoch flipped at %0d of %0d ports after the pulse from phase %0d", PORTS - kept, PORTS, phase);
+    if (kept > 0)
+      model.fail({$sformatf("READs after the bank reset pulse from phase %0d keep their tag epoch at ports%s: ", phase, ports),
+                  $sformatf("bank %0d expected epoch %0d and saw %0d", first, 1 - earlier[first], epochs[first])});
   endtask
 
   // Link 4 of port 0 had its packet cut by the bank reset. Three header-only requests held for credit then take 3 of its
