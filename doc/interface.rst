@@ -402,11 +402,11 @@ flits that reach the top.
 
 Heads waiting for credit to one destination are served in age order: a head
 that has waited longer is sent before a younger one, even when the younger
-one is shorter. Heads that start waiting in the same cycle are ordered by
-link, lower first. A READ waiting for a free tag holds back younger heads to
-the same destination in the same way. Completions, and traffic between banks
-of one port, use the same crossbar path. A port's credit to itself is
-returned inside the port.
+one is shorter. Heads that start waiting in the same ``clk_core`` cycle are
+ordered by link, lower first. A READ waiting for a free tag holds back
+younger heads to the same destination in the same way. Completions, and
+traffic between banks of one port, use the same crossbar path. A port's
+credit to itself is returned inside the port.
 
 Ring
 ----
