@@ -869,6 +869,16 @@ module monsoon_tb;
     if (other > bound) model.fail($sformatf("the long packet from port 7 waited %0d clk_bank cycles, over %0d", other, bound));
     order_heads(2, 5, '{1, 4, 6}, 3);
     order_heads(4, 6, '{0, 3, 7}, 5);
+
+    // Repeat the age order on the other source ports, because each partition keeps its own
+    order_heads(0, 3, '{2, 5, 7}, 1);
+    order_heads(1, 4, '{0, 2, 6}, 7);
+    order_heads(3, 7, '{1, 5, 6}, 0);
+    order_heads(5, 0, '{3, 4, 7}, 2);
+    order_heads(6, 1, '{0, 1, 5}, 6);
+    order_heads(7, 2, '{1, 3, 4}, 6);
+    overtake_heads(7, 5, 5, 0, 3, 6, 4);
+    overtake_heads(1, 2, 6, 2, 4, 7, 0);
     heads_meet(3, 6, 5, 0, 3);
     heads_meet(3, 6, 6, 0, 6);
     heads_meet(3, 6, 5, 3, 3);
@@ -947,6 +957,79 @@ module monsoon_tb;
       model.fail($sformatf("port %0d to port %0d: heads started highest link first went in the order of links %0d, %0d, %0d, expected %0d, %0d, %0d",
                            source_port, destination_port, links[order[0]], links[order[1]], links[order[2]], links[2], links[1],
                            links[0]));
+  endtask
+
+  // A head that starts waiting behind a served head of its own link must not pass an older head of a lower link
+  // The higher link's first head waits first and the lower link's head second. The holder's first token lets the first
+  // head go, and the higher link's next head starts waiting behind the lower one. The second token lets both go, and
+  // the lower link's head must be sent first. Meanwhile a stream of one-word packets from a link between them to
+  // another port takes turns on the crossbar, so a choice by turn would favour the higher link. The three heads go to
+  // stalled banks, so that each is presented on its own tx link in the order in which the port sent them.
+  task automatic overtake_heads(int source_port, int destination_port, int higher, int lower, int stream_link,
+                                int stuffer_link, int stream_port);
+    monsoon_packet first_head;
+    monsoon_packet older_head;
+    monsoon_packet younger_head;
+    int third;
+    int stuffer;
+    int holder;
+    int streamer;
+    int waited;
+    third = (lower + 1) % LINKS;
+    stuffer = source_port * LINKS + stuffer_link;
+    holder = destination_port * LINKS + stuffer_link;
+    streamer = source_port * LINKS + stream_link;
+    $display("starvation: link %0d of port %0d waits for credit to port %0d before link %0d, then sends a second head",
+             higher, source_port, destination_port, lower);
+
+    // Fill the share and hold the heads
+    banks[holder].stall = 1;
+    banks[destination_port * LINKS + higher].stall = 1;
+    banks[destination_port * LINKS + lower].stall = 1;
+    banks[destination_port * LINKS + third].stall = 1;
+    fill_share(stuffer, holder);
+    first_head = banks[source_port * LINKS + higher].make_request(TYPE_WRITE, destination_port * LINKS + higher, 4, 0, 0,
+                                                                  32'h5F0);
+    younger_head = banks[source_port * LINKS + higher].make_request(TYPE_WRITE, destination_port * LINKS + third, 4, 0, 0,
+                                                                    32'h5F2);
+    older_head = banks[source_port * LINKS + lower].make_request(TYPE_WRITE, destination_port * LINKS + lower, 4, 0, 0,
+                                                                 32'h5F1);
+    banks[source_port * LINKS + higher].requests.push_back(first_head);
+    banks[source_port * LINKS + higher].requests.push_back(younger_head);
+    wait_bank_cycles(4);
+    banks[source_port * LINKS + lower].requests.push_back(older_head);
+    wait_bank_cycles(30);
+
+    // Start the stream, then return the holder's two tokens
+    for (int i = 0; i < 40; i++)
+      banks[streamer].requests.push_back(banks[streamer].make_request(TYPE_WRITE, stream_port * LINKS + stream_link, 0, 0, 0,
+                                                                      32'h5F8));
+    wait_bank_cycles(8);
+    banks[holder].stall = 0;
+    waited = 0;
+    while (waited < 300 && !(banks[destination_port * LINKS + higher].presenting && banks[destination_port * LINKS + lower].presenting
+                              && banks[destination_port * LINKS + third].presenting)) begin
+      wait_bank_cycles(1);
+      waited++;
+    end
+
+    // Release the banks and bring the share back to a multiple of eight words
+    banks[destination_port * LINKS + higher].stall = 0;
+    banks[destination_port * LINKS + lower].stall = 0;
+    banks[destination_port * LINKS + third].stall = 0;
+    banks[stuffer].requests.push_back(banks[stuffer].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h5F4));
+    drain(1000);
+
+    // Compare the cycles in which the heads were presented
+    $display("starvation: heads presented at clk_bank cycles %0d (link %0d, first), %0d (link %0d), %0d (link %0d, second)",
+             first_head.presented_cycle, higher, older_head.presented_cycle, lower, younger_head.presented_cycle, higher);
+    if (waited >= 300)
+      model.fail($sformatf("port %0d to port %0d: not all three heads were presented within 300 clk_bank cycles of the tokens",
+                           source_port, destination_port));
+    else if (first_head.presented_cycle >= older_head.presented_cycle || older_head.presented_cycle >= younger_head.presented_cycle)
+      model.fail($sformatf("port %0d to port %0d: heads of links %0d, %0d, %0d (oldest first) were presented at %0d, %0d, %0d",
+                           source_port, destination_port, higher, lower, higher, first_head.presented_cycle,
+                           older_head.presented_cycle, younger_head.presented_cycle));
   endtask
 
   // Fill a share with 16 words behind its stalled bank
