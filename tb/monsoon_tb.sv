@@ -1471,34 +1471,80 @@ module monsoon_tb;
   // Bank reset pulses of the shortest width, one started in each clk_core phase of the clk_bank cycle
   // Bank resets are otherwise kept 8,192 core cycles apart, so that no completion from before the previous reset is
   // still in flight when the epoch flips back. Here every pulse but the last finds the network drained with no READ
-  // outstanding, so a drain is enough between them. The last pulse cuts random traffic and ends the run's bank resets.
+  // outstanding, so a drain is enough between them. The four pulses on the idle network are timed at the link pins,
+  // and a fifth pulse from phase 3 cuts random traffic and ends the run's bank resets.
   task automatic reset_bank_pulses(monsoon_case random);
     int epochs[BANKS];
+    longint fall[5];
+    longint rise[5];
+    longint first_quiet[5];
+    longint last_quiet[5];
+    longint reopened[5];
     read_epochs(0, epochs);
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int round = 0; round < 5; round++) begin
       bit traffic;
-      traffic = phase == 3;
+      traffic = round == 4;
       if (traffic) begin
         workload.use_random(random, "reset_bank");
         enable_all(1);
         wait_bank_cycles(100);
       end
-      pulse_bank_reset(phase, traffic);
+      pulse_bank_reset(traffic ? 3 : round, traffic, fall[round], rise[round], first_quiet[round], last_quiet[round], reopened[round]);
       if (traffic) begin
         wait_bank_cycles(60);
         enable_all(0);
       end
       drain(2000);
-      compare_epochs(phase, epochs);
+      compare_epochs(round, epochs);
+      if (round == 3) check_pulse_timing(fall, rise, first_quiet, last_quiet, reopened);
     end
     check_clean_status();
   endtask
 
+  // Check that every low cycle of the pin reaches the links through one fixed latency
+  // The interface gives no figure for that latency, so every latency K from 0 to 40 core cycles is tried. With K, a
+  // pin sampled low on core edges F to R - 1 holds the links in reset on every clk_bank edge from the first one at or
+  // after F + K to the first one at or after R - 1 + K, because the bank reset ends on a phase-0 cycle. rx_ready then
+  // rises on the next clk_bank edge. One of the four two-cycle pulses always spans two clk_bank cycles.
+  task automatic check_pulse_timing(longint fall[5], longint rise[5], longint first_quiet[5], longint last_quiet[5],
+                                    longint reopened[5]);
+    int fitted;
+    fitted = -1;
+    for (int phase = 0; phase < 4; phase++)
+      $display("reset: pulse from phase %0d low on core edges %0d to %0d, links in reset on edges %0d to %0d, rx_ready from %0d",
+               phase, fall[phase] - origin, rise[phase] - 1 - origin, first_quiet[phase] - origin, last_quiet[phase] - origin,
+               reopened[phase] - origin);
+    for (int latency = 0; latency <= 40 && fitted < 0; latency++) begin
+      bit fits;
+      fits = 1;
+      for (int phase = 0; phase < 4; phase++) begin
+        if (first_quiet[phase] != bank_edge_from(fall[phase] + latency)) fits = 0;
+        if (last_quiet[phase] != bank_edge_from(rise[phase] - 1 + latency)) fits = 0;
+        if (reopened[phase] != last_quiet[phase] + 4) fits = 0;
+      end
+      if (fits) fitted = latency;
+    end
+    if (fitted < 0)
+      model.fail({"bank reset pulses: no single latency from rst_bank_n to the link pins fits all four pulses, so a low ",
+                  $sformatf("cycle of the pin was lost or delayed (clk_bank cycles in reset from phases 0 to 3: %0d %0d %0d %0d)",
+                            (last_quiet[0] - first_quiet[0]) / 4 + 1, (last_quiet[1] - first_quiet[1]) / 4 + 1,
+                            (last_quiet[2] - first_quiet[2]) / 4 + 1, (last_quiet[3] - first_quiet[3]) / 4 + 1)});
+    else $display("reset: all four pulses reach the link pins with a latency of %0d core cycles", fitted);
+  endtask
+
+  function automatic longint bank_edge_from(longint edge_number);
+    return origin + ((edge_number - origin + 3) / 4) * 4;
+  endfunction
+
   // Pull rst_bank_n low for two core cycles from the middle of one phase, and watch every port take the reset
   // The banks forget their partial packets at once, but drop what they have received and start again only once
   // their port shows the reset at its pins, because the reset reaches the ports a few core cycles after the pin.
-  task automatic pulse_bank_reset(int phase, bit traffic);
+  task automatic pulse_bank_reset(int phase, bit traffic, output longint fall, output longint rise, output longint first_quiet,
+                                 output longint last_quiet, output longint reopened);
     bit quiet[PORTS];
+    longint port_first[PORTS];
+    longint port_last[PORTS];
+    longint port_open[PORTS];
     bit open[PORTS];
     logic [7:0] always_ready[PORTS];
     logic [7:0] always_admit[PORTS];
@@ -1512,6 +1558,7 @@ module monsoon_tb;
     @(bank_tick);
     repeat (phase) @(negedge clk_core);
     rst_bank_n = 0;
+    fall = edges + 1;
     model.reset_in_flight(0);
     cut = 0;
     foreach (banks[b]) begin
@@ -1524,6 +1571,7 @@ module monsoon_tb;
     else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d on an idle network", (edges - origin) % 4, edges);
     wait_core_cycles(2);
     rst_bank_n = 1;
+    rise = edges + 1;
 
     // Look for one clk_bank cycle with every link of a port quiet, then for rx_ready on every link again
     foreach (quiet[p]) begin
@@ -1538,7 +1586,11 @@ module monsoon_tb;
         if (quiet[p] && !open[p] && rx_ready[p] === 8'hFF) begin
           open[p] = 1;
           open_ports++;
+          port_open[p] = edges;
         end
+        if (quiet[p] && !open[p] && port_last[p] == edges - 4 && rx_ready[p] === 8'h00 && rx_admit[p] === 8'h00 &&
+            tx_valid[p] === 8'h00)
+          port_last[p] = edges;
         if (!quiet[p]) begin
           always_ready[p] &= rx_ready[p];
           always_admit[p] &= rx_admit[p];
@@ -1546,6 +1598,8 @@ module monsoon_tb;
         if (!quiet[p] && rx_ready[p] === 8'h00 && rx_admit[p] === 8'h00 && tx_valid[p] === 8'h00) begin
           quiet[p] = 1;
           quiet_ports++;
+          port_first[p] = edges;
+          port_last[p] = edges;
           for (int k = 0; k < LINKS; k++) begin
             banks[p * LINKS + k].drop_partial_receive();
             banks[p * LINKS + k].frozen = 0;
@@ -1570,6 +1624,18 @@ module monsoon_tb;
       if (quiet[p] && !open[p])
         model.fail($sformatf("port %0d: rx_ready %b, not high on every link within %0d clk_bank cycles of the pulse from phase %0d",
                              p, rx_ready[p], window, phase));
+    end
+
+    // Compare the ports on an idle network, where nothing but the reset holds rx_ready low
+    first_quiet = port_first[0];
+    last_quiet = port_last[0];
+    reopened = port_open[0];
+    for (int p = 1; p < PORTS; p++) begin
+      if (traffic || !quiet[p] || !open[p] || !quiet[0] || !open[0]) continue;
+      if (port_first[p] != first_quiet || port_last[p] != last_quiet || port_open[p] != reopened)
+        model.fail($sformatf("pulse from phase %0d: port %0d in reset on edges %0d to %0d and open at %0d, port 0 on %0d to %0d and at %0d",
+                             phase, p, port_first[p] - origin, port_last[p] - origin, port_open[p] - origin, first_quiet - origin,
+                             last_quiet - origin, reopened - origin));
     end
     foreach (banks[b]) begin
       if (!quiet[b / LINKS]) banks[b].drop_partial_receive();
