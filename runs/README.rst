@@ -206,6 +206,15 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - divider skew 68.8 ps at SS
+   * - R16 ``r16-top-mutants.rst``
+     - top
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - top mutants 27 of 30, control 18 of 20
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -227,6 +236,10 @@ the AXI4-Lite inputs. R15 (``r15-release.rst``) is the release run from a
 clean checkout, whose figures ``signoff.csv`` now holds. Its flat row is
 from the run's own reports on the release layouts, which the README and
 R15 first gave with R14's figures.
+
+R16 (``r16-top-mutants.rst``) added bench checks for the top's surviving
+mutants 18 and 93, the timing of short bank reset pulses at the link pins
+and the age order of a served link's next head, on the RTL of release 1.1.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R15.
