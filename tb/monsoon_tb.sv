@@ -1475,21 +1475,21 @@ module monsoon_tb;
   // and a fifth pulse from phase 3 cuts random traffic and ends the run's bank resets.
   task automatic reset_bank_pulses(monsoon_case random);
     int epochs[BANKS];
-    longint fall[5];
-    longint rise[5];
-    longint first_quiet[5];
-    longint last_quiet[5];
-    longint reopened[5];
+    longint fall[8];
+    longint rise[8];
+    longint first_quiet[8];
+    longint last_quiet[8];
+    longint reopened[8];
     read_epochs(0, epochs);
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 8; round++) begin
       bit traffic;
-      traffic = round == 4;
+      traffic = round >= 4;
       if (traffic) begin
         workload.use_random(random, "reset_bank");
         enable_all(1);
         wait_bank_cycles(100);
       end
-      pulse_bank_reset(traffic ? 3 : round, traffic, fall[round], rise[round], first_quiet[round], last_quiet[round], reopened[round]);
+      pulse_bank_reset(round % 4, traffic, fall[round], rise[round], first_quiet[round], last_quiet[round], reopened[round]);
       if (traffic) begin
         wait_bank_cycles(60);
         enable_all(0);
@@ -1506,8 +1506,8 @@ module monsoon_tb;
   // pin sampled low on core edges F to R - 1 holds the links in reset on every clk_bank edge from the first one at or
   // after F + K to the first one at or after R - 1 + K, because the bank reset ends on a phase-0 cycle. rx_ready then
   // rises on the next clk_bank edge. One of the four two-cycle pulses always spans two clk_bank cycles.
-  task automatic check_pulse_timing(longint fall[5], longint rise[5], longint first_quiet[5], longint last_quiet[5],
-                                    longint reopened[5]);
+  task automatic check_pulse_timing(longint fall[8], longint rise[8], longint first_quiet[8], longint last_quiet[8],
+                                    longint reopened[8]);
     int fitted;
     fitted = -1;
     for (int phase = 0; phase < 4; phase++)
@@ -1559,19 +1559,30 @@ module monsoon_tb;
     repeat (phase) @(negedge clk_core);
     rst_bank_n = 0;
     fall = edges + 1;
-    model.reset_in_flight(0);
-    cut = 0;
-    foreach (banks[b]) begin
-      if (banks[b].active && banks[b].beat_index > 0) cut++;
-      banks[b].abort_sending();
-    end
-    foreach (rx_valid[p]) rx_valid[p] <= '0;
-    if (traffic) $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d in mid-traffic, %0d rx packets cut",
-                          (edges - origin) % 4, edges, cut);
-    else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d on an idle network", (edges - origin) % 4, edges);
-    wait_core_cycles(2);
-    rst_bank_n = 1;
-    rise = edges + 1;
+    fork
+      begin
+        wait_core_cycles(2);
+        rst_bank_n = 1;
+        rise = edges + 1;
+      end
+      begin
+        // Stop the banks only after they have stepped on the pins sampled before the pulse
+        // A pulse from phase 3 starts on the falling edge that samples the pins for the next clk_bank edge, and the
+        // banks step on that sample a core cycle later. Stopping them in between would disown a beat that moved.
+        if (phase == 3) @(negedge clk_core);
+        #1ps;
+        model.reset_in_flight(0);
+        cut = 0;
+        foreach (banks[b]) begin
+          if (banks[b].active && banks[b].beat_index > 0) cut++;
+          banks[b].abort_sending();
+        end
+        foreach (rx_valid[p]) rx_valid[p] <= '0;
+        if (traffic) $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d in mid-traffic, %0d rx packets cut",
+                              phase, fall - 1, cut);
+        else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d on an idle network", phase, fall - 1);
+      end
+    join
 
     // Look for one clk_bank cycle with every link of a port quiet, then for rx_ready on every link again
     foreach (quiet[p]) begin
@@ -1661,13 +1672,13 @@ module monsoon_tb;
   endtask
 
   // Each pulse must flip the tag epoch of every requester
-  task automatic compare_epochs(int phase, ref int epochs[BANKS]);
+  task automatic compare_epochs(int round, ref int epochs[BANKS]);
     int earlier[BANKS];
     int kept;
     int first;
     string ports;
     earlier = epochs;
-    read_epochs(phase + 1, epochs);
+    read_epochs(round + 1, epochs);
     kept = 0;
     first = -1;
     ports = "";
@@ -1683,9 +1694,9 @@ module monsoon_tb;
       kept++;
       ports = $sformatf("%s %0d", ports, p);
     end
-    $display("reset: tag epoch flipped at %0d of %0d ports after the pulse from phase %0d", PORTS - kept, PORTS, phase);
+    $display("reset: tag epoch flipped at %0d of %0d ports after pulse %0d", PORTS - kept, PORTS, round);
     if (kept > 0)
-      model.fail({$sformatf("READs after the bank reset pulse from phase %0d keep their tag epoch at ports%s: ", phase, ports),
+      model.fail({$sformatf("READs after bank reset pulse %0d keep their tag epoch at ports%s: ", round, ports),
                   $sformatf("bank %0d expected epoch %0d and saw %0d", first, 1 - earlier[first], epochs[first])});
   endtask
 
