@@ -308,7 +308,7 @@ writes that commit's files with ``git archive`` to ``build/base/source/``
 and runs that commit's own flow there, up to the final layouts of both
 levels, in ``build/base/build/``. A clone must therefore hold the project's
 history, and a shallow clone cannot build release 1.1. The base takes about
-20 minutes, and every later stage of both levels starts from it.
+10 minutes, and every later stage of both levels starts from it.
 
 Each level then takes the patch stage before its final stage:
 

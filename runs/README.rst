@@ -206,7 +206,25 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - divider skew 68.8 ps at SS
-   * - R16 ``r16-top-mutants.rst``
+   * - R16 ``r16-patch.rst``
+     - partition
+     - functional patch, final
+     - +50.3 (sign-off)
+     - 0
+     - +45.2 / +12.6 (sign-off)
+     -
+     - 0
+     - 284 cells added, 118 removed
+   * - R16
+     - top
+     - functional patch, final
+     - +109.8 (sign-off)
+     - 0
+     - -183.2 / -118.7 (sign-off, bank-link inputs)
+     -
+     - 0
+     - 46 cells added, 13 removed
+   * - R17 ``r17-top-mutants.rst``
      - top
      - bench, coverage, mutants
      -
@@ -237,7 +255,10 @@ clean checkout, whose figures ``signoff.csv`` now holds. Its flat row is
 from the run's own reports on the release layouts, which the README and
 R15 first gave with R14's figures.
 
-R16 (``r16-top-mutants.rst``) added bench checks for the top's surviving
+R16 (``r16-patch.rst``) built release 1.1's layouts as a functional patch
+on the release 1.0 layouts, which ``make base`` rebuilds byte for byte, and
+judged them with sign-off runs of single check groups. R17
+(``r17-top-mutants.rst``) added bench checks for the top's surviving
 mutants 18 and 93, the timing of short bank reset pulses at the link pins
 and the age order of a served link's next head, on the RTL of release 1.1.
 

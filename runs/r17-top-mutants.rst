@@ -1,4 +1,4 @@
-R16: bench checks for two surviving mutants of the top
+R17: bench checks for two surviving mutants of the top
 =====================================================
 
 The top's mutant check on the RTL of commit 688446a left mutants 18 and 93
