@@ -336,10 +336,11 @@ Defects found after release 1.0
 
 Two defects were found after release 1.0 by reading the RTL against the
 interface document. No check of release 1.0 exercised either case: the
-bench holds ``rst_bank_n`` low for 8 or more core cycles, and the route
-model lets one head arrive a cycle, so that a tie cannot occur there. Both
-are listed and fixed in release 1.1, by a functional ECO on the release 1.0
-layouts.
+bench held ``rst_bank_n`` low for 8 or more core cycles, and no bench run
+checked the order of two heads that start waiting in one core cycle. Both
+are fixed in release 1.1, by a functional patch on the release 1.0
+layouts, and the interface now says that the same cycle is a ``clk_core``
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +354,16 @@ layouts.
      - The top samples the synchronized ``rst_bank_n`` only in phase-0
        cycles, so a pulse of two or three ``clk_core`` cycles can be lost,
        where the interface allows two.
-     - new bank-reset pulse checks in bench run ``reset_bank``
-     - *to be entered after the release 1.1 run*
+     - bank-reset pulses of two cycles in bench run ``reset_bank``, from
+       each phase on an idle network and in mid-traffic, with their timing
+       at the link pins
+     - fails on release 1.0, where the pulses from phases 0 and 3 reach no
+       port (R16); passes on release 1.1 (R18)
    * - D-2
      - Heads to one destination that start waiting in the same cycle keep
        the order that their links last had, where the interface orders
        them by link, lower first.
-     - a new same-cycle head check in bench run ``starvation``
-     - *to be entered after the release 1.1 run*
+     - heads of links 3 and 6, then 4 and 7, of one port that start
+       waiting in one core cycle, in bench run ``starvation``
+     - fails on release 1.0, where links 6 and 7 go first (R16); passes on
+       release 1.1 (R18)

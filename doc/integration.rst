@@ -426,13 +426,14 @@ stays open and why. In short:
   the top's sign-off judges through the partition's abstract and timing
   view. Both are faults of the check, and flat timing and
   ``tests/check_block_ports.py`` stand in for them.
-* port throughput on the shuffle (0.7956 words per cycle against 0.99) and
-  on random destinations (0.8353), which the architecture bounds.
-* partition utilization after routing (58.9% against 54% within 3 points).
+* port throughput on the shuffle (0.807 words per cycle against 0.99) and
+  on random destinations (0.8303), which the architecture bounds.
+* partition utilization after routing (59.0% against 54% within 3 points).
 
-The top samples the synchronized ``rst_bank_n`` only in phase-0 cycles, so
-hold that pin low for at least four ``clk_core`` cycles. A shorter pulse can
-be missed, although the interface document allows two cycles.
+Release 1.0 samples the synchronized ``rst_bank_n`` only in phase-0 cycles,
+so with it hold that pin low for at least four ``clk_core`` cycles. Release
+1.1 takes a pulse of two cycles, which the interface document allows, from
+any phase.
 
 Bank-link inputs in the die are timed by flat timing, which counts their
 budget from the bank registers' own mean clock arrival. Use the flat timing

@@ -20,10 +20,12 @@ may rely on a fixed order, and the age order already bounds every head's
 wait, so the link order costs no fairness.
 
 The bench got two checks inside existing runs (the bench has the twelve runs
-that sign-off allows). ``reset_bank`` now ends with four pulses of two
-``clk_core`` cycles, one started in each phase of the ``clk_bank`` cycle and
-the last in mid-traffic, and checks that every port holds its links low for
-a ``clk_bank`` cycle, opens again, flips its tag epoch and carries traffic.
+that sign-off allows). ``reset_bank`` now ends with eight pulses of two
+``clk_core`` cycles, one started in each phase of the ``clk_bank`` cycle on
+an idle network and one in each phase in mid-traffic, and checks that every
+port holds its links low for a ``clk_bank`` cycle, opens again, flips its
+tag epoch and carries traffic. R17 added a check of the pulses' timing at
+the link pins.
 ``starvation`` now makes the heads of links 3 and 6, then 4 and 7, of one
 port start waiting for one destination in one core cycle, with two cases a
 cycle either side of the meeting.
@@ -54,7 +56,16 @@ the fixed RTL both runs pass, and so do the other ten:
    BENCH PASS
 
 All twelve runs took 77 us of simulated time (69 us before) and 22 to 24 s
-of wall time, against sign-off's 40 s. A first version of the same-cycle
+of wall time, against sign-off's 40 s.
+
+The first version of the bank reset check cut traffic from phase 3 alone.
+A pulse from phase 0 in mid-traffic then failed with 45 beats "moved on
+the pins while the bank was at beat 0 of no packet", on the fixed RTL. The
+cause was the bench: it samples the link pins on the falling edge before
+a ``clk_bank`` edge and steps the banks on the falling edge after it, and
+a pulse that stopped the banks between the two, or on the step's own
+edge, made them disown beats that had already moved. The banks now stop only after that step, and all four
+mid-traffic pulses pass. A first version of the same-cycle
 check started three heads on one ``clk_bank`` edge. The ingress buffer
 takes one word a core cycle, so those heads start in different core cycles
 and rightly go in age order; that version failed on both RTLs and was

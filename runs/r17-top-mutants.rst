@@ -45,8 +45,8 @@ one latency ``K`` that explains them all. With ``K``, a pin sampled low on
 core edges ``F`` to ``R - 1`` must hold every port's links in reset on the
 clk_bank edges from the first at or after ``F + K`` to the first at or after
 ``R - 1 + K``, with ``rx_ready`` high on the next clk_bank edge. Every port
-must show the same edges. The mid-traffic pulse from phase 3 follows as a
-fifth pulse, unchanged.
+must show the same edges. Four pulses in mid-traffic follow, one from
+each phase (commit c38e3ce; this run had only the one from phase 3).
 
 .. list-table:: Link pins after the four pulses, edges counted from the first phase-0 edge
    :header-rows: 1
