@@ -524,12 +524,15 @@ clock-figures-bad:
 	grep -q 'leaves have no clock arrival' $(BUILD_DIR)/checks/clock/open_clock.log
 
 # Utilization, channels, SLVT share and layers of the routed levels
+# Both levels run, and the target fails afterwards if either failed.
 check-targets:
+	@failed=""; \
 	env FLOW_DIR=$(CURDIR)/flow TARGETS_LEVEL=port TARGETS_DEF=$(PORT_DIR)/final/monsoon_port.def \
-	    TARGETS_LEFS="$(MACRO_LEF_DIR)/fakeregfile_128x64.lef" $(PNR_CMD) tests/check_targets.tcl
+	    TARGETS_LEFS="$(MACRO_LEF_DIR)/fakeregfile_128x64.lef" $(PNR_CMD) tests/check_targets.tcl || failed="$$failed port"; \
 	env FLOW_DIR=$(CURDIR)/flow TARGETS_LEVEL=top TARGETS_DEF=$(NOC_DIR)/final/monsoon_noc.def \
 	    TARGETS_LEFS="$(MACRO_LEF_DIR)/fakeram_256x64.lef $(MACRO_LEF_DIR)/fakeram7_256x32.lef $(PORT_DIR)/views/monsoon_port.lef" \
-	    $(PNR_CMD) tests/check_targets.tcl
+	    $(PNR_CMD) tests/check_targets.tcl || failed="$$failed top"; \
+	if [ -n "$$failed" ]; then echo "check-targets: FAILED:$$failed"; exit 1; fi
 
 # Shift through every scan chain with the routed delays
 # Every level and corner runs, and the target fails afterwards if any failed.
