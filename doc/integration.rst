@@ -80,7 +80,7 @@ against its own divided clocks. The loop is complete inside the block and
 needs no connection from you.
 
 The divided tree must fit into the 119 ps together with the divider path.
-In release run R15 the divided leaves trailed the ``clk_core`` leaves by
+In release run R18 the divided leaves trailed the ``clk_core`` leaves by
 133 ps (``clk_half``) and 121 ps (``clk_bank``) at SS, measured flat across
 the top and the eight partitions by the project's clock script.
 
@@ -219,12 +219,12 @@ shared between them:
    * - Level
      - Share of the 3%
      - At 0.7 V
-     - Result in R15 (estimate)
+     - Result in R18 (estimate)
    * - top, from the M7 straps to the partitions' supply pins and the top's
        cells
      - 2.25%
      - about 16 mV
-     - 0.379% (2.65 mV)
+     - 0.395% (2.77 mV)
    * - partition, from its M6 supply pins to its cells
      - 0.75%
      - about 5 mV

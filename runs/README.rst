@@ -233,6 +233,33 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - top mutants 27 of 30, control 18 of 20
+   * - R18 ``r18-release-1-1.rst``
+     - partition
+     - release 1.1, sign-off
+     - +50.3 (sign-off)
+     - 0
+     - +45.2 / +12.6 (sign-off)
+     -
+     - 0 (deck)
+     - 59.1% (sign-off), 284 cells added
+   * - R18
+     - top
+     - release 1.1, sign-off
+     - +109.7 (sign-off)
+     - 0
+     - -183.2 / -118.7 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - 197,544 um2 die, 46 cells added
+   * - R18
+     - flat
+     - flat timing, release 1.1 layouts
+     - +39.6
+     - 0
+     - +37.0 / +1.9
+     -
+     -
+     - divider skew 68.9 ps at SS
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -262,5 +289,11 @@ judged them with sign-off runs of single check groups. R17
 mutants 18 and 93, the timing of short bank reset pulses at the link pins
 and the age order of a served link's next head, on the RTL of release 1.1.
 
+R18 (``r18-release-1-1.rst``) is the release 1.1 run from a clean
+checkout, whose figures ``signoff.csv`` now holds: the partition signs off
+with 28 checks, the top stays open on the three pending rows, and four
+classes of timing are 0.5 to 1.9 ps worse than release 1.0 on paths that
+the patch did not change.
+
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
-``monsoon_port_final.png`` are the routed levels of R15.
+``monsoon_port_final.png`` are the routed levels of R18.

@@ -1,5 +1,5 @@
 R17: bench checks for two surviving mutants of the top
-=====================================================
+======================================================
 
 The top's mutant check on the RTL of commit 688446a left mutants 18 and 93
 alive, and both sit in logic that commit changed. This run added a bench

@@ -3,8 +3,8 @@ monsoon_noc,bench_bank_latency_cycles,7
 monsoon_noc,bench_credit_loop_1hop_cycles,28
 monsoon_noc,bench_credit_loop_8hop_cycles,44
 monsoon_noc,bench_long_packet_wait_cycles,38
-monsoon_noc,bench_port_words_per_cycle,0.7956
-monsoon_noc,bench_random_words_per_cycle,0.8353
+monsoon_noc,bench_port_words_per_cycle,0.807
+monsoon_noc,bench_random_words_per_cycle,0.8303
 monsoon_noc,bench_read_answer_core_cycles,4
 monsoon_noc,bench_read_rate_expected,0.5981
 monsoon_noc,bench_read_words_per_cycle,0.5543
@@ -13,7 +13,7 @@ monsoon_noc,bench_shuffle_from_ns,663
 monsoon_noc,bench_shuffle_to_ns,4663
 monsoon_noc,bench_stream_1hop_words_per_cycle,0.617
 monsoon_noc,bench_stream_8hop_words_per_cycle,0.4
-monsoon_noc,cell_area_um2,2672.81
+monsoon_noc,cell_area_um2,2675.93
 monsoon_noc,core_area_um2,195512
 monsoon_noc,die_area_um2,197544
 monsoon_noc,excepted_endpoints,12
@@ -21,17 +21,17 @@ monsoon_noc,exceptions,8
 monsoon_noc,hold_slack_ns,-0.183232
 monsoon_noc,max_delays_ns,0.8
 monsoon_noc,period_ns,1
-monsoon_noc,power_mw,252.754
-monsoon_noc,setup_slack_ns,0.109729
-monsoon_noc,synth_cells,14047
+monsoon_noc,power_mw,253.327
+monsoon_noc,setup_slack_ns,0.109747
+monsoon_noc,synth_cells,14033
 monsoon_noc,timed_endpoints,23270
-monsoon_noc,wire_length_um,376761
+monsoon_noc,wire_length_um,377733
 monsoon_port,bench_bank_latency_cycles,7
 monsoon_port,bench_credit_loop_1hop_cycles,28
 monsoon_port,bench_credit_loop_8hop_cycles,44
 monsoon_port,bench_long_packet_wait_cycles,38
-monsoon_port,bench_port_words_per_cycle,0.7956
-monsoon_port,bench_random_words_per_cycle,0.8353
+monsoon_port,bench_port_words_per_cycle,0.807
+monsoon_port,bench_random_words_per_cycle,0.8303
 monsoon_port,bench_read_answer_core_cycles,4
 monsoon_port,bench_read_rate_expected,0.5981
 monsoon_port,bench_read_words_per_cycle,0.5543
@@ -40,15 +40,15 @@ monsoon_port,bench_shuffle_from_ns,663
 monsoon_port,bench_shuffle_to_ns,4663
 monsoon_port,bench_stream_1hop_words_per_cycle,0.617
 monsoon_port,bench_stream_8hop_words_per_cycle,0.4
-monsoon_port,cell_area_um2,8039.79
+monsoon_port,cell_area_um2,8050.13
 monsoon_port,core_area_um2,14701.3
 monsoon_port,die_area_um2,15240.2
 monsoon_port,excepted_endpoints,0
 monsoon_port,exceptions,4
 monsoon_port,hold_slack_ns,0.012647
 monsoon_port,period_ns,1
-monsoon_port,power_mw,29.2059
-monsoon_port,setup_slack_ns,0.052234
-monsoon_port,synth_cells,40667
+monsoon_port,power_mw,29.2645
+monsoon_port,setup_slack_ns,0.050334
+monsoon_port,synth_cells,40754
 monsoon_port,timed_endpoints,52852
-monsoon_port,wire_length_um,300834
+monsoon_port,wire_length_um,302204
