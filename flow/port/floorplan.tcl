@@ -53,6 +53,25 @@ while {$high - $low > 0.001} {
 }
 set port_height [expr {ceil($high / 1.08) * 1.08}]
 set port_width [expr {floor([port_width_for $port_height] / 0.432) * 0.432}]
+
+# Keep the released outline
+# A partition laid out again must still fit the top's floorplan, so its die comes from the
+# released layout and not from its own cell area.
+set released_def ""
+if {[info exists ::env(RELEASED_DEF)] && $::env(RELEASED_DEF) ne ""} {
+    set released_def $::env(RELEASED_DEF)
+    set channel [open $released_def]
+    set released [read $channel]
+    close $channel
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $released -> released_dbu] ||
+        ![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $released -> released_width released_height]} {
+        puts "floorplan: no units or die area in $released_def"
+        exit 1
+    }
+    set port_width [expr {$released_width / double($released_dbu)}]
+    set port_height [expr {$released_height / double($released_dbu)}]
+    puts [format "floorplan: outline %.3f x %.3f um from %s" $port_width $port_height $released_def]
+}
 puts [format "floorplan: %.1f um2 of cells with scan, %.1f um2 of macros, core of %.1f um2 wanted" \
     $cell_area $macro_area $core_target]
 
@@ -130,7 +149,44 @@ set_io_pin_constraint -pin_names $xbar_pins -region right:1-$port_corner_reach
 set control_pins [get_ports {clk_* sync_* scan_* port_id*}]
 set_io_pin_constraint -pin_names $control_pins -region bottom:$east_end-[expr {$port_width - 1}]
 set_io_pin_constraint -pin_names [get_ports ring_*] -region bottom:[expr {0.25 * $port_width}]-[expr {$east_end - 1}]
-place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer -corner_avoidance 1.0
+if {$released_def eq ""} {
+    place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer -corner_avoidance 1.0
+} else {
+    # Copy the released pins, shape for shape
+    set section [string range $released [string first "\nPINS " $released] [string first "\nEND PINS" $released]]
+    set copied 0
+    foreach entry [lrange [split $section ";"] 1 end] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+            ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> status x y]} {
+            puts "floorplan: pin $name of $released_def has no single shape facing north"
+            exit 1
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            puts "floorplan: released pin $name is not a port of the netlist"
+            exit 1
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[$db getTech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+            [expr {$x + $x1}] [expr {$y + $y1}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr ports
+        }
+    }
+    if {$copied != $ports} {
+        puts "floorplan: $copied pins copied for $ports signal ports"
+        exit 1
+    }
+    puts "floorplan: $copied pins copied from $released_def"
+}
 
 # Swap in scan flops
 source $::env(FLOW_DIR)/common/scan_swap.tcl
