@@ -23,12 +23,12 @@ module monsoon_port_tag_table #(
     generate
         for (tag = 0; tag < TAGS; tag = tag + 1) begin : g_entry
             wire        gated_clk;
-            reg  [63:0] word0;
+            reg  [63:0] word0_n;
             reg  [63:0] word1;
-            reg  [63:0] word2;
+            reg  [63:0] word2_n;
             reg  [63:0] word3;
-            reg  [38:0] header_high;
-            reg  [14:0] header_low;
+            reg  [38:0] header_high_n;
+            reg  [14:0] header_low_n;
             wire [5:0]  index = tag;
 
             monsoon_clock_gate u_gate (
@@ -38,21 +38,24 @@ module monsoon_port_tag_table #(
                 .gated_clk(gated_clk)
             );
 
+            // Hold every other stage inverted
+            // The kit's scan flops have only an inverted output, so a shift between stages of
+            // one polarity needs an inverter on every bit.
             always @(posedge gated_clk) begin
-                word0 <= write_data;
-                word1 <= word0;
-                word2 <= word1;
-                word3 <= word2;
-                header_high <= word3[63:25];
-                header_low <= word3[17:3];
+                word0_n <= ~write_data;
+                word1 <= ~word0_n;
+                word2_n <= ~word1;
+                word3 <= ~word2_n;
+                header_high_n <= ~word3[63:25];
+                header_low_n <= ~word3[17:3];
             end
 
             // Rebuild the header type and tag
-            assign stages[64*(5*tag+0) +: 64] = word0;
+            assign stages[64*(5*tag+0) +: 64] = ~word0_n;
             assign stages[64*(5*tag+1) +: 64] = word1;
-            assign stages[64*(5*tag+2) +: 64] = word2;
+            assign stages[64*(5*tag+2) +: 64] = ~word2_n;
             assign stages[64*(5*tag+3) +: 64] = word3;
-            assign stages[64*(5*tag+4) +: 64] = {header_high, epoch, index, header_low, 3'd2};
+            assign stages[64*(5*tag+4) +: 64] = {~header_high_n, epoch, index, ~header_low_n, 3'd2};
         end
     endgenerate
 
