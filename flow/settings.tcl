@@ -63,6 +63,7 @@ set routing_adjustment 0.25
 set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set tree_skew_limit 40
+set tree_cluster_size 48
 set delay_buffer BUFx4_ASAP7_75t_R
 
 # Divider path cells, in super-low Vt

@@ -127,7 +127,8 @@ global_connect
 set detached [detach_macro_clocks]
 set tree_options {}
 source_hook tree
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$tree_options
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size \
+    {*}$tree_options
 attach_macro_clocks $detached
 
 # Stitch the chains again by clock leaf
