@@ -137,15 +137,17 @@ define patch_cones
 endef
 
 # Partition floorplan
+# The outline and pins are those of the released layout.
 PORT_FLOORPLAN_INPUTS := $(PORT_SYNTH_NETLIST) constraints/monsoon_port.func.sdc $(COMMON_SCRIPTS) \
-    $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS))) \
+    $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS))) $(BASE_PORT).def \
     flow/common/reports.tcl flow/common/scan_swap.tcl flow/port/floorplan.tcl flow/port/pdn.tcl
 
 $(PORT_DIR)/floorplan/inputs.sha256: $(PORT_FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(PORT_FLOORPLAN_INPUTS))
 
 $(PORT_DIR)/floorplan/monsoon_port.odb $(PORT_DIR)/floorplan/monsoon_port.def &: $(PORT_DIR)/floorplan/inputs.sha256
-	$(call run_stage,port/floorplan.tcl,$(PORT_DIR),floorplan,$(PORT_VARIABLES) NETLIST=$(PORT_SYNTH_NETLIST))
+	$(call run_stage,port/floorplan.tcl,$(PORT_DIR),floorplan,$(PORT_VARIABLES) NETLIST=$(PORT_SYNTH_NETLIST) \
+	    RELEASED_DEF=$(BASE_PORT).def)
 
 # Partition placement
 PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan/monsoon_port.def constraints/monsoon_port.func.sdc \
@@ -198,32 +200,8 @@ $(PORT_DIR)/eco/inputs.sha256: $(PORT_ECO_INPUTS) FORCE
 $(addprefix $(PORT_DIR)/eco/monsoon_port,.odb .def .v) &: $(PORT_DIR)/eco/inputs.sha256
 	$(call run_stage,port/eco.tcl,$(PORT_DIR),eco,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/route)
 
-# Partition functional patch on the release 1.0 layout
-PORT_PATCH_DIR := $(PORT_DIR)/patch
-$(PORT_PATCH_DIR)/netlist.tsv: $(PORT_SYNTH_NETLIST) $(PORT_LEFS) flow/common/patch_dump.tcl
-	$(call patch_dump,monsoon_port,NETLIST=$<,$@,$(PORT_VARIABLES))
-
-$(PORT_PATCH_DIR)/layout.tsv: $(BASE_PORT).odb flow/common/patch_dump.tcl
-	$(call patch_dump,monsoon_port,LAYOUT=$<,$@,)
-
-$(PORT_PATCH_DIR)/edits.tcl $(PORT_PATCH_DIR)/frozen.toml &: $(PORT_PATCH_DIR)/netlist.tsv $(PORT_PATCH_DIR)/layout.tsv \
-    flow/port/patch_registers.txt flow/common/patch_cones.py
-	$(call patch_cones,monsoon_port,$(PORT_PATCH_DIR),flow/port/patch_registers.txt)
-
-PORT_PATCH_INPUTS := $(PORT_PATCH_DIR)/edits.tcl $(BASE_PORT).def $(BASE_PORT).spef constraints/monsoon_port.func.sdc \
-    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/common/patch.tcl
-
-$(PORT_PATCH_DIR)/inputs.sha256: $(PORT_PATCH_INPUTS) FORCE
-	$(call stamp,$(PORT_PATCH_INPUTS))
-
-$(addprefix $(PORT_PATCH_DIR)/monsoon_port,.odb .def .v) &: $(PORT_PATCH_DIR)/inputs.sha256
-	$(call run_stage,common/patch.tcl,$(PORT_DIR),patch,$(PORT_VARIABLES) DESIGN=monsoon_port \
-	    BASE_LAYOUT=$(BASE_PORT).odb BASE_SPEF=$(BASE_PORT).spef PATCH_EDITS=$(PORT_PATCH_DIR)/edits.tcl)
-
 # Partition final: parasitics, timing, netlist and stream
-# The final layout is the patched release 1.0 layout. The stages above the patch still build a
-# whole new layout on request.
-PORT_FINAL_INPUTS := $(PORT_PATCH_DIR)/monsoon_port.def constraints/monsoon_port.func.sdc \
+PORT_FINAL_INPUTS := $(PORT_DIR)/eco/monsoon_port.def constraints/monsoon_port.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/port/final.tcl \
     flow/port/die_check.tcl
 
@@ -232,8 +210,7 @@ $(PORT_DIR)/final/inputs.sha256: $(PORT_FINAL_INPUTS) FORCE
 
 PORT_FINAL := $(addprefix $(PORT_DIR)/final/monsoon_port,.odb .def .v .spef)
 $(PORT_FINAL) &: $(PORT_DIR)/final/inputs.sha256
-	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_PATCH_DIR) \
-	    SESSION_DIR=$(BASE_BUILD)/monsoon_port)
+	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/eco)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_slow,$(PORT_VARIABLES) CORNERS=slow)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_fast,$(PORT_VARIABLES) CORNERS=fast)
 

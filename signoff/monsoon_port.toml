@@ -1,4 +1,4 @@
-include = ["signoff/monsoon_port.limits.toml", "signoff/monsoon_port.frozen.toml"]
+include = ["signoff/monsoon_port.limits.toml"]
 design = "designs/monsoon_port.json"
 
 [files]
@@ -6,12 +6,11 @@ synth = "build/monsoon_port/synth/monsoon_port.v"
 def = "build/monsoon_port/final/monsoon_port.def"
 gds = "build/monsoon_port/final/monsoon_port.gds"
 
-# Functional patch of release 1.1 on the release 1.0 layout, which make rebuilds in build/base
-# The removed cells, each with its reason, are listed in the included frozen file.
+# The partition is laid out again on the outline and pins of release 1.0, which make rebuilds
+# in build/base, so its placement and clock tree are new.
 [frozen]
 start = "build/base/build/monsoon_port/final/monsoon_port.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch removes the gates that fed only the changed registers' old next-state logic"
+keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
