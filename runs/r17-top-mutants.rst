@@ -168,8 +168,15 @@ Misses and limits
 * A first version of the reset change ran the mid-traffic pulse from phase
   0 instead of phase 3 by mistake. That run failed with ``bank 0: beat
   a8bd0cd9 moved on the pins while the bank was at beat 0 of no packet``
-  and 59 errors. Whether the bench's bank model or the design is at fault
-  was not found, and the run again cuts traffic from phase 3 alone.
+  and 59 errors. This run did not find whether the bench's bank model or
+  the design was at fault, and its bench cut traffic from phase 3 alone.
+  The cause was found afterwards and is given in R16: the bench's bank
+  model, not the design. The banks were stopped between the falling edge
+  that samples the link pins and the one on which they step, and then
+  disowned beats that had moved. Commit c38e3ce stops them only after
+  that step, and ``reset_bank`` now cuts traffic with a pulse from each of
+  the four phases. All four pass on the RTL (R16) and in the bench check
+  of release run R18.
 * The runs by hand used the mutant netlist of an earlier sign-off mutant
   check on the same RTL, rebuilt with the new bench. No RTL copy was
   mutated by hand.
