@@ -1,13 +1,24 @@
 Design review
 =============
 
-The specification was reviewed twice before design work by reviewers who
-had taken no part in it. They worked concrete cases through it and reported
-only faults they could show. DR-1 to DR-13 come from the first review and
-DR-14 to DR-18 from the second, which looked at the fixes of the first. The
-fixes are in the specification and the interface document. Where a later
-finding replaced an earlier fix, the table says so. The last column names
-the check that the review asked for. The checks that were made, and
+The specification went through two reviews before design work. Each worked
+concrete cases through it, for example two banks that read from each other
+in long batches, a bank reset eight beats into a packet or a duplicated
+token at a counter of 7, and reported only faults that such a case showed.
+The first review gave DR-1 to DR-13, seven of them high, on deadlock,
+credit and starvation, resets and clock phase, allocation, the read round
+trip, area, IR drop, latency and the timing views of the divided clocks.
+The second worked through the fixes of the first and gave DR-14 to DR-18,
+four of them high. It showed a barrier that completes before its data has
+landed, commands lost at a busy port, tags lost at a bank reset, an align
+pulse that sets no phase in reset, and nine-word packets that leave a
+link's ingress space room for only one. DR-16 and DR-17 replace or complete
+the fixes of DR-5 and DR-6, and DR-18 shortens the packets of DR-3 and
+DR-12.
+
+The fixes are in the specification and the interface document. Where a
+later finding replaced an earlier fix, the table says so. The last column
+names the check that the review asked for. The checks that were made, and
 their results, follow in the next section.
 
 .. list-table::
