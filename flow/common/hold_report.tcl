@@ -116,6 +116,7 @@ proc report_hold_classes {out session_files {die_view 0}} {
     }
 
     # Class each load in the view of the session that buffered it
+    set buffer_class [dict create]
     foreach view {alone die} {
         if {$view eq "die"} {
             if {!$die_view} {
@@ -134,6 +135,7 @@ proc report_hold_classes {out session_files {die_view 0}} {
                 dict set known $load [load_class $load]
             }
             dict incr counts [list [dict get $known $load] $session]
+            dict set buffer_class $name [list [dict get $known $load] $session]
         }
         if {$view eq "die"} {
             clear_divider_loop
@@ -164,4 +166,16 @@ proc report_hold_classes {out session_files {die_view 0}} {
         puts "hold classes: $line"
     }
     puts "hold classes: $grand hold buffers"
+
+    # Write each buffer's class and session
+    set lines [list name,master,class,session]
+    foreach name [lsort -dictionary [dict keys $buffer_class]] {
+        lassign [dict get $buffer_class $name] class session
+        set master [[[$block findInst $name] getMaster] getName]
+        lappend lines [join [list $name $master "\"$class\"" $session] ,]
+    }
+    set channel [open $out/hold_cells.csv w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "hold classes: [dict size $buffer_class] buffers in $out/hold_cells.csv"
 }
