@@ -56,7 +56,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad phase reset-x base scan-shift scan-shift-bad signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -569,6 +569,52 @@ check-block-ports-bad:
 	! python3 tests/check_block_ports.py $(NOC_DIR)/final/monsoon_noc.def $(BUILD_DIR)/checks/ports/gate_behind_pin.def \
 	    | tee $(BUILD_DIR)/checks/ports/gate_behind_pin.log
 	grep -q 'bank_rx_valid\[1\] meets AND2x2' $(BUILD_DIR)/checks/ports/gate_behind_pin.log
+
+# Cell area by class, at placement and after routing
+# The stage folders are variables, so that the count also runs on a release whose placement
+# lies in the release 1.0 layouts (make base) and whose routed layout is the patched one.
+AREA_PLACE_DIR ?= $(PORT_DIR)/place
+AREA_FINAL_DIR ?= $(PORT_DIR)/final
+AREA_FLOORPLAN_DIR ?= $(AREA_PLACE_DIR)/../floorplan
+AREA_SESSION_DIR ?= $(PORT_DIR)
+AREA_HOLD_CELLS ?= $(AREA_FINAL_DIR)/hold_cells.csv
+AREA_OUT_DIR ?= $(PORT_DIR)
+AREA_LEFS = $(foreach flavor,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(PORT_LEFS)
+AREA_HOLD_LISTS = $(foreach stage,cts route,$(foreach view,alone die_slow die_fast,$(AREA_SESSION_DIR)/$(stage)/hold_$(view).txt)) \
+    $(AREA_SESSION_DIR)/eco/hold_eco.txt
+
+# Count one stage
+# $(1) stage folder, $(2) report, then further options
+define area_count
+	@mkdir -p $(dir $(2))
+	python3 tests/area_count.py --def $(1)/monsoon_port.def --netlist $(1)/monsoon_port.v \
+	    --floorplan $(AREA_FLOORPLAN_DIR)/monsoon_port.v --placed $(AREA_PLACE_DIR)/monsoon_port.v \
+	    --lef $(AREA_LEFS) --settings flow/settings.tcl $(3) | tee $(2)
+endef
+
+area-count: $(PORT_LEFS)
+	$(call area_count,$(AREA_PLACE_DIR),$(AREA_OUT_DIR)/place/area_count.txt)
+	$(call area_count,$(AREA_FINAL_DIR),$(AREA_OUT_DIR)/final/area_count.txt,\
+	    --hold-lists $(AREA_HOLD_LISTS) --hold-cells $(AREA_HOLD_CELLS))
+
+# Class each hold buffer of a routed layout without rerunning the final stage
+HOLD_CELLS_DIR ?= $(BUILD_DIR)/checks/hold
+hold-cells: $(PORT_LEFS)
+	@mkdir -p $(HOLD_CELLS_DIR)
+	env FLOW_DIR=$(CURDIR)/flow IN_DIR=$(AREA_FINAL_DIR) SESSION_DIR=$(AREA_SESSION_DIR) HOLD_OUT=$(HOLD_CELLS_DIR) \
+	    $(PORT_VARIABLES) $(PNR_CMD) tests/hold_cells.tcl > $(HOLD_CELLS_DIR)/hold_cells.log 2>&1 \
+	    || { tail -20 $(HOLD_CELLS_DIR)/hold_cells.log; exit 1; }
+	grep '^hold' $(HOLD_CELLS_DIR)/hold_cells.log
+
+# Give one register a master that no LEF has, in a copy of the placed partition
+area-count-bad: $(PORT_LEFS)
+	@mkdir -p $(BUILD_DIR)/checks/area
+	sed -E '0,/^( +- [^ ]+ )SDFHx1_ASAP7_75t_R /s//\1NOSUCHCELL_ASAP7_75t_R /' $(AREA_PLACE_DIR)/monsoon_port.def \
+	    > $(BUILD_DIR)/checks/area/unknown_master.def
+	! python3 tests/area_count.py --def $(BUILD_DIR)/checks/area/unknown_master.def --netlist $(AREA_PLACE_DIR)/monsoon_port.v \
+	    --floorplan $(AREA_FLOORPLAN_DIR)/monsoon_port.v --lef $(AREA_LEFS) --settings flow/settings.tcl \
+	    | tee $(BUILD_DIR)/checks/area/unknown_master.log
+	grep -q 'master NOSUCHCELL_ASAP7_75t_R is in no LEF' $(BUILD_DIR)/checks/area/unknown_master.log
 
 model:
 	bash model/run_models.sh
