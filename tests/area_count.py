@@ -399,13 +399,13 @@ def count(args):
     # Other logic by the unit of the nearest register that it feeds, else the output port
     unit = {}
     queue = collections.deque()
-    for name in registers:
+    for name in sorted(registers):
         unit[name] = unit_of(name, args.unit)
         queue.append(name)
-    for name in macros:
+    for name in sorted(macros):
         unit[name] = unit_of(name, args.unit)
         queue.append(name)
-    ports = collections.deque(net for net in port_loads if net in driver)
+    ports = collections.deque(sorted(net for net in port_loads if net in driver))
 
     def spread(frontier):
         while frontier:
