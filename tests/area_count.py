@@ -29,44 +29,49 @@ SESSION_STAGES = {"cts": "clock stage", "route": "routing", "eco": "ECO"}
 SESSION_VIEWS = {"hold_alone": "alone", "hold_die_slow": "die SS", "hold_die_fast": "die FF", "hold_eco": "alone"}
 
 
+def numbered_lines(path):
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if text:
+                yield number, text
+
+
 def read_lefs(paths):
     masters = {}
     for path in paths:
         name = None
         pin = None
-        with open(path) as handle:
-            for number, line in enumerate(handle, 1):
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {"class": "", "size": None, "inputs": set(), "outputs": set()}
-                elif name is None:
-                    continue
-                elif words[0] == "CLASS" and pin is None:
-                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif words[0] == "SIZE":
-                    if len(words) < 4 or words[2] != "BY":
-                        fail(f"{path}:{number}: unreadable SIZE line")
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif words[0] == "PIN":
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and pin is not None:
-                    direction = words[1].rstrip(";")
-                    if direction == "INPUT":
-                        masters[name]["inputs"].add(pin)
-                    elif direction == "OUTPUT":
-                        masters[name]["outputs"].add(pin)
-                    elif direction != "INOUT":
-                        fail(f"{path}:{number}: unknown pin direction {direction}")
-                elif words[0] == "END" and len(words) > 1:
-                    if words[1] == pin:
-                        pin = None
-                    elif words[1] == name:
-                        if masters[name]["size"] is None:
-                            fail(f"{path}: {name} has no SIZE")
-                        name = None
+        for number, line in numbered_lines(path):
+            words = line.split()
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": "", "size": None, "inputs": set(), "outputs": set()}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                if len(words) < 4 or words[2] != "BY":
+                    fail(f"{path}:{number}: unreadable SIZE line")
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                direction = words[1].rstrip(";")
+                if direction == "INPUT":
+                    masters[name]["inputs"].add(pin)
+                elif direction == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
+                elif direction != "INOUT":
+                    fail(f"{path}:{number}: unknown pin direction {direction}")
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    if masters[name]["size"] is None:
+                        fail(f"{path}: {name} has no SIZE")
+                    name = None
     return masters
 
 
@@ -85,64 +90,60 @@ def read_def(path):
     statement = ""
     net = None
     in_connections = False
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text:
-                continue
-            where = f"{path}:{number}"
-            if section is None:
-                if text.startswith("UNITS DISTANCE MICRONS"):
-                    layout["units"] = int(text.split()[3])
-                elif text.startswith("ROW "):
-                    words = text.split()
-                    if len(words) < 13 or words[6] != "DO" or words[8] != "BY" or words[10] != "STEP":
-                        fail(f"{where}: unreadable ROW line")
-                    layout["rows"].append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[9]),
-                                           int(words[11])))
-                elif text.startswith("COMPONENTS "):
-                    section = "components"
-                elif text.startswith("NETS "):
-                    section = "nets"
-                continue
-            if text.startswith("END COMPONENTS") or text.startswith("END NETS"):
-                section = None
-                continue
+    for number, text in numbered_lines(path):
+        where = f"{path}:{number}"
+        if section is None:
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                layout["units"] = int(text.split()[3])
+            elif text.startswith("ROW "):
+                words = text.split()
+                if len(words) < 13 or words[6] != "DO" or words[8] != "BY" or words[10] != "STEP":
+                    fail(f"{where}: unreadable ROW line")
+                layout["rows"].append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[9]),
+                                       int(words[11])))
+            elif text.startswith("COMPONENTS "):
+                section = "components"
+            elif text.startswith("NETS "):
+                section = "nets"
+            continue
+        if text.startswith("END COMPONENTS") or text.startswith("END NETS"):
+            section = None
+            continue
 
-            if section == "components":
-                statement = f"{statement} {text}".strip()
-                if not statement.endswith(";"):
-                    continue
-                match = COMPONENT.match(statement)
-                if not match:
-                    fail(f"{where}: unreadable component: {statement[:80]}")
-                name = unescape(match.group(1))
-                layout["cells"][name] = match.group(2)
-                place = PLACEMENT.search(match.group(3))
-                if place:
-                    layout["places"][name] = (int(place.group(1)), int(place.group(2)), place.group(3))
-                statement = ""
+        if section == "components":
+            statement = f"{statement} {text}".strip()
+            if not statement.endswith(";"):
                 continue
+            match = COMPONENT.match(statement)
+            if not match:
+                fail(f"{where}: unreadable component: {statement[:80]}")
+            name = unescape(match.group(1))
+            layout["cells"][name] = match.group(2)
+            place = PLACEMENT.search(match.group(3))
+            if place:
+                layout["places"][name] = (int(place.group(1)), int(place.group(2)), place.group(3))
+            statement = ""
+            continue
 
-            # Take a net's connections, up to its first property or wire
-            if text.startswith("- "):
-                words = text.split(None, 2)
-                net = unescape(words[1])
-                layout["nets"][net] = []
-                in_connections = True
-                text = words[2] if len(words) > 2 else ""
-            if net is None:
-                fail(f"{where}: net line outside a net")
-            if in_connections:
-                head = text.split("+")[0].split(";")[0]
-                pairs = CONNECTION.findall(head)
-                if re.sub(r"\( \S+ \S+ \)", "", head).strip():
-                    fail(f"{where}: unreadable connection in net {net}")
-                layout["nets"][net].extend((unescape(inst), pin) for inst, pin in pairs)
-                if "+" in text or ";" in text:
-                    in_connections = False
-            if text.endswith(";"):
-                net = None
+        # Take a net's connections, up to its first property or wire
+        if text.startswith("- "):
+            words = text.split(None, 2)
+            net = unescape(words[1])
+            layout["nets"][net] = []
+            in_connections = True
+            text = words[2] if len(words) > 2 else ""
+        if net is None:
+            fail(f"{where}: net line outside a net")
+        if in_connections:
+            head = text.split("+")[0].split(";")[0]
+            pairs = CONNECTION.findall(head)
+            if re.sub(r"\( \S+ \S+ \)", "", head).strip():
+                fail(f"{where}: unreadable connection in net {net}")
+            layout["nets"][net].extend((unescape(inst), pin) for inst, pin in pairs)
+            if "+" in text or ";" in text:
+                in_connections = False
+        if text.endswith(";"):
+            net = None
     if layout["units"] is None or not layout["rows"] or not layout["cells"]:
         fail(f"{path}: no units, rows or components found")
     return layout
@@ -154,19 +155,15 @@ VERILOG_OTHER = re.compile(r"^(module |input |output |inout |wire |assign |endmo
 
 def read_netlist(path, masters):
     cells = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text:
-                continue
-            match = INSTANCE.match(text)
-            if match and match.group(1) in masters:
-                name = match.group(2)
-                cells[name[1:] if name.startswith("\\") else name] = match.group(1)
-            elif match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                fail(f"{path}:{number}: cell {match.group(2)} of unknown master {match.group(1)}")
-            elif not VERILOG_OTHER.match(text):
-                fail(f"{path}:{number}: unreadable line: {text[:80]}")
+    for number, text in numbered_lines(path):
+        match = INSTANCE.match(text)
+        if match and match.group(1) in masters:
+            name = match.group(2)
+            cells[name[1:] if name.startswith("\\") else name] = match.group(1)
+        elif match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+            fail(f"{path}:{number}: cell {match.group(2)} of unknown master {match.group(1)}")
+        elif not VERILOG_OTHER.match(text):
+            fail(f"{path}:{number}: unreadable line: {text[:80]}")
     if not cells:
         fail(f"{path}: no cells found")
     return cells
