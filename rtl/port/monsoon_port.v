@@ -86,6 +86,7 @@ module monsoon_port #(
     monsoon_port_gearbox u_gearbox (
         .clk_core(clk_core),
         .clk_bank(clk_bank_i),
+        .scan_en(scan_en),
         .phase(phase),
         .logic_rst_n(logic_rst_n),
         .bank_rst_n(bank_rst_n),

@@ -2,6 +2,7 @@
 module monsoon_port_gearbox (
     input  wire         clk_core,
     input  wire         clk_bank,
+    input  wire         scan_en,
     input  wire [1:0]   phase,
     input  wire         logic_rst_n,
     input  wire         bank_rst_n,
@@ -47,6 +48,7 @@ module monsoon_port_gearbox (
             ) u_rx (
                 .clk_core(clk_core),
                 .clk_bank(clk_bank),
+                .scan_en(scan_en),
                 .phase(phase),
                 .bank_rst_n(bank_rst_n),
                 .port_id(port_id),
@@ -69,6 +71,7 @@ module monsoon_port_gearbox (
             monsoon_port_tx_link u_tx (
                 .clk_core(clk_core),
                 .clk_bank(clk_bank),
+                .scan_en(scan_en),
                 .phase(phase),
                 .bank_rst_n(bank_rst_n),
                 .logic_rst_n(logic_rst_n),

@@ -4,6 +4,7 @@ module monsoon_port_rx_link #(
 ) (
     input  wire        clk_core,
     input  wire        clk_bank,
+    input  wire        scan_en,
     input  wire [1:0]  phase,
     input  wire        bank_rst_n,
     input  wire [2:0]  port_id,
@@ -43,7 +44,8 @@ module monsoon_port_rx_link #(
     reg        in_packet;
     reg        packet_completion;
     reg [2:0]  words_left;
-    reg [63:0] entry_data [0:1];
+    reg [63:0] entry_low_data;
+    reg [63:0] entry_high_data;
     reg [1:0]  entry_first;
     reg [1:0]  entry_last;
     reg [1:0]  entry_completion;
@@ -66,6 +68,10 @@ module monsoon_port_rx_link #(
     wire        push_last;
     wire [63:0] push_data;
     wire [1:0]  count_after_pop;
+    wire        push_low;
+    wire        low_data_clk;
+    wire        entry_low_clk;
+    wire        entry_high_clk;
 
     // Take beats at the bank edge
     always @(posedge clk_bank) begin
@@ -118,6 +124,18 @@ module monsoon_port_rx_link #(
     assign count_after_pop = count - {1'b0, word_pop};
 
     // Assemble words
+    // Gate the clock of the low half, which loads on its own beat
+    monsoon_clock_gate u_low_data_gate (
+        .clk(clk_core),
+        .enable(bank_rst_n && take_beat && !low_valid),
+        .scan_en(scan_en),
+        .gated_clk(low_data_clk)
+    );
+
+    always @(posedge low_data_clk) begin
+        low_data <= header_beat ? header_low : beat_data;
+    end
+
     always @(posedge clk_core) begin
         if (!bank_rst_n) begin
             low_valid <= 1'b0;
@@ -128,7 +146,6 @@ module monsoon_port_rx_link #(
         end else if (take_beat) begin
             if (!low_valid) begin
                 low_valid <= 1'b1;
-                low_data <= header_beat ? header_low : beat_data;
                 low_header <= header_beat;
                 if (header_beat) begin
                     in_packet <= 1'b1;
@@ -156,16 +173,41 @@ module monsoon_port_rx_link #(
         end
     end
 
+    // Gate the clocks of the two data entries
+    // Each 64-bit entry loads only on a pop or a push into it, and a gate in place of a hold
+    // multiplexer on every bit saves the area of both.
+    assign push_low = push && !count_after_pop[0];
+
+    monsoon_clock_gate u_entry_low_gate (
+        .clk(clk_core),
+        .enable(word_pop || push_low),
+        .scan_en(scan_en),
+        .gated_clk(entry_low_clk)
+    );
+
+    monsoon_clock_gate u_entry_high_gate (
+        .clk(clk_core),
+        .enable(push && count_after_pop[0]),
+        .scan_en(scan_en),
+        .gated_clk(entry_high_clk)
+    );
+
+    always @(posedge entry_low_clk) begin
+        entry_low_data <= push_low ? push_data : entry_high_data;
+    end
+
+    always @(posedge entry_high_clk) begin
+        entry_high_data <= push_data;
+    end
+
     always @(posedge clk_core) begin
         if (word_pop) begin
-            entry_data[0] <= entry_data[1];
             entry_first[0] <= entry_first[1];
             entry_last[0] <= entry_last[1];
             entry_completion[0] <= entry_completion[1];
             entry_held[0] <= entry_held[1];
         end
         if (push) begin
-            entry_data[count_after_pop[0]] <= push_data;
             entry_first[count_after_pop[0]] <= low_header;
             entry_last[count_after_pop[0]] <= push_last;
             entry_completion[count_after_pop[0]] <= packet_completion;
@@ -185,7 +227,7 @@ module monsoon_port_rx_link #(
 
     assign head_held = held && entry_held[0];
     assign word_valid = (count != 2'd0) && !head_held;
-    assign word_data = entry_data[0];
+    assign word_data = entry_low_data;
     assign word_first = entry_first[0];
     assign word_last = entry_last[0];
     assign word_completion = entry_completion[0];

@@ -2,6 +2,7 @@
 module monsoon_port_tx_link (
     input  wire        clk_core,
     input  wire        clk_bank,
+    input  wire        scan_en,
     input  wire [1:0]  phase,
     input  wire        bank_rst_n,
     input  wire        logic_rst_n,
@@ -30,7 +31,8 @@ module monsoon_port_tx_link (
     reg        moved_bank;
 
     // Core side
-    reg [63:0] entry_data [0:1];
+    reg [63:0] entry_low_data;
+    reg [63:0] entry_high_data;
     reg [1:0]  entry_first;
     reg [1:0]  entry_last;
     reg [1:0]  entry_command;
@@ -62,6 +64,10 @@ module monsoon_port_tx_link (
     wire       pop;
     wire [1:0] count_after_pop;
     wire       finished;
+    wire       push_low;
+    wire       entry_low_clk;
+    wire       entry_high_clk;
+    wire       next_data_clk;
 
     // Present beats at the bank edge
     assign bank_moved = valid_bank & tx_ready;
@@ -90,7 +96,7 @@ module monsoon_port_tx_link (
     // Step after each bank edge
     assign step = phase == 2'd0;
     assign refill = step && (loaded_bank || !next_valid);
-    assign head_final = entry_first[0] && entry_data[0][29];
+    assign head_final = entry_first[0] && entry_low_data[29];
     assign hold_final = head_final && (final_in_flight || (barrier_toggle != barrier_served));
     assign take_low = refill && (count != 2'd0) && !send_high && !hold_final;
     assign take_high = refill && (count != 2'd0) && send_high;
@@ -107,15 +113,40 @@ module monsoon_port_tx_link (
         end
     end
 
+    // Gate the clocks of the two data entries
+    // Each 64-bit entry loads only on a pop or a write into it, and a gate in place of a hold
+    // multiplexer on every bit saves the area of both.
+    assign push_low = write_valid && !count_after_pop[0];
+
+    monsoon_clock_gate u_entry_low_gate (
+        .clk(clk_core),
+        .enable(pop || push_low),
+        .scan_en(scan_en),
+        .gated_clk(entry_low_clk)
+    );
+
+    monsoon_clock_gate u_entry_high_gate (
+        .clk(clk_core),
+        .enable(write_valid && count_after_pop[0]),
+        .scan_en(scan_en),
+        .gated_clk(entry_high_clk)
+    );
+
+    always @(posedge entry_low_clk) begin
+        entry_low_data <= push_low ? write_data : entry_high_data;
+    end
+
+    always @(posedge entry_high_clk) begin
+        entry_high_data <= write_data;
+    end
+
     always @(posedge clk_core) begin
         if (pop) begin
-            entry_data[0] <= entry_data[1];
             entry_first[0] <= entry_first[1];
             entry_last[0] <= entry_last[1];
             entry_command[0] <= entry_command[1];
         end
         if (write_valid) begin
-            entry_data[count_after_pop[0]] <= write_data;
             entry_first[count_after_pop[0]] <= write_first;
             entry_last[count_after_pop[0]] <= write_last;
             entry_command[count_after_pop[0]] <= write_command;
@@ -123,6 +154,17 @@ module monsoon_port_tx_link (
     end
 
     // Prepare the next beat
+    monsoon_clock_gate u_next_data_gate (
+        .clk(clk_core),
+        .enable(bank_rst_n && (take_low || take_high)),
+        .scan_en(scan_en),
+        .gated_clk(next_data_clk)
+    );
+
+    always @(posedge next_data_clk) begin
+        next_data <= take_low ? entry_low_data[31:0] : entry_low_data[63:32];
+    end
+
     always @(posedge clk_core) begin
         if (!bank_rst_n) begin
             send_high <= 1'b0;
@@ -135,7 +177,6 @@ module monsoon_port_tx_link (
             next_valid <= take_low || take_high;
             if (take_low) begin
                 send_high <= 1'b1;
-                next_data <= entry_data[0][31:0];
                 next_last <= 1'b0;
                 next_command <= entry_command[0];
                 next_final <= head_final || (packet_final && !entry_first[0]);
@@ -144,7 +185,6 @@ module monsoon_port_tx_link (
                 end
             end else if (take_high) begin
                 send_high <= 1'b0;
-                next_data <= entry_data[0][63:32];
                 next_last <= entry_last[0];
                 next_command <= entry_command[0];
                 next_final <= packet_final;
@@ -175,7 +215,7 @@ module monsoon_port_tx_link (
             final_in_flight <= 1'b0;
         end else if (take_low && head_final) begin
             final_in_flight <= 1'b1;
-            final_group <= entry_data[0][28:25];
+            final_group <= entry_low_data[28:25];
         end else if (finished && shown_final) begin
             final_in_flight <= 1'b0;
         end
