@@ -86,6 +86,11 @@ set setup_margin 10
 set hold_margin 5
 set bank_input_hold_margin 20
 
+# Setup in the die after routing
+# Flat timing across the die reads a few picoseconds off the partition's own model of the loop,
+# so the routed repair in the die aims well above the 20 ps of setup that a release keeps flat.
+set die_setup_margin 35
+
 # Functional patch
 # The changed registers' inputs are repaired with margin, so the patch leaves each level's
 # worst setup where release 1.0 had it.

@@ -28,6 +28,17 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair setup in the die on the routed wires
+# The die repairs before detailed routing judge the loop on placement wires, and the hold cells
+# that the partition alone puts on the crossings from the divided clocks lengthen the same paths
+# in the die, where those clocks arrive through the loop. The loop takes the slow corner's
+# latency, which only makes the fast corner's setup earlier or later by the loop's spread.
+model_divider_loop
+report_corner_slack "eco, in the die before"
+repair_timing -setup -setup_margin $die_setup_margin -skip_buffer_removal -skip_last_gasp
+report_corner_slack "eco, in the die after"
+clear_divider_loop
+
 # Pad the bank inputs for the die
 # In the die a bank register's clock comes through the top's tree, a divider and the loop,
 # about 650 ps at SS against 230 ps here, and a port's budget counts from a reference that
