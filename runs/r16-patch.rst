@@ -4,7 +4,7 @@ R16: functional patch of release 1.1
 Release 1.1 fixes two defects of release 1.0 as a functional patch on the
 release 1.0 layouts. This run built the patch in a local build folder,
 from ``make base`` to ``make gds``, and judged it with sign-off runs of
-single check groups. The clean release run is R17.
+single check groups. The clean release run is R18.
 
 The defects and their tests
 ---------------------------
