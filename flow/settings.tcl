@@ -84,7 +84,7 @@ set divider_loop_wire 10
 # Timing repair
 set setup_margin 10
 set hold_margin 5
-set bank_input_hold_margin 20
+set bank_input_hold_margin 30
 
 # Setup in the die after routing
 # Flat timing across the die reads a few picoseconds off the partition's own model of the loop,

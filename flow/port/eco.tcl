@@ -43,7 +43,7 @@ clear_divider_loop
 # In the die a bank register's clock comes through the top's tree, a divider and the loop,
 # about 650 ps at SS against 230 ps here, and a port's budget counts from a reference that
 # takes the early derate of that path where the register takes the late one. Flat timing read
-# these inputs up to 17 ps worse at FF than the partition alone, so they are repaired with more
+# these inputs up to 27 ps worse at FF than the partition alone, so they are repaired with more
 # margin in a pass that leaves every other path out.
 set bank_inputs [get_ports {bank_rx_valid* bank_rx_data* bank_tx_ready*}]
 set other_inputs [lmap port [all_inputs -no_clocks] {expr {[lsearch -exact $bank_inputs $port] < 0 ? $port : [continue]}}]
