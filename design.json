@@ -20,6 +20,7 @@
     "rtl/port/monsoon_port_rx_link.v",
     "rtl/port/monsoon_port_tag_table.v",
     "rtl/port/monsoon_port_tx_link.v",
+    "rtl/port/monsoon_port_word_queue.v",
     "rtl/top/monsoon_noc.v",
     "rtl/top/monsoon_noc_alloc.v",
     "rtl/top/monsoon_noc_arbiter.v",

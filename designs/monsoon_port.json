@@ -19,7 +19,8 @@
     "rtl/port/monsoon_port_route.v",
     "rtl/port/monsoon_port_rx_link.v",
     "rtl/port/monsoon_port_tag_table.v",
-    "rtl/port/monsoon_port_tx_link.v"
+    "rtl/port/monsoon_port_tx_link.v",
+    "rtl/port/monsoon_port_word_queue.v"
   ],
   "inc": [],
   "clocks": [

@@ -44,8 +44,6 @@ module monsoon_port_rx_link #(
     reg        in_packet;
     reg        packet_completion;
     reg [2:0]  words_left;
-    reg [63:0] entry_low_data;
-    reg [63:0] entry_high_data;
     reg [1:0]  entry_first;
     reg [1:0]  entry_last;
     reg [1:0]  entry_completion;
@@ -68,10 +66,7 @@ module monsoon_port_rx_link #(
     wire        push_last;
     wire [63:0] push_data;
     wire [1:0]  count_after_pop;
-    wire        push_low;
     wire        low_data_clk;
-    wire        entry_low_clk;
-    wire        entry_high_clk;
 
     // Take beats at the bank edge
     always @(posedge clk_bank) begin
@@ -173,32 +168,17 @@ module monsoon_port_rx_link #(
         end
     end
 
-    // Gate the clocks of the two data entries
-    // Each 64-bit entry loads only on a pop or a push into it, and a gate in place of a hold
-    // multiplexer on every bit saves the area of both.
-    assign push_low = push && !count_after_pop[0];
-
-    monsoon_clock_gate u_entry_low_gate (
+    monsoon_port_word_queue #(
+        .WIDTH(64)
+    ) u_words (
         .clk(clk_core),
-        .enable(word_pop || push_low),
         .scan_en(scan_en),
-        .gated_clk(entry_low_clk)
+        .pop(word_pop),
+        .push(push),
+        .push_slot(count_after_pop[0]),
+        .push_data(push_data),
+        .head_data(word_data)
     );
-
-    monsoon_clock_gate u_entry_high_gate (
-        .clk(clk_core),
-        .enable(push && count_after_pop[0]),
-        .scan_en(scan_en),
-        .gated_clk(entry_high_clk)
-    );
-
-    always @(posedge entry_low_clk) begin
-        entry_low_data <= push_low ? push_data : entry_high_data;
-    end
-
-    always @(posedge entry_high_clk) begin
-        entry_high_data <= push_data;
-    end
 
     always @(posedge clk_core) begin
         if (word_pop) begin
@@ -227,7 +207,6 @@ module monsoon_port_rx_link #(
 
     assign head_held = held && entry_held[0];
     assign word_valid = (count != 2'd0) && !head_held;
-    assign word_data = entry_low_data;
     assign word_first = entry_first[0];
     assign word_last = entry_last[0];
     assign word_completion = entry_completion[0];

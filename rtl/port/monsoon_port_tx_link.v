@@ -31,8 +31,6 @@ module monsoon_port_tx_link (
     reg        moved_bank;
 
     // Core side
-    reg [63:0] entry_low_data;
-    reg [63:0] entry_high_data;
     reg [1:0]  entry_first;
     reg [1:0]  entry_last;
     reg [1:0]  entry_command;
@@ -64,9 +62,7 @@ module monsoon_port_tx_link (
     wire       pop;
     wire [1:0] count_after_pop;
     wire       finished;
-    wire       push_low;
-    wire       entry_low_clk;
-    wire       entry_high_clk;
+    wire [63:0] head_data;
     wire       next_data_clk;
 
     // Present beats at the bank edge
@@ -96,7 +92,7 @@ module monsoon_port_tx_link (
     // Step after each bank edge
     assign step = phase == 2'd0;
     assign refill = step && (loaded_bank || !next_valid);
-    assign head_final = entry_first[0] && entry_low_data[29];
+    assign head_final = entry_first[0] && head_data[29];
     assign hold_final = head_final && (final_in_flight || (barrier_toggle != barrier_served));
     assign take_low = refill && (count != 2'd0) && !send_high && !hold_final;
     assign take_high = refill && (count != 2'd0) && send_high;
@@ -113,32 +109,17 @@ module monsoon_port_tx_link (
         end
     end
 
-    // Gate the clocks of the two data entries
-    // Each 64-bit entry loads only on a pop or a write into it, and a gate in place of a hold
-    // multiplexer on every bit saves the area of both.
-    assign push_low = write_valid && !count_after_pop[0];
-
-    monsoon_clock_gate u_entry_low_gate (
+    monsoon_port_word_queue #(
+        .WIDTH(64)
+    ) u_words (
         .clk(clk_core),
-        .enable(pop || push_low),
         .scan_en(scan_en),
-        .gated_clk(entry_low_clk)
+        .pop(pop),
+        .push(write_valid),
+        .push_slot(count_after_pop[0]),
+        .push_data(write_data),
+        .head_data(head_data)
     );
-
-    monsoon_clock_gate u_entry_high_gate (
-        .clk(clk_core),
-        .enable(write_valid && count_after_pop[0]),
-        .scan_en(scan_en),
-        .gated_clk(entry_high_clk)
-    );
-
-    always @(posedge entry_low_clk) begin
-        entry_low_data <= push_low ? write_data : entry_high_data;
-    end
-
-    always @(posedge entry_high_clk) begin
-        entry_high_data <= write_data;
-    end
 
     always @(posedge clk_core) begin
         if (pop) begin
@@ -162,7 +143,7 @@ module monsoon_port_tx_link (
     );
 
     always @(posedge next_data_clk) begin
-        next_data <= take_low ? entry_low_data[31:0] : entry_low_data[63:32];
+        next_data <= take_low ? head_data[31:0] : head_data[63:32];
     end
 
     always @(posedge clk_core) begin
@@ -215,7 +196,7 @@ module monsoon_port_tx_link (
             final_in_flight <= 1'b0;
         end else if (take_low && head_final) begin
             final_in_flight <= 1'b1;
-            final_group <= entry_low_data[28:25];
+            final_group <= head_data[28:25];
         end else if (finished && shown_final) begin
             final_in_flight <= 1'b0;
         end
