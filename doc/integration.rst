@@ -294,43 +294,66 @@ The other pins have these budgets, derived in the Timing document:
 relation. A maximum delay of 800 ps bounds the wire from each reset pin to
 its synchronizer.
 
-Release 1.1 layouts
--------------------
+Layouts of the current release
+------------------------------
 
-Release 1.1 changes the RTL of two registers' next state (the top's bank
-reset and the partition's head order) and nothing else, so its layouts are
-the release 1.0 layouts with a functional patch, not a new implementation.
-The floorplan, placement, clock tree and routing of release 1.0 are kept.
+Both levels are built on the release 1.0 layouts, which ``make base``
+rebuilds from the committed files of commit 63b7a66. That commit reproduces
+release 1.0 with a clean ``make signoff``. Make writes its files with
+``git archive`` to ``build/base/source/`` and runs its own flow there, up to
+the final layouts of both levels, in ``build/base/build/``. A clone must
+therefore hold the project's history, and a shallow clone cannot build the
+release. The base takes about 10 minutes, and the partition's floorplan and
+the top's patch start from it.
 
-The base is built by ``make base`` from the committed files of commit
-63b7a66, which reproduces release 1.0 with a clean ``make signoff``. Make
-writes that commit's files with ``git archive`` to ``build/base/source/``
-and runs that commit's own flow there, up to the final layouts of both
-levels, in ``build/base/build/``. A clone must therefore hold the project's
-history, and a shallow clone cannot build release 1.1. The base takes about
-10 minutes, and every later stage of both levels starts from it.
+The partition is laid out again from synthesis through every stage
+(floorplan, placement, clock tree, routing, ECO and final). The area
+recovery changed the RTL of several thousand registers in the tag table and
+the gearbox, which is far more than a functional patch should carry. The
+floorplan takes the die and every signal pin, shape for shape, from the
+release 1.0 layout of the partition, so the top still sees the outline,
+pins and pin order that it was built around. The placement and clock tree
+are new.
 
-Each level then takes the patch stage before its final stage:
+The top keeps the release 1.0 layout with the functional patch of release
+1.1, which changes the next state of its bank reset registers. The patch
+reads the new partition's abstract and timing views, and the top's stream
+merges the new partition's stream.
+
+Sign-off's frozen check compares each final layout with the release 1.0
+layout of its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kept from release 1.0
+   * - ``monsoon_port``
+     - pins, pin order and outline
+   * - ``monsoon_noc``
+     - pins, pin order, outline, placement (no released cell moved or
+       removed, less the gates listed in ``signoff/monsoon_noc.frozen.toml``)
+       and the clock tree
+
+Top patch
+~~~~~~~~~
+
+The top takes the patch stage before its final stage:
 
 #. The new RTL is synthesized as before, and the synthesized netlist and the
    routed base layout are both written out as lists of cells and pins.
 #. ``flow/common/patch_cones.py`` copies the combinational fan-in of each
-   changed register (listed in ``flow/port/patch_registers.txt`` and
-   ``flow/top/patch_registers.txt``) from the netlist, back to registers,
-   memories and ports. Each net at the edge of a copied cone gets a buffer
-   beside its driver, so the released paths see one more pin and no long
-   wire. The gates that fed only the old fan-in are removed, and their
-   names go to ``signoff/<level>.frozen.toml`` with the registers they fed.
+   changed register (listed in ``flow/top/patch_registers.txt``) from the
+   netlist, back to registers, memories and ports. Each net at the edge of a
+   copied cone gets a buffer beside its driver, so the released paths see
+   one more pin and no long wire. The gates that fed only the old fan-in are
+   removed, and their names go to ``signoff/monsoon_noc.frozen.toml`` with
+   the registers they fed.
 #. ``flow/common/patch.tcl`` makes the edits on the routed base, places the
    new cells with every released cell locked, repairs setup and hold with
    the released cells held against resizing and removal, drops the wires
    of every net whose pins changed and routes them again, and fills the
    rows.
-
-The top's patch reads the patched partition's views, and the top's stream
-merges the patched partition's stream. Sign-off's frozen check compares
-each final layout with its base: pins, pin order, outline, placement (no
-released cell moved or removed, less the listed gates) and the clock tree.
 
 Timing views and hand-off
 -------------------------
