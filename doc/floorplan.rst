@@ -390,12 +390,20 @@ Partition
 ~~~~~~~~~
 
 The partition has three clock trees. ``clk_core`` enters on its own pin and
-clocks about 12,400 sinks, the ones behind the clock gates included.
-``clk_half`` and ``clk_bank`` leave the dividers on ``clk_half_o`` and
-``clk_bank_o`` and come back on ``clk_half_i`` and ``clk_bank_i``, which
-root their trees of 282 and 560 registers. Buffers are BUFx4, BUFx8 and
-BUFx12f, with a BUFx12f at each root, and clock wires are priced as M5.
-The tree builder's skew is bounded at 40 ps.
+clocks about 12,400 sinks, the ones behind the clock gates included. It
+also feeds 240 clock gates (ICGx1). Of these, 192 are in the ingress, the
+egress, the route unit and the tag table, and 48 are in the gearbox, where
+each of the eight links has three. A receive link gates its low half and
+its two data entries, and a transmit link its two data entries and its
+next beat. ``clk_half`` and ``clk_bank`` leave the dividers on
+``clk_half_o`` and ``clk_bank_o`` and come back on ``clk_half_i`` and
+``clk_bank_i``, which root their trees of 282 and 560 registers.
+
+Buffers are BUFx4, BUFx8 and BUFx12f, with a BUFx12f at each root, and
+clock wires are priced as M5. The tree builder groups the sinks into
+clusters of up to 48, each behind one leaf buffer, because larger clusters
+need fewer leaf buffers and so a smaller tree. Its skew is bounded at
+40 ps.
 
 The two dividers (``half_divider`` and ``bank_divider``) are clocked straight
 from the ``clk_core`` pin, not from a leaf of the tree. Their outputs start
