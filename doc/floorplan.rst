@@ -459,11 +459,14 @@ flow repairs for both:
      - a source latency on ``clk_half`` and ``clk_bank`` equal to the
        divider path plus the top's wire
      - setup at SS with both corners loaded, hold at SS and at FF each in a
-       session of its own, after the tree and after global routing
+       session of its own, after the tree and after global routing, and
+       setup again in the ECO stage on the extracted wires
 
 The source latency has one value for all corners, which is why hold in the
 die is repaired one corner a session. The flow's latency is never written to
-the constraints that sign-off reads.
+the constraints that sign-off reads. The Timing document (Divided clocks at
+the partition boundary) gives the aim of the ECO's setup repair in the die
+and its reason.
 
 In the die, a path from ``clk_core`` into a divided clock needs about 120 ps
 of hold delay at the slow corner, and a path from a divided clock into

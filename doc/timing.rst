@@ -144,6 +144,17 @@ one and the late derate for the other. The partition's ECO stage therefore
 repairs the bank inputs with 20 ps more hold margin than the rest, which
 the flat timing confirms at both corners.
 
+Setup in the die is repaired with the loop modelled after the clock tree
+and after global routing, on estimated wires, and once more in the ECO
+stage on the wires extracted from the routed layout. The hold cells that
+the partition alone needs on paths from a divided clock into ``clk_core``
+stay on those paths in the die, where the divided clock arrives late
+through the loop, so a path that met on estimated wires can miss on the
+routed ones. The ECO's repair aims at 35 ps of setup, where the earlier
+repairs aim at 10 ps, because flat timing across the die reads a few
+picoseconds off the partition's own model of the loop. It takes the
+loop's latency from the slow corner, as the other sessions in the die do.
+
 Insertion delay
 ---------------
 
