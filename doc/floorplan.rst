@@ -11,8 +11,9 @@ engine.
 
 The flow scripts in ``flow/`` place every object by query (macros by master
 name, pins by name pattern, partitions by instance number), so the sizes below
-follow the netlist when it changes. The figures in this document are those of
-the first full-size synthesis at the time of writing.
+follow the netlist when it changes. The partition's outline and pins are the
+exception, because they are kept from release 1.0. The figures in this
+document are those of the first full-size synthesis at the time of writing.
 
 Partition
 ---------
@@ -20,12 +21,16 @@ Partition
 Size
 ~~~~
 
-The floorplan step sizes the partition from its synthesized netlist. It adds
-up the cell area with every flop counted as the scan flop that replaces it,
-allows 4.7% for the buffers that placement adds, and divides by the 54%
-utilization target. Utilization is the standard-cell area, taps and placement
-buffers included, over the core area less the macros. The 4.7% is the growth
-from the scan netlist to the placed one that the first placement showed.
+The partition keeps the outline of release 1.0. The floorplan step takes the
+die from the release 1.0 layout that ``make base`` builds, so that the
+partition still fits the top's floorplan, and prints the core area that the
+present netlist would want beside it. The outline was sized from the
+synthesized netlist as follows. The floorplan step adds up the cell area
+with every flop counted as the scan flop that replaces it, allows 4.7% for
+the buffers that placement adds, and divides by the 54% utilization target.
+Utilization is the standard-cell area, taps and placement buffers included,
+over the core area less the macros. The 4.7% is the growth from the scan
+netlist to the placed one that the first placement showed.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +107,11 @@ its edge:
    * - ``clk_*``, ``sync_*``, ``scan_*``, ``port_id``
      - south, the last 25 um at the east end
      - M5
+
+These rules placed the pins of release 1.0. The floorplan step now copies
+every signal pin, shape for shape, from the release 1.0 layout, so the pins
+and their order stay those that the top was built around. It fails when a
+released pin is not a port of the netlist or a port is left without a pin.
 
 Macros
 ~~~~~~
@@ -662,8 +672,8 @@ Running the flow
      - the same check on a partition with one register file turned to face
        away from the logic, which must fail
    * - ``make route-port``, ``final-port``
-     - clock tree, routing and the final stage of the partition, with its
-       stream and picture
+     - clock tree, routing, ECO and the final stage of the partition, with
+       its stream and picture
    * - ``make views-port``
      - the partition's hand-off views
    * - ``make gds``
