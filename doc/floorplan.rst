@@ -11,8 +11,9 @@ engine.
 
 The flow scripts in ``flow/`` place every object by query (macros by master
 name, pins by name pattern, partitions by instance number), so the sizes below
-follow the netlist when it changes. The figures in this document are those of
-the first full-size synthesis at the time of writing.
+follow the netlist when it changes. The partition's outline and pins are the
+exception, because they are kept from release 1.0. The figures in this
+document are those of the first full-size synthesis at the time of writing.
 
 Partition
 ---------
@@ -20,12 +21,16 @@ Partition
 Size
 ~~~~
 
-The floorplan step sizes the partition from its synthesized netlist. It adds
-up the cell area with every flop counted as the scan flop that replaces it,
-allows 4.7% for the buffers that placement adds, and divides by the 54%
-utilization target. Utilization is the standard-cell area, taps and placement
-buffers included, over the core area less the macros. The 4.7% is the growth
-from the scan netlist to the placed one that the first placement showed.
+The partition keeps the outline of release 1.0. The floorplan step takes the
+die from the release 1.0 layout that ``make base`` builds, so that the
+partition still fits the top's floorplan, and prints the core area that the
+present netlist would want beside it. The outline was sized from the
+synthesized netlist as follows. The floorplan step adds up the cell area
+with every flop counted as the scan flop that replaces it, allows 4.7% for
+the buffers that placement adds, and divides by the 54% utilization target.
+Utilization is the standard-cell area, taps and placement buffers included,
+over the core area less the macros. The 4.7% is the growth from the scan
+netlist to the placed one that the first placement showed.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +107,11 @@ its edge:
    * - ``clk_*``, ``sync_*``, ``scan_*``, ``port_id``
      - south, the last 25 um at the east end
      - M5
+
+These rules placed the pins of release 1.0. The floorplan step now copies
+every signal pin, shape for shape, from the release 1.0 layout, so the pins
+and their order stay those that the top was built around. It fails when a
+released pin is not a port of the netlist or a port is left without a pin.
 
 Macros
 ~~~~~~
@@ -390,12 +400,20 @@ Partition
 ~~~~~~~~~
 
 The partition has three clock trees. ``clk_core`` enters on its own pin and
-clocks about 12,400 sinks, the ones behind the clock gates included.
-``clk_half`` and ``clk_bank`` leave the dividers on ``clk_half_o`` and
-``clk_bank_o`` and come back on ``clk_half_i`` and ``clk_bank_i``, which
-root their trees of 282 and 560 registers. Buffers are BUFx4, BUFx8 and
-BUFx12f, with a BUFx12f at each root, and clock wires are priced as M5.
-The tree builder's skew is bounded at 40 ps.
+clocks about 12,400 sinks, the ones behind the clock gates included. It
+also feeds 240 clock gates (ICGx1). Of these, 192 are in the ingress, the
+egress, the route unit and the tag table, and 48 are in the gearbox, where
+each of the eight links has three. A receive link gates its low half and
+its two data entries, and a transmit link its two data entries and its
+next beat. ``clk_half`` and ``clk_bank`` leave the dividers on
+``clk_half_o`` and ``clk_bank_o`` and come back on ``clk_half_i`` and
+``clk_bank_i``, which root their trees of 282 and 560 registers.
+
+Buffers are BUFx4, BUFx8 and BUFx12f, with a BUFx12f at each root, and
+clock wires are priced as M5. The tree builder groups the sinks into
+clusters of up to 48, each behind one leaf buffer, because larger clusters
+need fewer leaf buffers and so a smaller tree. Its skew is bounded at
+40 ps.
 
 The two dividers (``half_divider`` and ``bank_divider``) are clocked straight
 from the ``clk_core`` pin, not from a leaf of the tree. Their outputs start
@@ -451,11 +469,14 @@ flow repairs for both:
      - a source latency on ``clk_half`` and ``clk_bank`` equal to the
        divider path plus the top's wire
      - setup at SS with both corners loaded, hold at SS and at FF each in a
-       session of its own, after the tree and after global routing
+       session of its own, after the tree and after global routing, and
+       setup again in the ECO stage on the extracted wires
 
 The source latency has one value for all corners, which is why hold in the
 die is repaired one corner a session. The flow's latency is never written to
-the constraints that sign-off reads.
+the constraints that sign-off reads. The Timing document (Divided clocks at
+the partition boundary) gives the aim of the ECO's setup repair in the die
+and its reason.
 
 In the die, a path from ``clk_core`` into a divided clock needs about 120 ps
 of hold delay at the slow corner, and a path from a divided clock into
@@ -651,8 +672,8 @@ Running the flow
      - the same check on a partition with one register file turned to face
        away from the logic, which must fail
    * - ``make route-port``, ``final-port``
-     - clock tree, routing and the final stage of the partition, with its
-       stream and picture
+     - clock tree, routing, ECO and the final stage of the partition, with
+       its stream and picture
    * - ``make views-port``
      - the partition's hand-off views
    * - ``make gds``
