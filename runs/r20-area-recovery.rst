@@ -126,6 +126,22 @@ Result
      - 7,754.2
      - 56.3%
      - +37.0 ps
+   * - and 30 ps of extra hold margin at the bank inputs
+     - 7,762.5
+     - 56.4%
+     - +37.0 ps
+
+Flat timing on the third build, with the top patched as in release 1.1 and
+reading the new partition's views, met setup at SS with +33.4 ps but missed
+hold at FF by 1.5 ps at six partitions' bank-link inputs
+(``u_port7/u_gearbox.g_link[3].u_rx.beat_data[26]``), 27 ps worse than the
+partition alone. The ECO pads these inputs in a pass of their own, and its
+extra margin went from 20 to 30 ps (commit 2a506bb). Flat timing then read
+hold +5.4 ps at FF and +40.8 ps at SS, and setup +32.7 ps at SS and +298.8
+ps at FF.
+
+The two links' gated entries were then written once, as a two-word queue
+module (commit 72db249), which synthesizes to the same area and cell count.
 
 Not tried
 ---------
