@@ -334,7 +334,7 @@ def count(args):
         elif name.startswith(("scan_lockup_", "scan_tap_")):
             assign(name, "clock", "lockup latches and chain buffers")
         elif (name in divider_registers or name == "divider_clock_buffer"
-              or re.search(r"_(clock|logic)_driver$|^clk_(half|bank)_o_buffer$|u_(half|bank)_mux\.u_mux$", name)):
+              or re.search(r"_(clock|logic)_driver\d*$|^clk_(half|bank)_o_buffer$|u_(half|bank)_mux\.u_mux$", name)):
             assign(name, "clock", "divider path, with its registers")
         elif name.startswith("input_buffer") or name.startswith("output_buffer"):
             assign(name, "electrical repair", "port buffers")
