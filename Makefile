@@ -137,9 +137,11 @@ define patch_cones
 endef
 
 # Partition floorplan
-# The outline and pins are those of the released layout.
+# The outline and pins are those of the released layout. CI empties PORT_RELEASED_DEF, because
+# make base needs the project's history, and the floorplan then sizes the partition itself.
+PORT_RELEASED_DEF ?= $(BASE_PORT).def
 PORT_FLOORPLAN_INPUTS := $(PORT_SYNTH_NETLIST) constraints/monsoon_port.func.sdc $(COMMON_SCRIPTS) \
-    $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS))) $(BASE_PORT).def \
+    $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS))) $(PORT_RELEASED_DEF) \
     flow/common/reports.tcl flow/common/scan_swap.tcl flow/port/floorplan.tcl flow/port/pdn.tcl
 
 $(PORT_DIR)/floorplan/inputs.sha256: $(PORT_FLOORPLAN_INPUTS) FORCE
@@ -147,7 +149,7 @@ $(PORT_DIR)/floorplan/inputs.sha256: $(PORT_FLOORPLAN_INPUTS) FORCE
 
 $(PORT_DIR)/floorplan/monsoon_port.odb $(PORT_DIR)/floorplan/monsoon_port.def &: $(PORT_DIR)/floorplan/inputs.sha256
 	$(call run_stage,port/floorplan.tcl,$(PORT_DIR),floorplan,$(PORT_VARIABLES) NETLIST=$(PORT_SYNTH_NETLIST) \
-	    RELEASED_DEF=$(BASE_PORT).def)
+	    RELEASED_DEF=$(PORT_RELEASED_DEF))
 
 # Partition placement
 PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan/monsoon_port.def constraints/monsoon_port.func.sdc \
