@@ -260,6 +260,33 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - divider skew 68.9 ps at SS
+   * - R19 ``r19-area-count.rst``
+     - partition
+     - area count, release 1.1 layouts
+     -
+     -
+     -
+     -
+     -
+     - 55.4% placed, 59.0% routed (own check)
+   * - R20 ``r20-area-recovery.rst``
+     - partition
+     - laid out again, final
+     - +37.0 alone, +31.1 in the die
+     - 0
+     - +35.9 / +11.9
+     - 0
+     - 0
+     - 56.3% routed (own check)
+   * - R20
+     - flat
+     - flat timing, 30 ps bank-input margin
+     - +32.7
+     - 0
+     - +40.8 / +5.4
+     -
+     -
+     - 56.4% routed (own check)
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -294,6 +321,12 @@ checkout, whose figures ``signoff.csv`` now holds: the partition signs off
 with 28 checks, the top stays open on the three pending rows, and four
 classes of timing are 0.5 to 1.9 ps worse than release 1.0 on paths that
 the patch did not change.
+
+R19 (``r19-area-count.rst``) counted the routed partition of release 1.1
+by class of cell. R20 (``r20-area-recovery.rst``) tried the classes one at
+a time and took four changes to routing: the tag table with every other
+stage inverted, clock tree clusters of up to 48 sinks, clock gates on the
+gearbox's data entries and setup repair in the die on the routed wires.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R18.
