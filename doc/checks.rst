@@ -378,9 +378,10 @@ Seen to fail
 Results on the routed layouts
 -----------------------------
 
-These are the results of release run R18 on its routed layouts, the
-release 1.0 layouts with the release 1.1 patch, with the parasitics that
-the final stages extracted. The kit has one set of extraction rules, so
+These are the results of release run R21 on its routed layouts, the
+partition laid out again on the release 1.0 outline and pins and the top
+patched as in release 1.1, with the parasitics that the final stages
+extracted. The kit has one set of extraction rules, so
 both corners read the same parasitics.
 
 .. list-table::
@@ -389,28 +390,28 @@ both corners read the same parasitics.
    * - Check
      - Result
    * - flat timing, SS
-     - pass: worst setup +39.6 ps, worst hold +37.0 ps, divider skew
-       68.9 ps
+     - pass: worst setup +38.8 ps, worst hold +40.8 ps, divider skew
+       69.3 ps
    * - flat timing, FF
-     - pass: worst setup +303.8 ps, worst hold +1.9 ps, divider skew 32.4 ps
+     - pass: worst setup +304.2 ps, worst hold +6.4 ps, divider skew 32.6 ps
    * - clock figures, flat and partition, SS and FF
-     - pass: skew within a partition at most 26.1 ps on ``clk_core``,
-       3.8 ps on ``clk_half`` and 4.6 ps on ``clk_bank`` at SS, flat and
-       alone; 54.3 ps on ``clk_core`` across the hierarchy at SS, 65.0 ps
-       between the seventeen divider outputs; mean insertion 510.3 ps on
-       ``clk_core`` and 643.7 and 631.6 ps on the half and quarter rate,
+     - pass: skew within a partition at most 40.6 ps on ``clk_core``,
+       3.4 ps on ``clk_half`` and 8.7 ps on ``clk_bank`` at SS, flat and
+       alone; 59.7 ps on ``clk_core`` across the hierarchy at SS, 65.5 ps
+       between the seventeen divider outputs; mean insertion 511.9 ps on
+       ``clk_core`` and 628.0 and 631.0 ps on the half and quarter rate,
        under the 595 and 714 ps targets
    * - targets, partition
-     - FAIL on utilization 59.0% (54% within 3 points); SLVT share and
-       routing within M6 pass
+     - pass: utilization 56.4% (54% within 3 points), SLVT share 3.3% and
+       routing within M6
    * - targets, top
-     - pass: channels, SLVT share and routing within M7, run by hand on the
-       run's layouts because the target stopped at the partition's failure
+     - pass: channels, SLVT share 5.1% and routing within M7
    * - scan shift, both levels, SS and FF
      - pass: four partition chains of 3,210 flops, 34 top chains
    * - block ports
      - pass: a buffer behind each of the 552 partition pins that the top's
        bank-link ports reach
    * - floorplan, both levels
-     - pass (27 and 53 checks) on a fresh placement of the release 1.1 RTL;
-       the patch keeps the release 1.0 floorplan, which R15 passed
+     - pass on the partition's placement and on a fresh placement of the
+       top's RTL; the top's patch keeps the release 1.0 floorplan, which R15
+       passed

@@ -80,8 +80,8 @@ against its own divided clocks. The loop is complete inside the block and
 needs no connection from you.
 
 The divided tree must fit into the 119 ps together with the divider path.
-In release run R18 the divided leaves trailed the ``clk_core`` leaves by
-133 ps (``clk_half``) and 121 ps (``clk_bank``) at SS, measured flat across
+In release run R21 the divided leaves trailed the ``clk_core`` leaves by
+116 ps (``clk_half``) and 119 ps (``clk_bank``) at SS, measured flat across
 the top and the eight partitions by the project's clock script.
 
 Scan clock
@@ -219,7 +219,7 @@ shared between them:
    * - Level
      - Share of the 3%
      - At 0.7 V
-     - Result in R18 (estimate)
+     - Result in R21 (estimate)
    * - top, from the M7 straps to the partitions' supply pins and the top's
        cells
      - 2.25%
@@ -228,7 +228,7 @@ shared between them:
    * - partition, from its M6 supply pins to its cells
      - 0.75%
      - about 5 mV
-     - 0.343% (2.40 mV)
+     - 0.342% (2.40 mV)
 
 The results are estimates. They take the 19 memories at their stated
 power (38.5 mW in all, as listed in the specification's Power section),
@@ -451,7 +451,6 @@ stays open and why. In short:
   ``tests/check_block_ports.py`` stand in for them.
 * port throughput on the shuffle (0.807 words per cycle against 0.99) and
   on random destinations (0.8303), which the architecture bounds.
-* partition utilization after routing (59.0% against 54% within 3 points).
 
 Release 1.0 samples the synchronized ``rst_bank_n`` only in phase-0 cycles,
 so with it hold that pin low for at least four ``clk_core`` cycles. Release

@@ -287,6 +287,33 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - 56.4% routed (own check)
+   * - R21 ``r21-release-1-2.rst``
+     - partition
+     - release 1.2, sign-off
+     - +40.1 (sign-off)
+     - 0
+     - +43.1 / +12.6 (sign-off)
+     -
+     - 0 (deck)
+     - 56.4% routed (own check), 7,765.5 um2 of cells and taps
+   * - R21
+     - top
+     - release 1.2, sign-off
+     - +109.7 (sign-off)
+     - 0
+     - -173.3 / -115.0 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - 197,544 um2 die
+   * - R21
+     - flat
+     - flat timing, release 1.2 layouts
+     - +38.8
+     - 0
+     - +40.8 / +6.4
+     -
+     -
+     - divider skew 69.3 ps at SS
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -328,5 +355,10 @@ a time and took four changes to routing: the tag table with every other
 stage inverted, clock tree clusters of up to 48 sinks, clock gates on the
 gearbox's data entries and setup repair in the die on the routed wires.
 
+R21 (``r21-release-1-2.rst``) is the release 1.2 run from a clean
+checkout, whose figures ``signoff.csv`` now holds: the partition, laid out
+again, signs off with 28 checks at 56.4% utilization, and the top stays
+open on the pending rows.
+
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
-``monsoon_port_final.png`` are the routed levels of R18.
+``monsoon_port_final.png`` are the routed levels of R21.
