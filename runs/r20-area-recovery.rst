@@ -142,6 +142,12 @@ ps at FF.
 
 The two links' gated entries were then written once, as a two-word queue
 module (commit 72db249), which synthesizes to the same area and cell count.
+With the registers under new names the last build routed to 7,765.5 um2
+(56.4%), with setup +37.6 ps alone and +37.0 ps in the die at SS and hold
++44.0 and +12.9 ps at SS and FF, and its partition sign-off passed every
+check but the record of release 1.1's figures: setup +40.1 ps, hold +12.6
+ps. Flat timing read setup +38.8 and +304.2 ps and hold +40.8 and +6.4 ps
+at SS and FF.
 
 Not tried
 ---------
