@@ -321,7 +321,9 @@ Misses and limits
 * The partition's mutant draw catches 27 of 30 against 28 at release 1.1.
   Survivor 29, bit 3 of a ring stop's ``arrived`` count stuck at 0, is new.
   That bit is set only when all four ring slots carry a double token for
-  one port in the same cycle, which no bench run makes.
-* The count of R19 did not run on a layout laid out from scratch; on this
-  one it stopped on the divider's logic driver under a numbered name, which
-  commit 1efba7f classes.
+  one port in the same cycle. By its survival no bench run makes that
+  cycle; none was written.
+* R19's count had not run on a layout laid out from scratch. On the last
+  build of R20, which this run reproduces, it stopped on the divider's
+  logic driver under a numbered name, which commit 1efba7f classes; the
+  area table above is from that build.
