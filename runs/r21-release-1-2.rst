@@ -325,5 +325,5 @@ Misses and limits
   cycle; none was written.
 * R19's count had not run on a layout laid out from scratch. On the last
   build of R20, which this run reproduces, it stopped on the divider's
-  logic driver under a numbered name, which commit 1efba7f classes; the
-  area table above is from that build.
+  logic driver under a numbered name, which commit 1efba7f classes. The
+  count then ran on this run's layouts and gave the table above.
