@@ -94,9 +94,9 @@ COMMON_SCRIPTS := flow/settings.tcl flow/common/libraries.tcl flow/common/checks
 PORT_VARIABLES := MACROS="$(PORT_MACROS)" SDC=constraints/monsoon_port.func.sdc HOOKS_DIR=$(PNR_HOOKS) \
     MACRO_LEF_DIR=$(MACRO_LEF_DIR)
 
-# Release 1.0 layouts, the start of the functional patch
+# Release 1.0 layouts, the partition's outline and pins and the start of the top's patch
 # They are rebuilt from the release commit's own files and flow in a folder of their own, so
-# the patch starts from the layouts that release 1.0 signed off.
+# both start from the layouts that release 1.0 signed off.
 BASE_COMMIT := 63b7a6626840c0d2c58371ff83915d6e11daaf39
 BASE_DIR := $(BUILD_DIR)/base
 BASE_BUILD := $(abspath $(BASE_DIR))/build
@@ -293,7 +293,7 @@ $(NOC_DIR)/route/inputs.sha256: $(NOC_ROUTE_INPUTS) FORCE
 $(addprefix $(NOC_DIR)/route/monsoon_noc,.odb .def .v) &: $(NOC_DIR)/route/inputs.sha256
 	$(call run_stage,top/route.tcl,$(NOC_DIR),route,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/cts)
 
-# Top functional patch on the release 1.0 layout, with the patched partition's views
+# Top functional patch on the release 1.0 layout, with the partition's views
 NOC_PATCH_DIR := $(NOC_DIR)/patch
 $(NOC_PATCH_DIR)/netlist.tsv: $(NOC_SYNTH_NETLIST) $(NOC_LEFS) flow/common/patch_dump.tcl
 	$(call patch_dump,monsoon_noc,NETLIST=$<,$@,$(NOC_BLOCK_VARIABLES))
@@ -550,8 +550,8 @@ check-block-ports-bad:
 	grep -q 'bank_rx_valid\[1\] meets AND2x2' $(BUILD_DIR)/checks/ports/gate_behind_pin.log
 
 # Cell area by class, at placement and after routing
-# The stage folders are variables, so that the count also runs on a release whose placement
-# lies in the release 1.0 layouts (make base) and whose routed layout is the patched one.
+# The stage folders are variables, so that the count also runs on release 1.1, whose placement
+# lies in the release 1.0 layouts (make base) and whose routed layout is a patch on them.
 AREA_PLACE_DIR ?= $(PORT_DIR)/place
 AREA_FINAL_DIR ?= $(PORT_DIR)/final
 AREA_FLOORPLAN_DIR ?= $(AREA_PLACE_DIR)/../floorplan
