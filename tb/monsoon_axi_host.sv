@@ -1,6 +1,6 @@
 // AXI4-Lite host
 module monsoon_axi_host (
-    input  logic        clk_core,
+    input  logic        bench_clock,
     input  logic        half_edge_next,
     input  logic        half_edge_done,
 
@@ -52,7 +52,7 @@ module monsoon_axi_host (
   end
 
   // Sample before each clk_half edge, act after it
-  always @(negedge clk_core) begin
+  always @(negedge bench_clock) begin
     if (half_edge_next) begin
       seen_awready = awready;
       seen_wready = wready;

@@ -6,7 +6,9 @@ module monsoon_tb;
 
   // Clocks and pins
   real period_ns;
+  real drive_ns;
   logic clk_core;
+  logic bench_clock;
   logic clk_scan;
   logic align;
   logic rst_n;
@@ -140,7 +142,7 @@ module monsoon_tb;
   logic half_edge_done;
 
   monsoon_axi_host host (
-      .clk_core(clk_core),
+      .bench_clock(bench_clock),
       .half_edge_next(half_edge_next),
       .half_edge_done(half_edge_done),
       .awaddr(axi_awaddr),
@@ -195,10 +197,26 @@ module monsoon_tb;
   bit links_live;
   longint irq_check_from;
 
+  // Core and bench clocks
+  // The bench drives and reads the pins on the bench clock's falling edge, half a core cycle away from the clk_core
+  // pin's edges. A run on a netlist with routed delays shifts it later by +drive_ns, so that the pins change inside
+  // the budgets of the constraints, which count from each clock's arrival at its registers.
   initial begin
     clk_core = 0;
+    bench_clock = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    if (!$value$plusargs("drive_ns=%f", drive_ns)) drive_ns = 0.0;
+    if (drive_ns < 0.0 || drive_ns >= 0.45 * period_ns) begin
+      $display("BENCH FAIL drive_ns %.3f is outside 0 to 0.45 of the core period", drive_ns);
+      $finish;
+    end
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(drive_ns);
+        forever #(period_ns / 2.0) bench_clock = ~bench_clock;
+      end
+    join
   end
 
   initial begin
@@ -219,7 +237,7 @@ module monsoon_tb;
   // The banks drive the pins with nonblocking assignments, half a core cycle away from any clock edge. The step
   // returns its drive values, because Verilator may reorder a separate copy out of the class objects ahead of the
   // step that sets them.
-  always @(negedge clk_core) begin
+  always @(negedge bench_clock) begin
     if (phase_edge(edges + 1, 4)) sample_links();
     if (phase_edge(edges, 4)) begin
       bank_cycle = (edges - origin) / 4;
@@ -265,7 +283,7 @@ module monsoon_tb;
   endtask
 
   task automatic wait_core_cycles(int count);
-    repeat (count) @(negedge clk_core);
+    repeat (count) @(negedge bench_clock);
   endtask
 
   function automatic bit banks_idle();
@@ -332,11 +350,11 @@ module monsoon_tb;
     longint sampled;
     sampled = edges + 1;
     while (aligned && ((sampled + 8 - origin) % 4 + 4) % 4 != offset) begin
-      @(negedge clk_core);
+      @(negedge bench_clock);
       sampled = edges + 1;
     end
     align = 1;
-    @(negedge clk_core);
+    @(negedge bench_clock);
     align = 0;
     if (!aligned) begin
       origin = sampled + 8;
@@ -425,7 +443,7 @@ module monsoon_tb;
   // Assert the bank reset one core cycle after a bank step, so that no beat moves half-way through the abort
   task automatic bank_reset(int hold);
     @(bank_tick);
-    @(negedge clk_core);
+    @(negedge bench_clock);
     rst_bank_n = 0;
     quiet_from = edges + 16;
     quiet_links = 1;
@@ -455,7 +473,7 @@ module monsoon_tb;
   // must stay quiet until the pin rises again. The banks stop taking tx beats at once.
   task automatic whole_reset(int hold);
     @(bank_tick);
-    @(negedge clk_core);
+    @(negedge bench_clock);
     rst_n = 0;
     quiet_from = edges + 16;
     quiet_links = 1;
@@ -1556,7 +1574,7 @@ module monsoon_tb;
     string missed;
     window = 16;
     @(bank_tick);
-    repeat (phase) @(negedge clk_core);
+    repeat (phase) @(negedge bench_clock);
     rst_bank_n = 0;
     fall = edges + 1;
     fork
@@ -1569,7 +1587,7 @@ module monsoon_tb;
         // Stop the banks only after they have stepped on the pins sampled before the pulse
         // A pulse from phase 3 starts on the falling edge that samples the pins for the next clk_bank edge, and the
         // banks step on that sample a core cycle later. Stopping them in between would disown a beat that moved.
-        if (phase == 3) @(negedge clk_core);
+        if (phase == 3) @(negedge bench_clock);
         #1ps;
         model.reset_in_flight(0);
         cut = 0;
@@ -1744,7 +1762,7 @@ module monsoon_tb;
     host.awaddr = REG_IRQ_ENABLE;
     host.awvalid = 1;
     for (int i = 0; i < 20 && !(host.awvalid && host.seen_awready); i++) @(host.tick);
-    @(negedge clk_core);
+    @(negedge bench_clock);
     rst_axi_n = 0;
     host.release_all();
     quiet_from = edges + 16;
@@ -1805,7 +1823,7 @@ module monsoon_tb;
       model.expect_command(command);
     end
     host.write(REG_START, {7'h0, 9'd2, 7'h0, 9'd60});
-    @(negedge clk_core);
+    @(negedge bench_clock);
     rst_axi_n = 0;
     quiet_from = edges + 16;
     quiet_axi = 1;
