@@ -184,6 +184,41 @@ While the bank reset is asserted every link holds ``rx_ready``,
 holds ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low.
 A port accepts nothing while the logic behind it is in reset.
 
+Bank reset latency
+~~~~~~~~~~~~~~~~~~
+
+The bank reset acts on the links only at clk_bank edges, so its latency at
+the link pins depends on the phase that begins with the ``clk_core`` edge
+that samples ``rst_bank_n``. The table counts ``clk_core`` cycles from the
+edge that first samples the pin low to the clk_bank edge on which
+``rx_ready``, ``rx_admit`` and ``tx_valid`` go low on every link, and from
+the edge that first samples it high again to the clk_bank edge on which
+``rx_ready`` rises. The pins stay low on every clk_bank edge in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase begun by the sampling edge
+     - Sampled low to link pins low
+     - Sampled high to ``rx_ready`` high
+   * - 0
+     - 8
+     - 8
+   * - 1
+     - 7
+     - 11
+   * - 2
+     - 6
+     - 10
+   * - 3
+     - 5
+     - 9
+
+The link pins therefore go low 5 to 8 cycles after the pin is sampled low,
+and ``rx_ready`` rises 8 to 11 cycles after it is sampled high. ``rx_admit``
+rises on the same edge as ``rx_ready`` on a link whose request region holds
+no more whole packets than the admit rule allows (see Bank links).
+
 Bank reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -407,6 +442,14 @@ ordered by link, lower first. A READ waiting for a free tag holds back
 younger heads to the same destination in the same way. Completions, and
 traffic between banks of one port, use the same crossbar path. A port's
 credit to itself is returned inside the port.
+
+A request head starts waiting in the ``clk_core`` cycle that begins 2 cycles
+after the clk_bank edge on which its last beat moves. The ingress buffer
+writes one word a core cycle from the port's eight links, so every word of
+another link written ahead of the head's last word starts it one cycle
+later. A head queued behind a request of its own link starts waiting 2
+cycles after the cycle in which ``xbar_gnt_valid`` grants that request at
+the port.
 
 Ring
 ----
