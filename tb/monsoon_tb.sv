@@ -1060,13 +1060,14 @@ module monsoon_tb;
   endtask
 
   // Two heads of port 2 waiting for credit to port 5, the higher one started by a grant and the lower one by its last word
-  // The ingress buffer takes one word a core cycle, so heads whose last beats move on one clk_bank edge never start
-  // waiting in the same cycle. The higher link therefore first waits on port 6 credit, which makes it the older link,
-  // and its head for port 5 starts waiting in the cycle after the port 6 packet is granted. With the lower head started
-  // 5 clk_bank cycles after the port 6 holder runs and three words of links 0 to 2 written ahead of its last one, both
-  // heads start in one core cycle. Without those words the lower head starts 3 cycles earlier, and one clk_bank cycle
-  // later it starts 1 cycle after the other. These settings follow from the port's pipeline timing, so a change of that
-  // timing can move the meeting, and the two bracketing cases check the timing on either side of it.
+  // The higher link first waits on port 6 credit, which makes it the older link, and its head for port 5 starts waiting
+  // 2 core cycles after the port 6 packet is granted at the port. The lower head starts waiting 2 core cycles after the clk_bank edge
+  // that moves its last beat, one cycle later for each word of a lower link written into the ingress buffer ahead of
+  // it, and 4 cycles later for each clk_bank cycle of delay. Started 5 clk_bank cycles after the port 6 holder runs with
+  // three words ahead, it meets the higher head in one core cycle. The bracketing cases start it 3 cycles earlier (no
+  // words ahead) and 1 cycle later (no words ahead, one clk_bank cycle later). Lower first at the meeting and higher
+  // first one cycle after it hold only while the port's pipeline is exactly as stated, so a shift of the lower head
+  // against the grant by any number of core cycles fails one of the two.
   task automatic heads_meet(int lower, int higher, int delay, int ahead, int expected);
     monsoon_packet to_six;
     monsoon_packet older_head;
@@ -1488,100 +1489,98 @@ module monsoon_tb;
 
   // Bank reset pulses of the shortest width, one started in each clk_core phase of the clk_bank cycle
   // Bank resets are otherwise kept 8,192 core cycles apart, so that no completion from before the previous reset is
-  // still in flight when the epoch flips back. Here every pulse but the last finds the network drained with no READ
-  // outstanding, so a drain is enough between them. The four pulses on the idle network are timed at the link pins,
-  // and a fifth pulse from phase 3 cuts random traffic and ends the run's bank resets.
+  // still in flight when the epoch flips back. Here every pulse finds the network drained with no READ outstanding, so
+  // a drain is enough between them. Rounds 0 to 3 pulse the idle network and rounds 4 to 7 pulse random traffic. Round
+  // 4 first holds a request in mid-packet on every rx link, so that the pulse cuts all 64 of them. Every pulse is timed
+  // at the link pins of every port against the bank reset latencies of the interface.
   task automatic reset_bank_pulses(monsoon_case random);
     int epochs[BANKS];
-    longint fall[8];
-    longint rise[8];
-    longint first_quiet[8];
-    longint last_quiet[8];
-    longint reopened[8];
     read_epochs(0, epochs);
     for (int round = 0; round < 8; round++) begin
       bit traffic;
+      bit cut_all;
       traffic = round >= 4;
+      cut_all = round == 4;
       if (traffic) begin
         workload.use_random(random, "reset_bank");
         enable_all(1);
         wait_bank_cycles(100);
       end
-      pulse_bank_reset(round % 4, traffic, fall[round], rise[round], first_quiet[round], last_quiet[round], reopened[round]);
+      if (cut_all) hold_every_link();
+      pulse_bank_reset(round % 4, traffic, cut_all);
       if (traffic) begin
         wait_bank_cycles(60);
         enable_all(0);
       end
       drain(2000);
       compare_epochs(round, epochs);
-      if (round == 3) check_pulse_timing(fall, rise, first_quiet, last_quiet, reopened);
     end
     check_clean_status();
   endtask
 
-  // Check that every low cycle of the pin reaches the links through one fixed latency
-  // The interface gives no figure for that latency, so every latency K from 0 to 40 core cycles is tried. With K, a
-  // pin sampled low on core edges F to R - 1 holds the links in reset on every clk_bank edge from the first one at or
-  // after F + K to the first one at or after R - 1 + K, because the bank reset ends on a phase-0 cycle. rx_ready then
-  // rises on the next clk_bank edge. One of the four two-cycle pulses always spans two clk_bank cycles.
-  task automatic check_pulse_timing(longint fall[8], longint rise[8], longint first_quiet[8], longint last_quiet[8],
-                                    longint reopened[8]);
-    int fitted;
-    fitted = -1;
-    for (int phase = 0; phase < 4; phase++)
-      $display("reset: pulse from phase %0d low on core edges %0d to %0d, links in reset on edges %0d to %0d, rx_ready from %0d",
-               phase, fall[phase] - origin, rise[phase] - 1 - origin, first_quiet[phase] - origin, last_quiet[phase] - origin,
-               reopened[phase] - origin);
-    for (int latency = 0; latency <= 40 && fitted < 0; latency++) begin
-      bit fits;
-      fits = 1;
-      for (int phase = 0; phase < 4; phase++) begin
-        if (first_quiet[phase] != bank_edge_from(fall[phase] + latency)) fits = 0;
-        if (last_quiet[phase] != bank_edge_from(rise[phase] - 1 + latency)) fits = 0;
-        if (reopened[phase] != last_quiet[phase] + 4) fits = 0;
-      end
-      if (fits) fitted = latency;
+  // Hold a five-word WRITE in mid-packet on every rx link
+  task automatic hold_every_link();
+    int paused;
+    enable_all(0);
+    foreach (banks[b]) begin
+      banks[b].pause_beat = 3;
+      banks[b].requests.push_back(banks[b].make_request(TYPE_WRITE, (b + 3 * LINKS + 1) % BANKS, 4, 0, 0, 32'h560));
     end
-    if (fitted < 0)
-      model.fail({"bank reset pulses: no single latency from rst_bank_n to the link pins fits all four pulses, so a low ",
-                  $sformatf("cycle of the pin was lost or delayed (clk_bank cycles in reset from phases 0 to 3: %0d %0d %0d %0d)",
-                            (last_quiet[0] - first_quiet[0]) / 4 + 1, (last_quiet[1] - first_quiet[1]) / 4 + 1,
-                            (last_quiet[2] - first_quiet[2]) / 4 + 1, (last_quiet[3] - first_quiet[3]) / 4 + 1)});
-    else $display("reset: all four pulses reach the link pins with a latency of %0d core cycles", fitted);
+    paused = 0;
+    for (int waited = 0; waited < 60 && paused < BANKS; waited++) begin
+      wait_bank_cycles(1);
+      paused = count_paused();
+    end
+    $display("reset: %0d of %0d banks hold a request in mid-packet for the next pulse", paused, BANKS);
+    if (paused < BANKS) model.fail($sformatf("only %0d of %0d banks reached beat 3 of their held request", paused, BANKS));
   endtask
 
-  function automatic longint bank_edge_from(longint edge_number);
-    return origin + ((edge_number - origin + 3) / 4) * 4;
+  // Core cycles from the clk_core edge that samples rst_bank_n low to the clk_bank edge that clears the link pins, by
+  // the phase that the sampling edge begins
+  function automatic int bank_reset_assert_latency(longint edge_number);
+    return 8 - int'((edge_number - origin) % 4);
   endfunction
 
-  // Pull rst_bank_n low for two core cycles from the middle of one phase, and watch every port take the reset
-  // The banks forget their partial packets at once, but drop what they have received and start again only once
-  // their port shows the reset at its pins, because the reset reaches the ports a few core cycles after the pin.
-  task automatic pulse_bank_reset(int phase, bit traffic, output longint fall, output longint rise, output longint first_quiet,
-                                 output longint last_quiet, output longint reopened);
-    bit quiet[PORTS];
-    longint port_first[PORTS];
-    longint port_last[PORTS];
-    longint port_open[PORTS];
-    bit open[PORTS];
-    logic [7:0] always_ready[PORTS];
-    logic [7:0] always_admit[PORTS];
-    int quiet_ports;
-    int open_ports;
+  // Core cycles from the edge that samples rst_bank_n high again to the clk_bank edge that raises rx_ready
+  function automatic int bank_reset_release_latency(longint edge_number);
+    return 8 + int'((4 - (edge_number - origin) % 4) % 4);
+  endfunction
+
+  function automatic bit port_in_reset(int port);
+    return rx_ready[port] === 8'h00 && rx_admit[port] === 8'h00 && tx_valid[port] === 8'h00;
+  endfunction
+
+  // Pull rst_bank_n low for two core cycles from the middle of one phase, and time the reset at every port
+  // The banks forget their partial packets at once, but drop what they have received and start again only at the
+  // clk_bank edge that shows the reset at their pins. On the idle network every port must show rx_ready and rx_admit
+  // high on the clk_bank edge before the reset reaches it. In traffic a port may have any link pin low there, but not
+  // all of them. From the first edge in reset to the edge before the release every pin must be low, and on the release
+  // edge rx_ready must be high on every link. So must rx_admit, because the pulse leaves no request packet whole in
+  // the ingress buffer that would hold it low, on the idle network and after the cut of every link. Under random
+  // traffic a link may still hold whole packets, so there rx_admit is only counted.
+  task automatic pulse_bank_reset(int phase, bit traffic, bit cut_all);
+    longint fall;
+    longint rise;
+    longint quiet_edge;
+    longint open_edge;
     int cut;
-    int window;
-    int shown;
-    string missed;
-    window = 16;
+    int late_admit;
+    int bad_ports;
+    bit off_time[PORTS];
     @(bank_tick);
     repeat (phase) @(negedge bench_clock);
     rst_bank_n = 0;
     fall = edges + 1;
+    rise = fall + 2;
+    quiet_edge = fall + bank_reset_assert_latency(fall);
+    open_edge = rise + bank_reset_release_latency(rise);
+    late_admit = 0;
+    bad_ports = 0;
     fork
       begin
         wait_core_cycles(2);
         rst_bank_n = 1;
-        rise = edges + 1;
+        if (edges + 1 != rise) model.fail($sformatf("bank reset pulse from phase %0d rose on edge %0d, not %0d", phase, edges + 1, rise));
       end
       begin
         // Stop the banks only after they have stepped on the pins sampled before the pulse
@@ -1599,76 +1598,61 @@ module monsoon_tb;
         if (traffic) $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d in mid-traffic, %0d rx packets cut",
                               phase, fall - 1, cut);
         else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d on an idle network", phase, fall - 1);
+        if (cut_all && cut != BANKS) model.fail($sformatf("the pulse from phase %0d cut %0d of %0d rx packets", phase, cut, BANKS));
       end
-    join
-
-    // Look for one clk_bank cycle with every link of a port quiet, then for rx_ready on every link again
-    foreach (quiet[p]) begin
-      always_ready[p] = 8'hFF;
-      always_admit[p] = 8'hFF;
-    end
-    quiet_ports = 0;
-    open_ports = 0;
-    for (int waited = 0; waited < window && open_ports < PORTS; waited++) begin
-      @(bank_tick);
-      for (int p = 0; p < PORTS; p++) begin
-        if (quiet[p] && !open[p] && rx_ready[p] === 8'hFF) begin
-          open[p] = 1;
-          open_ports++;
-          port_open[p] = edges;
-        end
-        if (quiet[p] && !open[p] && port_last[p] == edges - 4 && rx_ready[p] === 8'h00 && rx_admit[p] === 8'h00 &&
-            tx_valid[p] === 8'h00)
-          port_last[p] = edges;
-        if (!quiet[p]) begin
-          always_ready[p] &= rx_ready[p];
-          always_admit[p] &= rx_admit[p];
-        end
-        if (!quiet[p] && rx_ready[p] === 8'h00 && rx_admit[p] === 8'h00 && tx_valid[p] === 8'h00) begin
-          quiet[p] = 1;
-          quiet_ports++;
-          port_first[p] = edges;
-          port_last[p] = edges;
-          for (int k = 0; k < LINKS; k++) begin
-            banks[p * LINKS + k].drop_partial_receive();
-            banks[p * LINKS + k].frozen = 0;
+      begin
+        // Judge every clk_bank edge from the one before the reset to the release
+        while (edges < open_edge) begin
+          @(bank_tick);
+          for (int p = 0; p < PORTS; p++) begin
+            string pins;
+            bit wrong;
+            pins = $sformatf("rx_ready %b, rx_admit %b, tx_valid %b", rx_ready[p], rx_admit[p], tx_valid[p]);
+            wrong = 0;
+            if (edges == quiet_edge - 4 && (traffic ? port_in_reset(p) : rx_ready[p] !== 8'hFF || rx_admit[p] !== 8'hFF)) begin
+              wrong = 1;
+              model.fail($sformatf("pulse from phase %0d: port %0d shows %s on edge %0d, before the reset is due on edge %0d",
+                                   phase, p, pins, edges - origin, quiet_edge - origin));
+            end
+            if (edges >= quiet_edge && edges < open_edge && !port_in_reset(p)) begin
+              wrong = 1;
+              model.fail($sformatf("pulse from phase %0d: port %0d shows %s on edge %0d, expected all low on edges %0d to %0d",
+                                   phase, p, pins, edges - origin, quiet_edge - origin, open_edge - 4 - origin));
+            end
+            if (edges == open_edge && rx_ready[p] !== 8'hFF) begin
+              wrong = 1;
+              model.fail($sformatf("pulse from phase %0d: port %0d shows rx_ready %b on edge %0d, expected high on every link",
+                                   phase, p, rx_ready[p], edges - origin));
+            end
+            if (edges == open_edge && rx_admit[p] !== 8'hFF) begin
+              late_admit += $countones(~rx_admit[p]);
+              if (!traffic || cut_all) begin
+                wrong = 1;
+                model.fail($sformatf("pulse from phase %0d: port %0d shows rx_admit %b on edge %0d, expected high on every link",
+                                     phase, p, rx_admit[p], edges - origin));
+              end
+            end
+            if (wrong && !off_time[p]) begin
+              off_time[p] = 1;
+              bad_ports++;
+            end
+            if (edges == quiet_edge) begin
+              for (int k = 0; k < LINKS; k++) begin
+                banks[p * LINKS + k].drop_partial_receive();
+                banks[p * LINKS + k].frozen = 0;
+              end
+            end
           end
         end
       end
-    end
-    $display("reset: %0d of %0d ports showed the pulse from phase %0d at their link pins, %0d opened again", quiet_ports,
-             PORTS, phase, open_ports);
-    missed = "";
-    for (int p = PORTS - 1; p >= 0; p--) begin
-      if (quiet[p]) continue;
-      missed = $sformatf(" %0d%s", p, missed);
-      shown = p;
-    end
-    if (quiet_ports < PORTS)
-      model.fail({$sformatf("bank reset pulse from phase %0d missed at ports%s: expected rx_ready, rx_admit and tx_valid ", phase,
-                            missed),
-                  $sformatf("all 0 in one clk_bank cycle within %0d, saw rx_ready %b and rx_admit %b high throughout at port %0d",
-                            window, always_ready[shown], always_admit[shown], shown)});
-    for (int p = 0; p < PORTS; p++) begin
-      if (quiet[p] && !open[p])
-        model.fail($sformatf("port %0d: rx_ready %b, not high on every link within %0d clk_bank cycles of the pulse from phase %0d",
-                             p, rx_ready[p], window, phase));
-    end
-
-    // Compare the ports on an idle network, where nothing but the reset holds rx_ready low
-    first_quiet = port_first[0];
-    last_quiet = port_last[0];
-    reopened = port_open[0];
-    for (int p = 1; p < PORTS; p++) begin
-      if (traffic || !quiet[p] || !open[p] || !quiet[0] || !open[0]) continue;
-      if (port_first[p] != first_quiet || port_last[p] != last_quiet || port_open[p] != reopened)
-        model.fail($sformatf("pulse from phase %0d: port %0d in reset on edges %0d to %0d and open at %0d, port 0 on %0d to %0d and at %0d",
-                             phase, p, port_first[p] - origin, port_last[p] - origin, port_open[p] - origin, first_quiet - origin,
-                             last_quiet - origin, reopened - origin));
-    end
+    join
+    $display({$sformatf("reset: pulse from phase %0d low on core edges %0d to %0d, links in reset on edges %0d to %0d, ", phase,
+                        fall - origin, rise - 1 - origin, quiet_edge - origin, open_edge - 4 - origin),
+              $sformatf("rx_ready from %0d, %0d of %0d ports as stated, %0d links admit later", open_edge - origin,
+                        PORTS - bad_ports, PORTS, late_admit)});
     foreach (banks[b]) begin
-      if (!quiet[b / LINKS]) banks[b].drop_partial_receive();
       banks[b].frozen = 0;
+      banks[b].pause_beat = -1;
     end
     model.reset_released();
   endtask
