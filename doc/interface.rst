@@ -468,11 +468,27 @@ own only into an empty flit or into empty token slots.
    * - top
      - BARRIER, TAKEN, ERROR, reserved flits
      - COMMAND_A or COMMAND_B, then the slot written to ``TOKEN_INJECT``.
-       The injected slot may also go into the first empty slot of a
-       passing CREDIT flit.
+       The injected slot also goes into the first empty slot of a passing
+       CREDIT flit.
 
 A CREDIT flit whose last slot a port removes leaves that stop as an EMPTY
 flit or as the stop's own flit.
+
+An injected slot leaves the top's stop in the first clk_half cycle in which
+the flit arriving there has room for it and the engine does not take that
+flit for a command. A flit has room when it is EMPTY, reserved, a flit that
+the top removes, or a CREDIT flit with an empty slot. The engine takes at
+most two flits in a row (COMMAND_A and COMMAND_B) and then at least three
+cycles pass before its next command, so the slot waits at most two cycles
+and leaves within three clk_half cycles of the ``TOKEN_INJECT`` write taking
+effect. The slave passes the next write on four cycles after a write takes
+effect at the earliest, so a second ``TOKEN_INJECT`` write is never held by
+the slot before it.
+
+The bound does not hold while CREDIT flits with all four slots in use pass
+the top's stop, because each one adds a cycle to the wait. A stop
+puts at most one slot into a passing flit, so such a flit carries tokens of
+four ports that all pass the top's stop in the same lap.
 
 Mailbox commands
 ----------------
