@@ -34,6 +34,7 @@ module monsoon_axi_host (
   logic [31:0] seen_rdata;
   logic [1:0] seen_rresp;
   event tick;
+  int response_ticks;
   int errors;
   string first_error;
 
@@ -94,7 +95,11 @@ module monsoon_axi_host (
       end
     end
     bready = 1;
-    do @(tick); while (!seen_bvalid);
+    response_ticks = 0;
+    do begin
+      @(tick);
+      response_ticks++;
+    end while (!seen_bvalid);
     bready = 0;
     if (seen_bresp != 2'b00) fail($sformatf("write of %h answered %0d", address, seen_bresp));
   endtask

@@ -1258,6 +1258,60 @@ module monsoon_tb;
       overflows.numbers(i, 3, share);
       overflow_share(share[0], share[1], share[2]);
     end
+
+    check_injection_wait();
+  endtask
+
+  // Inject token slots back to back while credit flits stream past the top's stop
+  // Seven ports stream to their next port on the ring, so that every token that they return passes the top's stop.
+  // Each write must be answered as fast as a plain register write, because the slot of the write before it has left.
+  // Only five full credit flits in a row could hold a slot that long. They carry twenty slots, and seven pairs with at
+  // most two tokens out each cannot fill them.
+  task automatic check_injection_wait();
+    int successor[PORTS] = '{1, 2, 3, 7, 0, 4, -1, 6};
+    int writes;
+    int plain;
+    int slowest;
+    int held;
+    int granting;
+    logic [31:0] counted;
+    writes = 21;
+    host.read(REG_ERROR_COUNT, counted);
+    host.write(REG_STATUS, 32'h0);
+    plain = host.response_ticks;
+
+    // Stream to the next port
+    $display("credit: %0d token slots injected back to back while seven ports stream to their next port", writes);
+    foreach (workload.stream_destination[p]) workload.stream_destination[p] = successor[p];
+    workload.stream_rotate = 1;
+    workload.eager = 1;
+    workload.kind = WORKLOAD_STREAM;
+    workload.min_length = 0;
+    workload.max_length = 0;
+    foreach (banks[b]) banks[b].generate_enable = successor[b / LINKS] >= 0;
+    wait_bank_cycles(40);
+
+    // Inject slots for port 6, which sends nothing, so each one is an excess grant
+    // The granting port turns over the seven others, so that no port holds four unsent reports of one kind.
+    slowest = 0;
+    held = 0;
+    granting = 0;
+    for (int i = 0; i < writes; i++) begin
+      host.write(REG_TOKEN_INJECT, {23'h0, 1'b0, 1'b0, 3'(granting), 1'b0, 3'd6});
+      if (host.response_ticks > slowest) slowest = host.response_ticks;
+      if (host.response_ticks > plain) held++;
+      granting = granting == 5 ? 7 : granting == 7 ? 0 : granting + 1;
+    end
+    enable_all(0);
+    $display("credit: injecting writes answered in at most %0d clk_half cycles, a plain write in %0d", slowest, plain);
+    if (held > 0)
+      model.fail($sformatf("%0d of %0d TOKEN_INJECT writes were answered after up to %0d clk_half cycles, a plain write after %0d, so the slot before each still waited",
+                           held, writes, slowest, plain));
+    drain(2000);
+    host.expect_read(REG_STATUS, 32'h1, 32'h3F, "STATUS");
+    host.expect_read(REG_ERROR_COUNT, counted + 32'(writes), 32'hFFFF_FFFF, "ERROR_COUNT");
+    host.write(REG_STATUS, 32'h1);
+    check_status_only(32'h0);
   endtask
 
   // Fill the share of one source at one destination, then let a duplicated token send two packets into it
