@@ -1989,6 +1989,10 @@ module monsoon_tb;
   // Mailbox commands and barriers
   logic [63:0] descriptors[512];
   monsoon_command started[512];
+  monsoon_command link_commands[$];
+  int link_written;
+  localparam int LINK_COMMANDS_FIRST = 32;
+  localparam int LINK_COMMANDS_GROUP = 6;
 
   task automatic write_descriptor(monsoon_command command);
     logic [63:0] value;
@@ -2031,9 +2035,66 @@ module monsoon_tb;
     $display("mailbox: started %0d descriptors from %0d", count, first);
   endtask
 
+  // One command for every tx link, ordered link by link across the ports
+  // The engine holds back a descriptor whose port is busy, so in this order each port's next command waits only for
+  // its own TAKEN and the eight ports work in parallel.
+  function automatic void plan_link_commands();
+    for (int i = 0; i < BANKS; i++) begin
+      monsoon_command command;
+      command = new();
+      command.index = LINK_COMMANDS_FIRST + i;
+      command.source = (i % PORTS) * LINKS + i / PORTS;
+      command.destination = (command.source + LINKS + 1) % BANKS;
+      command.group = LINK_COMMANDS_GROUP;
+      command.length = 0;
+      command.address = 24'h600000 + 24'(i);
+      link_commands.push_back(command);
+    end
+    link_written = 0;
+  endfunction
+
+  // Write link command descriptors for a number of clk_bank cycles, then wait out the rest
+  task automatic write_link_descriptors(int cycles);
+    longint ends;
+    ends = bank_cycle + cycles;
+    while (link_written < link_commands.size() && bank_cycle + 8 < ends) begin
+      write_descriptor(link_commands[link_written]);
+      link_written++;
+    end
+    while (bank_cycle < ends) wait_bank_cycles(1);
+  endtask
+
+  // Start the link commands and wait until every one has reached its bank
+  task automatic run_link_commands(int earlier);
+    logic [31:0] data;
+    longint waited_from;
+    string missing;
+    $display("mailbox: one command over each of the %0d tx links, descriptors %0d to %0d", BANKS, LINK_COMMANDS_FIRST,
+             LINK_COMMANDS_FIRST + BANKS - 1);
+    while (link_written < link_commands.size()) begin
+      write_descriptor(link_commands[link_written]);
+      link_written++;
+    end
+    foreach (link_commands[i]) model.expect_command(link_commands[i]);
+    host.write(REG_START, {7'h0, 9'(BANKS), 7'h0, 9'(LINK_COMMANDS_FIRST)});
+    waited_from = bank_cycle;
+    while (model.commands_delivered < earlier + BANKS && bank_cycle - waited_from < 600) wait_bank_cycles(4);
+    $display("mailbox: %0d link commands delivered after %0d clk_bank cycles", model.commands_delivered - earlier,
+             bank_cycle - waited_from);
+    if (model.commands_delivered < earlier + BANKS) begin
+      missing = "";
+      foreach (link_commands[i]) begin
+        if (model.commands[link_commands[i].source].size() > 0) missing = {missing, $sformatf(" %0d", link_commands[i].source)};
+      end
+      host.read(REG_START, data);
+      model.fail($sformatf("link commands never reached banks%s, START reads %h", missing, data));
+    end
+  endtask
+
   task automatic test_mailbox();
     logic [31:0] data;
     int waited;
+    longint waited_from;
     monsoon_case random;
     random = new("workload_random.txt");
     workload.use_random(random, "mailbox");
@@ -2057,17 +2118,18 @@ module monsoon_tb;
       index = 24 - int'(data[24:16]);
       if (started[index].rewritten == null) rewrite_descriptor(index);
     end
-    waited = 0;
-    while (model.commands_delivered < 24 && waited < 3000) begin
-      wait_bank_cycles(16);
-      waited += 16;
+    // Write the link commands' descriptors while the range runs
+    plan_link_commands();
+    waited_from = bank_cycle;
+    while (model.commands_delivered < 24 && bank_cycle - waited_from < 3000) begin
+      write_link_descriptors(16);
       host.read(REG_LOG_HEAD, data);
       if (int'(data[31:8]) > model.log_entries)
         model.fail($sformatf("LOG_HEAD shows %0d entries, only %0d barriers have had their data taken", data[31:8], model.log_entries));
     end
     enable_all(0);
     drain(3000);
-    wait_bank_cycles(100);
+    write_link_descriptors(100);
     $display("mailbox: %0d commands delivered, %0d barriers complete", model.commands_delivered, model.log_entries);
     host.expect_read(REG_IRQ_STATUS, 32'h0000_000F, 32'h0000_FFFF, "IRQ_STATUS");
     if (irq !== 1'b1) model.fail("irq is low with enabled barrier groups complete");
@@ -2095,11 +2157,11 @@ module monsoon_tb;
     run_commands(300, 4, 1, 5);
     waited = 0;
     while (model.commands_delivered < 28 && waited < 3000) begin
-      wait_bank_cycles(16);
+      write_link_descriptors(16);
       waited += 16;
     end
     drain(3000);
-    wait_bank_cycles(100);
+    write_link_descriptors(100);
     host.expect_read(REG_IRQ_STATUS, 32'h0000_0020, 32'h0000_FFFF, "IRQ_STATUS");
     host.expect_read(REG_LOG_HEAD, 32'h0000_0505, 32'hFFFF_FFFF, "LOG_HEAD");
     check_log(4, 5);
@@ -2112,6 +2174,7 @@ module monsoon_tb;
     end
     $display("mailbox: rewritten descriptors sent %0d old and %0d new", model.rewritten_old, model.rewritten_new);
     if (model.rewritten_old + model.rewritten_new == 0) model.fail("no descriptor was rewritten while its range ran");
+    run_link_commands(28);
 
     // Clear a count by writing BARRIER_EXPECT
     $display("mailbox: two arrivals for group 9, then BARRIER_EXPECT[9] written again");
@@ -2129,6 +2192,10 @@ module monsoon_tb;
     drain(1000);
     wait_bank_cycles(40);
     host.expect_read(REG_BARRIER_COUNT + 16'd36, 32'd1, 32'h3FF, "BARRIER_COUNT[9]");
+
+    // Check that every link command was taken and executed
+    host.expect_read(REG_COMMANDS, 32'd28 + 32'(BANKS), 32'hFFFF_FFFF, "COMMANDS");
+    host.expect_read(REG_BARRIER_COUNT + 16'(4 * LINK_COMMANDS_GROUP), 32'(BANKS), 32'h3FF, "BARRIER_COUNT[6]");
     check_clear_meets_arrival();
     check_finals_everywhere();
     check_final_held();
