@@ -4,6 +4,9 @@
 #   SYNTH_CMD            synthesis script, run as $(SYNTH_CMD) -top T -files LIST -sdc SDC -out DIR [-blackbox M]
 #   PNR_CMD              layout tool, run as $(PNR_CMD) SCRIPT
 #   SIM_CMD              four-state simulator, exported, run as $$SIM_CMD -f LIST --top TOP [options]
+#   TIMED_SIM_CMD        the same on three threads, for timed runs that go side by side
+#   SIM_CHECK_REPORT     exported, options that turn a failed timing check into X and list every one
+#                        in the file named next, one a row: time in ps, instance, cell, check
 #   EQUIV_CMD            equivalence script, run as $(EQUIV_CMD) -top T -clocks LIST -files LIST -netlist V -stages DIR -out DIR
 #   PNR_HOOKS            folder of layout-tool options sourced by the stages (repair, tree)
 #   PORT_RTL_FILES       RTL of the partition
@@ -22,6 +25,9 @@ SYNTH_CMD ?= gatesyn tools/synth.tcl
 PNR_CMD ?= laypnr -no_init -no_splash -exit -threads 4
 SIM_CMD ?= poppy sim
 export SIM_CMD
+TIMED_SIM_CMD ?= $(SIM_CMD) --threads 3
+SIM_CHECK_REPORT ?= -tchk_xgen -tchk_report_limit 100000000 -tchk_report
+export SIM_CHECK_REPORT
 EQUIV_CMD ?= tclsh tools/equiv.tcl
 PNR_HOOKS ?= tools/hooks
 
