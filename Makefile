@@ -56,7 +56,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -460,7 +460,7 @@ signoff:
 
 # Project scripts outside sign-off
 own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
-    check-block-ports phase reset-x
+    check-block-ports phase reset-x timing-sim
 
 # Divider phase and four-state reset simulations
 phase:
@@ -531,6 +531,53 @@ scan-shift-bad:
 	@mkdir -p $(BUILD_DIR)/checks/scan
 	! env $(SCAN_VARIABLES) SCAN_CUT=1 bash tests/scan_shift.sh port | tee $(BUILD_DIR)/checks/scan/cut.log
 	grep -q '^scan_shift: chain 0 FAIL' $(BUILD_DIR)/checks/scan/cut.log
+
+# Run the bench on the die with the routed delays
+# The two corners run side by side, each on the threads that TIMED_SIM_CMD gives, and the target
+# fails afterwards if any run failed. Each corner writes its delays once for all its runs.
+TIMING_RUNS := test=align test=reset_bank test=mailbox test=credit test=reset_core
+TIMING_VARIABLES = PNR_CMD="$(PNR_CMD)" SIM_CMD="$(TIMED_SIM_CMD)" SIM_CHECK_REPORT="$(SIM_CHECK_REPORT)" \
+    TIMING_PORT_NETLIST=$(PORT_DIR)/final/monsoon_port.v TIMING_PORT_SPEF=$(PORT_DIR)/final/monsoon_port.spef \
+    TIMING_TOP_NETLIST=$(NOC_DIR)/final/monsoon_noc.v TIMING_TOP_SPEF=$(NOC_DIR)/final/monsoon_noc.spef
+
+timing-sim:
+	@mkdir -p $(BUILD_DIR)/checks/timing
+	@start=$$(date +%s); failed=""; \
+	for corner in slow fast; do \
+	    { env $(TIMING_VARIABLES) bash tests/timing_sim.sh $$corner $(TIMING_RUNS) > $(BUILD_DIR)/checks/timing/$$corner.log 2>&1; \
+	        echo $$? > $(BUILD_DIR)/checks/timing/$$corner.status; } & \
+	done; \
+	wait; \
+	for corner in slow fast; do \
+	    grep -E '^(pin_windows|timing_sim|crossing_monitor)' $(BUILD_DIR)/checks/timing/$$corner.log | grep -v 'timing check failed' || true; \
+	    [ "$$(cat $(BUILD_DIR)/checks/timing/$$corner.status)" = 0 ] || failed="$$failed $$corner"; \
+	done; \
+	echo "timing-sim: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "timing-sim: FAILED:$$failed"; exit 1; fi
+
+# Put two faults into copies of the partition netlist, each of which the timed run must fail
+# The first is the partition's mutant 4, admit_q of link 5 held at 0 in the logic reset, which
+# the zero-delay bench passes. The second opens the clock gate of a transmit link's head word, so
+# that a register behind a clk_bank crossing loads on the capturing edge too.
+timing-sim-bad:
+	@mkdir -p $(BUILD_DIR)/checks/timing/bad
+	python3 tests/timing_fault.py --netlist $(PORT_DIR)/final/monsoon_port.v --out $(BUILD_DIR)/checks/timing/bad/admit_reset.v \
+	    --admit-reset 5
+	python3 tests/timing_fault.py --netlist $(PORT_DIR)/final/monsoon_port.v --out $(BUILD_DIR)/checks/timing/bad/open_gate.v \
+	    --open-gate '\u_gearbox.g_link[2].u_tx.u_words.u_head_gate.u_icg'
+	@failed=""; \
+	for fault in admit_reset:test=align open_gate:test=align; do \
+	    name=$${fault%%:*}; \
+	    env $(TIMING_VARIABLES) TIMING_BUILD=$(BUILD_DIR)/checks/timing/bad/$$name \
+	        TIMING_PORT_NETLIST=$(BUILD_DIR)/checks/timing/bad/$$name.v TIMING_SDF=$(abspath $(BUILD_DIR))/checks/timing/fast/die.sdf \
+	        bash tests/timing_sim.sh fast $${fault#*:} > $(BUILD_DIR)/checks/timing/bad/$$name.log 2>&1 \
+	        && failed="$$failed $$name"; \
+	    grep -E '^timing_sim: fast .* (PASS|FAIL)' $(BUILD_DIR)/checks/timing/bad/$$name.log || true; \
+	    grep -h -E '^(BENCH FAIL|ERROR:)' $(BUILD_DIR)/checks/timing/bad/$$name/fast/$${fault#*=}.log | head -3 || true; \
+	    grep -q '^BENCH FAIL' $(BUILD_DIR)/checks/timing/bad/$$name/fast/$${fault#*=}.log || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "timing-sim-bad: the timed run passed:$$failed"; exit 1; fi; \
+	echo "timing-sim-bad: every fault failed the timed run, as it must"
 
 # Buffers behind the top's wires kept straight to the partitions
 # Sign-off reads a partition at the top as its abstract and sees no buffer behind these ports,
