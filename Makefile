@@ -544,8 +544,8 @@ timing-sim:
 	@mkdir -p $(BUILD_DIR)/checks/timing
 	@start=$$(date +%s); failed=""; \
 	for corner in slow fast; do \
-	    { env $(TIMING_VARIABLES) bash tests/timing_sim.sh $$corner $(TIMING_RUNS) > $(BUILD_DIR)/checks/timing/$$corner.log 2>&1; \
-	        echo $$? > $(BUILD_DIR)/checks/timing/$$corner.status; } & \
+	    { status=0; env $(TIMING_VARIABLES) bash tests/timing_sim.sh $$corner $(TIMING_RUNS) > $(BUILD_DIR)/checks/timing/$$corner.log 2>&1 \
+	        || status=$$?; echo $$status > $(BUILD_DIR)/checks/timing/$$corner.status; } & \
 	done; \
 	wait; \
 	for corner in slow fast; do \

@@ -2,6 +2,7 @@
 """Pin windows of the bench against the die's I/O budgets"""
 
 import argparse
+import math
 import re
 import sys
 
@@ -20,6 +21,7 @@ GROUPS = [
 # The bench acts half a core cycle after the clk_core pin edge, plus drive_ns
 BENCH_OFFSET = 500.0
 DRIVE_LIMIT = 440.0
+DRIVE_MARGIN = 20.0
 
 
 def fail(text):
@@ -61,7 +63,9 @@ def main():
     print("pin_windows: mean arrivals at the registers, " + ", ".join(
         f"clk_{clock} {means[clock]:.1f} ps" for clock in CLOCKS))
 
-    # Choose the drive in the middle of the range that every window allows
+    # Choose the latest drive that every window allows, less a margin
+    # The bench also reads rx_ready, rx_admit and irq just after their clock's edge, which no window
+    # covers, and a late drive gives the values launched at that edge the most time to arrive.
     lowest = 0.0
     highest = DRIVE_LIMIT
     for group in GROUPS:
@@ -70,7 +74,7 @@ def main():
         highest = min(highest, closes - offset)
     if lowest > highest:
         fail(f"no drive fits every window, {lowest:.1f} to {highest:.1f} ps")
-    drive = round((lowest + highest) / 2.0 / 10.0) * 10.0
+    drive = max(lowest, math.floor((highest - DRIVE_MARGIN) / 10.0) * 10.0)
     print(f"pin_windows: drive from {lowest:.1f} to {highest:.1f} ps fits, {drive:.0f} ps chosen at the {arguments.corner} corner")
 
     # Print and judge each window
