@@ -276,6 +276,223 @@ netlist and passes only when the bench reports chain 0 as failed. The
 tracer reads the whole netlist in that run, so the simulation alone must
 find the cut.
 
+Timed runs of the die
+---------------------
+
+The dividers that make ``clk_half`` and ``clk_bank`` are clocked by
+``clk_core``, and in the RTL their outputs change in the same time step as
+every ``clk_core`` register. A register on a divided clock therefore takes
+the value that a ``clk_core`` register takes on the same edge, where the
+silicon takes the old one. The bench and sign-off's zero-delay netlist runs
+both run every ``clk_core`` to ``clk_half`` or ``clk_bank`` crossing in
+that order. ``tests/timing_sim.sh`` runs bench runs on the final netlists
+of the whole die with the routed delays annotated, where each register
+takes what arrives before its own clock edge, so that a function that rests
+on the simulator's order fails there.
+
+You run it with a corner and one or more bench runs, written as in the
+``plusargs`` list of ``design.json``::
+
+   bash tests/timing_sim.sh slow test=align test=mailbox
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``TIMING_PORT_NETLIST``, ``TIMING_PORT_SPEF``
+     - final netlist and parasitics of the partition
+   * - ``TIMING_TOP_NETLIST``, ``TIMING_TOP_SPEF``
+     - the same for the top
+   * - ``TIMING_SDF``
+     - an SDF to use instead of writing one, for a changed copy of a netlist
+   * - ``TIMING_BUILD``
+     - build folder, ``build/checks/timing`` unless set
+   * - ``SIM_CMD``, ``PNR_CMD``
+     - the simulator and the layout tool, from ``tools/tools.mk``
+
+The die runs in mode ``func`` (``scan_mode`` and ``scan_en`` at 0, as the
+bench drives them). The corner ``slow`` reads the SS Liberty and annotates
+the SDF's maximum delays, and ``fast`` reads the FF Liberty and annotates
+the minimum ones. The files of each corner stay in
+``build/checks/timing/<corner>``, and the script runs these steps:
+
+#. ``tests/write_sdf.tcl`` writes the SDF of the linked die, as for the
+   scan shift. It is written once for each corner and kept while it is
+   newer than the netlists and parasitics, because it takes about 1.1 GB.
+#. ``tests/clock_figures.tcl`` measures the flat mean arrival of each clock
+   family at its registers, and ``tests/pin_windows.py`` places the
+   bench's instants in the pin windows (below).
+#. ``tests/crossings.tcl`` lists every register pin on a divided clock
+   that a ``clk_core`` register reaches, from the timer's paths between the
+   clock groups with ``scan_en`` held at 0. ``tests/crossing_monitor.py``
+   groups the data pins into classes by level and register name, with the
+   bit and link indices taken out, and writes a monitor module that counts,
+   at each capture edge after the reset release, whether the flop takes a
+   new value.
+#. The kit's cell models are copied for each threshold flavor, as for the
+   scan shift, and every timing check keeps its notifier, because a D-pin
+   miss in mode ``func`` corrupts the flop.
+#. The simulator runs the bench (``tb/monsoon_tb.sv`` and the files of
+   ``design.json``'s bench) with the netlists in place of the RTL, beside
+   ``tests/timing_sim_top.sv``, which annotates the SDF on
+   ``monsoon_tb.dut`` with ``$sdf_annotate``, and the monitor. The bench
+   gets only the plusargs that it already has. The options in
+   ``SIM_CHECK_REPORT`` make every failed timing check turn its flop to X
+   and list it in ``<run>.checks``, one row a check with its time in ps.
+
+The bench is compiled unchanged but for one character. The simulator reads
+the string escape ``\r`` as the letter r, so the script compiles a copy of
+``tb/monsoon_bank_pkg.sv`` in which the case reader's ``"\r"`` is written
+``"\015"``, the same byte. Without it the reader cuts every word at its
+r's, and the runs that look up a case row by name stop at once.
+
+A run passes when all of these hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Pass rule
+   * - simulator
+     - exits 0
+   * - bench
+     - its last verdict line is ``BENCH PASS``, and no ``BENCH FAIL`` line
+       is printed
+   * - annotation
+     - the ``clk_core`` edge reaches a flop of ``u_port0`` later than the
+       pin edge
+   * - timing checks after the release of the start-up reset (``rst_n``
+       rising at the pin)
+     - none fails
+   * - timing checks before that release
+     - counted and reported, not judged, because the die starts from X
+   * - list of failed checks
+     - present, with every row read
+   * - crossing monitor
+     - its counts are printed at the end
+
+A missing file, an unreadable count or a run without a verdict fails.
+
+Pin windows
+~~~~~~~~~~~
+
+The bench drives and reads the pins on ``bench_clock``'s falling edge, 0.5 ns
+after each ``clk_core`` edge at the pin, plus ``+drive_ns``. It drives a
+group's inputs on the falling edge after the edge of the group's clock and
+reads its outputs on the falling edge before the next one. The functional
+constraints count each budget from the mean arrival of the group's clock
+at its registers, so the instant must fall inside these windows, counted
+from the launching ``clk_core`` edge at the pin, with A the mean arrival
+and T the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Bench instant
+     - Window
+   * - bank link inputs
+     - ``clk_bank``, T = 4 ns
+     - 0.5 ns + drive
+     - A to A + 1600 ps
+   * - bank link outputs
+     - ``clk_bank``
+     - 3.5 ns + drive
+     - A + T - 1600 ps to A + T
+   * - AXI4-Lite inputs
+     - ``clk_half``, T = 2 ns
+     - 0.5 ns + drive
+     - A to A + 1000 ps
+   * - AXI4-Lite outputs
+     - ``clk_half``
+     - 1.5 ns + drive
+     - A + T - 1100 ps to A + T
+   * - ``align``
+     - ``clk_core``, T = 1 ns
+     - 0.5 ns + drive
+     - A to A + 500 ps
+
+The script chooses the latest drive that every window allows, less 20 ps
+and rounded down to 10 ps, below the bench's own limit of 0.45 of the core
+period. It prints each window with its instant and fails when an instant
+falls outside. The reset pins have no hold budget and enter two-register
+synchronizers, so they have no window.
+
+Note that three of the bench's reads fall outside this model, because
+they come on the falling edge just after a clock edge and not before the
+next one. The ``irq`` check reads ``irq`` after a ``clk_half`` edge, the
+bank step reads ``rx_admit`` after a ``clk_bank`` edge, and the check of the
+links leaving reset reads ``rx_ready`` there. All three pins come from
+registers on that clock, so these reads take the value launched at that
+edge, and only where it arrives within 0.5 ns plus the drive. This is
+why the drive is taken late. At the slow corner the routed ``rx_ready``
+outputs arrive from about 0.80 to 0.84 ns after the ``clk_core`` pin edge
+(flat timing, late derate included), so a drive below about 0.35 ns makes
+the bank reset checks of ``test=reset_bank`` fail on ports that are merely
+read too early. The timed runs check these reads as they are, but no window
+proves them.
+
+Crossings
+~~~~~~~~~
+
+The crossings fall into these groups. The runs of ``make timing-sim``
+exercise every class in at least one partition, and all but five in every
+partition: the ring stops' ``overflow_seen``, ``overflow_sent``,
+``excess_seen``, ``excess_sent`` and ``taken_dropped``, which the bench's
+credit and reset cases reach at some ports only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Capturing registers
+     - Clock
+   * - gearbox receive links
+     - ``u_gearbox.g_link[*].u_rx`` ``admit_bank``, ``ready_bank``,
+       ``beat_valid``
+     - ``clk_bank``
+   * - gearbox transmit links
+     - ``u_gearbox.g_link[*].u_tx`` ``data_bank``, ``valid_bank``,
+       ``loaded_bank``, ``moved_bank``
+     - ``clk_bank``
+   * - ring stops, credit and barrier paths
+     - ``u_ring`` token, excess, overflow, barrier, done and flit registers
+     - ``clk_half``
+   * - top ring and mailbox, fed by the handovers
+     - ``u_ring.report_*``, ``u_ring.ring_flit``, ``u_mailbox``
+     - ``clk_half``
+   * - AXI4-Lite slave
+     - ``u_axi``
+     - ``clk_half``
+
+A class counts as exercised when its flops take a new value at a capture
+edge in every partition (one instance for a top class). The report of each
+corner, ``coverage.txt``, lists every class with its flop count, the owners
+that saw a change, the changes and one source register, taken outside the
+reset synchronizers where the class has another source.
+
+The check does not cover the crossings from the divided clocks back to
+``clk_core``, where the RTL order already matches the silicon, the scan
+paths (``SI`` and ``SE``), which mode ``func`` holds still, or the memories'
+pins. Each corner takes one delay of the SDF for every arc, the maximum at
+``slow`` and the minimum at ``fast``, so a path whose data is early and whose
+clock is late is not simulated, and that case is left to static timing.
+
+``make timing-sim`` runs both corners side by side, each on three threads
+(``TIMED_SIM_CMD``), with the runs ``align``, ``reset_bank``, ``mailbox``,
+``credit`` and ``reset_core``, and prints one line for each run and corner
+and the run time. ``make timing-sim-bad`` puts two faults into copies of the
+partition netlist and passes only when the timed run of ``test=align`` at
+the fast corner fails each with a ``BENCH FAIL`` line. The first is the
+partition's mutant 4 (``admit_q`` of link 5 held at 0 during the logic
+reset, by an AND of its D input with the partition's logic reset), which
+the zero-delay bench passes. The second forces the clock gate of link 2's
+transmit head word open, so that a ``clk_core`` register behind a
+``clk_bank`` crossing loads on the capture edge too. The new cells have
+no delays in the SDF and switch at once.
+
 Test inputs
 -----------
 
