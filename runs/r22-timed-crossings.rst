@@ -202,8 +202,7 @@ Bad inputs
      - Timed run
    * - partition mutant 4: ``admit_q`` of link 5 holds 0 during the logic
        reset (an AND of its D with the logic reset)
-     - passes: the mutant survived R21's draw, where ``test=reset_bank``
-       passed with ``+signoff_mutant=4``
+     - passes all twelve runs with the present bench (below)
      - FAIL, 209 s
    * - clock gate of link 2's transmit head word forced open in every
        partition
@@ -227,6 +226,15 @@ link. The logic reset ends on a ``clk_core`` edge that is also a
 ``admit_q``, which the fault holds at 0, where the RTL takes the new one.
 This is the order that R13 found by reasoning, now shown by a run. Neither
 faulted run failed a timing check after the reset release.
+
+The zero-delay result comes from the partition draw of R21 (the bench
+binary that holds all its mutants, from ``mutated.v``), built again with
+this branch's bench and model in a build folder and run with
+``+signoff_mutant=4``. All twelve runs of ``design.json`` ended in
+``BENCH PASS``, so the mutant survives the present bench as it survived
+R21's. The same binary with ``+signoff_mutant=0 +test=crossing`` ended in
+'BENCH FAIL network not drained after 480 clk_bank cycles, 169 deliveries
+owed', as in R13, which shows that the selection acts.
 
 The opened clock gate fails the run with X data: the head word of link 2's
 transmit queue loads on every ``clk_core`` edge, empty entries included,
