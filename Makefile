@@ -56,7 +56,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad signoff model own-checks clean FORCE
+    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x proof-axi proof-axi-bad base scan-shift scan-shift-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -468,6 +468,19 @@ phase:
 
 reset-x:
 	bash tests/run_reset_x.sh
+
+# AXI slave mutant proof
+# The surviving mutant of the slave must prove equal to the original from reset, and a
+# mutant that changes bvalid must give a counterexample from reset.
+proof-axi:
+	bash tests/formal/prove_axi.sh rready $(BUILD_DIR)/checks/proof-axi
+
+proof-axi-bad:
+	@if bash tests/formal/prove_axi.sh bready $(BUILD_DIR)/checks/proof-axi-bad; then \
+	    echo "proof-axi-bad: the proof passed a mutant that changes bvalid"; exit 1; fi
+	@test -f $(BUILD_DIR)/checks/proof-axi-bad/axi_miter/engine_0/trace.vcd \
+	    || { echo "proof-axi-bad: no counterexample from reset"; exit 1; }
+	@echo "proof-axi-bad: the proof failed the bready mutant with a counterexample, as it must"
 
 # Flat timing across the eight partitions and the top
 # The kit has one set of extraction rules, so both corners read the same parasitics.

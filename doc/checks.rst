@@ -276,6 +276,35 @@ netlist and passes only when the bench reports chain 0 as failed. The
 tracer reads the whole netlist in that run, so the simulation alone must
 find the cut.
 
+AXI slave mutant proof
+----------------------
+
+The top's mutant 10 inverts ``rready`` in the term ``rvalid && rready`` of
+the AXI4-Lite slave, in the logic of ``bvalid`` alone. No simulation can
+catch it, so ``make proof-axi`` proves that it changes no output.
+``tests/formal/mutate_axi.py`` writes a copy of the slave in which
+``bvalid`` is cleared under its own copy of the response condition with
+the one term changed, and ``tests/formal/prove_axi.sh`` runs SymbiYosys
+(yosys-smtbmc with Yices) on the miter ``tests/formal/axi_miter.sv``, which
+drives the original and the copy from the same free inputs.
+
+Both copies start from one power-up state with the reset asserted, because
+the request registers have no reset. From there the miter asserts that
+every output and every register of the two copies are equal in every
+cycle, and that the original holds ``bvalid`` or ``rvalid`` only in state
+``RESPOND`` and never both. The last two assertions make the equality
+inductive. The proof runs in mode ``prove`` to a depth of 12 cycles, so it
+passes only when both the base case from reset and the induction step
+pass. Any other status, an unknown one included, fails the target.
+
+The inputs are free in every cycle, so the proof covers every sequence
+that the top can give the slave, the mailbox's ``access_done`` included.
+
+``make proof-axi-bad`` runs the same proof on a copy with ``bready``
+inverted in ``bvalid && bready``, which keeps ``bvalid`` high after the
+host has taken the response. The target passes only when the proof fails
+with a counterexample from reset.
+
 Test inputs
 -----------
 
@@ -374,6 +403,10 @@ Seen to fail
    * - phase test
      - ``+cases=`` pointing at an empty folder
      - ``PHASE FAIL``, ``phase_shifts.txt`` cannot be opened
+   * - AXI slave mutant proof
+     - ``make proof-axi-bad``, ``bready`` inverted in the slave's
+       ``bvalid`` condition
+     - FAIL, counterexample from reset at step 5, outputs differ
 
 Results on the routed layouts
 -----------------------------
