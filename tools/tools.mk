@@ -15,6 +15,7 @@
 # Targets:
 #   synth-port, synth-noc, synth    synthesis at the slow corner
 #   equiv-port, equiv-noc, equiv    equivalence of PORT_EQUIV_NETLIST and NOC_EQUIV_NETLIST with the RTL
+#   equiv-axi-mutant, equiv-axi-mutant-bad    the AXI slave's mutants against the RTL from reset, through synthesis
 
 BUILD_DIR ?= build
 
@@ -35,7 +36,7 @@ NOC_SYNTH_NETLIST := $(NOC_SYNTH_DIR)/monsoon_noc.v
 PORT_EQUIV_NETLIST ?= $(PORT_SYNTH_NETLIST)
 NOC_EQUIV_NETLIST ?= $(NOC_SYNTH_NETLIST)
 
-.PHONY: synth synth-port synth-noc equiv equiv-port equiv-noc
+.PHONY: synth synth-port synth-noc equiv equiv-port equiv-noc equiv-axi-mutant equiv-axi-mutant-bad
 
 synth: synth-port synth-noc
 synth-port: $(PORT_SYNTH_NETLIST)
@@ -71,3 +72,15 @@ equiv-port: $(PORT_SYNTH_NETLIST) $(PORT_EQUIV_NETLIST)
 equiv-noc: $(NOC_SYNTH_NETLIST) $(NOC_EQUIV_NETLIST)
 	$(EQUIV_CMD) -top monsoon_noc -clocks 'clk_core clk_scan' -blackbox monsoon_port -files $(NOC_SYNTH_DIR)/files.f \
 	    -netlist $(NOC_EQUIV_NETLIST) -stages $(NOC_SYNTH_DIR)/stages -out $(BUILD_DIR)/monsoon_noc/equiv
+
+# Prove the AXI slave's surviving mutant from reset
+# The bready mutant changes bvalid, so the check must find a difference there.
+equiv-axi-mutant:
+	bash tools/equiv_mutant.sh rready $(BUILD_DIR)/checks/equiv-axi-mutant
+
+equiv-axi-mutant-bad:
+	@if bash tools/equiv_mutant.sh bready $(BUILD_DIR)/checks/equiv-axi-mutant-bad; then \
+	    echo "equiv-axi-mutant-bad: the check passed a mutant that changes bvalid"; exit 1; fi
+	@grep -q 'Found difference for PO: bvalid' $(BUILD_DIR)/checks/equiv-axi-mutant-bad/run.log \
+	    || { echo "equiv-axi-mutant-bad: no difference found at bvalid"; exit 1; }
+	@echo "equiv-axi-mutant-bad: the check found bvalid different in the bready mutant, as it must"
