@@ -219,10 +219,16 @@ module monsoon_tb;
     join
   end
 
+  // Scan clock
+  // In mode shift the scan clock follows the core clock, so that the bench's cycle count and bank steps still hold.
+  bit scan_clock_follows;
+
   initial begin
     clk_scan = 0;
-    forever #5 clk_scan = ~clk_scan;
+    forever #5 if (!scan_clock_follows) clk_scan = ~clk_scan;
   end
+
+  always @(clk_core) if (scan_clock_follows) clk_scan = clk_core;
 
   always @(posedge clk_core) edges = edges + 1;
 
@@ -471,7 +477,7 @@ module monsoon_tb;
 
   // The dividers stop under this reset, after the logic reset has cleared every link and AXI output, so the pins
   // must stay quiet until the pin rises again. The banks stop taking tx beats at once.
-  task automatic whole_reset(int hold);
+  task automatic whole_reset(int hold, bit enter_shift = 0);
     @(bank_tick);
     @(negedge bench_clock);
     rst_n = 0;
@@ -491,7 +497,15 @@ module monsoon_tb;
       tx_ready[p] <= '0;
     end
     $display("whole reset asserted at cycle %0d", edges);
-    wait_core_cycles(hold);
+    if (enter_shift) begin
+      wait_core_cycles(hold / 2);
+      scan_clock_follows = 1;
+      scan_mode = 1;
+      $display("scan_mode set at cycle %0d, clk_scan follows clk_core", edges);
+      wait_core_cycles(hold - hold / 2);
+    end else begin
+      wait_core_cycles(hold);
+    end
     quiet_links = 0;
     quiet_tx = 0;
     quiet_axi = 0;
@@ -1798,6 +1812,36 @@ module monsoon_tb;
     // The whole reset emptied every tag table, so this bank reset needs no spacing from the earlier ones
     reset_bank_alone();
     reset_whole_alone();
+    shift_mode_traffic();
+  endtask
+
+  // Credit loops in mode shift
+  // With scan_mode high every divided clock carries clk_core, so the ring moves a flit a core cycle at every stop.
+  // The tokens of these four pairs pass port 7's stop or end there, and a stop whose clk_half still divided would
+  // lose every other flit and repeat the rest. A lost token leaves its pair short of credit and the drain fails.
+  // The banks must not stall their tx links here. In mode shift a tx link moves a beat on every clk_core edge that
+  // sees tx_ready, and shows each beat for a whole clk_bank cycle only while tx_ready stays high. The run ends in mode
+  // shift, because scan_mode may change only in reset.
+  task automatic shift_mode_traffic();
+    int sources[4] = '{6, 7, 5, 4};
+    int destinations[4] = '{0, 3, 1, 2};
+    longint opened;
+    enable_all(0);
+    workload.tx_stall_percent = 0;
+    $display("reset: whole reset into mode shift");
+    whole_reset(40, 1);
+    check_links_open("whole reset into mode shift", opened);
+
+    // Send 48 words on each pair, three times its credit
+    foreach (sources[i]) begin
+      $display("reset: mode shift, port %0d sends 24 one-word packets to port %0d, tokens over %0d ring hops", sources[i],
+               destinations[i], ring_hops(destinations[i], sources[i]));
+      for (int k = 0; k < LINKS; k++)
+        for (int j = 0; j < 3; j++)
+          banks[sources[i] * LINKS + k].requests.push_back(banks[sources[i] * LINKS + k].make_request(
+              TYPE_WRITE, destinations[i] * LINKS + (k + j) % LINKS, 0, 0, 0, 32'h6000 + 32'(j)));
+    end
+    drain(600);
   endtask
 
   // AXI reset on an idle slave while the engine runs two commands
