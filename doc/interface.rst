@@ -110,6 +110,14 @@ After a shift in mode ``shift`` every register holds scan data, the phase
 counter included, so you must run the align and reset sequence again before
 functional use.
 
+With ``scan_en`` at 0 in mode ``shift``, every register runs on
+``clk_scan``, the divided clocks included, and the network still moves
+traffic. A clk_bank cycle is then four ``clk_scan`` cycles of the phase
+counter, and a ring hop takes one. A tx link moves a beat on every edge
+that sees ``tx_ready``, so a bank must hold ``tx_ready`` high for whole
+clk_bank cycles. Bench run ``reset_core`` uses this mode to check the
+clk_half bypass muxes of the stops that its credit tokens pass.
+
 Phase counter and align
 ~~~~~~~~~~~~~~~~~~~~~~~
 
