@@ -290,6 +290,16 @@ full. A request header that finds too little room, which happens only when
 the bank started it without admit, is taken whole, and ``rx_ready`` then
 stays low until the request region has room for the whole packet.
 
+The ingress buffer of a port writes one word a core cycle, taken in turn
+from the eight rx links. While a link's word waits, every other link of the
+port has at most one word written before it, so the word is written within
+8 core cycles of becoming whole. A link completes at most one word in 8 core
+cycles (two beats), so its queue never fills for want of a turn. An rx link
+that sends only requests, each started while ``rx_admit`` is high,
+therefore sees ``rx_ready`` high in every clk_bank cycle, whatever the other
+links of its port send. Beyond this bound the order in which words of
+different links are written is free.
+
 Bank obligations:
 
 * A bank starts a request packet (any type but COMPLETION) only in a cycle in
