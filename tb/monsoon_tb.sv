@@ -915,7 +915,59 @@ module monsoon_tb;
     heads_meet(3, 6, 6, 0, 6);
     heads_meet(3, 6, 5, 3, 3);
     heads_meet(4, 7, 5, 3, 4);
+    ingress_turns(0);
     check_clean_status();
+  endtask
+
+  // A request-only link among links that answer reads
+  // Links 0 to 6 of the port answer four reads each while their requesters hold tx_ready low, so the completions back
+  // up into the port and these links' two-word queues fill. Link 7 then streams requests, each started on admit, and
+  // the requesters are let go together. Each other link takes at most one ingress write while link 7's word waits,
+  // so that word is written within eight core cycles, before the link's next word is whole, and rx_ready of link 7
+  // never falls.
+  task automatic ingress_turns(int port);
+    int sender;
+    int low_cycles;
+    int active_cycles;
+    sender = port * LINKS + 7;
+    low_cycles = 0;
+    active_cycles = 0;
+    enable_all(0);
+    workload.answer_cycles = 1;
+    workload.eager = 0;
+    $display("starvation: link 7 of port %0d sends requests while links 0 to 6 release backed-up completions", port);
+
+    // Back the completions up behind stalled requesters
+    for (int k = 0; k < 7; k++) begin
+      int requester;
+      requester = ((port + 1 + k / 4) % PORTS) * LINKS + k;
+      banks[requester].stall = 1;
+      for (int i = 0; i < 4; i++) banks[requester].requests.push_back(banks[requester].make_request(TYPE_READ, port * LINKS + k, 0));
+    end
+    wait_bank_cycles(60);
+
+    // Start link 7, then let the requesters go
+    for (int i = 0; i < 8; i++)
+      banks[sender].requests.push_back(banks[sender].make_request(TYPE_WRITE, ((port + 3) % PORTS) * LINKS + 7, 4, 0, 0,
+                                                                  32'h7000 + i));
+    wait_bank_cycles(6);
+    for (int k = 0; k < 7; k++) banks[((port + 1 + k / 4) % PORTS) * LINKS + k].stall = 0;
+
+    // Watch link 7's ready while it has a packet under way
+    for (int waited = 0; waited < 300 && !banks[sender].idle(); waited++) begin
+      @(bank_tick);
+      if (banks[sender].active) begin
+        active_cycles++;
+        if (rx_ready[port][7] !== 1'b1) low_cycles++;
+      end
+    end
+    $display("starvation: link 7 of port %0d saw rx_ready low in %0d of %0d clk_bank cycles with a packet under way", port,
+             low_cycles, active_cycles);
+    if (!banks[sender].idle()) model.fail($sformatf("link 7 of port %0d did not send its requests within 300 clk_bank cycles", port));
+    if (low_cycles > 0)
+      model.fail($sformatf("link 7 of port %0d sends only requests on admit and saw rx_ready low in %0d clk_bank cycles", port,
+                           low_cycles));
+    drain(2000);
   endtask
 
   // Heads of three links that wait for credit to one port, started highest link first, must go in age order
