@@ -280,8 +280,10 @@ AXI slave mutant proof
 ----------------------
 
 The top's mutant 10 inverts ``rready`` in the term ``rvalid && rready`` of
-the AXI4-Lite slave, in the logic of ``bvalid`` alone. No simulation can
-catch it, so ``make proof-axi`` proves that it changes no output.
+the AXI4-Lite slave, in the logic of ``bvalid`` alone. The changed term
+acts only while ``rvalid`` is high, and ``bvalid`` is then low with or
+without the mutant, so no bench run can catch it. ``make proof-axi``
+proves instead that it changes no output.
 ``tests/formal/mutate_axi.py`` writes a copy of the slave in which
 ``bvalid`` is cleared under its own copy of the response condition with
 the one term changed, and ``tests/formal/prove_axi.sh`` runs SymbiYosys
@@ -299,6 +301,9 @@ pass. Any other status, an unknown one included, fails the target.
 
 The inputs are free in every cycle, so the proof covers every sequence
 that the top can give the slave, the mailbox's ``access_done`` included.
+
+``make equiv-axi-mutant`` proves the same copy after synthesis with the
+equivalence check, from one reset cycle on (``tools/README.rst``).
 
 ``make proof-axi-bad`` runs the same proof on a copy with ``bready``
 inverted in ``bvalid && bready``, which keeps ``bvalid`` high after the
