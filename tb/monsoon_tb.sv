@@ -1884,7 +1884,7 @@ module monsoon_tb;
     whole_reset(40, 1);
     check_links_open("whole reset into mode shift", opened);
 
-    // Send 48 words on each pair, three times its credit
+    // Send 24 words on each pair, half again its credit
     foreach (sources[i]) begin
       $display("reset: mode shift, port %0d sends 24 one-word packets to port %0d, tokens over %0d ring hops", sources[i],
                destinations[i], ring_hops(destinations[i], sources[i]));
