@@ -35,6 +35,9 @@ What was run
      - lock, design, bench, coverage and mutants pass, SIGNOFF PARTIAL as
        expected of ``--only``, in 13 min 51 s; the top's mutant 26 is
        caught by ``reset_core``
+   * - ``signoff run signoff/monsoon_port.toml --only
+       lock,design,bench,coverage,mutants``
+     - the same parts pass for the partition's draw; mutant 16 survives
 
 Top mutant 26: port 7's clk_half bypass in scan mode
 ----------------------------------------------------
@@ -212,9 +215,38 @@ clk_bank cycles in all), which at their usual 1.7 and 5 s is about 0.1 and
 The top's survivors are now 9, 10, 17 and 91. Sign-off runs the twelve
 runs side by side, so its sum moves by a few seconds from run to run.
 
-``make function`` runs the top's draw alone. The partition's draw, with its
-coverage, needs ``signoff run signoff/monsoon_port.toml``, which had not
-finished when this record was written.
+``make function`` runs the top's draw alone, so the partition's draw and
+coverage came from ``signoff run signoff/monsoon_port.toml --only
+lock,design,bench,coverage,mutants``, which passed in 5 min 26 s.
+
+.. list-table:: Function check of the partition, R21 and this run
+   :header-rows: 1
+
+   * - Figure
+     - R21
+     - This run
+   * - mutants, all modules
+     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20 (100%)
+   * - line coverage
+     - 99.4%
+     - 99.369%, 788 of 793
+   * - branch coverage
+     - 99.2%
+     - 99.248%, 396 of 399
+   * - twelve runs, ``rtl_simulation_s``
+     -
+     - 35.1 s
+
+The partition's survivors are now 16 and 29. Its mutant 4, the reset value
+of ``admit_q`` inverted, is caught by the mode ``shift`` segment of
+``reset_core``, where every clk_core edge is a clk_bank edge and the link
+pins show the reset value::
+
+    BENCH FAIL bank 5: rx_ready high and rx_admit low in its first clk_bank cycle after the whole reset into mode shift
 
 Misses and limits
 -----------------
