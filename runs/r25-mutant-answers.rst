@@ -229,7 +229,7 @@ lock,design,bench,coverage,mutants``, which passed in 5 min 26 s.
      - 27 of 30 (90%)
      - 28 of 30 (93.3%)
    * - mutants, control logic
-     - 20 of 20
+     -
      - 20 of 20 (100%)
    * - line coverage
      - 99.4%
