@@ -110,6 +110,14 @@ After a shift in mode ``shift`` every register holds scan data, the phase
 counter included, so you must run the align and reset sequence again before
 functional use.
 
+With ``scan_en`` at 0 in mode ``shift``, every register runs on
+``clk_scan``, the divided clocks included, and the network still moves
+traffic. A clk_bank cycle is then four ``clk_scan`` cycles of the phase
+counter, and a ring hop takes one. A tx link moves a beat on every edge
+that sees ``tx_ready``, so a bank must hold ``tx_ready`` high for whole
+clk_bank cycles. Bench run ``reset_core`` uses this mode to check the
+clk_half bypass muxes of the stops that its credit tokens pass.
+
 Phase counter and align
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -316,6 +324,16 @@ ingress buffer waits in that queue, so ``rx_ready`` falls once the queue is
 full. A request header that finds too little room, which happens only when
 the bank started it without admit, is taken whole, and ``rx_ready`` then
 stays low until the request region has room for the whole packet.
+
+The ingress buffer of a port writes one word a core cycle, taken in turn
+from the eight rx links. While a link's word waits, every other link of the
+port has at most one word written before it, so the word is written within
+8 core cycles of becoming whole. A link completes at most one word in 8 core
+cycles (two beats), so its queue never fills for want of a turn. An rx link
+that sends only requests, each started while ``rx_admit`` is high,
+therefore sees ``rx_ready`` high in every clk_bank cycle, whatever the other
+links of its port send. Beyond this bound the order in which words of
+different links are written is free.
 
 Bank obligations:
 

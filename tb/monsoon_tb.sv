@@ -219,10 +219,16 @@ module monsoon_tb;
     join
   end
 
+  // Scan clock
+  // In mode shift the scan clock follows the core clock, so that the bench's cycle count and bank steps still hold.
+  bit scan_clock_follows;
+
   initial begin
     clk_scan = 0;
-    forever #5 clk_scan = ~clk_scan;
+    forever #5 if (!scan_clock_follows) clk_scan = ~clk_scan;
   end
+
+  always @(clk_core) if (scan_clock_follows) clk_scan = clk_core;
 
   always @(posedge clk_core) edges = edges + 1;
 
@@ -471,7 +477,7 @@ module monsoon_tb;
 
   // The dividers stop under this reset, after the logic reset has cleared every link and AXI output, so the pins
   // must stay quiet until the pin rises again. The banks stop taking tx beats at once.
-  task automatic whole_reset(int hold);
+  task automatic whole_reset(int hold, bit enter_shift = 0);
     @(bank_tick);
     @(negedge bench_clock);
     rst_n = 0;
@@ -491,7 +497,15 @@ module monsoon_tb;
       tx_ready[p] <= '0;
     end
     $display("whole reset asserted at cycle %0d", edges);
-    wait_core_cycles(hold);
+    if (enter_shift) begin
+      wait_core_cycles(hold / 2);
+      scan_clock_follows = 1;
+      scan_mode = 1;
+      $display("scan_mode set at cycle %0d, clk_scan follows clk_core", edges);
+      wait_core_cycles(hold - hold / 2);
+    end else begin
+      wait_core_cycles(hold);
+    end
     quiet_links = 0;
     quiet_tx = 0;
     quiet_axi = 0;
@@ -901,7 +915,59 @@ module monsoon_tb;
     heads_meet(3, 6, 6, 0, 6);
     heads_meet(3, 6, 5, 3, 3);
     heads_meet(4, 7, 5, 3, 4);
+    ingress_turns(0);
     check_clean_status();
+  endtask
+
+  // A request-only link among links that answer reads
+  // Links 0 to 6 of the port answer four reads each while their requesters hold tx_ready low, so the completions back
+  // up into the port and these links' two-word queues fill. Link 7 then streams requests, each started on admit, and
+  // the requesters are let go together. Each other link takes at most one ingress write while link 7's word waits,
+  // so that word is written within eight core cycles, before the link's next word is whole, and rx_ready of link 7
+  // never falls.
+  task automatic ingress_turns(int port);
+    int sender;
+    int low_cycles;
+    int active_cycles;
+    sender = port * LINKS + 7;
+    low_cycles = 0;
+    active_cycles = 0;
+    enable_all(0);
+    workload.answer_cycles = 1;
+    workload.eager = 0;
+    $display("starvation: link 7 of port %0d sends requests while links 0 to 6 release backed-up completions", port);
+
+    // Back the completions up behind stalled requesters
+    for (int k = 0; k < 7; k++) begin
+      int requester;
+      requester = ((port + 1 + k / 4) % PORTS) * LINKS + k;
+      banks[requester].stall = 1;
+      for (int i = 0; i < 4; i++) banks[requester].requests.push_back(banks[requester].make_request(TYPE_READ, port * LINKS + k, 0));
+    end
+    wait_bank_cycles(60);
+
+    // Start link 7, then let the requesters go
+    for (int i = 0; i < 8; i++)
+      banks[sender].requests.push_back(banks[sender].make_request(TYPE_WRITE, ((port + 3) % PORTS) * LINKS + 7, 4, 0, 0,
+                                                                  32'h7000 + i));
+    wait_bank_cycles(6);
+    for (int k = 0; k < 7; k++) banks[((port + 1 + k / 4) % PORTS) * LINKS + k].stall = 0;
+
+    // Watch link 7's ready while it has a packet under way
+    for (int waited = 0; waited < 300 && !banks[sender].idle(); waited++) begin
+      @(bank_tick);
+      if (banks[sender].active) begin
+        active_cycles++;
+        if (rx_ready[port][7] !== 1'b1) low_cycles++;
+      end
+    end
+    $display("starvation: link 7 of port %0d saw rx_ready low in %0d of %0d clk_bank cycles with a packet under way", port,
+             low_cycles, active_cycles);
+    if (!banks[sender].idle()) model.fail($sformatf("link 7 of port %0d did not send its requests within 300 clk_bank cycles", port));
+    if (low_cycles > 0)
+      model.fail($sformatf("link 7 of port %0d sends only requests on admit and saw rx_ready low in %0d clk_bank cycles", port,
+                           low_cycles));
+    drain(2000);
   endtask
 
   // Heads of three links that wait for credit to one port, started highest link first, must go in age order
@@ -1836,6 +1902,36 @@ module monsoon_tb;
     // The whole reset emptied every tag table, so this bank reset needs no spacing from the earlier ones
     reset_bank_alone();
     reset_whole_alone();
+    shift_mode_traffic();
+  endtask
+
+  // Credit loops in mode shift
+  // With scan_mode high every divided clock carries clk_core, so the ring moves a flit a core cycle at every stop.
+  // The tokens of these four pairs pass port 7's stop or end there, and a stop whose clk_half still divided would
+  // lose every other flit and repeat the rest. A lost token leaves its pair short of credit and the drain fails.
+  // The banks must not stall their tx links here. In mode shift a tx link moves a beat on every clk_core edge that
+  // sees tx_ready, and shows each beat for a whole clk_bank cycle only while tx_ready stays high. The run ends in mode
+  // shift, because scan_mode may change only in reset.
+  task automatic shift_mode_traffic();
+    int sources[4] = '{6, 7, 5, 4};
+    int destinations[4] = '{0, 3, 1, 2};
+    longint opened;
+    enable_all(0);
+    workload.tx_stall_percent = 0;
+    $display("reset: whole reset into mode shift");
+    whole_reset(40, 1);
+    check_links_open("whole reset into mode shift", opened);
+
+    // Send 24 words on each pair, half again its credit
+    foreach (sources[i]) begin
+      $display("reset: mode shift, port %0d sends 24 one-word packets to port %0d, tokens over %0d ring hops", sources[i],
+               destinations[i], ring_hops(destinations[i], sources[i]));
+      for (int k = 0; k < LINKS; k++)
+        for (int j = 0; j < 3; j++)
+          banks[sources[i] * LINKS + k].requests.push_back(banks[sources[i] * LINKS + k].make_request(
+              TYPE_WRITE, destinations[i] * LINKS + (k + j) % LINKS, 0, 0, 0, 32'h6000 + 32'(j)));
+    end
+    drain(600);
   endtask
 
   // AXI reset on an idle slave while the engine runs two commands
