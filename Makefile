@@ -460,7 +460,7 @@ signoff:
 
 # Project scripts outside sign-off
 own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
-    check-block-ports phase reset-x timing-sim
+    check-block-ports phase reset-x timing-sim proof-axi equiv-axi-mutant
 
 # Divider phase and four-state reset simulations
 phase:
