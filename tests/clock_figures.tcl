@@ -1,6 +1,7 @@
 # Clock insertion delay and skew
 
 source $::env(FLOW_DIR)/settings.tcl
+source tests/die_constraints.tcl
 set failures {}
 
 proc require {name} {
@@ -77,24 +78,8 @@ if {$level eq "port"} {
     }
 
     # Create the partition clocks on the divider pins, as the flat timing does
-    # The bypass mux comes first, because the tree stage can leave the divider's clock buffer off
-    # the clock path, and a clock created there reaches no leaf.
-    rename get_pins get_pins_leaf
-    proc get_pins {args} {
-        if {[regexp {^u_port(\d)/clk_(half|bank)_o$} [lindex $args end] -> port kind]} {
-            foreach name [list u_clocks.u_${kind}_mux.u_mux/Y u_clocks.u_${kind}_buffer.u_buffer/Y] {
-                set pin [get_pins_leaf -quiet u_port$port/$name]
-                if {[llength $pin] == 1} {
-                    return $pin
-                }
-            }
-        }
-        return [get_pins_leaf {*}$args]
-    }
-    set read [catch {read_sdc constraints/monsoon_noc.func.sdc} message]
-    rename get_pins {}
-    rename get_pins_leaf get_pins
-    if {$read} {
+    set message [read_die_constraints constraints/monsoon_noc.func.sdc]
+    if {$message ne ""} {
         puts "clock_figures: FAIL, the constraints could not be read: $message"
         exit 1
     }

@@ -1,6 +1,7 @@
 # Clock crossings of the die
 
 source $::env(FLOW_DIR)/settings.tcl
+source tests/die_constraints.tcl
 
 proc require {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -39,26 +40,10 @@ foreach port $partitions {
 }
 
 # Read the constraints with the partition clocks on the divider pins
-# The _o pins are hierarchical in the linked die, so the SDC's get_pins is answered with the leaf
-# pin that drives each of them, the bypass mux or else the divider's buffer.
 set ::clock_tree_built 0
 set ::scan_enable 0
-rename get_pins get_pins_leaf
-proc get_pins {args} {
-    if {[regexp {^u_port(\d)/clk_(half|bank)_o$} [lindex $args end] -> port kind]} {
-        foreach name [list u_clocks.u_${kind}_mux.u_mux/Y u_clocks.u_${kind}_buffer.u_buffer/Y] {
-            set pin [get_pins_leaf -quiet u_port$port/$name]
-            if {[llength $pin] == 1} {
-                return $pin
-            }
-        }
-    }
-    return [get_pins_leaf {*}$args]
-}
-set read [catch {read_sdc constraints/monsoon_noc.func.sdc} message]
-rename get_pins {}
-rename get_pins_leaf get_pins
-if {$read} {
+set message [read_die_constraints constraints/monsoon_noc.func.sdc]
+if {$message ne ""} {
     puts "crossings: FAIL, the constraints could not be read: $message"
     exit 1
 }

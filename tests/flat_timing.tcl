@@ -1,6 +1,7 @@
 # Flat timing across the hierarchy
 
 source $::env(FLOW_DIR)/settings.tcl
+source tests/die_constraints.tcl
 set failures {}
 
 proc require {name} {
@@ -116,39 +117,13 @@ if {$with_parasitics} {
     }
 }
 
-# Return the leaf pin where a partition's divided clock starts
-# The bypass mux drives the partition's _o pin, where the top creates the clock. The divider's
-# clock buffer may be left off the clock path by the tree stage, so it is taken only without a mux.
-proc divider_pin {port kind} {
-    foreach name [list u_clocks.u_${kind}_mux.u_mux/Y u_clocks.u_${kind}_buffer.u_buffer/Y] {
-        set pin [get_pins -quiet u_port$port/$name]
-        if {[llength $pin] == 1} {
-            return $pin
-        }
-    }
-    puts "flat_timing: FAIL, u_port$port has neither a divider buffer nor a bypass mux for clk_$kind"
-    exit 1
-}
-
 # Read the top's constraints with the partition clocks on leaf pins
-# In the flat netlist u_port<p>/clk_half_o and clk_bank_o are hierarchical pins and are not found,
-# so get_pins answers those two names with the divider pins while the SDC is read.
 set ::clock_tree_built $with_parasitics
-rename get_pins get_pins_leaf
-proc get_pins {args} {
-    if {[regexp {^u_port(\d)/clk_(half|bank)_o$} [lindex $args end] -> port kind]} {
-        return [divider_pin $port $kind]
-    }
-    return [get_pins_leaf {*}$args]
-}
-if {[catch {read_sdc $constraints} message]} {
-    rename get_pins {}
-    rename get_pins_leaf get_pins
+set message [read_die_constraints $constraints]
+if {$message ne ""} {
     puts "flat_timing: FAIL, the constraints could not be read: $message"
     exit 1
 }
-rename get_pins {}
-rename get_pins_leaf get_pins
 
 # Check the clocks and where they start
 set clocks [list clk_core clk_half]

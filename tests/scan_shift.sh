@@ -49,19 +49,10 @@ env FLOW_DIR="$root/flow" SDF_LEVEL="$level" SDF_CORNER="$corner" SDF_OUTPUT="$b
   $PNR_CMD tests/write_sdf.tcl > "$build/sdf.log" 2>&1 || { tail -5 "$build/sdf.log"; fail "no delays, see $build/sdf.log"; }
 grep '^write_sdf:' "$build/sdf.log"
 
-# Give every threshold flavor the kit's models
-# The kit has models of the regular threshold only, and the flavors differ in timing alone. The
-# scan flops' D checks lose their notifier, because a D pin miss cannot corrupt a flop whose scan
-# enable selects SI, and the model would turn the flop to X.
+# Give every threshold flavor the kit's models, with the scan flops' D checks released
+source tests/cell_models.sh
+write_cell_models "$cells" "$build" release
 for flavor in R L SL; do
-  for file in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v; do
-    if [ "$flavor" = R ]; then
-      cat "$file"
-    else
-      sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$file"
-    fi
-  done | sed -e '/^module SDF/,/^endmodule/s/\(\$setuphold ([a-z]*edge CLK[^,]*, [a-z]*edge D\( &&& [a-z0-9]*\)\?, [^,]*, [^,]*, \)notifier/\1/' \
-    > "$build/cells_$flavor.v"
   released=$(grep -c -E '\$setuphold \([a-z]*edge CLK[^,]*, [a-z]*edge D( &&& [a-z0-9]*)?, [^,]*, [^,]*, ,' "$build/cells_$flavor.v" || true)
   [ "$released" -gt 0 ] || fail "no D check of the scan flop models was found to release"
 done

@@ -69,17 +69,9 @@ python3 tests/crossing_monitor.py generate --ends "$build/crossings.tsv" --class
   --monitor "$build/crossing_monitor.sv"
 
 # Give every threshold flavor the kit's models
-# The kit has models of the regular threshold only, and the flavors differ in timing alone. Every
-# timing check keeps its notifier, because a D-pin miss in mode func corrupts the flop.
-for flavor in R L SL; do
-  for file in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v; do
-    if [ "$flavor" = R ]; then
-      cat "$file"
-    else
-      sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$file"
-    fi
-  done > "$build/cells_$flavor.v"
-done
+# Every timing check keeps its notifier, because a D-pin miss in mode func corrupts the flop.
+source tests/cell_models.sh
+write_cell_models "$cells" "$build" keep
 
 # Stub the physical cells, of which a netlist may hold none
 { cat "$TIMING_PORT_NETLIST" "$TIMING_TOP_NETLIST" | grep -o -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' || true; } | sort -u \
