@@ -1902,7 +1902,9 @@ module monsoon_tb;
     // The whole reset emptied every tag table, so this bank reset needs no spacing from the earlier ones
     reset_bank_alone();
     reset_whole_alone();
-    shift_mode_traffic();
+    // Leave mode shift out of a timed netlist run
+    // Mode shift is timed at clk_scan's 10 ns period, and this segment runs it at the core period.
+    if (!$test$plusargs("functional_only")) shift_mode_traffic();
   endtask
 
   // Credit loops in mode shift

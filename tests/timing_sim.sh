@@ -100,8 +100,10 @@ for run in "$@"; do
   start=$(date +%s)
   status=0
   rm -f "$build/$name.checks"
+  # Keep every run in mode func
+  # +functional_only leaves out the bench's traffic in mode shift, which is timed at clk_scan's period.
   $SIM_CMD -f "$build/files.f" --top monsoon_tb --top timing_sim --top crossing_monitor $plusargs \
-    +drive_ns="$drive" +sdf="$sdf" +delays="$delays" $SIM_CHECK_REPORT "$build/$name.checks" > "$log" 2>&1 || status=$?
+    +drive_ns="$drive" +functional_only +sdf="$sdf" +delays="$delays" $SIM_CHECK_REPORT "$build/$name.checks" > "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
 
   # Judge the run
