@@ -41,7 +41,8 @@ The top's constraints create ``clk_half_p<p>`` and ``clk_bank_p<p>`` on the
 partition pins ``u_port<p>/clk_half_o`` and ``clk_bank_o``. Flat, those are
 hierarchical pins, and a clock there would start without the divider in its
 latency. The script therefore answers these two names with a leaf pin while
-it reads the constraints:
+it reads the constraints, through ``tests/die_constraints.tcl``, which the
+clock figures and the crossing list of the timed runs use too:
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +58,9 @@ it reads the constraints:
      - the same pin
    * - ``clk_half_p<p>``
      - ``u_port<p>/clk_half_o``
-     - ``u_port<p>/u_clocks.u_half_buffer.u_buffer/Y``, or
-       ``u_port<p>/u_clocks.u_half_mux.u_mux/Y`` where the buffer is gone
+     - ``u_port<p>/u_clocks.u_half_mux.u_mux/Y``, the bypass mux that
+       drives the ``_o`` pin, or ``u_port<p>/u_clocks.u_half_buffer.u_buffer/Y``
+       where there is no mux
    * - ``clk_bank_p<p>``
      - ``u_port<p>/clk_bank_o``
      - the same with ``bank``
@@ -312,7 +314,10 @@ You run it with a corner and one or more bench runs, written as in the
      - the simulator and the layout tool, from ``tools/tools.mk``
 
 The die runs in mode ``func`` (``scan_mode`` and ``scan_en`` at 0, as the
-bench drives them). The corner ``slow`` reads the SS Liberty and annotates
+bench drives them). Every run gets ``+functional_only``, with which
+``reset_core`` leaves out its last segment, traffic in mode ``shift`` with
+``clk_scan`` at the core period, because mode ``shift`` is timed at
+``clk_scan``'s 10 ns. The corner ``slow`` reads the SS Liberty and annotates
 the SDF's maximum delays, and ``fast`` reads the FF Liberty and annotates
 the minimum ones. The files of each corner stay in
 ``build/checks/timing/<corner>``, and the script runs these steps:
@@ -337,7 +342,8 @@ the minimum ones. The files of each corner stay in
    ``design.json``'s bench) with the netlists in place of the RTL, beside
    ``tests/timing_sim_top.sv``, which annotates the SDF on
    ``monsoon_tb.dut`` with ``$sdf_annotate``, and the monitor. The bench
-   gets only the plusargs that it already has. The options in
+   gets its own plusargs, ``+drive_ns`` and ``+functional_only``. The
+   options in
    ``SIM_CHECK_REPORT`` make every failed timing check turn its flop to X
    and list it in ``<run>.checks``, one row a check with its time in ps.
 
@@ -629,14 +635,30 @@ Seen to fail
      - ``make proof-axi-bad``, ``bready`` inverted in the slave's
        ``bvalid`` condition
      - FAIL, counterexample from reset at step 5, outputs differ
+   * - AXI slave mutant equivalence
+     - ``make equiv-axi-mutant-bad``, the same ``bready`` copy synthesized
+     - FAIL, not equivalent at ``bvalid``
+   * - timed runs of the die
+     - ``make timing-sim-bad``: the partition's mutant 4 (``admit_q`` of
+       link 5 held at 0 in the logic reset) in a copy of the partition
+       netlist, ``align`` at FF
+     - ``BENCH FAIL bank 5: rx_ready high and rx_admit low in its first
+       clk_bank cycle after the start-up reset``, on link 5 of every port
+       (R22), where the zero-delay bench passes all twelve runs
+   * - timed runs of the die
+     - ``make timing-sim-bad``: the clock gate of transmit link 2's head
+       word forced open in a copy of the partition netlist, so that its
+       register loads on the capturing edge too, ``align`` at FF
+     - ``BENCH FAIL bank 18: delivered header xxxxxxxxxxxxxxxx names
+       destination 0`` (R22)
 
 Results on the routed layouts
 -----------------------------
 
-These are the results of release run R21 on its routed layouts, the
-partition laid out again on the release 1.0 outline and pins and the top
-patched as in release 1.1, with the parasitics that the final stages
-extracted. The kit has one set of extraction rules, so
+These are the results of release run R26 on its routed layouts, those of
+release 1.2 (run R21): the partition laid out again on the release 1.0
+outline and pins and the top patched as in release 1.1, with the
+parasitics that the final stages extracted. The kit has one set of extraction rules, so
 both corners read the same parasitics.
 
 .. list-table::
@@ -666,6 +688,13 @@ both corners read the same parasitics.
    * - block ports
      - pass: a buffer behind each of the 552 partition pins that the top's
        bank-link ports reach
+   * - timed runs of the die, SS and FF
+     - pass: ``align``, ``reset_bank``, ``mailbox``, ``credit`` and
+       ``reset_core`` at each corner, no timing check failed after the reset
+       release, in 3,450 s beside the sign-off runs
+   * - AXI4-Lite mutant proof and equivalence
+     - pass: the mutant gives the slave's outputs from reset under every
+       input sequence (induction), and its synthesized copy is equivalent
    * - floorplan, both levels
      - pass on the partition's placement and on a fresh placement of the
        top's RTL; the top's patch keeps the release 1.0 floorplan, which R15

@@ -378,3 +378,56 @@ cycle.
        waiting in one core cycle, in bench run ``starvation``
      - fails on release 1.0, where links 6 and 7 go first (R16); passes on
        release 1.1 (R18)
+
+Coverage added in release 1.3
+-----------------------------
+
+Release 1.3 changes only the bench and the project's checks. The rows
+below are those whose coverage changed, with the result of release run
+R26, which ran every check on the release 1.2 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - Id
+     - Added check
+     - Result
+     - Status
+   * - DR-4, DR-6, DR-13
+     - Timed runs of the die (``make timing-sim``): the bench runs
+       ``align``, ``reset_bank``, ``mailbox``, ``credit`` and
+       ``reset_core`` on the final netlists with the routed delays, at SS
+       with maximum and at FF with minimum delays, so that every
+       ``clk_core`` to ``clk_half`` or ``clk_bank`` crossing runs in the
+       order that the clock tree gives it.
+     - every run passes at both corners, with no timing check failed
+       after reset (R26)
+     - covered; the comparison of the top's view with flat timing path by
+       path (DR-13) is still not made
+   * - DR-5, DR-16, D-1
+     - Bench run ``reset_bank``: every bank-reset pulse, from each phase,
+       idle and in mid-traffic, is judged at every port against the
+       latencies that the interface now gives (5 to 8 core cycles to the
+       link pins low, 8 to 11 to ``rx_ready`` high), and one pulse cuts a
+       packet on all 64 rx links.
+     - passes (R26); one synchronizer stage more or less fails (R23)
+     - covered
+   * - DR-15
+     - Bench run ``mailbox``: one command over each of the 64 tx links,
+       each waited on until its bank has taken it.
+     - passes (R26)
+     - covered
+   * - DR-9
+     - Bench run ``credit``: 21 ``TOKEN_INJECT`` writes back to back while
+       seven ports stream, each answered within the bound that the
+       interface now gives for an injected slot.
+     - passes (R26)
+     - covered
+   * - D-2
+     - The interface now gives the cycle in which a request head starts
+       waiting, and bench run ``starvation`` holds the meeting cycle to
+       it.
+     - passes (R26); a port pipeline longer or shorter by 1 to 3 core
+       cycles, and longer by 4, fails (R23)
+     - covered

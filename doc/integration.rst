@@ -297,6 +297,9 @@ its synchronizer.
 Layouts of the current release
 ------------------------------
 
+Release 1.3 changes only the testbench and the project's checks, so its
+layouts are those of release 1.2, built as below.
+
 Both levels are built on the release 1.0 layouts, which ``make base``
 rebuilds from the committed files of commit 63b7a66. That commit reproduces
 release 1.0 with a clean ``make signoff``. Make writes its files with

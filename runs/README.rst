@@ -314,6 +314,69 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - divider skew 69.3 ps at SS
+   * - R22 ``r22-timed-crossings.rst``
+     - die
+     - timed runs of the bench, release 1.2 layouts
+     -
+     -
+     -
+     -
+     -
+     - 5 runs pass at SS and FF, 0 timing checks failed after reset
+   * - R23 ``r23-bank-reset.rst``
+     - top
+     - bench, bank reset latency
+     -
+     -
+     -
+     -
+     -
+     - top mutant 109 caught on purpose, 91 survives
+   * - R24 ``r24-mutant-tests.rst``
+     - top
+     - bench, mutant checks
+     -
+     -
+     -
+     -
+     -
+     - top mutants 9 and 17 caught, partition 29 unreachable
+   * - R25 ``r25-mutant-answers.rst``
+     - top
+     - bench and proof, mutant checks
+     -
+     -
+     -
+     -
+     -
+     - top 26 and partition 4 caught, top 10 proved, partition 16 survives
+   * - R26 ``r26-release-1-3.rst``
+     - partition
+     - release 1.3, sign-off
+     - +40.1 (sign-off)
+     - 0
+     - +43.1 / +12.6 (sign-off)
+     -
+     - 0 (deck)
+     - layouts of R21; mutants 28 of 30, 20 of 20
+   * - R26
+     - top
+     - release 1.3, sign-off
+     - +109.7 (sign-off)
+     - 0
+     - -173.3 / -115.0 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - layouts of R21; mutants 29 of 30, 19 of 20
+   * - R26
+     - die
+     - timed runs of the bench, release 1.3
+     -
+     -
+     -
+     -
+     -
+     - 10 runs pass, SS and FF, 3,450 s
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -360,5 +423,19 @@ checkout, whose figures ``signoff.csv`` now holds: the partition, laid out
 again, signs off with 28 checks at 56.4% utilization, and the top stays
 open on the pending rows.
 
+R22 (``r22-timed-crossings.rst``) ran bench runs on the routed netlists of
+the whole die with the routed delays, at SS and FF, to show that no
+function rests on the simulator's order at the clock crossings. R23
+(``r23-bank-reset.rst``) gave the bank reset's latency at the link pins and
+timed every pulse against it. R24 (``r24-mutant-tests.rst``) and R25
+(``r25-mutant-answers.rst``) answered the survivors of R21's draws with
+bench checks, a proof and stated bounds.
+
+R26 (``r26-release-1-3.rst``) is the release 1.3 run from a clean
+checkout, whose figures ``signoff.csv`` now holds: the layouts are those of
+R21 byte for byte but for the GDS record dates, the partition signs off,
+the top stays open on the pending rows, and the timed runs of the die pass
+at both corners.
+
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
-``monsoon_port_final.png`` are the routed levels of R21.
+``monsoon_port_final.png`` are the routed levels of R26.

@@ -277,3 +277,30 @@ Misses and weaknesses
   ``make bench`` were not run, because this run changed neither the bench
   nor the RTL.
 * The clock gate fault (b) is not an order fault, as said above.
+
+Second run on the merged bench
+------------------------------
+
+A second ``make timing-sim``, on the layouts of R21 with the bench that
+release 1.3 merged (the checks of R23 to R25 included) and the present
+drive rule, took 2,995 s. Nine of the ten runs passed with no timing check
+failed after the reset release:
+
+.. code-block:: text
+
+   timing_sim: fast test=reset_bank PASS, timing checks failed 10 before the reset release and 0 after, 963 s
+   timing_sim: slow test=reset_bank PASS, timing checks failed 9780 before the reset release and 0 after, 1326 s
+   timing_sim: slow test=reset_core PASS, timing checks failed 9780 before the reset release and 0 after, 548 s
+
+The fast ``reset_core`` failed in its last segment, which R25 added and which
+runs traffic in mode ``shift`` with ``clk_scan`` following ``clk_core`` at
+1 ns. From 4.18 us on, 1,045 setup checks failed in the ring stops' flags
+(``u_ring.excess_sent``, ``overflow_sent``), and the run ended in ``BENCH
+FAIL network not drained after 400 clk_bank cycles, 96 deliveries owed``.
+Mode ``shift`` is timed at ``clk_scan``'s 10 ns, so nothing promises that
+segment at 1 ns, and it lies outside this check, which is in mode ``func``.
+The timed runs now pass ``+functional_only``, with which the bench leaves
+that segment out (commit 547ff10), and the fast ``reset_core`` then passed
+with no failed check after the reset release in 293 s. The slow corner's
+status of that run was lost to an edit of ``tests/timing_sim.sh`` made while
+it ran, after all five slow runs had passed.
