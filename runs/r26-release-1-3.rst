@@ -67,9 +67,10 @@ figures changed, because the bench changed:
      - 99.1%, 98.7%
      - 99.3%, 98.9%
    * - twelve bench runs on the RTL together (``rtl_simulation_s``), in
-       the make target's first part, alone on the machine
+       the make target's first part
      - 31.9 s
-     - 31.2 s
+     - 38.5 s, beside a CI run of the same commit; 31.2 s in the stopped
+       first start
    * - the same in the partition's and the top's whole runs, beside the
        timed runs
      - 32.2 s, 31.9 s
