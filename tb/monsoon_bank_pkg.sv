@@ -295,10 +295,10 @@ package monsoon_bank_pkg;
     endfunction
 
     // Act on the link pins as sampled before a clk_bank edge, and return what to drive after it
-    // The moved beats come from the sampled pins, not from what this object last drove.
+    // The moved beats come from the sampled pins, not from what this object last drove. rx_ready and rx_admit are
+    // those of the cycle that has just ended, like every other pin.
     function monsoon_link_drive step(bit rx_valid_seen, logic [31:0] rx_data_seen, bit rx_ready_seen, bit tx_valid_seen,
-                                     logic [31:0] tx_data_seen, bit tx_ready_seen, bit rx_admit_now, bit rx_ready_now,
-                                     longint cycle);
+                                     logic [31:0] tx_data_seen, bit tx_ready_seen, bit rx_admit_seen, longint cycle);
       monsoon_link_drive drive;
       bit rx_moved;
       bit tx_moved;
@@ -343,9 +343,9 @@ package monsoon_bank_pkg;
       end
 
       // Choose the next beat
-      // Start a request only when its first beat moves in this cycle, so it never waits past a fall of admit.
-      // An eager workload starts on admit alone and may hold a header presented while ready is low.
-      if (!active && !frozen) start_next(rx_admit_now && (rx_ready_now || workload.eager), cycle);
+      // Start a request only on a sample with ready high as well as admit, so its first beat is not held behind a
+      // full queue. An eager workload starts on admit alone and may hold a header presented while ready is low.
+      if (!active && !frozen) start_next(rx_admit_seen && (rx_ready_seen || workload.eager), cycle);
       rx_valid = active && !frozen && !(beat_index == pause_beat && sending.kind != TYPE_COMPLETION);
       rx_data = rx_valid ? sending.beat(beat_index) : 32'h0;
 
@@ -360,7 +360,7 @@ package monsoon_bank_pkg;
       return drive;
     endfunction
 
-    function void start_next(bit rx_admit_now, longint cycle);
+    function void start_next(bit rx_admit_seen, longint cycle);
       if (answers.size() > 0 && answers[0].ready_cycle <= cycle) begin
         monsoon_answer answer;
         answer = answers.pop_front();
@@ -371,7 +371,7 @@ package monsoon_bank_pkg;
         active = 1;
         return;
       end
-      if (!rx_admit_now) return;
+      if (!rx_admit_seen) return;
       if (requests.size() > 0) begin
         sending = requests.pop_front();
         active = 1;

@@ -181,9 +181,14 @@ module monsoon_tb;
   logic [7:0] seen_rx_valid [PORTS];
   logic [255:0] seen_rx_data [PORTS];
   logic [7:0] seen_rx_ready [PORTS];
+  logic [7:0] seen_rx_admit [PORTS];
   logic [7:0] seen_tx_valid [PORTS];
   logic [255:0] seen_tx_data [PORTS];
   logic [7:0] seen_tx_ready [PORTS];
+  longint seen_edge;
+  event links_sampled;
+  logic seen_irq;
+  event half_sampled;
 
   // Quiet pins while a reset holds the logic
   bit quiet_links;
@@ -240,9 +245,10 @@ module monsoon_tb;
   assign half_edge_done = phase_edge(edges, 2);
 
   // Sample the links on the falling edge before a clk_bank edge, step the banks on the one after it
-  // The banks drive the pins with nonblocking assignments, half a core cycle away from any clock edge. The step
-  // returns its drive values, because Verilator may reorder a separate copy out of the class objects ahead of the
-  // step that sets them.
+  // Every link output is read at that one instant, rx_ready and rx_admit included, so a bank acts on the pins of
+  // the cycle that has just ended, as a bank with registered inputs would. The banks drive the pins with
+  // nonblocking assignments, half a core cycle away from any clock edge. The step returns its drive values,
+  // because Verilator may reorder a separate copy out of the class objects ahead of the step that sets them.
   always @(negedge bench_clock) begin
     if (phase_edge(edges + 1, 4)) sample_links();
     if (phase_edge(edges, 4)) begin
@@ -254,23 +260,30 @@ module monsoon_tb;
                               links_live && seen_rx_ready[b / LINKS][b % LINKS] === 1'b1,
                               links_live && seen_tx_valid[b / LINKS][b % LINKS] === 1'b1,
                               seen_tx_data[b / LINKS][32 * (b % LINKS) +: 32], seen_tx_ready[b / LINKS][b % LINKS] === 1'b1,
-                              links_live && rx_admit[b / LINKS][b % LINKS] === 1'b1,
-                              links_live && rx_ready[b / LINKS][b % LINKS] === 1'b1, bank_cycle);
+                              links_live && seen_rx_admit[b / LINKS][b % LINKS] === 1'b1, bank_cycle);
         rx_valid[b / LINKS][b % LINKS] <= drive.rx_valid;
         rx_data[b / LINKS][32 * (b % LINKS) +: 32] <= drive.rx_data;
         tx_ready[b / LINKS][b % LINKS] <= drive.tx_ready;
       end
       ->bank_tick;
     end
-    if (check_irq && half_edge_done && edges >= irq_check_from && irq === 1'b1 && !model.irq_predicted())
-      model.fail($sformatf("irq is high at cycle %0d before the covered data was taken", edges));
+
+    // Sample irq with the AXI outputs, before each clk_half edge
+    if (half_edge_next) begin
+      seen_irq = irq;
+      if (check_irq && edges - 1 >= irq_check_from && seen_irq === 1'b1 && !model.irq_predicted())
+        model.fail($sformatf("irq is high at cycle %0d before the covered data was taken", edges - 1));
+      ->half_sampled;
+    end
   end
 
   function automatic void sample_links();
+    seen_edge = edges - 3;
     for (int p = 0; p < PORTS; p++) begin
       seen_rx_valid[p] = rx_valid[p];
       seen_rx_data[p] = rx_data[p];
       seen_rx_ready[p] = rx_ready[p];
+      seen_rx_admit[p] = rx_admit[p];
       seen_tx_valid[p] = tx_valid[p];
       seen_tx_data[p] = tx_data[p];
       seen_tx_ready[p] = tx_ready[p];
@@ -281,6 +294,7 @@ module monsoon_tb;
     if ((quiet_axi && edges >= quiet_from) && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
       model.fail($sformatf("AXI ready and valid pins %b while the slave is in reset",
                            {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
+    ->links_sampled;
   endfunction
 
   // Waits
@@ -290,6 +304,15 @@ module monsoon_tb;
 
   task automatic wait_core_cycles(int count);
     repeat (count) @(negedge bench_clock);
+  endtask
+
+  // Wait for the next sample of the link or irq pins
+  task automatic wait_links_sampled();
+    @(links_sampled);
+  endtask
+
+  task automatic wait_irq_sampled();
+    @(half_sampled);
   endtask
 
   function automatic bit banks_idle();
@@ -397,20 +420,21 @@ module monsoon_tb;
 
   // Watch every link leave reset
   // A link's ingress space is empty after the whole reset and after a bank reset on an idle network, so in the
-  // first clk_bank cycle that shows rx_ready again rx_admit must be high too, and a request can start there.
+  // first clk_bank cycle that shows rx_ready again rx_admit must be high too. The banks see that sample at the
+  // next clk_bank edge, so a request can start in the cycle after it.
   task automatic check_links_open(string reset_name, output longint opened);
     bit open[BANKS];
     int count;
     count = 0;
     opened = -1;
     for (int waited = 0; waited < 200 && count < BANKS; waited++) begin
-      @(bank_tick);
+      wait_links_sampled();
       for (int b = 0; b < BANKS; b++) begin
-        if (!open[b] && rx_ready[b / LINKS][b % LINKS] === 1'b1) begin
+        if (!open[b] && seen_rx_ready[b / LINKS][b % LINKS] === 1'b1) begin
           open[b] = 1;
           count++;
-          if (opened < 0) opened = bank_cycle;
-          if (rx_admit[b / LINKS][b % LINKS] !== 1'b1)
+          if (opened < 0) opened = (seen_edge - origin) / 4;
+          if (seen_rx_admit[b / LINKS][b % LINKS] !== 1'b1)
             model.fail($sformatf("bank %0d: rx_ready high and rx_admit low in its first clk_bank cycle after the %s", b,
                                  reset_name));
         end
@@ -421,7 +445,7 @@ module monsoon_tb;
     $display("%s: every link takes beats from clk_bank cycle %0d", reset_name, opened);
   endtask
 
-  // Queue one header-only WRITE on each link index, to start in the first cycle that a link admits
+  // Queue one header-only WRITE on each link index, to start as soon as its bank has seen the link admit
   task automatic queue_first_requests(ref monsoon_packet first[LINKS], input int destination_offset);
     for (int k = 0; k < LINKS; k++) begin
       int source;
@@ -431,19 +455,20 @@ module monsoon_tb;
     end
   endtask
 
-  // A request offered in the first open cycle moves on the next clk_bank edge
+  // A request offered in the cycle after the first open one moves on the next clk_bank edge
+  // The bank samples the open link at the edge that ends the first open cycle, so it offers the request in the next.
   task automatic check_first_requests(monsoon_packet first[LINKS], longint opened, string reset_name);
     int late;
     late = 0;
     for (int k = 0; k < LINKS; k++) begin
-      if (first[k].first_beat_cycle != opened + 1) begin
+      if (first[k].first_beat_cycle != opened + 2) begin
         late++;
-        model.fail($sformatf("bank %0d: a request offered in the first open cycle after the %s moved at clk_bank cycle %0d, not %0d",
-                             k * LINKS + k, reset_name, first[k].first_beat_cycle, opened + 1));
+        model.fail($sformatf("bank %0d: a request offered as soon as the link opened after the %s moved at clk_bank cycle %0d, not %0d",
+                             k * LINKS + k, reset_name, first[k].first_beat_cycle, opened + 2));
       end
     end
-    $display("%s: %0d of %0d requests offered in the first open cycle moved at clk_bank cycle %0d", reset_name, LINKS - late,
-             LINKS, opened + 1);
+    $display("%s: %0d of %0d requests offered as soon as the links opened moved at clk_bank cycle %0d", reset_name, LINKS - late,
+             LINKS, opened + 2);
   endtask
 
   // Assert the bank reset one core cycle after a bank step, so that no beat moves half-way through the abort
@@ -513,7 +538,8 @@ module monsoon_tb;
     $display("whole reset released at cycle %0d", edges);
 
     // Wait for the link pins to show their reset values, which they can only do once the dividers run again
-    for (int waited = 0; waited < 200 && !links_in_reset(); waited++) wait_bank_cycles(1);
+    wait_links_sampled();
+    for (int waited = 0; waited < 200 && !links_in_reset(); waited++) wait_links_sampled();
     if (!links_in_reset()) model.fail("the link pins never show their reset values after the whole reset");
     $display("links at their reset values from clk_bank cycle %0d", bank_cycle);
     foreach (banks[b]) begin
@@ -526,7 +552,7 @@ module monsoon_tb;
   endtask
 
   function automatic bit links_in_reset();
-    foreach (rx_ready[p]) if (rx_ready[p] !== 8'h00 || rx_admit[p] !== 8'h00 || tx_valid[p] !== 8'h00) return 0;
+    foreach (seen_rx_ready[p]) if (seen_rx_ready[p] !== 8'h00 || seen_rx_admit[p] !== 8'h00 || seen_tx_valid[p] !== 8'h00) return 0;
     return 1;
   endfunction
 
@@ -955,10 +981,10 @@ module monsoon_tb;
 
     // Watch link 7's ready while it has a packet under way
     for (int waited = 0; waited < 300 && !banks[sender].idle(); waited++) begin
-      @(bank_tick);
+      wait_links_sampled();
       if (banks[sender].active) begin
         active_cycles++;
-        if (rx_ready[port][7] !== 1'b1) low_cycles++;
+        if (seen_rx_ready[port][7] !== 1'b1) low_cycles++;
       end
     end
     $display("starvation: link 7 of port %0d saw rx_ready low in %0d of %0d clk_bank cycles with a packet under way", port,
@@ -1667,7 +1693,7 @@ module monsoon_tb;
   endfunction
 
   function automatic bit port_in_reset(int port);
-    return rx_ready[port] === 8'h00 && rx_admit[port] === 8'h00 && tx_valid[port] === 8'h00;
+    return seen_rx_ready[port] === 8'h00 && seen_rx_admit[port] === 8'h00 && seen_tx_valid[port] === 8'h00;
   endfunction
 
   // Pull rst_bank_n low for two core cycles from the middle of one phase, and time the reset at every port
@@ -1722,41 +1748,42 @@ module monsoon_tb;
       end
       begin
         // Judge every clk_bank edge from the one before the reset to the release
-        while (edges < open_edge) begin
-          @(bank_tick);
+        // The pins of each clk_bank cycle are judged where the banks sample them, before the next edge.
+        while (seen_edge < open_edge) begin
+          wait_links_sampled();
           for (int p = 0; p < PORTS; p++) begin
             string pins;
             bit wrong;
-            pins = $sformatf("rx_ready %b, rx_admit %b, tx_valid %b", rx_ready[p], rx_admit[p], tx_valid[p]);
+            pins = $sformatf("rx_ready %b, rx_admit %b, tx_valid %b", seen_rx_ready[p], seen_rx_admit[p], seen_tx_valid[p]);
             wrong = 0;
-            if (edges == quiet_edge - 4 && (traffic ? port_in_reset(p) : rx_ready[p] !== 8'hFF || rx_admit[p] !== 8'hFF)) begin
+            if (seen_edge == quiet_edge - 4 && (traffic ? port_in_reset(p) : seen_rx_ready[p] !== 8'hFF || seen_rx_admit[p] !== 8'hFF)) begin
               wrong = 1;
               model.fail($sformatf("pulse from phase %0d: port %0d shows %s on edge %0d, before the reset is due on edge %0d",
-                                   phase, p, pins, edges - origin, quiet_edge - origin));
+                                   phase, p, pins, seen_edge - origin, quiet_edge - origin));
             end
-            if (edges >= quiet_edge && edges < open_edge && !port_in_reset(p)) begin
+            if (seen_edge >= quiet_edge && seen_edge < open_edge && !port_in_reset(p)) begin
               wrong = 1;
               model.fail($sformatf("pulse from phase %0d: port %0d shows %s on edge %0d, expected all low on edges %0d to %0d",
-                                   phase, p, pins, edges - origin, quiet_edge - origin, open_edge - 4 - origin));
+                                   phase, p, pins, seen_edge - origin, quiet_edge - origin, open_edge - 4 - origin));
             end
-            if (edges == open_edge && rx_ready[p] !== 8'hFF) begin
+            if (seen_edge == open_edge && seen_rx_ready[p] !== 8'hFF) begin
               wrong = 1;
               model.fail($sformatf("pulse from phase %0d: port %0d shows rx_ready %b on edge %0d, expected high on every link",
-                                   phase, p, rx_ready[p], edges - origin));
+                                   phase, p, seen_rx_ready[p], seen_edge - origin));
             end
-            if (edges == open_edge && rx_admit[p] !== 8'hFF) begin
-              late_admit += $countones(~rx_admit[p]);
+            if (seen_edge == open_edge && seen_rx_admit[p] !== 8'hFF) begin
+              late_admit += $countones(~seen_rx_admit[p]);
               if (!traffic || cut_all) begin
                 wrong = 1;
                 model.fail($sformatf("pulse from phase %0d: port %0d shows rx_admit %b on edge %0d, expected high on every link",
-                                     phase, p, rx_admit[p], edges - origin));
+                                     phase, p, seen_rx_admit[p], seen_edge - origin));
               end
             end
             if (wrong && !off_time[p]) begin
               off_time[p] = 1;
               bad_ports++;
             end
-            if (edges == quiet_edge) begin
+            if (seen_edge == quiet_edge) begin
               for (int k = 0; k < LINKS; k++) begin
                 banks[p * LINKS + k].drop_partial_receive();
                 banks[p * LINKS + k].frozen = 0;
@@ -1835,7 +1862,8 @@ module monsoon_tb;
     for (int i = 0; i < 3; i++) banks[4].requests.push_back(banks[4].make_request(TYPE_WRITE, LINKS + 4, 0, 0, 0, 32'h540 + i));
     wait_bank_cycles(60);
     if (banks[4].requests.size() != 0) model.fail("bank 4 could not send three one-word requests after the bank reset");
-    if (rx_admit[0][4] !== 1'b1) model.fail("link 4 of port 0 holds three one-word requests and no longer admits a five-word one");
+    wait_links_sampled();
+    if (seen_rx_admit[0][4] !== 1'b1) model.fail("link 4 of port 0 holds three one-word requests and no longer admits a five-word one");
     banks[stalled].stall = 0;
     drain(2000);
   endtask
@@ -1964,11 +1992,13 @@ module monsoon_tb;
     quiet_from = edges + 16;
     quiet_axi = 1;
     waited = 0;
-    while (irq !== 1'b1 && waited < 1000) begin
+    wait_irq_sampled();
+    while (seen_irq !== 1'b1 && waited < 1000) begin
       wait_bank_cycles(1);
       waited++;
+      wait_irq_sampled();
     end
-    if (irq !== 1'b1) model.fail("irq did not rise for a completed barrier while the AXI reset was held");
+    if (seen_irq !== 1'b1) model.fail("irq did not rise for a completed barrier while the AXI reset was held");
     $display("reset: irq rose %0d clk_bank cycles into the AXI reset", waited);
     wait_core_cycles(40);
     quiet_axi = 0;
@@ -1978,7 +2008,8 @@ module monsoon_tb;
     // Offer a write in the first clk_half cycle after the pin rose
     host.write(REG_IRQ_STATUS, 32'h0000_0040);
     wait_core_cycles(8);
-    if (irq !== 1'b0) model.fail("irq stays high after a write in the first cycle after the AXI reset cleared IRQ_STATUS");
+    wait_irq_sampled();
+    if (seen_irq !== 1'b0) model.fail("irq stays high after a write in the first cycle after the AXI reset cleared IRQ_STATUS");
     host.expect_read(REG_IRQ_ENABLE, 32'h0000_0040, 32'hFFFF_FFFF, "IRQ_ENABLE");
     host.expect_read(REG_COMMANDS, 32'd2, 32'hFFFF_FFFF, "COMMANDS");
     host.expect_read(REG_LOG_HEAD, 32'h0000_0101, 32'hFFFF_FFFF, "LOG_HEAD");
@@ -2214,7 +2245,8 @@ module monsoon_tb;
     write_link_descriptors(100);
     $display("mailbox: %0d commands delivered, %0d barriers complete", model.commands_delivered, model.log_entries);
     host.expect_read(REG_IRQ_STATUS, 32'h0000_000F, 32'h0000_FFFF, "IRQ_STATUS");
-    if (irq !== 1'b1) model.fail("irq is low with enabled barrier groups complete");
+    wait_irq_sampled();
+    if (seen_irq !== 1'b1) model.fail("irq is low with enabled barrier groups complete");
     host.expect_read(REG_LOG_HEAD, 32'h0000_0404, 32'hFFFF_FFFF, "LOG_HEAD");
     check_log(0, 4);
     for (int g = 0; g < 4; g++) host.expect_read(REG_BARRIER_COUNT + 16'(4 * g), 32'h0, 32'h3FF, "BARRIER_COUNT");
@@ -2233,7 +2265,8 @@ module monsoon_tb;
     irq_check_from = edges;
     check_irq = 1;
     host.expect_read(REG_IRQ_STATUS, 32'h0, 32'h0000_FFFF, "IRQ_STATUS");
-    if (irq !== 1'b0) model.fail("irq stays high after IRQ_STATUS was cleared");
+    wait_irq_sampled();
+    if (seen_irq !== 1'b0) model.fail("irq stays high after IRQ_STATUS was cleared");
 
     // Second range on group 5
     run_commands(300, 4, 1, 5);
@@ -2305,7 +2338,8 @@ module monsoon_tb;
       wait_bank_cycles(1);
       waited++;
       held = 0;
-      for (int k = 0; k < LINKS; k++) if (banks[3 * LINKS + k].last_held && tx_valid[3][k] === 1'b1) held++;
+      wait_links_sampled();
+      for (int k = 0; k < LINKS; k++) if (banks[3 * LINKS + k].last_held && seen_tx_valid[3][k] === 1'b1) held++;
     end
     if (held < LINKS) model.fail($sformatf("only %0d of %0d banks of port 3 were offered the last beat of their final packet",
                                            held, LINKS));
@@ -2397,7 +2431,8 @@ module monsoon_tb;
       wait_bank_cycles(4);
     end
     @(bank_tick);
-    start_level = irq;
+    wait_irq_sampled();
+    start_level = seen_irq;
     changed = -1;
     dipped = 0;
     fork
@@ -2416,13 +2451,14 @@ module monsoon_tb;
         last = start_level;
         for (int i = 0; i < 120; i++) begin
           @(host.tick);
-          if (irq !== last) changed = i;
-          if (irq !== 1'b1) dipped = 1;
-          last = irq;
+          wait_irq_sampled();
+          if (seen_irq !== last) changed = i;
+          if (seen_irq !== 1'b1) dipped = 1;
+          last = seen_irq;
         end
       end
     join
-    high_at_end = irq === 1'b1;
+    high_at_end = seen_irq === 1'b1;
     drain(400);
   endtask
 
