@@ -426,19 +426,14 @@ period. It prints each window with its instant and fails when an instant
 falls outside. The reset pins have no hold budget and enter two-register
 synchronizers, so they have no window.
 
-Note that three of the bench's reads fall outside this model, because
-they come on the falling edge just after a clock edge and not before the
-next one. The ``irq`` check reads ``irq`` after a ``clk_half`` edge, the
-bank step reads ``rx_admit`` after a ``clk_bank`` edge, and the check of the
-links leaving reset reads ``rx_ready`` there. All three pins come from
-registers on that clock, so these reads take the value launched at that
-edge, and only where it arrives within 0.5 ns plus the drive. This is
-why the drive is taken late. At the slow corner the routed ``rx_ready``
-outputs arrive from about 0.80 to 0.84 ns after the ``clk_core`` pin edge
-(flat timing, late derate included), so a drive below about 0.35 ns makes
-the bank reset checks of ``test=reset_bank`` fail on ports that are merely
-read too early. The timed runs check these reads as they are, but no window
-proves them.
+The bench reads ``rx_ready``, ``rx_admit`` and ``irq`` at the same instant
+as the other outputs of their clock, before the next edge, so every read
+falls in its window. A bank acts on ``rx_ready`` and ``rx_admit`` of the
+cycle that has just ended, as a bank with registered inputs must under
+these budgets, and a request offered as soon as a link opens moves two
+``clk_bank`` edges after the first open cycle. The drive rule above was
+chosen when these three pins were read just after their clock's edge, and
+the timed runs have not been repeated with the present bench.
 
 Crossings
 ~~~~~~~~~
