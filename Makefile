@@ -12,6 +12,17 @@ export FLOW_HOME
 PORT_DIR := $(BUILD_DIR)/monsoon_port
 NOC_DIR := $(BUILD_DIR)/monsoon_noc
 
+# Partition stage whose abstract and slow view the top reads
+# The release flow reads the routed partition's views. NOC_BLOCK_STAGE=place reads those that the
+# partition's placement writes, so that the top can be floorplanned and placed before the
+# partition is routed. The top then stops after placement, because its clock tree and routing
+# must stand on the routed partition.
+NOC_BLOCK_STAGE ?= views
+ifeq ($(filter views place,$(NOC_BLOCK_STAGE)),)
+$(error NOC_BLOCK_STAGE is views or place, not '$(NOC_BLOCK_STAGE)')
+endif
+NOC_BLOCK_DIR := $(PORT_DIR)/$(NOC_BLOCK_STAGE)
+
 # Prove the last netlist of the partition's flow
 PORT_EQUIV_NETLIST := $(PORT_DIR)/place/monsoon_port.v
 
@@ -33,7 +44,7 @@ $(MACRO_LEF_DIR)/%.lef: $(PLATFORM_LEF)/%.lef flow/common/macro_lef.py
 
 # Abstracts that each level reads
 PORT_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS)))
-NOC_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) $(PORT_DIR)/views/monsoon_port.lef
+NOC_LEFS := $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) $(NOC_BLOCK_DIR)/monsoon_port.lef
 
 # Streams of the kit's cells
 # The memories have no stream in the kit and stay as their abstracts.
@@ -246,8 +257,8 @@ $(PORT_VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Top floorplan, on the routed partition's views
-NOC_BLOCK_VIEWS := $(PORT_DIR)/views/monsoon_port.lef $(PORT_DIR)/views/monsoon_port_slow.lib
+# Top floorplan, on the partition's abstract and slow view
+NOC_BLOCK_VIEWS := $(NOC_BLOCK_DIR)/monsoon_port.lef $(NOC_BLOCK_DIR)/monsoon_port_slow.lib
 NOC_FLOORPLAN_INPUTS := $(NOC_SYNTH_NETLIST) $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
     $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(NOC_MACROS))) \
     $(COMMON_SCRIPTS) flow/common/scan_swap.tcl flow/top/floorplan.tcl flow/top/pdn.tcl
@@ -273,6 +284,12 @@ $(NOC_DIR)/place/monsoon_noc.odb $(NOC_DIR)/place/monsoon_noc.def $(NOC_DIR)/pla
     $(NOC_DIR)/place/inputs.sha256
 	$(call run_stage,top/place.tcl,$(NOC_DIR),place,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/floorplan)
 
+# Stop a top stage after placement unless the partition is routed
+define routed_partition
+	@if [ "$(NOC_BLOCK_STAGE)" != views ]; then \
+	    echo "stage $(1) of monsoon_noc needs the routed partition's views, not NOC_BLOCK_STAGE=$(NOC_BLOCK_STAGE)"; exit 1; fi
+endef
+
 # Top clock tree
 NOC_CTS_INPUTS := $(NOC_DIR)/place/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/scan_stitch.tcl flow/top/cts.tcl
@@ -281,6 +298,7 @@ $(NOC_DIR)/cts/inputs.sha256: $(NOC_CTS_INPUTS) FORCE
 	$(call stamp,$(NOC_CTS_INPUTS))
 
 $(addprefix $(NOC_DIR)/cts/monsoon_noc,.odb .def .v) &: $(NOC_DIR)/cts/inputs.sha256
+	$(call routed_partition,cts)
 	$(call run_stage,top/cts.tcl,$(NOC_DIR),cts,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/place)
 
 # Top routing
@@ -313,6 +331,7 @@ $(NOC_PATCH_DIR)/inputs.sha256: $(NOC_PATCH_INPUTS) FORCE
 	$(call stamp,$(NOC_PATCH_INPUTS))
 
 $(addprefix $(NOC_PATCH_DIR)/monsoon_noc,.odb .def .v) &: $(NOC_PATCH_DIR)/inputs.sha256
+	$(call routed_partition,patch)
 	$(call run_stage,common/patch.tcl,$(NOC_DIR),patch,$(NOC_BLOCK_VARIABLES) DESIGN=monsoon_noc \
 	    BASE_LAYOUT=$(BASE_NOC).odb BASE_SPEF=$(BASE_NOC).spef PATCH_EDITS=$(NOC_PATCH_DIR)/edits.tcl)
 
