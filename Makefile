@@ -67,6 +67,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
+    placed-slack-port placed-slack-noc placed-slack-bad \
     bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
@@ -410,6 +411,29 @@ check-floorplan-noc: $(NOC_DIR)/place/monsoon_noc.def
 
 check-floorplan: check-floorplan-port check-floorplan-noc
 
+# Worst setup slack by clock at placement, from the stage's own reports
+placed-slack-port: $(PORT_DIR)/place/monsoon_port.def
+	python3 tests/placed_slack.py $(PORT_DIR)/place --sdc constraints/monsoon_port.func.sdc
+
+placed-slack-noc: $(NOC_DIR)/place/monsoon_noc.def
+	python3 tests/placed_slack.py $(NOC_DIR)/place --sdc constraints/monsoon_noc.func.sdc
+
+# Show that the reader fails on a cut endpoint line and on a missing report
+PLACED_SLACK_BAD := $(BUILD_DIR)/checks/placed_slack
+placed-slack-bad: $(PORT_DIR)/place/monsoon_port.def
+	@mkdir -p $(PLACED_SLACK_BAD)/cut $(PLACED_SLACK_BAD)/missing
+	@cp $(PORT_DIR)/place/worst_path.rpt $(PLACED_SLACK_BAD)/cut/
+	@sed -E '0,/ \((MET|VIOLATED)\)$$/s///' $(PORT_DIR)/place/worst_endpoints.rpt > $(PLACED_SLACK_BAD)/cut/worst_endpoints.rpt
+	@cp $(PORT_DIR)/place/worst_endpoints.rpt $(PLACED_SLACK_BAD)/missing/
+	@for case in cut missing; do \
+	    if python3 tests/placed_slack.py $(PLACED_SLACK_BAD)/$$case --sdc constraints/monsoon_port.func.sdc \
+	        > $(PLACED_SLACK_BAD)/$$case.log; [ $$? -ne 2 ]; then \
+	        cat $(PLACED_SLACK_BAD)/$$case.log; echo "placed-slack-bad: the $$case report was not refused"; exit 1; fi; \
+	    tail -1 $(PLACED_SLACK_BAD)/$$case.log; \
+	done
+	@grep -q 'unparsed line' $(PLACED_SLACK_BAD)/cut.log && grep -q 'worst_path.rpt: no such report' $(PLACED_SLACK_BAD)/missing.log
+	@echo "placed-slack-bad: both broken reports refused, as they must be"
+
 # Show that the check fails on a partition whose ingress buffer faces away from the logic
 check-floorplan-bad: $(PORT_DIR)/place/monsoon_port.def
 	@mkdir -p $(PORT_DIR)/check
@@ -445,7 +469,7 @@ early: early-port early-noc
 test:
 	$(MAKE) --no-print-directory -j 2 function test-layout
 
-test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad
+test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad placed-slack-bad
 
 # Full sign-off
 # Every level is rebuilt to its stream, the partition first, and every part runs. The target
