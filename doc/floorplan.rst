@@ -83,6 +83,56 @@ wall and still on 41 with the pins split 99 and 96 between the walls. With
 3.24 um it comes out 3.77 um wide before the partitions move onto the
 tracks, and the floorplan step fails when it is under 2.7 um.
 
+Sizing the partition again
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a new netlist no longer fits the released outline, you can size the
+partition from its own cell area, as CI does, by giving make an empty
+``PORT_RELEASED_DEF``:
+
+.. code-block:: text
+
+   make place-port PORT_RELEASED_DEF=
+   make place-noc PORT_RELEASED_DEF= NOC_BLOCK_STAGE=place
+
+The floorplan step then solves the two equations above at 54% and places
+the pins by the rules of the next section instead of copying them. The top
+takes its die from the new abstract, with the same 12 um channels, core
+margin and notch at 0.30 W x 0.35 H, so nothing else needs to be set. The
+top's routed layout, however, is a patch on the release 1.0 layout and
+cannot take a new outline, so the top must then be laid out afresh.
+
+On the netlist of release 1.3 the two outlines compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released outline
+     - Sized from the netlist
+   * - Partition die
+     - 101.520 x 150.120 um
+     - 99.360 x 146.880 um
+   * - Partition core
+     - 14,701.3 um2
+     - 14,066.8 um2
+   * - Utilization at placement, stage report and area count
+     - 51.2% and 52.6%
+     - 53.6% and 55.1%
+   * - Top die, W x H
+     - 628.560 x 314.280 um
+     - 615.600 x 307.800 um
+   * - Notch
+     - 188.784 x 110.160 um
+     - 184.464 x 108.000 um
+   * - Die area, notch included
+     - 197,544 um2
+     - 189,482 um2
+
+The area count (``tests/area_count.py``) divides by the core less the
+macros with their 2 um keep-outs, which is why it reads higher than the
+stage report.
+
 Pins
 ~~~~
 
@@ -553,9 +603,21 @@ every arc.
      - constraints by mode
 
 The top's floorplan and every later top stage read the partition's abstract
-and timing views from this folder, so the top is always built on the routed
+and timing views from this folder, so the top is built on the routed
 partition. The top's stream and constraints by mode are in
 ``build/monsoon_noc/final/`` and ``build/monsoon_noc/views/``.
+
+To floorplan and place the top before the partition is routed, set
+``NOC_BLOCK_STAGE=place``. The top then reads the abstract and slow timing
+view that the partition's placement writes to ``build/monsoon_port/place/``,
+and its clock tree and patch refuse to run. The placed abstract has the same
+outline, pins and obstructions as the routed one. Its timing view, however,
+carries the partition's ideal clock latency (595 ps on ``clk_core``) in
+every arc, where the routed view carries the partition's own tree, about
+300 ps. At the top's placement, whose clocks are also ideal at 595 ps, the
+placed view thus times a path between a partition and the top as if both
+ends were clocked at the same latency, while the routed view clocks the
+partition about 300 ps early.
 
 Results after routing
 ---------------------
@@ -662,6 +724,15 @@ Running the flow
      - synthesis, floorplan and placement of the partition
    * - ``make place``
      - the same for both levels, the top on the routed partition's views
+   * - ``make place-noc NOC_BLOCK_STAGE=place``
+     - the top's floorplan and placement on the placed partition, without
+       routing the partition
+   * - ``make placed-slack-port``, ``placed-slack-noc``
+     - the worst setup slack of each clock group at placement, from the
+       stage's reports, against 5% of the clock's period
+   * - ``make placed-slack-bad``
+     - the same reader on a cut and on a missing report, which it must
+       refuse
    * - ``make pictures``
      - a PNG of each placed and routed level, beside its DEF, and a small
        one of the routed top (``monsoon_noc_small.png``, about 600 pixels
