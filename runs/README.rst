@@ -377,6 +377,24 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - 10 runs pass, SS and FF, 3,450 s
+   * - R27 ``r27-trial-placement.rst``
+     - partition
+     - placement, released outline
+     - -102.5
+     - -104.2
+     - ideal clocks
+     - 0
+     -
+     - 51.2%
+   * - R27
+     - top
+     - placement, on the placed partition
+     - +2.5
+     - 0
+     - ideal clocks
+     - 4 tracks
+     -
+     - 4.2% of the free core
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -436,6 +454,11 @@ checkout, whose figures ``signoff.csv`` now holds: the layouts are those of
 R21 byte for byte but for the GDS record dates, the partition signs off,
 the top stays open on the pending rows, and the timed runs of the die pass
 at both corners.
+
+R27 (``r27-trial-placement.rst``) placed both levels on the RTL of release
+1.3, the top on the placed partition's abstract, as a trial of the flow for
+the next RTL. The partition misses 5% of the ``clk_core`` period at
+placement on one loop of the route unit, and the top meets.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R26.
