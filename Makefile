@@ -67,7 +67,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
-    placed-slack-port placed-slack-noc placed-slack-bad \
+    placed-slack-port placed-slack-noc placed-slack-bad routed-partition \
     bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
@@ -285,21 +285,22 @@ $(NOC_DIR)/place/monsoon_noc.odb $(NOC_DIR)/place/monsoon_noc.def $(NOC_DIR)/pla
     $(NOC_DIR)/place/inputs.sha256
 	$(call run_stage,top/place.tcl,$(NOC_DIR),place,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/floorplan)
 
-# Stop a top stage after placement unless the partition is routed
-define routed_partition
-	@if [ "$(NOC_BLOCK_STAGE)" != views ]; then \
-	    echo "stage $(1) of monsoon_noc needs the routed partition's views, not NOC_BLOCK_STAGE=$(NOC_BLOCK_STAGE)"; exit 1; fi
-endef
+# Stop the top after placement unless the partition is routed
+# The clock tree and the patch list this first among their inputs, so that make stops before it
+# builds the release 1.0 layouts that the patch starts from.
+NOC_ROUTED_GUARD := $(if $(filter place,$(NOC_BLOCK_STAGE)),routed-partition)
+routed-partition:
+	@echo "the top's clock tree and patch need the routed partition's views, not NOC_BLOCK_STAGE=$(NOC_BLOCK_STAGE)"
+	@exit 1
 
 # Top clock tree
 NOC_CTS_INPUTS := $(NOC_DIR)/place/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/scan_stitch.tcl flow/top/cts.tcl
 
-$(NOC_DIR)/cts/inputs.sha256: $(NOC_CTS_INPUTS) FORCE
+$(NOC_DIR)/cts/inputs.sha256: $(NOC_ROUTED_GUARD) $(NOC_CTS_INPUTS) FORCE
 	$(call stamp,$(NOC_CTS_INPUTS))
 
 $(addprefix $(NOC_DIR)/cts/monsoon_noc,.odb .def .v) &: $(NOC_DIR)/cts/inputs.sha256
-	$(call routed_partition,cts)
 	$(call run_stage,top/cts.tcl,$(NOC_DIR),cts,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/place)
 
 # Top routing
@@ -328,11 +329,10 @@ NOC_PATCH_INPUTS := $(NOC_PATCH_DIR)/edits.tcl $(BASE_NOC).def $(BASE_NOC).spef 
     constraints/monsoon_noc.func.sdc $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl \
     flow/common/patch.tcl
 
-$(NOC_PATCH_DIR)/inputs.sha256: $(NOC_PATCH_INPUTS) FORCE
+$(NOC_PATCH_DIR)/inputs.sha256: $(NOC_ROUTED_GUARD) $(NOC_PATCH_INPUTS) FORCE
 	$(call stamp,$(NOC_PATCH_INPUTS))
 
 $(addprefix $(NOC_PATCH_DIR)/monsoon_noc,.odb .def .v) &: $(NOC_PATCH_DIR)/inputs.sha256
-	$(call routed_partition,patch)
 	$(call run_stage,common/patch.tcl,$(NOC_DIR),patch,$(NOC_BLOCK_VARIABLES) DESIGN=monsoon_noc \
 	    BASE_LAYOUT=$(BASE_NOC).odb BASE_SPEF=$(BASE_NOC).spef PATCH_EDITS=$(NOC_PATCH_DIR)/edits.tcl)
 
