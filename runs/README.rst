@@ -377,7 +377,7 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - 10 runs pass, SS and FF, 3,450 s
-   * - R27 ``r27-trial-placement.rst``
+   * - R28 ``r28-trial-placement.rst``
      - partition
      - placement, released outline
      - -102.5
@@ -386,7 +386,7 @@ hold, from the flow's own timing unless the record says otherwise.
      - 0
      -
      - 51.2%
-   * - R27
+   * - R28
      - top
      - placement, on the placed partition
      - +2.5
@@ -455,7 +455,7 @@ R21 byte for byte but for the GDS record dates, the partition signs off,
 the top stays open on the pending rows, and the timed runs of the die pass
 at both corners.
 
-R27 (``r27-trial-placement.rst``) placed both levels on the RTL of release
+R28 (``r28-trial-placement.rst``) placed both levels on the RTL of release
 1.3, the top on the placed partition's abstract, as a trial of the flow for
 the next RTL. The partition misses 5% of the ``clk_core`` period at
 placement on one loop of the route unit, and the top meets.

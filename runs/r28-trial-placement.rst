@@ -1,4 +1,4 @@
-R27: trial placement of both levels on the placed partition
+R28: trial placement of both levels on the placed partition
 ===========================================================
 
 Both levels were synthesized and placed on the RTL of release 1.3, with
