@@ -10,7 +10,6 @@
     "rtl/cells/monsoon_sync.v",
     "rtl/port/monsoon_port.v",
     "rtl/port/monsoon_port_clocks.v",
-    "rtl/port/monsoon_port_dest_queue.v",
     "rtl/port/monsoon_port_egress.v",
     "rtl/port/monsoon_port_gearbox.v",
     "rtl/port/monsoon_port_ingress.v",

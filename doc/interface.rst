@@ -224,9 +224,8 @@ the edge that first samples it high again to the clk_bank edge on which
 
 The link pins therefore go low 5 to 8 cycles after the pin is sampled low,
 and ``rx_ready`` rises 8 to 11 cycles after it is sampled high. ``rx_admit``
-rises on the same edge as ``rx_ready`` on every link while at least nine
-ingress slots are free, and otherwise as the admit rule serves the links
-(see Bank links).
+rises on the same edge as ``rx_ready`` on a link whose request region holds
+no more whole packets than the admit rule allows (see Bank links).
 
 Bank reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,9 +292,9 @@ on clk_bank.
      - out
      - 8
      - 0
-     - a request packet of up to five words can be started. It is high
-       while the port holds an ingress slot set aside for the link's next
-       request (see Admit rule below).
+     - a whole request packet of five words can be taken. It is high while
+       the link has at most six of its eleven request words and at most
+       three request packets in use.
    * - ``bank<p>_tx_valid[7:0]``
      - out
      - 8
@@ -320,27 +319,11 @@ without gaps in its framing (idle cycles between beats are allowed, and the
 network inserts them on a tx link).
 
 An rx link holds ``rx_ready`` low while its two-word assembly queue is full.
-A COMPLETION waits in that queue while the link's previous completion is
-still in the ingress buffer, or while the port has no free slot beyond those
-it owes to links, so ``rx_ready`` falls once the queue is full. A request
-header that finds no slot set aside, which happens only when the bank
-started it without admit, is taken, and ``rx_ready`` then stays low until the
-port has given the link a slot.
-
-Admit rule. Once in each clk_bank cycle, in the ``clk_core`` cycle of phase
-2, the port sets an ingress slot aside for each link that asks, and
-``rx_admit`` shows the result from the next clk_bank edge. A link asks when
-it holds no set-aside slot, is between packets or has only the last beat of
-its packet still to move, and holds fewer than six request slots, counting
-the set-aside one and headers not yet written. The port has 25 slots. With
-``F`` slots free and ``O`` owed to links (set aside, or a request header
-taken and not yet written), it serves every asking link while ``F - O - 1``
-is at least their number, and otherwise one of them, in round-robin order,
-while ``F - O - 1`` is at least one. A set-aside slot is kept until the
-link's next request header moves. ``rx_admit`` is therefore low from the
-clk_bank edge after a request's first beat moves until the edge on which
-its last beat moves, unless the link already holds a slot for the next
-one.
+A COMPLETION started while the link's previous completion is still in the
+ingress buffer waits in that queue, so ``rx_ready`` falls once the queue is
+full. A request header that finds too little room, which happens only when
+the bank started it without admit, is taken whole, and ``rx_ready`` then
+stays low until the request region has room for the whole packet.
 
 The ingress buffer of a port writes one word a core cycle, taken in turn
 from the eight rx links. While a link's word waits, every other link of the
@@ -472,9 +455,9 @@ flits that reach the top.
 
 Heads waiting for credit to one destination are served in age order: a head
 that has waited longer is sent before a younger one, even when the younger
-one is shorter. No two heads of a port start waiting in the same
-``clk_core`` cycle. A READ waiting for a free tag holds back younger heads
-to the same destination in the same way. Completions, and
+one is shorter. Heads that start waiting in the same ``clk_core`` cycle are
+ordered by link, lower first. A READ waiting for a free tag holds back
+younger heads to the same destination in the same way. Completions, and
 traffic between banks of one port, use the same crossbar path. A port's
 credit to itself is returned inside the port.
 
@@ -482,9 +465,9 @@ A request head starts waiting in the ``clk_core`` cycle that begins 2 cycles
 after the clk_bank edge on which its last beat moves. The ingress buffer
 writes one word a core cycle from the port's eight links, so every word of
 another link written ahead of the head's last word starts it one cycle
-later. Requests of one link to different destinations wait independently,
-so a request does not wait for an older request of its link to be
-granted.
+later. A head queued behind a request of its own link starts waiting 2
+cycles after the cycle in which ``xbar_gnt_valid`` grants that request at
+the port.
 
 Ring
 ----

@@ -33,9 +33,8 @@ Units
      - clk_bank and clk_core
    * - partition
      - ``u_ingress``
-     - ingress buffer, 128 x 64 two-port memory, a pool of 25 packet
-       slots shared by the eight links, and a queue of whole requests
-       for each destination port
+     - ingress buffer, 128 x 64 two-port memory, a request and a
+       completion queue for each link
      - clk_core
    * - partition
      - ``u_egress``
@@ -44,8 +43,8 @@ Units
      - clk_core
    * - partition
      - ``u_route``
-     - route and tag unit: credit counters, offers from the heads of the
-       destination queues, completion tag table, command register
+     - route and tag unit: credit counters, age order, offers, completion
+       tag table, command register
      - clk_core
    * - partition
      - ``u_ring``
@@ -57,8 +56,8 @@ Units
      - clk_core
    * - top
      - ``u_alloc``
-     - separable round-robin allocator in two passes, with four offers
-       queued for each source and destination pair
+     - separable round-robin allocator with four offers queued for each
+       source and destination pair
      - clk_core
    * - top
      - ``u_xbar``
@@ -97,12 +96,11 @@ have reserved space at every stage.
 
 A write moves as follows. The source bank sends a header and up to four data
 words on its rx link, two beats a word. The gearbox assembles the words and
-writes them into a slot of the ingress buffer's pool. When the packet is
-whole, its slot joins the queue of its destination port. The route unit
-offers the head of that queue to the allocator if the port holds credit for
-all of its words, so heads to one destination go in the order in which they
-became whole. After the grant the port reads the packet out of the ingress
-buffer onto ``xbar_out``. The word passes one register at the top and enters the
+writes them into the link's request queue in the ingress buffer. When the
+packet is whole, the route unit offers it to the allocator if the port holds
+credit for all of its words, serving waiting heads in age order. After the
+grant the port reads the packet out of the ingress buffer onto
+``xbar_out``. The word passes one register at the top and enters the
 destination port, which writes it into the source's share of the egress
 buffer and queues it for the destination bank. The egress buffer feeds the
 bank's tx link one word at a time. Each time eight words of a share have
@@ -129,94 +127,25 @@ that has arrived.
 Packet size
 -----------
 
-A packet is a header and at most four data words. The egress share of 16
-words holds three packets of the largest size. Since a packet is never
-longer than the eight words that one token returns, a head that waits for
-credit can always go after one token, whatever the counter held before. The
-same five words are a four-word read burst with its header, so the longest
-WRITE and the COMPLETION are the same size. A transfer longer than four
-words is split by the bank into several packets.
+A packet is a header and at most four data words. The size follows from the
+buffers. The ingress buffer holds 128 words for eight links, 16 words a
+link. One whole completion (five words) is reserved for each link, so that a
+completion can always be received. That leaves 11 words for requests.
 
-Ingress pool
-------------
+Because a packet is offered only when whole, a link keeps its full rate
+only if one packet can wait for its grant while the next one arrives
+behind it. Two packets of five words take ten words, and the eleventh holds
+the word that the gearbox has assembled but not yet written, which
+``bank_rx_admit`` counts as taken. A packet of six words would not fit
+twice, and the nine-word packets first considered fitted only once, so a
+link would stall for every grant.
 
-Release 1.x gave each link a fixed region of 16 words, 11 for requests and
-five for one completion. A link then had one packet on offer at a time, and
-a port kept heads for only 2.9 of its eight destinations at the top, which
-held the shuffle at 0.807 of line rate (runs R10 and R21). The ingress
-buffer is now one pool of packet slots shared by the eight links, and whole
-requests wait in one queue for each destination port, so a port can offer
-every destination that it has traffic for.
-
-Slots
-~~~~~
-
-The 128 words form 25 slots of five words (words 0 to 124; words 125 to
-127 are unused). Every packet, request or completion, takes one slot from
-the write of its header to its release, whatever its length. A request's
-slot is released at its grant and a completion's after its last word is
-read, as before. The buffer writes one word a core cycle, taken in turn from
-the eight links, and binds a free slot to each header that it writes.
-
-The port counts its free slots ``F`` and the slots that it owes to links,
-``O``: one for each link that holds a set-aside slot (below) and one for each
-request header that a link has taken but the buffer has not yet written.
-Three rules keep a completion from waiting behind requests:
-
-* A request header always finds its slot, because every request is owed one
-  before its header arrives.
-* A slot is set aside only while ``F - O - 1`` covers it, so requests leave
-  one slot free of every claim.
-* A completion header is written when ``F - O >= 1``. Otherwise it waits in
-  its link's two-word queue, and ``rx_ready`` falls once that queue is full.
-
-While no completion is in the buffer, ``F - O >= 1`` holds, because only a
-completion binds a slot that nothing owed. A completion therefore waits only
-for completions ahead of it, which leave without credit. A link keeps at
-most one completion in the buffer at a time, as in release 1.x.
-
-Admit
-~~~~~
-
-``rx_admit`` is high on a link while the port holds a slot set aside for the
-link's next request. Once in each clk_bank cycle, in the core cycle of
-phase 2, the port sets a slot aside for every link that asks. A link asks
-when it holds no set-aside slot, can start a packet at the next clk_bank
-edge (it is between packets, or its next beat is the last of its packet),
-and holds fewer than six request slots, counting owed ones. Six is a
-quarter of the pool, so links that send to one destination without credit
-leave the others room. When ``F - O - 1`` is smaller than the number of
-asking links, one link is served in that cycle, in round-robin order. A
-link that started a request without admit has its header taken, and is
-served as an asking link before its header is written, with ``rx_ready`` low
-until then.
-
-A set-aside slot is kept until the link's next request header arrives.
-Admit is therefore low from the clk_bank edge after a request's first beat
-until the edge on which its last beat moves, and a link that sends packets
-back to back never waits for it. A bank reset drops owed headers and the
-partial packets' slots, keeps every whole packet, and sets slots aside as
-before, so ``rx_admit`` rises with ``rx_ready`` on every link while at least
-nine slots are free.
-
-Destination queues
-~~~~~~~~~~~~~~~~~~
-
-When a request's last word is written, its slot joins the queue of its
-destination port. A queue is a linked list through the slots, with head,
-second entry and tail held in registers. The route unit judges the head of
-each of the eight queues and, for back-to-back offers to one destination,
-the second entry. Since the buffer writes one word a cycle, no two requests
-become whole in the same cycle, and the order of a queue is the age order of
-the Credits section of the interface document. A READ at the head of a
-queue that waits for a free tag holds back the younger requests behind it.
-
-Line rate needs about 15 slots. At full rate each link always assembles one
-packet (eight slots). Little's law puts the whole requests at one packet
-every five core cycles times their wait for a grant, and a wait of 35 core
-cycles, as R10 measured from offer to grant plus the read, gives seven. The
-pool holds 24 request slots, so the two passes of the allocator have heads
-for most destinations at every source.
+The egress share of 16 words then holds three packets of the largest size.
+Since a packet is never longer than the eight words that one token returns,
+a head that waits for credit can always go after one token, whatever the
+counter held before. The same five words are a four-word read burst with its
+header, so the longest WRITE and the COMPLETION are the same size. A
+transfer longer than four words is split by the bank into several packets.
 
 Crossbar and pipeline
 ---------------------
@@ -230,18 +159,6 @@ multicycle path. Times are core cycles, counted from the clk_bank edge
 ``t`` at which the last beat of a packet is taken on the source rx link.
 Every clk_bank edge falls on a core cycle whose phase is 0, so ``t`` is a
 multiple of 4.
-
-The allocator matches sources to destinations in two passes within the
-cycle. The first pass is the separable round-robin match of release 1.x:
-each free source picks one of its queued heads to a free destination, and
-each destination grants one of the sources that picked it. The second pass
-repeats the match among the sources and destinations that the first left
-unmatched, with round-robin arbiters of its own. The first pass's pointers
-advance only on its own grants, so that the sources' choices spread over
-the destinations as in iSLIP. If placed timing needs it, a register goes
-before the grant, which moves the grant to ``o+3`` and lengthens the credit
-loop and the read round trip by one core cycle. The choice is made from the
-placed timing of both variants (see the runs).
 
 .. list-table::
    :header-rows: 1
@@ -902,11 +819,11 @@ obligations. The argument follows the dependencies from the banks back:
   credit comes back to every source.
 * A request waits only for credit and, for a READ, a free tag. Credit
   returns as above, and tags return because completions always move.
-* A completion needs no credit and has reserved space at each stage: a
-  slot of the ingress pool that no request can claim (see Ingress pool),
-  and an entry in the tag table that its READ reserved. The crossbar has
-  no back-pressure, so a granted packet always reaches its destination,
-  and the round-robin allocator grants every waiting head in turn.
+* A completion needs no credit and has reserved space at each stage: one
+  whole completion in each link's ingress space, and an entry in the tag
+  table that its READ reserved. The crossbar has no back-pressure, so a
+  granted packet always reaches its destination, and the round-robin
+  allocator grants every waiting head in turn.
 * A bank starts a request only while ``bank_rx_admit`` is high, so a
   request never stalls half-sent on an rx link in front of a completion.
   This breaks the cycle in which two banks that read from each other each

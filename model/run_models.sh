@@ -16,10 +16,9 @@ fi
 check() {
   local name=$1
   local deadlock=$2
-  local source=${3:-$here/murphi/$name.m}
   echo "model: $name: generating verifier"
   rumur --threads 4 --pack-state off --deadlock-detection "$deadlock" \
-    --colour off -o "$out/$name.c" "$source" || return 1
+    --colour off -o "$out/$name.c" "$here/murphi/$name.m" || return 1
   echo "model: $name: compiling"
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || return 1
   echo "model: $name: exploring (limit ${limit} s)"
@@ -50,20 +49,6 @@ for spec in messages:stuck route:off; do
     failed=$((failed + 1))
   fi
 done
-
-# Run the message model again with a pool of three slots, where the cap of
-# one request slot binds. The main size never reaches its cap of two.
-small=$out/messages-cap.m
-sed -e 's/^  POOL : [0-9]*;/  POOL : 3;/' -e 's/^  CAP : [0-9]*;/  CAP : 1;/' \
-  "$here/murphi/messages.m" > "$small"
-if [ "$(grep -cE '^  (POOL : 3|CAP : 1);' "$small")" -ne 2 ]; then
-  echo "model: messages-cap: FAIL, pool and cap not found in messages.m"
-  failed=$((failed + 1))
-elif check messages-cap stuck "$small"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-fi
 
 echo "model: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

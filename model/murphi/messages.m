@@ -7,11 +7,9 @@ const
   TAGS : 2;
   XBAR_DEPTH : 1;
   DEPTH : 4;
-  POOL : 4;
-  CAP : 2;
   READS : 2;
   SENDS : 3;
-  RESETS : 1;
+  RESETS : 2;
 
 type
   Port : 0..1;
@@ -19,7 +17,6 @@ type
   Tag : 0..TAGS-1;
   Length : 1..MAXLEN;
   Stamp : 0..1;
-  Slots : -DEPTH..POOL;
   Kind : enum { WRITE, READ, COMPLETION };
   TagState : enum { FREE, ISSUED, ARRIVED };
 
@@ -54,10 +51,8 @@ type
   end;
 
 var
-  -- rx links, ingress pools and gearbox tx side
-  admit : array [Bank] of boolean;
-  rx : array [Bank] of Packet;
-  pool : array [Port] of Queue;
+  -- ingress queues and gearbox tx side
+  request : array [Bank] of Packet;
   answer : array [Bank] of Packet;
   tx : array [Bank] of Packet;
 
@@ -142,106 +137,6 @@ begin
   return words;
 end;
 
--- Count the free and owed slots of a port's pool
-function free_slots(p : Port) : Slots;
-var n : Slots;
-begin
-  n := POOL - pool[p].count;
-  for b : Bank do
-    if port_of(b) = p & !empty(answer[b]) then
-      n := n - 1;
-    end;
-  end;
-  return n;
-end;
-
-function owed(p : Port) : 0..3;
-var n : 0..3;
-begin
-  n := 0;
-  for b : Bank do
-    if port_of(b) = p & admit[b] then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
-function request_slots(b : Bank) : 0..DEPTH+1;
-var n : 0..DEPTH+1;
-begin
-  n := 0;
-  if admit[b] then
-    n := 1;
-  end;
-  for i : 0..DEPTH-1 do
-    if i < pool[port_of(b)].count & pool[port_of(b)].entry[i].source = b then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
--- A link asks for a slot between packets and below its cap
--- Only a bank with a request still to send asks, to bound the states.
-function asking(b : Bank) : boolean;
-begin
-  return !admit[b] & empty(rx[b]) & request_slots(b) < CAP & left[b] > 0;
-end;
-
-function askers(p : Port) : 0..3;
-var n : 0..3;
-begin
-  n := 0;
-  for b : Bank do
-    if port_of(b) = p & asking(b) then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
--- Find the oldest whole request to a destination port
-function waiting(p : Port; d : Port) : boolean;
-begin
-  return exists i : 0..DEPTH-1 do
-           i < pool[p].count & port_of(pool[p].entry[i].target) = d
-         endexists;
-end;
-
-function oldest(p : Port; d : Port) : 0..DEPTH-1;
-var i : 0..DEPTH;
-begin
-  i := 0;
-  while i < pool[p].count & port_of(pool[p].entry[i].target) != d do
-    i := i + 1;
-  end;
-  assert i < pool[p].count "no request waits for the destination";
-  return i;
-end;
-
-procedure remove(var q : Queue; n : 0..DEPTH-1);
-begin
-  for i : 0..DEPTH-2 do
-    if i >= n & i + 1 < q.count then
-      q.entry[i] := q.entry[i + 1];
-    end;
-  end;
-  q.count := q.count - 1;
-  undefine q.entry[q.count];
-end;
-
--- Bind a slot to a request header, which the admit rule owes the link
-procedure write_request(b : Bank; h : Packet);
-begin
-  assert admit[b] "request started without admit";
-  if free_slots(port_of(b)) < 1 then
-    error "request header finds no slot";
-  end;
-  admit[b] := false;
-  push(pool[port_of(b)], h);
-end;
-
 function free_tag(p : Port) : boolean;
 begin
   return exists t : Tag do tag_state[p][t] = FREE endexists;
@@ -269,7 +164,6 @@ begin
     if !empty(tx[b]) & tx[b].kind = READ then
       n := n + holds(tx[b], p, t);
     end;
-    n := n + holds(rx[b], p, t);
     n := n + holds(answer[b], p, t);
     for i : 0..DEPTH-1 do
       if i < egress[b].count then
@@ -299,30 +193,24 @@ end;
 function stale_traffic() : boolean;
 begin
   return exists b : Bank do
-           stale(rx[b]) | stale(answer[b]) | stale(tx[b])
+           stale(request[b]) | stale(answer[b]) | stale(tx[b])
            | exists i : 0..DEPTH-1 do
                i < egress[b].count & stale(egress[b].entry[i])
              endexists
          endexists
-       | exists s : Port do
+       | exists s : Port do exists d : Port do
            exists i : 0..DEPTH-1 do
-             i < pool[s].count & stale(pool[s].entry[i])
+             i < xbar[s][d].count & stale(xbar[s][d].entry[i])
            endexists
-           | exists d : Port do
-               exists i : 0..DEPTH-1 do
-                 i < xbar[s][d].count & stale(xbar[s][d].entry[i])
-               endexists
-             endexists
-         endexists;
+         endexists endexists;
 end;
 
 function quiet() : boolean;
 begin
   return forall b : Bank do
-           empty(rx[b]) & empty(answer[b]) & empty(tx[b])
+           empty(request[b]) & empty(answer[b]) & empty(tx[b])
            & egress[b].count = 0 & expected[b].count = 0 & order[b].count = 0
          endforall
-       & forall s : Port do pool[s].count = 0 endforall
        & forall s : Port do forall d : Port do
            xbar[s][d].count = 0 & tokens[d][s] = 0 & share[d][s] = 0
          endforall endforall
@@ -333,8 +221,7 @@ end;
 
 startstate "reset"
 begin
-  undefine rx;
-  undefine pool;
+  undefine request;
   undefine answer;
   undefine tx;
   undefine tag_owner;
@@ -349,7 +236,6 @@ begin
   left[1] := 2;
   left[2] := 1;
   for b : Bank do
-    admit[b] := false;
     order[b].count := 0;
     expected[b].count := 0;
     egress[b].count := 0;
@@ -366,188 +252,87 @@ begin
       tokens[s][d] := 0;
       xbar[s][d].count := 0;
     end;
-    pool[s].count := 0;
     for t : Tag do
       tag_state[s][t] := FREE;
     end;
   end;
 end;
 
--- Ports set slots aside
--- One link is served when the free slots beyond those owed, less the one
--- kept for completions, do not cover every asking link. Any asking link may
--- be chosen, which includes the round-robin order.
-ruleset p : Port do
-  rule "set slots aside for every asking link"
-    askers(p) > 0 & free_slots(p) - owed(p) - 1 >= askers(p)
-  ==>
-  begin
-    for b : Bank do
-      if port_of(b) = p & asking(b) then
-        admit[b] := true;
-      end;
-    end;
-  end;
-end;
-
-ruleset b : Bank do
-  rule "set a slot aside for one link"
-    asking(b)
-    & free_slots(port_of(b)) - owed(port_of(b)) - 1 >= 1
-    & free_slots(port_of(b)) - owed(port_of(b)) - 1 < askers(port_of(b))
-  ==>
-  begin
-    admit[b] := true;
-  end;
-end;
-
--- Banks send requests under admit
--- A request moves whole, so its header is written as it is taken.
+-- Banks send requests
 ruleset b : Bank; t : Bank; l : Length do
   rule "bank sends WRITE"
-    t != b & allowed(b, t, WRITE) & left[b] > 0 & admit[b] & empty(rx[b])
+    t != b & allowed(b, t, WRITE) & left[b] > 0 & empty(request[b])
   ==>
-  var h : Packet;
   begin
     left[b] := left[b] - 1;
-    undefine h;
-    h.kind := WRITE;
-    h.length := l;
-    h.source := b;
-    h.target := t;
-    h.stamp := sent[b][t];
+    request[b].kind := WRITE;
+    request[b].length := l;
+    request[b].source := b;
+    request[b].target := t;
+    request[b].stamp := sent[b][t];
     sent[b][t] := 1 - sent[b][t];
-    write_request(b, h);
   end;
 end;
 
 ruleset b : Bank; t : Bank do
   rule "bank sends READ"
-    t != b & allowed(b, t, READ) & admit[b] & empty(rx[b])
+    t != b & allowed(b, t, READ) & empty(request[b])
     & left[b] > 0 & expected[b].count < READS
   ==>
-  var h : Packet;
   begin
     left[b] := left[b] - 1;
-    undefine h;
-    h.kind := READ;
-    h.length := 1;
-    h.source := b;
-    h.target := t;
-    h.stamp := sent[b][t];
-    h.epoch := epoch;
+    request[b].kind := READ;
+    request[b].length := 1;
+    request[b].source := b;
+    request[b].target := t;
+    request[b].stamp := sent[b][t];
+    request[b].epoch := epoch;
     sent[b][t] := 1 - sent[b][t];
     alias e : expected[b] do
       e.entry[e.count].answerer := t;
-      e.entry[e.count].stamp := h.stamp;
+      e.entry[e.count].stamp := request[b].stamp;
       e.count := e.count + 1;
     end;
-    write_request(b, h);
   end;
 end;
 
--- Pool takes a completion from its link queue
+-- Route unit issues requests
 ruleset b : Bank do
-  rule "write completion header"
-    !empty(rx[b]) & empty(answer[b])
-    & free_slots(port_of(b)) - owed(port_of(b)) >= 1
-  ==>
-  begin
-    answer[b] := rx[b];
-    undefine rx[b];
-  end;
-end;
-
--- Route unit issues the oldest request of each destination queue
--- A READ also waits for the older READs of its link in other queues, to
--- keep its completion in the order of the bank's READs.
-function read_ahead(s : Port; i : 0..DEPTH-1) : boolean;
-begin
-  return exists j : 0..DEPTH-1 do
-           j < i & pool[s].entry[j].kind = READ
-           & pool[s].entry[j].source = pool[s].entry[i].source
-         endexists;
-end;
-
-function ready(s : Port; d : Port) : boolean;
-var h : Packet;
-begin
-  if !waiting(s, d) then
-    return false;
-  end;
-  h := pool[s].entry[oldest(s, d)];
-  return !(h.kind = READ & (h.epoch != epoch | !free_tag(s)
-                            | read_ahead(s, oldest(s, d))))
-         & credit[s][d] >= h.length
-         & xbar[s][d].count < XBAR_DEPTH;
-end;
-
-function old_read(s : Port; d : Port) : boolean;
-var h : Packet;
-begin
-  if !waiting(s, d) then
-    return false;
-  end;
-  h := pool[s].entry[oldest(s, d)];
-  return h.kind = READ & h.epoch != epoch;
-end;
-
-ruleset s : Port; d : Port do
   rule "issue request"
-    ready(s, d)
+    !empty(request[b])
+    & !(request[b].kind = READ & (request[b].epoch != epoch | !free_tag(port_of(b))))
+    & credit[port_of(b)][port_of(request[b].target)] >= request[b].length
+    & xbar[port_of(b)][port_of(request[b].target)].count < XBAR_DEPTH
   ==>
-  var i : 0..DEPTH-1; h : Packet; t : Tag;
+  var s : Port; d : Port; t : Tag;
   begin
-    i := oldest(s, d);
-    h := pool[s].entry[i];
-    remove(pool[s], i);
-    if h.kind = READ then
+    s := port_of(b);
+    d := port_of(request[b].target);
+    if request[b].kind = READ then
       t := 0;
       while tag_state[s][t] != FREE do
         t := t + 1;
       end;
       tag_state[s][t] := ISSUED;
-      tag_owner[s][t] := h.source;
-      h.tag := t;
-      alias o : order[h.source] do
-        o.entry[o.count] := t;
-        o.count := o.count + 1;
-      end;
+      tag_owner[s][t] := b;
+      request[b].tag := t;
+      order[b].entry[order[b].count] := t;
+      order[b].count := order[b].count + 1;
     end;
-    credit[s][d] := credit[s][d] - h.length;
-    push(xbar[s][d], h);
+    credit[s][d] := credit[s][d] - request[b].length;
+    push(xbar[s][d], request[b]);
+    undefine request[b];
   end;
 
-  -- The requester was reset after this READ entered the ingress pool.
+  -- The requester was reset after this READ entered the ingress buffer.
   rule "drop READ of an old epoch"
-    old_read(s, d)
+    !empty(request[b]) & request[b].kind = READ & request[b].epoch != epoch
   ==>
-  var i : 0..DEPTH-1; h : Packet;
   begin
-    i := oldest(s, d);
-    h := pool[s].entry[i];
-    remove(pool[s], i);
-    sent[h.source][h.target] := 1 - sent[h.source][h.target];
-
-    -- Renumber the younger requests of the pair, which all wait behind it
-    -- in the pool, because the order check expects consecutive stamps.
-    for j : 0..DEPTH-1 do
-      if j < pool[s].count & pool[s].entry[j].source = h.source
-       & pool[s].entry[j].target = h.target then
-        pool[s].entry[j].stamp := 1 - pool[s].entry[j].stamp;
-      end;
-    end;
-    alias e : expected[h.source] do
-      for j : 0..READS-1 do
-        if j < e.count & e.entry[j].answerer = h.target then
-          e.entry[j].stamp := 1 - e.entry[j].stamp;
-        end;
-      end;
-    end;
+    sent[b][request[b].target] := 1 - sent[b][request[b].target];
+    undefine request[b];
   end;
-end;
 
-ruleset b : Bank do
   rule "issue completion"
     !empty(answer[b])
     & xbar[port_of(b)][port_of(answer[b].target)].count < XBAR_DEPTH
@@ -638,9 +423,9 @@ ruleset b : Bank do
   end;
 
   -- A bank answers a READ as it takes it, and waits while its previous
-  -- completion is still in its rx link queue.
+  -- completion is still in the ingress buffer.
   rule "bank takes tx packet"
-    !empty(tx[b]) & !(tx[b].kind = READ & !empty(rx[b]))
+    !empty(tx[b]) & !(tx[b].kind = READ & !empty(answer[b]))
   ==>
   begin
     alias h : tx[b] do
@@ -663,13 +448,13 @@ ruleset b : Bank do
         end;
         received[h.source][b] := 1 - h.stamp;
         if h.kind = READ then
-          rx[b].kind := COMPLETION;
-          rx[b].length := MAXLEN;
-          rx[b].source := b;
-          rx[b].target := h.source;
-          rx[b].stamp := h.stamp;
-          rx[b].epoch := h.epoch;
-          rx[b].tag := h.tag;
+          answer[b].kind := COMPLETION;
+          answer[b].length := MAXLEN;
+          answer[b].source := b;
+          answer[b].target := h.source;
+          answer[b].stamp := h.stamp;
+          answer[b].epoch := h.epoch;
+          answer[b].tag := h.tag;
         end;
       end;
     end;
@@ -690,8 +475,6 @@ begin
       received[tx[b].source][b] := 1 - tx[b].stamp;
     end;
     undefine tx[b];
-    undefine rx[b];
-    admit[b] := false;
     undefine expected[b];
     expected[b].count := 0;
     undefine order[b];
@@ -719,22 +502,6 @@ invariant "tag held by exactly its READ or completion"
     (tag_state[p][t] = ISSUED -> holders(p, t) = 1)
     & (tag_state[p][t] != ISSUED -> holders(p, t) = 0)
   endforall endforall;
-
--- Pool slots
-invariant "owed slots are free"
-  forall p : Port do free_slots(p) >= owed(p) endforall;
-
-invariant "slot kept for completions"
-  forall p : Port do
-    (forall b : Bank do port_of(b) != p | empty(answer[b]) endforall)
-      -> free_slots(p) - owed(p) >= 1
-  endforall;
-
-invariant "link within its request cap"
-  forall b : Bank do request_slots(b) <= CAP endforall;
-
-liveness "no completion waits for ever"
-  forall b : Bank do empty(rx[b]) endforall;
 
 -- Traffic ends
 -- Every state without an enabled rule is a deadlock, except this one.

@@ -7,7 +7,6 @@ const
   OFFERS : 2;
   TAGS : 2;
   GRANT_DELAY : 3;
-  HEADS : 4;
 
 type
   Link : 0..1;
@@ -19,7 +18,6 @@ type
   Arrival : 0..4;
 
   Head : record
-    link : Link;
     kind : Kind;
     length : Length;
     epoch : boolean;
@@ -34,9 +32,10 @@ type
   end;
 
 var
-  -- whole requests in the destination queue, oldest first
-  head : array [0..HEADS-1] of Head;
-  waiting : 0..HEADS;
+  -- heads of the request queues, oldest first in age
+  head : array [Link] of Head;
+  age : array [0..1] of Link;
+  waiting : 0..2;
 
   -- credit to the destination port
   credit : 0..SHARE;
@@ -101,23 +100,13 @@ begin
   return exists t : Tag do tag_state[t] = FREE endexists;
 end;
 
-procedure pop_head();
-begin
-  for i : 0..HEADS-2 do
-    if i + 1 < waiting then
-      head[i] := head[i + 1];
-    end;
-  end;
-  waiting := waiting - 1;
-  undefine head[waiting];
-end;
-
 -- Start from every credit level, with the rest of the share landed at the
 -- destination, so that short traffic can meet a long head at any level.
 ruleset start : 0..SHARE do
 startstate "credit level"
 begin
   undefine head;
+  undefine age;
   undefine offer;
   undefine tag_owner;
   undefine tag_stamp;
@@ -160,7 +149,8 @@ end;
 -- the destination frees.
 ruleset arrival : Arrival; grant : boolean; token : boolean; free : boolean do
   rule "core cycle"
-    (arrival = 0 | left[link_of(arrival)] > 0)
+    (arrival = 0
+     | (isundefined(head[link_of(arrival)].kind) & left[link_of(arrival)] > 0))
     & (!grant | (offered > 0 & allocator_busy = 0))
     & (!token | tokens > 0)
     & (!free | landed > 0)
@@ -236,7 +226,7 @@ ruleset arrival : Arrival; grant : boolean; token : boolean; free : boolean do
       end;
       credit := credit + TOKEN;
       if waiting > 0 then
-        alias h : head[0] do
+        alias h : head[age[0]] do
           if h.length > credit - TOKEN & h.waited < 2 then
             h.waited := h.waited + 1;
           end;
@@ -247,10 +237,15 @@ ruleset arrival : Arrival; grant : boolean; token : boolean; free : boolean do
     -- offer the oldest head when it holds credit, a free offer and a tag
     -- A READ that entered before the last bank reset is dropped instead.
     if waiting > 0 then
-      oldest := head[0].link;
-      alias h : head[0] do
+      oldest := age[0];
+      alias h : head[oldest] do
         if h.kind = READ & h.epoch != epoch then
-          pop_head();
+          undefine head[oldest];
+          if waiting = 2 then
+            age[0] := age[1];
+          end;
+          undefine age[waiting - 1];
+          waiting := waiting - 1;
         elsif credit >= h.length & offered < OFFERS
          & (h.kind = WRITE | free_tag()) then
           if h.kind = READ then
@@ -275,7 +270,12 @@ ruleset arrival : Arrival; grant : boolean; token : boolean; free : boolean do
             offer[offered].tag := t;
           end;
           offered := offered + 1;
-          pop_head();
+          undefine head[oldest];
+          if waiting = 2 then
+            age[0] := age[1];
+          end;
+          undefine age[waiting - 1];
+          waiting := waiting - 1;
         end;
       end;
     end;
@@ -283,13 +283,13 @@ ruleset arrival : Arrival; grant : boolean; token : boolean; free : boolean do
     -- queue a new head behind the waiting ones
     if arrival > 0 then
       left[link_of(arrival)] := left[link_of(arrival)] - 1;
-      head[waiting].link := link_of(arrival);
-      head[waiting].kind := kind_of(arrival);
-      head[waiting].length := length_of(arrival);
-      head[waiting].waited := 0;
+      head[link_of(arrival)].kind := kind_of(arrival);
+      head[link_of(arrival)].length := length_of(arrival);
+      head[link_of(arrival)].waited := 0;
       if kind_of(arrival) = READ then
-        head[waiting].epoch := epoch;
+        head[link_of(arrival)].epoch := epoch;
       end;
+      age[waiting] := link_of(arrival);
       waiting := waiting + 1;
     end;
   end;
@@ -377,7 +377,7 @@ invariant "counter within the share"
 
 -- Age order
 invariant "oldest head passed over by credit"
-  waiting = 0 | head[0].waited <= 1;
+  waiting = 0 | head[age[0]].waited <= 1;
 
 invariant "offers within the limit"
   offered <= OFFERS;

@@ -63,11 +63,9 @@ module monsoon_port #(
 
     // Gearbox
     wire [7:0]   admit;
-    wire [7:0]   admit_second;
-    wire [7:0]   header_room;
+    wire [31:0]  request_room;
     wire [7:0]   reserve_valid;
-    wire [7:0]   boundary;
-    wire [7:0]   held_header;
+    wire [23:0]  reserve_words;
     wire [7:0]   word_valid;
     wire [511:0] word_data;
     wire [7:0]   word_first;
@@ -101,11 +99,9 @@ module monsoon_port #(
         .bank_tx_ready(bank_tx_ready),
         .bank_tx_data(bank_tx_data),
         .admit(admit),
-        .admit_second(admit_second),
-        .header_room(header_room),
+        .request_room(request_room),
         .reserve_valid(reserve_valid),
-        .boundary(boundary),
-        .held_header(held_header),
+        .reserve_words(reserve_words),
         .word_valid(word_valid),
         .word_data(word_data),
         .word_first(word_first),
@@ -126,26 +122,23 @@ module monsoon_port #(
 
     // Ingress buffer
     wire [7:0]  head_valid;
-    wire [39:0] head_slot;
-    wire [87:0] head_desc;
-    wire [7:0]  second_valid;
-    wire [39:0] second_slot;
-    wire [87:0] second_desc;
-    wire        third_valid;
-    wire [10:0] third_desc;
+    wire [7:0]  head_whole;
+    wire [7:0]  head_read;
+    wire [7:0]  head_epoch;
     wire        epoch;
+    wire [23:0] head_dest;
+    wire [23:0] head_words;
     wire [7:0]  head_pop;
     wire [7:0]  completion_whole;
     wire [23:0] completion_dest;
     wire [23:0] completion_words;
-    wire [39:0] completion_slot;
     wire        read_valid;
     wire [6:0]  read_address;
     wire [63:0] read_data;
     wire        ingress_free;
-    wire [4:0]  ingress_free_slot;
     wire [2:0]  ingress_free_link;
     wire        ingress_free_completion;
+    wire [2:0]  ingress_free_words;
 
     monsoon_port_ingress u_ingress (
         .clk(clk_core),
@@ -161,31 +154,26 @@ module monsoon_port #(
         .word_completion(word_completion),
         .word_pop(word_pop),
         .reserve_valid(reserve_valid),
-        .boundary(boundary),
-        .held(held_header),
+        .reserve_words(reserve_words),
         .admit(admit),
-        .admit_second(admit_second),
-        .header_room(header_room),
+        .request_room(request_room),
         .head_valid(head_valid),
-        .head_slot(head_slot),
-        .head_desc(head_desc),
-        .second_valid(second_valid),
-        .second_slot(second_slot),
-        .second_desc(second_desc),
-        .third_valid(third_valid),
-        .third_desc(third_desc),
+        .head_whole(head_whole),
+        .head_read(head_read),
+        .head_epoch(head_epoch),
+        .head_dest(head_dest),
+        .head_words(head_words),
         .head_pop(head_pop),
         .completion_whole(completion_whole),
         .completion_dest(completion_dest),
         .completion_words(completion_words),
-        .completion_slot(completion_slot),
         .read_valid(read_valid),
         .read_address(read_address),
         .read_data(read_data),
         .ingress_free(ingress_free),
-        .ingress_free_slot(ingress_free_slot),
         .ingress_free_link(ingress_free_link),
-        .ingress_free_completion(ingress_free_completion)
+        .ingress_free_completion(ingress_free_completion),
+        .ingress_free_words(ingress_free_words)
     );
 
     // Route and tag unit
@@ -215,26 +203,23 @@ module monsoon_port #(
         .scan_en(scan_en),
         .port_id(port_id),
         .head_valid(head_valid),
-        .head_slot(head_slot),
-        .head_desc(head_desc),
-        .second_valid(second_valid),
-        .second_slot(second_slot),
-        .second_desc(second_desc),
-        .third_valid(third_valid),
-        .third_desc(third_desc),
+        .head_whole(head_whole),
+        .head_read(head_read),
+        .head_epoch(head_epoch),
+        .head_dest(head_dest),
+        .head_words(head_words),
         .head_pop(head_pop),
         .completion_whole(completion_whole),
         .completion_dest(completion_dest),
         .completion_words(completion_words),
-        .completion_slot(completion_slot),
         .epoch(epoch),
         .read_valid(read_valid),
         .read_address(read_address),
         .read_data(read_data),
         .ingress_free(ingress_free),
-        .ingress_free_slot(ingress_free_slot),
         .ingress_free_link(ingress_free_link),
         .ingress_free_completion(ingress_free_completion),
+        .ingress_free_words(ingress_free_words),
         .xbar_req_valid(xbar_req_valid),
         .xbar_req_dest(xbar_req_dest),
         .xbar_req_len(xbar_req_len),

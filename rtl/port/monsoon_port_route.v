@@ -9,27 +9,24 @@ module monsoon_port_route #(
     input  wire [2:0]   port_id,
 
     input  wire [7:0]   head_valid,
-    input  wire [39:0]  head_slot,
-    input  wire [87:0]  head_desc,
-    input  wire [7:0]   second_valid,
-    input  wire [39:0]  second_slot,
-    input  wire [87:0]  second_desc,
-    input  wire         third_valid,
-    input  wire [10:0]  third_desc,
+    input  wire [7:0]   head_whole,
+    input  wire [7:0]   head_read,
+    input  wire [7:0]   head_epoch,
+    input  wire [23:0]  head_dest,
+    input  wire [23:0]  head_words,
     output wire [7:0]   head_pop,
     input  wire [7:0]   completion_whole,
     input  wire [23:0]  completion_dest,
     input  wire [23:0]  completion_words,
-    input  wire [39:0]  completion_slot,
     output wire         epoch,
 
     output wire         read_valid,
     output wire [6:0]   read_address,
     input  wire [63:0]  read_data,
     output wire         ingress_free,
-    output wire [4:0]   ingress_free_slot,
     output wire [2:0]   ingress_free_link,
     output wire         ingress_free_completion,
+    output wire [2:0]   ingress_free_words,
 
     output wire         xbar_req_valid,
     output wire [2:0]   xbar_req_dest,
@@ -67,6 +64,7 @@ module monsoon_port_route #(
     localparam [2:0] TYPE_COMPLETION = 3'd2;
 
     genvar link;
+    genvar other;
     genvar dest;
     genvar tag;
     integer index;
@@ -76,28 +74,29 @@ module monsoon_port_route #(
     reg [2:0]  offer_dest;
     reg [2:0]  offer_words;
     reg [2:0]  offer_link;
-    reg [4:0]  offer_slot;
     reg        offer_completion;
     reg        offer_read;
     reg        offer_tagged;
     reg [6:0]  offer_tag;
 
     // Per-link and per-destination state
+    reg [7:0]  busy;
     reg [7:0]  completion_offered;
-    reg [2:0]  reads_offered [0:7];
+    reg [7:0]  older [0:7];
+    reg [3:0]  offer_pointer [0:7];
     reg [15:0] credit_level [0:7];
     reg [3:0]  tokens_applied [0:7];
     reg [1:0]  excess_count [0:7];
     reg [2:0]  queue_count [0:7];
-    reg [26:0] queue_entry [0:7][0:3];
+    reg [18:0] queue_entry [0:7][0:3];
 
-    // Eligibility registers, by destination
+    // Eligibility registers
     reg [7:0]  request_alone;
     reg [7:0]  request_after_reply;
     reg [7:0]  request_after_request;
     reg [4:0]  request_margin [0:7];
-    reg [7:0]  head_tagged;
-    reg [7:0]  second_tagged;
+    reg [7:0]  request_tagged;
+    reg [2:0]  request_dest_q [0:7];
     reg [7:0]  reply_alone;
     reg [7:0]  reply_after_offer;
 
@@ -141,8 +140,8 @@ module monsoon_port_route #(
     wire allocate = offer_request && offer_tagged && bank_rst_n;
 
     generate
-        for (dest = 0; dest < 8; dest = dest + 1) begin : g_pop
-            assign head_pop[dest] = offer_request && (offer_dest == dest);
+        for (link = 0; link < 8; link = link + 1) begin : g_link_state
+            assign head_pop[link] = offer_request && (offer_link == link);
         end
     endgenerate
 
@@ -174,140 +173,137 @@ module monsoon_port_route #(
         end
     endgenerate
 
-    // Offer each link's READs in the order they arrived
-    wire [23:0] reads_next;
-
-    generate
-        for (link = 0; link < 8; link = link + 1) begin : g_reads
-            wire offered = offer_request && offer_read && (offer_link == link);
-
-            assign reads_next[3*link +: 3] = reads_offered[link] + {2'b00, offered};
-
-            always @(posedge clk) begin
-                if (!logic_rst_n) begin
-                    reads_offered[link] <= 3'd0;
-                end else begin
-                    reads_offered[link] <= reads_next[3*link +: 3];
-                end
-            end
-        end
-    endgenerate
-
-    // Register eligibility for the next cycle's choice
-    // Each destination's queue is judged as it will stand next cycle, once the head on offer now
-    // has left it. Its head is judged twice: as it stands, and after a completion offered to the
-    // same destination in this cycle. The entry behind the head is judged for an offer that
-    // follows the head's in the next cycle, with the credit margin left for the head's length.
+    // Leave out the link whose head is on offer now
+    wire [7:0] waiting;
+    wire [7:0] pending_request;
     wire [7:0] pending_reply;
 
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_pending
+            assign pending_request[link] = offer_request && (offer_link == link);
             assign pending_reply[link] = offer_valid && offer_completion && (offer_link == link);
         end
     endgenerate
 
-    generate
-        for (dest = 0; dest < 8; dest = dest + 1) begin : g_eligible
-            wire        leaving = head_pop[dest];
-            wire        judged_valid = leaving ? second_valid[dest] : head_valid[dest];
-            wire [10:0] judged_desc = leaving ? second_desc[11*dest +: 11] : head_desc[11*dest +: 11];
-            wire        behind_valid = leaving ? third_valid : second_valid[dest];
-            wire [10:0] behind_desc = leaving ? third_desc : second_desc[11*dest +: 11];
-            wire [2:0]  judged_turn = reads_next[3*judged_desc[5:3] +: 3];
-            wire [2:0]  behind_turn = reads_next[3*behind_desc[5:3] +: 3]
-                + {2'b00, judged_desc[6] && (judged_desc[5:3] == behind_desc[5:3])};
-            wire        judged_in_order = !judged_desc[6] || (judged_desc[10:8] == judged_turn);
-            wire        behind_in_order = !behind_desc[6] || (behind_desc[10:8] == behind_turn);
-            wire [12:0] avail = after_spend_flat[16*dest +: 13];
-            wire [5:0]  judged_margin = avail[{1'b0, judged_desc[2:0] - 3'd1} +: 6];
-            wire [5:0]  behind_margin = avail[{1'b0, behind_desc[2:0] - 3'd1} +: 6];
-            wire        popping = grant_valid && (grant_dest == dest);
-            wire        room_alone = popping ? queue_at_most_four[dest] : queue_at_most_three[dest];
-            wire        room_after = popping ? queue_at_most_three[dest] : queue_at_most_two[dest];
+    assign waiting = head_valid & head_whole & ~busy & ~pending_request;
 
-            always @(posedge clk) begin
-                if (!logic_rst_n) begin
-                    request_alone[dest] <= 1'b0;
-                    request_after_reply[dest] <= 1'b0;
-                    request_after_request[dest] <= 1'b0;
-                end else begin
-                    request_alone[dest] <= judged_valid && judged_in_order && judged_margin[0] && room_alone;
-                    request_after_reply[dest] <= judged_valid && judged_in_order && judged_margin[0] && room_after;
-                    request_after_request[dest] <= behind_valid && behind_in_order && room_after;
+    // Rank the waiting heads per destination
+    wire [7:0] oldest;
+    wire [7:0] second;
+    wire [7:0] blocks [0:7];
+
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_rank
+            for (other = 0; other < 8; other = other + 1) begin : g_other
+                if (other == link) begin : g_self
+                    assign blocks[link][other] = 1'b0;
+                end else begin : g_pair
+                    assign blocks[link][other] = waiting[other]
+                        && (head_dest[3*other +: 3] == head_dest[3*link +: 3])
+                        && !older[link][other];
                 end
-                request_margin[dest] <= behind_margin[5:1];
-                head_tagged[dest] <= judged_desc[6] && (judged_desc[7] == epoch_q);
-                second_tagged[dest] <= behind_desc[6] && (behind_desc[7] == epoch_q);
             end
+
+            assign oldest[link] = waiting[link] && !(|blocks[link]);
         end
 
-        for (link = 0; link < 8; link = link + 1) begin : g_reply
+        // A head whose only older rival is the oldest goes next once the oldest is offered
+        for (link = 0; link < 8; link = link + 1) begin : g_second
+            assign second[link] = waiting[link] && (|blocks[link]) && !(|(blocks[link] & ~oldest));
+        end
+    endgenerate
+
+    // Age the waiting heads
+    // A head that is not waiting is kept younger than every waiting head, so a head is already
+    // the youngest in the cycle that it starts to wait. Two heads that wait for nothing return
+    // to link order, so heads that start waiting in the same cycle go lower link first.
+    integer row;
+    integer column;
+
+    always @(posedge clk) begin
+        for (row = 0; row < 8; row = row + 1) begin
+            for (column = 0; column < 8; column = column + 1) begin
+                if (row != column) begin
+                    if (!logic_rst_n) begin
+                        older[row][column] <= row < column;
+                    end else if (!waiting[row] && waiting[column]) begin
+                        older[row][column] <= 1'b0;
+                    end else if (waiting[row] && !waiting[column]) begin
+                        older[row][column] <= 1'b1;
+                    end else if (!waiting[row] && !waiting[column]) begin
+                        older[row][column] <= row < column;
+                    end
+                end
+            end
+        end
+    end
+
+    // Register eligibility for the next cycle's choice
+    // Each head is judged twice: as it stands, and as it would stand after the offer chosen in
+    // this cycle, which is known only next cycle. Both answers are registered and the choice
+    // picks one, so consecutive offers to one destination need no long path.
+    generate
+        for (link = 0; link < 8; link = link + 1) begin : g_eligible
+            wire [2:0]  request_dest = head_dest[3*link +: 3];
+            wire [2:0]  request_words = head_words[3*link +: 3];
             wire [2:0]  reply_dest = completion_dest[3*link +: 3];
-            wire        popping = grant_valid && (grant_dest == reply_dest);
-            wire        room_alone = popping ? queue_at_most_four[reply_dest] : queue_at_most_three[reply_dest];
-            wire        room_after = popping ? queue_at_most_three[reply_dest] : queue_at_most_two[reply_dest];
+            wire [12:0] avail = after_spend_flat[16*request_dest +: 13];
+            wire [5:0]  margin = avail[{1'b0, request_words - 3'd1} +: 6];
+            wire        request_pop = grant_valid && (grant_dest == request_dest);
+            wire        reply_pop = grant_valid && (grant_dest == reply_dest);
+            wire        request_room = request_pop ? queue_at_most_four[request_dest] : queue_at_most_three[request_dest];
+            wire        request_room_after = request_pop ? queue_at_most_three[request_dest] : queue_at_most_two[request_dest];
+            wire        reply_room = reply_pop ? queue_at_most_four[reply_dest] : queue_at_most_three[reply_dest];
+            wire        reply_room_after = reply_pop ? queue_at_most_three[reply_dest] : queue_at_most_two[reply_dest];
             wire        reply_waiting = completion_whole[link] && !completion_offered[link] && !pending_reply[link];
 
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
+                    request_alone[link] <= 1'b0;
+                    request_after_reply[link] <= 1'b0;
+                    request_after_request[link] <= 1'b0;
                     reply_alone[link] <= 1'b0;
                     reply_after_offer[link] <= 1'b0;
                 end else begin
-                    reply_alone[link] <= reply_waiting && room_alone;
-                    reply_after_offer[link] <= reply_waiting && room_after;
+                    request_alone[link] <= oldest[link] && margin[0] && request_room;
+                    request_after_reply[link] <= oldest[link] && margin[0] && request_room_after;
+                    request_after_request[link] <= second[link] && request_room_after;
+                    reply_alone[link] <= reply_waiting && reply_room;
+                    reply_after_offer[link] <= reply_waiting && reply_room_after;
                 end
+                request_margin[link] <= margin[5:1];
+                request_tagged[link] <= head_read[link] && (head_epoch[link] == epoch_q);
+                request_dest_q[link] <= request_dest;
             end
         end
     endgenerate
 
     // Pick one offer per cycle
-    // While the head of a queue is on offer, that queue's candidate is the entry behind it.
     wire        tag_ready = allocate ? spare1_valid : spare0_valid;
     wire [15:0] candidates;
     wire [15:0] grant;
-    wire [7:0]  behind;
-    wire [2:0]  granted_index;
+    wire [2:0]  granted_link;
     wire        granted_completion;
     wire [2:0]  granted_dest;
     wire [2:0]  granted_words;
-    wire [2:0]  granted_link;
-    wire [4:0]  granted_slot;
     wire        granted_read;
     wire        granted_tagged;
     wire        granted_epoch;
-    wire [87:0] offered_desc;
-    wire [39:0] offered_slot;
-    wire [47:0] request_info;
-    wire [47:0] reply_info;
-    wire [63:0] request_pick;
-    wire [2:0]  reply_dest_granted;
 
     generate
-        for (dest = 0; dest < 8; dest = dest + 1) begin : g_mask
-            wire [7:0] margin = {2'b00, request_margin[dest], 1'b0};
-            wire       same_request = offer_request && (offer_dest == dest);
-            wire       same_reply = offer_valid && offer_completion && (offer_dest == dest);
-            wire       after_request = request_after_request[dest] && margin[offer_words];
-            wire       request_ok = same_request ? after_request
-                                  : same_reply ? request_after_reply[dest]
-                                  : request_alone[dest];
-            wire       needs_tag = same_request ? second_tagged[dest] : head_tagged[dest];
+        for (link = 0; link < 8; link = link + 1) begin : g_mask
+            wire [7:0] margin = {2'b00, request_margin[link], 1'b0};
+            wire       same_request = offer_valid && (offer_dest == request_dest_q[link]);
+            wire       same_reply = offer_valid && (offer_dest == completion_dest[3*link +: 3]);
+            wire       after_request = request_after_request[link] && margin[offer_words];
+            wire       request_ok = !same_request ? request_alone[link]
+                                  : offer_completion ? request_after_reply[link]
+                                  : after_request;
 
-            assign behind[dest] = same_request;
-            assign candidates[dest] = request_ok && (!needs_tag || tag_ready);
-            assign offered_desc[11*dest +: 11] = same_request ? second_desc[11*dest +: 11] : head_desc[11*dest +: 11];
-            assign offered_slot[5*dest +: 5] = same_request ? second_slot[5*dest +: 5] : head_slot[5*dest +: 5];
-            assign request_info[6*dest +: 6] = {needs_tag, offered_desc[11*dest + 7], offered_desc[11*dest + 6],
-                                                offered_desc[11*dest +: 3]};
-            assign request_pick[8*dest +: 8] = {offered_slot[5*dest +: 5], offered_desc[11*dest + 3 +: 3]};
-        end
-
-        for (link = 0; link < 8; link = link + 1) begin : g_reply_mask
-            wire same_reply = offer_valid && (offer_dest == completion_dest[3*link +: 3]);
-
+            assign candidates[link] = request_ok && !pending_request[link]
+                && (!request_tagged[link] || tag_ready);
             assign candidates[8 + link] = (same_reply ? reply_after_offer[link] : reply_alone[link])
                 && !pending_reply[link];
-            assign reply_info[6*link +: 6] = {3'b000, completion_words[3*link +: 3]};
         end
     endgenerate
 
@@ -321,53 +317,32 @@ module monsoon_port_route #(
         .grant(grant)
     );
 
-    wire [7:0] grant_index = grant[7:0] | grant[15:8];
-    wire [2:0] request_link;
-    wire [4:0] request_slot;
-    wire [4:0] reply_slot;
+    wire [7:0] grant_link = grant[7:0] | grant[15:8];
 
-    assign granted_index = {|(grant_index & 8'hf0), |(grant_index & 8'hcc), |(grant_index & 8'haa)};
+    assign granted_link = {|(grant_link & 8'hf0), |(grant_link & 8'hcc), |(grant_link & 8'haa)};
     assign granted_completion = |grant[15:8];
 
     monsoon_port_onehot_mux #(
         .WIDTH(3),
-        .COUNT(8)
-    ) u_dest_mux (
-        .select(grant[15:8]),
-        .data_in(completion_dest),
-        .data_out(reply_dest_granted)
-    );
-
-    monsoon_port_onehot_mux #(
-        .WIDTH(6),
         .COUNT(16)
-    ) u_info_mux (
+    ) u_dest_mux (
         .select(grant),
-        .data_in({reply_info, request_info}),
-        .data_out({granted_tagged, granted_epoch, granted_read, granted_words})
+        .data_in({completion_dest, head_dest}),
+        .data_out(granted_dest)
     );
 
     monsoon_port_onehot_mux #(
-        .WIDTH(8),
-        .COUNT(8)
-    ) u_link_mux (
-        .select(grant[7:0]),
-        .data_in(request_pick),
-        .data_out({request_slot, request_link})
+        .WIDTH(3),
+        .COUNT(16)
+    ) u_words_mux (
+        .select(grant),
+        .data_in({completion_words, head_words}),
+        .data_out(granted_words)
     );
 
-    monsoon_port_onehot_mux #(
-        .WIDTH(5),
-        .COUNT(8)
-    ) u_reply_slot_mux (
-        .select(grant[15:8]),
-        .data_in(completion_slot),
-        .data_out(reply_slot)
-    );
-
-    assign granted_dest = granted_completion ? reply_dest_granted : granted_index;
-    assign granted_link = granted_completion ? granted_index : request_link;
-    assign granted_slot = granted_completion ? reply_slot : request_slot;
+    assign granted_read = |(grant[7:0] & head_read);
+    assign granted_tagged = |(grant[7:0] & request_tagged);
+    assign granted_epoch = |(grant[7:0] & head_epoch);
 
     // Take the second ready tag when the offer in flight takes the first
     wire [5:0] granted_tag = allocate ? spare1_tag : spare0_tag;
@@ -381,7 +356,6 @@ module monsoon_port_route #(
         offer_dest <= granted_dest;
         offer_words <= granted_words;
         offer_link <= granted_link;
-        offer_slot <= granted_slot;
         offer_completion <= granted_completion;
         offer_read <= granted_read;
         offer_tagged <= granted_tagged;
@@ -392,19 +366,33 @@ module monsoon_port_route #(
     assign xbar_req_dest = offer_dest;
     assign xbar_req_len = offer_words;
 
-    wire [6:0]  offer_start = {offer_slot, 2'b00} + {2'b00, offer_slot};
-    wire [26:0] offer_entry = {offer_read, offer_completion, offer_words, offer_tag, offer_link, offer_slot, offer_start};
+    wire [3:0] offer_start = offer_completion ? 4'd11 : offer_pointer[offer_link];
+    wire [18:0] offer_entry = {offer_read, offer_completion, offer_words, offer_tag, offer_link, offer_start};
 
     // Take grants
     wire        grant_pop = grant_valid;
-    wire [26:0] granted_entry = queue_entry[grant_dest][0];
+    wire [18:0] granted_entry = queue_entry[grant_dest][0];
+    wire        granted_entry_completion = granted_entry[17];
+    wire [2:0]  granted_entry_link = granted_entry[6:4];
 
     always @(posedge clk) begin
         if (!logic_rst_n) begin
+            busy <= 8'h00;
             completion_offered <= 8'h00;
+            for (index = 0; index < 8; index = index + 1) begin
+                offer_pointer[index] <= 4'd0;
+            end
         end else begin
+            if (offer_request) begin
+                busy[offer_link] <= 1'b1;
+                offer_pointer[offer_link] <= offer_pointer[offer_link] + {1'b0, offer_words}
+                    - ((offer_pointer[offer_link] + {1'b0, offer_words} >= 4'd11) ? 4'd11 : 4'd0);
+            end
             if (offer_valid && offer_completion) begin
                 completion_offered[offer_link] <= 1'b1;
+            end
+            if (grant_pop && !granted_entry_completion) begin
+                busy[granted_entry_link] <= 1'b0;
             end
             if (ingress_free && ingress_free_completion) begin
                 completion_offered[ingress_free_link] <= 1'b0;
@@ -477,8 +465,6 @@ module monsoon_port_route #(
     reg [6:0]  word_address;
     reg [2:0]  word_remaining;
     reg        word_completion;
-    reg [4:0]  word_slot;
-    reg [2:0]  word_link;
     reg        data_valid;
     reg        data_last;
     reg        data_read;
@@ -488,9 +474,11 @@ module monsoon_port_route #(
     reg [63:0] out_data;
 
     wire [6:0] start_address = granted_entry[6:0];
-    wire [2:0] start_words = granted_entry[24:22];
+    wire [2:0] start_words = granted_entry[16:14];
     wire       start_last = start_words == 3'd1;
     wire [6:0] current_address = grant_pop ? start_address : word_address;
+    wire [3:0] current_offset = current_address[3:0];
+    wire [3:0] next_offset = (current_offset == 4'd10) ? 4'd0 : current_offset + 4'd1;
     wire       word_last = word_remaining == 3'd0;
     wire       current_last = grant_pop ? start_last : word_last;
 
@@ -500,28 +488,26 @@ module monsoon_port_route #(
         end else if (grant_pop) begin
             word_valid <= !start_last;
             word_remaining <= start_words - 3'd2;
-            word_completion <= granted_entry[25];
-            word_slot <= granted_entry[11:7];
-            word_link <= granted_entry[14:12];
+            word_completion <= granted_entry[17];
         end else if (word_valid && !word_last) begin
             word_remaining <= word_remaining - 3'd1;
         end else begin
             word_valid <= 1'b0;
         end
-        word_address <= current_address + 7'd1;
+        word_address <= {current_address[6:4], next_offset};
     end
 
     assign read_valid = grant_pop || word_valid;
     assign read_address = current_address;
 
-    // Release ingress slots
-    // A request's slot is released at its grant, a few cycles before its words are all read. That
-    // is safe because every word written into the freed slot lands at least two cycles after the
-    // read of the word it replaces. A completion's slot is released after its last word.
-    assign ingress_free = grant_pop ? (!granted_entry[25] || start_last) : (word_valid && word_last && word_completion);
-    assign ingress_free_slot = grant_pop ? granted_entry[11:7] : word_slot;
-    assign ingress_free_link = grant_pop ? granted_entry[14:12] : word_link;
-    assign ingress_free_completion = grant_pop ? granted_entry[25] : word_completion;
+    // Release ingress words
+    // A request's words are released at its grant, a few cycles before they are all read. That is
+    // safe because a word written into the freed space lands at least four cycles later and
+    // behind the read of the word it replaces. A completion's slot is released after its last word.
+    assign ingress_free = grant_pop ? (!granted_entry[17] || start_last) : (word_valid && word_last && word_completion);
+    assign ingress_free_link = current_address[6:4];
+    assign ingress_free_completion = grant_pop ? granted_entry[17] : word_completion;
+    assign ingress_free_words = start_words;
 
     // Drive the crossbar
     always @(posedge clk) begin
@@ -533,8 +519,8 @@ module monsoon_port_route #(
             out_valid <= data_valid;
         end
         data_last <= current_last;
-        data_read <= grant_pop && granted_entry[26];
-        data_tag <= granted_entry[21:15];
+        data_read <= grant_pop && granted_entry[18];
+        data_tag <= granted_entry[13:7];
         out_last <= data_valid && data_last;
         out_data <= data_read ? {read_data[63:25], data_tag, read_data[17:0]} : read_data;
     end

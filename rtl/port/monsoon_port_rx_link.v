@@ -15,11 +15,9 @@ module monsoon_port_rx_link #(
     output wire        rx_admit,
 
     input  wire        admit,
-    input  wire        admit_second,
-    input  wire        header_room,
+    input  wire [3:0]  request_room,
     output wire        reserve_valid,
-    output wire        boundary,
-    output wire        held_header,
+    output wire [2:0]  reserve_words,
 
     output wire        word_valid,
     output wire [63:0] word_data,
@@ -52,6 +50,7 @@ module monsoon_port_rx_link #(
     reg [1:0]  entry_held;
     reg [1:0]  count;
     reg        held;
+    reg [2:0]  held_words;
 
     wire        take_beat;
     wire        header_beat;
@@ -70,11 +69,6 @@ module monsoon_port_rx_link #(
     wire        low_data_clk;
 
     // Take beats at the bank edge
-    // A request header that moves on this edge uses the slot that admit showed, so admit stays high
-    // only if the link holds a second one. A bank that acts on the value sampled at the edge then
-    // never starts a request without a slot.
-    wire header_moves = rx_valid && ready_bank && !in_packet && !low_valid && (rx_data[2:0] != TYPE_COMPLETION);
-
     always @(posedge clk_bank) begin
         if (!bank_rst_n) begin
             beat_valid <= 1'b0;
@@ -83,7 +77,7 @@ module monsoon_port_rx_link #(
         end else begin
             beat_valid <= rx_valid & ready_bank;
             ready_bank <= ready_core;
-            admit_bank <= admit_second || (admit && !header_moves);
+            admit_bank <= admit;
         end
         beat_data <= rx_data;
     end
@@ -99,25 +93,25 @@ module monsoon_port_rx_link #(
     assign beat_completion = beat_data[2:0] == TYPE_COMPLETION;
     assign header_low = {beat_data[31:18], port_id, LINK_ID, beat_data[11:6], length, beat_data[2:0]};
 
-    // Take the set-aside slot for a request header
-    // A header that finds none (sent without admit) is still framed by its clamped length, but its
-    // words stay in this link's queue and ready stays low until the port gives the link a slot.
+    // Reserve ingress words for a request header
+    // A header that does not fit (sent without admit) is still framed by its clamped length, but
+    // its words stay in this link's queue and ready stays low until the reservation is made.
     assign request_header = take_beat && header_beat && !beat_completion;
-    assign header_fits = header_room;
-    assign held_fits = header_room;
+    assign header_fits = {1'b0, length} + 4'd1 <= request_room;
+    assign held_fits = {1'b0, held_words} <= request_room;
     assign reserve_valid = ((request_header && header_fits) || (held && held_fits)) && bank_rst_n;
+    assign reserve_words = held ? held_words : length + 3'd1;
 
     always @(posedge clk_core) begin
         if (!bank_rst_n) begin
             held <= 1'b0;
         end else if (request_header) begin
             held <= !header_fits;
+            held_words <= length + 3'd1;
         end else if (held && held_fits) begin
             held <= 1'b0;
         end
     end
-
-    assign held_header = held;
 
     assign push = take_beat && low_valid;
     assign push_last = low_header ? (words_left == 3'd0) : (words_left == 3'd1);
@@ -210,9 +204,6 @@ module monsoon_port_rx_link #(
             ready_core <= (count[1] == 1'b0) && !held;
         end
     end
-
-    // Ask for a slot when at most two beats of the packet are left
-    assign boundary = !in_packet || (low_valid && push_last) || (!low_valid && (words_left == 3'd1));
 
     assign head_held = held && entry_held[0];
     assign word_valid = (count != 2'd0) && !head_held;

@@ -23,16 +23,6 @@ module monsoon_noc_alloc (
     wire [63:0]  pick;
     wire [63:0]  choice;
     wire [63:0]  choice_by_dest;
-    wire [63:0]  first_grant_by_dest;
-    wire [63:0]  first_grant;
-    wire [7:0]   source_matched;
-    wire [7:0]   dest_matched;
-    wire [63:0]  second_request;
-    wire [63:0]  second_pick;
-    wire [63:0]  second_choice;
-    wire [63:0]  second_choice_by_dest;
-    wire [63:0]  second_grant_by_dest;
-    wire [63:0]  second_grant;
     wire [63:0]  grant_by_dest;
     wire [63:0]  grant;
     wire [7:0]   source_free;
@@ -69,13 +59,7 @@ module monsoon_noc_alloc (
                 assign choice_by_dest[8*d + s] = choice[8*s + d];
                 assign head_length_by_dest[3*(8*d + s) +: 3] = head_length[3*(8*s + d) +: 3];
                 assign head_single_by_dest[8*d + s] = head_single[8*s + d];
-                assign first_grant[8*s + d] = first_grant_by_dest[8*d + s];
-                assign second_request[8*s + d] = head_valid[8*s + d] && dest_free[d] && !dest_matched[d];
-                assign second_choice[8*s + d] = second_pick[8*s + d] && source_free[s] && !source_matched[s];
-                assign second_choice_by_dest[8*d + s] = second_choice[8*s + d];
-                assign second_grant[8*s + d] = second_grant_by_dest[8*d + s];
-                assign grant[8*s + d] = first_grant[8*s + d] || second_grant[8*s + d];
-                assign grant_by_dest[8*d + s] = grant[8*s + d];
+                assign grant[8*s + d] = grant_by_dest[8*d + s];
             end
         end
     endgenerate
@@ -90,24 +74,22 @@ module monsoon_noc_alloc (
         end
     endgenerate
 
-    // Input arbiters of the first pass
+    // Input arbiters
     // A source that is not free drops its pick after arbitration, which keeps the free
-    // test off the front of the allocation loop. The pointer moves only when the first pass
-    // grants the pick, never on a second-pass grant, so that a source matched in the second
-    // pass keeps its turn here.
+    // test off the front of the allocation loop.
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_input
             monsoon_noc_arbiter u_arbiter (
                 .clk(clk),
                 .rst_n(rst_n),
                 .request(request[8*s +: 8]),
-                .advance(|first_grant[8*s +: 8]),
+                .advance(|grant[8*s +: 8]),
                 .grant(pick[8*s +: 8])
             );
         end
     endgenerate
 
-    // Output arbiters of the first pass
+    // Output arbiters
     generate
         for (d = 0; d < 8; d = d + 1) begin : g_output
             monsoon_noc_arbiter u_arbiter (
@@ -115,49 +97,7 @@ module monsoon_noc_alloc (
                 .rst_n(rst_n),
                 .request(choice_by_dest[8*d +: 8]),
                 .advance(|choice_by_dest[8*d +: 8]),
-                .grant(first_grant_by_dest[8*d +: 8])
-            );
-        end
-    endgenerate
-
-    // Parties matched in the first pass
-    // An output arbiter grants whenever it has a choice, so a destination is taken as soon as
-    // any source chose it, one arbiter earlier than its grant.
-    generate
-        for (s = 0; s < 8; s = s + 1) begin : g_source_matched
-            assign source_matched[s] = |first_grant[8*s +: 8];
-        end
-        for (d = 0; d < 8; d = d + 1) begin : g_dest_matched
-            assign dest_matched[d] = |choice_by_dest[8*d +: 8];
-        end
-    endgenerate
-
-    // Input arbiters of the second pass
-    // They see only the destinations that are free and left over. A source matched in the
-    // first pass, or not free, drops its pick after arbitration, because its match comes a
-    // whole arbiter later than the destinations'. The pointer moves when the second pass
-    // grants the pick.
-    generate
-        for (s = 0; s < 8; s = s + 1) begin : g_second_input
-            monsoon_noc_arbiter u_arbiter (
-                .clk(clk),
-                .rst_n(rst_n),
-                .request(second_request[8*s +: 8]),
-                .advance(|second_grant[8*s +: 8]),
-                .grant(second_pick[8*s +: 8])
-            );
-        end
-    endgenerate
-
-    // Output arbiters of the second pass
-    generate
-        for (d = 0; d < 8; d = d + 1) begin : g_second_output
-            monsoon_noc_arbiter u_arbiter (
-                .clk(clk),
-                .rst_n(rst_n),
-                .request(second_choice_by_dest[8*d +: 8]),
-                .advance(|second_choice_by_dest[8*d +: 8]),
-                .grant(second_grant_by_dest[8*d +: 8])
+                .grant(grant_by_dest[8*d +: 8])
             );
         end
     endgenerate
