@@ -395,6 +395,24 @@ hold, from the flow's own timing unless the record says otherwise.
      - 4 tracks
      -
      - 4.2% of the free core
+   * - R29 ``r29-line-rate-attempt.rst``
+     - partition
+     - synthesis of the attempt
+     - -108.8 by estimate
+     - -33,074
+     - ideal clocks
+     -
+     -
+     - 39,061 cells
+   * - R29
+     - top
+     - synthesis of the attempt
+     - -30.7 by estimate
+     - -630
+     - ideal clocks
+     -
+     -
+     - 15,517 cells
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -455,10 +473,20 @@ R21 byte for byte but for the GDS record dates, the partition signs off,
 the top stays open on the pending rows, and the timed runs of the die pass
 at both corners.
 
+R27 (``r27-bench-sampling.rst``) moved the bench's reads of ``rx_ready``,
+``rx_admit`` and ``irq`` before the next edge, where it reads the other
+outputs; on release 1.3's RTL every run passes and the shuffle reads 0.8085.
+
 R28 (``r28-trial-placement.rst``) placed both levels on the RTL of release
 1.3, the top on the placed partition's abstract, as a trial of the flow for
 the next RTL. The partition misses 5% of the ``clk_core`` period at
 placement on one loop of the route unit, and the top meets.
+
+R29 (``r29-line-rate-attempt.rst``) replaced the ingress's fixed regions by
+a pool of slots shared by the links with queues by destination, and added a
+second allocator pass. The shuffle reached 0.8601 to 0.8724 against 0.99,
+because each pair's 16-word credit share then binds, so main keeps release
+1.3's RTL and commit b10bf8c holds the attempt.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R26.
