@@ -419,30 +419,66 @@ module monsoon_tb;
   endtask
 
   // Watch every link leave reset
-  // A link's ingress space is empty after the whole reset and after a bank reset on an idle network, so in the
-  // first clk_bank cycle that shows rx_ready again rx_admit must be high too. The banks see that sample at the
-  // next clk_bank edge, so a request can start in the cycle after it.
+  // A link's ingress space is empty after the whole reset and after a bank reset on an idle network, so rx_admit
+  // must rise on the edge that raises rx_ready, and the first cycle that shows rx_ready again must show rx_admit too.
+  // The banks see the clk_bank sample at the next clk_bank edge, so a request can start in the cycle after it.
+  // In mode shift the link registers run on the scan clock, which follows clk_core, so the pins can change on every
+  // core edge. The pins are then read before every core edge, because a low admit in the first open core cycles can
+  // be high by the time of the clk_bank sample.
   task automatic check_links_open(string reset_name, output longint opened);
     bit open[BANKS];
+    bit every_core_edge;
+    string cycle_name;
+    logic [7:0] ready [PORTS];
+    logic [7:0] admit [PORTS];
+    longint launched;
+    longint first_edge;
     int count;
+    every_core_edge = scan_mode === 1'b1;
+    cycle_name = every_core_edge ? "core cycle" : "clk_bank cycle";
     count = 0;
     opened = -1;
-    for (int waited = 0; waited < 200 && count < BANKS; waited++) begin
-      wait_links_sampled();
+    first_edge = -1;
+    for (int waited = 0; waited < (every_core_edge ? 800 : 200) && count < BANKS; waited++) begin
+
+      // Read the pins before the next edge of their launching clock
+      if (every_core_edge) begin
+        @(negedge bench_clock);
+        launched = edges;
+        for (int p = 0; p < PORTS; p++) begin
+          ready[p] = rx_ready[p];
+          admit[p] = rx_admit[p];
+        end
+      end else begin
+        wait_links_sampled();
+        launched = seen_edge;
+        for (int p = 0; p < PORTS; p++) begin
+          ready[p] = seen_rx_ready[p];
+          admit[p] = seen_rx_admit[p];
+        end
+      end
+
+      // Judge each link in the first cycle that shows it ready
       for (int b = 0; b < BANKS; b++) begin
-        if (!open[b] && seen_rx_ready[b / LINKS][b % LINKS] === 1'b1) begin
+        if (!open[b] && ready[b / LINKS][b % LINKS] === 1'b1) begin
           open[b] = 1;
           count++;
-          if (opened < 0) opened = (seen_edge - origin) / 4;
-          if (seen_rx_admit[b / LINKS][b % LINKS] !== 1'b1)
-            model.fail($sformatf("bank %0d: rx_ready high and rx_admit low in its first clk_bank cycle after the %s", b,
+          if (opened < 0) begin
+            opened = (launched - origin) / 4;
+            first_edge = launched - origin;
+          end
+          if (admit[b / LINKS][b % LINKS] !== 1'b1)
+            model.fail($sformatf("bank %0d: rx_ready high and rx_admit low in its first %s after the %s", b, cycle_name,
                                  reset_name));
         end
       end
     end
     if (count < BANKS) model.fail($sformatf("%0d of %0d links show rx_ready within 200 clk_bank cycles of the %s", count, BANKS,
                                            reset_name));
-    $display("%s: every link takes beats from clk_bank cycle %0d", reset_name, opened);
+    if (every_core_edge)
+      $display("%s: every link takes beats from clk_bank cycle %0d, first ready on core edge %0d, read before every core edge",
+               reset_name, opened, first_edge);
+    else $display("%s: every link takes beats from clk_bank cycle %0d", reset_name, opened);
   endtask
 
   // Queue one header-only WRITE on each link index, to start as soon as its bank has seen the link admit
