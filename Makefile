@@ -68,7 +68,7 @@ endef
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
     placed-slack-port placed-slack-noc placed-slack-bad routed-partition \
-    bench function early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
+    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -455,6 +455,12 @@ bench:
 # Bench, coverage and mutants
 function:
 	signoff run signoff/monsoon_noc.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+
+# Run the reset case on the RTL and on a copy with the partition's mutant 4
+# In the simulator only the whole reset into mode shift shows that mutant at the link pins, so
+# test=reset_core must pass on the RTL and fail on the copy, at the check of the links leaving reset.
+links-open-bad:
+	LINKS_OPEN_BUILD=$(BUILD_DIR)/checks/links-open-bad bash tests/links_open_bad.sh drawn
 
 early-port: $(PORT_DIR)/place/monsoon_port.def
 	signoff run signoff/monsoon_port.toml --early $< --out $(BUILD_DIR)/signoff/monsoon_port.early
