@@ -476,6 +476,8 @@ at both corners.
 R27 (``r27-bench-sampling.rst``) moved the bench's reads of ``rx_ready``,
 ``rx_admit`` and ``irq`` before the next edge, where it reads the other
 outputs; on release 1.3's RTL every run passes and the shuffle reads 0.8085.
+In mode ``shift`` the check of the links leaving reset now reads them before
+every core edge, which catches the partition's mutant 4 again (28 of 30).
 
 R28 (``r28-trial-placement.rst``) placed both levels on the RTL of release
 1.3, the top on the placed partition's abstract, as a trial of the flow for

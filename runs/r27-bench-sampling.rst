@@ -103,6 +103,125 @@ The present bench reads the value that the design delivers in that cycle.
 With the delay past the next edge it fails on the same line, so the check
 still acts.
 
+Mutant 4 in mode shift
+----------------------
+
+The partition's mutant 4 survived the change above. Its draw caught 27 of
+30 with the bench of commit 6c7988a (survivors 4, 16 and 29), against 28 of
+30 with release 1.3's bench (survivors 16 and 29). Sign-off inverts the
+whole next value of ``admit_q`` of link 5 in the ingress, so the register
+loads 0 in the logic reset and toggles in every cycle in which it would
+hold. In mode ``func`` the rx link's ``admit_bank`` takes ``admit_q`` only
+at ``clk_bank`` edges, where the simulator gives it the true value. In mode
+``shift`` every register runs on the scan clock, which the bench makes
+follow ``clk_core``, so the link pins can change on every core edge. After
+the whole reset into mode ``shift``, link 5 shows ``rx_ready`` high and
+``rx_admit`` low in its first open core cycle. Release 1.3's bench read the
+pins just after the ``clk_bank`` edge and saw that cycle. The bench of
+commit 6c7988a reads them once a ``clk_bank`` cycle, before the next
+``clk_bank`` edge, when ``rx_admit`` has already risen.
+
+The interface document (Clocks and resets, Bank reset latency) has
+``rx_admit`` rise on the same edge as ``rx_ready`` on a link whose request
+region is within the admit rule, as every link's is after the whole reset.
+It also says (Clocks and resets) that every register runs on ``clk_scan`` in
+mode ``shift``, as the specification does (Clocks and modes). The check of
+the links leaving reset now reads ``rx_ready`` and ``rx_admit`` before every
+core edge while ``scan_mode`` is 1, and for each link judges the first cycle
+that shows ``rx_ready`` high, in which ``rx_admit`` must be high too. In
+mode ``func`` it still judges the ``clk_bank`` sample that the banks act on,
+with the same message, so that mode is exactly as strict as in commit
+6c7988a. ``git diff 547ff10 -- tb/`` still changes none of the lines that
+make the workload run's shuffle and random traffic, warm-up, window and
+figures.
+
+``make links-open-bad`` (``tests/links_open_bad.sh``) writes the mutant by
+hand into a copy of ``monsoon_port_ingress.v`` in the build folder and runs
+``test=reset_core`` in the simulator on the RTL and on the copy, in 18 s.
+The copy was also run in the simulator with the benches of release 1.3 and
+of commit 6c7988a. Built with Verilator, as sign-off builds the bench, the
+verdicts were the same: this bench passed ``reset_core`` on the RTL and
+failed it on both copies with the lines below, and the bench of commit
+6c7988a passed all twelve runs on the mutant copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Release 1.3's bench
+     - Bench of 6c7988a
+     - This bench
+   * - RTL as it is
+     - not run here
+     - ``BENCH PASS`` (sign-off's bench, above)
+     - ``BENCH PASS``
+   * - mutant 4 by hand, ``reset_core``
+     - ``BENCH FAIL`` after the whole reset into mode ``shift``
+     - ``BENCH PASS``
+     - ``BENCH FAIL`` after the whole reset into mode ``shift``
+   * - reset value of ``admit_q[5]`` alone inverted, ``reset_core``
+     - not run
+     - not run
+     - ``BENCH FAIL`` after the start-up reset, in mode ``func``
+
+With this bench the mutant copy ends, on link 5 of all eight ports:
+
+.. code-block:: text
+
+   ERROR: bank 5: rx_ready high and rx_admit low in its first core cycle after the whole reset into mode shift (clk_bank cycle 1025)
+   BENCH FAIL bank 5: rx_ready high and rx_admit low in its first core cycle after the whole reset into mode shift
+
+The reset value alone is a stronger fault than the drawn mutant, because
+``admit_q[5]`` then stays 0 until the next phase 2 edge, and the mode
+``func`` check after the start-up reset already fails it.
+
+Both sign-off function runs were repeated with this bench:
+
+.. code-block:: text
+
+   signoff run signoff/monsoon_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/port-function
+   make function
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bench of 6c7988a
+     - This bench
+   * - partition mutants, all
+     - 27 of 30 (survivors 4, 16, 29)
+     - 28 of 30 (survivors 16, 29)
+   * - partition mutants, control
+     -
+     - 20 of 20
+   * - partition lines, branches
+     -
+     - 99.622% (790 of 793), 99.499% (397 of 399)
+   * - top mutants, all and control
+     -
+     - 29 of 30 (survivor 10), 19 of 20 (survivor 91)
+   * - top lines, branches
+     -
+     - 99.424% (1,209 of 1,216), 99.023% (608 of 614)
+   * - bench items, partition and top
+     - 16 of 16 (top)
+     - 15 of 15, 16 of 16
+   * - ``port_words_per_cycle`` (shuffle)
+     - 0.8085
+     - 0.8085
+   * - ``random_words_per_cycle``
+     - 0.8293
+     - 0.8293
+
+The other bench figures are as in the table above: latency 7, streams
+0.617 and 0.400, credit loops 28 and 44, read rate 0.5543 against 0.5981
+expected, short packets 1.0 and long packet wait 38. Both runs end in
+SIGNOFF PARTIAL, as ``--only`` does, with lock, design, bench, coverage and
+mutants passed. Each noted that the twelve runs took 44 s (partition) and
+40 s (top) against sign-off's 40 s, on a machine that ran other builds
+beside them at a load of 17 to 34. The new reads end the check three core
+cycles earlier than the ``clk_bank`` sample, so they add no simulated time.
+
 Misses and weaknesses
 ---------------------
 
@@ -115,4 +234,11 @@ Misses and weaknesses
   the bench neither keeps its banks from it nor counts it.
 * The late-output cases delayed ``rx_admit`` alone, at one value each, and
   ran two bench runs. ``rx_ready`` and ``irq`` were not delayed.
-* The mutant draws were not run with the changed bench.
+* The check of the links leaving reset judges ``rx_admit`` in the first
+  cycle with ``rx_ready`` high, but not that ``rx_admit`` stays low until
+  that edge, which rising "on the same edge" also asks.
+* The draw of 27 of 30 with the bench of commit 6c7988a was not repeated
+  here. The hand-made copy passing that bench stands for it.
+* Mutant 4 is caught in mode ``shift`` alone. In mode ``func`` the
+  simulator's order at the ``clk_bank`` edge hides it. The timed runs of
+  the die were given the reset value held at 0 (R22), not the drawn mutant.
