@@ -618,8 +618,8 @@ timing-sim:
 	if [ -n "$$failed" ]; then echo "timing-sim: FAILED:$$failed"; exit 1; fi
 
 # Put two faults into copies of the partition netlist, each of which the timed run must fail
-# The first is the partition's mutant 4, admit_q of link 5 held at 0 in the logic reset, which
-# the zero-delay bench passes. The second opens the clock gate of a transmit link's head word, so
+# The first holds admit_q of link 5 at 0 in the logic reset, the reset half of the partition's
+# mutant 4. The second opens the clock gate of a transmit link's head word, so
 # that a register behind a clk_bank crossing loads on the capturing edge too.
 timing-sim-bad:
 	@mkdir -p $(BUILD_DIR)/checks/timing/bad

@@ -435,6 +435,13 @@ these budgets, and a request offered as soon as a link opens moves two
 chosen when these three pins were read just after their clock's edge, and
 the timed runs have not been repeated with the present bench.
 
+In mode ``shift`` the link registers run on the scan clock, and their pins
+can change on every core edge. There the check of the links leaving reset
+reads ``rx_ready`` and ``rx_admit`` before every core edge and judges each
+link's first cycle with ``rx_ready`` high, in which ``rx_admit`` must be
+high too (R27). The timed runs leave mode ``shift`` out, so this read is
+not placed in a window.
+
 Crossings
 ~~~~~~~~~
 
@@ -486,12 +493,17 @@ clock is late is not simulated, and that case is left to static timing.
 ``credit`` and ``reset_core``, and prints one line for each run and corner
 and the run time. ``make timing-sim-bad`` puts two faults into copies of the
 partition netlist and passes only when the timed run of ``test=align`` at
-the fast corner fails each with a ``BENCH FAIL`` line. The first is the
-partition's mutant 4 (``admit_q`` of link 5 held at 0 during the logic
-reset, by an AND of its D input with the partition's logic reset), which
-the zero-delay bench passes. The second forces the clock gate of link 2's
-transmit head word open, so that a ``clk_core`` register behind a
-``clk_bank`` crossing loads on the capture edge too. The new cells have
+the fast corner fails each with a ``BENCH FAIL`` line. The first holds
+``admit_q`` of link 5 at 0 during the logic reset, by an AND of its D input
+with the partition's logic reset. That is the reset half of the partition's
+mutant 4, which inverts the whole next value of the register. The bench on
+the RTL catches the drawn mutant only in mode ``shift``, which the timed
+runs leave out, and it fails an RTL copy with the reset value alone at
+start-up in mode ``func`` (R27). Like the second fault, this one therefore
+shows that the timed run fails, not that it tells the two orders apart.
+The second forces the clock gate of link 2's transmit head word open, so
+that a ``clk_core`` register behind a ``clk_bank`` crossing loads on the
+capture edge too. The new cells have
 no delays in the SDF and switch at once.
 
 AXI slave mutant proof
@@ -623,6 +635,12 @@ Seen to fail
    * - bench inputs
      - a copy of ``workload_shuffle.txt`` with an added row ``window 500``
      - ``BENCH FAIL``, data row 3 is read by no test
+   * - bench, links leaving reset
+     - ``make links-open-bad``: the partition's mutant 4 as drawn, in a copy
+       of the RTL, ``reset_core``
+     - ``BENCH FAIL bank 5: rx_ready high and rx_admit low in its first core
+       cycle after the whole reset into mode shift``, on link 5 of every
+       port, while the RTL passes (R27)
    * - phase test
      - ``+cases=`` pointing at an empty folder
      - ``PHASE FAIL``, ``phase_shifts.txt`` cannot be opened
@@ -634,12 +652,13 @@ Seen to fail
      - ``make equiv-axi-mutant-bad``, the same ``bready`` copy synthesized
      - FAIL, not equivalent at ``bvalid``
    * - timed runs of the die
-     - ``make timing-sim-bad``: the partition's mutant 4 (``admit_q`` of
-       link 5 held at 0 in the logic reset) in a copy of the partition
-       netlist, ``align`` at FF
+     - ``make timing-sim-bad``: ``admit_q`` of link 5 held at 0 in the
+       logic reset, the reset half of the partition's mutant 4, in a copy
+       of the partition netlist, ``align`` at FF
      - ``BENCH FAIL bank 5: rx_ready high and rx_admit low in its first
        clk_bank cycle after the start-up reset``, on link 5 of every port
-       (R22), where the zero-delay bench passes all twelve runs
+       (R22). The bench on an RTL copy with the same fault fails on the same
+       line (R27).
    * - timed runs of the die
      - ``make timing-sim-bad``: the clock gate of transmit link 2's head
        word forced open in a copy of the partition netlist, so that its
