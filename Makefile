@@ -473,7 +473,7 @@ early: early-port early-noc
 # CI sequence
 # The function checks and the partition's flow share no files, so they run side by side.
 test:
-	$(MAKE) --no-print-directory -j 2 function test-layout
+	$(MAKE) --no-print-directory -j 2 function test-layout links-open-bad
 
 test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad placed-slack-bad
 
