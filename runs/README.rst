@@ -413,6 +413,24 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - 15,517 cells
+   * - R30 ``r30-release-1-3-rebuilt.rst``
+     - partition
+     - release 1.3 rebuilt, sign-off
+     - +40.1 (sign-off)
+     - 0
+     - +43.1 / +12.6 (sign-off)
+     -
+     - 0 (deck)
+     - every recorded figure equal to R26's
+   * - R30
+     - top
+     - release 1.3 rebuilt, sign-off
+     - +109.7 (sign-off)
+     - 0
+     - -173.3 / -115.0 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - every recorded figure equal to R26's
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -489,6 +507,10 @@ a pool of slots shared by the links with queues by destination, and added a
 second allocator pass. The shuffle reached 0.8601 to 0.8724 against 0.99,
 because each pair's 16-word credit share then binds, so main keeps release
 1.3's RTL and commit b10bf8c holds the attempt.
+
+R30 (``r30-release-1-3-rebuilt.rst``) rebuilt release 1.3 from its commit
+on a new machine with an empty build folder. Every recorded figure equals
+R26's, and the two 'tool:' rows fail again with R26's figures.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R26.
