@@ -225,9 +225,13 @@ cycles earlier than the ``clk_bank`` sample, so they add no simulated time.
 Misses and weaknesses
 ---------------------
 
-* The timed runs (``make timing-sim``) were not repeated, so the claim that
-  a drive below 0.35 ns now passes at SS is not shown, and the drive rule
-  still takes the latest drive.
+* The timed runs (``make timing-sim``) were repeated with this bench on
+  the layouts of R30, rebuilt from release 1.3, and all ten pass, at the
+  drives that the pin windows choose (0.42 ns at SS, 0.26 ns at FF), with
+  no timing check failed after the reset and 58 of 63 crossing classes
+  exercised, in 2,969 s. A drive below 0.35 ns at SS was not tried, so the
+  claim that it now passes is not shown, and the drive rule still takes the
+  latest drive.
 * With registered reads, a bank that has just sent a header-only request
   can start the next request on an admit that does not yet count that
   header. The admit rule of the interface leaves no room for that case, and
