@@ -431,6 +431,24 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      - 0 (deck)
      - every recorded figure equal to R26's
+   * - R31 ``r31-main-signoff.rst``
+     - partition
+     - main, bench of R27, sign-off
+     - +40.1 (sign-off)
+     - 0
+     - +43.1 / +12.6 (sign-off)
+     -
+     - 0 (deck)
+     - layouts of R26; mutants 28 of 30, 20 of 20
+   * - R31
+     - top
+     - main, bench of R27, sign-off
+     - +109.7 (sign-off)
+     - 0
+     - -173.3 / -115.0 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - layouts of R26; mutants 29 of 30, 19 of 20
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -511,6 +529,12 @@ because each pair's 16-word credit share then binds, so main keeps release
 R30 (``r30-release-1-3-rebuilt.rst``) rebuilt release 1.3 from its commit
 on a new machine with an empty build folder. Every recorded figure equals
 R26's, and the two 'tool:' rows fail again with R26's figures.
+
+R31 (``r31-main-signoff.rst``) is the whole sign-off of main with the bench
+of R27, whose figures ``signoff.csv`` now holds: the layouts and their
+figures are release 1.3's, the partition signs off, the top stays open on
+the pending rows, and only the workload's throughput and power figures
+moved.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R26.

@@ -3,8 +3,8 @@ monsoon_noc,bench_bank_latency_cycles,7
 monsoon_noc,bench_credit_loop_1hop_cycles,28
 monsoon_noc,bench_credit_loop_8hop_cycles,44
 monsoon_noc,bench_long_packet_wait_cycles,38
-monsoon_noc,bench_port_words_per_cycle,0.807
-monsoon_noc,bench_random_words_per_cycle,0.8303
+monsoon_noc,bench_port_words_per_cycle,0.8085
+monsoon_noc,bench_random_words_per_cycle,0.8293
 monsoon_noc,bench_read_answer_core_cycles,4
 monsoon_noc,bench_read_rate_expected,0.5981
 monsoon_noc,bench_read_words_per_cycle,0.5543
@@ -21,7 +21,7 @@ monsoon_noc,exceptions,8
 monsoon_noc,hold_slack_ns,-0.173281
 monsoon_noc,max_delays_ns,0.8
 monsoon_noc,period_ns,1
-monsoon_noc,power_mw,220.623
+monsoon_noc,power_mw,220.644
 monsoon_noc,setup_slack_ns,0.109747
 monsoon_noc,synth_cells,14033
 monsoon_noc,timed_endpoints,23270
@@ -30,8 +30,8 @@ monsoon_port,bench_bank_latency_cycles,7
 monsoon_port,bench_credit_loop_1hop_cycles,28
 monsoon_port,bench_credit_loop_8hop_cycles,44
 monsoon_port,bench_long_packet_wait_cycles,38
-monsoon_port,bench_port_words_per_cycle,0.807
-monsoon_port,bench_random_words_per_cycle,0.8303
+monsoon_port,bench_port_words_per_cycle,0.8085
+monsoon_port,bench_random_words_per_cycle,0.8293
 monsoon_port,bench_read_answer_core_cycles,4
 monsoon_port,bench_read_rate_expected,0.5981
 monsoon_port,bench_read_words_per_cycle,0.5543
@@ -47,7 +47,7 @@ monsoon_port,excepted_endpoints,0
 monsoon_port,exceptions,4
 monsoon_port,hold_slack_ns,0.012561
 monsoon_port,period_ns,1
-monsoon_port,power_mw,25.1764
+monsoon_port,power_mw,25.1772
 monsoon_port,setup_slack_ns,0.040121
 monsoon_port,synth_cells,35960
 monsoon_port,timed_endpoints,52948
