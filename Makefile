@@ -67,6 +67,7 @@ endef
 .PHONY: all floorplan place floorplan-port place-port floorplan-noc place-noc pictures \
     cts-port route-port final-port views-port cts-noc route-noc final-noc views-noc gds \
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
+    check-spares check-spares-port check-spares-noc check-spares-trial check-spares-bad \
     placed-slack-port placed-slack-noc placed-slack-bad routed-partition \
     bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
@@ -89,7 +90,7 @@ define run_stage
 	@if [ -z "$(PNR_CMD)" ]; then echo "no layout tool: tools/tools.mk sets no PNR_CMD"; exit 1; fi
 	@env FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(2)/$(3) $(4) $(PNR_CMD) flow/$(1) > $(2)/$(3)/stage.log 2>&1 \
 	    || { tail -40 $(2)/$(3)/stage.log; echo "stage $(3) of $(notdir $(2)) failed, see $(2)/$(3)/stage.log"; exit 1; }
-	@grep -E '^(floorplan|utilization|threshold|scan|worst|tns|constraints|macros|every|supplies|top|place|clock|slack|route|final|views|hook|patch|FLOW CHECK)' \
+	@grep -E '^(floorplan|utilization|threshold|scan|worst|tns|constraints|macros|every|supplies|top|place|clock|slack|route|final|views|hook|patch|spares|FLOW CHECK)' \
 	    $(2)/$(3)/stage.log || true
 endef
 
@@ -214,8 +215,19 @@ $(PORT_DIR)/eco/inputs.sha256: $(PORT_ECO_INPUTS) FORCE
 $(addprefix $(PORT_DIR)/eco/monsoon_port,.odb .def .v) &: $(PORT_DIR)/eco/inputs.sha256
 	$(call run_stage,port/eco.tcl,$(PORT_DIR),eco,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/route)
 
+# Partition spare cells, placed into the routed layout with every start cell in place
+SPARE_SCRIPTS := flow/common/spares.tcl flow/spare_plan.tcl
+PORT_SPARES_INPUTS := $(PORT_DIR)/eco/monsoon_port.def constraints/monsoon_port.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl $(SPARE_SCRIPTS)
+
+$(PORT_DIR)/spares/inputs.sha256: $(PORT_SPARES_INPUTS) FORCE
+	$(call stamp,$(PORT_SPARES_INPUTS))
+
+$(addprefix $(PORT_DIR)/spares/monsoon_port,.odb .def .v) $(PORT_DIR)/spares/spares.csv &: $(PORT_DIR)/spares/inputs.sha256
+	$(call run_stage,common/spares.tcl,$(PORT_DIR),spares,$(PORT_VARIABLES) LEVEL=port IN_DIR=$(PORT_DIR)/eco)
+
 # Partition final: parasitics, timing, netlist and stream
-PORT_FINAL_INPUTS := $(PORT_DIR)/eco/monsoon_port.def constraints/monsoon_port.func.sdc \
+PORT_FINAL_INPUTS := $(PORT_DIR)/spares/monsoon_port.def constraints/monsoon_port.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/port/final.tcl \
     flow/port/die_check.tcl
 
@@ -224,7 +236,7 @@ $(PORT_DIR)/final/inputs.sha256: $(PORT_FINAL_INPUTS) FORCE
 
 PORT_FINAL := $(addprefix $(PORT_DIR)/final/monsoon_port,.odb .def .v .spef)
 $(PORT_FINAL) &: $(PORT_DIR)/final/inputs.sha256
-	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/eco)
+	$(call run_stage,port/final.tcl,$(PORT_DIR),final,$(PORT_VARIABLES) IN_DIR=$(PORT_DIR)/spares)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_slow,$(PORT_VARIABLES) CORNERS=slow)
 	$(call run_step,port/die_check.tcl,$(PORT_DIR)/final,die_fast,$(PORT_VARIABLES) CORNERS=fast)
 
@@ -336,8 +348,18 @@ $(addprefix $(NOC_PATCH_DIR)/monsoon_noc,.odb .def .v) &: $(NOC_PATCH_DIR)/input
 	$(call run_stage,common/patch.tcl,$(NOC_DIR),patch,$(NOC_BLOCK_VARIABLES) DESIGN=monsoon_noc \
 	    BASE_LAYOUT=$(BASE_NOC).odb BASE_SPEF=$(BASE_NOC).spef PATCH_EDITS=$(NOC_PATCH_DIR)/edits.tcl)
 
+# Top spare cells, placed into the patched layout with every start cell in place
+NOC_SPARES_INPUTS := $(NOC_PATCH_DIR)/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl $(SPARE_SCRIPTS)
+
+$(NOC_DIR)/spares/inputs.sha256: $(NOC_SPARES_INPUTS) FORCE
+	$(call stamp,$(NOC_SPARES_INPUTS))
+
+$(addprefix $(NOC_DIR)/spares/monsoon_noc,.odb .def .v) $(NOC_DIR)/spares/spares.csv &: $(NOC_DIR)/spares/inputs.sha256
+	$(call run_stage,common/spares.tcl,$(NOC_DIR),spares,$(NOC_BLOCK_VARIABLES) LEVEL=top IN_DIR=$(NOC_PATCH_DIR))
+
 # Top final, with the partition's stream merged into the top's
-NOC_FINAL_INPUTS := $(NOC_PATCH_DIR)/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
+NOC_FINAL_INPUTS := $(NOC_DIR)/spares/monsoon_noc.def $(NOC_BLOCK_VIEWS) constraints/monsoon_noc.func.sdc \
     $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl flow/top/final.tcl
 
 $(NOC_DIR)/final/inputs.sha256: $(NOC_FINAL_INPUTS) FORCE
@@ -345,7 +367,7 @@ $(NOC_DIR)/final/inputs.sha256: $(NOC_FINAL_INPUTS) FORCE
 
 NOC_FINAL := $(addprefix $(NOC_DIR)/final/monsoon_noc,.odb .def .v .spef)
 $(NOC_FINAL) &: $(NOC_DIR)/final/inputs.sha256
-	$(call run_stage,top/final.tcl,$(NOC_DIR),final,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_PATCH_DIR) \
+	$(call run_stage,top/final.tcl,$(NOC_DIR),final,$(NOC_BLOCK_VARIABLES) IN_DIR=$(NOC_DIR)/spares \
 	    SESSION_DIR=$(BASE_BUILD)/monsoon_noc)
 
 $(NOC_DIR)/final/monsoon_noc.gds: $(NOC_DIR)/final/monsoon_noc.def $(PORT_VIEWS_DIR)/monsoon_port.gds flow/common/gds.py
@@ -409,7 +431,51 @@ check-floorplan-port: $(PORT_DIR)/place/monsoon_port.def
 check-floorplan-noc: $(NOC_DIR)/place/monsoon_noc.def
 	$(call check_floorplan,top,$<,$(NOC_LEFS))
 
-check-floorplan: check-floorplan-port check-floorplan-noc
+check-floorplan: check-floorplan-port check-floorplan-noc check-spares
+
+# Spare cells against the spare plan, on each routed level
+# $(1) level, $(2) DEF, $(3) LEFs, $(4) the spare stage's list, $(5) plan to hold the group count
+define check_spares
+	@echo "check_spares: $(1) on $(2)"
+	@env FLOW_DIR=$(CURDIR)/flow CHECK_LEVEL=$(1) CHECK_PARTS=spares CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
+	    CHECK_SPARES=$(4) CHECK_SPARE_GROUPS=$(5) \
+	    openroad -exit -no_init tests/check_floorplan.tcl 2>&1 | grep -v -E '^(\[INFO ODB|OpenROAD|Features|This program|Components)'
+endef
+
+check-spares-port: $(PORT_DIR)/final/monsoon_port.def $(PORT_DIR)/spares/spares.csv $(PORT_LEFS)
+	$(call check_spares,port,$<,$(PORT_LEFS),$(PORT_DIR)/spares/spares.csv,plan)
+
+check-spares-noc: $(NOC_DIR)/final/monsoon_noc.def $(NOC_DIR)/spares/spares.csv $(NOC_LEFS)
+	$(call check_spares,top,$<,$(NOC_LEFS),$(NOC_DIR)/spares/spares.csv,plan)
+
+check-spares: check-spares-port check-spares-noc
+
+# Spare cells placed into the placed partition, for CI, which does not route
+# The floorplan check then runs whole on that layout, spares and scan chains together.
+PORT_TRIAL_DIR := $(PORT_DIR)/spares_trial
+$(PORT_TRIAL_DIR)/monsoon_port.def $(PORT_TRIAL_DIR)/spares.csv &: $(PORT_DIR)/place/monsoon_port.def \
+    $(COMMON_SCRIPTS) $(CLOCK_SCRIPTS) flow/common/reports.tcl flow/common/routing.tcl $(SPARE_SCRIPTS)
+	$(call run_stage,common/spares.tcl,$(PORT_DIR),spares_trial,$(PORT_VARIABLES) LEVEL=port IN_DIR=$(PORT_DIR)/place \
+	    SPARES_ROUTE=0)
+
+check-spares-trial: $(PORT_TRIAL_DIR)/monsoon_port.def
+	@echo "check_floorplan: port on $<, with the spares"
+	@env FLOW_DIR=$(CURDIR)/flow CHECK_LEVEL=port CHECK_DEF=$< CHECK_LEFS="$(PORT_LEFS)" CHECK_SPARES=$(PORT_TRIAL_DIR)/spares.csv \
+	    openroad -exit -no_init tests/check_floorplan.tcl 2>&1 | grep -v -E '^(\[INFO ODB|OpenROAD|Features|This program|Components)'
+
+# Take one group out of a copy of the trial layout, which the spare check must fail
+SPARES_BAD_GROUP := spare_g05
+check-spares-bad: $(PORT_TRIAL_DIR)/monsoon_port.def
+	@mkdir -p $(PORT_DIR)/check
+	python3 tests/spare_group_removed.py $< $(PORT_DIR)/check/group_removed.def --group $(SPARES_BAD_GROUP)
+	@if env FLOW_DIR=$(CURDIR)/flow CHECK_LEVEL=port CHECK_PARTS=spares CHECK_DEF=$(PORT_DIR)/check/group_removed.def \
+	    CHECK_LEFS="$(PORT_LEFS)" CHECK_SPARES=$(PORT_TRIAL_DIR)/spares.csv \
+	    openroad -exit -no_init tests/check_floorplan.tcl > $(PORT_DIR)/check/group_removed.log 2>&1; \
+	    then echo "check-spares-bad: the check passed a layout without $(SPARES_BAD_GROUP)"; exit 1; \
+	    else grep FAIL $(PORT_DIR)/check/group_removed.log || true; fi
+	@grep -q 'FAIL  the layout holds the listed groups' $(PORT_DIR)/check/group_removed.log \
+	    || { echo "check-spares-bad: the check did not find the group missing"; exit 1; }
+	@echo "check-spares-bad: the check failed the layout without $(SPARES_BAD_GROUP), as it must"
 
 # Worst setup slack by clock at placement, from the stage's own reports
 placed-slack-port: $(PORT_DIR)/place/monsoon_port.def
@@ -475,7 +541,8 @@ early: early-port early-noc
 test:
 	$(MAKE) --no-print-directory -j 2 function test-layout links-open-bad
 
-test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad placed-slack-bad
+test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad placed-slack-bad \
+    check-spares-trial check-spares-bad
 
 # Full sign-off
 # Every level is rebuilt to its stream, the partition first, and every part runs. The target

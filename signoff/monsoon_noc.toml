@@ -1,4 +1,4 @@
-include = ["signoff/monsoon_noc.limits.toml", "signoff/monsoon_noc.frozen.toml"]
+include = ["signoff/monsoon_noc.limits.toml"]
 design = "design.json"
 
 # The partition's views; -D port_views=FOLDER points the top at another set
@@ -10,12 +10,17 @@ synth = "build/monsoon_noc/synth/monsoon_noc.v"
 def = "build/monsoon_noc/final/monsoon_noc.def"
 gds = "build/monsoon_noc/final/monsoon_noc.gds"
 
-# Functional patch of release 1.1 on the release 1.0 layout, which make rebuilds in build/base
-# The removed cells, each with its reason, are listed in the included frozen file.
+# The spare cells go into the patched layout, which is release 1.3's, so every cell of that
+# layout keeps its place and the clock tree stays as it was. The functional patch of release 1.1
+# on the release 1.0 layout, which make rebuilds in build/base, comes before it; the cells that
+# the patch removes are listed with their reasons in signoff/monsoon_noc.frozen.toml, which the
+# patch writes and checks, and which this file no longer includes, because they are not in
+# this start.
 [frozen]
-start = "build/base/build/monsoon_noc/final/monsoon_noc.def"
+start = "build/monsoon_noc/patch/monsoon_noc.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch removes the gates that fed only the changed registers' old next-state logic"
+except = ["spare_*"]
+reason = "the spare flops are new cells; their clocks are tied low, so no clock tree reaches them"
 
 [[mode]]
 name = "func"
@@ -114,6 +119,13 @@ reason = "every response is OKAY, as the interface's AXI4-Lite section states"
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "protection and strobes are ignored and registers are word aligned, as the interface's AXI4-Lite section states"
+
+# Spare flops, whose clocks are held low by a tie cell, as the spare plan of the floorplan
+# document gives them
+[[allow]]
+what = "undriven"
+names = ["spare_*"]
+reason = "a spare flop's clock pin is tied low until a metal-only fix connects it, so no clock drives it"
 
 # Lockup latches where a scan chain changes clock
 [[allow]]

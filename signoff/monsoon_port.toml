@@ -6,11 +6,13 @@ synth = "build/monsoon_port/synth/monsoon_port.v"
 def = "build/monsoon_port/final/monsoon_port.def"
 gds = "build/monsoon_port/final/monsoon_port.gds"
 
-# The partition is laid out again on the outline and pins of release 1.0, which make rebuilds
-# in build/base, so its placement and clock tree are new.
+# The spare cells go into the routed layout that the timing ECO leaves, which is release 1.3's,
+# so every cell of that layout keeps its place and the clock tree stays as it was.
 [frozen]
-start = "build/base/build/monsoon_port/final/monsoon_port.def"
-keep = ["pins", "pin_order", "outline"]
+start = "build/monsoon_port/eco/monsoon_port.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare flops are new cells; their clocks are tied low, so no clock tree reaches them"
 
 [[mode]]
 name = "func"
@@ -111,6 +113,13 @@ reason = "scan flops are swapped in and stitched after global placement"
 workload = "test=workload"
 from_ns = "shuffle_from_ns"
 to_ns = "shuffle_to_ns"
+
+# Spare flops, whose clocks are held low by a tie cell, as the spare plan of the floorplan
+# document gives them
+[[allow]]
+what = "undriven"
+names = ["spare_*"]
+reason = "a spare flop's clock pin is tied low until a metal-only fix connects it, so no clock drives it"
 
 # Lockup latches where a scan chain changes clock
 [[allow]]
