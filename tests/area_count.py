@@ -325,7 +325,9 @@ def count(args):
     for name, master in logic.items():
         if name in classes:
             continue
-        if name.startswith(("patch_cell", "patch_edge")):
+        if args.spare_prefix and name.startswith(args.spare_prefix):
+            assign(name, "spares", "spare cells and the tie cells that hold their inputs")
+        elif name.startswith(("patch_cell", "patch_edge")):
             assign(name, "patch", "cells of the release 1.1 patch")
         elif name.startswith("clkbuf") or re.match(r"^clk_(half|bank)_delay", name):
             assign(name, "clock", "clock tree buffers")
@@ -520,15 +522,18 @@ def main():
     parser.add_argument("--hold-lists", nargs="*", default=[])
     parser.add_argument("--hold-cells")
     parser.add_argument("--settings", required=True, help="flow settings, for the macro halo and row sizes")
+    parser.add_argument("--spare-plan", default="flow/spare_plan.tcl", help="spare plan, for the spare cells' prefix")
     parser.add_argument("--unit", nargs="*", default=["u_route.u_table"], help="sub-units counted apart")
     args = parser.parse_args()
     try:
         with open(args.settings) as handle:
             settings = dict(re.findall(r"^set (\w+) (\S+)$", handle.read(), re.M))
         args.halo = float(settings["port_macro_halo"])
+        with open(args.spare_plan) as handle:
+            args.spare_prefix = re.search(r"^set spare_prefix (\w+)$", handle.read(), re.M).group(1)
         args.row_height = float(settings["row_height"])
         count(args)
-    except (CountError, OSError, KeyError, ValueError) as error:
+    except (CountError, OSError, KeyError, ValueError, AttributeError) as error:
         print(f"area_count: FAIL, {error}")
         return 1
     return 0

@@ -1,6 +1,7 @@
 # Clock insertion delay and skew
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/spare_plan.tcl
 source tests/die_constraints.tcl
 set failures {}
 
@@ -164,6 +165,7 @@ foreach clock [all_clocks] {
 }
 set leaves [dict create]
 set excluded {}
+set spare_pins {}
 set unread {}
 set several 0
 set macros 0
@@ -173,6 +175,11 @@ foreach pin [all_registers -clock_pins] {
     set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
     if {[regexp {(^|/)u_clocks\.(half|bank)_divider} $name]} {
         lappend excluded $pin
+        continue
+    }
+    # Spare flops' clocks are held low by the spare plan
+    if {[regexp "(^|/)$spare_prefix" $name]} {
+        lappend spare_pins $pin
         continue
     }
     if {[string match fake* $cell]} {
@@ -198,7 +205,8 @@ foreach pin [all_registers -clock_pins] {
         dict lappend leaves [list $clock $owner] [latency $clock {*}$arrival]
     }
 }
-set leaf_count [expr {[llength [all_registers -clock_pins]] - [llength $excluded]}]
+set leaf_count [expr {[llength [all_registers -clock_pins]] - [llength $excluded] - [llength $spare_pins]}]
+puts "spares: [llength $spare_pins] spare flops' clock pins, held low, left out as the spare plan has it"
 puts "leaves: $leaf_count clock pins, $macros of them on memories and $latches on latches, $several reached by more than one clock"
 puts "left out as clocked apart on purpose:"
 foreach pin $excluded {

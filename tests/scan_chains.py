@@ -253,9 +253,14 @@ class Level:
         return found
 
 
-def trace(level, chains_below, prefix=""):
+def trace(level, chains_below, prefix="", spare_prefix=None):
     module = level.module
     flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
+    # Spare flops stay off the chains, as the spare plan has it: their clocks are held low
+    spares = sorted(name for name in flops if spare_prefix and name.startswith(spare_prefix))
+    if spares:
+        print(f"scan_chains: {module.name}: {len(spares)} spare flops left off the chains, such as {spares[0]}")
+    flops -= set(spares)
     falling = [name for name in flops if SCAN_FLOP.match(module.instances[name][0]).group(1) == "L"]
     if falling:
         raise TraceError(f"{len(falling)} falling-edge scan flops in {module.name}, which the bench does not time")
@@ -344,6 +349,7 @@ def main():
     parser.add_argument("--order", required=True, help="file for the chain order")
     parser.add_argument("--plusargs", required=True, help="file for the bench's chain lengths")
     parser.add_argument("--cut", help="copy of the partition netlist with chain 0 cut at its middle flop")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, whose flops are on no chain")
     options = parser.parse_args()
 
     # Read the netlists and trace both levels
@@ -353,13 +359,13 @@ def main():
             raise TraceError(f"{options.port} holds no monsoon_port")
         print(f"scan_chains: reading monsoon_port, {len(modules['monsoon_port'].instances)} instances")
         port = Level(modules["monsoon_port"], {})
-        chains = trace(port, {})
+        chains = trace(port, {}, spare_prefix=options.spare_prefix)
         if options.top:
             if "monsoon_noc" not in modules:
                 raise TraceError(f"{options.top} holds no monsoon_noc")
             print(f"scan_chains: reading monsoon_noc, {len(modules['monsoon_noc'].instances)} instances")
             top = Level(modules["monsoon_noc"], {"monsoon_port": modules["monsoon_port"]})
-            chains = trace(top, chains)
+            chains = trace(top, chains, spare_prefix=options.spare_prefix)
             level = modules["monsoon_noc"]
         else:
             level = modules["monsoon_port"]

@@ -35,6 +35,9 @@ echo "scan_shift: $level at the $corner corner, in $build"
 # Trace the chains through the netlists
 # With SCAN_CUT the lengths stay those of the whole netlist, so the simulation alone must find the cut.
 tracer_options="--port $SCAN_PORT_NETLIST"
+spare_prefix=$(sed -n -E 's/^set spare_prefix ([A-Za-z0-9_]+)$/\1/p' flow/spare_plan.tcl)
+[ -n "$spare_prefix" ] || fail "flow/spare_plan.tcl gives no spare prefix"
+tracer_options="$tracer_options --spare-prefix $spare_prefix"
 [ "$level" = noc ] && tracer_options="$tracer_options --top $SCAN_TOP_NETLIST"
 [ -n "${SCAN_CUT:-}" ] && tracer_options="$tracer_options --cut $build/cut.v"
 python3 tests/scan_chains.py $tracer_options --order "$build/chains.txt" --plusargs "$build/plusargs.txt" \
