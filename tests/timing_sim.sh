@@ -29,32 +29,55 @@ done
 mkdir -p "$build"
 echo "timing_sim: $corner corner with $delays delays, in $build"
 
+# Decide by content whether a prepared file stands
+# Each prepared file has a stamp beside it with the hashes of the files that it was made from. It
+# is made again when that list changes, and not when an input is only touched or rebuilt the same.
+# stale FILE INPUTS... is true when FILE is missing or empty, or its stamp differs.
+stale() {
+  local file=$1
+  shift
+  [ -s "$file" ] && [ -s "$file.inputs" ] || return 0
+  ! sha256sum "$@" | cmp -s - "$file.inputs"
+}
+stamp() {
+  local file=$1
+  shift
+  sha256sum "$@" > "$file.inputs"
+}
+
 # Write the routed delays once per corner
 # The layout tool's sessions take a lock, so the two corners' preparations do not overlap.
 sdf=${TIMING_SDF:-$build/die.sdf}
-if [ -z "${TIMING_SDF:-}" ] && ! { [ -s "$sdf" ] && [ -z "$(find "$TIMING_PORT_NETLIST" "$TIMING_TOP_NETLIST" \
-    "$TIMING_PORT_SPEF" "$TIMING_TOP_SPEF" tests/write_sdf.tcl -newer "$sdf")" ]; }; then
+sdf_inputs=("$TIMING_PORT_NETLIST" "$TIMING_TOP_NETLIST" "$TIMING_PORT_SPEF" "$TIMING_TOP_SPEF" \
+  tests/write_sdf.tcl flow/settings.tcl)
+if [ -z "${TIMING_SDF:-}" ] && stale "$sdf" "${sdf_inputs[@]}"; then
   echo "timing_sim: writing the delays"
-  rm -f "$sdf"
+  rm -f "$sdf" "$sdf.inputs"
   flock "$lock" env FLOW_DIR="$root/flow" SDF_LEVEL=noc SDF_CORNER="$corner" SDF_OUTPUT="$sdf" \
     SDF_PORT_NETLIST="$TIMING_PORT_NETLIST" SDF_PORT_SPEF="$TIMING_PORT_SPEF" \
     SDF_TOP_NETLIST="$TIMING_TOP_NETLIST" SDF_TOP_SPEF="$TIMING_TOP_SPEF" \
     $PNR_CMD tests/write_sdf.tcl > "$build/sdf.log" 2>&1 || { tail -5 "$build/sdf.log"; fail "no delays, see $build/sdf.log"; }
   grep '^write_sdf:' "$build/sdf.log"
+  [ -s "$sdf" ] || fail "no delays in $sdf"
+  stamp "$sdf" "${sdf_inputs[@]}"
 fi
 [ -s "$sdf" ] || fail "no delays in $sdf"
 echo "timing_sim: delays from $sdf"
 
 # Measure the clocks' mean arrivals and place the bench's instants in the pin windows
-if [ ! -s "$build/clock_figures.log" ] || [ -n "$(find "$TIMING_PORT_NETLIST" "$TIMING_TOP_NETLIST" \
-    "$TIMING_PORT_SPEF" "$TIMING_TOP_SPEF" -newer "$build/clock_figures.log")" ]; then
+clock_inputs=("$TIMING_PORT_NETLIST" "$TIMING_TOP_NETLIST" "$TIMING_PORT_SPEF" "$TIMING_TOP_SPEF" \
+  tests/clock_figures.tcl tests/die_constraints.tcl flow/settings.tcl flow/spare_plan.tcl \
+  constraints/monsoon_port.func.sdc constraints/monsoon_noc.func.sdc)
+if stale "$build/clock_figures.log" "${clock_inputs[@]}"; then
   echo "timing_sim: measuring the clocks"
+  rm -f "$build/clock_figures.log.inputs"
   flock "$lock" env FLOW_DIR="$root/flow" CLOCK_LEVEL=flat CLOCK_CORNER="$corner" \
     CLOCK_PORT_NETLIST="$TIMING_PORT_NETLIST" CLOCK_TOP_NETLIST="$TIMING_TOP_NETLIST" \
     CLOCK_PORT_SPEF="$TIMING_PORT_SPEF" CLOCK_TOP_SPEF="$TIMING_TOP_SPEF" \
     $PNR_CMD tests/clock_figures.tcl > "$build/clock_figures.log" 2>&1 \
     || { rm -f "$build/clock_figures.log.bad"; mv "$build/clock_figures.log" "$build/clock_figures.log.bad"
          fail "the clock figures failed, see $build/clock_figures.log.bad"; }
+  stamp "$build/clock_figures.log" "${clock_inputs[@]}"
 fi
 python3 tests/pin_windows.py --figures "$build/clock_figures.log" --corner "$corner" | tee "$build/windows.txt"
 drive=$(sed -n 's/^pin_windows: drive_ns=//p' "$build/windows.txt")
