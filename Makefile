@@ -263,7 +263,11 @@ $(PORT_VIEWS) &: $(PORT_VIEWS_DIR)/inputs.sha256
 
 # Copy the rest of the hand-off beside the views
 PORT_HANDOFF := $(PORT_VIEWS) $(addprefix $(PORT_VIEWS_DIR)/monsoon_port,.gds .v .spef) \
-    $(PORT_VIEWS_DIR)/monsoon_port.func.sdc $(PORT_VIEWS_DIR)/monsoon_port.shift.sdc
+    $(PORT_VIEWS_DIR)/monsoon_port.func.sdc $(PORT_VIEWS_DIR)/monsoon_port.shift.sdc \
+    $(PORT_VIEWS_DIR)/monsoon_port.spares.csv
+$(PORT_VIEWS_DIR)/monsoon_port.spares.csv: $(PORT_DIR)/spares/spares.csv
+	@mkdir -p $(@D)
+	cp $< $@
 $(PORT_VIEWS_DIR)/monsoon_port.%: $(PORT_DIR)/final/monsoon_port.%
 	cp $< $@
 $(PORT_VIEWS_DIR)/%.sdc: constraints/%.sdc
@@ -373,7 +377,10 @@ $(NOC_FINAL) &: $(NOC_DIR)/final/inputs.sha256
 $(NOC_DIR)/final/monsoon_noc.gds: $(NOC_DIR)/final/monsoon_noc.def $(PORT_VIEWS_DIR)/monsoon_port.gds flow/common/gds.py
 	$(call stream,$<,$@,$(NOC_LEFS),$(CELL_GDS) $(PORT_VIEWS_DIR)/monsoon_port.gds)
 
-NOC_HANDOFF := $(addprefix $(NOC_DIR)/views/monsoon_noc,.gds .v .spef .func.sdc .shift.sdc)
+NOC_HANDOFF := $(addprefix $(NOC_DIR)/views/monsoon_noc,.gds .v .spef .func.sdc .shift.sdc .spares.csv)
+$(NOC_DIR)/views/monsoon_noc.spares.csv: $(NOC_DIR)/spares/spares.csv
+	@mkdir -p $(@D)
+	cp $< $@
 $(NOC_DIR)/views/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@

@@ -572,6 +572,229 @@ the two pin edges). The copies pull the bars back to the M4 obstruction,
 0.1 um from the edge. The memories have no stream, so only their abstracts
 change.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found
+after the base layers are made can be done by changing metal alone. The
+spares go into the routed layouts as the last layout stage
+(``flow/common/spares.tcl``), after the partition's timing ECO and after the
+top's patch. Every cell of the routed layout keeps its place, so placement,
+clock tree and every timing path of release 1.3 stay as they were, and only
+the tie nets are new wiring. Placing them at placement instead would rebuild
+the released floorplan from placement on and close timing again at both
+levels, for no gain in where the spares can stand. The plan's values are in
+``flow/spare_plan.tcl``.
+
+Mix
+~~~
+
+A late fix most often inverts or buffers a signal, adds a gate term to an
+enable or a next-state equation, or adds a register stage. Each group
+therefore holds the cells below, all in RVT at the drives the flow uses for
+logic. The kit has no 2:1 multiplexer cell, and the design builds its
+multiplexers from AO22, so an AO22x1 with one of the group's inverters on
+the select makes a 2:1 multiplexer. The flops are SDFHx1, the scan flop of the
+design's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Per group
+     - Partition
+     - Top
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - 44, 22
+     - 40, 20
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - 22, 22
+     - 20, 20
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 44, 44
+     - 40, 40
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - 22, 22
+     - 20, 20
+   * - ``XOR2x1``
+     - 1
+     - 22
+     - 20
+   * - ``AO22x1`` (2:1 multiplexer)
+     - 1
+     - 22
+     - 20
+   * - ``SDFHx1``
+     - 2
+     - 44
+     - 40
+   * - ``TIEHIx1``, ``TIELOx1`` (spare)
+     - 1, 1
+     - 22, 22
+     - 20, 20
+   * - ``TIELOx1`` (holds the group's inputs)
+     - 1
+     - 22
+     - 20
+   * - Total
+     - 18 cells, 2.13 um2
+     - 396 cells, 46.8 um2
+     - 360 cells, 42.6 um2
+
+In the partition the spares are 0.90% of the 44,220 logic cells and 0.61% of
+their 7,695.1 um2. At the top they are 1.84% of 19,547 cells and 1.59% of
+2,675.9 um2.
+
+Places
+~~~~~~
+
+The stage finds each level's standard-cell area by query: the rows, less the
+macros with their 2 um keep-outs and the placement blockages, and at the top
+less the channels beside the partitions, so only the column between the
+partitions' inner edges takes spares. A group stands on a point of a square
+lattice of the level's pitch, counted from the core's corner, where a square
+of 4 um around the point lies in that area and the pitch's square around it
+holds at least 20 logic cells. The top's column above the logic band holds
+no logic and gets no group. A second lattice, offset by half a pitch in both
+directions, adds a group wherever the pitch's square holds many registers of
+the units that a late fix is likely to touch:
+
+* in the partition, the link gearboxes with their admit control
+  (``u_gearbox``), the credit counters and the excess-grant log
+  (``u_route.credit_level``, ``tokens_applied``, ``excess_count``), the tag
+  table (``u_route.u_table``, ``g_tag``), the route unit's offers
+  (``u_route.offer_*``, ``u_offer_arbiter``, ``completion_offered``) and the
+  ring stop (``u_ring``);
+* at the top, the allocator (``u_alloc``), the ring's stops and relays
+  (``u_ring``), the mailbox and barrier engine (``u_mailbox``) and the
+  AXI4-Lite slave (``u_axi``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Offset point taken at
+     - Groups on the lattice, offset
+   * - Partition
+     - 30 um
+     - 300 unit registers in its square
+     - 15, 7
+   * - Top
+     - 33 um
+     - 70 unit registers in its square
+     - 14, 6
+
+The stage places each group's cells around its point and legalizes them with
+every other cell locked, into the room that the fill leaves. A group then
+spans about 5 x 2 um. The plan keeps every register of those units within
+35 um (Manhattan, cell centre to cell centre) of a spare of each type. The
+table gives the largest distance from a unit's registers to the nearest
+spare of a type, over the best and the worst type. At the top a 30 um pitch
+left the AXI4-Lite registers beside the memories 53.8 um from a group,
+because the lattice point next to them fell into the memories' keep-out, so
+the top takes 33 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Registers
+     - Largest distance, um
+   * - Partition
+     - gearboxes
+     - 3,520
+     - 28.6 to 34.2
+   * - Partition
+     - credit counters and log
+     - 176
+     - 20.1 to 23.9
+   * - Partition
+     - tag table
+     - 5,141
+     - 24.3 to 27.9
+   * - Partition
+     - offers
+     - 76
+     - 20.9 to 25.4
+   * - Partition
+     - ring stop
+     - 283
+     - 26.3 to 29.8
+   * - Top
+     - allocator
+     - 1,456
+     - 16.8 to 20.1
+   * - Top
+     - ring
+     - 46
+     - 15.9 to 20.3
+   * - Top
+     - mailbox
+     - 609
+     - 30.7 to 33.0
+   * - Top
+     - AXI4-Lite slave
+     - 59
+     - 16.4 to 20.9
+
+Connection
+~~~~~~~~~~
+
+Each group has a ``TIELOx1`` of its own (``spare_gNN_tie``) whose net
+(``spare_gNN_tie_lo``) holds every input of the group low, the flops' clock,
+scan enable and scan input included. Outputs are left open. The spares and
+their tie nets are fixed in place and marked don't-touch in the database. No
+synthesis, repair or clock tree step runs after the stage, and the filler
+fills around fixed cells, so nothing in the flow moves or sizes them.
+
+The spare flops stay off the scan chains. Their clocks are held low, so a
+chain through them would not shift, and threading them in would reroute the
+chains around every group of a routed layout. A fix that uses a spare flop
+connects its clock and leaves its scan pins tied, so that flop is then
+outside the chains. The scan check and the chain tracer name the 44 spare
+flops of the partition and the 40 of the top and leave them out.
+
+Every spare is named ``spare_gNN_TYPE_K`` (for example
+``spare_g07_nand2x1_1``), so sign-off's configuration lists them by their
+prefix alone, in two places: the frozen check allows the spare flops as
+added to the clock tree's registers, and the structure check allows their
+clock pins, which the tie cell holds, as undriven. No other listing changes.
+
+Budget
+~~~~~~
+
+The partition's routed utilization, as the targets check counts it (cells
+and taps over the core less the register files and their keep-outs,
+13,771.8 um2), is 56.39% at release 1.3, and the specification allows 57.0%.
+That leaves 0.61 points, or 84.4 um2. The plan caps the partition with its
+spares at 56.8%, so 0.2 points stay free for the hold and slew buffers that
+a fix made later on all layers may need, and the stage fails above the cap.
+At 2.13 um2 a group, 26 groups would fit under it. A 25 um pitch gives 28
+groups and 56.82%, which the stage refuses. The 30 um pitch gives 22 groups,
+46.8 um2 and 56.73%. The top has no utilization limit, and its pitch is set
+by the distance alone.
+
+Checks
+~~~~~~
+
+``make check-spares`` runs the spare part of the floorplan check on both
+routed levels. It checks the names and that every cell of the stage's list
+(``spares.csv``) is in the layout with its master, that every group holds the
+whole mix and its tie cell, the count of each type, that each lattice point
+that the plan's rule selects holds a group and no group stands elsewhere,
+that every group is compact and fixed, that every spare input is on its
+group's tie net with every output open, and the 35 um distance of each unit.
+In CI, ``make check-spares-trial`` runs the stage on the placed partition
+without routing and the whole floorplan check on the result, and
+``make check-spares-bad`` takes group ``spare_g05`` out of a copy, which the
+check must fail.
+
 Final and hand-off
 ------------------
 
@@ -747,6 +970,12 @@ Running the flow
        its stream and picture
    * - ``make views-port``
      - the partition's hand-off views
+   * - ``make check-spares``
+     - the spare part of ``tests/check_floorplan.tcl`` on both routed levels
+   * - ``make check-spares-trial``, ``check-spares-bad``
+     - the spare stage on the placed partition and the whole floorplan check
+       on it, and the spare check on a copy without one group, which must
+       fail
    * - ``make gds``
      - both levels to their streams, the partition first
    * - ``make signoff``

@@ -419,6 +419,11 @@ and ``build/monsoon_noc/views/``.
      - ``monsoon_noc.func.sdc``, ``.shift.sdc``
      - ``views-noc``
      - the block's timing in modes ``func`` and ``shift``
+   * - spare cells of each level
+     - ``monsoon_port.spares.csv``, ``monsoon_noc.spares.csv``
+     - ``views-port``, ``views-noc``
+     - one row a spare cell: name, master, group, lattice (base or offset)
+       and the cell's lower-left corner in um, in the level's own frame
    * - flat timing report
      - ``build/flat/flat_timing_slow.rpt``, ``_fast.rpt``
      - ``flat-timing-slow``, ``flat-timing-fast``
@@ -440,6 +445,91 @@ Every timing figure of the top rests on the partition's timing view and not
 on its layout, so it is an estimate until flat timing confirms it. A figure
 on a path through a memory rests on a typical-only view and is an estimate
 at every level.
+
+Spare cells
+-----------
+
+From release 1.4 both levels hold spare cells in their base layers, so a
+fix found after the base layers are made can be done in metal alone. Every
+group holds the same 17 spares and a tie cell. The spare plan in the
+floorplan document derives the mix, the lattice and the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Partition (each of 8)
+     - Top
+   * - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 44, 22
+     - 40, 20
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 22, 22
+     - 20, 20
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 44, 44
+     - 40, 40
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 22, 22
+     - 20, 20
+   * - ``XOR2x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+     - 22, 22
+     - 20, 20
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 44
+     - 40
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 22, 22
+     - 20, 20
+   * - groups, cells with their tie cells
+     - 22, 396
+     - 20, 360
+
+The partition's groups stand on a 30 um lattice over its standard-cell area,
+with seven more over the gearboxes, the route unit and the ring stop. The
+top's stand on a 33 um lattice over its logic in the column, with six more
+over the allocator, the mailbox, the ring and the AXI4-Lite slave. No group
+stands in a channel or in a keep-out. The groups are numbered from
+``spare_g00``, the lattice's row by row from the bottom first, then the
+offset ones. Their places, to about 3 um, in each level's own frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group places in um, in the order of their numbers
+   * - Partition
+     - x 15, 45, 75 at y 16, 46, 76, 106 and 136, then (60, 31), (90, 31),
+       (90, 61), (90, 91), (30, 121), (60, 121), (90, 121)
+   * - Top
+     - x 248, 281, 314, 347, 380 at y 116 and 149, x 248, 281, 347, 380 at
+       y 182, then (363, 133), (396, 133), (330, 166), (363, 166),
+       (396, 166), (330, 199)
+
+Each spare is named ``spare_gNN_TYPE_K`` (at the top of the die a
+partition's are ``u_portN/spare_...``). All its inputs, the flops' clock,
+scan enable and scan input included, are on its group's tie net
+``spare_gNN_tie_lo``, which the group's own ``spare_gNN_tie`` holds low. Its
+outputs are open. The spare flops are not on a scan chain.
+
+To connect a spare in a metal-only fix:
+
+#. Pick the nearest group that holds the types the fix needs, from the
+   level's ``spares.csv``.
+#. Clear the don't-touch mark of those cells and of the tie net in the
+   database.
+#. Disconnect the inputs that the fix uses from the tie net and connect them
+   and the outputs to the fix's nets. Leave unused inputs tied. For a flop,
+   connect its clock to a leaf net of its clock's tree near the group, and
+   leave scan enable and scan input tied.
+#. Route only the changed nets (incremental global route, the wires of each
+   touched net destroyed, detailed route), with no cell placed, moved or
+   resized.
+#. Run the level's sign-off with ``base_layers`` added to ``keep`` in
+   ``[frozen]`` and the released routed layout as the start, which proves
+   that the base layers are unchanged, and run ``make check-spares``, which
+   then fails on the groups that the fix used, as it must. List them in the
+   fix's record.
 
 What is not signed off
 ----------------------
