@@ -640,13 +640,17 @@ design's registers.
      - 1
      - 22
      - 20
+   * - ``ICGx1`` (clocks the group's flops, held off)
+     - 1
+     - 22
+     - 20
    * - Total
-     - 18 cells, 2.13 um2
-     - 396 cells, 46.8 um2
-     - 360 cells, 42.6 um2
+     - 19 cells, 2.39 um2
+     - 418 cells, 52.6 um2
+     - 380 cells, 47.8 um2
 
-In the partition the spares are 0.90% of the 44,220 logic cells and 0.61% of
-their 7,695.1 um2. At the top they are 1.84% of 19,547 cells and 1.59% of
+In the partition the spares are 0.95% of the 44,220 logic cells and 0.68% of
+their 7,695.1 um2. At the top they are 1.94% of 19,547 cells and 1.79% of
 2,675.9 um2.
 
 Places
@@ -709,7 +713,7 @@ the top takes 33 um.
    * - Partition
      - gearboxes
      - 3,520
-     - 28.6 to 34.2
+     - 28.6 to 34.4
    * - Partition
      - credit counters and log
      - 176
@@ -717,7 +721,7 @@ the top takes 33 um.
    * - Partition
      - tag table
      - 5,141
-     - 24.3 to 27.9
+     - 24.3 to 28.2
    * - Partition
      - offers
      - 76
@@ -725,15 +729,15 @@ the top takes 33 um.
    * - Partition
      - ring stop
      - 283
-     - 26.3 to 29.8
+     - 26.3 to 29.6
    * - Top
      - allocator
      - 1,456
-     - 16.8 to 20.1
+     - 16.8 to 20.3
    * - Top
      - ring
      - 46
-     - 15.9 to 20.3
+     - 15.8 to 20.3
    * - Top
      - mailbox
      - 609
@@ -747,24 +751,34 @@ Connection
 ~~~~~~~~~~
 
 Each group has a ``TIELOx1`` of its own (``spare_gNN_tie``) whose net
-(``spare_gNN_tie_lo``) holds every input of the group low, the flops' clock,
-scan enable and scan input included. Outputs are left open. The spares and
-their tie nets are fixed in place and marked don't-touch in the database. No
-synthesis, repair or clock tree step runs after the stage, and the filler
-fills around fixed cells, so nothing in the flow moves or sizes them.
+(``spare_gNN_tie_lo``) holds every input of the group low, the flops' scan
+enable and scan input included. Outputs are left open. The two flops take
+their clock from the group's clock gate (``spare_gNN_icg``), whose enable and
+test enable are on the tie net and whose clock input joins the nearest leaf
+net of the ``clk_core`` tree, so the flops' clocks are held low. A flop with
+its clock pin tied low is a register with no clock, which sign-off's check
+for unconstrained paths fails: the first run of the stage, with the clocks
+tied, failed it on the 44 spare flops of the partition in both modes. Behind
+a gate held off, the timer finds ``clk_core`` at the flops while the clock
+never reaches them. The 22 leaf nets of the partition and the 20 of the top
+that take a gate are routed again, and nothing else on the tree changes.
 
-The spare flops stay off the scan chains. Their clocks are held low, so a
+The spares, their tie nets and the gated clock nets are fixed in place and
+marked don't-touch in the database. No synthesis, repair or clock tree step
+runs after the stage, and the filler fills around fixed cells, so nothing in
+the flow moves or sizes them.
+
+The spare flops stay off the scan chains. Their clocks are held off, so a
 chain through them would not shift, and threading them in would reroute the
 chains around every group of a routed layout. A fix that uses a spare flop
-connects its clock and leaves its scan pins tied, so that flop is then
-outside the chains. The scan check and the chain tracer name the 44 spare
+turns its gate on or takes its clock from a leaf of another clock, and
+leaves its scan pins tied, so that flop is then outside the chains. The scan check and the chain tracer name the 44 spare
 flops of the partition and the 40 of the top and leave them out.
 
 Every spare is named ``spare_gNN_TYPE_K`` (for example
 ``spare_g07_nand2x1_1``), so sign-off's configuration lists them by their
-prefix alone, in two places: the frozen check allows the spare flops as
-added to the clock tree's registers, and the structure check allows their
-clock pins, which the tie cell holds, as undriven. No other listing changes.
+prefix alone, in one place: the frozen check allows the spare flops and
+their gates as added to the clock tree. No other listing changes.
 
 Budget
 ~~~~~~
@@ -775,9 +789,9 @@ and taps over the core less the register files and their keep-outs,
 That leaves 0.61 points, or 84.4 um2. The plan caps the partition with its
 spares at 56.8%, so 0.2 points stay free for the hold and slew buffers that
 a fix made later on all layers may need, and the stage fails above the cap.
-At 2.13 um2 a group, 26 groups would fit under it. A 25 um pitch gives 28
-groups and 56.82%, which the stage refuses. The 30 um pitch gives 22 groups,
-46.8 um2 and 56.73%. The top has no utilization limit, and its pitch is set
+At 2.39 um2 a group, 23 groups fit under it. A 25 um pitch gives 28 groups,
+over 56.82% (seen without the gates), which the stage refuses. The 30 um
+pitch gives 22 groups, 52.6 um2 and 56.77%. The top has no utilization limit, and its pitch is set
 by the distance alone.
 
 Checks
@@ -789,7 +803,8 @@ routed levels. It checks the names and that every cell of the stage's list
 whole mix and its tie cell, the count of each type, that each lattice point
 that the plan's rule selects holds a group and no group stands elsewhere,
 that every group is compact and fixed, that every spare input is on its
-group's tie net with every output open, and the 35 um distance of each unit.
+group's tie net but the flops' clocks, which the group's gate drives from a
+clock net, with every output open, and the 35 um distance of each unit.
 In CI, ``make check-spares-trial`` runs the stage on the placed partition
 without routing and the whole floorplan check on the result, and
 ``make check-spares-bad`` takes group ``spare_g05`` out of a copy, which the

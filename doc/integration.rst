@@ -451,7 +451,8 @@ Spare cells
 
 From release 1.4 both levels hold spare cells in their base layers, so a
 fix found after the base layers are made can be done in metal alone. Every
-group holds the same 17 spares and a tie cell. The spare plan in the
+group holds the same 17 spares, a tie cell and a clock gate for its two
+flops. The spare plan in the
 floorplan document derives the mix, the lattice and the budget.
 
 .. list-table::
@@ -481,9 +482,12 @@ floorplan document derives the mix, the lattice and the budget.
    * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
      - 22, 22
      - 20, 20
-   * - groups, cells with their tie cells
-     - 22, 396
-     - 20, 360
+   * - ``ICGx1_ASAP7_75t_R``, held off, clocking the flops
+     - 22
+     - 20
+   * - groups, cells with their tie cells and gates
+     - 22, 418
+     - 20, 380
 
 The partition's groups stand on a 30 um lattice over its standard-cell area,
 with seven more over the gearboxes, the route unit and the ring stop. The
@@ -507,10 +511,13 @@ offset ones. Their places, to about 3 um, in each level's own frame:
        (396, 166), (330, 199)
 
 Each spare is named ``spare_gNN_TYPE_K`` (at the top of the die a
-partition's are ``u_portN/spare_...``). All its inputs, the flops' clock,
-scan enable and scan input included, are on its group's tie net
+partition's are ``u_portN/spare_...``). All its inputs, the flops' scan
+enable and scan input included, are on its group's tie net
 ``spare_gNN_tie_lo``, which the group's own ``spare_gNN_tie`` holds low. Its
-outputs are open. The spare flops are not on a scan chain.
+outputs are open. The flops' clock is ``spare_gNN_gclk``, the output of the
+group's gate ``spare_gNN_icg``, whose enables are tied low and whose clock
+input is on a leaf net of ``clk_core``. The spare flops are not on a scan
+chain.
 
 To connect a spare in a metal-only fix:
 
@@ -519,9 +526,11 @@ To connect a spare in a metal-only fix:
 #. Clear the don't-touch mark of those cells and of the tie net in the
    database.
 #. Disconnect the inputs that the fix uses from the tie net and connect them
-   and the outputs to the fix's nets. Leave unused inputs tied. For a flop,
-   connect its clock to a leaf net of its clock's tree near the group, and
-   leave scan enable and scan input tied.
+   and the outputs to the fix's nets. Leave unused inputs tied. For a flop
+   on ``clk_core``, move the gate's enable from the tie net to the group's
+   spare ``TIEHIx1``. For another clock, move the flop's clock pin to a leaf
+   net of that clock's tree near the group. Leave scan enable and scan input
+   tied.
 #. Route only the changed nets (incremental global route, the wires of each
    touched net destroyed, detailed route), with no cell placed, moved or
    resized.

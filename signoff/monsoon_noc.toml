@@ -20,7 +20,7 @@ gds = "build/monsoon_noc/final/monsoon_noc.gds"
 start = "build/monsoon_noc/patch/monsoon_noc.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
-reason = "the spare flops are new cells; their clocks are tied low, so no clock tree reaches them"
+reason = "the spare flops and the clock gates, held off, that clock them are new cells on the clock tree"
 
 [[mode]]
 name = "func"
@@ -119,13 +119,6 @@ reason = "every response is OKAY, as the interface's AXI4-Lite section states"
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "protection and strobes are ignored and registers are word aligned, as the interface's AXI4-Lite section states"
-
-# Spare flops, whose clocks are held low by a tie cell, as the spare plan of the floorplan
-# document gives them
-[[allow]]
-what = "undriven"
-names = ["spare_*"]
-reason = "a spare flop's clock pin is tied low until a metal-only fix connects it, so no clock drives it"
 
 # Lockup latches where a scan chain changes clock
 [[allow]]

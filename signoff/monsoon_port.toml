@@ -12,7 +12,7 @@ gds = "build/monsoon_port/final/monsoon_port.gds"
 start = "build/monsoon_port/eco/monsoon_port.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
-reason = "the spare flops are new cells; their clocks are tied low, so no clock tree reaches them"
+reason = "the spare flops and the clock gates, held off, that clock them are new cells on the clock tree"
 
 [[mode]]
 name = "func"
@@ -113,13 +113,6 @@ reason = "scan flops are swapped in and stitched after global placement"
 workload = "test=workload"
 from_ns = "shuffle_from_ns"
 to_ns = "shuffle_to_ns"
-
-# Spare flops, whose clocks are held low by a tie cell, as the spare plan of the floorplan
-# document gives them
-[[allow]]
-what = "undriven"
-names = ["spare_*"]
-reason = "a spare flop's clock pin is tied low until a metal-only fix connects it, so no clock drives it"
 
 # Lockup latches where a scan chain changes clock
 [[allow]]

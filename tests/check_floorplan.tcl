@@ -327,7 +327,7 @@ if {$parts eq "all"} {
     # Trace each scan chain from its input port to its output port
     puts "scan"
     set chain_ports [expr {$level eq "port" ? {0 1 2 3} : {32 33}}]
-    # Spare flops stay off the chains, as the spare plan has it: their clocks are held low
+    # Spare flops stay off the chains, as the spare plan has it: their clocks are held off
     set scan_flops 0
     set spare_flops 0
     foreach inst $cells {
@@ -461,6 +461,9 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
         set master [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {}]
         if {[regexp "^${spare_prefix}(g\\d\\d)_tie$" $name -> group] && "${master}_ASAP7_75t_R" eq $spare_tie_master} {
             dict lappend groups $group tie
+        } elseif {$spare_flop_clock eq "gate" && [regexp "^${spare_prefix}(g\\d\\d)_icg$" $name -> group]
+            && "${master}_ASAP7_75t_R" eq $spare_clock_gate_master} {
+            dict lappend groups $group icg
         } elseif {[regexp "^${spare_prefix}(g\\d\\d)_(\[a-z0-9\]+)_(\\d+)$" $name -> group type k]
             && [dict exists $type_names $type] && [lindex [dict get $type_names $type] 0] eq $master
             && $k < [lindex [dict get $type_names $type] 1]} {
@@ -472,7 +475,7 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
     check {[llength $bad_names] == 0} "every spare is named by the plan's prefix, group and type ([llength $bad_names] not: [lrange $bad_names 0 4])"
     set incomplete {}
     dict for {group members} $groups {
-        set want [list tie]
+        set want [expr {$spare_flop_clock eq "gate" ? {tie icg} : {tie}}]
         foreach {type count} $spare_group {
             lappend want {*}[lrepeat $count $type]
         }
@@ -670,18 +673,34 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
     check {[llength $stray] == 0} "no group stands off the selected points ([llength $stray]: [lrange $stray 0 4])"
 
     # Connections: every input on its group's tie net, driven by the group's tie cell alone; outputs open
+    # With the flops clocked through a gate held off, the flops' clocks are on the gate's output,
+    # and the gate takes a clock net of the level and its two enables from the tie net.
     set badly_tied 0
     set driven_outputs 0
+    set badly_clocked 0
     dict for {name inst} $spare_insts {
         regexp "^${spare_prefix}(g\\d\\d)_" $name -> group
         set tie_net ${spare_prefix}${group}_tie_lo
+        set gated_net ${spare_prefix}${group}_gclk
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ne "SIGNAL"} {
                 continue
             }
             set net [$iterm getNet]
-            if {[$mterm getIoType] eq "INPUT"} {
+            set pin [$mterm getName]
+            if {$spare_flop_clock eq "gate" && [string match *_icg $name] && $pin in {CLK GCLK}} {
+                if {$pin eq "CLK" && ($net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match $spare_prefix* [$net getName]])} {
+                    incr badly_clocked
+                }
+                if {$pin eq "GCLK" && ($net eq "NULL" || [$net getName] ne $gated_net)} {
+                    incr badly_clocked
+                }
+            } elseif {$spare_flop_clock eq "gate" && [string match SDF* [[$inst getMaster] getName]] && $pin eq "CLK"} {
+                if {$net eq "NULL" || [$net getName] ne $gated_net} {
+                    incr badly_clocked
+                }
+            } elseif {[$mterm getIoType] eq "INPUT"} {
                 if {$net eq "NULL" || [$net getName] ne $tie_net} {
                     incr badly_tied
                 }
@@ -707,7 +726,12 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
             }
         }
     }
-    check {$badly_tied == 0} "every spare input, flop clocks included, is on its group's tie net ($badly_tied pins not)"
+    if {$spare_flop_clock eq "gate"} {
+        check {$badly_tied == 0} "every spare input but the flops' clocks is on its group's tie net ($badly_tied pins not)"
+        check {$badly_clocked == 0} "each group's flops are clocked by its own gate, held off, from a clock net of the level ($badly_clocked pins not)"
+    } else {
+        check {$badly_tied == 0} "every spare input, flop clocks included, is on its group's tie net ($badly_tied pins not)"
+    }
     check {$driven_outputs == 0} "every spare output is open ($driven_outputs connected)"
     check {$foreign_loads == 0} "each tie net reaches its own group alone ($foreign_loads pins or nets not)"
 

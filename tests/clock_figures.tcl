@@ -177,7 +177,7 @@ foreach pin [all_registers -clock_pins] {
         lappend excluded $pin
         continue
     }
-    # Spare flops' clocks are held low by the spare plan
+    # Spare flops' clocks are held low, behind gates held off, by the spare plan
     if {[regexp "(^|/)$spare_prefix" $name]} {
         lappend spare_pins $pin
         continue
@@ -206,7 +206,7 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set leaf_count [expr {[llength [all_registers -clock_pins]] - [llength $excluded] - [llength $spare_pins]}]
-puts "spares: [llength $spare_pins] spare flops' clock pins, held low, left out as the spare plan has it"
+puts "spares: [llength $spare_pins] spare flops' clock pins, held low behind their gates, left out as the spare plan has it"
 puts "leaves: $leaf_count clock pins, $macros of them on memories and $latches on latches, $several reached by more than one clock"
 puts "left out as clocked apart on purpose:"
 foreach pin $excluded {

@@ -256,7 +256,7 @@ class Level:
 def trace(level, chains_below, prefix="", spare_prefix=None):
     module = level.module
     flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
-    # Spare flops stay off the chains, as the spare plan has it: their clocks are held low
+    # Spare flops stay off the chains, as the spare plan has it: their clocks are held off
     spares = sorted(name for name in flops if spare_prefix and name.startswith(spare_prefix))
     if spares:
         print(f"scan_chains: {module.name}: {len(spares)} spare flops left off the chains, such as {spares[0]}")

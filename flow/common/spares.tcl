@@ -260,6 +260,81 @@ foreach place $places {
     }
 }
 
+# Clock the spare flops through a clock gate held off
+# With spare_flop_clock "gate", each group's flops take their clock from a gate of their own whose
+# enable and test enable are tied low, on the nearest leaf net of clk_core, so the flops' clocks
+# stay low while the timer still finds a clock at them. With "tie", the tie net holds them.
+set clock_nets [dict create]
+if {$spare_flop_clock eq "gate"} {
+    # Leaf nets of clk_core: the clock nets at the clk_core units' registers, from a buffer
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match $spare_prefix* $name]} {
+            continue
+        }
+        set core_unit 0
+        foreach pattern [expr {$level eq "port" ? $port_core_units : $noc_core_units}] {
+            if {[string match $pattern $name]} {
+                set core_unit 1
+                break
+            }
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {!$core_unit || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend leaves [list $x $y $net]
+    }
+    if {[llength $leaves] == 0} {
+        flow_fail "no leaf net of clk_core found for the spare flops' clock gates"
+    }
+    foreach spare $spares {
+        lassign $spare inst group kind
+        if {![string match *_tie [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] gx gy
+        set best ""
+        set best_distance 1e18
+        foreach leaf $leaves {
+            lassign $leaf x y net
+            set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate_master] ${group}_icg]
+        $gate setLocation $gx $gy
+        $gate setOrient R0
+        $gate setPlacementStatus PLACED
+        set tie_net [$block findNet ${group}_tie_lo]
+        set gated [odb::dbNet_create $block ${group}_gclk]
+        $gated setSigType CLOCK
+        [$gate findITerm ENA] connect $tie_net
+        [$gate findITerm SE] connect $tie_net
+        [$gate findITerm CLK] connect $best
+        [$gate findITerm GCLK] connect $gated
+        dict set clock_nets [$best getName] $best
+        dict set tie_nets [$gated getName] $gated
+        foreach other $spares {
+            lassign $other flop other_group
+            if {$other_group eq $group && [string match SDF* [[$flop getMaster] getName]]} {
+                set pin [$flop findITerm CLK]
+                $pin disconnect
+                $pin connect $gated
+            }
+        }
+        lappend spares [list $gate $group $kind]
+    }
+}
+
 # Legalize the spares alone, with every start cell locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -283,9 +358,9 @@ dict for {name net} $tie_nets {
 global_connect
 check_placement
 
-# Route the tie nets and fill the rows again
+# Route the tie nets, and the clock leaf nets that the gates join, and fill the rows again
 if {$route} {
-    route_again $out $tie_nets $layers
+    route_again $out [dict merge $tie_nets $clock_nets] $layers
 }
 
 # List the spares
@@ -301,7 +376,7 @@ foreach spare $spares {
     set cx [expr {$x + [$master getWidth] / 2}]
     set cy [expr {$y + [$master getHeight] / 2}]
     set type [regsub {_ASAP7_75t_R$} [$master getName] {}]
-    set role [expr {[string match *_tie [$inst getName]] ? "tie" : "spare"}]
+    set role [expr {[string match *_tie [$inst getName]] ? "tie" : [string match *_icg [$inst getName]] ? "clock gate" : "spare"}]
     dict incr by_type "$type $role"
     dict lappend positions $type [list $cx $cy]
     set spare_area [expr {$spare_area + [master_area $master]}]
