@@ -760,7 +760,7 @@ its clock pin tied low is a register with no clock, which sign-off's check
 for unconstrained paths fails: the first run of the stage, with the clocks
 tied, failed it on the 44 spare flops of the partition in both modes. Behind
 a gate held off, the timer finds ``clk_core`` at the flops while the clock
-never reaches them. The 22 leaf nets of the partition and the 20 of the top
+never reaches them. The 22 leaf nets of the partition and the 14 of the top
 that take a gate are routed again, and nothing else on the tree changes.
 
 The spares, their tie nets and the gated clock nets are fixed in place and
