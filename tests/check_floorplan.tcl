@@ -505,6 +505,10 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
         set have [expr {[dict exists $by_type ${type}_ASAP7_75t_R] ? [dict get $by_type ${type}_ASAP7_75t_R] : 0}]
         check {$have == $want} "$type: $have spares, $want by the plan"
     }
+    if {$spare_flop_clock eq "gate"} {
+        set have [expr {[dict exists $by_type $spare_clock_gate_master] ? [dict get $by_type $spare_clock_gate_master] : 0}]
+        check {$have == [llength $listed_groups]} "[regsub {_ASAP7_75t_R$} $spare_clock_gate_master {}]: $have clock gates, [llength $listed_groups] by the plan"
+    }
 
     # Places: each group compact, fixed, and on the base or the offset lattice of the pitch
     set pitch [expr {$level eq "port" ? $port_spare_pitch : $noc_spare_pitch}]
@@ -674,10 +678,19 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
 
     # Connections: every input on its group's tie net, driven by the group's tie cell alone; outputs open
     # With the flops clocked through a gate held off, the flops' clocks are on the gate's output,
-    # and the gate takes a clock net of the level and its two enables from the tie net.
+    # and the gate takes a net that clocks the level's registers and its two enables from the tie net.
     set badly_tied 0
     set driven_outputs 0
     set badly_clocked 0
+    set register_clocks [dict create]
+    foreach inst $cells {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            if {$net ne "NULL"} {
+                dict set register_clocks [$net getName] 1
+            }
+        }
+    }
     dict for {name inst} $spare_insts {
         regexp "^${spare_prefix}(g\\d\\d)_" $name -> group
         set tie_net ${spare_prefix}${group}_tie_lo
@@ -690,7 +703,7 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
             set net [$iterm getNet]
             set pin [$mterm getName]
             if {$spare_flop_clock eq "gate" && [string match *_icg $name] && $pin in {CLK GCLK}} {
-                if {$pin eq "CLK" && ($net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match $spare_prefix* [$net getName]])} {
+                if {$pin eq "CLK" && ($net eq "NULL" || ![dict exists $register_clocks [$net getName]])} {
                     incr badly_clocked
                 }
                 if {$pin eq "GCLK" && ($net eq "NULL" || [$net getName] ne $gated_net)} {
@@ -728,7 +741,7 @@ if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
     }
     if {$spare_flop_clock eq "gate"} {
         check {$badly_tied == 0} "every spare input but the flops' clocks is on its group's tie net ($badly_tied pins not)"
-        check {$badly_clocked == 0} "each group's flops are clocked by its own gate, held off, from a clock net of the level ($badly_clocked pins not)"
+        check {$badly_clocked == 0} "each group's flops are clocked by its own gate, held off, from a net that clocks the level's registers ($badly_clocked pins not)"
     } else {
         check {$badly_tied == 0} "every spare input, flop clocks included, is on its group's tie net ($badly_tied pins not)"
     }

@@ -15,9 +15,15 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/spare_plan.tcl
 
+# Stop the stage on a failed check
+proc spare_fail {message} {
+    flow_fail $message
+    exit 1
+}
+
 set level $::env(LEVEL)
 if {$level ni {port top}} {
-    flow_fail "LEVEL is port or top, not $level"
+    spare_fail "LEVEL is port or top, not $level"
 }
 set design [expr {$level eq "port" ? $port_top : $noc_top}]
 set layers [expr {$level eq "port" ? $port_layers : $noc_layers}]
@@ -37,7 +43,7 @@ prepare_repair $layers
 
 foreach inst [$block getInsts] {
     if {[string match $spare_prefix* [$inst getName]]} {
-        flow_fail "the layout already holds a cell named [$inst getName]"
+        spare_fail "the layout already holds a cell named [$inst getName]"
     }
 }
 
@@ -146,7 +152,7 @@ foreach inst [$block getInsts] {
 }
 dict for {unit points} $unit_registers {
     if {[llength $points] == 0} {
-        flow_fail "no register of unit $unit matches [dict get $units $unit]"
+        spare_fail "no register of unit $unit matches [dict get $units $unit]"
     }
     puts "spares: unit $unit has [llength $points] registers"
 }
@@ -198,7 +204,7 @@ for {set y [expr {$y_first + $half}]} {$y < [$core yMax]} {incr y $step} {
     }
 }
 if {[llength $places] == 0} {
-    flow_fail "no place for a spare group"
+    spare_fail "no place for a spare group"
 }
 puts "spares: [llength $places] groups, $base_count on the $pitch um pitch and $dense_count between them over the units"
 
@@ -230,7 +236,7 @@ foreach place $places {
         for {set k 0} {$k < $count} {incr k} {
             set master [$db findMaster ${type}_ASAP7_75t_R]
             if {$master eq "NULL"} {
-                flow_fail "no master ${type}_ASAP7_75t_R"
+                spare_fail "no master ${type}_ASAP7_75t_R"
             }
             set inst [odb::dbInst_create $block $master ${group}_[string tolower $type]_$k]
             foreach iterm [$inst getITerms] {
@@ -267,7 +273,10 @@ foreach place $places {
 set clock_nets [dict create]
 if {$spare_flop_clock eq "gate"} {
     # Leaf nets of clk_core: the clock nets at the clk_core units' registers, from a buffer
+    # A layout without its tree, such as CI's placed partition, has none, and then the gate joins
+    # the clock net of the nearest such register.
     set leaves {}
+    set untreed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match $spare_prefix* $name]} {
@@ -281,18 +290,23 @@ if {$spare_flop_clock eq "gate"} {
             }
         }
         set net [[$inst findITerm CLK] getNet]
-        if {!$core_unit || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        if {!$core_unit || $net eq "NULL"} {
             continue
         }
         lassign [$inst getLocation] x y
-        lappend leaves [list $x $y $net]
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves [list $x $y $net]
+        } else {
+            lappend untreed [list $x $y $net]
+        }
     }
     if {[llength $leaves] == 0} {
-        flow_fail "no leaf net of clk_core found for the spare flops' clock gates"
+        set leaves $untreed
+        puts "spares: no clock tree in the layout, so the gates join the registers' own clock nets"
+    }
+    if {[llength $leaves] == 0} {
+        spare_fail "no clock net of the clk_core units found for the spare flops' clock gates"
     }
     foreach spare $spares {
         lassign $spare inst group kind
@@ -452,7 +466,7 @@ if {$level eq "port"} {
     puts [format "spares: partition utilization %.2f%% before and %.2f%% with the spares, cap %.2f%%" \
         $before $utilization $port_spare_utilization_cap]
     if {$utilization > $port_spare_utilization_cap} {
-        flow_fail [format "the spares take the partition to %.2f%%, over the plan's cap of %.2f%%" \
+        spare_fail [format "the spares take the partition to %.2f%%, over the plan's cap of %.2f%%" \
             $utilization $port_spare_utilization_cap]
     }
 }
