@@ -10,8 +10,8 @@ set spare_group {INVx2 2 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OA
     AO22x1 1 SDFHx1 2 TIEHIx1 1 TIELOx1 1}
 set spare_flop_clock gate
 set spare_clock_gate_master ICGx1_ASAP7_75t_R
-set port_core_units {u_route.* u_ingress.* u_egress.*}
-set noc_core_units {u_alloc.* u_xbar.*}
+set spare_clock_candidates 6
+set spare_clock_reach 10.0
 set spare_clearance 4.0
 set spare_used_cells 20
 set spare_row_span 5.0

@@ -208,6 +208,30 @@ if {[llength $places] == 0} {
 }
 puts "spares: [llength $places] groups, $base_count on the $pitch um pitch and $dense_count between them over the units"
 
+# Time the routed clock wires, so that each gate joins the nearby leaf with the most slew in hand
+# A leaf near its slew limit goes over it with one more load: the first top with gates on the
+# nearest leaves failed sign-off's clock slew at one leaf, 65.7 ps against 60 ps at TT.
+proc clock_pin_slews {net_name} {
+    set slews {}
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
+    if {$net ne ""} {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin is_register_clock]} {
+                lappend slews [get_property $pin slew_max]
+            }
+        }
+    }
+    return $slews
+}
+set timed [expr {$route && $spare_flop_clock eq "gate"}]
+if {$timed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/start.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/start.spef
+    }
+}
+
 # Take the fill out, and start the incremental route before any edit
 remove_fillers
 if {$route} {
@@ -268,13 +292,15 @@ foreach place $places {
 
 # Clock the spare flops through a clock gate held off
 # With spare_flop_clock "gate", each group's flops take their clock from a gate of their own whose
-# enable and test enable are tied low, on the nearest leaf net of clk_core, so the flops' clocks
-# stay low while the timer still finds a clock at them. With "tie", the tie net holds them.
+# enable and test enable are tied low, on a nearby leaf net of the level's clock trees, so the
+# flops' clocks stay low while the timer still finds a clock at them. With "tie", the tie net
+# holds them.
 set clock_nets [dict create]
+set slew_before [dict create]
 if {$spare_flop_clock eq "gate"} {
-    # Leaf nets of clk_core: the clock nets at the clk_core units' registers, from a buffer
+    # Leaf nets: the clock nets at the level's registers, from a buffer, the dividers' aside
     # A layout without its tree, such as CI's placed partition, has none, and then the gate joins
-    # the clock net of the nearest such register.
+    # the clock net of the nearest register.
     set leaves {}
     set untreed {}
     foreach inst [$block getInsts] {
@@ -282,15 +308,14 @@ if {$spare_flop_clock eq "gate"} {
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match $spare_prefix* $name]} {
             continue
         }
-        set core_unit 0
-        foreach pattern [expr {$level eq "port" ? $port_core_units : $noc_core_units}] {
+        set divider 0
+        foreach pattern $clock_registers {
             if {[string match $pattern $name]} {
-                set core_unit 1
-                break
+                set divider 1
             }
         }
         set net [[$inst findITerm CLK] getNet]
-        if {!$core_unit || $net eq "NULL"} {
+        if {$divider || $net eq "NULL"} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -306,7 +331,7 @@ if {$spare_flop_clock eq "gate"} {
         puts "spares: no clock tree in the layout, so the gates join the registers' own clock nets"
     }
     if {[llength $leaves] == 0} {
-        spare_fail "no clock net of the clk_core units found for the spare flops' clock gates"
+        spare_fail "no clock net of the level's registers found for the spare flops' clock gates"
     }
     foreach spare $spares {
         lassign $spare inst group kind
@@ -314,15 +339,43 @@ if {$spare_flop_clock eq "gate"} {
             continue
         }
         lassign [$inst getLocation] gx gy
-        set best ""
-        set best_distance 1e18
+        set by_distance {}
         foreach leaf $leaves {
             lassign $leaf x y net
-            set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-            if {$distance < $best_distance} {
+            lappend by_distance [list [expr {abs($x - $gx) + abs($y - $gy)}] $net]
+        }
+        set candidates {}
+        set nearest ""
+        foreach entry [lsort -real -index 0 $by_distance] {
+            lassign $entry distance net
+            if {$nearest eq ""} {
+                set nearest $distance
+            }
+            if {$distance > $nearest + $spare_clock_reach * $dbu} {
+                break
+            }
+            if {[lsearch -exact -index 1 $candidates $net] < 0} {
+                lappend candidates [list $distance $net]
+            }
+            if {[llength $candidates] >= ($timed ? $spare_clock_candidates : 1)} {
+                break
+            }
+        }
+        set best ""
+        set best_slew 1e18
+        foreach candidate $candidates {
+            lassign $candidate distance net
+            set slew [expr {$timed ? [tcl::mathfunc::max 0 {*}[clock_pin_slews [$net getName]]] : 0}]
+            if {$slew < $best_slew} {
                 set best $net
+                set best_slew $slew
                 set best_distance $distance
             }
+        }
+        if {$timed} {
+            puts [format "spares: gate of %s joins %s, %.1f um away, its clock pins at %.1f ps at most" \
+                $group [$best getName] [expr {$best_distance / $dbu}] $best_slew]
+            dict set slew_before [$best getName] $best_slew
         }
         set gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate_master] ${group}_icg]
         $gate setLocation $gx $gy
@@ -375,6 +428,32 @@ check_placement
 # Route the tie nets, and the clock leaf nets that the gates join, and fill the rows again
 if {$route} {
     route_again $out [dict merge $tie_nets $clock_nets] $layers
+}
+
+# Time the joined leaves again, against the worst clock-pin slew of the level before the spares
+if {$timed} {
+    set level_worst 0
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock] && ![string match $spare_prefix* [get_full_name $pin]]} {
+            set level_worst [expr {max($level_worst, [get_property $pin slew_max])}]
+        }
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/spares.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/spares.spef
+    }
+    set worst_after 0
+    dict for {name before} $slew_before {
+        set after [tcl::mathfunc::max 0 {*}[clock_pin_slews $name]]
+        set worst_after [expr {max($worst_after, $after)}]
+        puts [format "spares: leaf %s, clock pins at %.1f ps at most before the gate and %.1f ps after" $name $before $after]
+    }
+    puts [format "spares: joined leaves at %.1f ps at most, against %.1f ps at the level's worst clock pin before" \
+        $worst_after $level_worst]
+    if {$worst_after > $level_worst} {
+        spare_fail [format "a joined leaf reaches %.1f ps, over the level's worst clock pin before (%.1f ps)" $worst_after $level_worst]
+    }
 }
 
 # List the spares
