@@ -754,14 +754,26 @@ Each group has a ``TIELOx1`` of its own (``spare_gNN_tie``) whose net
 (``spare_gNN_tie_lo``) holds every input of the group low, the flops' scan
 enable and scan input included. Outputs are left open. The two flops take
 their clock from the group's clock gate (``spare_gNN_icg``), whose enable and
-test enable are on the tie net and whose clock input joins the nearest leaf
-net of the ``clk_core`` tree, so the flops' clocks are held low. A flop with
-its clock pin tied low is a register with no clock, which sign-off's check
-for unconstrained paths fails: the first run of the stage, with the clocks
-tied, failed it on the 44 spare flops of the partition in both modes. Behind
-a gate held off, the timer finds ``clk_core`` at the flops while the clock
-never reaches them. The 22 leaf nets of the partition and the 14 of the top
-that take a gate are routed again, and nothing else on the tree changes.
+test enable are on the tie net and whose clock input joins a leaf net of the
+level's clock trees near the group, so the flops' clocks are held low. A
+flop with its clock pin tied low is a register with no clock, which
+sign-off's check for unconstrained paths fails: the first run of the stage,
+with the clocks tied, failed it on the 44 spare flops of the partition in
+both modes. Behind a gate held off, the timer finds a clock at the flops
+while the clock never reaches them.
+
+One more load on a leaf that is near its slew limit takes it over. With
+each gate on the nearest ``clk_core`` leaf, one of the top's leaves reached
+65.7 ps at TT, against sign-off's 60 ps. The stage therefore extracts the
+routed wires first and, among the leaves of any clock within 10 um of the
+nearest one (six at most), joins the leaf whose clock pins have the lowest
+slew at SS. After routing, it fails if a joined leaf's clock pins end above
+the worst clock pin of the level before the spares. They end at 46.4 ps
+against 46.5 ps in the partition and at 61.7 ps against 74.4 ps at the top,
+at SS. Each of the 22 gates of the partition and the 20 of the top joins a
+leaf of its own, and those leaves are routed again. Nothing else on the
+tree changes. Where a group stands far from any register, its gate's wire
+is long: at the top the longest runs 57.8 um.
 
 The spares, their tie nets and the gated clock nets are fixed in place and
 marked don't-touch in the database. No synthesis, repair or clock tree step
@@ -771,7 +783,7 @@ the flow moves or sizes them.
 The spare flops stay off the scan chains. Their clocks are held off, so a
 chain through them would not shift, and threading them in would reroute the
 chains around every group of a routed layout. A fix that uses a spare flop
-turns its gate on or takes its clock from a leaf of another clock, and
+turns its gate on, or takes its clock from a leaf of another clock, and
 leaves its scan pins tied, so that flop is then outside the chains. The scan check and the chain tracer name the 44 spare
 flops of the partition and the 40 of the top and leave them out.
 

@@ -516,8 +516,9 @@ enable and scan input included, are on its group's tie net
 ``spare_gNN_tie_lo``, which the group's own ``spare_gNN_tie`` holds low. Its
 outputs are open. The flops' clock is ``spare_gNN_gclk``, the output of the
 group's gate ``spare_gNN_icg``, whose enables are tied low and whose clock
-input is on a leaf net of ``clk_core``. The spare flops are not on a scan
-chain.
+input is on a nearby leaf net of one of the level's clocks. The layout
+stage's log names that leaf for each group. The spare flops are not on a
+scan chain.
 
 To connect a spare in a metal-only fix:
 
@@ -527,10 +528,10 @@ To connect a spare in a metal-only fix:
    database.
 #. Disconnect the inputs that the fix uses from the tie net and connect them
    and the outputs to the fix's nets. Leave unused inputs tied. For a flop
-   on ``clk_core``, move the gate's enable from the tie net to the group's
-   spare ``TIEHIx1``. For another clock, move the flop's clock pin to a leaf
-   net of that clock's tree near the group. Leave scan enable and scan input
-   tied.
+   on the clock of its gate's leaf, move the gate's enable from the tie net
+   to the group's spare ``TIEHIx1``. For another clock, move the flop's
+   clock pin to a leaf net of that clock's tree near the group. Leave scan
+   enable and scan input tied.
 #. Route only the changed nets (incremental global route, the wires of each
    touched net destroyed, detailed route), with no cell placed, moved or
    resized.

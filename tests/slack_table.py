@@ -27,6 +27,7 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--title", default="Worst slack by class in ps")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--classes", nargs="+", default=["setup", "hold", "output_setup", "output_hold"])
     args = parser.parse_args()
     try:
         before = read_slack(args.before)
@@ -34,7 +35,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"slack_table: FAIL, {error}")
         return 1
-    names = [name for name in before if name.split("/")[2] in args.corners]
+    names = [name for name in before if name.split("/")[2] in args.corners and name.split("/")[0] in args.classes]
     missing = [name for name in names if name not in after]
     if missing:
         print(f"slack_table: FAIL, {len(missing)} classes missing after, such as {missing[0]}")
