@@ -449,6 +449,24 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      - 0 (deck)
      - layouts of R26; mutants 29 of 30, 19 of 20
+   * - R32 ``r32-release-1-4.rst``
+     - partition
+     - release 1.4, spare cells, sign-off
+     - +40.2 (sign-off)
+     - 0
+     - +43.2 / +12.6 (sign-off)
+     -
+     - 0 (deck)
+     - 418 spares; own utilization 56.8%, sign-off's 57.0007%
+   * - R32
+     - top
+     - release 1.4, spare cells, sign-off
+     - +109.9 (sign-off)
+     - 0
+     - -173.3 / -115.0 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - 380 spares; flat setup +35.0 ps at SS
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -536,5 +554,12 @@ figures are release 1.3's, the partition signs off, the top stays open on
 the pending rows, and only the workload's throughput and power figures
 moved.
 
+R32 (``r32-release-1-4.rst``) is the release 1.4 run from a clean
+checkout, whose figures ``signoff.csv`` now holds: spare cells placed into
+release 1.3's routed layouts of both levels with every start cell in place,
+the partition signed off, the top open on the pending rows, and the top's
+IR drop rise of release 1.1 traced on the drop maps.
+
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
-``monsoon_port_final.png`` are the routed levels of R26.
+``monsoon_port_final.png`` are the routed levels of R32, with each spare
+group outlined.
