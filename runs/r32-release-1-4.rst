@@ -10,7 +10,9 @@ is empty), and the bench is locked at its content on main.
 ``make signoff SIGNOFF_FLAGS=--record`` ran once in a fresh clone of commit
 0150d39 with an empty build folder, in 112 minutes, and ended in
 ``signoff: every part passed``. For its first hour it shared the machine with a CI run and
-development sign-off runs.
+development sign-off runs. Two first starts of the run, on commits 3e207a2
+and 670293a, were stopped during layout when the faults below were found,
+and the run started again on 0150d39.
 
 Approach
 --------
