@@ -71,12 +71,18 @@ module monsoon_port #(
     wire [7:0]   word_first;
     wire [7:0]   word_last;
     wire [7:0]   word_completion;
+    wire [7:0]   word_old;
     wire [7:0]   word_pop;
+    wire [7:0]   drop_request;
+    wire [7:0]   drop_completion;
+    wire [7:0]   release_valid;
+    wire [23:0]  release_words;
     wire [7:0]   tx_write_valid;
     wire [63:0]  tx_write_data;
     wire         tx_write_first;
     wire         tx_write_last;
     wire         tx_write_command;
+    wire         tx_write_buffered;
     wire [15:0]  tx_occupancy;
     wire [7:0]   barrier_served;
     wire [7:0]   barrier_raised;
@@ -107,12 +113,18 @@ module monsoon_port #(
         .word_first(word_first),
         .word_last(word_last),
         .word_completion(word_completion),
+        .word_old(word_old),
         .word_pop(word_pop),
+        .drop_request(drop_request),
+        .drop_completion(drop_completion),
+        .release_valid(release_valid),
+        .release_words(release_words),
         .tx_write_valid(tx_write_valid),
         .tx_write_data(tx_write_data),
         .tx_write_first(tx_write_first),
         .tx_write_last(tx_write_last),
         .tx_write_command(tx_write_command),
+        .tx_write_buffered(tx_write_buffered),
         .tx_occupancy(tx_occupancy),
         .barrier_served(barrier_served),
         .barrier_raised(barrier_raised),
@@ -152,7 +164,12 @@ module monsoon_port #(
         .word_first(word_first),
         .word_last(word_last),
         .word_completion(word_completion),
+        .word_old(word_old),
         .word_pop(word_pop),
+        .drop_request(drop_request),
+        .drop_completion(drop_completion),
+        .release_valid(release_valid),
+        .release_words(release_words),
         .reserve_valid(reserve_valid),
         .reserve_words(reserve_words),
         .admit(admit),
@@ -280,6 +297,7 @@ module monsoon_port #(
         .tx_write_first(tx_write_first),
         .tx_write_last(tx_write_last),
         .tx_write_command(tx_write_command),
+        .tx_write_buffered(tx_write_buffered),
         .completion_ready(completion_ready),
         .completion_length(completion_length),
         .issue_valid(issue_valid),

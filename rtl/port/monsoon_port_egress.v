@@ -22,6 +22,7 @@ module monsoon_port_egress (
     output wire         tx_write_first,
     output wire         tx_write_last,
     output wire         tx_write_command,
+    output wire         tx_write_buffered,
 
     input  wire [7:0]   completion_ready,
     input  wire [23:0]  completion_length,
@@ -44,7 +45,6 @@ module monsoon_port_egress (
     localparam [2:0] MODE_EGRESS = 3'd1;
     localparam [2:0] MODE_COMPLETION = 3'd2;
     localparam [2:0] MODE_COMMAND = 3'd3;
-    localparam [2:0] MODE_DISCARD = 3'd4;
 
     localparam [1:0] SOURCE_EGRESS = 2'd0;
     localparam [1:0] SOURCE_COMPLETION = 2'd1;
@@ -152,7 +152,6 @@ module monsoon_port_egress (
     reg [2:0]   read_stage;
     reg         read_first;
     reg         read_last;
-    reg         read_discard;
     reg         read_follow;
     reg         data_valid;
     reg [2:0]   data_link;
@@ -193,14 +192,13 @@ module monsoon_port_egress (
             wire       room = filled < 3'd2;
             wire       granted = grant[link];
             wire       finishing = granted && (
-                           ((mode[link] == MODE_EGRESS || mode[link] == MODE_DISCARD) && queue_head_last[link])
-                           || (mode[link] != MODE_EGRESS && mode[link] != MODE_DISCARD && stage[link] == 3'd0));
+                           ((mode[link] == MODE_EGRESS) && queue_head_last[link])
+                           || ((mode[link] != MODE_EGRESS) && (stage[link] == 3'd0)));
             wire       landing = data_valid && (data_link == link);
             reg  [1:0] choice;
             reg        choose;
 
             assign request[link] = ((mode[link] == MODE_EGRESS) && has_egress && !blocked && room)
-                || ((mode[link] == MODE_DISCARD) && has_egress && !blocked)
                 || ((mode[link] == MODE_COMPLETION || mode[link] == MODE_COMMAND) && room);
 
             // Rotate among the three sources
@@ -229,14 +227,15 @@ module monsoon_port_egress (
                 endcase
             end
 
+            // Keep reading an egress packet through the bank reset
+            // The tx link drops the words of a packet cut on its pins and keeps the rest, so
+            // the buffer's packets stay whole. Completions and commands end at the reset.
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
                     mode[link] <= MODE_IDLE;
                     last_source[link] <= SOURCE_EGRESS;
                 end else if (!bank_rst_n) begin
-                    if (mode[link] == MODE_EGRESS) begin
-                        mode[link] <= finishing ? MODE_IDLE : MODE_DISCARD;
-                    end else if (mode[link] != MODE_DISCARD || finishing) begin
+                    if ((mode[link] != MODE_EGRESS) || finishing) begin
                         mode[link] <= MODE_IDLE;
                     end
                 end else if (mode[link] == MODE_IDLE) begin
@@ -264,11 +263,10 @@ module monsoon_port_egress (
 
             // Count words on their way to the tx buffer
             always @(posedge clk) begin
-                if (!bank_rst_n) begin
+                if (!logic_rst_n) begin
                     in_flight[link] <= 2'd0;
                 end else begin
-                    in_flight[link] <= in_flight[link]
-                        + {1'b0, granted && (mode[link] != MODE_DISCARD)} - {1'b0, landing};
+                    in_flight[link] <= in_flight[link] + {1'b0, granted} - {1'b0, landing};
                 end
             end
         end
@@ -289,7 +287,7 @@ module monsoon_port_egress (
     wire       granted_any = |grant;
     wire [2:0] granted_mode = mode[granted_link];
     wire [2:0] granted_stage = stage[granted_link];
-    wire       granted_egress = (granted_mode == MODE_EGRESS) || (granted_mode == MODE_DISCARD);
+    wire       granted_egress = granted_mode == MODE_EGRESS;
     wire [1:0] granted_source = granted_egress ? SOURCE_EGRESS
                               : (granted_mode == MODE_COMPLETION) ? SOURCE_COMPLETION : SOURCE_COMMAND;
     wire       granted_last = granted_egress ? queue_head_last[granted_link] : (granted_stage == 3'd0);
@@ -350,7 +348,6 @@ module monsoon_port_egress (
         read_stage <= granted_stage;
         read_first <= granted_first;
         read_last <= granted_last;
-        read_discard <= (granted_mode == MODE_DISCARD) || !bank_rst_n;
         read_follow <= queue_count[granted_link] > 8'd1;
     end
 
@@ -417,7 +414,7 @@ module monsoon_port_egress (
     generate
         for (link = 0; link < 8; link = link + 1) begin : g_queue
             wire appended = place_valid && (place_link == link);
-            wire picked = grant[link] && ((mode[link] == MODE_EGRESS) || (mode[link] == MODE_DISCARD));
+            wire picked = grant[link] && (mode[link] == MODE_EGRESS);
             wire followed = word_left && read_follow && (read_link == link);
 
             always @(posedge clk) begin
@@ -445,10 +442,10 @@ module monsoon_port_egress (
 
     // Carry the words to the tx links
     always @(posedge clk) begin
-        if (!bank_rst_n) begin
+        if (!logic_rst_n) begin
             data_valid <= 1'b0;
         end else begin
-            data_valid <= read_valid && !read_discard;
+            data_valid <= read_valid;
         end
         data_link <= read_link;
         data_source <= read_source;
@@ -481,5 +478,6 @@ module monsoon_port_egress (
     assign tx_write_first = data_first;
     assign tx_write_last = data_last;
     assign tx_write_command = data_source == SOURCE_COMMAND;
+    assign tx_write_buffered = data_source == SOURCE_EGRESS;
 
 endmodule

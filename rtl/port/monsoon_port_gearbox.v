@@ -25,13 +25,19 @@ module monsoon_port_gearbox (
     output wire [7:0]   word_first,
     output wire [7:0]   word_last,
     output wire [7:0]   word_completion,
+    output wire [7:0]   word_old,
     input  wire [7:0]   word_pop,
+    output wire [7:0]   drop_request,
+    output wire [7:0]   drop_completion,
+    output wire [7:0]   release_valid,
+    output wire [23:0]  release_words,
 
     input  wire [7:0]   tx_write_valid,
     input  wire [63:0]  tx_write_data,
     input  wire         tx_write_first,
     input  wire         tx_write_last,
     input  wire         tx_write_command,
+    input  wire         tx_write_buffered,
     output wire [15:0]  tx_occupancy,
 
     input  wire [7:0]   barrier_served,
@@ -50,6 +56,7 @@ module monsoon_port_gearbox (
                 .clk_bank(clk_bank),
                 .scan_en(scan_en),
                 .phase(phase),
+                .logic_rst_n(logic_rst_n),
                 .bank_rst_n(bank_rst_n),
                 .port_id(port_id),
                 .rx_valid(bank_rx_valid[link]),
@@ -65,7 +72,12 @@ module monsoon_port_gearbox (
                 .word_first(word_first[link]),
                 .word_last(word_last[link]),
                 .word_completion(word_completion[link]),
-                .word_pop(word_pop[link])
+                .word_old(word_old[link]),
+                .word_pop(word_pop[link]),
+                .drop_request(drop_request[link]),
+                .drop_completion(drop_completion[link]),
+                .release_valid(release_valid[link]),
+                .release_words(release_words[3*link +: 3])
             );
 
             monsoon_port_tx_link u_tx (
@@ -83,6 +95,7 @@ module monsoon_port_gearbox (
                 .write_first(tx_write_first),
                 .write_last(tx_write_last),
                 .write_command(tx_write_command),
+                .write_buffered(tx_write_buffered),
                 .occupancy(tx_occupancy[2*link +: 2]),
                 .barrier_served(barrier_served[link]),
                 .barrier_raised(barrier_raised[link]),

@@ -12,7 +12,12 @@ module monsoon_port_ingress (
     input  wire [7:0]   word_first,
     input  wire [7:0]   word_last,
     input  wire [7:0]   word_completion,
+    input  wire [7:0]   word_old,
     output wire [7:0]   word_pop,
+    input  wire [7:0]   drop_request,
+    input  wire [7:0]   drop_completion,
+    input  wire [7:0]   release_valid,
+    input  wire [23:0]  release_words,
     input  wire [7:0]   reserve_valid,
     input  wire [23:0]  reserve_words,
     output wire [7:0]   admit,
@@ -90,7 +95,7 @@ module monsoon_port_ingress (
         .grant(grant)
     );
 
-    assign word_pop = bank_rst_n ? grant : 8'h00;
+    assign word_pop = grant;
 
     monsoon_port_onehot_mux #(
         .WIDTH(64),
@@ -112,7 +117,7 @@ module monsoon_port_ingress (
 
     // Register the write
     always @(posedge clk) begin
-        if (!bank_rst_n) begin
+        if (!logic_rst_n) begin
             write_valid <= 1'b0;
         end else begin
             write_valid <= |grant;
@@ -143,8 +148,10 @@ module monsoon_port_ingress (
             wire        own_last = word_last[link];
             wire        own_completion = word_completion[link];
             wire [2:0]  header_words = own_length + 3'd1;
-            wire [7:0]  desc_value = {epoch, own_type == TYPE_READ, own_port, header_words};
-            wire        written = grant[link] && bank_rst_n;
+            // Give a request taken before the bank reset the epoch that it was taken in
+            wire        own_epoch = epoch ^ word_old[link];
+            wire [7:0]  desc_value = {own_epoch, own_type == TYPE_READ, own_port, header_words};
+            wire        written = grant[link];
             wire        request_write = written && !own_completion;
             wire        completion_write = written && own_completion;
             wire        desc_push = request_write && own_first;
@@ -152,9 +159,8 @@ module monsoon_port_ingress (
             wire        freed = ingress_free && (ingress_free_link == link);
             wire        request_freed = freed && !ingress_free_completion;
             wire [2:0]  whole_words_added = own_first ? header_words : desc_last_words[link];
-            wire [1:0]  last_index = desc_count[link][1:0] - 2'd1;
-            wire        partial = (desc_count[link] != 3'd0) && !desc_whole[link][last_index];
-            wire        rollback = !bank_rst_n && partial;
+            wire        rollback = drop_request[link];
+            wire [2:0]  released_words = release_valid[link] ? release_words[3*link +: 3] : 3'd0;
             wire [3:0]  reserved_words = pending_words[link] + whole_words[link];
             wire [2:0]  reserved_packets = pending_packets[link] + whole_packets[link];
             wire        pop = head_pop[link];
@@ -184,16 +190,18 @@ module monsoon_port_ingress (
                 end
             end
 
+            // Give back the reservation of a request dropped by the bank reset
             always @(posedge clk) begin
-                if (!bank_rst_n) begin
+                if (!logic_rst_n) begin
                     pending_words[link] <= 4'd0;
                     pending_packets[link] <= 3'd0;
                 end else begin
                     pending_words[link] <= pending_words[link]
                         + (reserve_valid[link] ? {1'b0, reserve_words[3*link +: 3]} : 4'd0)
-                        - (packet_whole ? {1'b0, whole_words_added} : 4'd0);
+                        - (packet_whole ? {1'b0, whole_words_added} : 4'd0)
+                        - {1'b0, released_words};
                     pending_packets[link] <= pending_packets[link]
-                        + {2'b00, reserve_valid[link]} - {2'b00, packet_whole};
+                        + {2'b00, reserve_valid[link]} - {2'b00, packet_whole} - {2'b00, release_valid[link]};
                 end
             end
 
@@ -289,7 +297,7 @@ module monsoon_port_ingress (
                     completion_busy[link] <= 1'b0;
                     completion_full[link] <= 1'b0;
                     completion_offset[link] <= 3'd0;
-                end else if (!bank_rst_n && !completion_full[link]) begin
+                end else if (drop_completion[link]) begin
                     completion_busy[link] <= 1'b0;
                 end else if (completion_write) begin
                     completion_busy[link] <= 1'b1;

@@ -6,6 +6,7 @@ module monsoon_port_rx_link #(
     input  wire        clk_bank,
     input  wire        scan_en,
     input  wire [1:0]  phase,
+    input  wire        logic_rst_n,
     input  wire        bank_rst_n,
     input  wire [2:0]  port_id,
 
@@ -24,7 +25,13 @@ module monsoon_port_rx_link #(
     output wire        word_first,
     output wire        word_last,
     output wire        word_completion,
-    input  wire        word_pop
+    output wire        word_old,
+    input  wire        word_pop,
+
+    output wire        drop_request,
+    output wire        drop_completion,
+    output wire        release_valid,
+    output wire [2:0]  release_words
 );
 
     localparam [2:0] LINK_ID = LINK;
@@ -48,6 +55,7 @@ module monsoon_port_rx_link #(
     reg [1:0]  entry_last;
     reg [1:0]  entry_completion;
     reg [1:0]  entry_held;
+    reg [1:0]  entry_old;
     reg [1:0]  count;
     reg        held;
     reg [2:0]  held_words;
@@ -67,6 +75,13 @@ module monsoon_port_rx_link #(
     wire [63:0] push_data;
     wire [1:0]  count_after_pop;
     wire        low_data_clk;
+    wire        bank_reset;
+    wire        drop_high;
+    wire        drop_low;
+    wire [1:0]  dropped;
+    wire        header_kept;
+    wire        open_request;
+    wire        held_kept;
 
     // Take beats at the bank edge
     always @(posedge clk_bank) begin
@@ -103,8 +118,10 @@ module monsoon_port_rx_link #(
     assign reserve_words = held ? held_words : length + 3'd1;
 
     always @(posedge clk_core) begin
-        if (!bank_rst_n) begin
+        if (!logic_rst_n) begin
             held <= 1'b0;
+        end else if (bank_reset) begin
+            held <= held_kept;
         end else if (request_header) begin
             held <= !header_fits;
             held_words <= length + 3'd1;
@@ -112,6 +129,23 @@ module monsoon_port_rx_link #(
             held <= 1'b0;
         end
     end
+
+    // Drop the open packet on the bank reset
+    // Only the packet that has not moved whole is dropped. Queued words of packets whose every
+    // beat has moved go on to the ingress buffer, which rolls back the open packet's words
+    // only if its header has already been written there. An open request that is not held has
+    // its reservation, which is given back.
+    assign bank_reset = !bank_rst_n;
+    assign drop_high = in_packet && (count == 2'd2) && !entry_last[1];
+    assign drop_low = in_packet && (count != 2'd0) && !entry_last[0] && !((count == 2'd2) && entry_last[1]);
+    assign dropped = {1'b0, drop_high} + {1'b0, drop_low};
+    assign header_kept = (low_valid && low_header) || (drop_low && entry_first[0]) || (drop_high && entry_first[1]);
+    assign open_request = in_packet && !packet_completion;
+    assign held_kept = held && !open_request;
+    assign drop_request = bank_reset && open_request && !header_kept;
+    assign drop_completion = bank_reset && in_packet && packet_completion && !header_kept;
+    assign release_valid = bank_reset && open_request && !held;
+    assign release_words = held_words;
 
     assign push = take_beat && low_valid;
     assign push_last = low_header ? (words_left == 3'd0) : (words_left == 3'd1);
@@ -161,8 +195,10 @@ module monsoon_port_rx_link #(
 
     // Queue finished words
     always @(posedge clk_core) begin
-        if (!bank_rst_n) begin
+        if (!logic_rst_n) begin
             count <= 2'd0;
+        end else if (bank_reset) begin
+            count <= count_after_pop - dropped;
         end else begin
             count <= count_after_pop + {1'b0, push};
         end
@@ -186,29 +222,35 @@ module monsoon_port_rx_link #(
             entry_last[0] <= entry_last[1];
             entry_completion[0] <= entry_completion[1];
             entry_held[0] <= entry_held[1];
+            entry_old[0] <= entry_old[1];
         end
         if (push) begin
             entry_first[count_after_pop[0]] <= low_header;
             entry_last[count_after_pop[0]] <= push_last;
             entry_completion[count_after_pop[0]] <= packet_completion;
             entry_held[count_after_pop[0]] <= low_header && held;
+            entry_old[count_after_pop[0]] <= 1'b0;
+        end
+        if (bank_reset) begin
+            entry_old <= 2'b11;
         end
     end
 
     // Offer ready for the next bank cycle
     // Two more beats can arrive before the bank sees this value, so ready needs room for both.
     always @(posedge clk_core) begin
-        if (!bank_rst_n) begin
-            ready_core <= 1'b1;
+        if (bank_reset) begin
+            ready_core <= !held_kept;
         end else if (phase == 2'd1) begin
             ready_core <= (count[1] == 1'b0) && !held;
         end
     end
 
     assign head_held = held && entry_held[0];
-    assign word_valid = (count != 2'd0) && !head_held;
+    assign word_valid = (count != 2'd0) && !head_held && logic_rst_n && !(bank_reset && drop_low);
     assign word_first = entry_first[0];
     assign word_last = entry_last[0];
     assign word_completion = entry_completion[0];
+    assign word_old = entry_old[0];
 
 endmodule

@@ -158,9 +158,19 @@ module monsoon_noc_clocks (
     always @(posedge core_clk) begin
         top_div_pipe_n <= div_release;
         top_rst_pipe_n <= logic_release;
-        axi_pipe_n <= axi_sync_n;
         top_div_rst_n <= top_div_pipe_n;
         top_rst_n <= top_rst_pipe_n;
+    end
+
+    // Collect the AXI reset over a clk_half cycle
+    // A pulse of two cycles can leave the synchronizer low for one cycle only, so the low of
+    // an even-phase cycle is kept through the odd-phase cycle that the copy below reads.
+    always @(posedge core_clk) begin
+        if (phase[0]) begin
+            axi_pipe_n <= axi_pipe_n && axi_sync_n;
+        end else begin
+            axi_pipe_n <= axi_sync_n;
+        end
     end
 
     // Resets of the clk_half logic
