@@ -580,10 +580,10 @@ after the base layers are made can be done by changing metal alone. The
 spares go into the routed layouts as the last layout stage
 (``flow/common/spares.tcl``), after the partition's timing ECO and after the
 top's patch. Every cell of the routed layout keeps its place, so placement,
-clock tree and every timing path of release 1.3 stay as they were, and only
-the tie nets are new wiring. Placing them at placement instead would rebuild
-the released floorplan from placement on and close timing again at both
-levels, for no gain in where the spares can stand. The plan's values are in
+clock tree and every timing path stay as the layout closed them, and only
+the tie nets and the spare clock gates' wires are new. Placing them at
+placement instead would close timing again with them in the way, for no
+gain in where the spares can stand. The plan's values are in
 ``flow/spare_plan.tcl``.
 
 Mix
@@ -592,7 +592,8 @@ Mix
 A late fix most often inverts or buffers a signal, adds a gate term to an
 enable or a next-state equation, or adds a register stage. Each group
 therefore holds the cells below, all in RVT at the drives the flow uses for
-logic. The kit has no 2:1 multiplexer cell, and the design builds its
+logic. The partition's group holds one cell of each type, because its
+utilization leaves room for little more than ten such groups (see Budget). The kit has no 2:1 multiplexer cell, and the design builds its
 multiplexers from AO22, so an AO22x1 with one of the group's inverters on
 the select makes a 2:1 multiplexer. The flops are SDFHx1, the scan flop of the
 design's registers.
@@ -601,57 +602,69 @@ design's registers.
    :header-rows: 1
 
    * - Type
-     - Per group
+     - Partition, per group
      - Partition
+     - Top, per group
      - Top
    * - ``INVx2``, ``INVx4``
+     - 1, 1
+     - 10, 10
      - 2, 1
-     - 44, 22
      - 40, 20
    * - ``BUFx2``, ``BUFx4``
      - 1, 1
-     - 22, 22
+     - 10, 10
+     - 1, 1
      - 20, 20
    * - ``NAND2x1``, ``NOR2x1``
+     - 1, 1
+     - 10, 10
      - 2, 2
-     - 44, 44
      - 40, 40
    * - ``AOI21x1``, ``OAI21x1``
      - 1, 1
-     - 22, 22
+     - 10, 10
+     - 1, 1
      - 20, 20
    * - ``XOR2x1``
      - 1
-     - 22
+     - 10
+     - 1
      - 20
    * - ``AO22x1`` (2:1 multiplexer)
      - 1
-     - 22
+     - 10
+     - 1
      - 20
    * - ``SDFHx1``
+     - 1
+     - 10
      - 2
-     - 44
      - 40
    * - ``TIEHIx1``, ``TIELOx1`` (spare)
      - 1, 1
-     - 22, 22
+     - 10, 10
+     - 1, 1
      - 20, 20
    * - ``TIELOx1`` (holds the group's inputs)
      - 1
-     - 22
+     - 10
+     - 1
      - 20
    * - ``ICGx1`` (clocks the group's flops, held off)
      - 1
-     - 22
+     - 10
+     - 1
      - 20
    * - Total
+     - 15 cells, 1.79 um2
+     - 150 cells, 17.9 um2
      - 19 cells, 2.39 um2
-     - 418 cells, 52.6 um2
      - 380 cells, 47.8 um2
 
-In the partition the spares are 0.95% of the 44,220 logic cells and 0.68% of
-their 7,695.1 um2. At the top they are 1.94% of 19,547 cells and 1.79% of
-2,675.9 um2.
+In the partition the spares are 0.33% of the 44,914 logic cells and 0.23% of
+their 7,760.4 um2. At the top they are 1.94% of 19,549 cells and 1.79% of
+2,676.1 um2.
 
 Places
 ~~~~~~
@@ -685,9 +698,9 @@ the units that a late fix is likely to touch:
      - Offset point taken at
      - Groups on the lattice, offset
    * - Partition
-     - 30 um
-     - 300 unit registers in its square
-     - 15, 7
+     - 36 um
+     - none (see Budget)
+     - 10, 0
    * - Top
      - 33 um
      - 70 unit registers in its square
@@ -696,9 +709,10 @@ the units that a late fix is likely to touch:
 The stage places each group's cells around its point and legalizes them with
 every other cell locked, into the room that the fill leaves. A group then
 spans about 5 x 2 um. The plan keeps every register of those units within
-35 um (Manhattan, cell centre to cell centre) of a spare of each type. The
-table gives the largest distance from a unit's registers to the nearest
-spare of a type, over the best and the worst type. At the top a 30 um pitch
+46 um in the partition and 35 um at the top (Manhattan, cell centre to cell
+centre) of a spare of each type. The table gives the largest distance from
+a unit's registers to the nearest spare of a type, over the best and the
+worst type. At the top a 30 um pitch
 left the AXI4-Lite registers beside the memories 53.8 um from a group,
 because the lattice point next to them fell into the memories' keep-out, so
 the top takes 33 um.
@@ -712,24 +726,24 @@ the top takes 33 um.
      - Largest distance, um
    * - Partition
      - gearboxes
-     - 3,520
-     - 28.6 to 34.4
+     - 3,576
+     - 38.8 to 40.4
    * - Partition
      - credit counters and log
      - 176
-     - 20.1 to 23.9
+     - 38.1 to 41.9
    * - Partition
      - tag table
      - 5,141
-     - 24.3 to 28.2
+     - 39.0 to 43.6
    * - Partition
      - offers
      - 76
-     - 20.9 to 25.4
+     - 32.6 to 36.2
    * - Partition
      - ring stop
      - 283
-     - 26.3 to 29.6
+     - 40.6 to 45.6
    * - Top
      - allocator
      - 1,456
@@ -752,28 +766,34 @@ Connection
 
 Each group has a ``TIELOx1`` of its own (``spare_gNN_tie``) whose net
 (``spare_gNN_tie_lo``) holds every input of the group low, the flops' scan
-enable and scan input included. Outputs are left open. The two flops take
+enable and scan input included. Outputs are left open. The flops take
 their clock from the group's clock gate (``spare_gNN_icg``), whose enable and
 test enable are on the tie net and whose clock input joins a leaf net of the
 level's clock trees near the group, so the flops' clocks are held low. A
 flop with its clock pin tied low is a register with no clock, which
 sign-off's check for unconstrained paths fails: the first run of the stage,
-with the clocks tied, failed it on the 44 spare flops of the partition in
-both modes. Behind a gate held off, the timer finds a clock at the flops
+with the clocks tied, failed it on the partition's spare flops in both
+modes. Behind a gate held off, the timer finds a clock at the flops
 while the clock never reaches them.
 
 One more load on a leaf that is near its slew limit takes it over. With
 each gate on the nearest ``clk_core`` leaf, one of the top's leaves reached
 65.7 ps at TT, against sign-off's 60 ps. The stage therefore extracts the
-routed wires first and, among the leaves of any clock within 10 um of the
-nearest one (six at most), joins the leaf whose clock pins have the lowest
-slew at SS. After routing, it fails if a joined leaf's clock pins end above
-the worst clock pin of the level before the spares. They end at 46.4 ps
-against 46.5 ps in the partition and at 61.7 ps against 74.4 ps at the top,
-at SS. Each of the 22 gates of the partition and the 20 of the top joins a
-leaf of its own, and those leaves are routed again. Nothing else on the
-tree changes. Where a group stands far from any register, its gate's wire
-is long: at the top the longest runs 57.8 um.
+routed wires first, times them at TT, the corner at which sign-off judges
+clock slew, and joins the clock net whose clock pins have the lowest slew
+among those that reach within a distance of the nearest one: 15 um in the
+partition, with no limit on their number, and 10 um at the top, six at
+most. After routing, a gate whose net ends above 55 ps at TT, 5 ps under
+sign-off's limit, moves to its next net, in up to three rounds, and the
+stage fails if one still does. The slew that a gate adds grows with its
+wire, while a plain reroute of four of the partition's leaves moved their
+slew by 1.5 ps at most, so the next net is judged on its own. Before the
+spares, the worst clock pin at TT reads 32.6 ps in the partition and
+27.1 ps at the top. The joined nets end at 32.8 ps and 39.8 ps, with no
+gate moved. Each of the 10 gates of the partition and the 20 of the top
+joins a net of its own, and those nets are routed again. Nothing else on
+the tree changes. Where a group stands far from any register, its gate's
+wire is long: at the top the longest runs 57.8 um.
 
 The spares, their tie nets and the gated clock nets are fixed in place and
 marked don't-touch in the database. No synthesis, repair or clock tree step
@@ -784,8 +804,9 @@ The spare flops stay off the scan chains. Their clocks are held off, so a
 chain through them would not shift, and threading them in would reroute the
 chains around every group of a routed layout. A fix that uses a spare flop
 turns its gate on, or takes its clock from a leaf of another clock, and
-leaves its scan pins tied, so that flop is then outside the chains. The scan check and the chain tracer name the 44 spare
-flops of the partition and the 40 of the top and leave them out.
+leaves its scan pins tied, so that flop is then outside the chains. The
+scan check and the chain tracer name the 10 spare flops of the partition
+and the 40 of the top and leave them out.
 
 Every spare is named ``spare_gNN_TYPE_K`` (for example
 ``spare_g07_nand2x1_1``), so sign-off's configuration lists them by their
@@ -797,14 +818,17 @@ Budget
 
 The partition's routed utilization, as the targets check counts it (cells
 and taps over the core less the register files and their keep-outs,
-13,771.8 um2), is 56.39% at release 1.3, and the specification allows 57.0%.
-That leaves 0.61 points, or 84.4 um2. The plan caps the partition with its
-spares at 56.8%, so 0.2 points stay free for the hold and slew buffers that
-a fix made later on all layers may need, and the stage fails above the cap.
-At 2.39 um2 a group, 23 groups fit under it. A 25 um pitch gives 28 groups,
-over 56.82% (seen without the gates), which the stage refuses. The 30 um
-pitch gives 22 groups, 52.6 um2 and 56.77%. The top has no utilization limit, and its pitch is set
-by the distance alone.
+13,771.8 um2), is 56.86% before the spares, and the specification allows
+57.0%. That leaves 0.14 points, or 19.3 um2. The plan caps the partition
+with its spares at 57.0%, and the stage fails above the cap, so nothing
+stays free for the hold and slew buffers of a later fix made on all
+layers. Seven groups of the top's mix (2.39 um2) on a 40 um pitch fit at
+56.98%, but left the tag table's far side 80 um from a group. Ten groups of
+one cell of each type (1.79 um2) fit at 56.99% on a 36 um pitch and keep
+every register of the units within 46 um, so the partition takes those. The
+offset lattice is left out there, with its threshold above any square's
+count. The top has no utilization limit, and its pitch is set by the
+distance alone.
 
 Checks
 ~~~~~~
@@ -816,7 +840,7 @@ whole mix and its tie cell, the count of each type, that each lattice point
 that the plan's rule selects holds a group and no group stands elsewhere,
 that every group is compact and fixed, that every spare input is on its
 group's tie net but the flops' clocks, which the group's gate drives from a
-clock net, with every output open, and the 35 um distance of each unit.
+clock net, with every output open, and the plan's distance of each unit.
 In CI, ``make check-spares-trial`` runs the stage on the placed partition
 without routing and the whole floorplan check on the result, and
 ``make check-spares-bad`` takes group ``spare_g05`` out of a copy, which the

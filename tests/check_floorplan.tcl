@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/spare_plan.tcl
 set level $::env(CHECK_LEVEL)
+set spare_group [expr {$level eq "port" ? $port_spare_group : $noc_spare_group}]
 read_lef $tech_lef
 foreach flavor $threshold_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef

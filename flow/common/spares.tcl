@@ -12,8 +12,11 @@
 # only placed, which then gets no routing and no fill.
 
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/spare_plan.tcl
+
+# Time the clock nets at the corner that sign-off judges clock slew at
+set ::env(CORNERS) $spare_clock_corner
+source $::env(FLOW_DIR)/common/stage.tcl
 
 # Stop the stage on a failed check
 proc spare_fail {message} {
@@ -30,6 +33,9 @@ set layers [expr {$level eq "port" ? $port_layers : $noc_layers}]
 set pitch [expr {$level eq "port" ? $port_spare_pitch : $noc_spare_pitch}]
 set dense_registers [expr {$level eq "port" ? $port_spare_dense_registers : $noc_spare_dense_registers}]
 set units [expr {$level eq "port" ? $port_spare_units : $noc_spare_units}]
+set spare_group [expr {$level eq "port" ? $port_spare_group : $noc_spare_group}]
+set spare_clock_candidates [expr {$level eq "port" ? $port_spare_clock_candidates : $noc_spare_clock_candidates}]
+set spare_clock_reach [expr {$level eq "port" ? $port_spare_clock_reach : $noc_spare_clock_reach}]
 set route [expr {![info exists ::env(SPARES_ROUTE)] || $::env(SPARES_ROUTE) ne "0"}]
 
 # Load the layout
@@ -211,6 +217,17 @@ puts "spares: [llength $places] groups, $base_count on the $pitch um pitch and $
 # Time the routed clock wires, so that each gate joins the nearby leaf with the most slew in hand
 # A leaf near its slew limit goes over it with one more load: the first top with gates on the
 # nearest leaves failed sign-off's clock slew at one leaf, 65.7 ps against 60 ps at TT.
+# The stage times at TT alone, so slew_max is the TT slew.
+proc joined_leaves_worst {slew_before} {
+    set worst 0
+    dict for {name before} $slew_before {
+        set after [tcl::mathfunc::max 0 {*}[clock_pin_slews $name]]
+        set worst [expr {max($worst, $after)}]
+        puts [format "spares: leaf %s, clock pins at %.1f ps at most before the gate and %.1f ps after" $name $before $after]
+    }
+    return $worst
+}
+
 proc clock_pin_slews {net_name} {
     set slews {}
     set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
@@ -230,6 +247,15 @@ if {$timed} {
     foreach corner $corners {
         read_spef -corner $corner $out/start.spef
     }
+
+    # Take the worst clock-pin slew of the level before any spare
+    set level_worst 0
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock]} {
+            set level_worst [expr {max($level_worst, [get_property $pin slew_max])}]
+        }
+    }
+    puts [format "spares: worst clock pin of the level at %.1f ps before the spares, at %s" $level_worst $corners]
 }
 
 # Take the fill out, and start the incremental route before any edit
@@ -333,6 +359,9 @@ if {$spare_flop_clock eq "gate"} {
     if {[llength $leaves] == 0} {
         spare_fail "no clock net of the level's registers found for the spare flops' clock gates"
     }
+    set gate_ranked [dict create]
+    set gate_choice [dict create]
+    set gate_inst [dict create]
     foreach spare $spares {
         lassign $spare inst group kind
         if {![string match *_tie [$inst getName]]} {
@@ -361,23 +390,23 @@ if {$spare_flop_clock eq "gate"} {
                 break
             }
         }
-        set best ""
-        set best_slew 1e18
+        set ranked {}
         foreach candidate $candidates {
             lassign $candidate distance net
             set slew [expr {$timed ? [tcl::mathfunc::max 0 {*}[clock_pin_slews [$net getName]]] : 0}]
-            if {$slew < $best_slew} {
-                set best $net
-                set best_slew $slew
-                set best_distance $distance
-            }
+            lappend ranked [list $slew $distance $net]
         }
+        set ranked [lsort -real -index 0 $ranked]
+        lassign [lindex $ranked 0] best_slew best_distance best
+        dict set gate_ranked $group $ranked
+        dict set gate_choice $group 0
         if {$timed} {
             puts [format "spares: gate of %s joins %s, %.1f um away, its clock pins at %.1f ps at most" \
                 $group [$best getName] [expr {$best_distance / $dbu}] $best_slew]
             dict set slew_before [$best getName] $best_slew
         }
         set gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate_master] ${group}_icg]
+        dict set gate_inst $group $gate
         $gate setLocation $gx $gy
         $gate setOrient R0
         $gate setPlacementStatus PLACED
@@ -430,29 +459,62 @@ if {$route} {
     route_again $out [dict merge $tie_nets $clock_nets] $layers
 }
 
-# Time the joined leaves again, against the worst clock-pin slew of the level before the spares
+# Time the joined leaves again, against the plan's limit
 if {$timed} {
-    set level_worst 0
-    foreach pin [get_pins -quiet -hierarchical */CLK] {
-        if {[get_property $pin is_register_clock] && ![string match $spare_prefix* [get_full_name $pin]]} {
-            set level_worst [expr {max($level_worst, [get_property $pin slew_max])}]
-        }
-    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/spares.spef
     foreach corner $corners {
         read_spef -corner $corner $out/spares.spef
     }
-    set worst_after 0
-    dict for {name before} $slew_before {
-        set after [tcl::mathfunc::max 0 {*}[clock_pin_slews $name]]
-        set worst_after [expr {max($worst_after, $after)}]
-        puts [format "spares: leaf %s, clock pins at %.1f ps at most before the gate and %.1f ps after" $name $before $after]
+    set worst_after [joined_leaves_worst $slew_before]
+
+    # Move the gate of a leaf that ends over the bar to the group's next candidate, and route again
+    # The slew that a gate adds grows with the wire to it, while a plain reroute of a leaf hardly
+    # moves its slew, so the next candidate is judged on its own routed slew.
+    set round 0
+    while {$worst_after > $spare_clock_slew_limit && $round < $spare_clock_rounds} {
+        incr round
+        remove_fillers
+        global_route -start_incremental
+        set moved [dict create]
+        dict for {group gate} $gate_inst {
+            set ranked [dict get $gate_ranked $group]
+            set choice [dict get $gate_choice $group]
+            set net [lindex $ranked $choice 2]
+            if {[tcl::mathfunc::max 0 {*}[clock_pin_slews [$net getName]]] <= $spare_clock_slew_limit} {
+                continue
+            }
+            incr choice
+            if {$choice >= [llength $ranked]} {
+                spare_fail "the gate of $group has no candidate net left under $spare_clock_slew_limit ps"
+            }
+            lassign [lindex $ranked $choice] slew distance next
+            dict set gate_choice $group $choice
+            $gate setDoNotTouch 0
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $next
+            $gate setDoNotTouch 1
+            dict set moved [$net getName] $net
+            dict set moved [$next getName] $next
+            puts [format "spares: gate of %s moves from %s to %s, %.1f um away, its clock pins at %.1f ps at most" \
+                $group [$net getName] [$next getName] [expr {$distance / $dbu}] $slew]
+        }
+        set slew_before [dict create]
+        dict for {group choice} $gate_choice {
+            lassign [lindex [dict get $gate_ranked $group] $choice] slew distance net
+            dict set slew_before [$net getName] $slew
+        }
+        route_again $out $moved $layers
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $out/spares.spef
+        foreach corner $corners {
+            read_spef -corner $corner $out/spares.spef
+        }
+        set worst_after [joined_leaves_worst $slew_before]
     }
-    puts [format "spares: joined leaves at %.1f ps at most, against %.1f ps at the level's worst clock pin before" \
-        $worst_after $level_worst]
-    if {$worst_after > $level_worst} {
-        spare_fail [format "a joined leaf reaches %.1f ps, over the level's worst clock pin before (%.1f ps)" $worst_after $level_worst]
+    puts [format "spares: joined leaves at %.1f ps at most, against the plan's %.1f ps" $worst_after $spare_clock_slew_limit]
+    if {$worst_after > $spare_clock_slew_limit} {
+        spare_fail [format "a joined leaf reaches %.1f ps, over the plan's %.1f ps" $worst_after $spare_clock_slew_limit]
     }
 }
 
