@@ -5,6 +5,7 @@
 #   PNR_CMD              layout tool, run as $(PNR_CMD) SCRIPT
 #   SIM_CMD              four-state simulator, exported, run as $$SIM_CMD -f LIST --top TOP [options]
 #   TIMED_SIM_CMD        the same on three threads, for timed runs that go side by side
+#   UNIT_SIM_CMD         exported, the same on one thread, for the small simulations of single units
 #   SIM_CHECK_REPORT     exported, options that turn a failed timing check into X and list every one
 #                        in the file named next, one a row: time in ps, instance, cell, check
 #   EQUIV_CMD            equivalence script, run as $(EQUIV_CMD) -top T -clocks LIST -files LIST -netlist V -stages DIR -out DIR
@@ -27,6 +28,8 @@ PNR_CMD ?= laypnr -no_init -no_splash -exit -threads 4
 SIM_CMD ?= poppy sim
 export SIM_CMD
 TIMED_SIM_CMD ?= $(SIM_CMD) --threads 3
+UNIT_SIM_CMD ?= $(SIM_CMD) --threads 1 --build-threads 1
+export UNIT_SIM_CMD
 SIM_CHECK_REPORT ?= -tchk_xgen -tchk_report_limit 100000000 -tchk_report
 export SIM_CHECK_REPORT
 EQUIV_CMD ?= tclsh tools/equiv.tcl
