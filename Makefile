@@ -69,7 +69,7 @@ endef
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
     check-spares check-spares-port check-spares-noc check-spares-trial check-spares-bad \
     placed-slack-port placed-slack-noc placed-slack-bad routed-partition \
-    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
+    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x reset-axi reset-axi-bad base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -546,7 +546,7 @@ early: early-port early-noc
 # CI sequence
 # The function checks and the partition's flow share no files, so they run side by side.
 test:
-	$(MAKE) --no-print-directory -j 2 function test-layout links-open-bad
+	$(MAKE) --no-print-directory -j 2 function test-layout links-open-bad reset-axi
 
 test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad placed-slack-bad \
     check-spares-trial check-spares-bad
@@ -583,7 +583,7 @@ signoff:
 
 # Project scripts outside sign-off
 own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
-    check-block-ports phase reset-x timing-sim proof-axi equiv-axi-mutant
+    check-block-ports phase reset-x reset-axi timing-sim proof-axi equiv-axi-mutant
 
 # Divider phase and four-state reset simulations
 phase:
@@ -591,6 +591,24 @@ phase:
 
 reset-x:
 	bash tests/run_reset_x.sh
+
+# AXI and bank resets of the clock unit after a one-cycle synchronizer low in each phase
+# The old variant takes the clock unit of release 1.4, which keeps the AXI low only in phases 0
+# and 2, so the check must fail it there and pass its bank reset.
+reset-axi:
+	RESET_AXI_BUILD=$(BUILD_DIR)/checks/reset-axi bash tests/run_reset_axi.sh rtl
+
+reset-axi-bad:
+	@if RESET_AXI_BUILD=$(BUILD_DIR)/checks/reset-axi bash tests/run_reset_axi.sh release-1.4; then \
+	    echo "reset-axi-bad: the check passed release 1.4's clock unit"; exit 1; fi
+	@for phase in 1 3; do \
+	    grep -q "^ERROR: AXI synchronizer low taken by the edge that begins phase $$phase: axi_rst_n high" \
+	        $(BUILD_DIR)/checks/reset-axi/release-1.4/run.log \
+	        || { echo "reset-axi-bad: no AXI reset failure in phase $$phase"; exit 1; }; \
+	done
+	@if [ "$$(grep -c '^ERROR' $(BUILD_DIR)/checks/reset-axi/release-1.4/run.log)" != 2 ]; then \
+	    echo "reset-axi-bad: the old unit failed more than the AXI reset in phases 1 and 3"; exit 1; fi
+	@echo "reset-axi-bad: the check failed release 1.4's AXI reset in phases 1 and 3, as it must"
 
 # AXI slave mutant proof
 # The surviving mutant of the slave must prove equal to the original from reset, and a

@@ -148,6 +148,13 @@ package monsoon_model_pkg;
     bit probe;
     monsoon_read read_record;
 
+    // Exact expectation across a bank reset
+    // A packet named for a case is kept through a bank reset and must be delivered exactly once, unless it is marked
+    // as cut on its tx link, in which case it must never be delivered.
+    string case_name;
+    bit cut_expected;
+    int deliveries;
+
     function int beat_count();
       return 2 * words.size();
     endfunction
@@ -206,6 +213,10 @@ package monsoon_model_pkg;
 
     bit reset_window;
 
+    // Request words taken whole from each source port to each destination port, for the credit checks
+    int request_words[PORTS][PORTS];
+    monsoon_packet case_delivered[$];
+
     // Barrier and register predictions
     int barrier_expect[GROUPS];
     int barrier_arrivals[GROUPS];
@@ -254,6 +265,7 @@ package monsoon_model_pkg;
     function void note_sent(monsoon_packet packet);
       if (packet.kind == TYPE_COMPLETION) return;
       pairs[packet.source * BANKS + packet.destination].push_back(packet);
+      request_words[packet.source / LINKS][packet.destination / LINKS] += packet.words.size();
       if (packet.kind == TYPE_READ) begin
         monsoon_read read;
         read = new();
@@ -292,6 +304,15 @@ package monsoon_model_pkg;
       return null;
     endfunction
 
+    // Find a delivered request in its pair's queue, passing only packets that may be lost
+    function int find_request(int index, logic [63:0] words[$]);
+      for (int i = 0; i < pairs[index].size(); i++) begin
+        if (same_request(pairs[index][i], words)) return i;
+        if (!pairs[index][i].may_lose) return -1;
+      end
+      return -1;
+    endfunction
+
     function monsoon_packet check_request(int bank, logic [63:0] words[$]);
       int source;
       int index;
@@ -299,14 +320,32 @@ package monsoon_model_pkg;
       monsoon_packet packet;
       source = header_source(words[0]);
       index = source * BANKS + bank;
-      found = -1;
-      for (int i = 0; i < pairs[index].size(); i++) begin
-        if (same_request(pairs[index][i], words)) begin
-          found = i;
+      found = find_request(index, words);
+      if (found < 0) begin
+        foreach (case_delivered[i]) begin
+          if (case_delivered[i].destination == bank && same_request(case_delivered[i], words)) begin
+            fail($sformatf("%s: packet %h from bank %0d delivered to bank %0d a second time", case_delivered[i].case_name,
+                           words[0], source, bank));
+            return null;
+          end
+        end
+      end
+
+      // Name each packet of a case that a later one passed, and count it as lost
+      while (found < 0) begin
+        monsoon_packet owed;
+        foreach (pairs[index][i]) begin
+          if (pairs[index][i].may_lose) continue;
+          owed = pairs[index][i];
           break;
         end
-        if (!pairs[index][i].may_lose) break;
+        if (owed == null || owed.case_name == "") break;
+        fail($sformatf("%s: packet %h from bank %0d never reached bank %0d, which took %h from the same bank after it",
+                       owed.case_name, owed.words[0], source, bank, words[0]));
+        owed.may_lose = 1;
+        found = find_request(index, words);
       end
+
       if (found < 0) begin
         if (pairs[index].size() == 0)
           fail($sformatf("bank %0d: unexpected packet from bank %0d, header %h", bank, source, words[0]));
@@ -317,6 +356,13 @@ package monsoon_model_pkg;
       end
       for (int i = 0; i < found; i++) lost++;
       for (int i = 0; i <= found; i++) packet = pairs[index].pop_front();
+      packet.deliveries++;
+      if (packet.case_name != "") begin
+        case_delivered.push_back(packet);
+        if (packet.cut_expected)
+          fail($sformatf("%s: packet %h from bank %0d, cut on the tx link of bank %0d, was delivered after the reset",
+                         packet.case_name, words[0], source, bank));
+      end
       if (packet.kind == TYPE_READ) begin
         monsoon_read read;
         int tag;
@@ -422,7 +468,9 @@ package monsoon_model_pkg;
     // Mark everything in flight as possibly lost, at a reset
     function void reset_in_flight(bit whole_design);
       foreach (pairs[index]) begin
-        foreach (pairs[index][i]) pairs[index][i].may_lose = 1;
+        foreach (pairs[index][i]) begin
+          if (whole_design || pairs[index][i].case_name == "" || pairs[index][i].cut_expected) pairs[index][i].may_lose = 1;
+        end
       end
       foreach (reads[bank]) begin
         foreach (reads[bank][i]) reads[bank][i].dead = 1;
@@ -436,6 +484,7 @@ package monsoon_model_pkg;
         end
         irq_status = '0;
         irq_enable = '0;
+        foreach (request_words[source, destination]) request_words[source][destination] = 0;
         log_groups.delete();
         log_arrivals.delete();
         log_entries = 0;
@@ -488,7 +537,8 @@ package monsoon_model_pkg;
           if (pairs[index][i].may_lose) begin
             lost++;
           end else if (shown < 5) begin
-            fail($sformatf("packet %h from bank %0d to bank %0d never delivered", pairs[index][i].words[0],
+            fail($sformatf("%spacket %h from bank %0d to bank %0d never delivered",
+                           pairs[index][i].case_name != "" ? {pairs[index][i].case_name, ": "} : "", pairs[index][i].words[0],
                            pairs[index][i].source, pairs[index][i].destination));
             shown++;
           end else begin

@@ -214,6 +214,7 @@ package monsoon_bank_pkg;
     bit hold_last;
     bit last_held;
     int pause_beat;
+    int take_beats;
 
     // Counts for figures
     longint rx_beats_window;
@@ -232,6 +233,7 @@ package monsoon_bank_pkg;
       this.workload = workload;
       tx_ready = 1;
       pause_beat = -1;
+      take_beats = -1;
     endfunction
 
     // Build a request with junk in the fields that the network owns
@@ -350,9 +352,11 @@ package monsoon_bank_pkg;
       rx_data = rx_valid ? sending.beat(beat_index) : 32'h0;
 
       // Set tx ready
-      // A bank told to hold the last beat takes every beat of a packet but that one.
+      // A bank told to hold the last beat takes every beat of a packet but that one. A bank given a number of beats to
+      // take holds tx_ready low once it has that many of a packet.
       last_held = hold_last && beats.size() >= 1 && beats.size() + 1 == 2 * (1 + header_length({32'h0, beats[0]}));
-      tx_ready = !stall && !held && !last_held && !(workload.tx_stall_percent > 0 && random_below(100) < workload.tx_stall_percent);
+      tx_ready = !stall && !held && !last_held && !(workload.tx_stall_percent > 0 && random_below(100) < workload.tx_stall_percent)
+          && !(take_beats >= 0 && beats.size() >= take_beats);
 
       drive.rx_valid = rx_valid;
       drive.rx_data = rx_data;

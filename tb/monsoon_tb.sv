@@ -1667,6 +1667,9 @@ module monsoon_tb;
                            banks[cut_requester].completions_received));
     check_clean_status();
     reset_bank_pulses(random);
+    keep_whole_packets();
+    keep_packets_behind_cut();
+    check_credit_whole();
   endtask
 
   // Bank reset pulses of the shortest width, one started in each clk_core phase of the clk_bank cycle
@@ -1717,6 +1720,174 @@ module monsoon_tb;
     if (paused < BANKS) model.fail($sformatf("only %0d of %0d banks reached beat 3 of their held request", paused, BANKS));
   endtask
 
+  // Bank resets with whole packets in flight
+  // Every pulse here finds the network drained with no READ outstanding, as in the pulses before. In each phase bank 10
+  // moves the last beat of a WRITE to bank 21 two clk_bank cycles before the pulse, so that the WRITE is on its way
+  // from the egress buffer to the tx link when the reset acts there, with no beat presented. The eight banks of port 4
+  // move the last beats of their WRITEs to port 1 on the clk_bank edge before the pulse, so that the last words may
+  // still wait for the ingress write port. Every one of them must be delivered exactly once.
+  task automatic keep_whole_packets();
+    for (int phase = 0; phase < 4; phase++) begin
+      monsoon_packet kept[$];
+      monsoon_packet on_way;
+      monsoon_packet whole[LINKS];
+      longint start_cycle;
+      int late;
+
+      // Start the WRITEs two clk_bank cycles apart, so their last beats move 8 core cycles apart
+      on_way = banks[10].make_request(TYPE_WRITE, 21, 1, 0, 0, 32'h5C0 + 32'(phase));
+      on_way.case_name = $sformatf("WRITE from bank 10 on its way to the tx link of bank 21, last beat on edge T, bank reset sampled on T+%0d",
+                                   phase + 9);
+      kept.push_back(on_way);
+      wait_bank_cycles(1);
+      banks[10].requests.push_back(on_way);
+      wait_bank_cycles(2);
+      for (int k = 0; k < LINKS; k++) begin
+        whole[k] = banks[4 * LINKS + k].make_request(TYPE_WRITE, LINKS + k, 1, 0, 0, 32'h5D0 + 32'(phase));
+        whole[k].case_name = $sformatf("WRITE from bank %0d whole on its rx link, last beat on edge T, bank reset sampled on T+%0d",
+                                       4 * LINKS + k, phase + 1);
+        banks[4 * LINKS + k].requests.push_back(whole[k]);
+        kept.push_back(whole[k]);
+      end
+      wait_bank_cycles(4);
+      start_cycle = bank_cycle;
+      pulse_bank_reset(phase, 0, 0, "with WRITEs whole in ports 1, 2 and 4");
+
+      // Check that the last beats moved where the cases need them
+      late = 0;
+      foreach (whole[k]) if (whole[k].last_beat_cycle != start_cycle + 1) late++;
+      if (on_way.last_beat_cycle != start_cycle - 1 || late > 0)
+        model.fail($sformatf("kept WRITEs, pulse from phase %0d: last beats at clk_bank cycles %0d and %0d (%0d of 8 late), not %0d and %0d",
+                             phase, on_way.last_beat_cycle, whole[0].last_beat_cycle, late, start_cycle - 1, start_cycle + 1));
+      await_kept(kept, 60);
+    end
+  endtask
+
+  // Bank reset behind packets cut on tx links
+  // Bank 21 takes the first beat of a WRITE and bank 22 none, and both hold tx_ready low, so that the WRITEs from the
+  // same sources queue behind the cut ones in the egress buffer of port 2. The cut WRITE to bank 21 has one data word,
+  // so all its words have left the egress buffer. The one to bank 22 has four, so its last words are still in the
+  // buffer at the reset, and its first beat is presented but never moved. Only the two cut WRITEs may be lost.
+  task automatic keep_packets_behind_cut();
+    monsoon_packet kept[$];
+    int sent;
+    $display("reset: WRITEs queued behind packets cut on the tx links of banks 21 and 22");
+    queue_behind_cut(4, 21, 1, '{1, 2, 3, 4}, kept);
+    queue_behind_cut(12, 22, 0, '{4, 1, 2}, kept);
+
+    // Wait until every WRITE has left its bank and reached the egress buffer
+    sent = 0;
+    for (int waited = 0; waited < 80 && sent < kept.size(); waited++) begin
+      wait_bank_cycles(1);
+      sent = 0;
+      foreach (kept[i]) if (kept[i].last_beat_cycle != 0) sent++;
+    end
+    wait_bank_cycles(12);
+    foreach (kept[i]) begin
+      int taken;
+      if (!kept[i].cut_expected) continue;
+      taken = banks[kept[i].destination].beats.size();
+      if (taken != banks[kept[i].destination].take_beats || !banks[kept[i].destination].presenting)
+        model.fail($sformatf("WRITEs behind a cut: %0d of %0d sent, and bank %0d %s with %0d beats taken, not %0d", sent,
+                             kept.size(), kept[i].destination, banks[kept[i].destination].presenting ? "is offered one" :
+                             "is offered none", taken, banks[kept[i].destination].take_beats));
+    end
+
+    pulse_bank_reset(2, 0, 0, "with WRITEs held behind the first beats of two on tx links");
+    banks[21].take_beats = -1;
+    banks[22].take_beats = -1;
+    await_kept(kept, 100);
+  endtask
+
+  // Queue WRITEs of the given data words from one bank to another that takes only some beats of the first
+  task automatic queue_behind_cut(int source, int destination, int taken, int lengths[$], ref monsoon_packet kept[$]);
+    banks[destination].take_beats = taken;
+    foreach (lengths[i]) begin
+      monsoon_packet packet;
+      packet = banks[source].make_request(TYPE_WRITE, destination, lengths[i], 0, 0, 32'h5E0 + 32'(i));
+      packet.cut_expected = i == 0;
+      if (i == 0) packet.case_name = $sformatf("WRITE from bank %0d cut on the tx link of bank %0d", source, destination);
+      else packet.case_name = $sformatf("WRITE %0d from bank %0d queued behind the one cut on the tx link of bank %0d", i + 1,
+                                        source, destination);
+      banks[source].requests.push_back(packet);
+      kept.push_back(packet);
+    end
+  endtask
+
+  // Wait for the packets of a case, then name each one still owed
+  task automatic await_kept(monsoon_packet kept[$], int limit);
+    int owed;
+    for (int waited = 0; waited <= limit; waited++) begin
+      owed = 0;
+      foreach (kept[i]) if (!kept[i].cut_expected && kept[i].deliveries == 0) owed++;
+      if (owed == 0 || waited == limit) break;
+      wait_bank_cycles(1);
+    end
+
+    // Report each missing packet once, then count it as lost
+    foreach (kept[i]) begin
+      if (kept[i].cut_expected || kept[i].deliveries > 0 || kept[i].may_lose) continue;
+      model.fail($sformatf("%s: packet %h to bank %0d never delivered", kept[i].case_name, kept[i].words[0], kept[i].destination));
+      kept[i].may_lose = 1;
+    end
+    $display("reset: %0d of %0d kept packets delivered by clk_bank cycle %0d", kept.size() - owed - count_cut(kept),
+             kept.size() - count_cut(kept), bank_cycle);
+  endtask
+
+  function automatic int count_cut(monsoon_packet packets[$]);
+    int count;
+    count = 0;
+    foreach (packets[i]) if (packets[i].cut_expected) count++;
+    return count;
+  endfunction
+
+  // Check the credit of the ports whose packets were cut on tx links
+  // A drained counter lacks the words of its share's group of eight that has not yet returned a token, which the model
+  // counts from the requests taken whole. WRITEs that complete the group bring the counter back to 16 words, so a token
+  // injected for the source must then be an excess grant.
+  task automatic check_credit_whole();
+    int sources[2] = '{4, 12};
+    int destinations[2] = '{21, 22};
+
+    // Complete each source's group of eight words at port 2
+    foreach (sources[j]) begin
+      int missing;
+      missing = (8 - model.request_words[sources[j] / LINKS][destinations[j] / LINKS] % 8) % 8;
+      $display("reset: port %0d completes its group of eight words at port %0d with %0d words", sources[j] / LINKS,
+               destinations[j] / LINKS, missing);
+      while (missing > 0) begin
+        int words;
+        words = missing > 5 ? missing - 3 : missing;
+        banks[sources[j]].requests.push_back(banks[sources[j]].make_request(TYPE_WRITE, destinations[j], words - 1, 0, 0, 32'h5F0));
+        missing -= words;
+      end
+    end
+    drain(1000);
+
+    // Inject one token for each source
+    foreach (sources[j]) begin
+      logic [31:0] status;
+      logic [31:0] counted;
+      logic [31:0] earlier;
+      int source_port;
+      int destination_port;
+      source_port = sources[j] / LINKS;
+      destination_port = destinations[j] / LINKS;
+      host.read(REG_ERROR_COUNT, earlier);
+      host.write(REG_TOKEN_INJECT, {23'h0, 1'b0, 1'b0, 3'(destination_port), 1'b0, 3'(source_port)});
+      status = 0;
+      for (int i = 0; i < 20 && !status[STATUS_EXCESS_GRANT]; i++) host.read(REG_STATUS, status);
+      host.read(REG_ERROR_COUNT, counted);
+      $display("reset: token for port %0d from port %0d injected, STATUS %h, ERROR_COUNT %h", source_port, destination_port,
+               status, counted);
+      if (!status[STATUS_EXCESS_GRANT] || counted != earlier + 1)
+        model.fail($sformatf("credit after the tx cuts: port %0d has less than 16 words of credit at port %0d, an injected token was no excess grant",
+                             source_port, destination_port));
+      host.write(REG_STATUS, 32'h1);
+    end
+    check_status_only(32'h0);
+  endtask
+
   // Core cycles from the clk_core edge that samples rst_bank_n low to the clk_bank edge that clears the link pins, by
   // the phase that the sampling edge begins
   function automatic int bank_reset_assert_latency(longint edge_number);
@@ -1740,7 +1911,7 @@ module monsoon_tb;
   // edge rx_ready must be high on every link. So must rx_admit, because the pulse leaves no request packet whole in
   // the ingress buffer that would hold it low, on the idle network and after the cut of every link. Under random
   // traffic a link may still hold whole packets, so there rx_admit is only counted.
-  task automatic pulse_bank_reset(int phase, bit traffic, bit cut_all);
+  task automatic pulse_bank_reset(int phase, bit traffic, bit cut_all, string setting = "on an idle network");
     longint fall;
     longint rise;
     longint quiet_edge;
@@ -1779,7 +1950,7 @@ module monsoon_tb;
         foreach (rx_valid[p]) rx_valid[p] <= '0;
         if (traffic) $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d in mid-traffic, %0d rx packets cut",
                               phase, fall - 1, cut);
-        else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d on an idle network", phase, fall - 1);
+        else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d %s", phase, fall - 1, setting);
         if (cut_all && cut != BANKS) model.fail($sformatf("the pulse from phase %0d cut %0d of %0d rx packets", phase, cut, BANKS));
       end
       begin
