@@ -560,7 +560,7 @@ them with the sources. You must add a new file there as well.
      - steps of the shuffle and data words in each write
    * - ``workload_random.txt``
      - ``workload``, ``reset_bank``, ``reset_core``, ``align``, ``mailbox``
-     - random-destination traffic of each run
+     - rotating-spread traffic of each run
    * - ``latency_pairs.txt``
      - ``latency``
      - source and destination banks

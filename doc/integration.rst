@@ -106,11 +106,14 @@ Bring the block up as follows:
 #. Run ``clk_core`` and hold ``rst_n``, ``rst_bank_n`` and ``rst_axi_n``
    low, with ``scan_mode`` and ``scan_en`` at 0.
 #. Drive ``align`` high for one ``clk_core`` cycle, synchronous to
-   ``clk_core``. For a pulse sampled on edge ``E``, every divided clock
-   rises on the edges ``E + 8 + 4k`` (``clk_bank``) and ``E + 8 + 2k``
-   (``clk_half``). The pulse also runs the dividers for 8 cycles inside the
-   logic reset, so the bank-link and AXI4-Lite outputs take their reset
-   values. They are unknown until then.
+   ``clk_core``, so that it is sampled no earlier than the third
+   ``clk_core`` edge with ``rst_n`` low. A pulse on the first or second
+   edge can meet the logic reset before the ``rst_n`` synchronizer has
+   asserted it, and is then lost. For a pulse sampled on edge ``E``, every
+   divided clock rises on the edges ``E + 8 + 4k`` (``clk_bank``) and
+   ``E + 8 + 2k`` (``clk_half``). The pulse also runs the dividers for 8
+   cycles inside the logic reset, so the bank-link and AXI4-Lite outputs
+   take their reset values. They are unknown until then.
 #. Release ``rst_n``, ``rst_bank_n`` and ``rst_axi_n``. The dividers leave
    reset first, on a phase-0 boundary, and the logic reset ends 8
    ``clk_core`` cycles later. From the cycle after that, the bank links and
@@ -141,7 +144,7 @@ document's Clocks and resets section.
    * - ``rst_bank_n``
      - both sides of every gearbox, partial packets, every requester's
        outstanding tags and issue-order lists, and the port command
-       registers. The banks must reset their own link logic with it.
+       registers. The banks must hold their own links in reset, as below.
      - whole packets in the buffers, the crossbar, the ring, the credit
        counters, the mailbox engine and the AXI4-Lite slave
    * - ``rst_axi_n``
@@ -149,8 +152,13 @@ document's Clocks and resets section.
        without a response, so reset the host's master with it.
      - every register behind the slave, the mailbox engine included
 
-Assert the banks' own link reset whenever ``rst_n`` or ``rst_bank_n`` is
-low. After either, a bank starts each link again with a packet header.
+Hold each bank's links in reset from the fall of ``rst_n`` or
+``rst_bank_n`` until ``rx_ready`` rises after the network's own link reset,
+and then start each link again with a packet header. The interface
+document's Bank reset latency section puts the network's own link reset 5
+to 8 ``clk_core`` cycles after the edge that samples ``rst_bank_n`` low, so
+a bank that leaves its reset with the pin can send or take part of a packet
+that the network's link reset then cuts.
 
 Pin sides and layers
 --------------------
@@ -553,7 +561,7 @@ stays open and why. In short:
   view. Both are faults of the check, and flat timing and
   ``tests/check_block_ports.py`` stand in for them.
 * port throughput on the shuffle (0.807 words per cycle against 0.99) and
-  on random destinations (0.8303), which the architecture bounds.
+  on the rotating spread (0.8303), which the architecture bounds.
 
 Release 1.0 samples the synchronized ``rst_bank_n`` only in phase-0 cycles,
 so with it hold that pin low for at least four ``clk_core`` cycles. Release

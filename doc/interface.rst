@@ -113,28 +113,31 @@ functional use.
 With ``scan_en`` at 0 in mode ``shift``, every register runs on
 ``clk_scan``, the divided clocks included, and the network still moves
 traffic. A clk_bank cycle is then four ``clk_scan`` cycles of the phase
-counter, and a ring hop takes one. A tx link moves a beat on every edge
-that sees ``tx_ready``, so a bank must hold ``tx_ready`` high for whole
-clk_bank cycles. Bench run ``reset_core`` uses this mode to check the
+counter, and a ring hop takes one. A bank changes and samples its link pins
+only on the ``clk_scan`` edges that begin phase 0. A tx link moves a beat on
+every edge that sees ``tx_ready``, so a bank must hold ``tx_ready`` high for
+whole clk_bank cycles. Bench run ``reset_core`` uses this mode to check the
 clk_half bypass muxes of the stops that its credit tokens pass.
 
 Phase counter and align
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top holds a two-bit phase counter on ``clk_core`` that no reset clears.
-While the logic reset is asserted, an ``align`` pulse sampled high on a
-``clk_core`` rising edge ``E`` loads the counter so that it reads 0 in the
-cycle that starts 8 ``clk_core`` cycles after ``E`` (``ALIGN_LATENCY`` = 8),
-and asserts the divider reset again. The counter counts modulo 4 in every
-other cycle. The divider reset is timed so that every divided clock first
-rises on the ``clk_core`` edge that begins phase 0, in every partition and at
-the top, that is on the edges ``E + 8 + 4k`` (``clk_bank``) and
-``E + 8 + 2k`` (``clk_half``). An align pulse that restarts the dividers also
-restarts the logic reset, which then ends 8 cycles after the new divider
-release. The host must give one align pulse while ``rst_n`` is low before
-``rst_n`` first rises, because the phase counter has no reset. Each reset pin
-must stay low for at least two ``clk_core`` cycles. The bank and AXI resets
-end on a phase-0 cycle, so the clk_bank and clk_half registers see them.
+While ``rst_n`` is low and the logic reset is asserted, an ``align`` pulse
+sampled high on a ``clk_core`` rising edge ``E`` loads the counter so that
+it reads 0 in the cycle that starts 8 ``clk_core`` cycles after ``E``
+(``ALIGN_LATENCY`` = 8), and asserts the divider reset again. The counter
+counts modulo 4 in every other cycle. The divider reset is timed so that
+every divided clock first rises on the ``clk_core`` edge that begins phase
+0, in every partition and at the top, that is on the edges ``E + 8 + 4k``
+(``clk_bank``) and ``E + 8 + 2k`` (``clk_half``). An align pulse that
+restarts the dividers also restarts the logic reset, which then ends 8
+cycles after the new divider release. What a pulse does after ``rst_n`` has
+risen is given under Where requests meet. The host must give one align pulse
+while ``rst_n`` is low before ``rst_n`` first rises, because the phase
+counter has no reset. Each reset pin must stay low for at least two
+``clk_core`` cycles. The bank and AXI resets end on a phase-0 cycle, so the
+clk_bank and clk_half registers see them.
 
 Outside reset an align pulse does not move the dividers, load the counter
 or disturb traffic. It is compared with the running phase. A pulse sampled
@@ -151,18 +154,18 @@ Reset sequence
 When ``rst_n`` falls, the logic reset is asserted first, and the dividers
 stop only after it has been held for 8 ``clk_core`` cycles, so every link
 and AXI output is cleared by a clock edge of its own domain before that
-clock stops. An align pulse during the logic reset loads the phase counter
-at once and starts the dividers on the new phase for 8 cycles, still within
-the logic reset, before they stop and restart, so every clk_bank and
-clk_half register takes its reset even when the dividers were stopped at
-power-up. Until that pulse, the bank-link and AXI4-Lite outputs are unknown.
-After ``rst_n`` rises, the divider reset ends first, on a phase-0 boundary.
-The logic reset ends 8 ``clk_core`` cycles later (phase 0 again), so every
-register on every clock sees clock edges while in reset. From the cycle
-after the logic reset ends, the bank links and the AXI4-Lite slave accept
-transfers. No minimum time is needed between the align pulse and the rise
-of ``rst_n``, because the block finishes the 8-cycle run before it starts
-the release.
+clock stops. An align pulse in the logic reset, while ``rst_n`` is low,
+loads the phase counter at once and starts the dividers on the new phase for
+8 cycles, still within the logic reset, before they stop and restart, so
+every clk_bank and clk_half register takes its reset even when the dividers
+were stopped at power-up. Until that pulse, the bank-link and AXI4-Lite
+outputs are unknown. After ``rst_n`` rises, the divider reset ends first, on
+a phase-0 boundary. The logic reset ends 8 ``clk_core`` cycles later (phase
+0 again), so every register on every clock sees clock edges while in reset.
+From the cycle after the logic reset ends, the bank links and the AXI4-Lite
+slave accept transfers. No minimum time is needed between the align pulse
+and the rise of ``rst_n``, because the block finishes the 8-cycle run before
+it starts the release.
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +234,19 @@ Bank reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A packet partly received on an rx link is dropped with the words that it
-  had written.
-* A packet cut short on a tx link is dropped. Its remaining words are still
-  read out of the egress buffer and count for credit tokens as if sent.
-  Packets queued behind it in the egress buffer are kept and delivered
-  after the reset.
+  had written. A packet whose every beat has moved on its rx link before
+  the bank reset acts on that link (see Bank reset latency) is kept and
+  delivered.
+* On a tx link only the packet cut short is dropped. A packet counts as cut
+  short once its first beat has been presented, moved or not. Its remaining
+  words are still read out of the egress buffer and count for credit tokens
+  as if sent. Every request packet behind it is kept and delivered after
+  the reset.
 * Each requester flips its tag epoch (tag bit 6) in the first cycle of the
   bank reset and frees all its tags. Completions that it had received but
   not yet delivered are discarded, and a completion cut short on a tx link
-  is dropped with its remaining words. The epoch of a READ is recorded
-  when its header is written into the ingress buffer. A READ written before
+  is dropped with its remaining words. The epoch of a READ is the one in
+  which its header word is taken whole on its rx link. A READ taken before
   a bank reset is still sent, with the old epoch, tag 0 and without taking
   a tag, so its completion is discarded. A completion whose epoch differs
   from the requester's current epoch, or whose tag is not outstanding, is
@@ -347,8 +353,13 @@ Bank obligations:
 * A bank answers every READ that it has taken with exactly one COMPLETION of
   four data words, carrying the READ's tag, source bank and address, within
   1,024 ``clk_core`` cycles unless it is reset first.
-* A bank starts every link with a header after ``rst_n`` and after
-  ``rst_bank_n``.
+* A bank holds its links in reset from the fall of ``rst_n`` or
+  ``rst_bank_n`` until ``rx_ready`` rises after the network's own link
+  reset (see Bank reset latency), and then starts every link with a header.
+* A bank that registers ``rx_admit`` starts no request in the clk_bank
+  cycle right after the last beat of a header-only request, because
+  ``rx_admit`` counts a request only from the clk_bank edge after the one
+  on which its first beat moves.
 * A bank executes a COMMAND by sending its write packets and marks the last
   one final (see Mailbox commands).
 * A bank sends 0 in the reserved header bits.
@@ -968,9 +979,12 @@ Where requests meet
    * - an align pulse during traffic
      - The dividers, the phase counter and the traffic are not disturbed.
        A pulse out of phase sets ``STATUS.align_mismatch``.
-   * - an align pulse during the logic reset, after ``rst_n`` has risen
-     - The dividers restart on the new phase, and the logic reset restarts
-       with them.
+   * - an align pulse after ``rst_n`` has risen
+     - Counted from the ``clk_core`` edge that first samples ``rst_n`` high,
+       a pulse sampled within 8 cycles restarts the dividers and the logic
+       reset on its phase, and a pulse sampled after the links accept
+       transfers is only compared with the running phase. A pulse in between
+       does either, which is free.
 
 Port partition boundary
 -----------------------

@@ -198,11 +198,11 @@ written, because the crossbar delivers a packet's words back to back and
 the tx link drains them eight times slower. The chain has one core cycle of
 slack before the first beat slips to the next clk_bank edge.
 
-The latency, credit loop and read round trip below rest on these stage
-latencies. Each core cycle that the implementation adds between the last
-rx beat and the offer, or between the grant and the tag table, lengthens
-the credit loop and the read round trip by one core cycle. The bench's
-latency run shows the stages that were built.
+The credit loop below rests on these stage latencies. Each core cycle that
+the implementation adds between the last rx beat and the offer, or between
+the grant and the tag table, lengthens the credit loop and the read round
+trip by one core cycle. The latency and the read round trip below are those
+of the built chain (see Reads and completion tags).
 
 Latency
 -------
@@ -210,8 +210,13 @@ Latency
 The latency figure is the number of clk_bank cycles from a message's first
 beat taken on the source rx link to its first beat presented on the
 destination tx link, less the beats of the message minus one. That is the
-time from the last beat taken to the first beat presented, which the stage
-table puts at 16 core cycles, or 4 clk_bank cycles, for every length.
+time from the last beat taken to the first beat presented. The built chain
+presents a request's first beat 20 core cycles after its last beat, because
+a tx link loads its beat register only in the core cycle after a clk_bank
+edge, and a completion's header 24 core cycles after its tenth beat,
+because the tag table delivers a completion only once it is whole (see
+Reads and completion tags). The network's latency figure is therefore 6
+clk_bank cycles, 5 for a request of every length and 6 for a COMPLETION.
 
 .. list-table:: Latency without contention, clk_bank cycles
    :header-rows: 1
@@ -223,48 +228,49 @@ table puts at 16 core cycles, or 4 clk_bank cycles, for every length.
      - Limit
    * - header only (WRITE of length 0, READ)
      - 2
+     - 6
      - 5
-     - 4
      - 9
    * - header and 1 word
      - 4
-     - 7
-     - 4
+     - 8
+     - 5
      - 9
    * - header and 2 words
      - 6
-     - 9
-     - 4
+     - 10
+     - 5
      - 9
    * - header and 3 words
      - 8
-     - 11
-     - 4
+     - 12
+     - 5
      - 9
    * - header and 4 words
      - 10
-     - 13
-     - 4
+     - 14
+     - 5
      - 9
    * - COMPLETION, answering bank to requester
      - 10
-     - 13
-     - 4
+     - 15
+     - 6
      - 9
 
-The margin is five clk_bank cycles, so the limit still holds with 21 more
+The margin is three clk_bank cycles, so the limit still holds with 12 more
 core cycles in the chain. A COMPLETION is delivered as soon as it arrives
 only if the requester's earlier completions have been delivered. A READ
-takes 20 clk_bank cycles plus the bank's answer time from its first beat
+takes 23 clk_bank cycles plus the bank's answer time from its first beat
 on the requester's rx link to the first beat of its completion on the
 requester's tx link (see Reads and completion tags).
 
-The testbench prints the worst figure over the lengths as
-``FIGURE bank_latency_cycles``. On the RTL at commit 443024f the latency run
-gives 7 clk_bank cycles, three more than this derivation. The built chain
-has more stages between the rx link and the offer, and a tx link loads its
-beat register only in the cycle after a clk_bank edge (see Reads and
-completion tags).
+The testbench's latency run measures the figure at the pins of an idle
+network. Three pairs of banks, one of them inside a port, each send a READ
+and a WRITE of every length from 0 to 4 data words, and each READ's
+completion is a sample too. The run counts to the clk_bank edge on which
+the destination bank takes the first beat, one edge after the edge that
+presents it, so the worst sample, which it prints as
+``FIGURE bank_latency_cycles``, is the figure plus one, 7.
 
 Credits and ring distance
 -------------------------
@@ -460,12 +466,21 @@ least five for five-word packets at the longest distance. At full rate every
 tx link is busy all the time, so a workload can reach full rate only if it
 keeps every destination bank equally loaded (for example, each source bank
 sending to the destination banks in a rotating order). The testbench's
-workload run sends such traffic as a shuffle, in which every step is a
-permutation of the banks that spreads every port over all eight ports. It
-prints the lowest port and direction rate over a steady window of the
-shuffle as ``FIGURE port_words_per_cycle``, with a goal of at least 0.99.
-The same run then measures random destinations, on which no finite buffer
-keeps a link at that rate, as ``FIGURE random_words_per_cycle``.
+workload run measures two workloads, and for each it prints the lowest port
+and direction rate over a steady window.
+
+* In the shuffle, bank ``8p + k`` sends at step ``s`` a WRITE of four data
+  words to link ``k XOR (s / 8)`` of port ``p XOR k XOR (s mod 8)``, where
+  ``s`` runs from 0 to 63 and then from 0 again and ``s / 8`` is rounded
+  down. A bank sends no READ and starts a step only once every bank has
+  started the one before. The run prints the rate as
+  ``FIGURE port_words_per_cycle``, with a goal of at least 0.99.
+* In the rotating spread, the ``n``-th request that bank ``8p + k`` starts,
+  counted from 0, goes to link ``(k + n / 8) mod 8`` of port
+  ``(p + k + n) mod 8`` with ``n mod 5`` data words, except that every
+  seventh (``n mod 7 = 3``) is a READ, answered after 2 clk_bank cycles, and
+  every eleventh that is not a READ (``n mod 11 = 5``) has a reserved type.
+  The run prints the rate as ``FIGURE random_words_per_cycle``.
 
 Credit errors
 ~~~~~~~~~~~~~
@@ -561,8 +576,8 @@ Reads and completion tags
 A port's tag table holds, for each of its ``TAGS`` tags, the state, the
 header fields and four data words (256 bits), which is 8,192 data flops at
 32 tags. A READ becomes eligible only when a tag is free, and takes the tag
-when it is offered. Its epoch bit is recorded when its header is written
-into the ingress buffer, so that a READ written before a bank reset is
+when it is offered. Its epoch bit is the one in which its header word was
+taken whole on its rx link, so that a READ taken before a bank reset is
 recognised after it (see Resets). A tag is freed when the last data word
 of its completion leaves the table for the tx link.
 
@@ -728,14 +743,16 @@ align pulse before ``rst_n`` first rises. An align pulse sampled on edge
 divided clock then rises on the edges ``E + 8 + 4k`` (clk_bank) and
 ``E + 8 + 2k`` (clk_half).
 
-While ``rst_n`` is low, or within 16 cycles after it has risen, an align
-pulse asserts the divider reset again, and the logic reset then ends
-8 cycles after the new divider release. The dividers are released only in a
-cycle whose phase is 0 at the partitions. The top issues the release early
-by the length of the reset pipeline, which is equal to every partition.
-Outside reset a restart would shorten a divided-clock cycle, so align there
-neither loads the counter nor moves the dividers. It is compared with the
-running phase, and a mismatch sets ``STATUS.align_mismatch``.
+While ``rst_n`` is low and the logic reset is asserted, an align pulse
+asserts the divider reset again, and the logic reset then ends 8 cycles
+after the new divider release. The interface document gives, under Where
+requests meet, what a pulse does after ``rst_n`` has risen. The dividers are
+released only in a cycle whose phase is 0 at the partitions. The top issues
+the release early by the length of the reset pipeline, which is equal to
+every partition. Outside reset a restart would shorten a divided-clock
+cycle, so align there neither loads the counter nor moves the dividers. It
+is compared with the running phase, and a mismatch sets
+``STATUS.align_mismatch``.
 
 Reset sequence
 ~~~~~~~~~~~~~~
@@ -759,11 +776,14 @@ counter returns to 16 words and every tag is free. The banks must restart
 their links with a header after it, because the network no longer knows
 any packet's framing. The descriptors must be written again.
 
-``rst_bank_n`` alone clears both sides of every gearbox, so no half-word
-and no partly received packet survives it. Whole packets in the ingress and
-egress buffers, the crossbar, the ring, the credit counters and the
-mailbox engine keep running. The reset handles the cases that lose
-completion tags as follows:
+``rst_bank_n`` alone drops every packet partly received on an rx link, so no
+half-word survives it. A packet whose every beat has moved on its rx link
+before the bank reset acts on that link is kept and delivered. On a tx link
+only the packet whose first beat has been presented is dropped, with its
+remaining words, and every request packet behind it is kept. Whole packets
+in the ingress and egress buffers, the crossbar, the ring, the credit
+counters and the mailbox engine keep running. The reset handles the cases
+that lose completion tags as follows:
 
 * A READ cut short on a tx link is dropped, and its remaining words are
   read out of the egress buffer and counted for tokens, so the source's
@@ -773,8 +793,8 @@ completion tags as follows:
 
 Every requester flips its tag epoch and frees all its tags, so none of
 these can hold a tag. A completion of the old epoch, or for a tag that is
-not outstanding, is discarded when it arrives. A READ whose header was
-written before the reset is still sent, with the old epoch and without
+not outstanding, is discarded when it arrives. A READ taken whole on its
+rx link before the reset is still sent, with the old epoch and without
 taking a tag, and its completion is discarded. Tag values recur only after
 a second bank reset, so bank resets must be at least 8,192 core cycles
 apart. That spacing is safe only if every old READ has been answered or
@@ -788,8 +808,9 @@ reported as taken with the dropped flag, and the engine goes on with the
 next descriptor. A barrier group whose writes were lost will not complete,
 and the host must reprogram it.
 
-``rst_axi_n`` alone resets the AXI4-Lite slave. An outstanding transaction
-is dropped without a response, so the host's master must be reset with it.
+``rst_axi_n`` alone resets the AXI4-Lite slave, which takes a synchronized
+low of one core cycle in any phase. An outstanding transaction is dropped
+without a response, so the host's master must be reset with it.
 The mailbox engine, the registers, the barrier counts and ``irq`` keep
 running.
 
