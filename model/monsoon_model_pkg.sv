@@ -155,6 +155,9 @@ package monsoon_model_pkg;
     bit cut_expected;
     int deliveries;
 
+    // A request that its bank starts on rx_ready alone, against the admit rule
+    bit without_admit;
+
     function int beat_count();
       return 2 * words.size();
     endfunction

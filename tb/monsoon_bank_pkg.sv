@@ -214,6 +214,7 @@ package monsoon_bank_pkg;
     bit hold_last;
     bit last_held;
     int pause_beat;
+    int pause_completion_beat;
     int take_beats;
 
     // Counts for figures
@@ -233,6 +234,7 @@ package monsoon_bank_pkg;
       this.workload = workload;
       tx_ready = 1;
       pause_beat = -1;
+      pause_completion_beat = -1;
       take_beats = -1;
     endfunction
 
@@ -346,9 +348,13 @@ package monsoon_bank_pkg;
 
       // Choose the next beat
       // Start a request only on a sample with ready high as well as admit, so its first beat is not held behind a
-      // full queue. An eager workload starts on admit alone and may hold a header presented while ready is low.
-      if (!active && !frozen) start_next(rx_admit_seen && (rx_ready_seen || workload.eager), cycle);
-      rx_valid = active && !frozen && !(beat_index == pause_beat && sending.kind != TYPE_COMPLETION);
+      // full queue. An eager workload starts on admit alone and may hold a header presented while ready is low. A
+      // request marked to go without admit starts on ready alone.
+      if (!active && !frozen)
+        start_next((rx_admit_seen || (requests.size() > 0 && requests[0].without_admit)) && (rx_ready_seen || workload.eager),
+                   cycle);
+      rx_valid = active && !frozen && !(beat_index == pause_beat && sending.kind != TYPE_COMPLETION)
+          && !(beat_index == pause_completion_beat && sending.kind == TYPE_COMPLETION);
       rx_data = rx_valid ? sending.beat(beat_index) : 32'h0;
 
       // Set tx ready

@@ -1670,6 +1670,7 @@ module monsoon_tb;
     keep_whole_packets();
     keep_packets_behind_cut();
     check_credit_whole();
+    cut_completions();
   endtask
 
   // Bank reset pulses of the shortest width, one started in each clk_core phase of the clk_bank cycle
@@ -1716,7 +1717,7 @@ module monsoon_tb;
       wait_bank_cycles(1);
       paused = count_paused();
     end
-    $display("reset: %0d of %0d banks hold a request in mid-packet for the next pulse", paused, BANKS);
+    $display("reset: %0d of %0d banks hold a request in mid-packet for the next reset", paused, BANKS);
     if (paused < BANKS) model.fail($sformatf("only %0d of %0d banks reached beat 3 of their held request", paused, BANKS));
   endtask
 
@@ -1888,6 +1889,52 @@ module monsoon_tb;
     check_status_only(32'h0);
   endtask
 
+  // Completions cut on their rx links after the first data word
+  // Every bank answers a READ with a completion that it stops after four beats, so the header and the first data word
+  // are in the ingress buffer when the bank reset drops the rest. The pulse finds no other READ outstanding. Each
+  // link's completion slot must then be free again, so every bank's next completion is delivered.
+  task automatic cut_completions();
+    int received[BANKS];
+    int answered;
+    workload.answer_cycles = 1;
+    foreach (banks[b]) begin
+      banks[b].pause_completion_beat = 4;
+      banks[(b + LINKS + 1) % BANKS].requests.push_back(banks[(b + LINKS + 1) % BANKS].make_request(TYPE_READ, b, 0));
+    end
+
+    // Wait until every bank has sent four beats of its completion
+    answered = 0;
+    for (int waited = 0; waited < 100 && answered < BANKS; waited++) begin
+      wait_bank_cycles(1);
+      answered = 0;
+      foreach (banks[b]) if (banks[b].active && banks[b].sending.kind == TYPE_COMPLETION && banks[b].beat_index == 4) answered++;
+    end
+    if (answered < BANKS) model.fail($sformatf("only %0d of %0d banks sent four beats of a completion", answered, BANKS));
+    wait_bank_cycles(4);
+    pulse_bank_reset(1, 0, 0, "with a completion cut after its first data word on every rx link");
+    foreach (banks[b]) banks[b].pause_completion_beat = -1;
+
+    // Read from every bank again
+    foreach (banks[b]) begin
+      received[b] = banks[b].completions_received;
+      banks[(b + LINKS + 1) % BANKS].requests.push_back(banks[(b + LINKS + 1) % BANKS].make_request(TYPE_READ, b, 0));
+    end
+    answered = 0;
+    for (int waited = 0; waited < 100 && answered < BANKS; waited++) begin
+      wait_bank_cycles(1);
+      answered = 0;
+      foreach (banks[b]) if (banks[b].completions_received > received[b]) answered++;
+    end
+    $display("reset: %0d of %0d banks answered a READ after their completions were cut on the rx links", answered, BANKS);
+    foreach (banks[b]) begin
+      if (banks[(b + LINKS + 1) % BANKS].completions_received == received[(b + LINKS + 1) % BANKS])
+        model.fail($sformatf("bank %0d took no completion from bank %0d, whose earlier completion the bank reset cut on its rx link",
+                             (b + LINKS + 1) % BANKS, b));
+    end
+    drain(1000);
+    check_status_only(32'h0);
+  endtask
+
   // Core cycles from the clk_core edge that samples rst_bank_n low to the clk_bank edge that clears the link pins, by
   // the phase that the sampling edge begins
   function automatic int bank_reset_assert_latency(longint edge_number);
@@ -1903,6 +1950,15 @@ module monsoon_tb;
     return seen_rx_ready[port] === 8'h00 && seen_rx_admit[port] === 8'h00 && seen_tx_valid[port] === 8'h00;
   endfunction
 
+  // Links that a pulse finds with a full request region, and among them those that hold a request taken whole
+  // without room. Both keep rx_admit low before and after the pulse, and the second keep rx_ready low as well.
+  logic [7:0] links_full [PORTS] = '{default: 8'h00};
+  logic [7:0] links_held [PORTS] = '{default: 8'h00};
+
+  function automatic string expected_links(logic [7:0] low, string reason);
+    return low == 8'h00 ? "high on every link" : $sformatf("%b, low only on links that %s", ~low, reason);
+  endfunction
+
   // Pull rst_bank_n low for two core cycles from the middle of one phase, and time the reset at every port
   // The banks forget their partial packets at once, but drop what they have received and start again only at the
   // clk_bank edge that shows the reset at their pins. On the idle network every port must show rx_ready and rx_admit
@@ -1910,7 +1966,9 @@ module monsoon_tb;
   // all of them. From the first edge in reset to the edge before the release every pin must be low, and on the release
   // edge rx_ready must be high on every link. So must rx_admit, because the pulse leaves no request packet whole in
   // the ingress buffer that would hold it low, on the idle network and after the cut of every link. Under random
-  // traffic a link may still hold whole packets, so there rx_admit is only counted.
+  // traffic a link may still hold whole packets, so there rx_admit is only counted. A link named in links_full must
+  // show rx_admit low on both edges instead, and one named in links_held rx_ready low too, because a request taken
+  // whole without room is kept through the reset and holds its link until the region has room.
   task automatic pulse_bank_reset(int phase, bit traffic, bit cut_all, string setting = "on an idle network");
     longint fall;
     longint rise;
@@ -1963,7 +2021,8 @@ module monsoon_tb;
             bit wrong;
             pins = $sformatf("rx_ready %b, rx_admit %b, tx_valid %b", seen_rx_ready[p], seen_rx_admit[p], seen_tx_valid[p]);
             wrong = 0;
-            if (seen_edge == quiet_edge - 4 && (traffic ? port_in_reset(p) : seen_rx_ready[p] !== 8'hFF || seen_rx_admit[p] !== 8'hFF)) begin
+            if (seen_edge == quiet_edge - 4 && (traffic ? port_in_reset(p) : seen_rx_ready[p] !== ~links_held[p] ||
+                                                seen_rx_admit[p] !== ~links_full[p])) begin
               wrong = 1;
               model.fail($sformatf("pulse from phase %0d: port %0d shows %s on edge %0d, before the reset is due on edge %0d",
                                    phase, p, pins, seen_edge - origin, quiet_edge - origin));
@@ -1973,17 +2032,17 @@ module monsoon_tb;
               model.fail($sformatf("pulse from phase %0d: port %0d shows %s on edge %0d, expected all low on edges %0d to %0d",
                                    phase, p, pins, seen_edge - origin, quiet_edge - origin, open_edge - 4 - origin));
             end
-            if (seen_edge == open_edge && seen_rx_ready[p] !== 8'hFF) begin
+            if (seen_edge == open_edge && seen_rx_ready[p] !== ~links_held[p]) begin
               wrong = 1;
-              model.fail($sformatf("pulse from phase %0d: port %0d shows rx_ready %b on edge %0d, expected high on every link",
-                                   phase, p, seen_rx_ready[p], seen_edge - origin));
+              model.fail($sformatf("pulse from phase %0d: port %0d shows rx_ready %b on edge %0d, expected %s", phase, p,
+                                   seen_rx_ready[p], seen_edge - origin, expected_links(links_held[p], "hold a request for room")));
             end
-            if (seen_edge == open_edge && seen_rx_admit[p] !== 8'hFF) begin
-              late_admit += $countones(~seen_rx_admit[p]);
+            if (seen_edge == open_edge && seen_rx_admit[p] !== ~links_full[p]) begin
+              late_admit += $countones(~seen_rx_admit[p] & ~links_full[p]);
               if (!traffic || cut_all) begin
                 wrong = 1;
-                model.fail($sformatf("pulse from phase %0d: port %0d shows rx_admit %b on edge %0d, expected high on every link",
-                                     phase, p, seen_rx_admit[p], seen_edge - origin));
+                model.fail($sformatf("pulse from phase %0d: port %0d shows rx_admit %b on edge %0d, expected %s", phase, p,
+                                     seen_rx_admit[p], seen_edge - origin, expected_links(links_full[p], "have a full request region")));
               end
             end
             if (wrong && !off_time[p]) begin
@@ -2089,6 +2148,7 @@ module monsoon_tb;
     monsoon_case random;
     random = new("workload_random.txt");
     reset_axi_alone();
+    reset_axi_one_edge();
     workload.use_random(random, "reset_core");
     enable_all(1);
     host.write(REG_IRQ_ENABLE, 32'h0000_00A5);
@@ -2137,6 +2197,7 @@ module monsoon_tb;
     // The whole reset emptied every tag table, so this bank reset needs no spacing from the earlier ones
     reset_bank_alone();
     reset_whole_alone();
+    reset_whole_open_requests();
     // Leave mode shift out of a timed netlist run
     // Mode shift is timed at clk_scan's 10 ns period, and this segment runs it at the core period.
     if (!$test$plusargs("functional_only")) shift_mode_traffic();
@@ -2228,6 +2289,50 @@ module monsoon_tb;
     model.barrier_expect[6] = 0;
   endtask
 
+  // AXI reset from a synchronized low of one core cycle, taken by an edge of each phase
+  // A pulse of the shortest width whose fall and rise both meet clk_core edges may be sampled high at both, so the
+  // synchronizer passes it as one low cycle. The bench stands in for that case with the pin low across one rising
+  // edge. Each pulse finds a read response waiting for rready, which the slave's reset must drop.
+  task automatic reset_axi_one_edge();
+    host.write(REG_IRQ_ENABLE, 32'h0000_0033);
+    for (int phase = 0; phase < 4; phase++) begin
+      int high_cycles;
+
+      // Leave a read response on the pins
+      @(host.tick);
+      host.araddr = REG_IRQ_ENABLE;
+      host.arvalid = 1;
+      for (int i = 0; i < 20 && !host.seen_arready; i++) @(host.tick);
+      host.arvalid = 0;
+      for (int i = 0; i < 20 && !host.seen_rvalid; i++) @(host.tick);
+      if (!host.seen_rvalid) model.fail("the read before the one-cycle AXI reset got no response");
+
+      // Pull the pin low across the one edge that begins the phase
+      while ((edges + 1 - origin) % 4 != phase) @(negedge bench_clock);
+      rst_axi_n = 0;
+      @(negedge bench_clock);
+      rst_axi_n = 1;
+
+      // Count the cycles in which the response is still offered
+      high_cycles = 0;
+      for (int i = 0; i < 24; i++) begin
+        @(negedge bench_clock);
+        if (axi_rvalid !== 1'b0) high_cycles++;
+      end
+      $display("reset: AXI reset sampled by an edge of phase %0d, the waiting response offered for %0d more core cycles", phase,
+               high_cycles);
+      if (axi_rvalid !== 1'b0) begin
+        model.fail($sformatf("AXI reset low for one cycle from an edge of phase %0d: rvalid still high 24 core cycles later, the waiting read was not dropped",
+                             phase));
+        host.rready = 1;
+        do @(host.tick); while (host.seen_rvalid);
+        host.rready = 0;
+      end
+      host.expect_read(REG_IRQ_ENABLE, 32'h0000_0033, 32'hFFFF_FFFF, "IRQ_ENABLE after a one-cycle AXI reset");
+    end
+    host.write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   // Whole reset on an idle network, with one share used up
   // The reset returns every credit counter to 16 words, so a full share's worth goes to the emptied port again.
   // Every register reads its reset value, a request offered in the first open cycle moves at once, and a read
@@ -2272,6 +2377,144 @@ module monsoon_tb;
     $display("reset: port 0 sends 16 words to port 2 after the whole reset");
     for (int i = 0; i < 3; i++) banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, open_bank, 4, 0, 0, 32'hC10 + i));
     banks[0].requests.push_back(banks[0].make_request(TYPE_WRITE, open_bank, 0, 0, 0, 32'hC13));
+    drain(1000);
+    check_clean_status();
+  endtask
+
+  // Whole reset with a request open on every rx link, then the admit rule and requests held through a bank reset
+  // The whole reset finds a five-word WRITE paused after its third beat on all 64 rx links, so every link has a request
+  // reserved in ingress when the logic reset acts, and that reservation must be gone after it. Each port then takes
+  // all its credit at the next port behind a stalled bank, and every link sends four one-word WRITEs that wait for
+  // that credit. rx_admit must count each from the clk_bank edge after its first beat moves and fall exactly when the
+  // fourth is counted. Link p of port p then starts a fifth WRITE without admit, which is taken whole and held for
+  // room, and a bank reset pulse follows. The held WRITE is kept, so its link's rx_ready must stay low after the reset
+  // until credit returns. Every WRITE must then be delivered exactly once.
+  task automatic reset_whole_open_requests();
+    monsoon_packet kept[$];
+    monsoon_packet waiting[BANKS][$];
+    monsoon_packet held[PORTS];
+    monsoon_packet first_fill[PORTS];
+    longint opened;
+    longint released;
+    int counted_all;
+    int raised;
+    bit wrong[BANKS];
+    $display("reset: whole reset with a five-word WRITE open on every rx link");
+    workload.tx_stall_percent = 0;
+    hold_every_link();
+    whole_reset(40);
+    foreach (banks[b]) banks[b].pause_beat = -1;
+    check_links_open("whole reset with a request open on every link", opened);
+
+    // Fill the share of each port at the next port behind its link 7 bank, one-word WRITE first
+    // The stalled bank is offered the one-word WRITE when the bank reset comes, so the cut returns one word to the
+    // share and no token.
+    for (int p = 0; p < PORTS; p++) begin
+      int holder;
+      holder = ((p + 1) % PORTS) * LINKS + 7;
+      banks[holder].stall = 1;
+      first_fill[p] = banks[p * LINKS + 7].make_request(TYPE_WRITE, holder, 0, 0, 0, 32'h590);
+      banks[p * LINKS + 7].requests.push_back(first_fill[p]);
+    end
+    wait_bank_cycles(2);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 4; k < 7; k++)
+        banks[p * LINKS + k].requests.push_back(banks[p * LINKS + k].make_request(TYPE_WRITE, ((p + 1) % PORTS) * LINKS + 7, 4, 0, 0,
+                                                                                  32'h591 + 32'(k)));
+    wait_bank_cycles(16);
+    wait_links_sampled();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!banks[p * LINKS + 4].idle() || !banks[p * LINKS + 5].idle() || !banks[p * LINKS + 6].idle() || first_fill[p].last_beat_cycle == 0)
+        model.fail($sformatf("port %0d did not send the 16 words that fill its share at port %0d", p, (p + 1) % PORTS));
+      if (seen_tx_valid[(p + 1) % PORTS][7] !== 1'b1 || seen_tx_data[(p + 1) % PORTS][32 * 7 + 3 +: 3] !== 3'd0)
+        model.fail($sformatf("bank %0d is not offered the one-word WRITE that fills the share of port %0d", ((p + 1) % PORTS) * LINKS + 7, p));
+    end
+
+    // Queue four one-word WRITEs on every link, to wait for credit
+    foreach (banks[b]) begin
+      for (int j = 0; j < 4; j++) begin
+        monsoon_packet packet;
+        packet = banks[b].make_request(TYPE_WRITE, ((b / LINKS + 1) % PORTS) * LINKS + (b % LINKS + j) % 7, 0, 0, 0, 32'h5A0 + 32'(j));
+        packet.case_name = $sformatf("one-word WRITE %0d of bank %0d held for credit", j + 1, b);
+        banks[b].requests.push_back(packet);
+        waiting[b].push_back(packet);
+        kept.push_back(packet);
+      end
+    end
+
+    // Judge rx_admit of every link on every edge until the fourth WRITEs are counted
+    // A WRITE counts from the edge after the one on which its first beat moves, and a link admits while it counts at
+    // most three.
+    counted_all = 0;
+    for (int waited = 0; waited < 40 && counted_all < BANKS; waited++) begin
+      longint launched;
+      wait_links_sampled();
+      launched = (seen_edge - origin) / 4;
+      counted_all = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        int counted;
+        counted = 0;
+        foreach (waiting[b][j]) if (waiting[b][j].first_beat_cycle != 0 && waiting[b][j].first_beat_cycle < launched) counted++;
+        if (counted == 4) counted_all++;
+        if (!wrong[b] && seen_rx_admit[b / LINKS][b % LINKS] !== (counted <= 3)) begin
+          wrong[b] = 1;
+          model.fail($sformatf("port %0d link %0d shows rx_admit %b on clk_bank edge %0d with %0d one-word WRITEs counted, the admit rule gives %b",
+                               b / LINKS, b % LINKS, seen_rx_admit[b / LINKS][b % LINKS], launched, counted, counted <= 3));
+        end
+      end
+    end
+    $display("reset: rx_admit fell as the fourth one-word WRITE was counted on %0d of %0d links", counted_all, BANKS);
+    if (counted_all < BANKS) model.fail($sformatf("only %0d of %0d links took four one-word WRITEs within 40 clk_bank cycles", counted_all, BANKS));
+
+    // Start a fifth WRITE without admit on link p of port p
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = banks[p * LINKS + p].make_request(TYPE_WRITE, ((p + 1) % PORTS) * LINKS + (p + 4) % 7, 0, 0, 0, 32'h5B0);
+      held[p].without_admit = 1;
+      held[p].case_name = $sformatf("one-word WRITE of bank %0d held for room through the bank reset", p * LINKS + p);
+      banks[p * LINKS + p].requests.push_back(held[p]);
+      kept.push_back(held[p]);
+      links_full[p] = 8'hFF;
+      links_held[p] = 8'(1) << p;
+    end
+    wait_bank_cycles(6);
+    wait_links_sampled();
+    for (int p = 0; p < PORTS; p++) begin
+      if (held[p].last_beat_cycle == 0 || seen_rx_ready[p][p] !== 1'b0)
+        model.fail($sformatf("port %0d link %0d: a one-word WRITE started without admit on a full region was %s", p, p,
+                             held[p].last_beat_cycle == 0 ? "not taken whole" : "taken with rx_ready still high"));
+    end
+
+    pulse_bank_reset(2, 0, 0, "with a one-word WRITE held for room on link p of every port p");
+    foreach (links_full[p]) begin
+      links_full[p] = 8'h00;
+      links_held[p] = 8'h00;
+    end
+
+    // Keep the credit back for a while, then return it
+    for (int i = 0; i < 8; i++) begin
+      wait_links_sampled();
+      for (int p = 0; p < PORTS; p++) begin
+        if (seen_rx_ready[p][p] !== 1'b0 && !wrong[p * LINKS + p]) begin
+          wrong[p * LINKS + p] = 1;
+          model.fail($sformatf("port %0d link %0d shows rx_ready high %0d clk_bank cycles after the bank reset, while its held WRITE has no room",
+                               p, p, i + 1));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) banks[((p + 1) % PORTS) * LINKS + 7].stall = 0;
+    released = bank_cycle;
+
+    // Wait for the held links to open again
+    raised = 0;
+    for (int waited = 0; waited < 100 && raised < PORTS; waited++) begin
+      wait_links_sampled();
+      raised = 0;
+      for (int p = 0; p < PORTS; p++) if (seen_rx_ready[p][p] === 1'b1) raised++;
+    end
+    $display("reset: %0d of %0d held links show rx_ready again within %0d clk_bank cycles of the credit", raised, PORTS,
+             bank_cycle - released);
+    if (raised < PORTS) model.fail($sformatf("only %0d of %0d links with a held WRITE show rx_ready again after the credit returned", raised, PORTS));
+    await_kept(kept, 200);
     drain(1000);
     check_clean_status();
   endtask
