@@ -226,7 +226,10 @@ the edge that first samples it high again to the clk_bank edge on which
      - 9
 
 The link pins therefore go low 5 to 8 cycles after the pin is sampled low,
-and ``rx_ready`` rises 8 to 11 cycles after it is sampled high. ``rx_admit``
+and ``rx_ready`` rises 8 to 11 cycles after it is sampled high. A request
+held for room (see Bank links) whose every beat has moved is kept through
+the reset, and its link's ``rx_ready`` then stays low after the reset until
+the request region has room for it. ``rx_admit``
 rises on the same edge as ``rx_ready`` on a link whose request region holds
 no more whole packets than the admit rule allows (see Bank links).
 
