@@ -63,7 +63,37 @@ links and the AXI4-Lite port from ``clk_core`` at the same phase. The
 budgets count from the block's own clock arrival, so they hold only if the
 clock reaches the banks' and the fabric's registers at the same time as the
 block's divided clocks reach its own, 714 ps after the ``clk_core`` pin by
-target.
+target. The built block reaches its registers earlier than the target. The
+table gives the mean arrival at the register clock pins after the
+``clk_core`` pin, from the clock figures of release run R33 (``make
+clock-figures-slow`` and ``clock-figures-fast``, flat across the top and
+the eight partitions), with the range of the partitions' means. Match the
+banks' clock to the ``clk_bank`` row and the host fabric's to the top's
+``clk_half`` mean, which clocks the AXI4-Lite slave, at each corner.
+
+.. list-table:: Built clock arrival in ps after the ``clk_core`` pin (R33)
+   :header-rows: 1
+
+   * - Clock
+     - SS, mean over the level
+     - SS, partition means
+     - FF, mean over the level
+     - FF, partition means
+   * - ``clk_core``
+     - 509.5
+     - 497.7 to 516.8 (top 515.5)
+     - 283.6
+     - 279.9 to 290.3 (top 282.1)
+   * - ``clk_half``
+     - 648.9
+     - 634.7 to 651.1 (top 660.0)
+     - 358.7
+     - 354.7 to 365.2 (top 359.7)
+   * - ``clk_bank``
+     - 642.1
+     - 630.6 to 647.3
+     - 365.3
+     - 361.3 to 372.5
 
 Divider loop
 ~~~~~~~~~~~~
@@ -83,6 +113,8 @@ The divided tree must fit into the 119 ps together with the divider path.
 In release run R21 the divided leaves trailed the ``clk_core`` leaves by
 116 ps (``clk_half``) and 119 ps (``clk_bank``) at SS, measured flat across
 the top and the eight partitions by the project's clock script.
+In release run R33 they trail by 139.4 ps and 132.6 ps at SS, means over
+the level, and flat timing meets setup and hold at both corners.
 
 Scan clock
 ~~~~~~~~~~

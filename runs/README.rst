@@ -467,6 +467,24 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      - 0 (deck)
      - 380 spares; flat setup +35.0 ps at SS
+   * - R33 ``r33-release-1-5.rst``
+     - partition
+     - release 1.5, bank-reset mend, new layout, sign-off
+     - +47.1 (sign-off)
+     - 0
+     - +36.4 / +10.1 (sign-off)
+     -
+     - 0 (deck)
+     - 150 spares; own utilization 56.99%, sign-off's 57.21%
+   * - R33
+     - top
+     - release 1.5, clock-unit patch, sign-off
+     - +109.8 (sign-off)
+     - 0
+     - -171.8 / -118.7 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - 380 spares; flat setup +40.2 ps at SS
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -560,6 +578,12 @@ release 1.3's routed layouts of both levels with every start cell in place,
 the partition signed off, the top open on the pending rows, and the top's
 IR drop rise of release 1.1 traced on the drop maps.
 
+R33 (``r33-release-1-5.rst``) is the release 1.5 run from a clean
+checkout, whose figures ``signoff.csv`` now holds: the bank-reset and AXI
+reset mend, the partition laid out again with a smaller spare plan, the
+top's clock unit patched, the partition signed off and the top open on the
+pending rows.
+
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
-``monsoon_port_final.png`` are the routed levels of R32, with each spare
+``monsoon_port_final.png`` are the routed levels of R33, with each spare
 group outlined.
