@@ -69,7 +69,7 @@ endef
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
     check-spares check-spares-port check-spares-noc check-spares-trial check-spares-bad \
     placed-slack-port placed-slack-noc placed-slack-bad routed-partition \
-    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x reset-axi reset-axi-bad base scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
+    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x reset-axi reset-axi-bad base check-outline check-outline-bad outline-port scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -131,6 +131,22 @@ $(BASE_LAYOUTS) &: $(BASE_DIR)/source/commit FORCE
 
 base: $(BASE_LAYOUTS)
 
+# The partition's outline file against the release 1.0 layout
+check-outline: $(BASE_PORT).def
+	python3 flow/common/def_outline.py $< $(PORT_OUTLINE_DEF) --source "$(PORT_OUTLINE_SOURCE)" --check
+
+# A copy of the outline file with its first pin moved 10 um east, which the check must fail
+check-outline-bad: $(BASE_PORT).def
+	@mkdir -p $(BUILD_DIR)/checks/outline
+	sed '0,/+ PLACED ( /s/+ PLACED ( \([0-9]*\)/+ PLACED ( 1\1/' $(PORT_OUTLINE_DEF) > $(BUILD_DIR)/checks/outline/moved.def
+	@if python3 flow/common/def_outline.py $< $(BUILD_DIR)/checks/outline/moved.def --source "$(PORT_OUTLINE_SOURCE)" --check; \
+	    then echo "check-outline-bad: the check passed an outline with a moved pin"; exit 1; fi
+	@echo "check-outline-bad: the check failed the outline with a moved pin, as it must"
+
+# Write the outline file anew from the release 1.0 layout
+outline-port: $(BASE_PORT).def
+	python3 flow/common/def_outline.py $< $(PORT_OUTLINE_DEF) --source "$(PORT_OUTLINE_SOURCE)"
+
 # Dump a netlist or layout for the patch
 # $(1) level, $(2) NETLIST= or LAYOUT= with its file, $(3) dump, then variables
 define patch_dump
@@ -150,9 +166,14 @@ define patch_cones
 endef
 
 # Partition floorplan
-# The outline and pins are those of the released layout. CI empties PORT_RELEASED_DEF, because
-# make base needs the project's history, and the floorplan then sizes the partition itself.
-PORT_RELEASED_DEF ?= $(BASE_PORT).def
+# The outline and pins are those of the released layout, held in the repository as
+# flow/port/monsoon_port.outline.def so that a checkout without the project's history, as CI's
+# may be, places the partition on them too. make check-outline rebuilds that file from the
+# release 1.0 layout and fails on any difference. An empty PORT_RELEASED_DEF lets the floorplan
+# size the partition itself.
+PORT_OUTLINE_DEF := flow/port/monsoon_port.outline.def
+PORT_OUTLINE_SOURCE := the routed partition of release 1.0, commit $(shell echo $(BASE_COMMIT) | cut -c1-7)
+PORT_RELEASED_DEF ?= $(PORT_OUTLINE_DEF)
 PORT_FLOORPLAN_INPUTS := $(PORT_SYNTH_NETLIST) constraints/monsoon_port.func.sdc $(COMMON_SCRIPTS) \
     $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(PORT_MACROS))) $(PORT_RELEASED_DEF) \
     flow/common/reports.tcl flow/common/scan_swap.tcl flow/port/floorplan.tcl flow/port/pdn.tcl
@@ -583,6 +604,7 @@ signoff:
 
 # Project scripts outside sign-off
 own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
+    check-outline check-outline-bad \
     check-block-ports phase reset-x reset-axi timing-sim proof-axi equiv-axi-mutant
 
 # Divider phase and four-state reset simulations

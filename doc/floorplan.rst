@@ -86,8 +86,18 @@ tracks, and the floorplan step fails when it is under 2.7 um.
 Sizing the partition again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The released outline and pins are held in the repository as
+``flow/port/monsoon_port.outline.def``: the header, die area and pins of the
+routed release 1.0 partition, written by ``flow/common/def_outline.py``
+(``make outline-port``). ``make check-outline`` builds the release 1.0
+layout and fails when the file differs from it; ``make check-outline-bad``
+moves one pin of a copy, which that check must fail. Both run with the
+project's own checks in ``make signoff``. The floorplan built from the file
+is byte for byte the one built from the release 1.0 DEF, and CI, whose
+checkout may lack the project's history, places the partition on it.
+
 When a new netlist no longer fits the released outline, you can size the
-partition from its own cell area, as CI does, by giving make an empty
+partition from its own cell area by giving make an empty
 ``PORT_RELEASED_DEF``:
 
 .. code-block:: text
@@ -845,6 +855,15 @@ In CI, ``make check-spares-trial`` runs the stage on the placed partition
 without routing and the whole floorplan check on the result, and
 ``make check-spares-bad`` takes group ``spare_g05`` out of a copy, which the
 check must fail.
+
+The plan's distances hold with little margin and depend on the outline. On
+the released outline the trial's placed partition keeps every unit within
+45.9 um (ring stop; gearboxes 40.2, credit 41.9, tag table 43.6, offers
+36.2 um), against 46 um, and the routed one within 45.6 um. On a partition
+sized from its own cell area, which CI placed before the outline was held
+in the repository, the ring stop's registers lay 51.3 um from a group and
+the check failed. A partition sized again must therefore have its spare
+plan sized again too.
 
 Final and hand-off
 ------------------
