@@ -859,11 +859,10 @@ check must fail.
 The plan's distances hold with little margin and depend on the outline. On
 the released outline the trial's placed partition keeps every unit within
 45.9 um (ring stop; gearboxes 40.2, credit 41.9, tag table 43.6, offers
-36.2 um), against 46 um, and the routed one within 45.6 um. On a partition
-sized from its own cell area, which CI placed before the outline was held
-in the repository, the ring stop's registers lay 51.3 um from a group and
-the check failed. A partition sized again must therefore have its spare
-plan sized again too.
+36.2 um) against 46 um, and R33's routed partition within 45.6 um. On a
+partition sized from its own cell area the ring stop's registers lie
+51.3 um from a group and the check fails (R34). A partition sized again
+needs its spare plan sized again.
 
 Final and hand-off
 ------------------

@@ -485,6 +485,15 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      - 0 (deck)
      - 380 spares; flat setup +40.2 ps at SS
+   * - R34 ``r34-spare-trial-outline.rst``
+     - partition
+     - placement, spare trial on two outlines
+     -
+     -
+     -
+     -
+     -
+     - ring stop 45.9 um (released outline), 51.3 um (sized from cells)
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -583,6 +592,12 @@ checkout, whose figures ``signoff.csv`` now holds: the bank-reset and AXI
 reset mend, the partition laid out again with a smaller spare plan, the
 top's clock unit patched, the partition signed off and the top open on the
 pending rows.
+
+R34 (``r34-spare-trial-outline.rst``) ran the spare stage on the placed
+partition on the released outline, which the repository now holds, and on
+an outline sized from the cells, as CI had placed it: the plan's reach
+holds on the first (45.9 um against 46.0) and fails on the second
+(51.3 um).
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R33, with each spare
