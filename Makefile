@@ -69,7 +69,7 @@ endef
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
     check-spares check-spares-port check-spares-noc check-spares-trial check-spares-bad \
     placed-slack-port placed-slack-noc placed-slack-bad routed-partition \
-    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x reset-axi reset-axi-bad base check-outline check-outline-bad outline-port scan-shift scan-shift-bad proof-axi proof-axi-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
+    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x reset-axi reset-axi-bad base check-outline check-outline-bad outline-port scan-shift scan-shift-bad proof-axi proof-axi-bad proof-rx-drop proof-rx-drop-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -605,7 +605,8 @@ signoff:
 # Project scripts outside sign-off
 own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
     check-outline check-outline-bad \
-    check-block-ports phase reset-x reset-axi timing-sim proof-axi equiv-axi-mutant
+    check-block-ports phase reset-x reset-axi timing-sim proof-axi equiv-axi-mutant \
+    proof-rx-drop proof-rx-drop-bad
 
 # Divider phase and four-state reset simulations
 phase:
@@ -644,6 +645,20 @@ proof-axi-bad:
 	@test -f $(BUILD_DIR)/checks/proof-axi-bad/axi_miter/engine_0/trace.vcd \
 	    || { echo "proof-axi-bad: no counterexample from reset"; exit 1; }
 	@echo "proof-axi-bad: the proof failed the bready mutant with a counterexample, as it must"
+
+# Receive link drop proof
+# The top's mutant 94 changes the ingress only in a cycle in which a link both drops its open
+# completion and offers a completion word, which the proof shows never happens. The bad
+# variant offers words while dropping and must give a counterexample.
+proof-rx-drop:
+	bash tests/formal/prove_rx_drop.sh rtl $(BUILD_DIR)/checks/proof-rx-drop
+
+proof-rx-drop-bad:
+	@if bash tests/formal/prove_rx_drop.sh unguarded $(BUILD_DIR)/checks/proof-rx-drop-bad; then \
+	    echo "proof-rx-drop-bad: the proof passed a link that offers words while dropping"; exit 1; fi
+	@test -f $(BUILD_DIR)/checks/proof-rx-drop-bad/rx_drop_prove/engine_0/trace.vcd \
+	    || { echo "proof-rx-drop-bad: no counterexample"; exit 1; }
+	@echo "proof-rx-drop-bad: the proof failed the unguarded link with a counterexample, as it must"
 
 # Flat timing across the eight partitions and the top
 # The kit has one set of extraction rules, so both corners read the same parasitics.

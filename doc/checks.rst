@@ -540,6 +540,46 @@ inverted in ``bvalid && bready``, which keeps ``bvalid`` high after the
 host has taken the response. The target passes only when the proof fails
 with a counterexample from reset.
 
+Receive link drop proof
+-----------------------
+
+The top's mutant 94 holds ``drop_completion`` of port 5's link 0 at 0 in
+the logic of the ingress register ``completion_offset``. That register
+then loads in a cycle where the link drops its open completion, but only
+if the same cycle also writes a completion word of that link
+(``completion_write``). Such a write needs the arbiter's grant, the grant
+needs ``word_valid`` and the word must be a completion word, so the mutant
+can act only where the link raises ``drop_completion``, ``word_valid`` and
+``word_completion`` together. ``make proof-rx-drop`` proves that it never
+does, so the mutant changes no output.
+
+``tests/formal/prove_rx_drop.sh`` runs SymbiYosys on
+``tests/formal/rx_drop_check.sv``, which holds one receive link with its
+word queue. The harness divides ``clk_core`` as the port's clock unit does
+and registers the resets the same way. Every other input is free, the
+bank's beats and the ingress's ``admit`` and ``request_room`` included,
+under these assumptions:
+
+* the resets are low for the first 12 core cycles;
+* the bank reset input holds each value for at least 4 core cycles, and
+  the logic reset stays low for at least 8, as the top's clock unit
+  delivers them;
+* the ingress pops only a word that the link offers.
+
+The proof uses ABC's PDR engine with no bound, so only a pass decides it.
+The divider's stop in a whole reset is not modelled: the link's outputs
+are cleared before the clocks stop, and the logic reset stays low until 8
+cycles after they start again, which the harness's reset reaches as well.
+A cover task in the same run shows that the link drops a completion with
+words queued and offers a completion word during a bank reset under the
+same assumptions. The target fails unless both the proof and the cover
+pass.
+
+``make proof-rx-drop-bad`` runs the same job on a copy of the link whose
+``word_valid`` lacks the term that holds it low while the open packet's
+queued words are dropped. The target passes only when the proof fails with
+a counterexample.
+
 Test inputs
 -----------
 
@@ -648,6 +688,11 @@ Seen to fail
      - ``make proof-axi-bad``, ``bready`` inverted in the slave's
        ``bvalid`` condition
      - FAIL, counterexample from reset at step 5, outputs differ
+   * - receive link drop proof
+     - ``make proof-rx-drop-bad``, the link's ``word_valid`` without its
+       guard against the dropped words
+     - FAIL, counterexample at step 67, a completion word offered in the
+       cycle that drops the open completion
    * - AXI slave mutant equivalence
      - ``make equiv-axi-mutant-bad``, the same ``bready`` copy synthesized
      - FAIL, not equivalent at ``bvalid``
