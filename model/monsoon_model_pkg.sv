@@ -360,12 +360,10 @@ package monsoon_model_pkg;
       for (int i = 0; i < found; i++) lost++;
       for (int i = 0; i <= found; i++) packet = pairs[index].pop_front();
       packet.deliveries++;
-      if (packet.case_name != "") begin
-        case_delivered.push_back(packet);
-        if (packet.cut_expected)
-          fail($sformatf("%s: packet %h from bank %0d, cut on the tx link of bank %0d, was delivered after the reset",
-                         packet.case_name, words[0], source, bank));
-      end
+      if (packet.case_name != "") case_delivered.push_back(packet);
+      if (packet.cut_expected)
+        fail($sformatf("%spacket %h from bank %0d, cut on the tx link of bank %0d, was delivered after the reset",
+                       packet.case_name != "" ? {packet.case_name, ": "} : "", words[0], source, bank));
       if (packet.kind == TYPE_READ) begin
         monsoon_read read;
         int tag;
@@ -468,18 +466,18 @@ package monsoon_model_pkg;
       return (irq_status & irq_enable) != 0;
     endfunction
 
-    // Mark everything in flight as possibly lost, at a reset
+    // Mark what a reset may lose
+    // The whole reset loses every packet. A bank reset loses only the request packets that it cuts on a tx link,
+    // which note_cut names, and the completions of every read outstanding.
     function void reset_in_flight(bit whole_design);
-      foreach (pairs[index]) begin
-        foreach (pairs[index][i]) begin
-          if (whole_design || pairs[index][i].case_name == "" || pairs[index][i].cut_expected) pairs[index][i].may_lose = 1;
-        end
-      end
       foreach (reads[bank]) begin
         foreach (reads[bank][i]) reads[bank][i].dead = 1;
       end
       reset_window = 1;
       if (whole_design) begin
+        foreach (pairs[index]) begin
+          foreach (pairs[index][i]) pairs[index][i].may_lose = 1;
+        end
         foreach (commands[bank]) commands[bank].delete();
         for (int g = 0; g < GROUPS; g++) begin
           barrier_expect[g] = 0;
@@ -493,6 +491,30 @@ package monsoon_model_pkg;
         log_entries = 0;
         commands_delivered = 0;
       end
+    endfunction
+
+    // Note the request packet whose first beat a bank was offered before its link reset
+    // Requests of one pair arrive in order, so the cut packet is the oldest that the pair still owes. A packet that a
+    // case expects to keep is named, and is then counted as cut.
+    function void note_cut(int bank, logic [31:0] first_beat);
+      int kind;
+      int source;
+      kind = int'(first_beat[2:0]);
+      source = int'(first_beat[17:12]);
+      if (kind == TYPE_COMPLETION || kind == TYPE_COMMAND) return;
+      foreach (pairs[source * BANKS + bank][i]) begin
+        monsoon_packet packet;
+        packet = pairs[source * BANKS + bank][i];
+        if (packet.may_lose) continue;
+        if (packet.case_name != "" && !packet.cut_expected)
+          fail($sformatf("%s: packet %h from bank %0d was offered on the tx link of bank %0d before the bank reset, which cuts it",
+                         packet.case_name, packet.words[0], source, bank));
+        packet.cut_expected = 1;
+        packet.may_lose = 1;
+        return;
+      end
+      fail($sformatf("bank %0d: a bank reset cut a packet from bank %0d, header %h, that the model does not owe", bank, source,
+                     first_beat));
     endfunction
 
     // Retire the reads that a reset freed

@@ -203,14 +203,17 @@ package monsoon_bank_pkg;
     int generated;
     longint step_waits;
     int sequence_number;
-    bit frozen;
+
+    // Links held in reset from the fall of a reset pin until rx_ready rises after the network's own link reset
+    bit link_reset;
+    bit reset_acted;
 
     // Receiving side
     logic [31:0] beats[$];
     longint presented_cycle;
     bit presenting;
+    logic [31:0] presented_beat;
     bit stall;
-    bit held;
     bit hold_last;
     bit last_held;
     int pause_beat;
@@ -232,7 +235,8 @@ package monsoon_bank_pkg;
       this.link = index % LINKS;
       this.model = model;
       this.workload = workload;
-      tx_ready = 1;
+      link_reset = 1;
+      reset_acted = 1;
       pause_beat = -1;
       pause_completion_beat = -1;
       take_beats = -1;
@@ -306,6 +310,27 @@ package monsoon_bank_pkg;
       monsoon_link_drive drive;
       bit rx_moved;
       bit tx_moved;
+
+      // Hold the links in reset
+      // A first beat that the network presents before its own link reset is noted, because the reset cuts that
+      // packet. The bank starts again on the sample that shows rx_ready high after that reset.
+      if (link_reset) begin
+        if (!reset_acted && tx_valid_seen && !presenting && beats.size() == 0) begin
+          presenting = 1;
+          presented_beat = tx_data_seen;
+        end
+        if (!reset_acted || !rx_ready_seen) begin
+          rx_valid = 0;
+          rx_data = 32'h0;
+          tx_ready = 0;
+          drive.rx_valid = 0;
+          drive.rx_data = 32'h0;
+          drive.tx_ready = 0;
+          return drive;
+        end
+        link_reset = 0;
+      end
+
       rx_moved = rx_valid_seen && rx_ready_seen;
       tx_moved = tx_valid_seen && tx_ready_seen;
 
@@ -313,6 +338,7 @@ package monsoon_bank_pkg;
       if (tx_valid_seen && !presenting && beats.size() == 0) begin
         presenting = 1;
         presented_cycle = cycle;
+        presented_beat = tx_data_seen;
       end
       if (tx_moved) begin
         if (counting) tx_beats_window++;
@@ -350,10 +376,10 @@ package monsoon_bank_pkg;
       // Start a request only on a sample with ready high as well as admit, so its first beat is not held behind a
       // full queue. An eager workload starts on admit alone and may hold a header presented while ready is low. A
       // request marked to go without admit starts on ready alone.
-      if (!active && !frozen)
+      if (!active)
         start_next((rx_admit_seen || (requests.size() > 0 && requests[0].without_admit)) && (rx_ready_seen || workload.eager),
                    cycle);
-      rx_valid = active && !frozen && !(beat_index == pause_beat && sending.kind != TYPE_COMPLETION)
+      rx_valid = active && !(beat_index == pause_beat && sending.kind != TYPE_COMPLETION)
           && !(beat_index == pause_completion_beat && sending.kind == TYPE_COMPLETION);
       rx_data = rx_valid ? sending.beat(beat_index) : 32'h0;
 
@@ -361,7 +387,7 @@ package monsoon_bank_pkg;
       // A bank told to hold the last beat takes every beat of a packet but that one. A bank given a number of beats to
       // take holds tx_ready low once it has that many of a packet.
       last_held = hold_last && beats.size() >= 1 && beats.size() + 1 == 2 * (1 + header_length({32'h0, beats[0]}));
-      tx_ready = !stall && !held && !last_held && !(workload.tx_stall_percent > 0 && random_below(100) < workload.tx_stall_percent)
+      tx_ready = !stall && !last_held && !(workload.tx_stall_percent > 0 && random_below(100) < workload.tx_stall_percent)
           && !(take_beats >= 0 && beats.size() >= take_beats);
 
       drive.rx_valid = rx_valid;
@@ -454,19 +480,24 @@ package monsoon_bank_pkg;
       end while (remaining > 0);
     endfunction
 
-    // Drop partial work at a reset, and forget the reads taken
+    // Drop partial work at the fall of a reset pin, forget the reads taken, and hold both links in reset
     function void abort_sending();
       if (active && beat_index == 0 && sending.kind != TYPE_COMPLETION) requests.push_front(sending);
       active = 0;
       beat_index = 0;
       answers.delete();
       rx_valid = 0;
-      frozen = 1;
+      tx_ready = 0;
+      link_reset = 1;
+      reset_acted = 0;
     endfunction
 
-    function void drop_partial_receive();
+    // Drop the tx packet that the network's link reset cut, and tell the model which one it was
+    function void links_cleared(bit judge_cut);
+      if (judge_cut && link_reset && !reset_acted && presenting) model.note_cut(index, presented_beat);
       beats.delete();
       presenting = 0;
+      reset_acted = 1;
     endfunction
 
     function void forget_all();

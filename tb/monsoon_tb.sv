@@ -190,6 +190,9 @@ module monsoon_tb;
   logic seen_irq;
   event half_sampled;
 
+  // First clk_bank edge of the network's link reset after the fall of rst_bank_n
+  longint link_reset_edge = -1;
+
   // Quiet pins while a reset holds the logic
   bit quiet_links;
   bit quiet_tx;
@@ -250,7 +253,10 @@ module monsoon_tb;
   // nonblocking assignments, half a core cycle away from any clock edge. The step returns its drive values,
   // because Verilator may reorder a separate copy out of the class objects ahead of the step that sets them.
   always @(negedge bench_clock) begin
-    if (phase_edge(edges + 1, 4)) sample_links();
+    if (phase_edge(edges + 1, 4)) begin
+      sample_links();
+      if (seen_edge == link_reset_edge) foreach (banks[b]) banks[b].links_cleared(1);
+    end
     if (phase_edge(edges, 4)) begin
       bank_cycle = (edges - origin) / 4;
       model.now = bank_cycle;
@@ -512,6 +518,7 @@ module monsoon_tb;
     @(bank_tick);
     @(negedge bench_clock);
     rst_bank_n = 0;
+    link_reset_edge = edges + 1 + bank_reset_assert_latency(edges + 1);
     quiet_from = edges + 16;
     quiet_links = 1;
     quiet_tx = 1;
@@ -522,16 +529,15 @@ module monsoon_tb;
                  banks[b].sending.beat_count());
       banks[b].abort_sending();
     end
-    foreach (rx_valid[p]) rx_valid[p] <= '0;
+    foreach (rx_valid[p]) begin
+      rx_valid[p] <= '0;
+      tx_ready[p] <= '0;
+    end
     $display("bank reset asserted at cycle %0d", edges);
     wait_core_cycles(hold);
     quiet_links = 0;
     quiet_tx = 0;
     rst_bank_n = 1;
-    foreach (banks[b]) begin
-      banks[b].drop_partial_receive();
-      banks[b].frozen = 0;
-    end
     model.reset_released();
     $display("bank reset released at cycle %0d", edges);
   endtask
@@ -550,8 +556,6 @@ module monsoon_tb;
     foreach (banks[b]) begin
       banks[b].abort_sending();
       banks[b].forget_all();
-      banks[b].held = 1;
-      banks[b].tx_ready = 0;
     end
     foreach (rx_valid[p]) begin
       rx_valid[p] <= '0;
@@ -580,9 +584,7 @@ module monsoon_tb;
     $display("links at their reset values from clk_bank cycle %0d", bank_cycle);
     foreach (banks[b]) begin
       banks[b].forget_all();
-      banks[b].held = 0;
-      banks[b].drop_partial_receive();
-      banks[b].frozen = 0;
+      banks[b].links_cleared(0);
     end
     model.reset_released();
   endtask
@@ -1960,8 +1962,8 @@ module monsoon_tb;
   endfunction
 
   // Pull rst_bank_n low for two core cycles from the middle of one phase, and time the reset at every port
-  // The banks forget their partial packets at once, but drop what they have received and start again only at the
-  // clk_bank edge that shows the reset at their pins. On the idle network every port must show rx_ready and rx_admit
+  // The banks hold both links in reset from the fall, drop the tx packet that the network's link reset cuts, and start
+  // again when their rx_ready rises. On the idle network every port must show rx_ready and rx_admit
   // high on the clk_bank edge before the reset reaches it. In traffic a port may have any link pin low there, but not
   // all of them. From the first edge in reset to the edge before the release every pin must be low, and on the release
   // edge rx_ready must be high on every link. So must rx_admit, because the pulse leaves no request packet whole in
@@ -1994,18 +1996,21 @@ module monsoon_tb;
         if (edges + 1 != rise) model.fail($sformatf("bank reset pulse from phase %0d rose on edge %0d, not %0d", phase, edges + 1, rise));
       end
       begin
-        // Stop the banks only after they have stepped on the pins sampled before the pulse
-        // A pulse from phase 3 starts on the falling edge that samples the pins for the next clk_bank edge, and the
-        // banks step on that sample a core cycle later. Stopping them in between would disown a beat that moved.
-        if (phase == 3) @(negedge bench_clock);
+        // Stop the banks after the links are sampled
+        // A pulse from phase 3 falls on the sample for the next clk_bank edge. The banks clear their pins before
+        // that edge, so no beat moves on it, and they ignore that sample.
         #1ps;
+        link_reset_edge = quiet_edge;
         model.reset_in_flight(0);
         cut = 0;
         foreach (banks[b]) begin
           if (banks[b].active && banks[b].beat_index > 0) cut++;
           banks[b].abort_sending();
         end
-        foreach (rx_valid[p]) rx_valid[p] <= '0;
+        foreach (rx_valid[p]) begin
+          rx_valid[p] <= '0;
+          tx_ready[p] <= '0;
+        end
         if (traffic) $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d in mid-traffic, %0d rx packets cut",
                               phase, fall - 1, cut);
         else $display("reset: 2-cycle bank reset pulse from phase %0d at cycle %0d %s", phase, fall - 1, setting);
@@ -2049,12 +2054,6 @@ module monsoon_tb;
               off_time[p] = 1;
               bad_ports++;
             end
-            if (seen_edge == quiet_edge) begin
-              for (int k = 0; k < LINKS; k++) begin
-                banks[p * LINKS + k].drop_partial_receive();
-                banks[p * LINKS + k].frozen = 0;
-              end
-            end
           end
         end
       end
@@ -2063,10 +2062,7 @@ module monsoon_tb;
                         fall - origin, rise - 1 - origin, quiet_edge - origin, open_edge - 4 - origin),
               $sformatf("rx_ready from %0d, %0d of %0d ports as stated, %0d links admit later", open_edge - origin,
                         PORTS - bad_ports, PORTS, late_admit)});
-    foreach (banks[b]) begin
-      banks[b].frozen = 0;
-      banks[b].pause_beat = -1;
-    end
+    foreach (banks[b]) banks[b].pause_beat = -1;
     model.reset_released();
   endtask
 
