@@ -175,6 +175,7 @@ package monsoon_model_pkg;
     int answerer;
     logic [31:0] address;
     int tag;
+    bit epoch;
     bit answered_seen;
     bit dead;
   endclass
@@ -215,6 +216,9 @@ package monsoon_model_pkg;
     int lost;
 
     bit reset_window;
+
+    // Tag epoch of every requester, flipped by each bank reset
+    bit epoch;
 
     // Request words taken whole from each source port to each destination port, for the credit checks
     int request_words[PORTS][PORTS];
@@ -276,6 +280,7 @@ package monsoon_model_pkg;
         read.answerer = packet.destination;
         read.address = packet.words[0][63:32];
         read.tag = -1;
+        read.epoch = epoch;
         packet.read_record = read;
         reads[packet.source].push_back(read);
       end
@@ -369,6 +374,9 @@ package monsoon_model_pkg;
         int tag;
         read = packet.read_record;
         tag = header_tag(words[0]);
+        if (tag[6] != read.epoch)
+          fail($sformatf("bank %0d: READ %h from bank %0d was taken in epoch %0d and arrives with epoch %0d", bank, words[0],
+                         source, read.epoch, tag[6]));
         foreach (reads[source][i]) begin
           if (reads[source][i] != read && reads[source][i].answered_seen && !reads[source][i].dead && reads[source][i].tag == tag)
             fail($sformatf("bank %0d: tag %0d of requester %0d is outstanding twice", bank, tag, source));
@@ -474,6 +482,7 @@ package monsoon_model_pkg;
         foreach (reads[bank][i]) reads[bank][i].dead = 1;
       end
       reset_window = 1;
+      epoch = whole_design ? 1'b0 : !epoch;
       if (whole_design) begin
         foreach (pairs[index]) begin
           foreach (pairs[index][i]) pairs[index][i].may_lose = 1;

@@ -1672,6 +1672,7 @@ module monsoon_tb;
     keep_whole_packets();
     keep_packets_behind_cut();
     check_credit_whole();
+    keep_old_read();
     cut_completions();
   endtask
 
@@ -1934,6 +1935,126 @@ module monsoon_tb;
                              (b + LINKS + 1) % BANKS, b));
     end
     drain(1000);
+    check_status_only(32'h0);
+  endtask
+
+  // READ kept in ingress through a bank reset
+  // Bank 25 offers 24 words to stalled bank 44, more than port 3 can have at port 5 even after the words that the tx
+  // link of bank 44 takes in, so that the READ of bank 26 to bank 45 is taken whole and waits for credit when the pulse
+  // comes. The READ must arrive afterwards with the old epoch and tag 0. Sixteen READs of bank 26 queued behind it and
+  // answered late must all reach their answerers before the first completion comes back, which shows every tag of
+  // port 3 free, and the completion of bank 45 must be discarded at port 3. The credit of port 3 at port 5 must be
+  // whole again at the end.
+  task automatic keep_old_read();
+    int ports[4] = '{4, 6, 7, 0};
+    monsoon_packet kept;
+    monsoon_packet later[16];
+    int requester;
+    int filler;
+    int holder;
+    int answerer;
+    int left;
+    int reads_before;
+    int completions_before;
+    int delivered;
+    int answer_cycles;
+    bit old_epoch;
+    bit offered_back;
+    longint reset_cycle;
+    logic [31:0] status;
+    logic [31:0] counted;
+    logic [31:0] earlier;
+    requester = 3 * LINKS + 2;
+    filler = 3 * LINKS + 1;
+    holder = 5 * LINKS + 4;
+    answerer = 5 * LINKS + 5;
+    answer_cycles = workload.answer_cycles;
+
+    // Use up the credit of port 3 at port 5
+    $display("reset: bank %0d offers 24 words to stalled bank %0d, then bank %0d a READ to bank %0d", filler, holder, requester,
+             answerer);
+    banks[holder].stall = 1;
+    for (int i = 0; i < 5; i++)
+      banks[filler].requests.push_back(banks[filler].make_request(TYPE_WRITE, holder, i < 4 ? 4 : 3, 0, 0, 32'h5F8 + i));
+    wait_bank_cycles(40);
+
+    // Hold the READ in the ingress of port 3
+    kept = banks[requester].make_request(TYPE_READ, answerer, 0);
+    kept.case_name = $sformatf("READ of bank %0d held for credit in ingress through a bank reset", requester);
+    banks[requester].requests.push_back(kept);
+    reads_before = banks[answerer].reads_received;
+    wait_bank_cycles(16);
+    if (kept.last_beat_cycle == 0 || kept.deliveries != 0 || banks[answerer].reads_received != reads_before)
+      model.fail($sformatf("the READ of bank %0d is %s before the bank reset", requester,
+                           kept.last_beat_cycle == 0 ? "not taken whole on its rx link" : "not held in ingress"));
+    old_epoch = model.epoch;
+    reset_cycle = bank_cycle;
+    links_full[3] = 8'(1) << 1;
+    pulse_bank_reset(0, 0, 0, "with a READ held for credit in the ingress of port 3");
+    links_full[3] = 8'h00;
+    banks[holder].stall = 0;
+
+    // Queue sixteen READs behind the kept one, to take every tag of port 3 in the new epoch
+    // Bank 45 answers the kept READ while tag 0 of the new epoch is outstanding, so only the epoch can discard that
+    // completion. The READs go to ports other than port 5, so that none of them waits for credit.
+    workload.answer_cycles = 64;
+    foreach (later[i]) begin
+      later[i] = banks[requester].make_request(TYPE_READ, ports[i % 4] * LINKS + i / 4, 0);
+      banks[requester].requests.push_back(later[i]);
+    end
+    completions_before = banks[requester].completions_received;
+    delivered = 0;
+    offered_back = 0;
+    for (int waited = 0; waited < 200 && delivered < 16 && !offered_back; waited++) begin
+      wait_bank_cycles(1);
+      delivered = 0;
+      foreach (later[i]) if (later[i].deliveries > 0) delivered++;
+      offered_back = banks[requester].presenting || banks[requester].completions_received != completions_before;
+    end
+    $display("reset: %0d of 16 READs of bank %0d reached their answerers before a completion came back", delivered, requester);
+    if (delivered < 16)
+      model.fail($sformatf("only %0d of 16 READs of bank %0d reached their answerers before the first completion, so port 3 lost a tag",
+                           delivered, requester));
+
+    // Wait for the whole completion of bank 45, then for the rest
+    for (int waited = 0; waited < 200; waited++) begin
+      if (kept.deliveries > 0 && banks[answerer].answers.size() == 0 && !banks[answerer].active) break;
+      wait_bank_cycles(1);
+    end
+    $display("reset: the kept READ reached bank %0d at clk_bank cycle %0d with tag %02h, the reset was at %0d", answerer,
+             kept.presented_cycle, 7'(kept.read_record.tag), reset_cycle);
+    if (kept.deliveries == 0) model.fail($sformatf("%s: never delivered", kept.case_name));
+    else if (kept.read_record.tag != {old_epoch, 6'd0})
+      model.fail($sformatf("%s: delivered with tag %02h, expected %02h, the old epoch and tag 0", kept.case_name,
+                           7'(kept.read_record.tag), {old_epoch, 6'd0}));
+    if (banks[answerer].reads_received != reads_before + 1 || banks[answerer].active || banks[answerer].answers.size() != 0)
+      model.fail($sformatf("bank %0d did not send its whole completion for the kept READ", answerer));
+    drain(1000);
+    workload.answer_cycles = answer_cycles;
+    $display("reset: bank %0d took %0d completions after the bank reset, for 16 READs", requester,
+             banks[requester].completions_received - completions_before);
+    if (banks[requester].completions_received != completions_before + 16)
+      model.fail($sformatf("%s: bank %0d took %0d completions for its 16 later READs, its port must discard the one of the kept READ",
+                           kept.case_name, requester, banks[requester].completions_received - completions_before));
+
+    // Complete the group of eight words, then inject one token, which must be an excess grant
+    left = (8 - model.request_words[3][5] % 8) % 8;
+    while (left > 0) begin
+      int words;
+      words = left > 5 ? 5 : left;
+      banks[requester].requests.push_back(banks[requester].make_request(TYPE_WRITE, answerer, words - 1, 0, 0, 32'h5FC));
+      left -= words;
+    end
+    drain(1000);
+    host.read(REG_ERROR_COUNT, earlier);
+    host.write(REG_TOKEN_INJECT, {23'h0, 1'b0, 1'b0, 3'd5, 1'b0, 3'd3});
+    status = 0;
+    for (int i = 0; i < 20 && !status[STATUS_EXCESS_GRANT]; i++) host.read(REG_STATUS, status);
+    host.read(REG_ERROR_COUNT, counted);
+    $display("reset: token for port 3 from port 5 injected, STATUS %h, ERROR_COUNT %h", status, counted);
+    if (!status[STATUS_EXCESS_GRANT] || counted != earlier + 1)
+      model.fail("credit after the kept READ: port 3 has less than 16 words of credit at port 5, an injected token was no excess grant");
+    host.write(REG_STATUS, 32'h1);
     check_status_only(32'h0);
   endtask
 
