@@ -978,6 +978,7 @@ module monsoon_tb;
     heads_meet(3, 6, 5, 3, 3);
     heads_meet(4, 7, 5, 3, 4);
     ingress_turns(0);
+    ingress_turns_in_step(0, 4, 4);
     check_clean_status();
   endtask
 
@@ -1031,6 +1032,121 @@ module monsoon_tb;
                            low_cycles));
     drain(2000);
   endtask
+
+  // Request streams in step against held completions
+  // Link 0 answers reads from a port that links 0 and 1 of six other ports crowd with five-word streams, so its
+  // completions wait long for their crossbar turns. The next completion's header and first data word then wait in its
+  // queue, and it offers both in consecutive core cycles once the turn comes. As soon as link 0 shows rx_ready low,
+  // links 1 to 7 start five-word WRITEs on one clk_bank edge, so seven words become whole together every eight core
+  // cycles while link 0's two words go. Requests alone never offer more words than the ingress buffer writes, which is
+  // why the case needs the completions. While a word waits, every other link has at most one word written before it,
+  // so rx_ready of links 1 to 7 must stay high in every clk_bank cycle.
+  // Each round starts the crowd afresh on a drained network, because a crowd that runs on thins out and stops holding
+  // the completions. The reads start one clk_bank cycle later in each round to move the release.
+  task automatic ingress_turns_in_step(int port, int crowded, int rounds);
+    int answerer;
+    int requester;
+    int low_cycles[LINKS];
+    longint first_low[LINKS];
+    int watched;
+    int held_rounds;
+    answerer = port * LINKS;
+    requester = crowded * LINKS;
+    workload.answer_cycles = 1;
+    workload.eager = 0;
+    foreach (workload.stream_destination[p]) workload.stream_destination[p] = p == port || p == crowded ? -1 : crowded;
+    workload.stream_rotate = 1;
+    workload.kind = WORKLOAD_STREAM;
+    workload.min_length = 4;
+    workload.max_length = 4;
+    for (int k = 0; k < LINKS; k++) begin
+      low_cycles[k] = 0;
+      first_low[k] = -1;
+    end
+    watched = 0;
+    held_rounds = 0;
+    $display("starvation: links 1 to 7 of port %0d stream in step while link 0 answers reads from crowded port %0d", port,
+             crowded);
+
+    for (int round = 0; round < rounds; round++) begin
+      monsoon_packet first[LINKS];
+      bit busy;
+      int waited;
+
+      // Crowd the requester's port, then ask for four reads
+      for (int b = 0; b < BANKS; b++) banks[b].generate_enable = b / LINKS != port && b / LINKS != crowded && b % LINKS < 2;
+      wait_bank_cycles(1 + round);
+      for (int i = 0; i < 4; i++) banks[requester].requests.push_back(banks[requester].make_request(TYPE_READ, answerer, 0));
+
+      // Wait for link 0 to hold a completion
+      waited = 0;
+      do begin
+        wait_links_sampled();
+        watch_ready(port, low_cycles, first_low);
+        watched++;
+        waited++;
+      end while (seen_rx_ready[port][0] === 1'b1 && waited < 100);
+      if (waited >= 100) begin
+        $display("starvation: round %0d, link 0 held no completion within 100 clk_bank cycles", round);
+        drain(2000);
+        continue;
+      end
+      held_rounds++;
+      enable_all(0);
+
+      // Start the streams on one edge, away from the crowded port
+      for (int k = 1; k < LINKS; k++) begin
+        int sender;
+        int destination_port;
+        sender = port * LINKS + k;
+        destination_port = (port + k) % PORTS == crowded ? port : (port + k) % PORTS;
+        for (int i = 0; i < 3; i++) begin
+          monsoon_packet packet;
+          packet = banks[sender].make_request(TYPE_WRITE, destination_port * LINKS + 1 + (k + i) % 7, 4, 0, 0, 32'h7A00 + 32'(i));
+          if (i == 0) first[k] = packet;
+          banks[sender].requests.push_back(packet);
+        end
+      end
+
+      // Watch every clk_bank cycle until the streams end
+      busy = 1;
+      for (waited = 0; waited < 200 && busy; waited++) begin
+        wait_links_sampled();
+        watch_ready(port, low_cycles, first_low);
+        watched++;
+        busy = 0;
+        for (int k = 1; k < LINKS; k++) if (!banks[port * LINKS + k].idle()) busy = 1;
+      end
+      $display("starvation: round %0d streamed from clk_bank cycle %0d to %0d, rx_ready low so far on links 1 to 7: %0d %0d %0d %0d %0d %0d %0d",
+               round, first[1].first_beat_cycle, bank_cycle, low_cycles[1], low_cycles[2], low_cycles[3], low_cycles[4],
+               low_cycles[5], low_cycles[6], low_cycles[7]);
+      for (int k = 1; k < LINKS; k++) begin
+        if (!banks[port * LINKS + k].idle())
+          model.fail($sformatf("link %0d of port %0d did not send its stream within 200 clk_bank cycles", k, port));
+        if (first[k].first_beat_cycle != first[1].first_beat_cycle)
+          model.fail($sformatf("link %0d of port %0d started at clk_bank cycle %0d, link 1 at %0d, so the streams were not in step",
+                               k, port, first[k].first_beat_cycle, first[1].first_beat_cycle));
+      end
+      drain(2000);
+    end
+
+    // Judge the request-only links
+    for (int k = 1; k < LINKS; k++)
+      if (low_cycles[k] > 0)
+        model.fail($sformatf("link %0d of port %0d sends only requests on admit and saw rx_ready low in %0d of %0d clk_bank cycles beside held completions, first in cycle %0d",
+                             k, port, low_cycles[k], watched, first_low[k]));
+    if (held_rounds == 0) model.fail($sformatf("link 0 of port %0d held no completion in %0d rounds, so the streams were not tested", port, rounds));
+  endtask
+
+  // Count the sampled cycles with rx_ready low on links 1 to 7
+  function automatic void watch_ready(int port, ref int low_cycles[LINKS], ref longint first_low[LINKS]);
+    for (int k = 1; k < LINKS; k++) begin
+      if (seen_rx_ready[port][k] !== 1'b1) begin
+        if (first_low[k] < 0) first_low[k] = bank_cycle;
+        low_cycles[k]++;
+      end
+    end
+  endfunction
 
   // Heads of three links that wait for credit to one port, started highest link first, must go in age order
   // The share at the destination is filled behind a stalled bank, whose 16 words return two tokens once it runs. The
