@@ -494,6 +494,24 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      -
      - ring stop 45.9 um (released outline), 51.3 um (sized from cells)
+   * - R35 ``r35-bench-and-proofs.rst``
+     - partition
+     - sign-off of main, new bench
+     - +47.1 (sign-off)
+     - 0
+     - +36.4 / +10.1 (sign-off)
+     -
+     - 0 (deck)
+     - mutants 30 of 30, 20 of 20
+   * - R35
+     - top
+     - sign-off of main, new bench
+     - +109.8 (sign-off)
+     - 0
+     - -171.8 / -118.7 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - mutants 29 of 30, 19 of 20; 10 and 94 proved harmless
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -598,6 +616,12 @@ partition on the released outline, which the repository now holds, and on
 an outline sized from the cells, as CI had placed it: the plan's reach
 holds on the first (45.9 um against 46.0) and fails on the second
 (51.3 um).
+
+R35 (``r35-bench-and-proofs.rst``) is the whole sign-off of main with a
+bench whose banks follow the bank obligations around a reset, a kept READ
+delivered with its old epoch, a case that catches the partition's mutant
+17 and a proof that the top's mutant 94 changes no output; it renewed
+``signoff.csv`` with every figure of R33 unchanged.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R33, with each spare
