@@ -80,7 +80,9 @@ their results, follow in the next section.
        later read of that bank.
      - ``rst_bank_n`` clears both sides of the gearbox. Partial packets
        are dropped, and a packet cut on a tx link is read out for credit.
-       The tag fix is replaced by DR-16.
+       The tag fix is replaced by DR-16. Release 1.5 narrows the clear to
+       the packet open on each link, so whole packets in the gearbox are
+       kept.
      - Murphi message model. Bench run of ``rst_bank_n`` in mid-traffic
        with an access in the first cycle after it ends.
    * - DR-6

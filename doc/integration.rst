@@ -174,11 +174,13 @@ document's Clocks and resets section.
      - memory contents (descriptors and log), which are kept but not
        valid. Write the descriptors again.
    * - ``rst_bank_n``
-     - both sides of every gearbox, partial packets, every requester's
-       outstanding tags and issue-order lists, and the port command
-       registers. The banks must hold their own links in reset, as below.
-     - whole packets in the buffers, the crossbar, the ring, the credit
-       counters, the mailbox engine and the AXI4-Lite slave
+     - the packet open on each bank link (see the interface document's
+       Bank reset in mid-traffic section), every requester's outstanding
+       tags and issue-order lists, and the port command registers. The
+       banks must hold their own links in reset, as below.
+     - whole packets in the gearboxes and the buffers, the crossbar, the
+       ring, the credit counters, the mailbox engine and the AXI4-Lite
+       slave
    * - ``rst_axi_n``
      - the AXI4-Lite slave alone. An outstanding transaction is dropped
        without a response, so reset the host's master with it.

@@ -179,11 +179,12 @@ it starts the release.
      - memory contents (descriptors, log), which are kept but not valid,
        and the descriptor staging register, which has no reset
    * - ``rst_bank_n``
-     - both sides of every gearbox, partial packets, every requester's
-       outstanding tags, held completions and issue-order lists, and the
-       port command registers
-     - whole packets in the ingress and egress buffers, the crossbar, the
-       ring, credit counters, the mailbox engine, AXI4-Lite
+     - the packet open on each bank link (see Bank reset in mid-traffic),
+       every requester's outstanding tags, held completions and
+       issue-order lists, and the port command registers
+     - whole packets in the gearboxes and in the ingress and egress
+       buffers, the crossbar, the ring, credit counters, the mailbox
+       engine, AXI4-Lite
    * - ``rst_axi_n``
      - the AXI4-Lite slave alone. An outstanding transaction is dropped
        without a response.
@@ -296,7 +297,8 @@ on clk_bank.
      - 8
      - 0
      - the network takes the beat in this cycle if valid is high. It rises
-       on the first clk_bank edge after the bank reset ends.
+       on the first clk_bank edge after the bank reset ends, unless a
+       request held for room is kept (see Bank reset latency).
    * - ``bank<p>_rx_admit[7:0]``
      - out
      - 8
