@@ -69,7 +69,7 @@ endef
     check-floorplan check-floorplan-port check-floorplan-noc check-floorplan-bad \
     check-spares check-spares-port check-spares-noc check-spares-trial check-spares-bad \
     placed-slack-port placed-slack-noc placed-slack-bad routed-partition \
-    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x stage-trace reset-axi reset-axi-bad base check-outline check-outline-bad outline-port scan-shift scan-shift-bad proof-axi proof-axi-bad proof-rx-drop proof-rx-drop-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
+    bench function links-open-bad early early-port early-noc test test-layout flat-timing-% clock-figures-% clock-figures-bad check-targets check-block-ports check-block-ports-bad area-count area-count-bad hold-cells phase reset-x stage-trace stage-trace-bad reset-axi reset-axi-bad base check-outline check-outline-bad outline-port scan-shift scan-shift-bad proof-axi proof-axi-bad proof-rx-drop proof-rx-drop-bad timing-sim timing-sim-bad signoff model own-checks clean FORCE
 
 all: gds pictures
 
@@ -616,8 +616,16 @@ reset-x:
 	bash tests/run_reset_x.sh
 
 # Stage times of a request, a completion and the credit loop, traced inside the die
+# The bad variant loads the tx beat register one core cycle late, so the check must fail it.
 stage-trace:
-	STAGE_TRACE_BUILD=$(BUILD_DIR)/checks/stage-trace bash tests/run_stage_trace.sh
+	STAGE_TRACE_BUILD=$(BUILD_DIR)/checks/stage-trace bash tests/run_stage_trace.sh rtl
+
+stage-trace-bad:
+	@if STAGE_TRACE_BUILD=$(BUILD_DIR)/checks/stage-trace bash tests/run_stage_trace.sh late-tx; then \
+	    echo "stage-trace-bad: the check passed a tx link that loads its beat register late"; exit 1; fi
+	@grep -q "the specification gives t+" $(BUILD_DIR)/checks/stage-trace/late-tx/run.log \
+	    || { echo "stage-trace-bad: the variant failed, but not on a stage time"; exit 1; }
+	@echo "stage-trace-bad: the check failed the late tx link, as it must"
 
 # AXI and bank resets of the clock unit after a one-cycle synchronizer low in each phase
 # The old variant takes the clock unit of release 1.4, which keeps the AXI low only in phases 0

@@ -3,7 +3,8 @@
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=${STAGE_TRACE_BUILD:-build/checks/stage-trace}
+variant=${1:-rtl}
+build=${STAGE_TRACE_BUILD:-build/checks/stage-trace}/$variant
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -21,12 +22,24 @@ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]
 ls macros/*.v >> "$build/files.f"
 printf '%s\n' "$cells"/asap7sc7p5t_AO_RVT_TT_201020.v "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/stage_trace_tb.sv >> "$build/files.f"
+# Load the tx beat register one core cycle later in the bad variant
+case "$variant" in
+  rtl) ;;
+  late-tx)
+    tx=rtl/port/monsoon_port_tx_link.v
+    sed 's/assign step = phase == 2.d0;/assign step = phase == 2'"'"'d1;/' "$tx" > "$build/monsoon_port_tx_link.v"
+    cmp -s "$tx" "$build/monsoon_port_tx_link.v" && fail "the late-tx variant changed nothing in $tx"
+    sed -i "s|^$tx\$|$build/monsoon_port_tx_link.v|" "$build/files.f"
+    grep -q "^$build/monsoon_port_tx_link.v\$" "$build/files.f" || fail "the late-tx variant is not in the file list"
+    ;;
+  *) fail "unknown variant $variant" ;;
+esac
 for file in $(cat "$build/files.f"); do
   [ -f "$file" ] || fail "$file is missing"
 done
 
 # Simulate and show the trace as it comes
-echo "stage_trace: simulating the die from its pins, one trace at a time"
+echo "stage_trace: simulating the die ($variant) from its pins, one trace at a time"
 $UNIT_SIM_CMD -f "$build/files.f" --top stage_trace_tb 2>&1 | tee "$build/run.log" \
   | grep --line-buffered -E '^(stage_trace|TRACE|LOOP|STREAM|SUMMARY|ERROR|STAGE TRACE)'
 status=${PIPESTATUS[0]}
@@ -41,5 +54,5 @@ traces=$(grep -c '^TRACE ' "$build/run.log")
 loops=$(grep -c '^LOOP .* total ' "$build/run.log")
 [ "$loops" = 3 ] || fail "$loops credit loops, expected 3"
 streams=$(grep -c '^STREAM ' "$build/run.log")
-[ "$streams" = 6 ] || fail "$streams stream rates, expected 6"
+[ "$streams" = 18 ] || fail "$streams stream rates, expected 18"
 echo "stage_trace: PASS, $traces stage events, $loops credit loops, $streams stream rates"

@@ -191,62 +191,64 @@ module stage_trace_tb;
   // Stage names and the registers that hold them
   string stage_name [KIND_COMPLETION + 1][STAGES];
   string stage_register [KIND_COMPLETION + 1][STAGES];
+  int stage_expected [KIND_COMPLETION + 1][STAGES];
   int stage_count [KIND_COMPLETION + 1];
 
-  task automatic name_stage(int kind, string name, string register);
+  task automatic name_stage(int kind, int offset, string name, string register);
+    stage_expected[kind][stage_count[kind]] = offset;
     stage_name[kind][stage_count[kind]] = name;
     stage_register[kind][stage_count[kind]] = register;
     stage_count[kind]++;
   endtask
 
   initial begin
-    name_stage(KIND_REQUEST, "last beat in the gearbox's bank-side register", "rx_link.v:201 beat_valid");
-    name_stage(KIND_REQUEST, "word in the gearbox's core-side register", "rx_link.v:311 count, word_queue.v:117 head");
-    name_stage(KIND_REQUEST, "word in the ingress write register", "ingress.v:123 write_valid, :125 write_data");
-    name_stage(KIND_REQUEST, "packet whole", "ingress.v:254/257 desc_whole");
-    name_stage(KIND_REQUEST, "word written into the ingress buffer", "fakeregfile_128x64.v:113 memory");
-    name_stage(KIND_REQUEST, "eligibility registered", "route.v:268 request_alone");
-    name_stage(KIND_REQUEST, "offer on xbar_req_valid", "route.v:354 offer_valid");
-    name_stage(KIND_REQUEST, "offer registered at the top", "noc_queue.v:205 head_ready");
-    name_stage(KIND_REQUEST, "grant at the port", "noc_grant.v:310 valid (gnt_valid)");
-    name_stage(KIND_REQUEST, "grant registered in the port", "route.v:133 grant_valid");
-    name_stage(KIND_REQUEST, "first word read from the ingress buffer", "fakeregfile_128x64.v:120 rdata_out, route.v:518 data_valid");
-    name_stage(KIND_REQUEST, "first word on xbar_out", "route.v:519 out_valid, :525 out_data");
-    name_stage(KIND_REQUEST, "top register", "noc_xbar.v:418 in_data, :419 in_valid");
-    name_stage(KIND_REQUEST, "destination input register", "route.v:544 in_valid, :548 in_data");
-    name_stage(KIND_REQUEST, "word in the egress write register", "egress.v:118 write_valid, :121 write_data");
-    name_stage(KIND_REQUEST, "word written into the egress buffer", "fakeregfile_128x64.v:113 memory");
-    name_stage(KIND_REQUEST, "tx link's egress mode set", "egress.v:247 mode");
-    name_stage(KIND_REQUEST, "egress read register", "egress.v:343 read_valid, :347 read_address");
-    name_stage(KIND_REQUEST, "word read out towards the tx link, counted for credit", "egress.v:448 data_valid, :378 leaving_count");
-    name_stage(KIND_REQUEST, "word in the tx core-side register", "tx_link.v:142 count, word_queue.v:117 head");
-    name_stage(KIND_REQUEST, "tx beat register loaded", "tx_link.v:182 next_data, :205 next_valid");
-    name_stage(KIND_REQUEST, "first beat presented on the tx link", "tx_link.v:91 valid_bank, :97 data_bank");
+    name_stage(KIND_REQUEST, 0, "last beat in the gearbox's bank-side register", "rx_link.v beat_valid");
+    name_stage(KIND_REQUEST, 1, "word in the gearbox's core-side register", "rx_link.v count, word_queue.v head");
+    name_stage(KIND_REQUEST, 2, "word in the ingress write register", "ingress.v write_valid, write_data");
+    name_stage(KIND_REQUEST, 2, "packet whole", "ingress.v desc_whole");
+    name_stage(KIND_REQUEST, 3, "word written into the ingress buffer", "fakeregfile_128x64.v memory");
+    name_stage(KIND_REQUEST, 3, "eligibility registered", "route.v request_alone");
+    name_stage(KIND_REQUEST, 4, "offer on xbar_req_valid", "route.v offer_valid");
+    name_stage(KIND_REQUEST, 5, "offer registered at the top", "noc_queue.v head_ready");
+    name_stage(KIND_REQUEST, 6, "grant at the port", "noc_grant.v valid (gnt_valid)");
+    name_stage(KIND_REQUEST, 7, "grant registered in the port", "route.v grant_valid");
+    name_stage(KIND_REQUEST, 8, "first word read from the ingress buffer", "fakeregfile_128x64.v rdata_out, route.v data_valid");
+    name_stage(KIND_REQUEST, 9, "first word on xbar_out", "route.v out_valid, out_data");
+    name_stage(KIND_REQUEST, 10, "top register", "noc_xbar.v in_data, in_valid");
+    name_stage(KIND_REQUEST, 11, "destination input register", "route.v in_valid, in_data");
+    name_stage(KIND_REQUEST, 12, "word in the egress write register", "egress.v write_valid, write_data");
+    name_stage(KIND_REQUEST, 13, "word written into the egress buffer", "fakeregfile_128x64.v memory");
+    name_stage(KIND_REQUEST, 13, "tx link's egress mode set", "egress.v mode");
+    name_stage(KIND_REQUEST, 14, "egress read register", "egress.v read_valid, read_address");
+    name_stage(KIND_REQUEST, 15, "word read out towards the tx link, counted for credit", "egress.v data_valid, leaving_count");
+    name_stage(KIND_REQUEST, 16, "word in the tx core-side register", "tx_link.v count, word_queue.v head");
+    name_stage(KIND_REQUEST, 17, "tx beat register loaded", "tx_link.v next_data, next_valid");
+    name_stage(KIND_REQUEST, 20, "first beat presented on the tx link", "tx_link.v valid_bank, data_bank");
 
-    name_stage(KIND_COMPLETION, "tenth beat in the gearbox's bank-side register", "rx_link.v:201 beat_valid");
-    name_stage(KIND_COMPLETION, "last word in the gearbox's core-side register", "rx_link.v:311 count, word_queue.v:117 head");
-    name_stage(KIND_COMPLETION, "last word in the ingress write register", "ingress.v:123 write_valid, :125 write_data");
-    name_stage(KIND_COMPLETION, "completion whole", "ingress.v:304 completion_full");
-    name_stage(KIND_COMPLETION, "last word written into the ingress buffer", "fakeregfile_128x64.v:113 memory");
-    name_stage(KIND_COMPLETION, "eligibility registered", "route.v:271 reply_alone");
-    name_stage(KIND_COMPLETION, "offer on xbar_req_valid", "route.v:354 offer_valid");
-    name_stage(KIND_COMPLETION, "offer registered at the top", "noc_queue.v:205 head_ready");
-    name_stage(KIND_COMPLETION, "grant at the port", "noc_grant.v:310 valid (gnt_valid)");
-    name_stage(KIND_COMPLETION, "grant registered in the port", "route.v:133 grant_valid");
-    name_stage(KIND_COMPLETION, "header read from the ingress buffer", "fakeregfile_128x64.v:120 rdata_out, route.v:518 data_valid");
-    name_stage(KIND_COMPLETION, "header on xbar_out", "route.v:519 out_valid, :525 out_data");
-    name_stage(KIND_COMPLETION, "top register", "noc_xbar.v:418 in_data, :419 in_valid");
-    name_stage(KIND_COMPLETION, "header in the requester's input register", "route.v:544 in_valid, :548 in_data");
-    name_stage(KIND_COMPLETION, "header written into the tag table", "tag_table.v:45 word0_n");
-    name_stage(KIND_COMPLETION, "last word in the requester's input register", "route.v:544 in_valid, :548 in_data");
-    name_stage(KIND_COMPLETION, "completion whole in the tag table", "route.v:754 full, tag_table.v:45-50");
-    name_stage(KIND_COMPLETION, "completion ready to the egress", "route.v:814 ready_q");
-    name_stage(KIND_COMPLETION, "tx link's completion mode set", "egress.v:245 mode");
-    name_stage(KIND_COMPLETION, "egress read register, table select", "egress.v:343 read_valid, tag_table.v:67 tag_select");
-    name_stage(KIND_COMPLETION, "header read out of the tag table", "tag_table.v:98 group_data, egress.v:448 data_valid");
-    name_stage(KIND_COMPLETION, "header in the tx core-side register", "tx_link.v:142 count, word_queue.v:117 head");
-    name_stage(KIND_COMPLETION, "tx beat register loaded", "tx_link.v:182 next_data, :205 next_valid");
-    name_stage(KIND_COMPLETION, "first beat presented on the tx link", "tx_link.v:91 valid_bank, :97 data_bank");
+    name_stage(KIND_COMPLETION, 0, "tenth beat in the gearbox's bank-side register", "rx_link.v beat_valid");
+    name_stage(KIND_COMPLETION, 1, "last word in the gearbox's core-side register", "rx_link.v count, word_queue.v head");
+    name_stage(KIND_COMPLETION, 2, "last word in the ingress write register", "ingress.v write_valid, write_data");
+    name_stage(KIND_COMPLETION, 2, "completion whole", "ingress.v completion_full");
+    name_stage(KIND_COMPLETION, 3, "last word written into the ingress buffer", "fakeregfile_128x64.v memory");
+    name_stage(KIND_COMPLETION, 3, "eligibility registered", "route.v reply_alone");
+    name_stage(KIND_COMPLETION, 4, "offer on xbar_req_valid", "route.v offer_valid");
+    name_stage(KIND_COMPLETION, 5, "offer registered at the top", "noc_queue.v head_ready");
+    name_stage(KIND_COMPLETION, 6, "grant at the port", "noc_grant.v valid (gnt_valid)");
+    name_stage(KIND_COMPLETION, 7, "grant registered in the port", "route.v grant_valid");
+    name_stage(KIND_COMPLETION, 8, "header read from the ingress buffer", "fakeregfile_128x64.v rdata_out, route.v data_valid");
+    name_stage(KIND_COMPLETION, 9, "header on xbar_out", "route.v out_valid, out_data");
+    name_stage(KIND_COMPLETION, 10, "top register", "noc_xbar.v in_data, in_valid");
+    name_stage(KIND_COMPLETION, 11, "header in the requester's input register", "route.v in_valid, in_data");
+    name_stage(KIND_COMPLETION, 12, "header written into the tag table", "tag_table.v word0_n");
+    name_stage(KIND_COMPLETION, 15, "last word in the requester's input register", "route.v in_valid, in_data");
+    name_stage(KIND_COMPLETION, 16, "completion whole in the tag table", "route.v full, tag_table.v");
+    name_stage(KIND_COMPLETION, 16, "completion ready to the egress", "route.v ready_q");
+    name_stage(KIND_COMPLETION, 17, "tx link's completion mode set", "egress.v mode");
+    name_stage(KIND_COMPLETION, 18, "egress read register, table select", "egress.v read_valid, tag_table.v tag_select");
+    name_stage(KIND_COMPLETION, 19, "header read out of the tag table", "tag_table.v group_data, egress.v data_valid");
+    name_stage(KIND_COMPLETION, 20, "header in the tx core-side register", "tx_link.v count, word_queue.v head");
+    name_stage(KIND_COMPLETION, 21, "tx beat register loaded", "tx_link.v next_data, next_valid");
+    name_stage(KIND_COMPLETION, 24, "first beat presented on the tx link", "tx_link.v valid_bank, data_bank");
   end
 
   // Trace state
@@ -508,6 +510,11 @@ module stage_trace_tb;
       end else begin
         offsets[index] = int'(seen[index] - t);
         $display("TRACE %s t+%0d %s (%s)", label, offsets[index], stage_name[kind][index], stage_register[kind][index]);
+        if (offsets[index] != stage_expected[kind][index]) begin
+          errors++;
+          $display("ERROR: %s puts '%s' at t+%0d, the specification gives t+%0d", label,
+                   stage_name[kind][index], offsets[index], stage_expected[kind][index]);
+        end
       end
     end
     run_label.push_back(label);
@@ -563,7 +570,7 @@ module stage_trace_tb;
   endtask
 
   // Send three one-word WRITEs from every link of a port and follow the credit loop
-  task automatic trace_loop(string label, int s, int d, int hops, output int loop);
+  task automatic trace_loop(string label, int s, int d, int hops, int expected, output int loop);
     longint first;
     int path [$];
     int position;
@@ -625,37 +632,41 @@ module stage_trace_tb;
       return;
     end
     first = offer_edges[0];
-    $display("LOOP %s o+0 offer of the first word (route.v:354 offer_valid)", label);
-    $display("LOOP %s o+%0d offer of the eighth word (route.v:354 offer_valid)", label, offer_edges[7] - first);
-    $display("LOOP %s o+%0d offer of the sixteenth word (route.v:354 offer_valid)", label, offer_edges[15] - first);
-    $display("LOOP %s o+%0d grant of the eighth word at the port (noc_grant.v:310 valid)", label, grant_edges[7] - first);
-    $display("LOOP %s o+%0d grant registered in the port (route.v:133 grant_valid)", label, port_grant_edges[7] - first);
-    $display("LOOP %s o+%0d word on xbar_out (route.v:519 out_valid)", label, out_edges[7] - first);
-    $display("LOOP %s o+%0d top register (noc_xbar.v:419 in_valid)", label, top_edges[7] - first);
-    $display("LOOP %s o+%0d destination input register (route.v:544 in_valid)", label, input_edges[7] - first);
-    $display("LOOP %s o+%0d egress write register (egress.v:118 write_valid)", label, write_edges[7] - first);
-    $display("LOOP %s o+%0d egress read register (egress.v:343 read_valid)", label, read_edges[7] - first);
-    $display("LOOP %s o+%0d word read out, counted for credit (egress.v:448 data_valid, :378 leaving_count)", label,
+    $display("LOOP %s o+0 offer of the first word (route.v offer_valid)", label);
+    $display("LOOP %s o+%0d offer of the eighth word (route.v offer_valid)", label, offer_edges[7] - first);
+    $display("LOOP %s o+%0d offer of the sixteenth word (route.v offer_valid)", label, offer_edges[15] - first);
+    $display("LOOP %s o+%0d grant of the eighth word at the port (noc_grant.v valid)", label, grant_edges[7] - first);
+    $display("LOOP %s o+%0d grant registered in the port (route.v grant_valid)", label, port_grant_edges[7] - first);
+    $display("LOOP %s o+%0d word on xbar_out (route.v out_valid)", label, out_edges[7] - first);
+    $display("LOOP %s o+%0d top register (noc_xbar.v in_valid)", label, top_edges[7] - first);
+    $display("LOOP %s o+%0d destination input register (route.v in_valid)", label, input_edges[7] - first);
+    $display("LOOP %s o+%0d egress write register (egress.v write_valid)", label, write_edges[7] - first);
+    $display("LOOP %s o+%0d egress read register (egress.v read_valid)", label, read_edges[7] - first);
+    $display("LOOP %s o+%0d word read out, counted for credit (egress.v data_valid, leaving_count)", label,
              count_edges[7] - first);
     if (s == d) begin
-      $display("LOOP %s o+%0d token counted (egress.v:398 self_token_q)", label, token_edge - first);
+      $display("LOOP %s o+%0d token counted (egress.v self_token_q)", label, token_edge - first);
     end else begin
-      $display("LOOP %s o+%0d token counted (egress.v:381 token_count)", label, token_edge - first);
-      $display("LOOP %s o+%0d token copied by the destination stop (ring.v:68 token_seen, clk_half)", label, seen_edge - first);
+      $display("LOOP %s o+%0d token counted (egress.v token_count)", label, token_edge - first);
+      $display("LOOP %s o+%0d token copied by the destination stop (ring.v token_seen, clk_half)", label, seen_edge - first);
       position = 0;
       for (int i = 0; i < STOPS; i++) if (RING_ORDER[i] == d) position = i;
       for (int hop = 0; hop < hops; hop++) begin
         int stop = RING_ORDER[(position + hop) % STOPS];
         $display("LOOP %s o+%0d token in the ring register of stop %s (%s)", label, stop_edges[stop] - first,
-                 stop == 8 ? "top" : $sformatf("%0d", stop), stop == 8 ? "noc_ring.v:85 ring_flit" : "ring.v:233 flit_q");
+                 stop == 8 ? "top" : $sformatf("%0d", stop), stop == 8 ? "noc_ring.v ring_flit" : "ring.v flit_q");
       end
-      $display("LOOP %s o+%0d token taken out by the source stop (ring.v:135 token_received)", label, received_edge - first);
+      $display("LOOP %s o+%0d token taken out by the source stop (ring.v token_received)", label, received_edge - first);
     end
-    $display("LOOP %s o+%0d token in the credit counter (route.v:448 credit_level)", label, credit_edge - first);
-    $display("LOOP %s o+%0d eligibility registered (route.v:268 request_alone)", label, eligible_edge - first);
-    $display("LOOP %s o+%0d offer of the seventeenth word (route.v:354 offer_valid)", label, offer_edges[16] - first);
+    $display("LOOP %s o+%0d token in the credit counter (route.v credit_level)", label, credit_edge - first);
+    $display("LOOP %s o+%0d eligibility registered (route.v request_alone)", label, eligible_edge - first);
+    $display("LOOP %s o+%0d offer of the seventeenth word (route.v offer_valid)", label, offer_edges[16] - first);
     loop = int'(offer_edges[16] - first);
     $display("LOOP %s total %0d core cycles", label, loop);
+    if (loop != expected) begin
+      errors++;
+      $display("ERROR: %s takes %0d core cycles, the specification's credit loop gives %0d", label, loop, expected);
+    end
     wait_cycles(600);
   endtask
 
@@ -677,6 +688,12 @@ module stage_trace_tb;
     count_last = count_now;
     seen_last = seen_now;
   endtask
+
+  // Ring position of a port's stop
+  function automatic int position_of(int port);
+    for (int i = 0; i < STOPS; i++) if (RING_ORDER[i] == port) return i;
+    return -1;
+  endfunction
 
   // Measure a stream's rate with every link of the source port sending
   bit streaming;
@@ -744,7 +761,7 @@ module stage_trace_tb;
 
   initial begin
     int loops [3];
-    real rates [6];
+    real rates [2 * STOPS];
     errors = 0;
     armed = 0;
     stream_counting = 0;
@@ -772,9 +789,11 @@ module stage_trace_tb;
     wait_cycles(20);
 
     // Credit loops, first while every share and counter is as reset left it
-    trace_loop("loop_0hop_port0_to_port0", 0, 0, 0, loops[0]);
-    trace_loop("loop_1hop_port0_to_port4", 0, 4, 1, loops[1]);
-    trace_loop("loop_8hop_port0_to_port1", 0, 1, 8, loops[2]);
+    // A loop from a fresh share changes the destination's token count between clk_half edges, so
+    // it takes the shorter of the two loops, 25 + 2h.
+    trace_loop("loop_0hop_port0_to_port0", 0, 0, 0, 22, loops[0]);
+    trace_loop("loop_1hop_port0_to_port4", 0, 4, 1, 27, loops[1]);
+    trace_loop("loop_8hop_port0_to_port1", 0, 1, 8, 41, loops[2]);
 
     // Requests to another port and inside one port
     trace_request("write0_port0_to_port4", 0, 0, 4, 2, 0, 32'h1000_0000);
@@ -792,13 +811,18 @@ module stage_trace_tb;
     trace_completion("completion_port0_to_port0", 0, 1, 0, 3, 32'h3000_0200);
     compare_runs();
 
-    // Stream rates
-    measure_stream("stream1_0hop", 0, 0, 0, 2000, rates[0]);
-    measure_stream("stream1_1hop", 0, 4, 0, 2000, rates[1]);
-    measure_stream("stream1_8hop", 0, 1, 0, 2000, rates[2]);
-    measure_stream("stream5_0hop", 0, 0, 4, 2000, rates[3]);
-    measure_stream("stream5_1hop", 0, 4, 4, 2000, rates[4]);
-    measure_stream("stream5_8hop", 0, 1, 4, 2000, rates[5]);
+    // Stream rates at every ring distance
+    // Port 0 reaches every distance but 3, where the top's stop lies, so that one runs from port 5 to port 7.
+    for (int hops = 0; hops < STOPS; hops++) begin
+      int source = hops == 3 ? 5 : 0;
+      int destination = source;
+      for (int i = 0; i < STOPS; i++) begin
+        int stop = RING_ORDER[i];
+        if (stop != 8 && (position_of(source) - i + STOPS) % STOPS == hops) destination = stop;
+      end
+      measure_stream($sformatf("stream1_%0dhop", hops), source, destination, 0, 2000, rates[hops]);
+      measure_stream($sformatf("stream5_%0dhop", hops), source, destination, 4, 2000, rates[STOPS + hops]);
+    end
 
     // Summary
     $display("SUMMARY request stages, core cycles after t:");
@@ -815,18 +839,18 @@ module stage_trace_tb;
       end
     end
     $display("SUMMARY credit loop %0d, %0d and %0d core cycles at 0, 1 and 8 hops", loops[0], loops[1], loops[2]);
-    $display("SUMMARY one-word streams %.3f, %.3f and %.3f words per core cycle at 0, 1 and 8 hops", rates[0], rates[1],
-             rates[2]);
-    $display("SUMMARY five-word streams %.3f, %.3f and %.3f words per core cycle at 0, 1 and 8 hops", rates[3], rates[4],
-             rates[5]);
-    if (errors == 0) $display("STAGE TRACE PASS, %0d traces, 3 loops, 6 streams", run_label.size());
+    for (int hops = 0; hops < STOPS; hops++) begin
+      $display("SUMMARY streams at %0d hops, %.3f one-word and %.3f five-word words per core cycle", hops, rates[hops],
+               rates[STOPS + hops]);
+    end
+    if (errors == 0) $display("STAGE TRACE PASS, %0d traces, 3 loops, 18 streams", run_label.size());
     else $display("STAGE TRACE FAIL, %0d errors", errors);
     $finish;
   end
 
   // Stop a run that hangs
   initial begin
-    #200000;
+    #400000;
     $display("ERROR: watchdog at %0d core cycles", edge_count);
     $display("STAGE TRACE FAIL, watchdog");
     $finish;
