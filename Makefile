@@ -567,7 +567,7 @@ early: early-port early-noc
 # CI sequence
 # The function checks and the partition's flow share no files, so they run side by side.
 test:
-	$(MAKE) --no-print-directory -j 2 function test-layout links-open-bad reset-axi
+	$(MAKE) --no-print-directory -j 2 function test-layout links-open-bad reset-axi stage-trace stage-trace-bad
 
 test-layout: place-port equiv-port early check-floorplan-port check-floorplan-bad placed-slack-bad \
     check-spares-trial check-spares-bad
@@ -606,7 +606,7 @@ signoff:
 own-checks: flat-timing-slow flat-timing-fast clock-figures-slow clock-figures-fast check-targets scan-shift \
     check-outline check-outline-bad \
     check-block-ports phase reset-x reset-axi timing-sim proof-axi equiv-axi-mutant \
-    proof-rx-drop proof-rx-drop-bad
+    proof-rx-drop proof-rx-drop-bad stage-trace stage-trace-bad
 
 # Divider phase and four-state reset simulations
 phase:

@@ -580,6 +580,28 @@ pass.
 queued words are dropped. The target passes only when the proof fails with
 a counterexample.
 
+Stage trace
+-----------
+
+``make stage-trace`` runs ``tests/stage_trace_tb.sv`` on the RTL of the
+whole die with one thread of the simulator. The testbench drives the bank
+pins and follows one packet at a time by hierarchical reference, from the
+gearbox to the tx link, and prints the core cycle of every stage with the
+register that shows it. It traces header-only and four-word WRITEs between
+ports and inside one port, and completions, and fails where a stage falls
+on another edge than the specification gives (Crossbar and pipeline,
+Latency) or two traces of one kind differ. It then follows the credit loop
+of 24 one-word WRITEs from fresh shares at 0, 1 and 8 ring hops, which
+must take 22, 27 and 41 core cycles, and measures streams of one-word and
+five-word WRITEs at every distance from 0 to 8 hops for 2,000 core cycles
+each. The stream rates are printed and not judged. A stage or loop that is
+never seen, a missing line in the log or a run that does not end fails the
+target.
+
+``make stage-trace-bad`` runs it on a copy of the tx link that loads its
+beat register one core cycle late. The target passes only when the trace
+fails on a stage time.
+
 Test inputs
 -----------
 
@@ -693,6 +715,12 @@ Seen to fail
        guard against the dropped words
      - FAIL, counterexample at step 67, a completion word offered in the
        cycle that drops the open completion
+   * - stage trace
+     - ``make stage-trace-bad``, the tx link's beat register loaded one
+       core cycle late in a copy of the RTL
+     - FAIL, 11 errors, the beat register loaded at ``t+18`` where the
+       specification gives ``t+17`` in every request trace, and at
+       ``t+22`` for ``t+21`` in every completion trace
    * - AXI slave mutant equivalence
      - ``make equiv-axi-mutant-bad``, the same ``bready`` copy synthesized
      - FAIL, not equivalent at ``bvalid``
