@@ -238,8 +238,12 @@ is partly covered where a named part of its case is not exercised.
        growth of about 2 core cycles a hop.
      - 0.7956 against 0.99, open (``signoff/pending``); streams pass at
        0.617 and 0.400 with loops of 28 and 44 cycles (R15)
-     - partly: no check compares the streams with the specification's
-       ceilings (0.67 and 0.42, loops of 24 and 38 cycles)
+     - partly: ``make stage-trace`` holds the loops from fresh shares to
+       the specification's 27 and 41 cycles, but no check compares the
+       steady streams with its ceilings (0.57 and 0.38, loops of 28 and 42
+       cycles), which the RTL's streams exceed (0.616 and 0.400) because the
+       simulation copies a token count on the clk_half edge that changes
+       it
    * - DR-3
      - Route model, whose checks include age order, and which found this
        case when age order was replaced by a fixed priority. Bench run

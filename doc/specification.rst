@@ -170,13 +170,20 @@ multiple of 4.
    * - ``t+1``
      - word in the gearbox's core-side register
    * - ``t+2``
-     - word written into the ingress buffer, packet whole
+     - word in the ingress write register, packet whole
    * - ``t+3``
-     - eligibility registered (credit, age order, free tag for a READ)
+     - word written into the ingress buffer, eligibility registered
+       (credit, age order, free tag for a READ)
    * - ``t+4``
      - offer on ``xbar_req_valid`` (cycle ``o``), credit and tag taken
+   * - ``t+5``
+     - offer registered at the top
    * - ``t+6``
      - grant at the port (cycle ``n = o+2``)
+   * - ``t+7``
+     - grant registered in the port
+   * - ``t+8``
+     - first word read out of the ingress buffer
    * - ``t+9``
      - first word on ``xbar_out`` (``n+3``)
    * - ``t+10``
@@ -184,25 +191,34 @@ multiple of 4.
    * - ``t+11``
      - destination input register (``n+5``)
    * - ``t+12``
-     - word written into the egress buffer (or the tag table)
+     - word in the egress write register
    * - ``t+13``
-     - word read out towards its tx link, which counts it for credit
+     - word written into the egress buffer, and an idle tx link set to
+       read the egress buffer
    * - ``t+14``
-     - word in the tx core-side register
+     - egress read registered
+   * - ``t+15``
+     - word read out towards its tx link, which counts it for credit
    * - ``t+16``
-     - first beat presented on the tx link, at the first clk_bank edge at
-       least one core cycle later
+     - word in the tx core-side register
+   * - ``t+17``
+     - beat register loaded, in the core cycle after the clk_bank edge
+       ``t+16``
+   * - ``t+20``
+     - first beat presented on the tx link
 
-The egress buffer and the tag table forward a word as soon as it is
-written, because the crossbar delivers a packet's words back to back and
-the tx link drains them eight times slower. The chain has one core cycle of
-slack before the first beat slips to the next clk_bank edge.
+The egress buffer hands a packet's first word to its tx link while the
+rest is still arriving, because the crossbar delivers a packet's words back
+to back and the tx link drains them eight times slower. A tx link loads its
+beat register only in the core cycle after a clk_bank edge, so the chain
+has no slack: one more core cycle before ``t+16`` moves the first beat to
+``t+24``. A completion waits in the tag table until it is whole, which is
+``t+16`` after its tenth beat, and its header is presented at ``t+24``.
 
-The credit loop below rests on these stage latencies. Each core cycle that
-the implementation adds between the last rx beat and the offer, or between
-the grant and the tag table, lengthens the credit loop and the read round
-trip by one core cycle. The latency and the read round trip below are those
-of the built chain (see Reads and completion tags).
+The latency, the credit loop and the read round trip below follow from
+these stage times. ``make stage-trace`` traces every stage in the RTL, for
+requests and completions between ports and inside one port, and fails if
+any stage moves to another edge.
 
 Latency
 -------
@@ -210,13 +226,12 @@ Latency
 The latency figure is the number of clk_bank cycles from a message's first
 beat taken on the source rx link to its first beat presented on the
 destination tx link, less the beats of the message minus one. That is the
-time from the last beat taken to the first beat presented. The built chain
-presents a request's first beat 20 core cycles after its last beat, because
-a tx link loads its beat register only in the core cycle after a clk_bank
-edge, and a completion's header 24 core cycles after its tenth beat,
-because the tag table delivers a completion only once it is whole (see
-Reads and completion tags). The network's latency figure is therefore 6
-clk_bank cycles, 5 for a request of every length and 6 for a COMPLETION.
+time from the last beat taken to the first beat presented. A request's
+first beat is presented 20 core cycles after its last beat, and a
+completion's header 24 core cycles after its tenth beat, because the tag
+table delivers a completion only once it is whole (see Crossbar and
+pipeline). The network's latency figure is therefore 6 clk_bank cycles, 5
+for a request of every length and 6 for a COMPLETION.
 
 .. list-table:: Latency without contention, clk_bank cycles
    :header-rows: 1
@@ -370,9 +385,11 @@ Over the 56 pairs of different ports a token travels 4.5 hops on average.
 
 A single stream from one source port to one destination port holds at most
 16 words of credit. Its credit loop is the time from the offer of the first
-of 16 words to the offer that the first returned token allows. For
-one-word packets sent at one a cycle, with each word finding its tx link
-free, the loop adds up as follows:
+of 16 words to the offer that the first returned token allows. The route
+unit offers to one destination in at most four cycles of five, because its
+queue for that destination frees a place only with the registered grant.
+For one-word packets, with each word finding its tx link free, the loop
+adds up as follows:
 
 .. list-table:: Credit loop, core cycles
    :header-rows: 1
@@ -380,19 +397,19 @@ free, the loop adds up as follows:
    * - Step
      - Cycles
    * - offer of the eighth word after the first
-     - 7
+     - 8
    * - offer to grant
      - 2
    * - grant to first word out
      - 3
    * - traversal
      - 2
-   * - egress write and read
+   * - egress write, read and token counted
+     - 4
+   * - count copied by the destination stop at a clk_half edge
+     - 1, or 2 when the count changes on a clk_half edge
+   * - into the destination stop's ring register
      - 2
-   * - token counted
-     - 1
-   * - into the destination stop's ring register at a clk_half edge
-     - 2 (1 when the phase falls well)
    * - ring, one clk_half cycle a hop
      - 2h
    * - out of the source stop into the credit counter
@@ -400,61 +417,67 @@ free, the loop adds up as follows:
    * - eligibility and offer
      - 2
    * - total
-     - 22 + 2h
+     - 25 + 2h or 26 + 2h
 
-The stream then moves 16 words per loop, so its ceiling is 16 / (22 + 2h)
-words per core cycle, capped at the port's one word per cycle. This
-assumes that the route unit can offer a packet in every cycle, also to the
-same destination in consecutive cycles. A stream
-inside one port takes 20 cycles. Packets of five words load the tx links as
-well, because each packet goes to one bank and its words leave the share at
-one per 8 core cycles. The second column below works the stages cycle by
-cycle for five-word packets sent to the destination's banks in turn.
-Both columns are derived, not measured.
+A stream inside one port returns its tokens without the ring and takes 22
+cycles. A loop from a fresh share takes the shorter total, 22, 27 and 41
+cycles at 0, 1 and 8 hops, which ``make stage-trace`` checks. In the RTL's
+steady one-word streams every count changes on a clk_half edge, so the
+table below takes the longer total. A stream of one-word packets moves 16
+words per loop, so its ceiling is 16 / (26 + 2h) words per core cycle.
+
+Packets of five words load the tx links as well, because each packet goes
+to one bank and its words leave the share at one per 8 core cycles. Their
+column is measured by ``make stage-trace`` on the RTL, with the packets
+sent to the destination's banks in turn. The RTL simulation copies a count
+that changes on a clk_half edge on that same edge (see the checks
+document, Timed runs of the die), so its loop can be up to two cycles
+shorter than the silicon's, and its rates are upper figures. Its one-word
+streams run within 1% of 16 / (24 + 2h) for h from 1 to 8.
 
 .. list-table:: Single-stream ceiling, words per core cycle
    :header-rows: 1
 
    * - Hops h
      - Loop (core cycles)
-     - One-word packets
-     - Five-word packets
+     - One-word packets, derived
+     - Five-word packets, RTL
    * - 0 (same port)
-     - 20
-     - 0.80
-     - 0.35
+     - 22
+     - 0.73
+     - 0.410
    * - 1
-     - 24
-     - 0.67
-     - 0.31
-   * - 2
-     - 26
-     - 0.62
-     - 0.29
-   * - 3
      - 28
      - 0.57
-     - 0.28
-   * - 4
+     - 0.358
+   * - 2
      - 30
      - 0.53
-     - 0.26
-   * - 5
+     - 0.333
+   * - 3
      - 32
      - 0.50
-     - 0.25
-   * - 6
+     - 0.307
+   * - 4
      - 34
      - 0.47
-     - 0.24
-   * - 7
+     - 0.287
+   * - 5
      - 36
      - 0.44
-     - 0.23
-   * - 8
+     - 0.274
+   * - 6
      - 38
      - 0.42
-     - 0.22
+     - 0.255
+   * - 7
+     - 40
+     - 0.40
+     - 0.245
+   * - 8
+     - 42
+     - 0.38
+     - 0.233
 
 A stream to a single destination bank is held to its tx link, one word per
 8 core cycles, at every distance. The window never limits it, because the
