@@ -237,7 +237,8 @@ is partly covered where a named part of its case is not exercised.
        against 16 words over its own measured credit loop, and the loop's
        growth of about 2 core cycles a hop.
      - 0.7956 against 0.99, open (``signoff/pending``); streams pass at
-       0.617 and 0.400 with loops of 28 and 44 cycles (R15)
+       0.617 and 0.400 with loops of 28 and 44 cycles, read at the tx
+       pins in whole clk_bank cycles (R15)
      - partly: ``make stage-trace`` holds the loops from fresh shares to
        the specification's 27 and 41 cycles, but no check compares the
        steady streams with its ceilings (0.57 and 0.38, loops of 28 and 42

@@ -512,6 +512,24 @@ hold, from the flow's own timing unless the record says otherwise.
      -
      - 0 (deck)
      - mutants 29 of 30, 19 of 20; 10 and 94 proved harmless
+   * - R36 ``r36-built-chain.rst``
+     - partition
+     - stage trace of the RTL, sign-off of main
+     - +47.1 (sign-off)
+     - 0
+     - +36.4 / +10.1 (sign-off)
+     -
+     - 0 (deck)
+     - credit loops 22, 27, 41 core cycles (0, 1, 8 hops)
+   * - R36
+     - top
+     - sign-off of main
+     - +109.8 (sign-off)
+     - 0
+     - -171.8 / -118.7 (sign-off, bank-link inputs)
+     -
+     - 0 (deck)
+     - figures of R33
 
 R09 (``r09-signoff.rst``) is the whole sign-off run of both levels on the
 layouts of R08: both levels end in SIGNOFF FAIL with 23 checks passed
@@ -622,6 +640,11 @@ bench whose banks follow the bank obligations around a reset, a kept READ
 delivered with its old epoch, a case that catches the partition's mutant
 17 and a proof that the top's mutant 94 changes no output; it renewed
 ``signoff.csv`` with every figure of R33 unchanged.
+
+R36 (``r36-built-chain.rst``) traced every pipeline stage of the RTL and
+the credit loop, which moved the specification's first beat from
+``t+16`` to ``t+20`` and its loop from 22 + 2h to 25 + 2h or 26 + 2h, and
+ran the whole sign-off of main again with every figure of R33.
 
 The pictures ``monsoon_noc_final.png``, ``monsoon_noc_small.png`` and
 ``monsoon_port_final.png`` are the routed levels of R33, with each spare
