@@ -302,21 +302,15 @@ module stage_trace_tb;
     endcase
   endfunction
 
+  // Share the request's stages up to the destination input register
   function automatic bit completion_stage(int index);
     int s = source_port;
     int d = dest_port;
     case (index)
-      1: return rx_word_last[s][source_link];
-      2, 4: return ingress_write[s] && ingress_write_high[s] == last_high;
+      1, 2, 4, 7, 8, 9, 10, 11, 12: return request_stage(index);
       3: return completion_whole[s][source_link];
       5: return reply_alone[s][source_link];
       6: return offer_valid[s] && offer_link[s] == source_link && offer_completion[s];
-      7: return head_ready[s][d];
-      8: return dut.gnt_valid[s] && dut.gnt_dest[3 * s +: 3] == d;
-      9: return grant_valid[s] && grant_dest[s] == d;
-      10: return read_data_valid[s] && read_high[s] == first_high;
-      11: return dut.out_valid[s] && dut.out_data[64 * s + 32 +: 32] == first_high;
-      12: return dut.in_valid[d] && dut.in_data[64 * d + 32 +: 32] == first_high;
       13, 14: return input_valid[d] && input_high[d] == first_high;
       15: return input_valid[d] && input_high[d] == last_high;
       16: return tag_full[d] != 16'd0;
