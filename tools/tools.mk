@@ -6,6 +6,9 @@
 #   SIM_CMD              four-state simulator, exported, run as $$SIM_CMD -f LIST --top TOP [options]
 #   TIMED_SIM_CMD        the same on three threads, for timed runs that go side by side
 #   UNIT_SIM_CMD         exported, the same on one thread, for the small simulations of single units
+#   CELL_SIM_CMD         exported, the same on four threads with the kit's cell models read without
+#                        their timing, for the four-state reset simulation
+#   SIM_CACHE_OPTION     exported, the option that keeps compiled sources in the folder named next
 #   SIM_CHECK_REPORT     exported, options that turn a failed timing check into X and list every one
 #                        in the file named next, one a row: time in ps, instance, cell, check
 #   EQUIV_CMD            equivalence script, run as $(EQUIV_CMD) -top T -clocks LIST -files LIST -netlist V -stages DIR -out DIR
@@ -30,6 +33,10 @@ export SIM_CMD
 TIMED_SIM_CMD ?= $(SIM_CMD) --threads 3
 UNIT_SIM_CMD ?= $(SIM_CMD) --threads 1 --build-threads 1
 export UNIT_SIM_CMD
+CELL_SIM_CMD ?= $(SIM_CMD) --timescale 1ns/1ps -nospecify --threads 4
+export CELL_SIM_CMD
+SIM_CACHE_OPTION ?= --cache
+export SIM_CACHE_OPTION
 SIM_CHECK_REPORT ?= -tchk_xgen -tchk_report_limit 100000000 -tchk_report
 export SIM_CHECK_REPORT
 EQUIV_CMD ?= tclsh tools/equiv.tcl
