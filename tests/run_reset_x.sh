@@ -16,6 +16,7 @@ echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$build/files.f"
 echo tests/reset_x_tb.sv >> "$build/files.f"
 
 echo "reset_x: simulating in four states"
-${SIM_CMD:?run from make, which sets SIM_CMD} -f "$build/files.f" --top reset_x_tb --timescale 1ns/1ps -nospecify --threads 4 --cache "$build/cache" \
+${CELL_SIM_CMD:?run from make, which sets CELL_SIM_CMD} -f "$build/files.f" --top reset_x_tb \
+  ${SIM_CACHE_OPTION:?run from make, which sets SIM_CACHE_OPTION} "$build/cache" \
   | tee "$build/run.log"
 grep -q "^RESET X PASS" "$build/run.log"
