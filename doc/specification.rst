@@ -212,8 +212,35 @@ rest is still arriving, because the crossbar delivers a packet's words back
 to back and the tx link drains them eight times slower. A tx link loads its
 beat register only in the core cycle after a clk_bank edge, so the chain
 has no slack: one more core cycle before ``t+16`` moves the first beat to
-``t+24``. A completion waits in the tag table until it is whole, which is
-``t+16`` after its tenth beat, and its header is presented at ``t+24``.
+``t+24``.
+
+A completion takes the same stages to the destination input register,
+counted from its tenth beat, and then waits in the tag table until it is
+whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - ``t+12``
+     - header written into the tag table
+   * - ``t+15``
+     - last word in the requester's input register
+   * - ``t+16``
+     - completion whole in the tag table, ready for its tx link
+   * - ``t+17``
+     - idle tx link set to read the tag table
+   * - ``t+18``
+     - tag table read registered
+   * - ``t+19``
+     - header read out of the tag table
+   * - ``t+20``
+     - header in the tx core-side register
+   * - ``t+21``
+     - beat register loaded
+   * - ``t+24``
+     - header's first beat presented on the tx link
 
 The latency, the credit loop and the read round trip below follow from
 these stage times. ``make stage-trace`` traces every stage in the RTL, for
