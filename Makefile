@@ -616,7 +616,9 @@ reset-x:
 	bash tests/run_reset_x.sh
 
 # Stage times of a request, a completion and the credit loop, traced inside the die
-# The bad variant loads the tx beat register one core cycle late, so the check must fail it.
+# The bad variants load the tx beat register one core cycle late and copy the token counts one
+# clk_half cycle late, so the check must fail the first on a stage time and the second on the
+# credit loops and the one-word streams.
 stage-trace:
 	STAGE_TRACE_BUILD=$(BUILD_DIR)/checks/stage-trace bash tests/run_stage_trace.sh rtl
 
@@ -624,8 +626,14 @@ stage-trace-bad:
 	@if STAGE_TRACE_BUILD=$(BUILD_DIR)/checks/stage-trace bash tests/run_stage_trace.sh late-tx; then \
 	    echo "stage-trace-bad: the check passed a tx link that loads its beat register late"; exit 1; fi
 	@grep -q "the specification gives t+" $(BUILD_DIR)/checks/stage-trace/late-tx/run.log \
-	    || { echo "stage-trace-bad: the variant failed, but not on a stage time"; exit 1; }
+	    || { echo "stage-trace-bad: the late tx link failed, but not on a stage time"; exit 1; }
 	@echo "stage-trace-bad: the check failed the late tx link, as it must"
+	@if STAGE_TRACE_BUILD=$(BUILD_DIR)/checks/stage-trace bash tests/run_stage_trace.sh late-token; then \
+	    echo "stage-trace-bad: the check passed a ring stop that copies the token counts late"; exit 1; fi
+	@grep -q "the specification's credit loop gives" $(BUILD_DIR)/checks/stage-trace/late-token/run.log \
+	    && grep -q "16 over" $(BUILD_DIR)/checks/stage-trace/late-token/run.log \
+	    || { echo "stage-trace-bad: the late token copy failed, but not on the loops and streams"; exit 1; }
+	@echo "stage-trace-bad: the check failed the late token copy, as it must"
 
 # AXI and bank resets of the clock unit after a one-cycle synchronizer low in each phase
 # The old variant takes the clock unit of release 1.4, which keeps the AXI low only in phases 0

@@ -589,18 +589,23 @@ pins and follows one packet at a time by hierarchical reference, from the
 gearbox to the tx link, and prints the core cycle of every stage with the
 register that shows it. It traces header-only and four-word WRITEs between
 ports and inside one port, and completions, and fails where a stage falls
-on another edge than the specification gives (Crossbar and pipeline,
-Latency) or two traces of one kind differ. It then follows the credit loop
-of 24 one-word WRITEs from fresh shares at 0, 1 and 8 ring hops, which
-must take 22, 27 and 41 core cycles, and measures streams of one-word and
-five-word WRITEs at every distance from 0 to 8 hops for 2,000 core cycles
-each. The stream rates are printed and not judged. A stage or loop that is
-never seen, a missing line in the log or a run that does not end fails the
-target.
+on another edge than the specification gives (Crossbar and pipeline) or
+two traces of one kind differ. It then follows the credit loop of 24
+one-word WRITEs from fresh shares at 0, 1 and 8 ring hops, which must take
+22, 27 and 41 core cycles, and measures streams of one-word and five-word
+WRITEs at every distance from 0 to 8 hops for 2,000 core cycles each. Each
+one-word stream must move within 1% of 16 words over 24 + 2h core cycles
+(22 inside a port), the loop of the simulation, which copies a token count
+on the clk_half edge that changes it. The five-word rates are printed and
+not judged. A stage or loop that is never seen, a missing line in the log
+or a run that does not end fails the target.
 
-``make stage-trace-bad`` runs it on a copy of the tx link that loads its
-beat register one core cycle late. The target passes only when the trace
-fails on a stage time.
+``make stage-trace-bad`` runs it on two copies of the RTL: a tx link that
+loads its beat register one core cycle late, which must fail on a stage
+time, and a ring stop that copies the token counts one clk_half cycle
+late, which must fail on the credit loops and the one-word streams. The
+second copy takes no count earlier than silicon does, so its stream rates
+bound silicon's from below.
 
 Test inputs
 -----------
@@ -721,6 +726,12 @@ Seen to fail
      - FAIL, 11 errors, the beat register loaded at ``t+18`` where the
        specification gives ``t+17`` in every request trace, and at
        ``t+22`` for ``t+21`` in every completion trace
+   * - stage trace
+     - ``make stage-trace-bad``, the ring stop's copy of the token counts
+       one clk_half cycle late in a copy of the RTL
+     - FAIL, 10 errors, loops of 29 and 43 core cycles for 27 and 41, and
+       every one-word stream from 1 to 8 hops under its rate (0.572 for
+       0.615 at 1 hop)
    * - AXI slave mutant equivalence
      - ``make equiv-axi-mutant-bad``, the same ``bready`` copy synthesized
      - FAIL, not equivalent at ``bvalid``

@@ -240,11 +240,11 @@ is partly covered where a named part of its case is not exercised.
        0.617 and 0.400 with loops of 28 and 44 cycles, read at the tx
        pins in whole clk_bank cycles (R15)
      - partly: ``make stage-trace`` holds the loops from fresh shares to
-       the specification's 27 and 41 cycles, but no check compares the
-       steady streams with its ceilings (0.57 and 0.38, loops of 28 and 42
-       cycles), which the RTL's streams exceed (0.616 and 0.400) because the
-       simulation copies a token count on the clk_half edge that changes
-       it
+       the specification's 27 and 41 cycles and the RTL's one-word streams
+       to 16 / (24 + 2h), the simulation's loop, which copies a token count
+       on the clk_half edge that changes it. The specification's ceilings
+       for silicon (0.57 and 0.38, loops of 28 and 42 cycles) are seen only
+       on a copy with a late token copy (0.572 and 0.383)
    * - DR-3
      - Route model, whose checks include age order, and which found this
        case when age order was replaced by a fixed priority. Bench run

@@ -460,7 +460,11 @@ sent to the destination's banks in turn. The RTL simulation copies a count
 that changes on a clk_half edge on that same edge (see the checks
 document, Timed runs of the die), so its loop can be up to two cycles
 shorter than the silicon's, and its rates are upper figures. Its one-word
-streams run within 1% of 16 / (24 + 2h) for h from 1 to 8.
+streams run within 1% of 16 / (24 + 2h) for h from 1 to 8. A copy of the
+RTL whose stops take every count one clk_half cycle late, never earlier
+than silicon takes it, runs them at 16 / (26 + 2h) and the five-word streams
+at the rate one hop further out (0.335 at 1 hop, 0.223 at 8), which bounds
+silicon's from below.
 
 .. list-table:: Single-stream ceiling, words per core cycle
    :header-rows: 1

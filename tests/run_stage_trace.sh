@@ -22,7 +22,8 @@ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]
 ls macros/*.v >> "$build/files.f"
 printf '%s\n' "$cells"/asap7sc7p5t_AO_RVT_TT_201020.v "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/stage_trace_tb.sv >> "$build/files.f"
-# Load the tx beat register one core cycle later in the bad variant
+# Load the tx beat register one core cycle late, or copy the token counts one clk_half cycle late,
+# in the bad variants
 case "$variant" in
   rtl) ;;
   late-tx)
@@ -31,6 +32,16 @@ case "$variant" in
     cmp -s "$tx" "$build/monsoon_port_tx_link.v" && fail "the late-tx variant changed nothing in $tx"
     sed -i "s|^$tx\$|$build/monsoon_port_tx_link.v|" "$build/files.f"
     grep -q "^$build/monsoon_port_tx_link.v\$" "$build/files.f" || fail "the late-tx variant is not in the file list"
+    ;;
+  late-token)
+    ring=rtl/port/monsoon_port_ring.v
+    sed -e 's/^\( *\)reg \[23:0\] token_seen;/&\n\1reg [23:0] token_late;/' \
+        -e "s/^\( *\)token_seen <= 24'd0;/&\n\1token_late <= 24'd0;/" \
+        -e 's/^\( *\)token_seen <= token_raised;/\1token_late <= token_raised;\n\1token_seen <= token_late;/' \
+        "$ring" > "$build/monsoon_port_ring.v"
+    grep -q "token_seen <= token_late;" "$build/monsoon_port_ring.v" || fail "the late-token variant changed nothing in $ring"
+    sed -i "s|^$ring\$|$build/monsoon_port_ring.v|" "$build/files.f"
+    grep -q "^$build/monsoon_port_ring.v\$" "$build/files.f" || fail "the late-token variant is not in the file list"
     ;;
   *) fail "unknown variant $variant" ;;
 esac

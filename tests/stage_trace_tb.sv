@@ -816,6 +816,19 @@ module stage_trace_tb;
       end
       measure_stream($sformatf("stream1_%0dhop", hops), source, destination, 0, 2000, rates[hops]);
       measure_stream($sformatf("stream5_%0dhop", hops), source, destination, 4, 2000, rates[STOPS + hops]);
+
+      // Judge the one-word stream against 16 words a loop
+      // The simulation copies a token count on the clk_half edge that changes it, so its loop is
+      // 24 + 2h, two cycles under the silicon's.
+      begin
+        real loop = hops == 0 ? 22.0 : 24.0 + 2.0 * hops;
+        real expected = 16.0 / loop;
+        if (rates[hops] < 0.99 * expected || rates[hops] > 1.01 * expected) begin
+          errors++;
+          $display("ERROR: the one-word stream at %0d hops moves %.3f words per core cycle, 16 over %.0f cycles gives %.3f",
+                   hops, rates[hops], loop, expected);
+        end
+      end
     end
 
     // Summary
