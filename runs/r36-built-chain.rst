@@ -95,11 +95,27 @@ takes 26 + 2h for silicon, which is inferred and not measured.
      - 0.400 / 0.233
 
 The old five-word column could not be reproduced from the specification's
-text, so the new one gives the RTL's rates, marked as upper figures.
-``make stage-trace-bad`` runs the trace on a copy of the tx link that loads
-its beat register one core cycle late: 11 errors, ``t+18`` against
-``t+17`` in every request trace and ``t+22`` against ``t+21`` in every
-completion trace, and the target passes.
+text, so the new one gives the RTL's rates, marked as upper figures. The
+trace now fails a one-word stream more than 1% off 16 / (24 + 2h).
+
+``make stage-trace-bad`` runs the trace on two copies of the RTL. A tx
+link that loads its beat register one core cycle late gives 11 errors,
+``t+18`` against ``t+17`` in every request trace and ``t+22`` against
+``t+21`` in every completion trace. A ring stop that copies the token
+counts one clk_half cycle late gives 10 errors:
+
+.. code-block:: text
+
+   ERROR: loop_1hop_port0_to_port4 takes 29 core cycles, the specification's credit loop gives 27
+   ERROR: loop_8hop_port0_to_port1 takes 43 core cycles, the specification's credit loop gives 41
+   ERROR: the one-word stream at 1 hops moves 0.572 words per core cycle, 16 over 26 cycles gives 0.615
+   ERROR: the one-word stream at 8 hops moves 0.383 words per core cycle, 16 over 40 cycles gives 0.400
+
+That copy takes no count earlier than silicon does, and takes a count that
+changes on a clk_half edge exactly when silicon does, so its one-word
+streams show the steady loop that the specification gives for silicon
+(0.572 at 1 hop, 16 / 28, and 0.383 at 8, 16 / 42). Its five-word rates,
+0.335 at 1 hop and 0.223 at 8, bound silicon's from below.
 
 The same documents change says that ``rst_bank_n`` clears the packet open
 on each bank link and keeps the gearboxes' whole packets, that ``rx_ready``
@@ -113,7 +129,8 @@ Sign-off
 layouts the content checks found unchanged, from 21:09 to 21:57 UTC
 (48 minutes), and ended in ``signoff: every part passed``. The stage trace
 was not yet part of ``make own-checks``; it ran after the merge on commit
-d267a2e, and both of its targets passed.
+d267a2e, and with its stream check and second bad copy on 5cdee20, and
+both of its targets passed each time.
 
 .. code-block:: text
 
@@ -143,9 +160,11 @@ Not checked
 -----------
 
 * The silicon loop of 26 + 2h and the one-word ceilings rest on reading
-  the ring stop's clk_half copy. No timed run of the streams was made.
+  the ring stop's clk_half copy and on the late-copy variant. No timed run
+  of the streams was made.
 * The five-word rates are the RTL's and include its early copy of the
-  token count on 20 to 80% of tokens, so silicon's can be lower.
+  token count on 20 to 80% of tokens, so silicon's lie between them and
+  the late-copy variant's.
 * Only loops at 0, 1 and 8 hops are checked. The other distances are the
   formula and the streams' printed rates.
 * The case of ``rx_ready`` held low after a bank reset was not simulated
